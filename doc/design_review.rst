@@ -1,0 +1,185 @@
+Lanai-SLR design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete
+cases through it by reading, and nothing was run. Each row below is a fault
+shown with a failing case. R1 to R11 come from the review of the first plan,
+and R12 to R16 from a second review of the revised plan together with the
+interface specification. Every fix is in the specification or the plan, and
+no requirement was eased.
+
+The last column says whether the covering test or run has been carried out.
+Testbench runs are named by their ``+test`` argument. The two Murphi models
+(link and pipeline) are described in the models document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 19 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+     - status
+   * - R1
+     - One VC at two flits per cycle. With one credit returned per cycle the
+       adapter sends one flit per cycle, and even with two the five- to
+       six-cycle credit loop needs 10 to 12 credits, while one VC has 7 slots
+       at depth 14 and 1 at depth 8.
+     - serious
+     - Every credit interface returns two credits per cycle. A receive
+       credit can be backed by a fabric credit from the arbiter, and its
+       flit then cuts through without a slot.
+     - ``workload``, ``workload_one_vc``, and the workload at
+       ``BUFFER_FLITS`` 8 and 15
+     - planned
+   * - R2
+     - A quarter divider clocked by half never sees its reset while half is
+       stopped during core reset, and its extra flop delay cannot be matched
+       with core and half at once. The generator delay also puts core
+       insertion at 620 to 670 ps against 600.
+     - serious
+     - Half and quarter are core through clock gates enabled from a core
+       counter, with an identical gate on core. The gates stay enabled during
+       core reset. Insertion is recounted with the gate and the derate at
+       about 470 ps.
+     - divider phase assertions in every testbench run, the four-state
+       simulation, the clock plan's latency per domain and corner
+     - planned
+   * - R3
+     - The relay's quarter edge comes two core cycles after the arbiter's, so
+       a grant gets half its cycle and is missed or taken twice. A grant that
+       arrives during a quarter reset is lost, and that VC's credits drain
+       away across the switch.
+     - serious
+     - ``quarter_phase`` marks quarter edges at the boundary. ``arb_ready``
+       is low while the logic behind it is in reset, and the arbiter grants
+       only to a ready port and takes back its balance when ready falls.
+     - ``reset_quarter``, ``reset_core`` (credit conservation at the arbiter
+       model), the ``quarter_phase`` check in every run
+     - planned
+   * - R4
+     - A three-flit packet leaves a partial group, so the next half cycle must
+       write two rows of one bank. With the window full, a partial group
+       written at a wrapped address overwrites unacknowledged flits and the
+       replay sends garbage.
+     - serious
+     - Each bank has its own address and takes a pair once both flits are
+       sent. An odd flit is written alone only in the drain before a replay.
+       The window is counted in pairs, fewer than 512 ahead.
+     - ``replay_window``, the pipeline model
+     - planned
+   * - R5
+     - A ring read of a port in core reset waits on a quarter side that gets
+       no edges, and a quarter reset between the acknowledge and its sight on
+       the ring side makes a write run twice.
+     - serious
+     - Reset states are synchronized into the ring domain and the ring side
+       answers with status 1. A block-side reset ends a pending access with
+       status 2. The block side ignores a request until it has seen it idle.
+     - ``ring_reset``, ``registers``
+     - planned
+   * - R6
+     - A corrupt packet leaves port 0 with a poisoned tail, reaches port 5
+       over ``fab_in_`` without a poison bit, gets a fresh CRC and is
+       delivered as good.
+     - serious
+     - ``fab_in_poison`` marks the tail, which is sent with the inverted CRC.
+       A receiver that sees the inverted CRC poisons the tail and acks the
+       packet.
+     - ``poison``
+     - planned
+   * - R7
+     - Bad packet 7 is followed at once by packet 8. The sequence check takes
+       8 before the CRC verdict on 7, so the replay either delivers 8 twice
+       or loses 7.
+     - serious
+     - After a late CRC error the expected number returns to the bad packet,
+       and every later flit is discarded until its replay arrives.
+     - ``crc_late``, the pipeline model
+     - planned
+   * - R8
+     - The 1,044 ``rp_`` pins need 43 um of edge on every second track of M3
+       and M5, while the 12 um channel offers 583 tracks in all.
+     - serious
+     - One dense row of about 1,590 pins across about 66 um of the
+       partition's north edge, each bank's pins under its own macro and the
+       fabric pins at the ends. SRAM wires rise over the macros.
+     - the flow's floorplan check of pin sides, global routing of the top
+       without overflow
+     - planned
+   * - R9
+     - The SRAM row fixes the width at about 632 um. At 56% and 4,500 um2 of
+       cells a partition is 108 um high and the die 3.0 to 1.
+     - serious
+     - None for the arrangement. The outline is fixed at the first placement
+       from the measured area, other macro arrangements are tried above 2.75
+       to 1, and a remaining miss is listed with its cause.
+     - the outline script at every placement, the die area goal at RTL
+       freeze
+     - planned
+   * - R10
+     - A ``rst_quarter_n`` pulse of one to three core cycles can miss every
+       quarter edge.
+     - minor
+     - The specification sets a minimum pulse of four core cycles.
+     - ``reset_quarter`` and ``reset_half`` with the minimum pulse
+     - planned
+   * - R11
+     - With ``scan_en`` held at 1 in the flow's shift constraints the clock
+       gates pass no edge in the timer, so the flow repairs no shift hold.
+     - minor
+     - The flow's shift constraints leave ``scan_en`` and ``test_mode``
+       free. Sign-off's modes keep them by case analysis.
+     - sign-off shift-mode hold at the fast corner
+     - planned
+   * - R12
+     - A nack stops egress while the fabric still holds credits. With egress
+       credits backed by PHY credits and window space, the fabric's flits
+       have nowhere to go and the replay finds no PHY credits.
+     - serious
+     - A shared egress buffer of 16 slots, in which every fabric credit is a
+       slot. PHY credits are spent only when a flit, new or replayed,
+       leaves.
+     - ``replay_window``, ``credits``
+     - planned
+   * - R13
+     - A reset leaves credits with the PHY adapter and the fabric, so flits
+       arrive into logic in reset or overrun it afterwards.
+     - serious
+     - ``phy_rx_ready``, ``phy_tx_ready`` and ``fab_in_ready`` are low during
+       any reset of the logic or credits behind them. A low ready clears the
+       sender's balance and credits are issued afresh. After a quarter reset
+       the flits already taken drain before the arbiter takes the balance
+       back.
+     - ``reset_core``, ``reset_half``, ``reset_quarter``
+     - planned
+   * - R14
+     - The fabric side can interleave packets of different VCs, but the PHY
+       link carries one open packet at a time.
+     - serious
+     - ``fab_out_`` may interleave VCs, and the fabric must deliver each
+       packet to ``fab_in_`` contiguously. The testbench's fabric model
+       asserts it.
+     - ``workload``, ``workload_one_vc``
+     - planned
+   * - R15
+     - A legal four-cycle quarter reset can fall between two ring edges, so
+       the ring side never sees it and the access hangs.
+     - minor
+     - The block side holds a reset flag until the ring side acknowledges it
+       through a synchronizer, and the ring side then ends the access with
+       status 2.
+     - ``ring_reset``
+     - planned
+   * - R16
+     - Only a nack starts a replay, so a lost last packet or a lost nack is
+       never recovered.
+     - serious
+     - A replay timer in the sequence unit, restarted on ack progress,
+       starts the same replay as a nack. The receiver discards duplicates and
+       acks them again.
+     - ``replay_timer``, the link model
+     - planned
