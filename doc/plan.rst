@@ -124,9 +124,11 @@ contention, so three stages are left for placement to use.
 The CRC merge is the one loop that must close in a single cycle. The
 packet CRC is kept in 32 flops and updated from terms that C1 has already
 computed for each flit, so the loop is about six XOR levels and a mux and
-needs no SLVT. The sequence check commits a packet only at its tail, after
-C2 has given the CRC verdict, which is what allows the rollback after a
-late error.
+needs no SLVT. The sequence check advances the expected number at C1. When
+C2 then finds a bad CRC at a tail, the expected number returns to the bad
+packet and every flit taken after that tail is discarded until the replay
+arrives. No later packet has reached ``fab_out_`` by then, because the
+verdict comes two cycles after the tail was taken.
 
 **Egress.** Fabric flits enter the egress buffer from the ``fab_in_``
 registers (E0). The scheduler picks a packet at the head of a VC queue and
