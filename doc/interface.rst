@@ -4,7 +4,7 @@ Lanai-SLR interface specification
 This document specifies what is seen at the ports and registers of the
 relay `lanai_slr` and of its port partition `lanai_port`, fully enough to
 verify the design from it. The plan, the floorplan and the clocking are in
-the Lanai-SLR plan.
+the Lanai-SLR design plan.
 
 Every transfer is sampled on a rising edge of the clock named for its port.
 "Cycle t" is the core cycle that ends at core rising edge t. A signal "in
