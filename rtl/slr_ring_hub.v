@@ -1,13 +1,9 @@
 // Register ring hub between the asynchronous ring and the quarter-clock register chain.
 // The ring side collects a two-word access and passes it to the block side over a four-phase
-// handshake (req, ack) whose command and data stay held in ring flops. The block side sends the
-// access as a chain frame to the port named in the command (as its hop count) and holds the read
-// data for the ring side once the served frame returns.
-// Block-side resets are made visible to the ring side by a flag that the block side keeps from its
-// reset until it has seen the ring side acknowledge it. The ring acknowledge toggles every two ring
-// cycles while the flag is seen, and the block side clears the flag only after a low and then a high
-// acknowledge sampled since its reset, so even a reset that falls inside an earlier acknowledge
-// cycle is reported. A pending access is ended with status 2 when the ring side sees the flag.
+// handshake whose command and data stay held in ring flops. The block side sends it as a chain
+// frame, with the port number as hop count, and holds the read data until the ring side answers.
+// A block-side reset raises a flag that stays up until the ring side has acknowledged it, and the
+// ring side ends a pending access with status 2 when it sees that flag.
 module slr_ring_hub (
   input         clk_ring,
   input         rst_ring_n,
@@ -111,7 +107,10 @@ module slr_ring_hub (
     end
   end
 
-  // reset flag acknowledge, two ring cycles per level
+  // reset flag acknowledge
+  // The acknowledge toggles every two ring cycles while the flag is seen, and the block side clears
+  // the flag only after a low and then a high acknowledge sampled since its own reset. A steady
+  // acknowledge would let a second reset inside the return phase clear its flag unseen.
   always @(posedge clk_ring) begin
     if (!rst_ring_n)
       flag_count <= 2'd0;
