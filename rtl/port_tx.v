@@ -1,0 +1,614 @@
+// Transmit unit: fabric flits into the egress buffer, scheduling, numbering, CRC and the PHY lanes.
+// The scheduler sends one packet at a time from the head of a VC queue, up to two flits per
+// cycle, while transmit credits, the replay window and the sequence table allow. E1 writes the
+// link sequence number and VC into each head and forms the CRC terms, E2 merges the running CRC
+// into the tails, and E3 is the PHY output register. A replay stops new flits, drains E1 to E3
+// into the replay buffer and then sends the outstanding flits again from the read-ahead FIFO.
+module port_tx (
+  input          clk_core,
+  input          clk_half,
+  input          rst_core_n,
+  input          rst_half_n,
+  input          half_rst_n,
+  // only the half edge matters here; the quarter bit is part of the shared phase bus
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  [1:0]   phase,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input          test_mode,
+  input          scan_en,
+
+  output [1:0]   phy_tx_valid,
+  output [255:0] phy_tx_data,
+  output [1:0]   phy_tx_head,
+  output [1:0]   phy_tx_tail,
+  output         phy_tx_ready,
+  input  [1:0]   phy_tx_credit_valid,
+  input  [5:0]   phy_tx_credit_vc,
+  input          phy_tx_ack_valid,
+  input          phy_tx_ack_nack,
+  input  [11:0]  phy_tx_ack_seq,
+
+  input  [1:0]   fab_in_valid,
+  input  [255:0] fab_in_data,
+  input  [1:0]   fab_in_head,
+  input  [1:0]   fab_in_tail,
+  input  [1:0]   fab_in_poison,
+  input  [5:0]   fab_in_vc,
+  output         fab_in_ready,
+  output [1:0]   fab_in_credit_valid,
+  output [5:0]   fab_in_credit_vc,
+
+  output [7:0]   rp_addr0,
+  output [7:0]   rp_addr1,
+  output [1:0]   rp_ce,
+  output [1:0]   rp_we,
+  output [511:0] rp_wdata,
+  input  [511:0] rp_rdata,
+
+  input  [15:0]  replay_timeout,
+  output [15:0]  cnt_tx_packets,
+  output [15:0]  cnt_replays,
+  output [15:0]  cnt_timeouts,
+  output         status_replay,
+  output         status_window_full,
+  output         status_table_full
+);
+
+  localparam EGRESS_FLITS = 16;
+  localparam FIFO_FLITS = 8;
+  localparam WIDTH = 131;
+
+  localparam IDLE = 2'd0;
+  localparam DRAIN = 2'd1;
+  localparam SEND = 2'd2;
+
+  // readies
+  reg in_ready;
+  reg tx_ready;
+  reg [1:0] in_valid;
+  wire [4:0] free_count;
+  wire buffer_idle = free_count == EGRESS_FLITS && in_valid == 2'b00;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      in_ready <= 1'b0;
+      tx_ready <= 1'b0;
+    end else begin
+      in_ready <= !test_mode && (in_ready || buffer_idle);
+      tx_ready <= !test_mode;
+    end
+  end
+
+  assign fab_in_ready = in_ready;
+  assign phy_tx_ready = tx_ready;
+
+  // E0 fabric input register
+  reg [255:0] in_data;
+  reg [1:0] in_head;
+  reg [1:0] in_tail;
+  reg [1:0] in_poison;
+  reg [5:0] in_vc;
+  wire in_clk;
+
+  lanai_clock_gate in_gate (
+    .clk(clk_core),
+    .enable(fab_in_valid[0] & in_ready),
+    .test_enable(scan_en),
+    .gclk(in_clk)
+  );
+
+  always @(posedge in_clk) begin
+    in_data <= fab_in_data;
+    in_head <= fab_in_head;
+    in_tail <= fab_in_tail;
+    in_poison <= fab_in_poison;
+    in_vc <= fab_in_vc;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      in_valid <= 2'b00;
+    else
+      in_valid <= fab_in_valid & {2{in_ready}};
+  end
+
+  // egress buffer
+  reg [2:0] pop_vc;
+  wire [1:0] pop;
+  wire [1:0] head_valid;
+  wire [2*WIDTH-1:0] head_data;
+  wire [8*5-1:0] vc_count;
+
+  port_flit_buffer #(
+    .SLOTS(EGRESS_FLITS),
+    .WIDTH(WIDTH)
+  ) buffer (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .scan_en(scan_en),
+    .push_valid(in_valid),
+    .push_data({in_poison[1], in_tail[1], in_head[1], in_data[255:128], in_poison[0], in_tail[0], in_head[0], in_data[127:0]}),
+    .push_vc(in_vc),
+    .pop_vc(pop_vc),
+    .head_valid(head_valid),
+    .head_data(head_data),
+    .pop(pop),
+    .vc_count(vc_count),
+    .free_count(free_count)
+  );
+
+  wire [127:0] new_data0 = head_data[127:0];
+  wire new_head0 = head_data[128];
+  wire new_tail0 = head_data[129];
+  wire new_poison0 = head_data[130];
+  wire [127:0] new_data1 = head_data[WIDTH +: 128];
+  wire new_head1 = head_data[WIDTH + 128];
+  wire new_tail1 = head_data[WIDTH + 129];
+  wire new_poison1 = head_data[WIDTH + 130];
+
+  // fabric credits
+  reg [1:0] credit_out_valid;
+  reg [2:0] credit_out_vc;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      credit_out_valid <= 2'b00;
+      credit_out_vc <= 3'd0;
+    end else begin
+      credit_out_valid <= pop & {2{in_ready}};
+      credit_out_vc <= pop_vc;
+    end
+  end
+
+  assign fab_in_credit_valid = credit_out_valid;
+  assign fab_in_credit_vc = {credit_out_vc, credit_out_vc};
+
+  // Transmit credits per VC. A count lags by the previous cycle's spend, so the flags for the
+  // next cycle only select among precomputed compares once this cycle's spend is known.
+  reg [1:0] credit_in_valid;
+  reg [5:0] credit_in_vc;
+  reg [7:0] credit_ge1;
+  reg [7:0] credit_ge2;
+  wire [1:0] spend [0:7];
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      credit_in_valid <= 2'b00;
+      credit_in_vc <= 6'd0;
+    end else begin
+      credit_in_valid <= phy_tx_credit_valid & {2{tx_ready}};
+      credit_in_vc <= phy_tx_credit_vc;
+    end
+  end
+
+  genvar v;
+
+  generate
+    for (v = 0; v < 8; v = v + 1) begin : credit
+      wire arrive0 = credit_in_valid[0] && credit_in_vc[2:0] == v;
+      wire arrive1 = credit_in_valid[1] && credit_in_vc[5:3] == v;
+      reg [7:0] count;
+      reg [1:0] spent;
+      wire [7:0] base = count + {7'd0, arrive0} + {7'd0, arrive1} - {6'd0, spent};
+      wire at_least1 = base != 8'd0;
+      wire at_least2 = base > 8'd1;
+      wire at_least3 = base > 8'd2;
+      wire at_least4 = base > 8'd3;
+
+      always @(posedge clk_core) begin
+        if (!rst_core_n || !tx_ready) begin
+          count <= 8'd0;
+          spent <= 2'd0;
+          credit_ge1[v] <= 1'b0;
+          credit_ge2[v] <= 1'b0;
+        end else begin
+          count <= base;
+          spent <= spend[v];
+          credit_ge1[v] <= spend[v] == 2'd0 ? at_least1 : spend[v] == 2'd1 ? at_least2 : at_least3;
+          credit_ge2[v] <= spend[v] == 2'd0 ? at_least2 : spend[v] == 2'd1 ? at_least3 : at_least4;
+        end
+      end
+    end
+  endgenerate
+
+  // sequence table and acks
+  reg [1:0] state;
+  reg [10:0] next_flit;
+  reg [10:0] next_flit_plus1;
+  wire [11:0] seq_next;
+  wire [11:0] seq_next_plus1;
+  wire [2:0] table_free;
+  wire [10:0] oldest_flit;
+  wire replay_go;
+  wire [11:0] replay_seq;
+  wire [6:0] table_index0;
+  wire [6:0] table_index1;
+  wire [10:0] table_flit0;
+  wire [10:0] table_flit1;
+  wire [1:0] head_launch;
+  wire table_full;
+
+  port_seq_tx seq (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .scan_en(scan_en),
+    .ack_valid(phy_tx_ack_valid),
+    .ack_nack(phy_tx_ack_nack),
+    .ack_seq(phy_tx_ack_seq),
+    .head_launch(head_launch),
+    .head_flit0(next_flit),
+    .head_flit1(next_flit_plus1),
+    .replay_busy(state != IDLE),
+    .replay_timeout(replay_timeout),
+    .read_index0(table_index0),
+    .read_index1(table_index1),
+    .read_flit0(table_flit0),
+    .read_flit1(table_flit1),
+    .seq_next(seq_next),
+    .seq_next_plus1(seq_next_plus1),
+    .table_free(table_free),
+    .oldest_flit(oldest_flit),
+    .replay_go(replay_go),
+    .replay_seq(replay_seq),
+    .cnt_tx_packets(cnt_tx_packets),
+    .cnt_replays(cnt_replays),
+    .cnt_timeouts(cnt_timeouts),
+    .table_full(table_full)
+  );
+
+  // Replay window in flits, saturated at four and one cycle old; the flits sent since are
+  // taken off when it is used.
+  wire [9:0] pairs_ahead = next_flit[10:1] - oldest_flit[10:1];
+  reg [2:0] window_room;
+  reg [1:0] sent_last;
+  reg [1:0] heads_last;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      window_room <= 3'd4;
+    else if (pairs_ahead[9])
+      window_room <= 3'd0;
+    else if (pairs_ahead == 10'd511)
+      window_room <= next_flit[0] ? 3'd1 : 3'd2;
+    else if (pairs_ahead == 10'd510)
+      window_room <= next_flit[0] ? 3'd3 : 3'd4;
+    else
+      window_room <= 3'd4;
+  end
+
+  wire window1 = window_room > {1'b0, sent_last};
+  wire window2 = window_room > {1'b0, sent_last} + 3'd1;
+  wire table1 = table_free > {1'b0, heads_last};
+  wire table2 = table_free > {1'b0, heads_last} + 3'd1;
+
+  // Half-domain reset: nothing moves from E1 to the PHY until the half domain is out of reset
+  // and the writes it cut off are made again.
+  wire replay_rewrite;
+  wire advance = rst_half_n && half_rst_n && !replay_rewrite;
+
+  // new flits
+  reg open;
+  wire stop_new = state != IDLE || replay_go;
+  wire new_ok = !stop_new && advance;
+  wire go0 = new_ok && head_valid[0] && credit_ge1[pop_vc] && window1 && (!new_head0 || table1);
+  wire go1 = go0 && head_valid[1] && credit_ge2[pop_vc] && window2 && (!new_head1 || (new_head0 ? table2 : table1));
+
+  assign pop = {go1, go0};
+  assign head_launch = {go1 && new_head1, go0 && new_head0};
+
+  wire [1:0] new_count = {1'b0, go0} + {1'b0, go1};
+  wire last_tail = go1 ? new_tail1 : new_tail0;
+  wire open_next = go0 ? !last_tail : open;
+
+  // next VC, round robin with the current one last
+  reg [2:0] other_vc;
+  reg [2:0] candidate;
+  reg other_found;
+  integer k;
+
+  always @* begin
+    other_vc = pop_vc;
+    other_found = 1'b0;
+    for (k = 1; k < 8; k = k + 1) begin
+      candidate = pop_vc + k[2:0];
+      if (!other_found && vc_count[5*candidate +: 5] != 5'd0) begin
+        other_vc = candidate;
+        other_found = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      pop_vc <= 3'd0;
+      open <= 1'b0;
+      next_flit <= 11'd0;
+      next_flit_plus1 <= 11'd1;
+      sent_last <= 2'd0;
+      heads_last <= 2'd0;
+    end else begin
+      open <= open_next;
+      if (!open_next && other_found)
+        pop_vc <= other_vc;
+      next_flit <= next_flit + {9'd0, new_count};
+      next_flit_plus1 <= next_flit_plus1 + {9'd0, new_count};
+      sent_last <= new_count;
+      heads_last <= {1'b0, head_launch[0]} + {1'b0, head_launch[1]};
+    end
+  end
+
+  // replayed flits
+  wire [3:0] fifo_count;
+  wire [255:0] replay_data;
+  wire [1:0] replay_head;
+  wire [1:0] replay_tail;
+  wire [5:0] replay_vc;
+  wire [2:0] replay_vc0 = replay_vc[2:0];
+  wire [2:0] replay_vc1 = replay_vc[5:3];
+  wire replay_send = state == SEND && advance;
+  wire replay_go0 = replay_send && fifo_count != 4'd0 && credit_ge1[replay_vc0];
+  wire replay_go1 = replay_go0 && fifo_count > 4'd1 && (replay_vc1 == replay_vc0 ? credit_ge2[replay_vc0] : credit_ge1[replay_vc1]);
+  wire [1:0] replay_pop = {replay_go1, replay_go0};
+  wire [1:0] replay_count = {1'b0, replay_go0} + {1'b0, replay_go1};
+
+  generate
+    for (v = 0; v < 8; v = v + 1) begin : spending
+      wire [1:0] new_spend = pop_vc == v ? new_count : 2'd0;
+      wire [1:0] replay_spend = {1'b0, replay_go0 && replay_vc0 == v} + {1'b0, replay_go1 && replay_vc1 == v};
+
+      assign spend[v] = new_spend | replay_spend;
+    end
+  endgenerate
+
+  // replay control
+  reg [1:0] e1_valid;
+  reg [1:0] e2_valid;
+  reg [1:0] e3_valid;
+  reg [10:0] replay_first;
+  reg [11:0] replay_first_seq;
+  reg [10:0] replay_left;
+  wire drained;
+  wire pipeline_empty = e1_valid == 2'b00 && e2_valid == 2'b00 && e3_valid == 2'b00;
+  wire drain = state == DRAIN && pipeline_empty;
+  wire replay_begin = drained;
+  wire [10:0] replay_last = next_flit - 11'd1;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      state <= IDLE;
+      replay_first <= 11'd0;
+      replay_first_seq <= 12'd0;
+      replay_left <= 11'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (replay_go) begin
+            state <= DRAIN;
+            replay_first <= oldest_flit;
+            replay_first_seq <= replay_seq;
+          end
+        end
+        DRAIN: begin
+          if (replay_begin) begin
+            state <= SEND;
+            replay_left <= next_flit - replay_first;
+          end
+        end
+        default: begin
+          replay_left <= replay_left - {9'd0, replay_count};
+          if (replay_left == {9'd0, replay_count})
+            state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  reg replay_status;
+  reg window_status;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      replay_status <= 1'b0;
+      window_status <= 1'b0;
+    end else begin
+      replay_status <= state != IDLE;
+      window_status <= !window1;
+    end
+  end
+
+  assign status_replay = replay_status;
+  assign status_window_full = window_status;
+  assign status_table_full = table_full;
+
+  // replay buffer port
+  wire pair_valid;
+  wire [255:0] pair_data;
+  reg e3_replay;
+  reg [9:0] e3_flit;
+  reg [255:0] e3_data;
+
+  port_tx_pack #(
+    .FIFO_FLITS(FIFO_FLITS)
+  ) pack (
+    .clk_core(clk_core),
+    .clk_half(clk_half),
+    .rst_core_n(rst_core_n),
+    .rst_half_n(rst_half_n),
+    .half_rst_n(half_rst_n),
+    .half_edge(phase[0]),
+    .scan_en(scan_en),
+    .sent_valid(e3_valid & {2{!e3_replay}}),
+    .sent_flit(e3_flit),
+    .sent_data(e3_data),
+    .drain(drain),
+    .drained(drained),
+    .rewrite_pending(replay_rewrite),
+    .read_begin(replay_begin),
+    .read_first_pair(replay_first[10:1]),
+    .read_last_pair(replay_last[10:1]),
+    .fifo_count(fifo_count),
+    .pair_valid(pair_valid),
+    .pair_data(pair_data),
+    .rp_addr0(rp_addr0),
+    .rp_addr1(rp_addr1),
+    .rp_ce(rp_ce),
+    .rp_we(rp_we),
+    .rp_wdata(rp_wdata),
+    .rp_rdata(rp_rdata)
+  );
+
+  port_tx_unpack #(
+    .FIFO_FLITS(FIFO_FLITS)
+  ) unpack (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .scan_en(scan_en),
+    .replay_begin(replay_begin),
+    .first_flit(replay_first),
+    .last_flit(replay_last),
+    .last_closed(!open),
+    .first_seq(replay_first_seq),
+    .end_seq(seq_next),
+    .table_index0(table_index0),
+    .table_index1(table_index1),
+    .table_flit0(table_flit0),
+    .table_flit1(table_flit1),
+    .pair_valid(pair_valid),
+    .pair_data(pair_data),
+    .pop(replay_pop),
+    .fifo_count(fifo_count),
+    .out_data(replay_data),
+    .out_head(replay_head),
+    .out_tail(replay_tail),
+    .out_vc(replay_vc)
+  );
+
+  // E1 sequence number and VC into heads
+  reg e1_replay;
+  reg [255:0] e1_data;
+  reg [1:0] e1_head;
+  reg [1:0] e1_tail;
+  reg [1:0] e1_poison;
+  reg [5:0] e1_vc;
+  reg [11:0] e1_seq0;
+  reg [11:0] e1_seq1;
+  reg [9:0] e1_flit;
+  wire e1_clk;
+
+  lanai_clock_gate e1_gate (
+    .clk(clk_core),
+    .enable(advance & (go0 | replay_go0)),
+    .test_enable(scan_en),
+    .gclk(e1_clk)
+  );
+
+  always @(posedge e1_clk) begin
+    e1_replay <= replay_send;
+    e1_data <= replay_send ? replay_data : {new_data1, new_data0};
+    e1_head <= replay_send ? replay_head : {new_head1, new_head0};
+    e1_tail <= replay_send ? replay_tail : {new_tail1, new_tail0};
+    e1_poison <= replay_send ? 2'b00 : {new_poison1, new_poison0};
+    e1_vc <= replay_send ? replay_vc : {pop_vc, pop_vc};
+    e1_seq0 <= seq_next;
+    e1_seq1 <= new_head0 ? seq_next_plus1 : seq_next;
+    e1_flit <= next_flit[9:0];
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      e1_valid <= 2'b00;
+    else if (advance)
+      e1_valid <= replay_send ? replay_pop : pop;
+  end
+
+  wire [1:0] e1_new = e1_valid & {2{!e1_replay}};
+  wire [1:0] e1_stamp = e1_new & e1_head;
+  wire [127:0] stamped0 = e1_stamp[0] ? {e1_data[127:16], 1'b0, e1_vc[2:0], e1_seq0} : e1_data[127:0];
+  wire [127:0] stamped1 = e1_stamp[1] ? {e1_data[255:144], 1'b0, e1_vc[5:3], e1_seq1} : e1_data[255:128];
+  wire [31:0] crc_lane0;
+  wire [31:0] crc_lane1;
+
+  port_tx_crc crc (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .scan_en(scan_en),
+    .advance(advance),
+    .e1_valid(e1_new),
+    .e1_head(e1_head),
+    .e1_tail(e1_tail),
+    .e1_data({stamped1, stamped0}),
+    .crc_lane0(crc_lane0),
+    .crc_lane1(crc_lane1)
+  );
+
+  // E2 CRC into tails
+  reg e2_replay;
+  reg [255:0] e2_data;
+  reg [1:0] e2_head;
+  reg [1:0] e2_tail;
+  reg [1:0] e2_poison;
+  reg [9:0] e2_flit;
+  wire e2_clk;
+
+  lanai_clock_gate e2_gate (
+    .clk(clk_core),
+    .enable(advance & e1_valid[0]),
+    .test_enable(scan_en),
+    .gclk(e2_clk)
+  );
+
+  always @(posedge e2_clk) begin
+    e2_replay <= e1_replay;
+    e2_data <= {stamped1, stamped0};
+    e2_head <= e1_head;
+    e2_tail <= e1_tail;
+    e2_poison <= e1_poison;
+    e2_flit <= e1_flit;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      e2_valid <= 2'b00;
+    else if (advance)
+      e2_valid <= e1_valid;
+  end
+
+  wire [1:0] e2_seal = e2_valid & e2_tail & {2{!e2_replay}};
+  wire [31:0] seal0 = e2_poison[0] ? ~crc_lane0 : crc_lane0;
+  wire [31:0] seal1 = e2_poison[1] ? ~crc_lane1 : crc_lane1;
+  wire [127:0] sealed0 = e2_seal[0] ? {seal0, e2_data[95:0]} : e2_data[127:0];
+  wire [127:0] sealed1 = e2_seal[1] ? {seal1, e2_data[223:128]} : e2_data[255:128];
+
+  // E3 PHY output register
+  reg [1:0] e3_head;
+  reg [1:0] e3_tail;
+  wire e3_clk;
+
+  lanai_clock_gate e3_gate (
+    .clk(clk_core),
+    .enable(advance & e2_valid[0]),
+    .test_enable(scan_en),
+    .gclk(e3_clk)
+  );
+
+  always @(posedge e3_clk) begin
+    e3_replay <= e2_replay;
+    e3_data <= {sealed1, sealed0};
+    e3_head <= e2_head;
+    e3_tail <= e2_tail;
+    e3_flit <= e2_flit;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      e3_valid <= 2'b00;
+    else
+      e3_valid <= advance ? e2_valid : 2'b00;
+  end
+
+  assign phy_tx_valid = e3_valid;
+  assign phy_tx_data = e3_data;
+  assign phy_tx_head = e3_head;
+  assign phy_tx_tail = e3_tail;
+
+endmodule

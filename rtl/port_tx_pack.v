@@ -1,0 +1,311 @@
+// Replay buffer port: pair packer, replay reads and the half-clock rp_ registers.
+// Sent flits are paired by egress number, and a complete pair is staged for its bank and written
+// at the next half edge. An even flit waits for its partner and is written alone only when a
+// replay drains the transmit path. Replay reads fetch up to one pair per bank per half cycle while
+// the read-ahead FIFO has room, and the returned pairs are handed on one per core cycle.
+// Every operation is prepared by the core in the cycle before a half edge (phase odd).
+module port_tx_pack #(
+  parameter FIFO_FLITS = 8
+) (
+  input          clk_core,
+  input          clk_half,
+  input          rst_core_n,
+  input          rst_half_n,
+  input          half_rst_n,
+  input          half_edge,
+  input          scan_en,
+
+  // new flits as sent on the PHY lanes
+  input  [1:0]   sent_valid,
+  input  [9:0]   sent_flit,
+  input  [255:0] sent_data,
+
+  // replay drain and reads
+  input          drain,
+  output         drained,
+  output         rewrite_pending,
+  input          read_begin,
+  input  [9:0]   read_first_pair,
+  input  [9:0]   read_last_pair,
+  input  [3:0]   fifo_count,
+  output         pair_valid,
+  output [255:0] pair_data,
+
+  // replay SRAM
+  output [7:0]   rp_addr0,
+  output [7:0]   rp_addr1,
+  output [1:0]   rp_ce,
+  output [1:0]   rp_we,
+  output [511:0] rp_wdata,
+  input  [511:0] rp_rdata
+);
+
+  // A half-domain reset, seen on either side of its retiming flop, stops every new operation
+  // and drops the reads in flight, and the last write of each bank is made again afterwards.
+  wire half_quiet = !rst_half_n || !half_rst_n;
+  wire issue = half_edge && !half_quiet;
+
+  reg [127:0] low_data;
+  reg [8:0] low_pair;
+  reg low_valid;
+  reg low_written;
+  reg [1:0] stage_valid;
+  reg [1:0] rewrite;
+  reg [1:0] last_write;
+  reg reading;
+  reg [9:0] issue_pair;
+  reg [9:0] issue_left;
+  reg [9:0] take_pair;
+  reg [9:0] take_left;
+  reg [2:0] pending;
+  reg [2:0] tag_issued;
+  reg [2:0] tag_read;
+  reg [2:0] tag_data;
+
+  // pairing
+  wire [127:0] lane0 = sent_data[127:0];
+  wire [127:0] lane1 = sent_data[255:128];
+  wire [8:0] lane0_pair = sent_flit[9:1];
+  wire [8:0] lane1_pair = lane0_pair + 9'd1;
+  wire pair_done = sent_valid[0] && (sent_flit[0] || sent_valid[1]);
+  wire [255:0] done_data = sent_flit[0] ? {lane0, low_data} : {lane1, lane0};
+  wire keep_low0 = sent_valid[0] && !sent_flit[0] && !sent_valid[1];
+  wire keep_low1 = sent_valid[1] && sent_flit[0];
+  wire [1:0] stage_load = {pair_done && lane0_pair[0], pair_done && !lane0_pair[0]};
+
+  // drain: complete pairs first, then the waiting flit alone
+  wire stages_empty = stage_valid == 2'b00;
+  wire no_rewrite = rewrite == 2'b00;
+  wire low_write_go = issue && drain && stages_empty && no_rewrite && low_valid && !low_written;
+
+  assign drained = drain && stages_empty && no_rewrite && (!low_valid || low_written);
+  assign rewrite_pending = !no_rewrite;
+
+  // replay reads
+  wire [7:0] next_addr = issue_pair[8:1] + 8'd1;
+  wire [5:0] reserved = {2'd0, fifo_count} + {2'd0, pending, 1'b0};
+  wire room_one = reserved + 6'd2 <= FIFO_FLITS;
+  wire room_two = reserved + 6'd4 <= FIFO_FLITS;
+  wire read_go = issue && reading && no_rewrite && issue_left != 10'd0 && room_one;
+  wire read_two = issue_left > 10'd1 && room_two;
+  wire [1:0] read_count = read_two ? 2'd2 : 2'd1;
+  wire [1:0] read_bank = {read_go && (issue_pair[0] || read_two), read_go && (!issue_pair[0] || read_two)};
+  wire [15:0] read_addr = issue_pair[0] ? {issue_pair[8:1], next_addr} : {issue_pair[8:1], issue_pair[8:1]};
+
+  // operation per bank, in order of priority
+  wire [1:0] rewrite_go = {2{issue}} & rewrite;
+  wire [1:0] stage_go = {2{issue}} & ~rewrite & stage_valid;
+  wire [1:0] low_go = {low_write_go && low_pair[0], low_write_go && !low_pair[0]};
+  wire [1:0] write_go = rewrite_go | stage_go | low_go;
+  wire [1:0] op_go = write_go | read_bank;
+
+  // waiting flit
+  wire low_clk;
+
+  lanai_clock_gate low_gate (
+    .clk(clk_core),
+    .enable(keep_low0 | keep_low1),
+    .test_enable(scan_en),
+    .gclk(low_clk)
+  );
+
+  always @(posedge low_clk) begin
+    low_data <= keep_low1 ? lane1 : lane0;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      low_pair <= 9'd0;
+      low_valid <= 1'b0;
+      low_written <= 1'b0;
+    end else if (keep_low0 | keep_low1) begin
+      low_pair <= keep_low1 ? lane1_pair : lane0_pair;
+      low_valid <= 1'b1;
+      low_written <= 1'b0;
+    end else begin
+      if (pair_done)
+        low_valid <= 1'b0;
+      if (low_write_go)
+        low_written <= 1'b1;
+    end
+  end
+
+  // banks
+  wire [7:0] bank_addr [0:1];
+
+  genvar b;
+
+  generate
+    for (b = 0; b < 2; b = b + 1) begin : bank
+      wire stage_clk;
+      reg [255:0] stage_data;
+      reg [7:0] stage_addr;
+
+      lanai_clock_gate stage_gate (
+        .clk(clk_core),
+        .enable(stage_load[b]),
+        .test_enable(scan_en),
+        .gclk(stage_clk)
+      );
+
+      always @(posedge stage_clk) begin
+        stage_data <= done_data;
+        stage_addr <= lane0_pair[8:1];
+      end
+
+      always @(posedge clk_core) begin
+        if (!rst_core_n) begin
+          stage_valid[b] <= 1'b0;
+          rewrite[b] <= 1'b0;
+          last_write[b] <= 1'b0;
+        end else begin
+          if (stage_load[b])
+            stage_valid[b] <= 1'b1;
+          else if (stage_go[b])
+            stage_valid[b] <= 1'b0;
+
+          if (half_quiet)
+            rewrite[b] <= last_write[b];
+          else if (rewrite_go[b])
+            rewrite[b] <= 1'b0;
+
+          if (write_go[b])
+            last_write[b] <= 1'b1;
+          else if (read_bank[b])
+            last_write[b] <= 1'b0;
+        end
+      end
+
+      // half-domain SRAM registers; address and data hold through a half reset for the rewrite
+      wire new_write = stage_go[b] | low_go[b];
+      wire [255:0] write_data = stage_go[b] ? stage_data : {128'd0, low_data};
+      wire [7:0] write_addr = stage_go[b] ? stage_addr : low_pair[8:1];
+      wire wdata_clk;
+      reg [255:0] wdata;
+      reg [7:0] addr;
+      reg ce;
+      reg we;
+
+      lanai_clock_gate wdata_gate (
+        .clk(clk_half),
+        .enable(new_write),
+        .test_enable(scan_en),
+        .gclk(wdata_clk)
+      );
+
+      always @(posedge wdata_clk) begin
+        wdata <= write_data;
+      end
+
+      always @(posedge clk_half) begin
+        if (new_write)
+          addr <= write_addr;
+        else if (read_bank[b])
+          addr <= read_addr[8*b +: 8];
+      end
+
+      always @(posedge clk_half) begin
+        if (!half_rst_n) begin
+          ce <= 1'b0;
+          we <= 1'b0;
+        end else begin
+          ce <= op_go[b];
+          we <= write_go[b];
+        end
+      end
+
+      assign rp_wdata[256*b +: 256] = wdata;
+      assign rp_ce[b] = ce;
+      assign rp_we[b] = we;
+      assign bank_addr[b] = addr;
+    end
+  endgenerate
+
+  assign rp_addr0 = bank_addr[0];
+  assign rp_addr1 = bank_addr[1];
+
+  // Read tags follow each read to the half edge after the SRAM returned it:
+  // bit 0 bank of the first pair, bit 1 valid, bit 2 two pairs.
+  wire [2:0] new_tag = {read_go && read_two, read_go, read_go && issue_pair[0]};
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n || half_quiet) begin
+      tag_issued <= 3'd0;
+      tag_read <= 3'd0;
+      tag_data <= 3'd0;
+    end else if (half_edge) begin
+      tag_issued <= new_tag;
+      tag_read <= tag_issued;
+      tag_data <= tag_read;
+    end
+  end
+
+  // read data register
+  wire [255:0] read_data [0:1];
+
+  generate
+    for (b = 0; b < 2; b = b + 1) begin : returned
+      wire data_clk;
+      wire load = tag_read[1] && (tag_read[0] == b || tag_read[2]);
+      reg [255:0] data;
+
+      lanai_clock_gate data_gate (
+        .clk(clk_half),
+        .enable(load),
+        .test_enable(scan_en),
+        .gclk(data_clk)
+      );
+
+      always @(posedge data_clk) begin
+        data <= rp_rdata[256*b +: 256];
+      end
+
+      assign read_data[b] = data;
+    end
+  endgenerate
+
+  // first pair in the even cycle after the half edge, second pair in the odd one
+  wire second_half = half_edge;
+  wire take_bank = tag_data[0] ^ second_half;
+
+  assign pair_valid = !half_quiet && tag_data[1] && (!second_half || tag_data[2]);
+  assign pair_data = take_bank ? read_data[1] : read_data[0];
+
+  // read pointers; a cut-off read is issued again from the next pair not handed on
+  wire [9:0] pair_total = read_last_pair - read_first_pair + 10'd1;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      reading <= 1'b0;
+      issue_pair <= 10'd0;
+      issue_left <= 10'd0;
+      take_pair <= 10'd0;
+      take_left <= 10'd0;
+      pending <= 3'd0;
+    end else if (read_begin) begin
+      reading <= 1'b1;
+      issue_pair <= read_first_pair;
+      issue_left <= pair_total;
+      take_pair <= read_first_pair;
+      take_left <= pair_total;
+      pending <= 3'd0;
+    end else if (half_quiet) begin
+      issue_pair <= take_pair;
+      issue_left <= take_left;
+      pending <= 3'd0;
+    end else begin
+      if (read_go) begin
+        issue_pair <= issue_pair + {8'd0, read_count};
+        issue_left <= issue_left - {8'd0, read_count};
+      end
+      if (pair_valid) begin
+        take_pair <= take_pair + 10'd1;
+        take_left <= take_left - 10'd1;
+      end
+      pending <= pending + (read_go ? {1'b0, read_count} : 3'd0) - {2'd0, pair_valid};
+      if (pair_valid && take_left == 10'd1)
+        reading <= 1'b0;
+    end
+  end
+
+endmodule
