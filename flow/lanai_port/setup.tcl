@@ -1,0 +1,32 @@
+# Port partition settings
+
+set design lanai_port
+
+# Sources
+# The clock gate's RTL model is replaced by the flow's cell view.
+set rtl_files [concat \
+  $flow_root/rtl/lanai_port.v \
+  [lsort [glob -nocomplain $flow_root/rtl/port_*.v]] \
+  $flow_root/rtl/lanai_sync.v \
+  $flow_root/flow/lib/cells/lanai_clock_gate.v]
+set rtl_params [list BUFFER_FLITS [env_or BUFFER_FLITS 14]]
+# Synchronizers stay whole so that no stage is merged with a twin that samples the same signal.
+set kept_modules {port_rx port_seq_rx port_seq_tx port_credit port_tx port_regs lanai_sync}
+
+# Constraints
+set sdc_file [env_or FLOW_SDC $flow_root/constraints/lanai_port.sdc]
+set core_period_ps 941
+
+# Floorplan
+set die_width 74.5
+set target_utilization 0.56
+set core_margin 1.08
+set top_routing_layer M6
+
+# Power grid
+# M5 straps run north-south and M6 straps east-west; the M6 straps are the supply pins.
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# Placement
+set place_density 0.62

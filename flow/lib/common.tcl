@@ -1,0 +1,237 @@
+# Session setup shared by the OpenROAD stages
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_root/flow/$block/setup.tcl
+file mkdir $build_dir
+set_thread_count $threads
+suppress_message STA 1212
+suppress_message PPL 70
+
+proc fail {message} {
+  puts "FLOW-ERROR: $message"
+  exit 1
+}
+
+# Run a command and fail on any warning that it prints
+proc strict {args} {
+  utl::teeStringBegin
+  set status [catch {uplevel 1 $args} result]
+  set output [utl::teeStringEnd]
+  if {$status} {
+    fail "$args: $result"
+  }
+  set warnings [regexp -all -inline -line {^.*(WARNING|Warning).*$} $output]
+  if {[llength $warnings] > 0} {
+    fail "[lindex $args 0] gave [llength $warnings] warnings, first: [lindex $warnings 0]"
+  }
+  return $result
+}
+
+# Views
+proc read_views {{corners slow}} {
+  global tech_lef cell_lefs vt_repair_tags
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach lef [macro_lefs] {
+    read_lef $lef
+  }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [concat [corner_libs $corner $vt_repair_tags] [macro_libs]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib [concat [corner_libs $corners $vt_repair_tags] [macro_libs]] {
+      read_liberty $lib
+    }
+  }
+}
+
+proc macro_lefs {} {
+  if {[info exists ::macro_lefs]} {
+    return $::macro_lefs
+  }
+  return {}
+}
+
+proc macro_libs {} {
+  if {[info exists ::macro_libs]} {
+    return $::macro_libs
+  }
+  return {}
+}
+
+proc load_stage {name} {
+  global build_dir
+  set path $build_dir/$name.odb
+  if {![file exists $path]} {
+    fail "missing $path"
+  }
+  read_db $path
+}
+
+proc write_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}
+
+# Constraints and parasitic estimates
+# Clock wires are estimated on M5, because the platform's average of 51 ohm/um is
+# far above M5's 19 and overstates insertion delay.
+proc read_constraints {} {
+  global sdc_file platform_dir clock_wire_layer signal_layers clock_layers
+  if {![file exists $sdc_file]} {
+    fail "constraints $sdc_file not found"
+  }
+  # The flow's variant leaves scan_en and test_mode free, so gated and shift paths are timed.
+  set ::TEST_CONTROLS_FREE 1
+  strict read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  if {[[ord::get_db_block] getTrackGrids] ne {}} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+  }
+  foreach cell $::dont_use_cells {
+    set_dont_use [get_lib_cells */$cell]
+  }
+}
+
+proc check_constraints {} {
+  strict check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops \
+    -generated_clocks -no_input_delay -no_output_delay
+}
+
+# Reports
+proc slack_ps {min_max} {
+  return [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]]
+}
+
+proc report_stage_timing {name} {
+  global build_dir
+  set path $build_dir/$name.timing.rpt
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $path
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $path
+  set handle [open $build_dir/$name.summary.rpt w]
+  puts $handle "wns_ps [slack_ps max]"
+  puts $handle "tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+  puts $handle "hold_wns_ps [slack_ps min]"
+  close $handle
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+# Port queries
+# Bits of a port bus in index order, or the scalar port itself. With first and
+# last the bits run from first to last, either way.
+proc bus {name {first {}} {last {}}} {
+  set block [ord::get_db_block]
+  if {[$block findBTerm $name] ne "NULL"} {
+    return [list $name]
+  }
+  set indices {}
+  foreach term [$block getBTerms] {
+    set term_name [$term getName]
+    if {[scan $term_name "$name\[%d\]" index] == 1 && $term_name eq "$name\[$index\]"} {
+      lappend indices $index
+    }
+  }
+  if {[llength $indices] == 0} {
+    fail "no port $name"
+  }
+  set indices [lsort -integer $indices]
+  if {$first eq ""} {
+    set first [lindex $indices 0]
+    set last [lindex $indices end]
+  }
+  set step [expr {$last >= $first ? 1 : -1}]
+  set bits {}
+  for {set i $first} {$i != $last + $step} {incr i $step} {
+    if {[lsearch -exact -integer $indices $i] < 0} {
+      fail "no port $name\[$i\]"
+    }
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# Every port whose name begins with prefix, bus by bus in name order
+proc ports_with_prefix {prefix} {
+  set names {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set name [$term getName]
+    if {[string first $prefix $name] == 0} {
+      regsub {\[[0-9]+\]$} $name {} base
+      dict set names $base 1
+    }
+  }
+  set bits {}
+  foreach base [lsort [dict keys $names]] {
+    lappend bits {*}[bus $base]
+  }
+  return $bits
+}
+
+# Pins on one edge
+# The pins are spread evenly between from and to (um along the edge), taking the
+# layers in turn, each pin on a track of its layer. Tracks inside a blocked span
+# of that layer ({layer from to} in keep_clear) are skipped.
+proc place_pin_row {names edge from to layers {keep_clear {}}} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set count [llength $names]
+  set layer_count [llength $layers]
+  foreach layer_name $layers {
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$edge in {north south}} {
+      set tracks [$grid getGridX]
+    } else {
+      set tracks [$grid getGridY]
+    }
+    set free {}
+    foreach track $tracks {
+      set position [expr {double($track) / $units}]
+      if {$position < $from || $position > $to} {
+        continue
+      }
+      set blocked 0
+      foreach span $keep_clear {
+        lassign $span clear_layer clear_from clear_to
+        if {$clear_layer eq $layer_name && $position >= $clear_from && $position <= $clear_to} {
+          set blocked 1
+        }
+      }
+      if {!$blocked} {
+        lappend free $position
+      }
+    }
+    dict set free_tracks $layer_name $free
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set layer_name [lindex $layers [expr {$i % $layer_count}]]
+    set free [dict get $free_tracks $layer_name]
+    set on_layer [expr {($count - 1 - $i % $layer_count) / $layer_count + 1}]
+    set rank [expr {$i / $layer_count}]
+    if {$on_layer > [llength $free]} {
+      fail "[llength $free] tracks on $layer_name between $from and $to for $on_layer pins"
+    }
+    set index [expr {$on_layer > 1 ? round(double($rank) * ([llength $free] - 1) / ($on_layer - 1)) : [llength $free] / 2}]
+    set position [lindex $free $index]
+    switch $edge {
+      north {set location [list $position [expr {[$die yMax] / double($units)}]]}
+      south {set location [list $position [expr {[$die yMin] / double($units)}]]}
+      west {set location [list [expr {[$die xMin] / double($units)}] $position]}
+      east {set location [list [expr {[$die xMax] / double($units)}] $position]}
+    }
+    place_pin -pin_name [lindex $names $i] -layer $layer_name -location $location \
+      -force_to_die_boundary -placed_status
+  }
+}

@@ -1,0 +1,38 @@
+# Physical flow: synthesis, floorplan and placement of each level
+#   make synth-lanai_port floorplan-lanai_port place-lanai_port
+#   make place-lanai_slr
+# A stage runs again only when the content of its inputs changes.
+
+FLOW_THREADS ?= 4
+FLOW_STAGE = flow/lib/run_stage.sh
+FLOW_LIB = flow/lib/settings.tcl flow/lib/common.tcl
+OPENROAD_RUN = openroad -no_init -exit -threads $(FLOW_THREADS)
+
+export FLOW_THREADS BUFFER_FLITS
+
+# A depth given on the command line gets a build folder of its own.
+flow_build = build/$(1)$(if $(BUFFER_FLITS),-bf$(BUFFER_FLITS))
+flow_sdc = $(or $(FLOW_SDC),constraints/$(1).sdc)
+
+# Stage rules for one block
+define flow_block
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+
+synth-$(1):
+	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) synth 1_synth.v \
+	  "$$(sort $$(wildcard rtl/*.v)) flow/lib/cells/lanai_clock_gate.v flow/lib/settings.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl" \
+	  yosys -c flow/lib/synth.tcl
+
+floorplan-$(1): synth-$(1) $(2)
+	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) floorplan 2_floorplan.odb \
+	  "$$(call flow_build,$(1))/1_synth.v $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(3)" \
+	  $(OPENROAD_RUN) flow/lib/floorplan.tcl
+
+place-$(1): floorplan-$(1)
+	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) place 3_place.odb \
+	  "$$(call flow_build,$(1))/2_floorplan.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/place.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl" \
+	  $(OPENROAD_RUN) flow/lib/place.tcl
+endef
+
+$(eval $(call flow_block,lanai_port))
+$(eval $(call flow_block,lanai_slr,abstract-lanai_port,build/lanai_port/lanai_port.lef))
