@@ -1,0 +1,2405 @@
+// Lanai-SLR top-level testbench: link partners, fabric and arbiter models, register ring master
+`timescale 1ns/1ps
+
+package lanai_tb_pkg;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic         head;
+    logic         tail;
+    logic         poison;
+    logic [2:0]   vc;
+    logic [31:0]  cycle;
+  } flit_t;
+
+  typedef struct packed {
+    logic [15:0][127:0] flit;
+    logic [11:0]        seq;
+    logic [2:0]         vc;
+    logic [4:0]         len;
+    logic [1:0]         kind;
+    logic               used;
+  } packet_t;
+
+  localparam logic [1:0] KIND_GOOD = 2'd0;
+  localparam logic [1:0] KIND_POISON = 2'd1;
+  localparam logic [1:0] KIND_BAD = 2'd2;
+  localparam logic [1:0] KIND_DROP = 2'd3;
+
+  typedef struct packed {
+    logic         nack;
+    logic [11:0]  seq;
+  } ack_event_t;
+
+  typedef struct packed {
+    // ingress link partner
+    logic         rx_on;
+    logic [7:0]   rx_vcs;
+    logic [4:0]   rx_len_min;
+    logic [4:0]   rx_len_max;
+    logic [7:0]   rx_gap;
+    logic [7:0]   rx_bad_pct;
+    logic [7:0]   rx_poison_pct;
+    logic [7:0]   rx_drop_pct;
+    logic         rx_ignore_acks;
+    logic         rx_timeout_ok;
+    logic [15:0]  rx_timeout;
+    // fabric sender
+    logic         fab_on;
+    logic [7:0]   fab_vcs;
+    logic [4:0]   fab_len_min;
+    logic [4:0]   fab_len_max;
+    logic [7:0]   fab_rate_pct;
+    logic [7:0]   fab_poison_pct;
+    logic [15:0]  fab_single_req;
+    // egress link partner
+    logic         tx_hold_acks;
+    logic         tx_drop_acks;
+    logic [7:0]   tx_stop_vcs;
+    logic [7:0]   nack_req;
+    logic [7:0]   drop_req;
+    logic [7:0]   bad_req;
+    logic         drop_nack;
+    // arbiter
+    logic         arb_on;
+    logic [7:0]   arb_rate_pct;
+    logic         arb_partial;
+    // ingress latency window, in cycles
+    logic [31:0]  lat_from;
+    logic [31:0]  lat_to;
+  } link_ctrl_t;
+
+  typedef struct packed {
+    logic [31:0]  errors;
+    logic [2:0]   rx_busy;
+    logic [4:0]   tx_busy;
+    logic [31:0]  rx_pkts;
+    logic [31:0]  rx_acked;
+    logic [31:0]  rx_crc_errors;
+    logic [31:0]  rx_poisoned;
+    logic [31:0]  rx_timeouts;
+    logic [31:0]  fab_out_flits;
+    logic [31:0]  fab_taken_pkts;
+    logic [31:0]  fab_rise_xfers;
+    logic [31:0]  tx_flits;
+    logic [31:0]  tx_new_pkts;
+    logic [31:0]  tx_replay_pkts;
+    logic [31:0]  tx_replay_starts;
+    logic [31:0]  tx_nacks;
+    logic [31:0]  tx_poisoned;
+    logic [31:0]  tx_outstanding;
+    logic [15:0]  lat_max;
+    logic [1:0]   late_lanes;
+  } link_status_t;
+
+  // CRC-32C, reflected, one bit at a time
+  function automatic logic [31:0] crc32c_byte(logic [31:0] crc, logic [7:0] value);
+    logic [31:0] c;
+    c = crc ^ {24'd0, value};
+    for (int i = 0; i < 8; i++)
+      c = c[0] ? ((c >> 1) ^ 32'h82F63B78) : (c >> 1);
+    return c;
+  endfunction
+
+  function automatic logic [31:0] crc32c_data(logic [31:0] crc, logic [127:0] data, int bytes);
+    logic [31:0] c;
+    c = crc;
+    for (int j = 0; j < bytes; j++)
+      c = crc32c_byte(c, data[8*j +: 8]);
+    return c;
+  endfunction
+
+  // Packet CRC: every byte of each flit but the tail, then bytes 0 to 11 of the tail
+  function automatic logic [31:0] packet_crc(logic [15:0][127:0] flits, int len);
+    logic [31:0] c;
+    c = 32'hFFFFFFFF;
+    for (int f = 0; f < len; f++)
+      c = crc32c_data(c, flits[f], (f == len - 1) ? 12 : 16);
+    return ~c;
+  endfunction
+
+  // Names for messages; a conditional between string literals would pad the shorter one
+  function automatic string rw_name(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic string ack_name(bit nack);
+    if (nack)
+      return "nack";
+    return "ack";
+  endfunction
+
+  function automatic string reset_name(int which);
+    if (which == 0)
+      return "core";
+    return "quarter";
+  endfunction
+
+  // a is before b within half the sequence space
+  function automatic bit seq_before(logic [11:0] a, logic [11:0] b);
+    logic [11:0] d;
+    d = b - a;
+    return (d != 12'd0) && (d < 12'd2048);
+  endfunction
+
+endpackage
+
+
+module lanai_link_model
+  import lanai_tb_pkg::*;
+(
+  input  logic          clk,
+  input  logic [2:0]    port,
+  input  logic [31:0]   cycle,
+  input  logic          rst_core_pin,
+  input  logic          rst_half_pin,
+  input  logic          rst_quarter_pin,
+  input  logic          quarter_phase,
+  input  link_ctrl_t    ctrl,
+  output link_status_t  stat,
+
+  output logic [1:0]    phy_rx_valid,
+  output logic [255:0]  phy_rx_data,
+  output logic [1:0]    phy_rx_head,
+  output logic [1:0]    phy_rx_tail,
+  input  logic          phy_rx_ready,
+  input  logic [1:0]    phy_rx_credit_valid,
+  input  logic [5:0]    phy_rx_credit_vc,
+  input  logic          phy_rx_ack_valid,
+  input  logic          phy_rx_ack_nack,
+  input  logic [11:0]   phy_rx_ack_seq,
+
+  input  logic [1:0]    phy_tx_valid,
+  input  logic [255:0]  phy_tx_data,
+  input  logic [1:0]    phy_tx_head,
+  input  logic [1:0]    phy_tx_tail,
+  input  logic          phy_tx_ready,
+  output logic [1:0]    phy_tx_credit_valid,
+  output logic [5:0]    phy_tx_credit_vc,
+  output logic          phy_tx_ack_valid,
+  output logic          phy_tx_ack_nack,
+  output logic [11:0]   phy_tx_ack_seq,
+
+  input  logic [1:0]    fab_out_valid,
+  input  logic [255:0]  fab_out_data,
+  input  logic [1:0]    fab_out_head,
+  input  logic [1:0]    fab_out_tail,
+  input  logic [1:0]    fab_out_poison,
+  input  logic [5:0]    fab_out_vc,
+
+  output logic [1:0]    fab_in_valid,
+  output logic [255:0]  fab_in_data,
+  output logic [1:0]    fab_in_head,
+  output logic [1:0]    fab_in_tail,
+  output logic [1:0]    fab_in_poison,
+  output logic [5:0]    fab_in_vc,
+  input  logic          fab_in_ready,
+  input  logic [1:0]    fab_in_credit_valid,
+  input  logic [5:0]    fab_in_credit_vc,
+
+  input  logic          arb_req_valid,
+  input  logic [2:0]    arb_req_vc,
+  input  logic [3:0]    arb_req_count,
+  input  logic          arb_ready,
+  output logic          arb_grant_valid,
+  output logic [2:0]    arb_grant_vc,
+  output logic [3:0]    arb_grant_count
+);
+
+  localparam int TX_CREDITS = 24;
+  localparam int RX_WINDOW_PKTS = 96;
+  localparam int FAB_SLOTS = 16;
+  localparam int FAB_VC_LIMIT = 9;
+
+  string run_name;
+  bit    keep_going;
+  int    errors;
+  logic [31:0] rng;
+
+  initial begin
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "none";
+    keep_going = $test$plusargs("keep_going");
+  end
+
+  task automatic fail(input string msg);
+    errors++;
+    $display("BENCH FAIL %s port %0d cycle %0d: %s", run_name, port, cycle, msg);
+    if (!keep_going || errors > 20)
+      $finish;
+  endtask
+
+  function automatic logic [31:0] rand32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 17);
+    rng = rng ^ (rng << 5);
+    return rng;
+  endfunction
+
+  function automatic int rand_below(int n);
+    return (n <= 1) ? 0 : int'(rand32() % n);
+  endfunction
+
+  function automatic logic [2:0] pick_vc(logic [7:0] mask);
+    logic [2:0] v;
+    if (mask == 8'd0)
+      return 3'd0;
+    v = rand32()[2:0];
+    while (!mask[v])
+      v = v + 3'd1;
+    return v;
+  endfunction
+
+  function automatic int pick_len(logic [4:0] lo, logic [4:0] hi);
+    int a;
+    int b;
+    a = (lo == 0) ? 1 : int'(lo);
+    b = (hi < lo) ? a : int'(hi);
+    if (b > 16)
+      b = 16;
+    return a + rand_below(b - a + 1);
+  endfunction
+
+  function automatic logic [127:0] rand128();
+    return {rand32(), rand32(), rand32(), rand32()};
+  endfunction
+
+  // Reset pin history
+  logic core_p1, core_p2, half_p1, half_p2, quarter_p1, quarter_p2;
+  int   core_low_age, half_low_age, quarter_low_age;
+
+  // Phase tracking
+  bit   phase_ok;
+  int   qpos;
+  int   arb_low_until;
+  int   tx_quiet_at;
+  int   last_half_reset_edge;
+  logic txv_d1;
+  logic ready_rx_d1, ready_tx_d1, ready_fab_d1, ready_arb_d1;
+  logic [9:0] arb_out_d1;
+  bit   prev_qedge;
+
+  // Ingress link partner and adapter
+  packet_t     rxp_list[$];
+  int          rxp_sp, rxp_sf;
+  int          pres_sp, pres_sf;
+  int          pres_idx [2];
+  bit          rxp_replay;
+  logic [11:0] rxp_next_seq;
+  int          rxp_credit [8];
+  int          rxp_gap;
+  int          rxp_idle;
+
+  // Reference of the receive check
+  logic [11:0]        ref_exp;
+  bit                 ref_disc;
+  bit                 ref_in;
+  bit                 ref_acc;
+  logic [11:0]        ref_seq;
+  logic [2:0]         ref_vc;
+  logic [15:0][127:0] ref_flits;
+  int                 ref_n;
+  ack_event_t         ref_events[$];
+  flit_t              fab_exp [8][$];
+  int                 bad_tail_lane;
+  int                 bad_tail_cycle;
+
+  // Arbiter
+  int          balance [8];
+
+  // Fabric sender
+  flit_t       fab_q[$];
+  int          fab_bal;
+  int          fab_cnt [8];
+  logic [15:0] fab_single_seen;
+  flit_t       eg_exp [8][$];
+
+  // Egress link partner
+  bit                 tx_in;
+  logic [15:0][127:0] tx_cur;
+  int                 tx_cycles [16];
+  int                 tx_n;
+  logic [2:0]         tx_vc;
+  logic [11:0]        tx_seq;
+  int                 txc_out [8];
+  logic [11:0]        seen_next;
+  logic [10:0]        fnum_next;
+  logic [10:0]        head_fnum [4096];
+  logic [15:0][127:0] rec_flit [4096];
+  logic [4:0]         rec_len [4096];
+  bit                 rec_valid [4096];
+  logic [11:0]        rx_exp;
+  bit                 rx_disc;
+  bit                 gap_ok;
+  logic [11:0]        oldest;
+  bit                 ack_pend;
+  logic [11:0]        ack_latest;
+  logic [11:0]        nack_q[$];
+  logic [11:0]        last_bus_seq;
+  bit                 bus_seq_valid;
+  logic [7:0]         nack_seen, drop_seen, bad_seen;
+  int                 txc_rr;
+
+  // Counters
+  int cnt_rx_pkts, cnt_rx_acked, cnt_rx_crc, cnt_rx_poisoned, cnt_rx_timeouts;
+  int cnt_fab_out, cnt_fab_pkts, cnt_fab_rise;
+  int cnt_tx_flits, cnt_tx_new, cnt_tx_replay, cnt_tx_starts, cnt_tx_nacks, cnt_tx_poisoned;
+  int lat_max;
+  logic [1:0] late_lanes;
+
+  task automatic reset_models();
+    rxp_list.delete();
+    rxp_sp = 0;
+    rxp_sf = 0;
+    pres_sp = 0;
+    pres_sf = 0;
+    rxp_replay = 0;
+    rxp_next_seq = 12'd0;
+    for (int v = 0; v < 8; v++) begin
+      rxp_credit[v] = 0;
+      balance[v] = 0;
+      fab_cnt[v] = 0;
+      txc_out[v] = 0;
+      fab_exp[v].delete();
+      eg_exp[v].delete();
+    end
+    rxp_gap = 0;
+    rxp_idle = 0;
+    ref_exp = 12'd0;
+    ref_disc = 0;
+    ref_in = 0;
+    ref_acc = 0;
+    ref_n = 0;
+    ref_events.delete();
+    bad_tail_lane = -1;
+    fab_bal = FAB_SLOTS;
+    // The port lost the start of a packet that the fabric had begun, so the fabric abandons it.
+    while (fab_q.size() > 0 && !fab_q[0].head)
+      void'(fab_q.pop_front());
+    tx_in = 0;
+    tx_n = 0;
+    seen_next = 12'd0;
+    fnum_next = 11'd0;
+    for (int s = 0; s < 4096; s++)
+      rec_valid[s] = 0;
+    rx_exp = 12'd0;
+    rx_disc = 0;
+    gap_ok = 0;
+    oldest = 12'd0;
+    ack_pend = 0;
+    nack_q.delete();
+    bus_seq_valid = 0;
+    cnt_rx_acked = 0;
+    cnt_rx_crc = 0;
+    cnt_rx_poisoned = 0;
+    cnt_tx_new = 0;
+    cnt_tx_starts = 0;
+  endtask
+
+  initial begin
+    errors = 0;
+    rng = 32'h9E3779B9;
+    core_p1 = 0;
+    core_p2 = 0;
+    half_p1 = 0;
+    half_p2 = 0;
+    quarter_p1 = 0;
+    quarter_p2 = 0;
+    core_low_age = 0;
+    half_low_age = 0;
+    quarter_low_age = 0;
+    phase_ok = 0;
+    qpos = 0;
+    arb_low_until = -1;
+    tx_quiet_at = -1;
+    last_half_reset_edge = -10;
+    txv_d1 = 0;
+    ready_rx_d1 = 0;
+    ready_tx_d1 = 0;
+    ready_fab_d1 = 0;
+    ready_arb_d1 = 0;
+    arb_out_d1 = '0;
+    prev_qedge = 0;
+    fab_q.delete();
+    fab_single_seen = 16'd0;
+    nack_seen = 8'd0;
+    drop_seen = 8'd0;
+    bad_seen = 8'd0;
+    txc_rr = 0;
+    last_bus_seq = 12'd0;
+    cnt_rx_pkts = 0;
+    cnt_rx_timeouts = 0;
+    cnt_fab_out = 0;
+    cnt_fab_pkts = 0;
+    cnt_fab_rise = 0;
+    cnt_tx_flits = 0;
+    cnt_tx_replay = 0;
+    cnt_tx_nacks = 0;
+    cnt_tx_poisoned = 0;
+    lat_max = 0;
+    late_lanes = 2'b00;
+    reset_models();
+    phy_rx_valid = '0;
+    phy_rx_data = '0;
+    phy_rx_head = '0;
+    phy_rx_tail = '0;
+    phy_tx_credit_valid = '0;
+    phy_tx_credit_vc = '0;
+    phy_tx_ack_valid = 1'b0;
+    phy_tx_ack_nack = 1'b0;
+    phy_tx_ack_seq = '0;
+    fab_in_valid = '0;
+    fab_in_data = '0;
+    fab_in_head = '0;
+    fab_in_tail = '0;
+    fab_in_poison = '0;
+    fab_in_vc = '0;
+    arb_grant_valid = 1'b0;
+    arb_grant_vc = '0;
+    arb_grant_count = '0;
+    stat = '0;
+  end
+
+  initial begin
+    @(posedge clk);
+    rng = 32'h9E3779B9 ^ (32'(port) * 32'h01000193) ^ 32'h5bd1e995;
+  end
+
+  function automatic packet_t make_rx_packet();
+    packet_t     p;
+    logic [31:0] crc;
+    int          r;
+    p = '0;
+    p.seq = rxp_next_seq;
+    p.vc = pick_vc(ctrl.rx_vcs);
+    p.len = 5'(pick_len(ctrl.rx_len_min, ctrl.rx_len_max));
+    r = rand_below(100);
+    if (r < int'(ctrl.rx_bad_pct))
+      p.kind = KIND_BAD;
+    else if (r < int'(ctrl.rx_bad_pct) + int'(ctrl.rx_poison_pct))
+      p.kind = KIND_POISON;
+    else if (r < int'(ctrl.rx_bad_pct) + int'(ctrl.rx_poison_pct) + int'(ctrl.rx_drop_pct))
+      p.kind = KIND_DROP;
+    else
+      p.kind = KIND_GOOD;
+    for (int i = 0; i < int'(p.len); i++)
+      p.flit[i] = rand128();
+    p.flit[0][15:0] = {1'b0, p.vc, p.seq};
+    crc = packet_crc(p.flit, int'(p.len));
+    p.flit[p.len - 1][127:96] = (p.kind == KIND_POISON) ? ~crc : crc;
+    rxp_next_seq = rxp_next_seq + 12'd1;
+    cnt_rx_pkts++;
+    return p;
+  endfunction
+
+  function automatic void make_fab_packet();
+    flit_t f;
+    logic [2:0] vc;
+    int len;
+    bit poison;
+    vc = pick_vc(ctrl.fab_vcs);
+    len = pick_len(ctrl.fab_len_min, ctrl.fab_len_max);
+    poison = rand_below(100) < int'(ctrl.fab_poison_pct);
+    for (int i = 0; i < len; i++) begin
+      f = '0;
+      f.data = rand128();
+      f.head = (i == 0);
+      f.tail = (i == len - 1);
+      f.poison = f.tail && poison;
+      f.vc = vc;
+      fab_q.push_back(f);
+    end
+  endfunction
+
+  // Receive check reference, one taken flit at a time
+  task automatic ref_take(input int lane, input logic [127:0] data, input logic head, input logic tail);
+    logic [11:0] seq;
+    logic [31:0] crc;
+    flit_t       fe;
+    if (head) begin
+      if (ref_in)
+        fail("testbench framing: head inside a packet on phy_rx_");
+      ref_in = 1;
+      ref_n = 0;
+      seq = data[11:0];
+      ref_seq = seq;
+      ref_vc = data[14:12];
+      if (bad_tail_lane >= 0) begin
+        if (bad_tail_lane == 0 && bad_tail_cycle == int'(cycle) && lane == 1)
+          late_lanes[0] = 1'b1;
+        if (bad_tail_lane == 1 && bad_tail_cycle + 1 == int'(cycle) && lane == 0)
+          late_lanes[1] = 1'b1;
+        bad_tail_lane = -1;
+      end
+      if (seq == ref_exp) begin
+        ref_acc = 1;
+        ref_disc = 0;
+        ref_exp = ref_exp + 12'd1;
+      end else begin
+        ref_acc = 0;
+        if (seq_before(seq, ref_exp))
+          ref_events.push_back('{nack: 1'b0, seq: ref_exp - 12'd1});
+        else if (!ref_disc) begin
+          ref_events.push_back('{nack: 1'b1, seq: ref_exp});
+          ref_disc = 1;
+        end
+      end
+    end
+    if (!ref_in) begin
+      fail("testbench framing: flit outside a packet on phy_rx_");
+      return;
+    end
+    ref_flits[ref_n] = data;
+    ref_n++;
+    if (ref_acc) begin
+      fe = '0;
+      fe.data = data;
+      fe.head = head;
+      fe.tail = tail;
+      fe.vc = ref_vc;
+      fe.cycle = cycle;
+      if (tail) begin
+        crc = packet_crc(ref_flits, ref_n);
+        if (data[127:96] == crc) begin
+          ref_events.push_back('{nack: 1'b0, seq: ref_seq});
+          cnt_rx_acked++;
+        end else if (data[127:96] == ~crc) begin
+          fe.poison = 1;
+          ref_events.push_back('{nack: 1'b0, seq: ref_seq});
+          cnt_rx_acked++;
+          cnt_rx_poisoned++;
+        end else begin
+          fe.poison = 1;
+          ref_events.push_back('{nack: 1'b1, seq: ref_seq});
+          ref_exp = ref_seq;
+          ref_disc = 1;
+          cnt_rx_crc++;
+          bad_tail_lane = lane;
+          bad_tail_cycle = cycle;
+        end
+      end
+      fab_exp[ref_vc].push_back(fe);
+    end
+    if (tail)
+      ref_in = 0;
+  endtask
+
+  // A complete packet from phy_tx_
+  task automatic tx_packet();
+    logic [31:0] crc;
+    logic [31:0] field;
+    bit          poisoned;
+    flit_t       e;
+    logic [10:0] last_f;
+    logic [9:0]  oldest_pair;
+    logic [127:0] mask;
+    string       what;
+
+    crc = packet_crc(tx_cur, tx_n);
+    field = tx_cur[tx_n - 1][127:96];
+    poisoned = 0;
+    if (field == ~crc)
+      poisoned = 1;
+    else if (field != crc)
+      fail($sformatf("phy_tx_ packet seq %0d VC %0d: CRC %08h, expected %08h", tx_seq, tx_vc, field, crc));
+
+    // replay starts are seen as a break in the sequence on the bus
+    if (bus_seq_valid && tx_seq != last_bus_seq + 12'd1)
+      cnt_tx_starts++;
+    last_bus_seq = tx_seq;
+    bus_seq_valid = 1;
+
+    if (tx_seq == seen_next) begin
+      if (((tx_seq - oldest) & 12'hFFF) >= 12'd128)
+        fail($sformatf("phy_tx_ packet seq %0d sent with %0d packets outstanding", tx_seq, (tx_seq - oldest) & 12'hFFF));
+      head_fnum[tx_seq] = fnum_next;
+      last_f = fnum_next + 11'(tx_n - 1);
+      oldest_pair = (oldest == tx_seq) ? fnum_next[10:1] : head_fnum[oldest][10:1];
+      if (((last_f[10:1] - oldest_pair) & 10'h3FF) >= 10'd512)
+        fail($sformatf("phy_tx_ flit %0d of seq %0d is %0d pairs ahead of the oldest unacknowledged pair", last_f, tx_seq, (last_f[10:1] - oldest_pair) & 10'h3FF));
+      fnum_next = fnum_next + 11'(tx_n);
+      for (int i = 0; i < tx_n; i++) begin
+        if (eg_exp[tx_vc].size() == 0) begin
+          fail($sformatf("phy_tx_ seq %0d flit %0d VC %0d: no fabric flit of that VC is waiting", tx_seq, i, tx_vc));
+          break;
+        end
+        e = eg_exp[tx_vc].pop_front();
+        mask = '1;
+        if (i == 0)
+          mask[15:0] = 16'd0;
+        if (i == tx_n - 1)
+          mask[127:96] = 32'd0;
+        what = "";
+        if (e.head != (i == 0) || e.tail != (i == tx_n - 1))
+          what = "packet boundary differs from the fabric's";
+        else if ((e.data & mask) != (tx_cur[i] & mask))
+          what = $sformatf("payload %h, fabric sent %h", tx_cur[i] & mask, e.data & mask);
+        else if (i == tx_n - 1 && e.poison != poisoned)
+          what = poisoned ? "poison mismatch: inverted CRC on a packet the fabric did not poison"
+                          : "poison mismatch: poisoned fabric packet sent with a good CRC";
+        else if (tx_cycles[i] < int'(e.cycle) + 4)
+          what = $sformatf("left %0d cycles after it was taken on fab_in_", tx_cycles[i] - int'(e.cycle));
+        if (what != "") begin
+          fail($sformatf("phy_tx_ seq %0d VC %0d flit %0d of %0d (cycle %0d): %s", tx_seq, tx_vc, i, tx_n, tx_cycles[i], what));
+          break;
+        end
+      end
+      rec_flit[tx_seq] = tx_cur;
+      rec_len[tx_seq] = 5'(tx_n);
+      rec_valid[tx_seq] = 1;
+      seen_next = seen_next + 12'd1;
+      cnt_tx_new++;
+      if (poisoned)
+        cnt_tx_poisoned++;
+    end else if (seq_before(tx_seq, seen_next)) begin
+      if (!rec_valid[tx_seq])
+        fail($sformatf("phy_tx_ replay of seq %0d, which was never sent", tx_seq));
+      else if (int'(rec_len[tx_seq]) != tx_n)
+        fail($sformatf("phy_tx_ replay of seq %0d has %0d flits, first sent with %0d", tx_seq, tx_n, rec_len[tx_seq]));
+      else begin
+        for (int i = 0; i < tx_n; i++) begin
+          if (rec_flit[tx_seq][i] != tx_cur[i]) begin
+            fail($sformatf("phy_tx_ replay of seq %0d flit %0d (cycle %0d): %h, first sent as %h", tx_seq, i, tx_cycles[i], tx_cur[i], rec_flit[tx_seq][i]));
+            break;
+          end
+        end
+      end
+      cnt_tx_replay++;
+    end else begin
+      fail($sformatf("phy_tx_ seq %0d skips ahead of the next new number %0d", tx_seq, seen_next));
+    end
+
+    // link partner receive rules
+    if (tx_seq == rx_exp) begin
+      if (drop_seen != ctrl.drop_req) begin
+        drop_seen = drop_seen + 8'd1;
+        gap_ok = 1;
+      end else if (bad_seen != ctrl.bad_req) begin
+        bad_seen = bad_seen + 8'd1;
+        rx_disc = 1;
+        ack_pend = 0;
+        if (!ctrl.drop_nack)
+          nack_q.push_back(tx_seq);
+      end else begin
+        rx_exp = rx_exp + 12'd1;
+        rx_disc = 0;
+        gap_ok = 0;
+        if (!ctrl.tx_drop_acks) begin
+          ack_pend = 1;
+          ack_latest = tx_seq;
+        end
+      end
+    end else if (seq_before(tx_seq, rx_exp)) begin
+      if (!ctrl.tx_drop_acks) begin
+        ack_pend = 1;
+        ack_latest = rx_exp - 12'd1;
+      end
+    end else if (!rx_disc) begin
+      if (gap_ok) begin
+        nack_q.push_back(rx_exp);
+        rx_disc = 1;
+        gap_ok = 0;
+        ack_pend = 0;
+      end else begin
+        fail($sformatf("phy_tx_ seq %0d arrived while the link partner expects %0d", tx_seq, rx_exp));
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin : step
+    bit          core_rst_now, core_quiet, q_rst_now, q_quiet, h_rst_now;
+    bit          qedge, hedge;
+    bit          taken;
+    logic [127:0] d;
+    logic [2:0]  v;
+    flit_t       e;
+    ack_event_t  ev;
+    bit          found;
+    int          lat;
+    int          sp, sf;
+    int          cr [8];
+    packet_t     p;
+    logic [1:0]  o_valid, o_head, o_tail, o_poison;
+    logic [255:0] o_data;
+    logic [5:0]  o_vc;
+    int          avail;
+    int          cnt [8];
+    int          lanes;
+    int          best, best_v, deficit;
+    int          pres_now [8];
+    logic [9:0]  arb_out;
+    bit          c_recent, h_recent, q_recent;
+
+    core_rst_now = !core_p1;
+    core_quiet = !core_p2;
+    q_rst_now = !quarter_p1;
+    q_quiet = !quarter_p2;
+    h_rst_now = !half_p1;
+    c_recent = core_low_age < 16;
+    h_recent = half_low_age < 16;
+    q_recent = quarter_low_age < 16;
+
+    // Quarter and half edges, known from quarter_phase once the core reset is over
+    if (!rst_core_pin || core_rst_now || core_quiet)
+      phase_ok = 0;
+    else if (quarter_phase)
+      phase_ok = 1;
+    qedge = phase_ok && quarter_phase;
+    qpos = qedge ? 0 : (qpos + 1) % 4;
+    hedge = phase_ok && (qpos == 0 || qpos == 2);
+
+    // Quiet outputs during resets
+    if (core_quiet) begin
+      if (phy_rx_ready || phy_tx_ready || fab_in_ready || arb_ready)
+        fail($sformatf("ready high during core reset (phy_rx %0d phy_tx %0d fab_in %0d arb %0d)", phy_rx_ready, phy_tx_ready, fab_in_ready, arb_ready));
+      if (|phy_rx_credit_valid || |fab_in_credit_valid)
+        fail("credit returned during core reset");
+      if (|fab_out_valid || |phy_tx_valid || phy_rx_ack_valid)
+        fail("flit or ack sent during core reset");
+    end
+    if (q_quiet) begin
+      if (phy_rx_ready)
+        fail("phy_rx_ready high during quarter reset");
+      if (|phy_rx_credit_valid)
+        fail("receive credit returned during quarter reset");
+    end
+    if (arb_low_until >= int'(cycle) && arb_ready)
+      fail("arb_ready still high one quarter edge after the quarter reset was sampled");
+    if (tx_quiet_at == int'(cycle) && |phy_tx_valid)
+      fail("phy_tx_ flit sent while the half domain is in reset");
+    if (hedge && h_rst_now) begin
+      if (last_half_reset_edge == int'(cycle) - 2 && (|phy_tx_valid || txv_d1))
+        fail("phy_tx_ flit sent while the half domain is in reset");
+      last_half_reset_edge = cycle;
+      tx_quiet_at = cycle + 1;
+    end
+    if (qedge && q_rst_now && !core_rst_now)
+      arb_low_until = cycle + 4;
+
+    // What each reset alone leaves running
+    if (q_recent && !c_recent && !h_recent) begin
+      if (ready_fab_d1 && !fab_in_ready)
+        fail("fab_in_ready fell during a quarter reset");
+      if (ready_tx_d1 && !phy_tx_ready)
+        fail("phy_tx_ready fell during a quarter reset");
+    end
+    if (h_recent && !c_recent && !q_recent) begin
+      if (ready_rx_d1 && !phy_rx_ready)
+        fail("phy_rx_ready fell during a half reset");
+      if (ready_arb_d1 && !arb_ready)
+        fail("arb_ready fell during a half reset");
+      if (ready_fab_d1 && !fab_in_ready)
+        fail("fab_in_ready fell during a half reset");
+    end
+
+    // arb_ outputs change only at quarter edges
+    arb_out = {arb_req_valid, arb_req_vc, arb_req_count, arb_ready};
+    if (phase_ok && !prev_qedge && arb_out != arb_out_d1 && !core_rst_now && !c_recent)
+      fail($sformatf("arb_ outputs changed between quarter edges (%h to %h)", arb_out_d1, arb_out));
+    if (!phy_rx_valid[0] && phy_rx_valid[1])
+      fail("testbench drove lane 1 without lane 0");
+
+    // Ingress: flits taken this cycle
+    taken = phy_rx_ready && phy_rx_valid[0];
+    if (taken) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (phy_rx_valid[lane]) begin
+          ref_take(lane, phy_rx_data[128*lane +: 128], phy_rx_head[lane], phy_rx_tail[lane]);
+          if (phy_rx_tail[lane]) begin
+            p = rxp_list[pres_idx[lane]];
+            p.used = 1;
+            rxp_list[pres_idx[lane]] = p;
+            rxp_gap = ctrl.rx_gap;
+          end
+        end
+      end
+      rxp_sp = pres_sp;
+      rxp_sf = pres_sf;
+    end
+
+    // Ingress: acks and nacks from the port
+    if (phy_rx_ack_valid && !core_quiet) begin
+      found = 0;
+      while (ref_events.size() > 0) begin
+        ev = ref_events.pop_front();
+        if (ev.nack == phy_rx_ack_nack && ev.seq == phy_rx_ack_seq) begin
+          found = 1;
+          break;
+        end
+        if (ev.nack) begin
+          fail($sformatf("phy_rx_ack_ sent %s %0d where nack %0d was due", ack_name(phy_rx_ack_nack), phy_rx_ack_seq, ev.seq));
+          found = 1;
+          break;
+        end
+      end
+      if (!found)
+        fail($sformatf("phy_rx_ack_ sent %s %0d, which no received packet called for", ack_name(phy_rx_ack_nack), phy_rx_ack_seq));
+      if (!ctrl.rx_ignore_acks) begin
+        while (rxp_list.size() > 0 && rxp_sp > 0 &&
+               (phy_rx_ack_nack ? seq_before(rxp_list[0].seq, phy_rx_ack_seq)
+                                : !seq_before(phy_rx_ack_seq, rxp_list[0].seq))) begin
+          void'(rxp_list.pop_front());
+          rxp_sp--;
+          rxp_idle = 0;
+        end
+        if (phy_rx_ack_nack) begin
+          if (rxp_list.size() == 0 || rxp_list[0].seq != phy_rx_ack_seq)
+            fail($sformatf("phy_rx_ack_ nack %0d names no outstanding packet", phy_rx_ack_seq));
+          else
+            rxp_replay = 1;
+          rxp_idle = 0;
+        end
+      end
+    end
+
+    // Ingress: credits from the port
+    if (|phy_rx_credit_valid && !phy_rx_ready)
+      fail("receive credit returned while phy_rx_ready is low");
+    if (!phy_rx_ready) begin
+      for (int k = 0; k < 8; k++)
+        rxp_credit[k] = 0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++)
+        if (phy_rx_credit_valid[lane])
+          rxp_credit[phy_rx_credit_vc[3*lane +: 3]]++;
+    end
+
+    // Partner replay timer
+    if (rxp_sp > 0 || rxp_sf > 0) begin
+      rxp_idle++;
+      if (rxp_idle > int'(ctrl.rx_timeout)) begin
+        if (!ctrl.rx_timeout_ok)
+          fail($sformatf("no ack or nack for %0d cycles with packet %0d outstanding", rxp_idle, rxp_list[0].seq));
+        rxp_replay = 1;
+        rxp_idle = 0;
+        cnt_rx_timeouts++;
+      end
+    end else begin
+      rxp_idle = 0;
+    end
+
+    // Fabric side of ingress
+    if (!fab_out_valid[0] && fab_out_valid[1])
+      fail("fab_out_ lane 1 valid without lane 0");
+    for (int lane = 0; lane < 2; lane++) begin
+      if (fab_out_valid[lane]) begin
+        v = fab_out_vc[3*lane +: 3];
+        cnt_fab_out++;
+        balance[v]--;
+        if (balance[v] < 0) begin
+          fail($sformatf("fab_out_ lane %0d VC %0d: flit beyond the fabric credits granted", lane, v));
+          balance[v] = 0;
+        end
+        if (fab_exp[v].size() == 0) begin
+          fail($sformatf("fab_out_ lane %0d VC %0d: unexpected flit %h head %0d tail %0d", lane, v, fab_out_data[128*lane +: 128], fab_out_head[lane], fab_out_tail[lane]));
+        end else begin
+          e = fab_exp[v].pop_front();
+          if (e.data != fab_out_data[128*lane +: 128] || e.head != fab_out_head[lane] || e.tail != fab_out_tail[lane] || e.poison != fab_out_poison[lane])
+            fail($sformatf("fab_out_ lane %0d VC %0d: got %h h%0d t%0d p%0d, expected %h h%0d t%0d p%0d (taken on phy_rx_ in cycle %0d)",
+                           lane, v, fab_out_data[128*lane +: 128], fab_out_head[lane], fab_out_tail[lane], fab_out_poison[lane],
+                           e.data, e.head, e.tail, e.poison, e.cycle));
+          lat = int'(cycle) - int'(e.cycle);
+          if (e.cycle >= ctrl.lat_from && e.cycle <= ctrl.lat_to && lat > lat_max)
+            lat_max = lat;
+        end
+      end
+    end
+
+    // Arbiter at quarter edges
+    if (core_rst_now) begin
+      for (int k = 0; k < 8; k++)
+        balance[k] = 0;
+      arb_grant_valid <= 1'b0;
+      arb_grant_vc <= 3'd0;
+      arb_grant_count <= 4'd0;
+    end else if (qedge) begin
+      if (!arb_ready) begin
+        for (int k = 0; k < 8; k++)
+          balance[k] = 0;
+      end else if (arb_grant_valid) begin
+        balance[arb_grant_vc] += int'(arb_grant_count);
+      end
+      if (arb_req_valid && (arb_req_count == 4'd0 || arb_req_count > 4'd8))
+        fail($sformatf("arb_req_count %0d outside 1 to 8", arb_req_count));
+      if (arb_ready && ctrl.arb_on && arb_req_valid && arb_req_count != 4'd0 && rand_below(100) < int'(ctrl.arb_rate_pct)) begin
+        arb_grant_valid <= 1'b1;
+        arb_grant_vc <= arb_req_vc;
+        arb_grant_count <= ctrl.arb_partial ? 4'(1 + rand_below(int'(arb_req_count))) : ((arb_req_count > 4'd8) ? 4'd8 : arb_req_count);
+      end else begin
+        arb_grant_valid <= 1'b0;
+        arb_grant_vc <= 3'd0;
+        arb_grant_count <= 4'd0;
+      end
+    end
+
+    // Fabric sender: credits back, then flits taken
+    if (|fab_in_credit_valid && !fab_in_ready)
+      fail("fab_in_ credit returned while fab_in_ready is low");
+    for (int lane = 0; lane < 2; lane++) begin
+      if (fab_in_credit_valid[lane]) begin
+        v = fab_in_credit_vc[3*lane +: 3];
+        if (fab_cnt[v] == 0)
+          fail($sformatf("fab_in_ credit for VC %0d with no flit of that VC outstanding", v));
+        else begin
+          fab_cnt[v]--;
+          fab_bal++;
+        end
+      end
+    end
+    if (fab_in_ready && !ready_fab_d1) begin
+      fab_bal = FAB_SLOTS;
+      for (int k = 0; k < 8; k++)
+        fab_cnt[k] = 0;
+      if (fab_in_valid[0])
+        cnt_fab_rise++;
+    end
+    if (fab_in_ready && fab_in_valid[0]) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (fab_in_valid[lane]) begin
+          e = fab_q.pop_front();
+          e.cycle = cycle;
+          eg_exp[e.vc].push_back(e);
+          fab_bal--;
+          fab_cnt[e.vc]++;
+          if (e.tail)
+            cnt_fab_pkts++;
+        end
+      end
+    end
+
+    // Egress link partner: flits on phy_tx_
+    for (int k = 0; k < 8; k++)
+      pres_now[k] = 0;
+    for (int lane = 0; lane < 2; lane++)
+      if (phy_tx_credit_valid[lane])
+        pres_now[phy_tx_credit_vc[3*lane +: 3]]++;
+    if (!phy_tx_valid[0] && phy_tx_valid[1])
+      fail("phy_tx_ lane 1 valid without lane 0");
+    for (int lane = 0; lane < 2; lane++) begin
+      if (phy_tx_valid[lane] && !core_quiet) begin
+        d = phy_tx_data[128*lane +: 128];
+        cnt_tx_flits++;
+        if (phy_tx_head[lane]) begin
+          if (tx_in)
+            fail($sformatf("phy_tx_ lane %0d: head of seq %0d inside packet %0d", lane, d[11:0], tx_seq));
+          tx_in = 1;
+          tx_n = 0;
+          tx_seq = d[11:0];
+          tx_vc = d[14:12];
+          if (d[15])
+            fail($sformatf("phy_tx_ head of seq %0d has bit 15 set", d[11:0]));
+        end else if (!tx_in) begin
+          fail($sformatf("phy_tx_ lane %0d: flit without a head", lane));
+          continue;
+        end
+        txc_out[tx_vc]--;
+        if (txc_out[tx_vc] - pres_now[tx_vc] < 0) begin
+          fail($sformatf("phy_tx_ lane %0d seq %0d VC %0d: flit without a transmit credit", lane, tx_seq, tx_vc));
+          txc_out[tx_vc] = pres_now[tx_vc];
+        end
+        if (tx_n == 16) begin
+          fail($sformatf("phy_tx_ packet seq %0d longer than 16 flits", tx_seq));
+          tx_in = 0;
+          continue;
+        end
+        tx_cur[tx_n] = d;
+        tx_cycles[tx_n] = cycle;
+        tx_n++;
+        if (phy_tx_tail[lane]) begin
+          tx_packet();
+          tx_in = 0;
+        end
+      end
+    end
+    if (!phy_tx_ready) begin
+      for (int k = 0; k < 8; k++)
+        txc_out[k] = 0;
+    end
+
+    // Link partner commands
+    if (nack_seen != ctrl.nack_req) begin
+      nack_seen = ctrl.nack_req;
+      if (oldest != seen_next) begin
+        nack_q.push_back(oldest);
+        rx_exp = oldest;
+        rx_disc = 1;
+        ack_pend = 0;
+      end
+    end
+
+    // Core reset: both ends of every link start again
+    if (core_rst_now)
+      reset_models();
+
+    // Next cycle: receive flits
+    o_valid = '0;
+    o_head = '0;
+    o_tail = '0;
+    o_data = '0;
+    if (rxp_gap > 0)
+      rxp_gap--;
+    if (!core_rst_now && !core_quiet && rst_core_pin) begin
+      if (rxp_sf == 0) begin
+        if (rxp_replay) begin
+          rxp_sp = 0;
+          rxp_replay = 0;
+        end
+        while (rxp_sp < rxp_list.size() && rxp_list[rxp_sp].kind == KIND_DROP && !rxp_list[rxp_sp].used) begin
+          p = rxp_list[rxp_sp];
+          p.used = 1;
+          rxp_list[rxp_sp] = p;
+          rxp_sp++;
+        end
+      end
+      sp = rxp_sp;
+      sf = rxp_sf;
+      for (int k = 0; k < 8; k++)
+        cr[k] = rxp_credit[k];
+      for (int lane = 0; lane < 2; lane++) begin
+        if (sf == 0) begin
+          if (lane == 1 && (rxp_replay || ctrl.rx_gap != 0))
+            break;
+          if (sp >= rxp_list.size() && ctrl.rx_on && rxp_list.size() < RX_WINDOW_PKTS)
+            rxp_list.push_back(make_rx_packet());
+          if (sp >= rxp_list.size())
+            break;
+          if (lane == 1 && rxp_list[sp].kind == KIND_DROP && !rxp_list[sp].used)
+            break;
+          if (rxp_gap > 0)
+            break;
+        end
+        p = rxp_list[sp];
+        if (cr[p.vc] == 0)
+          break;
+        cr[p.vc]--;
+        d = p.flit[sf];
+        if (sf == int'(p.len) - 1 && p.kind == KIND_BAD && !p.used)
+          d[96] = ~d[96];
+        o_valid[lane] = 1'b1;
+        o_head[lane] = (sf == 0);
+        o_tail[lane] = (sf == int'(p.len) - 1);
+        o_data[128*lane +: 128] = d;
+        pres_idx[lane] = sp;
+        sf++;
+        if (sf == int'(p.len)) begin
+          sp++;
+          sf = 0;
+        end
+      end
+      for (int k = 0; k < 8; k++)
+        rxp_credit[k] = cr[k];
+      pres_sp = sp;
+      pres_sf = sf;
+    end
+    phy_rx_valid <= o_valid;
+    phy_rx_head <= o_head;
+    phy_rx_tail <= o_tail;
+    phy_rx_data <= o_data;
+
+    // Next cycle: fabric flits
+    o_valid = '0;
+    o_head = '0;
+    o_tail = '0;
+    o_poison = '0;
+    o_vc = '0;
+    o_data = '0;
+    if (!core_rst_now && !core_quiet) begin
+      avail = fab_in_ready ? fab_bal : FAB_SLOTS;
+      for (int k = 0; k < 8; k++)
+        cnt[k] = fab_in_ready ? fab_cnt[k] : 0;
+      lanes = (rand_below(100) < int'(ctrl.fab_rate_pct)) ? 2 : 0;
+      for (int lane = 0; lane < lanes; lane++) begin
+        if (lane >= fab_q.size()) begin
+          if (ctrl.fab_on)
+            make_fab_packet();
+          else if (fab_single_seen != ctrl.fab_single_req) begin
+            fab_single_seen = fab_single_seen + 16'd1;
+            make_fab_packet();
+          end
+        end
+        if (lane >= fab_q.size())
+          break;
+        e = fab_q[lane];
+        if (avail == 0 || cnt[e.vc] >= FAB_VC_LIMIT)
+          break;
+        avail--;
+        cnt[e.vc]++;
+        d = e.data;
+        o_valid[lane] = 1'b1;
+        o_head[lane] = e.head;
+        o_tail[lane] = e.tail;
+        o_poison[lane] = e.poison;
+        o_vc[3*lane +: 3] = e.vc;
+        o_data[128*lane +: 128] = d;
+      end
+    end
+    fab_in_valid <= o_valid;
+    fab_in_head <= o_head;
+    fab_in_tail <= o_tail;
+    fab_in_poison <= o_poison;
+    fab_in_vc <= o_vc;
+    fab_in_data <= o_data;
+
+    // Next cycle: transmit credits, most needed VC first
+    o_valid = '0;
+    o_vc = '0;
+    if (phy_tx_ready && !core_rst_now) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        best = 0;
+        best_v = -1;
+        for (int i = 0; i < 8; i++) begin
+          v = 3'(txc_rr + i);
+          deficit = TX_CREDITS - txc_out[v];
+          if (!ctrl.tx_stop_vcs[v] && deficit > best) begin
+            best = deficit;
+            best_v = int'(v);
+          end
+        end
+        if (best_v < 0)
+          break;
+        txc_out[best_v]++;
+        o_valid[lane] = 1'b1;
+        o_vc[3*lane +: 3] = 3'(best_v);
+      end
+      txc_rr = (txc_rr + 1) % 8;
+    end
+    phy_tx_credit_valid <= o_valid;
+    phy_tx_credit_vc <= o_vc;
+
+    // Next cycle: ack or nack to the port
+    if (!core_rst_now && nack_q.size() > 0) begin
+      phy_tx_ack_valid <= 1'b1;
+      phy_tx_ack_nack <= 1'b1;
+      phy_tx_ack_seq <= nack_q[0];
+      if (seq_before(oldest, nack_q[0]))
+        oldest = nack_q[0];
+      void'(nack_q.pop_front());
+      cnt_tx_nacks++;
+    end else if (!core_rst_now && ack_pend && !ctrl.tx_hold_acks) begin
+      phy_tx_ack_valid <= 1'b1;
+      phy_tx_ack_nack <= 1'b0;
+      phy_tx_ack_seq <= ack_latest;
+      if (!seq_before(ack_latest, oldest))
+        oldest = ack_latest + 12'd1;
+      ack_pend = 0;
+    end else begin
+      phy_tx_ack_valid <= 1'b0;
+      phy_tx_ack_nack <= 1'b0;
+      phy_tx_ack_seq <= 12'd0;
+    end
+
+    // History
+    core_low_age = rst_core_pin ? core_low_age + 1 : 0;
+    half_low_age = rst_half_pin ? half_low_age + 1 : 0;
+    quarter_low_age = rst_quarter_pin ? quarter_low_age + 1 : 0;
+    if (core_low_age > 1000000) core_low_age = 1000000;
+    if (half_low_age > 1000000) half_low_age = 1000000;
+    if (quarter_low_age > 1000000) quarter_low_age = 1000000;
+    core_p2 = core_p1;
+    core_p1 = rst_core_pin;
+    half_p2 = half_p1;
+    half_p1 = rst_half_pin;
+    quarter_p2 = quarter_p1;
+    quarter_p1 = rst_quarter_pin;
+    txv_d1 = |phy_tx_valid;
+    ready_rx_d1 = phy_rx_ready;
+    ready_tx_d1 = phy_tx_ready;
+    ready_fab_d1 = fab_in_ready;
+    ready_arb_d1 = arb_ready;
+    arb_out_d1 = arb_out;
+    prev_qedge = qedge;
+
+    // Status
+    stat.errors <= errors;
+    stat.rx_busy <= {ref_disc, fab_exp_pending(), rxp_list.size() != 0};
+    stat.tx_busy <= {tx_in, rx_disc, oldest != seen_next, eg_exp_pending(), fab_q.size() != 0};
+    stat.rx_pkts <= cnt_rx_pkts;
+    stat.rx_acked <= cnt_rx_acked;
+    stat.rx_crc_errors <= cnt_rx_crc;
+    stat.rx_poisoned <= cnt_rx_poisoned;
+    stat.rx_timeouts <= cnt_rx_timeouts;
+    stat.fab_out_flits <= cnt_fab_out;
+    stat.fab_taken_pkts <= cnt_fab_pkts;
+    stat.fab_rise_xfers <= cnt_fab_rise;
+    stat.tx_flits <= cnt_tx_flits;
+    stat.tx_new_pkts <= cnt_tx_new;
+    stat.tx_replay_pkts <= cnt_tx_replay;
+    stat.tx_replay_starts <= cnt_tx_starts;
+    stat.tx_nacks <= cnt_tx_nacks;
+    stat.tx_poisoned <= cnt_tx_poisoned;
+    stat.tx_outstanding <= (oldest == seen_next) ? 32'd0 : 32'((fnum_next - head_fnum[oldest]) & 11'h7FF);
+    stat.lat_max <= 16'(lat_max);
+    stat.late_lanes <= late_lanes;
+  end
+
+  function automatic bit fab_exp_pending();
+    for (int k = 0; k < 8; k++)
+      if (fab_exp[k].size() != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit eg_exp_pending();
+    for (int k = 0; k < 8; k++)
+      if (eg_exp[k].size() != 0)
+        return 1;
+    return 0;
+  endfunction
+
+endmodule
+
+
+module lanai_slr_tb;
+  import lanai_tb_pkg::*;
+
+  // Clocks
+  logic clk_core;
+  logic clk_ring;
+  real  period_ns;
+  real  high_ns;
+
+  initial begin
+    clk_core = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk_core = 1'b1;
+      #(high_ns) clk_core = 1'b0;
+    end
+  end
+
+  // The ring clock is asynchronous, so it starts at an odd offset from core.
+  initial begin
+    clk_ring = 1'b0;
+    #1.237;
+    forever #2.5 clk_ring = ~clk_ring;
+  end
+
+  // Design
+  logic          rst_core_n;
+  logic          rst_half_n;
+  logic          rst_quarter_n;
+  logic          rst_ring_n;
+  wire           quarter_phase;
+  logic          ring_in_valid;
+  logic [15:0]   ring_in_data;
+  wire           ring_out_valid;
+  wire  [15:0]   ring_out_data;
+  wire  [15:0]   phy_rx_valid;
+  wire  [2047:0] phy_rx_data;
+  wire  [15:0]   phy_rx_head;
+  wire  [15:0]   phy_rx_tail;
+  wire  [7:0]    phy_rx_ready;
+  wire  [15:0]   phy_rx_credit_valid;
+  wire  [47:0]   phy_rx_credit_vc;
+  wire  [7:0]    phy_rx_ack_valid;
+  wire  [7:0]    phy_rx_ack_nack;
+  wire  [95:0]   phy_rx_ack_seq;
+  wire  [15:0]   phy_tx_valid;
+  wire  [2047:0] phy_tx_data;
+  wire  [15:0]   phy_tx_head;
+  wire  [15:0]   phy_tx_tail;
+  wire  [7:0]    phy_tx_ready;
+  wire  [15:0]   phy_tx_credit_valid;
+  wire  [47:0]   phy_tx_credit_vc;
+  wire  [7:0]    phy_tx_ack_valid;
+  wire  [7:0]    phy_tx_ack_nack;
+  wire  [95:0]   phy_tx_ack_seq;
+  wire  [15:0]   fab_out_valid;
+  wire  [2047:0] fab_out_data;
+  wire  [15:0]   fab_out_head;
+  wire  [15:0]   fab_out_tail;
+  wire  [15:0]   fab_out_poison;
+  wire  [47:0]   fab_out_vc;
+  wire  [15:0]   fab_in_valid;
+  wire  [2047:0] fab_in_data;
+  wire  [15:0]   fab_in_head;
+  wire  [15:0]   fab_in_tail;
+  wire  [15:0]   fab_in_poison;
+  wire  [47:0]   fab_in_vc;
+  wire  [7:0]    fab_in_ready;
+  wire  [15:0]   fab_in_credit_valid;
+  wire  [47:0]   fab_in_credit_vc;
+  wire  [7:0]    arb_req_valid;
+  wire  [23:0]   arb_req_vc;
+  wire  [31:0]   arb_req_count;
+  wire  [7:0]    arb_ready;
+  wire  [7:0]    arb_grant_valid;
+  wire  [23:0]   arb_grant_vc;
+  wire  [31:0]   arb_grant_count;
+  logic          test_mode;
+  logic          scan_en;
+  logic [31:0]   scan_in;
+  wire  [31:0]   scan_out;
+
+  lanai_slr dut (
+    .clk_core            (clk_core),
+    .clk_ring            (clk_ring),
+    .rst_core_n          (rst_core_n),
+    .rst_half_n          (rst_half_n),
+    .rst_quarter_n       (rst_quarter_n),
+    .rst_ring_n          (rst_ring_n),
+    .quarter_phase       (quarter_phase),
+    .ring_in_valid       (ring_in_valid),
+    .ring_in_data        (ring_in_data),
+    .ring_out_valid      (ring_out_valid),
+    .ring_out_data       (ring_out_data),
+    .phy_rx_valid        (phy_rx_valid),
+    .phy_rx_data         (phy_rx_data),
+    .phy_rx_head         (phy_rx_head),
+    .phy_rx_tail         (phy_rx_tail),
+    .phy_rx_ready        (phy_rx_ready),
+    .phy_rx_credit_valid (phy_rx_credit_valid),
+    .phy_rx_credit_vc    (phy_rx_credit_vc),
+    .phy_rx_ack_valid    (phy_rx_ack_valid),
+    .phy_rx_ack_nack     (phy_rx_ack_nack),
+    .phy_rx_ack_seq      (phy_rx_ack_seq),
+    .phy_tx_valid        (phy_tx_valid),
+    .phy_tx_data         (phy_tx_data),
+    .phy_tx_head         (phy_tx_head),
+    .phy_tx_tail         (phy_tx_tail),
+    .phy_tx_ready        (phy_tx_ready),
+    .phy_tx_credit_valid (phy_tx_credit_valid),
+    .phy_tx_credit_vc    (phy_tx_credit_vc),
+    .phy_tx_ack_valid    (phy_tx_ack_valid),
+    .phy_tx_ack_nack     (phy_tx_ack_nack),
+    .phy_tx_ack_seq      (phy_tx_ack_seq),
+    .fab_out_valid       (fab_out_valid),
+    .fab_out_data        (fab_out_data),
+    .fab_out_head        (fab_out_head),
+    .fab_out_tail        (fab_out_tail),
+    .fab_out_poison      (fab_out_poison),
+    .fab_out_vc          (fab_out_vc),
+    .fab_in_valid        (fab_in_valid),
+    .fab_in_data         (fab_in_data),
+    .fab_in_head         (fab_in_head),
+    .fab_in_tail         (fab_in_tail),
+    .fab_in_poison       (fab_in_poison),
+    .fab_in_vc           (fab_in_vc),
+    .fab_in_ready        (fab_in_ready),
+    .fab_in_credit_valid (fab_in_credit_valid),
+    .fab_in_credit_vc    (fab_in_credit_vc),
+    .arb_req_valid       (arb_req_valid),
+    .arb_req_vc          (arb_req_vc),
+    .arb_req_count       (arb_req_count),
+    .arb_ready           (arb_ready),
+    .arb_grant_valid     (arb_grant_valid),
+    .arb_grant_vc        (arb_grant_vc),
+    .arb_grant_count     (arb_grant_count),
+    .test_mode           (test_mode),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // Port models
+  logic [31:0]  cycle;
+  link_ctrl_t   ctrl [8];
+  link_status_t stat [8];
+
+  for (genvar k = 0; k < 8; k++) begin : g_port
+    lanai_link_model link (
+      .clk                 (clk_core),
+      .port                (3'(k)),
+      .cycle               (cycle),
+      .rst_core_pin        (rst_core_n),
+      .rst_half_pin        (rst_half_n),
+      .rst_quarter_pin     (rst_quarter_n),
+      .quarter_phase       (quarter_phase),
+      .ctrl                (ctrl[k]),
+      .stat                (stat[k]),
+      .phy_rx_valid        (phy_rx_valid[2*k +: 2]),
+      .phy_rx_data         (phy_rx_data[256*k +: 256]),
+      .phy_rx_head         (phy_rx_head[2*k +: 2]),
+      .phy_rx_tail         (phy_rx_tail[2*k +: 2]),
+      .phy_rx_ready        (phy_rx_ready[k]),
+      .phy_rx_credit_valid (phy_rx_credit_valid[2*k +: 2]),
+      .phy_rx_credit_vc    (phy_rx_credit_vc[6*k +: 6]),
+      .phy_rx_ack_valid    (phy_rx_ack_valid[k]),
+      .phy_rx_ack_nack     (phy_rx_ack_nack[k]),
+      .phy_rx_ack_seq      (phy_rx_ack_seq[12*k +: 12]),
+      .phy_tx_valid        (phy_tx_valid[2*k +: 2]),
+      .phy_tx_data         (phy_tx_data[256*k +: 256]),
+      .phy_tx_head         (phy_tx_head[2*k +: 2]),
+      .phy_tx_tail         (phy_tx_tail[2*k +: 2]),
+      .phy_tx_ready        (phy_tx_ready[k]),
+      .phy_tx_credit_valid (phy_tx_credit_valid[2*k +: 2]),
+      .phy_tx_credit_vc    (phy_tx_credit_vc[6*k +: 6]),
+      .phy_tx_ack_valid    (phy_tx_ack_valid[k]),
+      .phy_tx_ack_nack     (phy_tx_ack_nack[k]),
+      .phy_tx_ack_seq      (phy_tx_ack_seq[12*k +: 12]),
+      .fab_out_valid       (fab_out_valid[2*k +: 2]),
+      .fab_out_data        (fab_out_data[256*k +: 256]),
+      .fab_out_head        (fab_out_head[2*k +: 2]),
+      .fab_out_tail        (fab_out_tail[2*k +: 2]),
+      .fab_out_poison      (fab_out_poison[2*k +: 2]),
+      .fab_out_vc          (fab_out_vc[6*k +: 6]),
+      .fab_in_valid        (fab_in_valid[2*k +: 2]),
+      .fab_in_data         (fab_in_data[256*k +: 256]),
+      .fab_in_head         (fab_in_head[2*k +: 2]),
+      .fab_in_tail         (fab_in_tail[2*k +: 2]),
+      .fab_in_poison       (fab_in_poison[2*k +: 2]),
+      .fab_in_vc           (fab_in_vc[6*k +: 6]),
+      .fab_in_ready        (fab_in_ready[k]),
+      .fab_in_credit_valid (fab_in_credit_valid[2*k +: 2]),
+      .fab_in_credit_vc    (fab_in_credit_vc[6*k +: 6]),
+      .arb_req_valid       (arb_req_valid[k]),
+      .arb_req_vc          (arb_req_vc[3*k +: 3]),
+      .arb_req_count       (arb_req_count[4*k +: 4]),
+      .arb_ready           (arb_ready[k]),
+      .arb_grant_valid     (arb_grant_valid[k]),
+      .arb_grant_vc        (arb_grant_vc[3*k +: 3]),
+      .arb_grant_count     (arb_grant_count[4*k +: 4])
+    );
+  end
+
+  string run_name;
+  bit    keep_going;
+  int    errors;
+  int    max_cycles;
+
+  task automatic fail(input string msg);
+    errors++;
+    $display("BENCH FAIL %s cycle %0d: %s", run_name, cycle, msg);
+    if (!keep_going || errors > 20)
+      $finish;
+  endtask
+
+  // Cycle count and divider phase
+  logic core_d1;
+  int   release_cycle;
+  int   first_quarter;
+
+  initial begin
+    cycle = 32'd0;
+    core_d1 = 1'b0;
+    release_cycle = -1;
+    first_quarter = -1;
+  end
+
+  always @(posedge clk_core) begin : phase_check
+    if (!rst_core_n) begin
+      release_cycle = -1;
+      first_quarter = -1;
+    end else if (!core_d1) begin
+      release_cycle = cycle;
+    end
+    if (release_cycle >= 0 && int'(cycle) > release_cycle) begin
+      if (first_quarter < 0) begin
+        if (quarter_phase) begin
+          first_quarter = cycle;
+          if (int'(cycle) != release_cycle + 4)
+            fail($sformatf("first quarter_phase %0d cycles after the core reset release, expected 4", int'(cycle) - release_cycle));
+        end else if (int'(cycle) > release_cycle + 4) begin
+          fail("quarter_phase did not rise after the core reset");
+          first_quarter = cycle;
+        end
+      end else if (quarter_phase != ((int'(cycle) - first_quarter) % 4 == 0)) begin
+        fail($sformatf("quarter_phase %0d, %0d cycles after the first quarter edge", quarter_phase, int'(cycle) - first_quarter));
+      end
+    end
+    core_d1 <= rst_core_n;
+    cycle <= cycle + 32'd1;
+    if (int'(cycle) >= max_cycles) begin
+      $display("BENCH FAIL %s: watchdog at cycle %0d", run_name, cycle);
+      $finish;
+    end
+  end
+
+  // Register ring master
+  bit          ring_pending;
+  bit          ring_done;
+  bit          ring_sent;
+  bit          ring_abort;
+  int          ring_words;
+  logic [15:0] ring_word0;
+  logic [15:0] ring_word1;
+
+  initial begin
+    ring_pending = 0;
+    ring_done = 0;
+    ring_sent = 0;
+    ring_abort = 0;
+    ring_words = 0;
+    ring_word0 = '0;
+    ring_word1 = '0;
+  end
+
+  always @(posedge clk_ring) begin : ring_monitor
+    if (!rst_ring_n) begin
+      ring_words = 0;
+    end else if (ring_out_valid) begin
+      if (!ring_pending)
+        fail($sformatf("ring answer word %h without a pending access", ring_out_data));
+      else if (ring_words == 0) begin
+        ring_word0 = ring_out_data;
+        ring_words = 1;
+      end else begin
+        ring_word1 = ring_out_data;
+        ring_words = 2;
+        ring_done = 1;
+        ring_pending = 0;
+      end
+    end else if (ring_words == 1) begin
+      fail("ring answer words not on consecutive ring cycles");
+      ring_words = 0;
+    end
+  end
+
+  task automatic ring_access(input bit write, input int port, input logic [7:0] addr, input logic [15:0] wdata,
+                             output logic [1:0] code, output logic [15:0] rdata, output bit answered);
+    int waited;
+    @(negedge clk_ring);
+    ring_done = 0;
+    ring_sent = 0;
+    ring_words = 0;
+    ring_pending = 1;
+    ring_in_valid = 1'b1;
+    ring_in_data = {write, 3'(port), 4'd0, addr};
+    @(negedge clk_ring);
+    ring_in_data = wdata;
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'd0;
+    ring_sent = 1;
+    waited = 0;
+    answered = 0;
+    code = 2'd0;
+    rdata = 16'd0;
+    while (!ring_done && !ring_abort && waited < 400) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    if (ring_done) begin
+      answered = 1;
+      code = ring_word0[15:14];
+      rdata = ring_word1;
+      if (ring_word0[7:0] != addr)
+        fail($sformatf("ring answer echoes address %02h for an access to %02h", ring_word0[7:0], addr));
+      if ((write || code != 2'd0) && rdata != 16'd0)
+        fail($sformatf("ring answer to a %s with status %0d carries data %04h", rw_name(write), code, rdata));
+      if (code == 2'd3)
+        fail("ring answer with status 3");
+    end else if (!ring_abort) begin
+      fail($sformatf("ring %s of port %0d address %02h not answered in 400 ring cycles", rw_name(write), port, addr));
+      ring_pending = 0;
+    end
+  endtask
+
+  // An access that must complete with status 0
+  task automatic reg_write(input int port, input logic [7:0] addr, input logic [15:0] value);
+    logic [1:0]  code;
+    logic [15:0] rdata;
+    bit          answered;
+    ring_access(1'b1, port, addr, value, code, rdata, answered);
+    if (answered && code != 2'd0)
+      fail($sformatf("ring write of port %0d address %02h: status %0d", port, addr, code));
+  endtask
+
+  task automatic reg_read(input int port, input logic [7:0] addr, output logic [15:0] value);
+    logic [1:0]  code;
+    bit          answered;
+    ring_access(1'b0, port, addr, 16'd0, code, value, answered);
+    if (answered && code != 2'd0)
+      fail($sformatf("ring read of port %0d address %02h: status %0d", port, addr, code));
+  endtask
+
+  task automatic reg_expect(input int port, input logic [7:0] addr, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    reg_read(port, addr, value);
+    if (value != expected)
+      fail($sformatf("port %0d %s (%02h) reads %04h, expected %04h", port, what, addr, value, expected));
+  endtask
+
+  // First access after a reset: the ring side may still see the reset through its synchronizer
+  task automatic reg_read_after_reset(input int port, input logic [7:0] addr, output logic [15:0] value);
+    logic [1:0] code;
+    bit         answered;
+    int         tries;
+    tries = 0;
+    forever begin
+      ring_access(1'b0, port, addr, 16'd0, code, value, answered);
+      if (!answered || code == 2'd0)
+        break;
+      tries++;
+      if (code != 2'd1 || tries > 2) begin
+        fail($sformatf("ring read of port %0d address %02h after a reset: status %0d", port, addr, code));
+        break;
+      end
+    end
+  endtask
+
+  // Registers
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_REPLAY_TIMEOUT = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_RX_PACKETS = 8'h03;
+  localparam logic [7:0] REG_RX_CRC_ERRORS = 8'h04;
+  localparam logic [7:0] REG_RX_POISONED = 8'h05;
+  localparam logic [7:0] REG_TX_PACKETS = 8'h06;
+  localparam logic [7:0] REG_REPLAYS = 8'h07;
+  localparam logic [7:0] REG_TIMEOUTS = 8'h08;
+  localparam logic [7:0] REG_SCRATCH = 8'h09;
+  localparam logic [7:0] REG_BUFFER_FLITS = 8'h0A;
+
+  // Test helpers
+  task automatic step(input int n);
+    repeat (n) @(posedge clk_core);
+    @(negedge clk_core);
+  endtask
+
+  function automatic link_ctrl_t ctrl_default();
+    link_ctrl_t c;
+    c = '0;
+    c.rx_vcs = 8'hFF;
+    c.rx_len_min = 5'd1;
+    c.rx_len_max = 5'd16;
+    c.rx_timeout = 16'd1500;
+    c.fab_vcs = 8'hFF;
+    c.fab_len_min = 5'd1;
+    c.fab_len_max = 5'd16;
+    c.fab_rate_pct = 8'd100;
+    c.arb_on = 1'b1;
+    c.arb_rate_pct = 8'd100;
+    return c;
+  endfunction
+
+  task automatic traffic(input bit rx, input bit fab);
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_on = rx;
+      ctrl[k].fab_on = fab;
+    end
+  endtask
+
+  function automatic bit all_idle();
+    for (int k = 0; k < 8; k++)
+      if (stat[k].rx_busy != 0 || stat[k].tx_busy != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit tx_idle();
+    for (int k = 0; k < 8; k++)
+      if (stat[k].tx_busy != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_tx_idle(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!tx_idle() && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    if (!tx_idle())
+      for (int k = 0; k < 8; k++)
+        if (stat[k].tx_busy != 0)
+          fail($sformatf("%s: port %0d egress not done after %0d cycles (busy %b, %0d flits unacknowledged)", what, k, limit, stat[k].tx_busy, stat[k].tx_outstanding));
+  endtask
+
+  // Stop new traffic and wait until every packet in both directions is delivered and acknowledged
+  task automatic drain(input int limit);
+    int waited;
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_on = 0;
+      ctrl[k].fab_on = 0;
+      ctrl[k].rx_ignore_acks = 0;
+      ctrl[k].tx_hold_acks = 0;
+      ctrl[k].tx_drop_acks = 0;
+      ctrl[k].tx_stop_vcs = 8'd0;
+      ctrl[k].arb_on = 1;
+      ctrl[k].arb_rate_pct = 8'd100;
+      ctrl[k].fab_rate_pct = 8'd100;
+    end
+    waited = 0;
+    while (!all_idle() && waited < limit) begin
+      step(1);
+      waited++;
+    end
+    for (int k = 0; k < 8; k++)
+      if (stat[k].rx_busy != 0 || stat[k].tx_busy != 0)
+        fail($sformatf("traffic of port %0d not drained after %0d cycles (ingress busy %b, egress busy %b)", k, limit, stat[k].rx_busy, stat[k].tx_busy));
+    step(40);
+  endtask
+
+  task automatic align_quarter(input int phase);
+    @(posedge clk_core);
+    while (!quarter_phase)
+      @(posedge clk_core);
+    repeat (phase) @(posedge clk_core);
+    @(negedge clk_core);
+  endtask
+
+  // Reset pulses, held for exactly the given number of core edges
+  task automatic pulse_core(input int cycles);
+    rst_core_n = 1'b0;
+    step(cycles);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_half(input int cycles);
+    rst_half_n = 1'b0;
+    step(cycles);
+    rst_half_n = 1'b1;
+  endtask
+
+  task automatic pulse_quarter(input int cycles);
+    rst_quarter_n = 1'b0;
+    step(cycles);
+    rst_quarter_n = 1'b1;
+  endtask
+
+  task automatic pulse_ring(input int cycles);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    ring_abort = 1;
+    repeat (cycles) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    ring_pending = 0;
+    ring_abort = 0;
+  endtask
+
+  function automatic real flits_per_cycle(int flits, int cycles);
+    return real'(flits) / real'(cycles);
+  endfunction
+
+  // Runs
+  task automatic test_workload(input bit one_vc);
+    int   rx0 [8];
+    int   tx0 [8];
+    int   start;
+    int   window;
+    real  rx_rate, tx_rate, r;
+    int   lat;
+    for (int k = 0; k < 8; k++) begin
+      if (one_vc) begin
+        ctrl[k].rx_vcs = 8'(1 << k);
+        ctrl[k].fab_vcs = 8'(1 << ((k + 3) % 8));
+      end
+      ctrl[k].rx_len_min = 5'd1;
+      ctrl[k].rx_len_max = 5'd4;
+      ctrl[k].rx_gap = 8'd40;
+      ctrl[k].fab_rate_pct = 8'd5;
+    end
+    step(100);
+
+    // Single packets: ingress latency without contention
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].lat_from = cycle;
+      ctrl[k].lat_to = cycle + 400;
+    end
+    traffic(1, 1);
+    step(400);
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_gap = 8'd0;
+      ctrl[k].rx_len_max = 5'd16;
+      ctrl[k].fab_rate_pct = 8'd100;
+    end
+
+    // Sustained traffic in both directions
+    step(400);
+    window = 1000;
+    for (int k = 0; k < 8; k++) begin
+      rx0[k] = stat[k].fab_out_flits;
+      tx0[k] = stat[k].tx_flits;
+    end
+    start = cycle;
+    step(window);
+    rx_rate = 100.0;
+    tx_rate = 100.0;
+    lat = 0;
+    for (int k = 0; k < 8; k++) begin
+      r = flits_per_cycle(int'(stat[k].fab_out_flits) - rx0[k], int'(cycle) - start);
+      $display("port %0d: ingress %0.4f egress %0.4f flits per cycle, ingress latency %0d", k, r,
+               flits_per_cycle(int'(stat[k].tx_flits) - tx0[k], int'(cycle) - start), stat[k].lat_max);
+      if (r < rx_rate)
+        rx_rate = r;
+      r = flits_per_cycle(int'(stat[k].tx_flits) - tx0[k], int'(cycle) - start);
+      if (r < tx_rate)
+        tx_rate = r;
+      if (int'(stat[k].lat_max) > lat)
+        lat = stat[k].lat_max;
+    end
+    $display("FIGURE ingress_flits_per_cycle %0.6f", rx_rate);
+    $display("FIGURE egress_flits_per_cycle %0.6f", tx_rate);
+    $display("FIGURE ingress_latency_cycles %0d", lat);
+    if (rx_rate < 2.0)
+      fail($sformatf("ingress sustains %0.4f flits per cycle, below 2", rx_rate));
+    if (tx_rate < 2.0)
+      fail($sformatf("egress sustains %0.4f flits per cycle, below 2", tx_rate));
+    if (lat == 0)
+      fail("no ingress latency was measured");
+    if (lat > 8)
+      fail($sformatf("ingress latency %0d cycles, above 8", lat));
+    drain(1500);
+  endtask
+
+  task automatic test_crc_late();
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_len_min = 5'd1;
+      ctrl[k].rx_len_max = 5'd5;
+      ctrl[k].rx_bad_pct = 8'd12;
+      ctrl[k].fab_rate_pct = 8'd30;
+    end
+    traffic(1, 1);
+    step(1500);
+    drain(1500);
+    for (int k = 0; k < 8; k++) begin
+      if (stat[k].rx_crc_errors == 0)
+        fail($sformatf("port %0d received no packet with a bad CRC", k));
+      if (stat[k].late_lanes != 2'b11)
+        fail($sformatf("port %0d: a bad tail followed at once by the next head was seen in lanes %b only (bit per tail lane)", k, stat[k].late_lanes));
+    end
+  endtask
+
+  task automatic test_replay_window();
+    int outstanding;
+    int waited;
+    int replayed0 [8];
+    int starts0 [8];
+    int pkts;
+    logic [15:0] value;
+
+    // The timer would replay while acks are held, so it is stopped.
+    for (int k = 0; k < 8; k++)
+      reg_write(k, REG_REPLAY_TIMEOUT, 16'd0);
+
+    // One VC, so the port sends packets in fabric order. A three-flit packet puts the oldest
+    // unacknowledged flit (number 3) in the second half of pair 1. The window then ends at flit
+    // 1025: 63 packets of 16 flits and one of 15 fill it exactly.
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].fab_vcs = 8'(1 << k);
+      ctrl[k].fab_len_min = 5'd3;
+      ctrl[k].fab_len_max = 5'd3;
+      ctrl[k].fab_single_req = ctrl[k].fab_single_req + 16'd1;
+    end
+    wait_tx_idle(300, "first packet");
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].tx_hold_acks = 1;
+      ctrl[k].fab_len_min = 5'd16;
+      ctrl[k].fab_len_max = 5'd16;
+      ctrl[k].fab_single_req = ctrl[k].fab_single_req + 16'd63;
+    end
+    waited = 0;
+    while (waited < 900) begin
+      pkts = 0;
+      for (int k = 0; k < 8; k++)
+        if (stat[k].fab_taken_pkts >= 64)
+          pkts++;
+      if (pkts == 8)
+        break;
+      step(1);
+      waited++;
+    end
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].fab_len_min = 5'd15;
+      ctrl[k].fab_len_max = 5'd15;
+      ctrl[k].fab_single_req = ctrl[k].fab_single_req + 16'd1;
+    end
+    step(20);
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].fab_len_min = 5'd16;
+      ctrl[k].fab_len_max = 5'd16;
+      ctrl[k].fab_on = 1;
+    end
+    waited = 0;
+    while (waited < 900) begin
+      outstanding = 0;
+      for (int k = 0; k < 8; k++)
+        if (stat[k].tx_outstanding >= 1023)
+          outstanding++;
+      if (outstanding == 8)
+        break;
+      step(1);
+      waited++;
+    end
+    step(60);
+    for (int k = 0; k < 8; k++)
+      if (stat[k].tx_outstanding != 1023)
+        fail($sformatf("port %0d holds %0d unacknowledged flits, expected the full window of 1023 from flit 3", k, stat[k].tx_outstanding));
+    reg_read(0, REG_STATUS, value);
+    if (!value[1])
+      fail($sformatf("port 0 STATUS %04h does not show the window full", value));
+    if (value[0])
+      fail($sformatf("port 0 STATUS %04h shows a replay running before the nack", value));
+
+    // Nack the oldest packet and check the replay flit by flit
+    for (int k = 0; k < 8; k++) begin
+      replayed0[k] = stat[k].tx_replay_pkts;
+      starts0[k] = stat[k].tx_replay_starts;
+      ctrl[k].nack_req = ctrl[k].nack_req + 8'd1;
+    end
+    step(2);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].tx_hold_acks = 0;
+    step(700);
+    for (int k = 0; k < 8; k++) begin
+      if (int'(stat[k].tx_replay_pkts) - replayed0[k] != 64)
+        fail($sformatf("port %0d replayed %0d packets, expected the 64 outstanding", k, int'(stat[k].tx_replay_pkts) - replayed0[k]));
+      if (int'(stat[k].tx_replay_starts) - starts0[k] != 1)
+        fail($sformatf("port %0d started %0d replays, expected 1", k, int'(stat[k].tx_replay_starts) - starts0[k]));
+    end
+    drain(1500);
+  endtask
+
+  task automatic test_poison();
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_poison_pct = 8'd25;
+      ctrl[k].fab_poison_pct = 8'd25;
+      ctrl[k].rx_len_max = 5'd8;
+      ctrl[k].fab_len_max = 5'd8;
+    end
+    traffic(1, 1);
+    step(1200);
+    drain(1500);
+    for (int k = 0; k < 8; k++) begin
+      if (stat[k].rx_poisoned == 0)
+        fail($sformatf("port %0d received no poisoned packet", k));
+      if (stat[k].tx_poisoned == 0)
+        fail($sformatf("port %0d sent no poisoned packet", k));
+    end
+  endtask
+
+  task automatic test_credits();
+    int new0 [8];
+    traffic(1, 1);
+    step(300);
+
+    // No transmit credits for VC 2
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].tx_stop_vcs = 8'h04;
+      new0[k] = stat[k].tx_new_pkts;
+    end
+    step(500);
+    for (int k = 0; k < 8; k++) begin
+      $display("port %0d sent %0d new packets while VC 2 had no transmit credits", k, int'(stat[k].tx_new_pkts) - new0[k]);
+      ctrl[k].tx_stop_vcs = 8'h00;
+    end
+    step(200);
+
+    // Slow fabric
+    for (int k = 0; k < 8; k++)
+      ctrl[k].fab_rate_pct = 8'd15;
+    step(400);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].fab_rate_pct = 8'd100;
+
+    // No grants, then partial and missing grants
+    for (int k = 0; k < 8; k++)
+      ctrl[k].arb_on = 0;
+    step(300);
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].arb_on = 1;
+      ctrl[k].arb_partial = 1;
+      ctrl[k].arb_rate_pct = 8'd60;
+    end
+    step(500);
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].arb_partial = 0;
+      ctrl[k].arb_rate_pct = 8'd100;
+    end
+    drain(2000);
+  endtask
+
+  task automatic test_reset_core();
+    logic [15:0] value;
+    traffic(1, 1);
+    step(300);
+    reg_write(3, REG_SCRATCH, 16'h5A5A);
+    reg_write(3, REG_REPLAY_TIMEOUT, 16'd7);
+    align_quarter(1);
+    pulse_core(5);
+    reg_read_after_reset(3, REG_SCRATCH, value);
+    if (value != 16'd0)
+      fail($sformatf("port 3 SCRATCH reads %04h after a core reset", value));
+    reg_expect(3, REG_REPLAY_TIMEOUT, 16'd64, "REPLAY_TIMEOUT after a core reset");
+    step(300);
+    align_quarter(2);
+    pulse_core(4);
+    step(300);
+    align_quarter(0);
+    pulse_core(4);
+    step(300);
+    drain(1500);
+    for (int k = 0; k < 8; k++)
+      if (stat[k].fab_rise_xfers == 0)
+        fail($sformatf("port %0d: no fabric flit was taken in the first cycle of fab_in_ready", k));
+  endtask
+
+  task automatic test_reset_half();
+    logic [15:0] value;
+    int starts0 [8];
+    traffic(1, 1);
+    reg_write(5, REG_SCRATCH, 16'hC3C3);
+    step(200);
+    for (int phase = 0; phase < 5; phase++) begin
+      for (int k = 0; k < 8; k++)
+        ctrl[k].tx_hold_acks = 1;
+      step(30);
+      align_quarter(phase % 4);
+      pulse_half(phase == 4 ? 11 : 4);
+      step(30);
+      for (int k = 0; k < 8; k++) begin
+        starts0[k] = stat[k].tx_replay_starts;
+        ctrl[k].nack_req = ctrl[k].nack_req + 8'd1;
+      end
+      step(2);
+      for (int k = 0; k < 8; k++)
+        ctrl[k].tx_hold_acks = 0;
+      if (phase == 1)
+        reg_expect(5, REG_SCRATCH, 16'hC3C3, "SCRATCH after a half reset");
+      step(200);
+      for (int k = 0; k < 8; k++)
+        if (stat[k].tx_replay_starts == starts0[k])
+          fail($sformatf("port %0d did not replay after the nack that followed half reset %0d", k, phase));
+    end
+    drain(1500);
+    reg_expect(5, REG_SCRATCH, 16'hC3C3, "SCRATCH after half resets");
+  endtask
+
+  task automatic test_reset_quarter();
+    logic [15:0] value;
+    int acked;
+    traffic(1, 1);
+    step(200);
+    reg_write(2, REG_SCRATCH, 16'h1234);
+    reg_write(2, REG_REPLAY_TIMEOUT, 16'd9);
+    for (int phase = 0; phase < 5; phase++) begin
+      align_quarter(phase % 4);
+      pulse_quarter(phase == 4 ? 9 : 4);
+      if (phase == 0) begin
+        reg_read_after_reset(2, REG_SCRATCH, value);
+        if (value != 16'd0)
+          fail($sformatf("port 2 SCRATCH reads %04h after a quarter reset", value));
+        reg_expect(2, REG_REPLAY_TIMEOUT, 16'd64, "REPLAY_TIMEOUT after a quarter reset");
+      end
+      step(150);
+    end
+    drain(1500);
+    acked = stat[2].rx_acked;
+    reg_expect(2, REG_RX_PACKETS, 16'(acked), "RX_PACKETS across quarter resets");
+  endtask
+
+  // Ring accesses racing a reset. which: 0 core, 1 quarter
+  task automatic race_block_reset(input int which, input int port, input int delay, input int width);
+    logic [1:0]  code;
+    logic [15:0] rdata;
+    logic [15:0] value;
+    bit          answered;
+    reg_write(port, REG_SCRATCH, 16'h1111);
+    fork
+      ring_access(1'b1, port, REG_SCRATCH, 16'h2222, code, rdata, answered);
+      begin
+        @(negedge clk_core);
+        while (!ring_sent)
+          @(negedge clk_core);
+        step(delay);
+        if (which == 0)
+          pulse_core(width);
+        else
+          pulse_quarter(width);
+      end
+    join
+    if (!answered)
+      fail("racing ring access not answered");
+    else if (code != 2'd0 && code != 2'd2)
+      fail($sformatf("ring write racing a %s reset (%0d cycles after it was sent) ended with status %0d", reset_name(which), delay, code));
+    step(20);
+    reg_read_after_reset(port, REG_SCRATCH, value);
+    if (value != 16'd0)
+      fail($sformatf("SCRATCH of port %0d reads %04h after a %s reset that raced a write (status %0d)", port, value, reset_name(which), code));
+    reg_write(port, REG_SCRATCH, 16'h3333);
+    reg_expect(port, REG_SCRATCH, 16'h3333, "SCRATCH after a raced reset");
+  endtask
+
+  task automatic access_in_reset(input int which, input int port);
+    logic [1:0]  code;
+    logic [15:0] rdata;
+    logic [15:0] value;
+    bit          answered;
+    @(negedge clk_core);
+    if (which == 0)
+      rst_core_n = 1'b0;
+    else
+      rst_quarter_n = 1'b0;
+    step(40);
+    ring_access(1'b1, port, REG_SCRATCH, 16'h7777, code, rdata, answered);
+    if (!answered || code != 2'd1)
+      fail($sformatf("ring write to port %0d during a %s reset: status %0d, expected 1", port, reset_name(which), code));
+    ring_access(1'b0, port, REG_ID, 16'd0, code, rdata, answered);
+    if (!answered || code != 2'd1)
+      fail($sformatf("ring read of port %0d during a %s reset: status %0d, expected 1", port, reset_name(which), code));
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_quarter_n = 1'b1;
+    reg_read_after_reset(port, REG_SCRATCH, value);
+    if (value != 16'd0)
+      fail($sformatf("SCRATCH of port %0d reads %04h after a write during reset", port, value));
+  endtask
+
+  task automatic race_ring_reset(input int port, input int delay);
+    logic [1:0]  code;
+    logic [15:0] rdata;
+    logic [15:0] value;
+    bit          answered;
+    reg_write(port, REG_SCRATCH, 16'h1111);
+    fork
+      ring_access(1'b1, port, REG_SCRATCH, 16'h2222, code, rdata, answered);
+      begin
+        @(negedge clk_ring);
+        while (!ring_sent)
+          @(negedge clk_ring);
+        repeat (delay) @(negedge clk_ring);
+        pulse_ring(3);
+      end
+    join
+    if (answered && code != 2'd0)
+      fail($sformatf("ring write of port %0d answered with status %0d before a ring reset", port, code));
+    reg_read(port, REG_SCRATCH, value);
+    if (value != 16'h1111 && value != 16'h2222)
+      fail($sformatf("SCRATCH of port %0d reads %04h after a ring reset dropped a write", port, value));
+    reg_write(port, REG_SCRATCH, 16'h4444);
+    repeat (60) @(negedge clk_ring);
+    reg_expect(port, REG_SCRATCH, 16'h4444, "SCRATCH after a ring reset");
+  endtask
+
+  task automatic test_ring_reset();
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_len_max = 5'd6;
+      ctrl[k].fab_rate_pct = 8'd30;
+    end
+    traffic(1, 1);
+    step(100);
+    race_block_reset(0, 1, 0, 4);
+    race_block_reset(0, 6, 9, 5);
+    race_block_reset(1, 2, 0, 4);
+    race_block_reset(1, 7, 5, 4);
+    race_block_reset(1, 4, 17, 4);
+    access_in_reset(0, 3);
+    access_in_reset(1, 5);
+    race_ring_reset(0, 0);
+    race_ring_reset(7, 2);
+    race_ring_reset(4, 6);
+    drain(1500);
+  endtask
+
+  task automatic test_replay_timer();
+    int starts0 [8];
+    logic [15:0] replays;
+    logic [15:0] timeouts;
+    for (int k = 0; k < 8; k++)
+      reg_write(k, REG_REPLAY_TIMEOUT, 16'd4);
+
+    // The last packet is lost
+    traffic(0, 1);
+    step(200);
+    traffic(0, 0);
+    wait_tx_idle(600, "before the lost last packet");
+    for (int k = 0; k < 8; k++) begin
+      starts0[k] = stat[k].tx_replay_starts;
+      ctrl[k].drop_req = ctrl[k].drop_req + 8'd1;
+      ctrl[k].fab_single_req = ctrl[k].fab_single_req + 16'd1;
+    end
+    wait_tx_idle(400, "lost last packet");
+    for (int k = 0; k < 8; k++)
+      if (stat[k].tx_replay_starts == starts0[k])
+        fail($sformatf("port %0d did not replay a lost last packet", k));
+
+    // A nack is lost
+    for (int k = 0; k < 8; k++) begin
+      starts0[k] = stat[k].tx_replay_starts;
+      ctrl[k].drop_nack = 1;
+      ctrl[k].bad_req = ctrl[k].bad_req + 8'd1;
+    end
+    traffic(0, 1);
+    step(150);
+    traffic(0, 0);
+    wait_tx_idle(600, "lost nack");
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].drop_nack = 0;
+      if (stat[k].tx_replay_starts == starts0[k])
+        fail($sformatf("port %0d did not replay after a lost nack", k));
+    end
+
+    // Acks are lost, so the replay brings duplicates that are acked again
+    for (int k = 0; k < 8; k++)
+      ctrl[k].tx_drop_acks = 1;
+    traffic(0, 1);
+    step(40);
+    traffic(0, 0);
+    step(20);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].tx_drop_acks = 0;
+    wait_tx_idle(600, "lost acks");
+
+    // The port's acks are lost, so the link partner's own timer sends duplicates
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_ignore_acks = 1;
+      ctrl[k].rx_timeout_ok = 1;
+      ctrl[k].rx_timeout = 16'd150;
+      ctrl[k].rx_len_max = 5'd6;
+    end
+    traffic(1, 0);
+    step(60);
+    traffic(0, 0);
+    step(30);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].rx_ignore_acks = 0;
+    drain(1500);
+    for (int k = 0; k < 8; k++) begin
+      if (stat[k].rx_timeouts == 0)
+        fail($sformatf("port %0d: the link partner never timed out, so no duplicate reached the port", k));
+      ctrl[k].rx_timeout_ok = 0;
+    end
+
+    // Every replay here was started by the timer
+    for (int k = 0; k < 8; k += 3) begin
+      reg_read(k, REG_REPLAYS, replays);
+      reg_read(k, REG_TIMEOUTS, timeouts);
+      if (replays != 16'(stat[k].tx_replay_starts) || timeouts != replays || replays < 16'd3)
+        fail($sformatf("port %0d REPLAYS %0d TIMEOUTS %0d, with %0d replays seen, all by the timer", k, replays, timeouts, stat[k].tx_replay_starts));
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [15:0] value;
+    int depth;
+    int starts;
+
+    // Reset values and the register map, on port 0 in full
+    reg_expect(0, REG_ID, 16'h1A51, "ID");
+    reg_expect(0, REG_REPLAY_TIMEOUT, 16'd64, "REPLAY_TIMEOUT");
+    reg_expect(0, REG_STATUS, 16'd0, "STATUS");
+    reg_expect(0, REG_RX_PACKETS, 16'd0, "RX_PACKETS");
+    reg_expect(0, REG_RX_CRC_ERRORS, 16'd0, "RX_CRC_ERRORS");
+    reg_expect(0, REG_RX_POISONED, 16'd0, "RX_POISONED");
+    reg_expect(0, REG_TX_PACKETS, 16'd0, "TX_PACKETS");
+    reg_expect(0, REG_REPLAYS, 16'd0, "REPLAYS");
+    reg_expect(0, REG_TIMEOUTS, 16'd0, "TIMEOUTS");
+    reg_expect(0, REG_SCRATCH, 16'd0, "SCRATCH");
+    reg_read(0, REG_BUFFER_FLITS, value);
+    if ($value$plusargs("buffer_flits=%d", depth)) begin
+      if (value != 16'(depth))
+        fail($sformatf("BUFFER_FLITS reads %0d, built with %0d", value, depth));
+    end else if (value < 16'd8 || value > 16'd15) begin
+      fail($sformatf("BUFFER_FLITS reads %0d, outside 8 to 15", value));
+    end
+    reg_expect(0, 8'h0B, 16'd0, "unmapped address");
+    reg_expect(0, 8'hFF, 16'd0, "unmapped address");
+
+    // Writes: read-only and unmapped addresses keep their values
+    reg_write(0, REG_ID, 16'hFFFF);
+    reg_expect(0, REG_ID, 16'h1A51, "ID after a write");
+    reg_write(0, 8'h0B, 16'hBEEF);
+    reg_expect(0, 8'h0B, 16'd0, "unmapped address after a write");
+    reg_write(0, REG_RX_PACKETS, 16'h00FF);
+    reg_expect(0, REG_RX_PACKETS, 16'd0, "RX_PACKETS after a write");
+    reg_write(0, REG_REPLAY_TIMEOUT, 16'd300);
+    reg_expect(0, REG_REPLAY_TIMEOUT, 16'd300, "REPLAY_TIMEOUT after a write");
+    reg_write(0, REG_REPLAY_TIMEOUT, 16'd64);
+
+    // Every port answers at its own place on the chain
+    for (int k = 0; k < 8; k++)
+      reg_write(k, REG_SCRATCH, 16'hA000 + 16'(k * 16'h0111));
+    for (int k = 7; k >= 0; k--)
+      reg_expect(k, REG_SCRATCH, 16'hA000 + 16'(k * 16'h0111), "SCRATCH");
+    reg_expect(7, REG_ID, 16'h1A51, "ID");
+
+    // Counters against traffic, with one nack on every port
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_bad_pct = 8'd8;
+      ctrl[k].rx_poison_pct = 8'd8;
+      ctrl[k].fab_poison_pct = 8'd10;
+    end
+    traffic(1, 1);
+    step(400);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].tx_hold_acks = 1;
+    step(40);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].nack_req = ctrl[k].nack_req + 8'd1;
+    step(2);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].tx_hold_acks = 0;
+    step(300);
+    drain(1500);
+    for (int k = 0; k < 8; k += 6) begin
+      reg_expect(k, REG_RX_PACKETS, 16'(stat[k].rx_acked), "RX_PACKETS");
+      reg_expect(k, REG_RX_CRC_ERRORS, 16'(stat[k].rx_crc_errors), "RX_CRC_ERRORS");
+      reg_expect(k, REG_RX_POISONED, 16'(stat[k].rx_poisoned), "RX_POISONED");
+      reg_expect(k, REG_TX_PACKETS, 16'(stat[k].tx_new_pkts), "TX_PACKETS");
+      starts = stat[k].tx_replay_starts;
+      reg_expect(k, REG_REPLAYS, 16'(starts), "REPLAYS");
+      reg_expect(k, REG_TIMEOUTS, 16'(starts - int'(stat[k].tx_nacks)), "TIMEOUTS");
+      reg_expect(k, REG_STATUS, 16'd0, "STATUS when idle");
+    end
+  endtask
+
+  // Main sequence
+  initial begin
+    logic [127:0] check;
+    errors = 0;
+    keep_going = $test$plusargs("keep_going");
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "workload";
+    if (!$value$plusargs("max_cycles=%d", max_cycles))
+      max_cycles = 30000;
+
+    check = '0;
+    check[71:0] = 72'h393837363534333231;
+    if (~crc32c_data(32'hFFFFFFFF, check, 9) != 32'hE3069283)
+      fail($sformatf("CRC-32C of \"123456789\" is %08h, expected E3069283", ~crc32c_data(32'hFFFFFFFF, check, 9)));
+
+    rst_core_n = 1'b0;
+    rst_half_n = 1'b0;
+    rst_quarter_n = 1'b0;
+    rst_ring_n = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'd0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 32'd0;
+    for (int k = 0; k < 8; k++)
+      ctrl[k] = ctrl_default();
+    step(12);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    @(negedge clk_core);
+    rst_half_n = 1'b1;
+    rst_quarter_n = 1'b1;
+    rst_core_n = 1'b1;
+    step(20);
+
+    case (run_name)
+      "workload": test_workload(0);
+      "workload_one_vc": test_workload(1);
+      "crc_late": test_crc_late();
+      "replay_window": test_replay_window();
+      "poison": test_poison();
+      "credits": test_credits();
+      "reset_core": test_reset_core();
+      "reset_half": test_reset_half();
+      "reset_quarter": test_reset_quarter();
+      "ring_reset": test_ring_reset();
+      "replay_timer": test_replay_timer();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", run_name));
+    endcase
+
+    step(10);
+    for (int k = 0; k < 8; k++)
+      errors += stat[k].errors;
+    $display("%s: %0d cycles", run_name, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", run_name, errors);
+    $finish;
+  end
+
+endmodule
