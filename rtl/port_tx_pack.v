@@ -40,10 +40,13 @@ module port_tx_pack #(
   input  [511:0] rp_rdata
 );
 
-  // A half-domain reset, seen on either side of its retiming flop, stops every new operation
-  // and drops the reads in flight, and the last write of each bank is made again afterwards.
+  // A half-domain reset, seen on either side of its retiming flop, stops new reads and drops
+  // those in flight, and the last write of each bank is made again afterwards. Staged pairs are
+  // still written while the retimed reset is high, because the flits that were on the PHY lanes
+  // when the pin fell complete pairs that would otherwise overwrite them.
   wire half_quiet = !rst_half_n || !half_rst_n;
-  wire issue = half_edge && !half_quiet;
+  wire accept = half_edge && half_rst_n;
+  wire issue = accept && rst_half_n;
 
   reg [127:0] low_data;
   reg [8:0] low_pair;
@@ -94,7 +97,7 @@ module port_tx_pack #(
 
   // operation per bank, in order of priority
   wire [1:0] rewrite_go = {2{issue}} & rewrite;
-  wire [1:0] stage_go = {2{issue}} & ~rewrite & stage_valid;
+  wire [1:0] stage_go = {2{accept}} & stage_valid & (~rewrite | {2{half_quiet}});
   wire [1:0] low_go = {low_write_go && low_pair[0], low_write_go && !low_pair[0]};
   wire [1:0] write_go = rewrite_go | stage_go | low_go;
   wire [1:0] op_go = write_go | read_bank;
@@ -165,7 +168,7 @@ module port_tx_pack #(
             stage_valid[b] <= 1'b0;
 
           if (half_quiet)
-            rewrite[b] <= last_write[b];
+            rewrite[b] <= last_write[b] | write_go[b];
           else if (rewrite_go[b])
             rewrite[b] <= 1'b0;
 
