@@ -1,0 +1,77 @@
+# Lanai-SLR: build, test and sign-off entry points
+# Each area adds its own targets in mk/<area>.mk.
+
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+CI_DIR := build/ci
+
+.DEFAULT_GOAL := help
+.PHONY: help ci signoff signoff-lanai_port signoff-lanai_slr \
+  rtl-signoff-lanai_port rtl-signoff-lanai_slr early-lanai_port early-lanai_slr
+
+help:
+	@echo "make ci                    the CI run: RTL sign-off checks, partition placement, early sign-off"
+	@echo "                           of both levels, floorplan check and model tests"
+	@echo "make rtl-signoff-LEVEL     signoff lock, design and bench checks of lanai_port or lanai_slr"
+	@echo "make early-LEVEL           signoff constraint checks on the placed partition or the synthesized top"
+	@echo "make signoff               full sign-off of both levels on the built layouts"
+	@echo "make bench                 the testbench on the RTL (mk/bench.mk)"
+	@echo "make place-lanai_port      the flow through placement (mk/flow.mk)"
+
+-include mk/*.mk
+
+# Sign-off checks that need only the sources
+rtl-signoff-lanai_slr:
+	$(SIGNOFF) run signoff/lanai_slr.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-ci/slr
+
+rtl-signoff-lanai_port:
+	$(SIGNOFF) run signoff/lanai_port.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-ci/port
+
+# Constraints and taps before routing
+early-lanai_port: place-lanai_port
+	$(SIGNOFF) run signoff/lanai_port.toml -j $(SIGNOFF_CORES) --early build/lanai_port/3_place.odb \
+	  --out build/signoff-ci/port-early
+
+early-lanai_slr: synth-lanai_slr
+	$(SIGNOFF) run signoff/lanai_slr.toml -j $(SIGNOFF_CORES) --early build/lanai_slr/1_synth.v \
+	  --out build/signoff-ci/slr-early
+
+# Full sign-off, partition first because the top takes its views and its verdict
+signoff: signoff-lanai_slr
+
+signoff-lanai_port:
+	$(SIGNOFF) run signoff/lanai_port.toml -j $(SIGNOFF_CORES)
+
+signoff-lanai_slr: signoff-lanai_port
+	$(SIGNOFF) run signoff/lanai_slr.toml -j $(SIGNOFF_CORES)
+
+# CI
+# Two lanes run side by side, the source checks and the partition's layout. Each step is a make
+# target with its log in build/ci, and a failed step does not stop the others.
+CI_SOURCE_STEPS := rtl-signoff-lanai_slr rtl-signoff-lanai_port model-test early-lanai_slr
+CI_LAYOUT_STEPS := place-lanai_port early-lanai_port check-floorplan-lanai_port
+
+define ci_lane
+	for step in $(1); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    echo "PASS $$step ($$((SECONDS - start)) s)" | tee -a $(CI_DIR)/results.txt; \
+	  else \
+	    echo "FAIL $$step ($$((SECONDS - start)) s), last lines of $(CI_DIR)/$$step.log:" | tee -a $(CI_DIR)/results.txt; \
+	    tail -n 25 $(CI_DIR)/$$step.log | sed 's/^/    /'; \
+	  fi; \
+	done
+endef
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@( $(call ci_lane,$(CI_SOURCE_STEPS)) ) & \
+	( $(call ci_lane,$(CI_LAYOUT_STEPS)) ) & \
+	wait
+	@steps=$$(echo $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS) | wc -w); \
+	passed=$$(grep -c '^PASS ' $(CI_DIR)/results.txt); \
+	failed=$$((steps - passed)); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,121 @@
+# Port partition lanai_port, in ps and fF
+
+# Mode and variants
+# SIGNOFF_MODE picks func or shift. TEST_CONTROLS_FREE=1 leaves scan_en and test_mode
+# without case analysis, so that the flow repairs hold on gated and shift paths.
+# PORT_DRIVERS=0 drops the input drivers, for writing the partition's timing views.
+proc sdc_setting {name default} {
+  if {[info exists ::$name]} {
+    return [set ::$name]
+  }
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set mode [sdc_setting SIGNOFF_MODE func]
+set test_controls_free [sdc_setting TEST_CONTROLS_FREE 0]
+set port_drivers [sdc_setting PORT_DRIVERS 1]
+if {$mode ni {func shift}} {
+  error "lanai_port.sdc: unknown mode $mode"
+}
+
+# Clocks
+if {$mode eq "func"} {
+  create_clock -name core -period 941 [get_ports clk_core]
+
+  # Half and quarter are core through the top's clock gates, so every divided edge is a core edge.
+  create_generated_clock -name half -source [get_ports clk_core] -master_clock core \
+    -edges {1 2 5} [get_ports clk_half]
+  create_generated_clock -name quarter -source [get_ports clk_core] -master_clock core \
+    -edges {1 2 9} [get_ports clk_quarter]
+
+  set_clock_uncertainty -setup 30 [get_clocks core]
+  set_clock_uncertainty -setup 50 [get_clocks half]
+  set_clock_uncertainty -setup 90 [get_clocks quarter]
+} else {
+  # In test mode the generator passes core to all three pins, so one shift clock drives them.
+  create_clock -name scan -period 10000 [get_ports {clk_core clk_half clk_quarter}]
+
+  set_clock_uncertainty -setup 150 [get_clocks scan]
+}
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls
+if {!$test_controls_free && $mode eq "func"} {
+  # Functional mode runs with test mode and scan shift off.
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+if {!$test_controls_free && $mode eq "shift"} {
+  # Shift mode holds test mode and scan shift on.
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+}
+
+# Drivers and loads
+if {$port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+# Shift mode holds the PHY outputs to the common 10 fF.
+set phy_load [expr {$mode eq "func" ? 5 : 10}]
+set_load $phy_load [get_ports -filter "direction == output" phy_*]
+set_load 20 [get_ports -filter "direction == output" {fab_* rp_*}]
+set_load 25 [get_ports -filter "direction == output" arb_*]
+set_load 10 [get_ports -filter "direction == output" {reg_* scan_out*}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port budgets
+# Each budget is the top's at its pin plus the top's buffer and wire to the partition edge.
+source /opt/signoff/sdc.tcl
+
+proc port_budget {reference delay patterns} {
+  set inputs [get_ports -quiet -filter "direction == input" $patterns]
+  set outputs [get_ports -quiet -filter "direction == output" $patterns]
+  if {[llength $inputs]} {
+    set_input_delay {*}$reference -max $delay $inputs
+    set_input_delay {*}$reference -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$reference -max $delay $outputs
+    set_output_delay {*}$reference -min 0 $outputs
+  }
+}
+
+if {$mode eq "func"} {
+  set core_reference [at_mean_arrival core]
+  set half_reference [at_mean_arrival half]
+  set quarter_reference [at_mean_arrival quarter]
+
+  # PHY adapter
+  port_budget $core_reference 420 phy_*
+
+  # Fabric crossbar
+  port_budget $core_reference 590 fab_*
+
+  # Central arbiter
+  port_budget $quarter_reference 2330 arb_*
+
+  # Register chain
+  port_budget $quarter_reference 2450 reg_*
+
+  # Replay SRAMs
+  port_budget $half_reference 300 {rp_addr* rp_ce* rp_we* rp_wdata*}
+  port_budget $half_reference 410 rp_rdata*
+
+  # Resets and test pins
+  port_budget $core_reference 470 {rst_* test_mode scan_en scan_in* scan_out*}
+} else {
+  set scan_reference [at_mean_arrival scan]
+
+  # Every port, half a shift cycle
+  port_budget $scan_reference 5450 {phy_* fab_* arb_* reg_* rp_* rst_* test_mode scan_en scan_in* scan_out*}
+}

@@ -1,0 +1,65 @@
+# Lanai-SLR top level, as the flow builds it
+include = "signoff/lanai_slr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lanai_slr/1_synth.v"
+odb = "build/lanai_slr/6_final.odb"
+gds = "build/lanai_slr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lanai_slr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lanai_slr.sdc"]
+
+# Replay SRAM with the project's simulation model
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/fakeram7_256x256.v"]
+
+# Hardened port partition, from its own build
+[[macro]]
+name = "lanai_port"
+lef = "build/lanai_port/lanai_port.lef"
+gds = "build/lanai_port/6_final.gds"
+lib = { slow = "build/lanai_port/lanai_port_slow.lib", typical = "build/lanai_port/lanai_port_typical.lib", fast = "build/lanai_port/lanai_port_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow; the RTL ties scan_out low and leaves scan_in unread"
+
+# Ring hub crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_hub.req", "u_ring_hub.flag_count[1]"]
+modes = ["func"]
+reason = "ring-side request and reset-flag acknowledge, each into a two-flop synchronizer on quarter"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_hub.ack", "u_ring_hub.reset_flag"]
+modes = ["func"]
+reason = "quarter-side acknowledge and reset flag, each into a two-flop synchronizer on the ring clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["quarter_rst_n"]
+modes = ["func"]
+reason = "the quarter-domain reset, synchronized so that the ring side answers accesses to a block in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_hub.access_write", "u_ring_hub.access_port", "u_ring_hub.access_addr", "u_ring_hub.access_wdata"]
+modes = ["func"]
+reason = "the access is held in ring flops from before the request rises until the acknowledge is seen, and the quarter side reads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_hub.reply_data"]
+modes = ["func"]
+reason = "the read data is loaded with the acknowledge and held until the request falls, and the ring side reads it only on the synchronized acknowledge"
