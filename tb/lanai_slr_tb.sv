@@ -216,12 +216,15 @@ module lanai_link_model
   string run_name;
   bit    keep_going;
   int    errors;
+  int    trace_port;
   logic [31:0] rng;
 
   initial begin
     if (!$value$plusargs("test=%s", run_name))
       run_name = "none";
     keep_going = $test$plusargs("keep_going");
+    if (!$value$plusargs("trace=%d", trace_port))
+      trace_port = -1;
   end
 
   task automatic fail(input string msg);
@@ -731,6 +734,38 @@ module lanai_link_model
     int          pres_now [8];
     logic [9:0]  arb_out;
     bit          c_recent, h_recent, q_recent;
+
+    // Transfers of one port, for diagnosis
+    if (trace_port == int'(port)) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (phy_rx_valid[lane])
+          $display("%0d rx%0d %s%s%s %h", cycle, lane, phy_rx_ready ? "taken " : "held ", phy_rx_head[lane] ? "H" : "-",
+                   phy_rx_tail[lane] ? "T" : "-", phy_rx_data[128*lane +: 128]);
+        if (phy_rx_credit_valid[lane])
+          $display("%0d rx credit vc %0d", cycle, phy_rx_credit_vc[3*lane +: 3]);
+        if (fab_out_valid[lane])
+          $display("%0d fab_out%0d vc %0d %s%s%s %h", cycle, lane, fab_out_vc[3*lane +: 3], fab_out_head[lane] ? "H" : "-",
+                   fab_out_tail[lane] ? "T" : "-", fab_out_poison[lane] ? "P" : "-", fab_out_data[128*lane +: 128]);
+        if (fab_in_valid[lane])
+          $display("%0d fab_in%0d %s vc %0d %s%s%s %h", cycle, lane, fab_in_ready ? "taken" : "held", fab_in_vc[3*lane +: 3],
+                   fab_in_head[lane] ? "H" : "-", fab_in_tail[lane] ? "T" : "-", fab_in_poison[lane] ? "P" : "-", fab_in_data[128*lane +: 128]);
+        if (fab_in_credit_valid[lane])
+          $display("%0d fab_in credit vc %0d", cycle, fab_in_credit_vc[3*lane +: 3]);
+        if (phy_tx_valid[lane])
+          $display("%0d tx%0d %s%s %h", cycle, lane, phy_tx_head[lane] ? "H" : "-", phy_tx_tail[lane] ? "T" : "-", phy_tx_data[128*lane +: 128]);
+        if (phy_tx_credit_valid[lane])
+          $display("%0d tx credit vc %0d", cycle, phy_tx_credit_vc[3*lane +: 3]);
+      end
+      if (phy_rx_ack_valid)
+        $display("%0d rx %s %0d", cycle, ack_name(phy_rx_ack_nack), phy_rx_ack_seq);
+      if (phy_tx_ack_valid)
+        $display("%0d tx %s %0d", cycle, ack_name(phy_tx_ack_nack), phy_tx_ack_seq);
+      if (quarter_phase)
+        $display("%0d quarter ready %0d req %0d vc %0d count %0d, grant %0d vc %0d count %0d", cycle, arb_ready, arb_req_valid,
+                 arb_req_vc, arb_req_count, arb_grant_valid, arb_grant_vc, arb_grant_count);
+      if (phy_rx_ready != ready_rx_d1 || phy_tx_ready != ready_tx_d1 || fab_in_ready != ready_fab_d1)
+        $display("%0d ready phy_rx %0d phy_tx %0d fab_in %0d", cycle, phy_rx_ready, phy_tx_ready, fab_in_ready);
+    end
 
     core_rst_now = !core_p1;
     core_quiet = !core_p2;
