@@ -80,7 +80,8 @@
   "spec": "doc/interface.rst",
   "model": "model/lanai_port.py",
   "macros": [
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "lanai_port"
   ],
   "platform": "asap7",
   "flow": {
