@@ -99,7 +99,7 @@ if {$mode eq "func"} {
   port_budget $core_reference 420 phy_*
 
   # Fabric crossbar
-  port_budget $core_reference 590 fab_*
+  port_budget $core_reference 595 fab_*
 
   # Central arbiter
   port_budget $quarter_reference 2330 arb_*

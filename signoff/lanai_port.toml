@@ -37,8 +37,8 @@ load_ff = 5
 [[timing.port]]
 name = ["fab_*"]
 modes = ["func"]
-input_ns = [0.0, 0.590]
-output_ns = [0.0, 0.590]
+input_ns = [0.0, 0.595]
+output_ns = [0.0, 0.595]
 load_ff = 20
 
 [[timing.port]]
