@@ -8,6 +8,9 @@ link_design $design
 read_constraints
 check_constraints
 
+# ABC's fanout buffers go; placement buffers the nets again where their loads lie.
+remove_buffers
+
 source $flow_root/flow/$block/floorplan.tcl
 
 # Taps and end caps
