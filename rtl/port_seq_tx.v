@@ -19,6 +19,7 @@ module port_seq_tx (
   input  [10:0] head_flit1,
 
   input         replay_busy,
+  input         walk_active,
   input  [15:0] replay_timeout,
 
   // table reads for the replay
@@ -88,8 +89,27 @@ module port_seq_tx (
     end
   endgenerate
 
-  assign read_flit0 = entry_flit[read_index0];
-  assign read_flit1 = entry_flit[read_index1];
+  // Two read ports, as one-hot AND-OR selects. Port 0 serves the replay walker while a replay
+  // sends and the oldest head otherwise; no new flit leaves during a replay, so the window base
+  // may lag until it ends.
+  wire [6:0] port0_index = walk_active ? read_index0 : oldest_seq[6:0];
+  wire [127:0] port0_select = 128'd1 << port0_index;
+  wire [127:0] port1_select = 128'd1 << read_index1;
+  reg [10:0] port0_flit;
+  reg [10:0] port1_flit;
+  integer r;
+
+  always @* begin
+    port0_flit = 11'd0;
+    port1_flit = 11'd0;
+    for (r = 0; r < 128; r = r + 1) begin
+      port0_flit = port0_flit | ({11{port0_select[r]}} & entry_flit[r]);
+      port1_flit = port1_flit | ({11{port1_select[r]}} & entry_flit[r]);
+    end
+  end
+
+  assign read_flit0 = port0_flit;
+  assign read_flit1 = port1_flit;
 
   // ack input register
   reg ack_in_valid;
@@ -177,14 +197,14 @@ module port_seq_tx (
   // Read the oldest head one cycle after the pointer moves. The lag only makes the window
   // smaller, except for an empty table, where the next head becomes the oldest directly.
   reg [10:0] oldest;
-  wire [10:0] oldest_read = entry_flit[oldest_seq[6:0]];
 
   always @(posedge clk) begin
     if (!rst_n)
       oldest <= 11'd0;
-    else if (any_outstanding)
-      oldest <= oldest_read;
-    else if (head_launch[0])
+    else if (any_outstanding) begin
+      if (!walk_active)
+        oldest <= port0_flit;
+    end else if (head_launch[0])
       oldest <= head_flit0;
     else if (head_launch[1])
       oldest <= head_flit1;

@@ -239,6 +239,7 @@ module port_tx (
     .head_flit0(next_flit),
     .head_flit1(next_flit_plus1),
     .replay_busy(state != IDLE),
+    .walk_active(state == SEND),
     .replay_timeout(replay_timeout),
     .read_index0(table_index0),
     .read_index1(table_index1),

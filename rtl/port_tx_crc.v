@@ -1,8 +1,8 @@
 // Packet CRC regeneration for two transmit lanes.
-// In E1 we reduce each new flit to its CRC data terms, including the start value for a head and
-// the lane 0 term already advanced over lane 1, and register them. In E2 the running CRC is
-// advanced over one or two flits by fixed XOR matrices and merged with those terms, so the loop
-// through the CRC register is a single matrix level. Replayed lanes leave the running CRC alone.
+// In E1 we reduce each new flit to a 32-bit CRC term, including the start value for a head, and
+// register it. In E2 the running CRC is advanced over one or two flits by fixed XOR matrices and
+// merged with those terms, so the loop through the CRC register is a single matrix level.
+// Replayed lanes leave the running CRC alone.
 module port_tx_crc (
   input          clk,
   input          rst_n,
@@ -49,40 +49,28 @@ module port_tx_crc (
   localparam [32*160-1:0] MAP_128_96 = crc_map(128, 96);
 
   // E1 data terms
-  wire [127:0] data0 = e1_data[127:0];
-  wire [127:0] data1 = e1_data[255:128];
-  wire [31:0] full0;
-  wire [31:0] short0;
-  wire [31:0] full1;
-  wire [31:0] short1;
-  wire [31:0] ahead_full0;
-  wire [31:0] ahead_short0;
+  // A tail carries 12 bytes. Shifted up behind 32 zero bits it has the same term from a zero
+  // start, so one 128-bit tree per lane serves heads, bodies and tails alike.
+  wire [127:0] block0 = e1_tail[0] ? {e1_data[95:0], 32'd0} : e1_data[127:0];
+  wire [127:0] block1 = e1_tail[1] ? {e1_data[223:128], 32'd0} : e1_data[255:128];
+  wire [31:0] data_term0;
+  wire [31:0] data_term1;
   wire [31:0] start_full;
   wire [31:0] start_short;
-  wire [31:0] start_ahead_full;
-  wire [31:0] start_ahead_short;
 
   genvar i;
 
   generate
     for (i = 0; i < 32; i = i + 1) begin : term
-      assign full0[i] = ^(data0 & MAP_128[i*160 +: 128]);
-      assign short0[i] = ^(data0 & MAP_96[i*160 +: 128]);
-      assign full1[i] = ^(data1 & MAP_128[i*160 +: 128]);
-      assign short1[i] = ^(data1 & MAP_96[i*160 +: 128]);
-      assign ahead_full0[i] = ^(data0 & MAP_128_128[i*160 +: 128]);
-      assign ahead_short0[i] = ^(data0 & MAP_128_96[i*160 +: 128]);
+      assign data_term0[i] = ^(block0 & MAP_128[i*160 +: 128]);
+      assign data_term1[i] = ^(block1 & MAP_128[i*160 +: 128]);
       assign start_full[i] = ^MAP_128[i*160 + 128 +: 32];
       assign start_short[i] = ^MAP_96[i*160 + 128 +: 32];
-      assign start_ahead_full[i] = ^MAP_128_128[i*160 + 128 +: 32];
-      assign start_ahead_short[i] = ^MAP_128_96[i*160 + 128 +: 32];
     end
   endgenerate
 
-  // lane 0 alone, lane 1 alone, lane 0 carried over lane 1
-  wire [31:0] term0 = (e1_tail[0] ? short0 : full0) ^ (e1_head[0] ? (e1_tail[0] ? start_short : start_full) : 32'd0);
-  wire [31:0] term1 = (e1_tail[1] ? short1 : full1) ^ (e1_head[1] ? (e1_tail[1] ? start_short : start_full) : 32'd0);
-  wire [31:0] ahead0 = (e1_tail[1] ? ahead_short0 : ahead_full0) ^ (e1_head[0] ? (e1_tail[1] ? start_ahead_short : start_ahead_full) : 32'd0);
+  wire [31:0] term0 = data_term0 ^ (e1_head[0] ? (e1_tail[0] ? start_short : start_full) : 32'd0);
+  wire [31:0] term1 = data_term1 ^ (e1_head[1] ? (e1_tail[1] ? start_short : start_full) : 32'd0);
 
   // E2 term registers
   reg [1:0] valid;
@@ -90,7 +78,6 @@ module port_tx_crc (
   reg [1:0] tail;
   reg [31:0] lane0_term;
   reg [31:0] lane1_term;
-  reg [31:0] pair_term;
   wire term_clk;
 
   lanai_clock_gate term_gate (
@@ -105,7 +92,6 @@ module port_tx_crc (
     tail <= e1_tail;
     lane0_term <= term0;
     lane1_term <= term1;
-    pair_term <= ahead0 ^ term1;
   end
 
   always @(posedge clk) begin
@@ -116,11 +102,15 @@ module port_tx_crc (
   end
 
   // E2 merge
+  // Every matrix here has 32 inputs, and the lane 0 term reaches lane 1 through its own matrix
+  // so that lane 1 does not wait for the lane 0 result.
   reg [31:0] state;
   wire [31:0] state_full;
   wire [31:0] state_short;
   wire [31:0] state_twice_full;
   wire [31:0] state_full_short;
+  wire [31:0] term0_full;
+  wire [31:0] term0_short;
 
   generate
     for (i = 0; i < 32; i = i + 1) begin : merge
@@ -128,13 +118,16 @@ module port_tx_crc (
       assign state_short[i] = ^(state & MAP_96[i*160 + 128 +: 32]);
       assign state_twice_full[i] = ^(state & MAP_128_128[i*160 + 128 +: 32]);
       assign state_full_short[i] = ^(state & MAP_128_96[i*160 + 128 +: 32]);
+      assign term0_full[i] = ^(lane0_term & MAP_128[i*160 + 128 +: 32]);
+      assign term0_short[i] = ^(lane0_term & MAP_96[i*160 + 128 +: 32]);
     end
   endgenerate
 
   wire [31:0] carried0 = tail[0] ? state_short : state_full;
   wire [31:0] carried1 = tail[1] ? state_full_short : state_twice_full;
+  wire [31:0] passed0 = tail[1] ? term0_short : term0_full;
   wire [31:0] after0 = (head[0] ? 32'd0 : carried0) ^ lane0_term;
-  wire [31:0] after1 = head[1] ? lane1_term : ((head[0] ? 32'd0 : carried1) ^ pair_term);
+  wire [31:0] after1 = head[1] ? lane1_term : ((head[0] ? 32'd0 : carried1) ^ passed0 ^ lane1_term);
 
   always @(posedge clk) begin
     if (!rst_n)

@@ -52,7 +52,9 @@ module port_tx_pack #(
   reg [8:0] low_pair;
   reg low_valid;
   reg low_written;
-  reg [1:0] stage_valid;
+  reg stage_valid;
+  reg [255:0] stage_data;
+  reg [8:0] stage_pair;
   reg [1:0] rewrite;
   reg [1:0] last_write;
   reg reading;
@@ -71,13 +73,12 @@ module port_tx_pack #(
   wire [8:0] lane0_pair = sent_flit[9:1];
   wire [8:0] lane1_pair = lane0_pair + 9'd1;
   wire pair_done = sent_valid[0] && (sent_flit[0] || sent_valid[1]);
+  wire [8:0] done_pair = lane0_pair;
   wire [255:0] done_data = sent_flit[0] ? {lane0, low_data} : {lane1, lane0};
   wire keep_low0 = sent_valid[0] && !sent_flit[0] && !sent_valid[1];
   wire keep_low1 = sent_valid[1] && sent_flit[0];
-  wire [1:0] stage_load = {pair_done && lane0_pair[0], pair_done && !lane0_pair[0]};
-
   // drain: complete pairs first, then the waiting flit alone
-  wire stages_empty = stage_valid == 2'b00;
+  wire stages_empty = !stage_valid;
   wire no_rewrite = rewrite == 2'b00;
   wire low_write_go = issue && drain && stages_empty && no_rewrite && low_valid && !low_written;
 
@@ -96,11 +97,41 @@ module port_tx_pack #(
   wire [15:0] read_addr = issue_pair[0] ? {issue_pair[8:1], next_addr} : {issue_pair[8:1], issue_pair[8:1]};
 
   // operation per bank, in order of priority
+  // A pair completed in the cycle before a half edge goes straight to the half registers, and
+  // one completed a cycle earlier waits in the stage. Two pairs of one half cycle are consecutive,
+  // so they never share a bank.
+  wire [1:0] pair_bank = {done_pair[0], !done_pair[0]};
+  wire [1:0] stage_bank = {stage_pair[0], !stage_pair[0]};
+  wire [1:0] write_open = {2{accept}} & (~rewrite | {2{half_quiet}});
   wire [1:0] rewrite_go = {2{issue}} & rewrite;
-  wire [1:0] stage_go = {2{accept}} & stage_valid & (~rewrite | {2{half_quiet}});
+  wire [1:0] stage_go = write_open & stage_bank & {2{stage_valid}};
+  wire [1:0] direct_go = write_open & pair_bank & {2{pair_done}};
   wire [1:0] low_go = {low_write_go && low_pair[0], low_write_go && !low_pair[0]};
-  wire [1:0] write_go = rewrite_go | stage_go | low_go;
+  wire [1:0] write_go = rewrite_go | stage_go | direct_go | low_go;
   wire [1:0] op_go = write_go | read_bank;
+  wire stage_load = pair_done && direct_go == 2'b00;
+  wire stage_clk;
+
+  lanai_clock_gate stage_gate (
+    .clk(clk_core),
+    .enable(stage_load),
+    .test_enable(scan_en),
+    .gclk(stage_clk)
+  );
+
+  always @(posedge stage_clk) begin
+    stage_data <= done_data;
+    stage_pair <= done_pair;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      stage_valid <= 1'b0;
+    else if (stage_load)
+      stage_valid <= 1'b1;
+    else if (stage_go != 2'b00)
+      stage_valid <= 1'b0;
+  end
 
   // waiting flit
   wire low_clk;
@@ -140,33 +171,11 @@ module port_tx_pack #(
 
   generate
     for (b = 0; b < 2; b = b + 1) begin : bank
-      wire stage_clk;
-      reg [255:0] stage_data;
-      reg [7:0] stage_addr;
-
-      lanai_clock_gate stage_gate (
-        .clk(clk_core),
-        .enable(stage_load[b]),
-        .test_enable(scan_en),
-        .gclk(stage_clk)
-      );
-
-      always @(posedge stage_clk) begin
-        stage_data <= done_data;
-        stage_addr <= lane0_pair[8:1];
-      end
-
       always @(posedge clk_core) begin
         if (!rst_core_n) begin
-          stage_valid[b] <= 1'b0;
           rewrite[b] <= 1'b0;
           last_write[b] <= 1'b0;
         end else begin
-          if (stage_load[b])
-            stage_valid[b] <= 1'b1;
-          else if (stage_go[b])
-            stage_valid[b] <= 1'b0;
-
           if (half_quiet)
             rewrite[b] <= last_write[b] | write_go[b];
           else if (rewrite_go[b])
@@ -180,9 +189,9 @@ module port_tx_pack #(
       end
 
       // half-domain SRAM registers; address and data hold through a half reset for the rewrite
-      wire new_write = stage_go[b] | low_go[b];
-      wire [255:0] write_data = stage_go[b] ? stage_data : {128'd0, low_data};
-      wire [7:0] write_addr = stage_go[b] ? stage_addr : low_pair[8:1];
+      wire new_write = stage_go[b] | direct_go[b] | low_go[b];
+      wire [255:0] write_data = stage_go[b] ? stage_data : direct_go[b] ? done_data : {128'd0, low_data};
+      wire [7:0] write_addr = stage_go[b] ? stage_pair[8:1] : direct_go[b] ? done_pair[8:1] : low_pair[8:1];
       wire wdata_clk;
       reg [255:0] wdata;
       reg [7:0] addr;
@@ -273,6 +282,12 @@ module port_tx_pack #(
 
   assign pair_valid = !half_quiet && tag_data[1] && (!second_half || tag_data[2]);
   assign pair_data = take_bank ? read_data[1] : read_data[0];
+
+  // a staged pair is never overwritten before it is written
+  always @(posedge clk_core) begin
+    if (rst_core_n)
+      assert (!(stage_load && stage_valid && stage_go == 2'b00));
+  end
 
   // read pointers; a cut-off read is issued again from the next pair not handed on
   wire [9:0] pair_total = read_last_pair - read_first_pair + 10'd1;

@@ -2,8 +2,7 @@
 // Pairs arrive in order, one per core cycle at most. We walk the egress numbers from the first
 // replayed flit and compare them with the next three heads of the sequence table, which a small
 // lookahead queue keeps filled from two table read ports. A head takes its VC from its own
-// bits [14:12], and the other flits of the packet inherit it. The read-ahead FIFO shifts, so the
-// two oldest flits always sit in entries 0 and 1.
+// bits [14:12], and the other flits of the packet inherit it.
 module port_tx_unpack #(
   parameter FIFO_FLITS = 8
 ) (
@@ -152,56 +151,120 @@ module port_tx_unpack #(
   wire look_ready = look_count == 2'd3 || heads_left == 12'd0;
 
   // read-ahead FIFO
-  localparam ENTRY = 133;
+  // Flit data sits in two banks by position parity, so each bank takes one flit per cycle and
+  // needs no shifting. Head, tail and VC shift through a narrow queue, which keeps the two oldest
+  // flags in registers for the credit check.
+  localparam HALF = FIFO_FLITS / 2;
 
   reg [3:0] count;
-  wire [ENTRY-1:0] entry [0:FIFO_FLITS+1];
-  wire [ENTRY-1:0] push0 = {vc0, tail0, head0, data0};
-  wire [ENTRY-1:0] push1 = {vc1, tail1, head1, data1};
+  reg [2:0] write_pos;
+  reg [2:0] read_pos;
   wire [1:0] pushes = walk ? (two ? 2'd2 : 2'd1) : 2'd0;
   wire [1:0] pops = {1'b0, pop[0]} + {1'b0, pop[1]};
   wire [3:0] remain = count - {2'd0, pops};
 
-  assign entry[FIFO_FLITS] = {ENTRY{1'b0}};
-  assign entry[FIFO_FLITS+1] = {ENTRY{1'b0}};
+  wire [127:0] even_in = write_pos[0] ? data1 : data0;
+  wire [127:0] odd_in = write_pos[0] ? data0 : data1;
+  wire [1:0] even_index = write_pos[0] ? write_pos[2:1] + 2'd1 : write_pos[2:1];
+  wire [1:0] odd_index = write_pos[2:1];
+  wire even_write = write_pos[0] ? pushes == 2'd2 : pushes != 2'd0;
+  wire odd_write = write_pos[0] ? pushes != 2'd0 : pushes == 2'd2;
+  wire [127:0] even_data [0:HALF-1];
+  wire [127:0] odd_data [0:HALF-1];
 
   generate
-    for (i = 0; i < FIFO_FLITS; i = i + 1) begin : slot
-      wire shift_one = pop == 2'b01;
-      wire shift_two = pop == 2'b11;
-      wire take0 = pushes != 2'd0 && remain == i;
-      wire take1 = pushes == 2'd2 && remain + 4'd1 == i;
-      wire slot_clk;
-      reg [ENTRY-1:0] value;
-      wire [ENTRY-1:0] moved = shift_two ? entry[i + 2] : entry[i + 1];
+    for (i = 0; i < HALF; i = i + 1) begin : bank
+      wire even_clk;
+      wire odd_clk;
+      reg [127:0] even_entry;
+      reg [127:0] odd_entry;
 
-      lanai_clock_gate gate (
+      lanai_clock_gate even_gate (
         .clk(clk),
-        .enable(take0 | take1 | ((shift_one | shift_two) && remain > i)),
+        .enable(even_write && even_index == i),
         .test_enable(scan_en),
-        .gclk(slot_clk)
+        .gclk(even_clk)
       );
 
-      always @(posedge slot_clk) begin
-        value <= take0 ? push0 : take1 ? push1 : moved;
+      lanai_clock_gate odd_gate (
+        .clk(clk),
+        .enable(odd_write && odd_index == i),
+        .test_enable(scan_en),
+        .gclk(odd_clk)
+      );
+
+      always @(posedge even_clk) begin
+        even_entry <= even_in;
       end
 
-      assign entry[i] = value;
+      always @(posedge odd_clk) begin
+        odd_entry <= odd_in;
+      end
+
+      assign even_data[i] = even_entry;
+      assign odd_data[i] = odd_entry;
     end
   endgenerate
 
+  wire [1:0] even_read = read_pos[0] ? read_pos[2:1] + 2'd1 : read_pos[2:1];
+  wire [127:0] even_out = even_data[even_read];
+  wire [127:0] odd_out = odd_data[read_pos[2:1]];
+
+  assign out_data = read_pos[0] ? {even_out, odd_out} : {odd_out, even_out};
+
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       count <= 4'd0;
-    else
+      write_pos <= 3'd0;
+      read_pos <= 3'd0;
+    end else if (replay_begin) begin
+      count <= 4'd0;
+      write_pos <= 3'd0;
+      read_pos <= 3'd0;
+    end else begin
       count <= remain + {2'd0, pushes};
+      write_pos <= write_pos + {1'b0, pushes};
+      read_pos <= read_pos + {1'b0, pops};
+    end
   end
 
+  // flags queue
+  localparam FLAGS = 5;
+
+  wire [FLAGS-1:0] flags [0:FIFO_FLITS+1];
+  wire [FLAGS-1:0] push_flags0 = {vc0, tail0, head0};
+  wire [FLAGS-1:0] push_flags1 = {vc1, tail1, head1};
+
+  assign flags[FIFO_FLITS] = {FLAGS{1'b0}};
+  assign flags[FIFO_FLITS+1] = {FLAGS{1'b0}};
+
+  generate
+    for (i = 0; i < FIFO_FLITS; i = i + 1) begin : queue
+      wire take0 = pushes != 2'd0 && remain == i;
+      wire take1 = pushes == 2'd2 && remain + 4'd1 == i;
+      reg [FLAGS-1:0] value;
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          value <= {FLAGS{1'b0}};
+        else if (take0)
+          value <= push_flags0;
+        else if (take1)
+          value <= push_flags1;
+        else if (pop == 2'b11)
+          value <= flags[i + 2];
+        else if (pop == 2'b01)
+          value <= flags[i + 1];
+      end
+
+      assign flags[i] = value;
+    end
+  endgenerate
+
   assign fifo_count = count;
-  assign out_data = {entry[1][127:0], entry[0][127:0]};
-  assign out_head = {entry[1][128], entry[0][128]};
-  assign out_tail = {entry[1][129], entry[0][129]};
-  assign out_vc = {entry[1][132:130], entry[0][132:130]};
+  assign out_head = {flags[1][0], flags[0][0]};
+  assign out_tail = {flags[1][1], flags[0][1]};
+  assign out_vc = {flags[1][4:2], flags[0][4:2]};
 
   // The read accounting reserves FIFO room for every pair in flight, and the lookahead fills in
   // two cycles while the first read is still on its way.
