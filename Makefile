@@ -8,7 +8,8 @@ CI_DIR := build/ci
 
 .DEFAULT_GOAL := help
 .PHONY: help ci signoff signoff-lanai_port signoff-lanai_slr \
-  rtl-signoff-lanai_port rtl-signoff-lanai_slr early-lanai_port early-lanai_slr
+  rtl-signoff-lanai_port rtl-signoff-lanai_slr early-lanai_port early-lanai_slr \
+  floorplan-check-lanai_port
 
 help:
 	@echo "make ci                    the CI run: RTL sign-off checks, partition placement, early sign-off"
@@ -37,6 +38,10 @@ early-lanai_slr: synth-lanai_slr
 	$(SIGNOFF) run signoff/lanai_slr.toml -j $(SIGNOFF_CORES) --early build/lanai_slr/1_synth.v \
 	  --out build/signoff-ci/slr-early
 
+# Floorplan and scan targets on the placed partition
+floorplan-check-lanai_port: place-lanai_port
+	BLOCK=lanai_port openroad -no_init -exit scripts/check_floorplan.tcl
+
 # Full sign-off, partition first because the top takes its views and its verdict
 signoff: signoff-lanai_slr
 
@@ -50,7 +55,7 @@ signoff-lanai_slr: signoff-lanai_port
 # Two lanes run side by side, the source checks and the partition's layout. Each step is a make
 # target with its log in build/ci, and a failed step does not stop the others.
 CI_SOURCE_STEPS := rtl-signoff-lanai_slr rtl-signoff-lanai_port model-test early-lanai_slr
-CI_LAYOUT_STEPS := place-lanai_port early-lanai_port check-floorplan-lanai_port
+CI_LAYOUT_STEPS := place-lanai_port early-lanai_port floorplan-check-lanai_port
 
 define ci_lane
 	for step in $(1); do \

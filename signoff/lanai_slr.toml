@@ -2,6 +2,10 @@
 include = "signoff/lanai_slr.limits.toml"
 design = "design.json"
 
+# Where the partition's views are read from
+[vars]
+port_build = "build/lanai_port"
+
 [files]
 synth = "build/lanai_slr/1_synth.v"
 odb = "build/lanai_slr/6_final.odb"
@@ -23,9 +27,9 @@ model = ["tb/fakeram7_256x256.v"]
 # Hardened port partition, from its own build
 [[macro]]
 name = "lanai_port"
-lef = "build/lanai_port/lanai_port.lef"
-gds = "build/lanai_port/6_final.gds"
-lib = { slow = "build/lanai_port/lanai_port_slow.lib", typical = "build/lanai_port/lanai_port_typical.lib", fast = "build/lanai_port/lanai_port_fast.lib" }
+lef = "$port_build/lanai_port.lef"
+gds = "$port_build/6_final.gds"
+lib = { slow = "$port_build/lanai_port_slow.lib", typical = "$port_build/lanai_port_typical.lib", fast = "$port_build/lanai_port_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
