@@ -22,9 +22,8 @@ module port_seq_tx (
   input         walk_active,
   input  [15:0] replay_timeout,
 
-  // table reads for the replay
-  input  [6:0]  read_index0,
-  input  [6:0]  read_index1,
+  // table reads for the replay, entries read_index and read_index + 1
+  input  [6:0]  read_index,
   output [10:0] read_flit0,
   output [10:0] read_flit1,
 
@@ -61,55 +60,106 @@ module port_seq_tx (
     end
   end
 
-  // table entries
-  wire [6:0] write_index1 = head_launch[0] ? next_seq_plus1[6:0] : next_seq[6:0];
-  wire [10:0] entry_flit [0:127];
+  // Table writes are registered first: a launch is known late in the cycle and would otherwise
+  // reach every entry's clock gate. Port 0 forwards the pending writes.
+  reg [1:0] write_valid;
+  reg [6:0] write_index0;
+  reg [6:0] write_index1;
+  reg [10:0] write_flit0;
+  reg [10:0] write_flit1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 2'b00;
+      write_index0 <= 7'd0;
+      write_index1 <= 7'd0;
+      write_flit0 <= 11'd0;
+      write_flit1 <= 11'd0;
+    end else begin
+      write_valid <= head_launch;
+      write_index0 <= next_seq[6:0];
+      write_index1 <= head_launch[0] ? next_seq_plus1[6:0] : next_seq[6:0];
+      write_flit0 <= head_flit0;
+      write_flit1 <= head_flit1;
+    end
+  end
+
+  // Table entries in two banks by the parity of the sequence number. The two heads of one cycle
+  // and the two entries a replay reads at once always fall into different banks.
+  wire [1:0] lane_even = write_valid & ~{write_index1[0], write_index0[0]};
+  wire [1:0] lane_odd = write_valid & {write_index1[0], write_index0[0]};
+  wire even_write = lane_even != 2'b00;
+  wire odd_write = lane_odd != 2'b00;
+  wire [5:0] even_write_index = lane_even[0] ? write_index0[6:1] : write_index1[6:1];
+  wire [5:0] odd_write_index = lane_odd[0] ? write_index0[6:1] : write_index1[6:1];
+  wire [10:0] even_write_flit = lane_even[0] ? write_flit0 : write_flit1;
+  wire [10:0] odd_write_flit = lane_odd[0] ? write_flit0 : write_flit1;
+  wire [10:0] even_flit [0:63];
+  wire [10:0] odd_flit [0:63];
 
   genvar e;
 
   generate
-    for (e = 0; e < 128; e = e + 1) begin : entry
-      wire write0 = head_launch[0] && next_seq[6:0] == e;
-      wire write1 = head_launch[1] && write_index1 == e;
-      wire entry_clk;
-      reg [10:0] flit;
+    for (e = 0; e < 64; e = e + 1) begin : entry
+      wire even_clk;
+      wire odd_clk;
+      reg [10:0] even_entry;
+      reg [10:0] odd_entry;
 
-      lanai_clock_gate gate (
+      lanai_clock_gate even_gate (
         .clk(clk),
-        .enable(write0 | write1),
+        .enable(even_write && even_write_index == e),
         .test_enable(scan_en),
-        .gclk(entry_clk)
+        .gclk(even_clk)
       );
 
-      always @(posedge entry_clk) begin
-        flit <= write1 ? head_flit1 : head_flit0;
+      lanai_clock_gate odd_gate (
+        .clk(clk),
+        .enable(odd_write && odd_write_index == e),
+        .test_enable(scan_en),
+        .gclk(odd_clk)
+      );
+
+      always @(posedge even_clk) begin
+        even_entry <= even_write_flit;
       end
 
-      assign entry_flit[e] = flit;
+      always @(posedge odd_clk) begin
+        odd_entry <= odd_write_flit;
+      end
+
+      assign even_flit[e] = even_entry;
+      assign odd_flit[e] = odd_entry;
     end
   endgenerate
 
-  // Two read ports, as one-hot AND-OR selects. Port 0 serves the replay walker while a replay
-  // sends and the oldest head otherwise; no new flit leaves during a replay, so the window base
-  // may lag until it ends.
-  wire [6:0] port0_index = walk_active ? read_index0 : oldest_seq[6:0];
-  wire [127:0] port0_select = 128'd1 << port0_index;
-  wire [127:0] port1_select = 128'd1 << read_index1;
-  reg [10:0] port0_flit;
-  reg [10:0] port1_flit;
+  // One read per bank, as one-hot AND-OR selects. The replay walker reads two neighbouring
+  // entries while a replay sends; otherwise the oldest head is read. No new flit leaves during a
+  // replay, so the window base may lag until it ends.
+  wire [6:0] first_index = walk_active ? read_index : oldest_seq[6:0];
+  wire [5:0] even_index = first_index[6:1] + {5'd0, first_index[0]};
+  wire [5:0] odd_index = first_index[6:1];
+  wire [63:0] even_select = 64'd1 << even_index;
+  wire [63:0] odd_select = 64'd1 << odd_index;
+  reg [10:0] even_read;
+  reg [10:0] odd_read;
   integer r;
 
   always @* begin
-    port0_flit = 11'd0;
-    port1_flit = 11'd0;
-    for (r = 0; r < 128; r = r + 1) begin
-      port0_flit = port0_flit | ({11{port0_select[r]}} & entry_flit[r]);
-      port1_flit = port1_flit | ({11{port1_select[r]}} & entry_flit[r]);
+    even_read = 11'd0;
+    odd_read = 11'd0;
+    for (r = 0; r < 64; r = r + 1) begin
+      even_read = even_read | ({11{even_select[r]}} & even_flit[r]);
+      odd_read = odd_read | ({11{odd_select[r]}} & odd_flit[r]);
     end
   end
 
-  assign read_flit0 = port0_flit;
-  assign read_flit1 = port1_flit;
+  wire [10:0] first_read = first_index[0] ? odd_read : even_read;
+  wire forward0 = write_valid[0] && write_index0 == first_index;
+  wire forward1 = write_valid[1] && write_index1 == first_index;
+
+  assign read_flit0 = forward1 ? write_flit1 : forward0 ? write_flit0 : first_read;
+  assign read_flit1 = first_index[0] ? even_read : odd_read;
 
   // ack input register
   reg ack_in_valid;
@@ -203,7 +253,7 @@ module port_seq_tx (
       oldest <= 11'd0;
     else if (any_outstanding) begin
       if (!walk_active)
-        oldest <= port0_flit;
+        oldest <= read_flit0;
     end else if (head_launch[0])
       oldest <= head_flit0;
     else if (head_launch[1])

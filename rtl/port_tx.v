@@ -221,8 +221,7 @@ module port_tx (
   wire [10:0] oldest_flit;
   wire replay_go;
   wire [11:0] replay_seq;
-  wire [6:0] table_index0;
-  wire [6:0] table_index1;
+  wire [6:0] table_index;
   wire [10:0] table_flit0;
   wire [10:0] table_flit1;
   wire [1:0] head_launch;
@@ -241,8 +240,7 @@ module port_tx (
     .replay_busy(state != IDLE),
     .walk_active(state == SEND),
     .replay_timeout(replay_timeout),
-    .read_index0(table_index0),
-    .read_index1(table_index1),
+    .read_index(table_index),
     .read_flit0(table_flit0),
     .read_flit1(table_flit1),
     .seq_next(seq_next),
@@ -470,8 +468,7 @@ module port_tx (
     .last_closed(!open),
     .first_seq(replay_first_seq),
     .end_seq(seq_next),
-    .table_index0(table_index0),
-    .table_index1(table_index1),
+    .table_index(table_index),
     .table_flit0(table_flit0),
     .table_flit1(table_flit1),
     .pair_valid(pair_valid),

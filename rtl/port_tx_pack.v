@@ -80,7 +80,7 @@ module port_tx_pack #(
   // drain: complete pairs first, then the waiting flit alone
   wire stages_empty = !stage_valid;
   wire no_rewrite = rewrite == 2'b00;
-  wire low_write_go = issue && drain && stages_empty && no_rewrite && low_valid && !low_written;
+  wire low_stage = drain && stages_empty && low_valid && !low_written;
 
   assign drained = drain && stages_empty && no_rewrite && (!low_valid || low_written);
   assign rewrite_pending = !no_rewrite;
@@ -106,10 +106,9 @@ module port_tx_pack #(
   wire [1:0] rewrite_go = {2{issue}} & rewrite;
   wire [1:0] stage_go = write_open & stage_bank & {2{stage_valid}};
   wire [1:0] direct_go = write_open & pair_bank & {2{pair_done}};
-  wire [1:0] low_go = {low_write_go && low_pair[0], low_write_go && !low_pair[0]};
-  wire [1:0] write_go = rewrite_go | stage_go | direct_go | low_go;
+  wire [1:0] write_go = rewrite_go | stage_go | direct_go;
   wire [1:0] op_go = write_go | read_bank;
-  wire stage_load = pair_done && direct_go == 2'b00;
+  wire stage_load = (pair_done && direct_go == 2'b00) || low_stage;
   wire stage_clk;
 
   lanai_clock_gate stage_gate (
@@ -120,8 +119,8 @@ module port_tx_pack #(
   );
 
   always @(posedge stage_clk) begin
-    stage_data <= done_data;
-    stage_pair <= done_pair;
+    stage_data <= low_stage ? {128'd0, low_data} : done_data;
+    stage_pair <= low_stage ? low_pair : done_pair;
   end
 
   always @(posedge clk_core) begin
@@ -159,7 +158,7 @@ module port_tx_pack #(
     end else begin
       if (pair_done)
         low_valid <= 1'b0;
-      if (low_write_go)
+      if (low_stage)
         low_written <= 1'b1;
     end
   end
@@ -189,9 +188,9 @@ module port_tx_pack #(
       end
 
       // half-domain SRAM registers; address and data hold through a half reset for the rewrite
-      wire new_write = stage_go[b] | direct_go[b] | low_go[b];
-      wire [255:0] write_data = stage_go[b] ? stage_data : direct_go[b] ? done_data : {128'd0, low_data};
-      wire [7:0] write_addr = stage_go[b] ? stage_pair[8:1] : direct_go[b] ? done_pair[8:1] : low_pair[8:1];
+      wire new_write = stage_go[b] | direct_go[b];
+      wire [255:0] write_data = stage_go[b] ? stage_data : done_data;
+      wire [7:0] write_addr = stage_go[b] ? stage_pair[8:1] : done_pair[8:1];
       wire wdata_clk;
       reg [255:0] wdata;
       reg [7:0] addr;

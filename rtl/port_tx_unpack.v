@@ -19,8 +19,7 @@ module port_tx_unpack #(
   input  [11:0]  end_seq,
 
   // sequence table
-  output [6:0]   table_index0,
-  output [6:0]   table_index1,
+  output [6:0]   table_index,
   input  [10:0]  table_flit0,
   input  [10:0]  table_flit1,
 
@@ -43,8 +42,7 @@ module port_tx_unpack #(
   reg [11:0] fill_seq;
   reg [11:0] heads_left;
 
-  assign table_index0 = fill_seq[6:0];
-  assign table_index1 = fill_seq[6:0] + 7'd1;
+  assign table_index = fill_seq[6:0];
 
   // walker position
   reg [10:0] walk_flit;
