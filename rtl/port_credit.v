@@ -1,0 +1,552 @@
+// Receive credits, cut-through buffer and fabric credit balance of one port.
+// Every VC keeps a fabric balance granted by the arbiter and the receive credits that the adapter
+// holds, split into forwarded ones (each holding one fabric credit) and buffered ones (each holding
+// a slot). A flit whose VC has a fabric credit and no older flit in the buffer cuts through (C3 to
+// the bypass register, C4 to fab_out_); otherwise it waits in the buffer until credits arrive.
+// Forwarded credits are handed out only while the VC's queue is empty, so a forwarded flit never
+// needs a slot.
+module port_credit #(
+  parameter BUFFER_FLITS = 14
+) (
+  input          clk,
+  input          clk_quarter,
+  input          rst_n,
+  input          rst_quarter_n,
+  input          quarter_rst_n,
+  input  [1:0]   phase,
+  input          test_mode,
+  input          scan_en,
+
+  input  [1:0]   next_valid,
+  input  [5:0]   next_vc,
+  input  [1:0]   in_valid,
+  input  [1:0]   in_keep,
+  input  [5:0]   in_vc,
+  input  [1:0]   in_head,
+  input  [1:0]   in_tail,
+  input  [1:0]   in_poison,
+  input  [255:0] in_data,
+
+  output         phy_rx_ready,
+  output [1:0]   phy_rx_credit_valid,
+  output [5:0]   phy_rx_credit_vc,
+
+  output [1:0]   fab_out_valid,
+  output [255:0] fab_out_data,
+  output [1:0]   fab_out_head,
+  output [1:0]   fab_out_tail,
+  output [1:0]   fab_out_poison,
+  output [5:0]   fab_out_vc,
+
+  output         arb_req_valid,
+  output [2:0]   arb_req_vc,
+  output [3:0]   arb_req_count,
+  output         arb_ready,
+  input          arb_grant_valid,
+  input  [2:0]   arb_grant_vc,
+  input  [3:0]   arb_grant_count
+);
+
+  localparam SHARED = BUFFER_FLITS - 8;
+  localparam WIDTH = 131;
+
+  genvar vc;
+  genvar lane;
+  integer index;
+
+  // readiness and the quarter interface
+  wire quarter_edge = phase == 2'd3;
+  reg stop;
+  reg ready;
+  reg arb_ready_q;
+  reg grant_valid;
+  reg [2:0] grant_vc;
+  reg [3:0] grant_count;
+  reg request_valid;
+  reg [2:0] request_vc;
+  reg [3:0] request_count;
+  reg arb_req_valid_q;
+  reg [2:0] arb_req_vc_q;
+  reg [3:0] arb_req_count_q;
+
+  // The balance is cleared at every quarter edge at which the arbiter samples arb_ready low.
+  wire clear = quarter_edge & ~arb_ready_q;
+  wire spend_ok = ~clear;
+  wire ready_next = rst_quarter_n & ~stop & arb_ready_q & ~test_mode;
+  wire credit_ok = ready & ready_next;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stop <= 1'b1;
+      ready <= 1'b0;
+    end else begin
+      stop <= ~rst_quarter_n | (stop & ~(quarter_edge & quarter_rst_n));
+      ready <= ready_next;
+    end
+  end
+
+  always @(posedge clk_quarter) begin
+    if (!quarter_rst_n) begin
+      arb_ready_q <= 1'b0;
+      grant_valid <= 1'b0;
+      grant_vc <= 3'd0;
+      grant_count <= 4'd0;
+      arb_req_valid_q <= 1'b0;
+      arb_req_vc_q <= 3'd0;
+      arb_req_count_q <= 4'd0;
+    end else begin
+      arb_ready_q <= ~stop & ~test_mode;
+      grant_valid <= arb_grant_valid & arb_ready_q;
+      grant_vc <= arb_grant_vc;
+      grant_count <= arb_grant_count;
+      arb_req_valid_q <= request_valid & ~stop & ~test_mode;
+      arb_req_vc_q <= request_vc;
+      arb_req_count_q <= request_count;
+    end
+  end
+
+  assign arb_ready = arb_ready_q;
+  assign arb_req_valid = arb_req_valid_q;
+  assign arb_req_vc = arb_req_vc_q;
+  assign arb_req_count = arb_req_count_q;
+  assign phy_rx_ready = ready;
+
+  // grants count from the core edge after the quarter edge that sampled them
+  wire grant_apply = grant_valid & (phase == 2'd0);
+
+  // buffer
+  wire [1:0] head_valid;
+  wire [2*WIDTH-1:0] head_data;
+  wire [8*5-1:0] vc_count;
+  wire [4:0] free_count;
+  wire [1:0] push;
+  wire [1:0] pop;
+  reg [2:0] pop_vc;
+
+  port_flit_buffer #(
+    .SLOTS(BUFFER_FLITS),
+    .WIDTH(WIDTH)
+  ) buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push_valid(push),
+    .push_data({in_poison[1], in_tail[1], in_head[1], in_data[255:128],
+                in_poison[0], in_tail[0], in_head[0], in_data[127:0]}),
+    .push_vc(in_vc),
+    .pop_vc(pop_vc),
+    .head_valid(head_valid),
+    .head_data(head_data),
+    .pop(pop),
+    .vc_count(vc_count),
+    .free_count(free_count)
+  );
+
+  // per-VC state and decisions
+  reg [8*6-1:0] balance;
+  reg [8*6-1:0] forwarded;
+  reg [8*5-1:0] buffered;
+  reg [8*4-1:0] arrivals;
+  reg [8*4-1:0] arrivals_last;
+  reg [8*4-1:0] starved;
+  reg [8*4-1:0] starved_last;
+  reg [8*4-1:0] demand;
+  reg [2:0] forward_pointer;
+  reg [2:0] buffer_pointer;
+  reg [3:0] shared_used;
+  reg shared_issued;
+
+  wire [7:0] bypass_lane0;
+  wire [7:0] bypass_lane1;
+  wire [7:0] push_lane0;
+  wire [7:0] push_lane1;
+  wire [7:0] forward_one;
+  wire [7:0] forward_two;
+  wire [7:0] own_slot;
+  wire [7:0] buffer_candidate;
+  wire [7:0] shared_wanted;
+  wire [7:0] pop_ready;
+  wire [7:0] pop_deep;
+  wire [8*4-1:0] slot_excess;
+
+  reg [7:0] forward_pick;
+  reg [7:0] buffer_pick;
+  reg forward_double;
+  reg buffer_issue;
+  wire [1:0] pop_count = {1'b0, pop[0]} + {1'b0, pop[1]};
+
+  wire shared_ok = {1'b0, shared_used} + {4'd0, shared_issued} < SHARED;
+
+  generate
+    for (vc = 0; vc < 8; vc = vc + 1) begin : queue
+      wire [5:0] held = balance[6*vc +: 6];
+      wire [5:0] out_forwarded = forwarded[6*vc +: 6];
+      wire [4:0] out_buffered = buffered[5*vc +: 5];
+      wire [4:0] waiting = vc_count[5*vc +: 5];
+      wire empty = waiting == 5'd0;
+
+      // C3 credit use of each lane
+      wire lane0 = in_valid[0] & in_vc[2:0] == vc;
+      wire lane1 = in_valid[1] & in_vc[5:3] == vc;
+      wire keep0 = lane0 & in_keep[0];
+      wire keep1 = lane1 & in_keep[1];
+      wire has_forward = out_forwarded != 6'd0;
+      wire has_two_forward = out_forwarded[5:1] != 5'd0;
+      wire held_one = held != 6'd0;
+      wire held_two = held[5:1] != 5'd0;
+      wire forward0 = lane0 & has_forward;
+      wire forward1 = lane1 & (lane0 ? has_two_forward : has_forward);
+      wire bypass0 = keep0 & empty & (forward0 | (held_one & spend_ok));
+      wire take0 = bypass0 & ~forward0;
+      wire push0 = keep0 & ~bypass0;
+      wire bypass1 = keep1 & empty & ~push0 & (forward1 | ((take0 ? held_two : held_one) & spend_ok));
+      wire take1 = bypass1 & ~forward1;
+      wire push1 = keep1 & ~bypass1;
+      wire [1:0] used_forward = {1'b0, forward0} + {1'b0, forward1};
+      wire [1:0] used_buffered = {1'b0, lane0 & ~forward0} + {1'b0, lane1 & ~forward1};
+      wire [1:0] taken = {1'b0, take0} + {1'b0, take1};
+      wire [1:0] returned = {1'b0, forward0 & ~bypass0} + {1'b0, forward1 & ~bypass1};
+
+      assign bypass_lane0[vc] = bypass0;
+      assign bypass_lane1[vc] = bypass1;
+      assign push_lane0[vc] = push0;
+      assign push_lane1[vc] = push1;
+
+      // issue, grants and pops
+      wire [1:0] issued_forward = forward_pick[vc] ? (forward_double ? 2'd2 : 2'd1) : 2'd0;
+      wire issued_buffered = buffer_pick[vc] & buffer_issue;
+      wire [1:0] popped = (pop_vc == vc) ? pop_count : 2'd0;
+      wire [3:0] granted = (grant_apply & grant_vc == vc) ? grant_count : 4'd0;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          balance[6*vc +: 6] <= 6'd0;
+          forwarded[6*vc +: 6] <= 6'd0;
+          buffered[5*vc +: 5] <= 5'd0;
+        end else if (clear) begin
+          balance[6*vc +: 6] <= 6'd0;
+          forwarded[6*vc +: 6] <= 6'd0;
+          buffered[5*vc +: 5] <= 5'd0;
+        end else begin
+          balance[6*vc +: 6] <= held + {2'd0, granted} + {4'd0, returned}
+                                - {4'd0, issued_forward} - {4'd0, taken} - {4'd0, popped};
+          forwarded[6*vc +: 6] <= out_forwarded + {4'd0, issued_forward} - {4'd0, used_forward};
+          buffered[5*vc +: 5] <= out_buffered + {4'd0, issued_buffered} - {3'd0, used_buffered};
+        end
+      end
+
+      // Room for forwarded credits in the next cycle: the balance less what buffered-credit flits
+      // at C3 now and at C3 next may take. The pick made in this cycle is taken off next cycle.
+      wire [1:0] lanes_now = {1'b0, lane0} + {1'b0, lane1};
+      wire [1:0] lanes_next = {1'b0, next_valid[0] & next_vc[2:0] == vc} + {1'b0, next_valid[1] & next_vc[5:3] == vc};
+      wire [5:0] forward_left = (out_forwarded > {4'd0, lanes_now}) ? out_forwarded - {4'd0, lanes_now} : 6'd0;
+      wire [1:0] starved_next = ({4'd0, lanes_next} > forward_left) ? lanes_next - forward_left[1:0] : 2'd0;
+      wire [6:0] reserve = {5'd0, used_buffered} + {5'd0, starved_next};
+      wire [6:0] room = {1'b0, held} - reserve;
+      wire [3:0] room_at_least;
+
+      assign room_at_least[0] = ~room[6] & room[5:0] >= 6'd1;
+      assign room_at_least[1] = ~room[6] & room[5:0] >= 6'd2;
+      assign room_at_least[2] = ~room[6] & room[5:0] >= 6'd3;
+      assign room_at_least[3] = ~room[6] & room[5:0] >= 6'd4;
+
+      // buffered credits: the VC's own slot, or a shared one while it has traffic and no room
+      wire [5:0] slots = {1'b0, waiting} + {1'b0, out_buffered};
+      wire active = arrivals[4*vc +: 4] != 4'd0 | arrivals_last[4*vc +: 4] != 4'd0 | ~empty;
+      assign own_slot[vc] = slots == 6'd0;
+      assign shared_wanted[vc] = ~own_slot[vc] & active & ~room_at_least[0];
+      assign slot_excess[4*vc +: 4] = (slots > 6'd1) ? slots[3:0] - 4'd1 : 4'd0;
+
+      reg [3:0] room_q;
+      reg [1:0] issued_q;
+      reg own_q;
+      reg shared_q;
+      reg buffer_picked_q;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          room_q <= 4'd0;
+          issued_q <= 2'd0;
+          own_q <= 1'b0;
+          shared_q <= 1'b0;
+          buffer_picked_q <= 1'b0;
+        end else begin
+          room_q <= (empty & ~clear) ? room_at_least : 4'd0;
+          issued_q <= issued_forward;
+          own_q <= own_slot[vc];
+          shared_q <= shared_wanted[vc];
+          buffer_picked_q <= issued_buffered;
+        end
+      end
+
+      assign forward_one[vc] = (issued_q == 2'd0) ? room_q[0] : (issued_q == 2'd1) ? room_q[1] : room_q[2];
+      assign forward_two[vc] = (issued_q == 2'd0) ? room_q[1] : (issued_q == 2'd1) ? room_q[2] : room_q[3];
+      assign buffer_candidate[vc] = ~buffer_picked_q & (own_q | (shared_q & shared_ok));
+
+      // next pop VC
+      assign pop_ready[vc] = ~empty & held_one;
+      assign pop_deep[vc] = waiting > 5'd2 & held > 6'd2;
+
+      // demand: recent arrivals, arrivals on buffered credits and waiting flits, less a full balance
+      wire [5:0] excess = (held > 6'd8) ? held - 6'd8 : 6'd0;
+      wire [6:0] want = {3'd0, arrivals_last[4*vc +: 4]} + {3'd0, starved_last[4*vc +: 4]} + {2'd0, waiting};
+      wire [6:0] want_net = (want > {1'b0, excess}) ? want - {1'b0, excess} : 7'd0;
+      wire [1:0] arrived = {1'b0, keep0} + {1'b0, keep1};
+      wire [1:0] arrived_starved = {1'b0, keep0 & ~forward0} + {1'b0, keep1 & ~forward1};
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          arrivals[4*vc +: 4] <= 4'd0;
+          arrivals_last[4*vc +: 4] <= 4'd0;
+          starved[4*vc +: 4] <= 4'd0;
+          starved_last[4*vc +: 4] <= 4'd0;
+          demand[4*vc +: 4] <= 4'd0;
+        end else begin
+          if (quarter_edge) begin
+            arrivals[4*vc +: 4] <= 4'd0;
+            arrivals_last[4*vc +: 4] <= arrivals[4*vc +: 4] + {2'd0, arrived};
+            starved[4*vc +: 4] <= 4'd0;
+            starved_last[4*vc +: 4] <= starved[4*vc +: 4] + {2'd0, arrived_starved};
+          end else begin
+            arrivals[4*vc +: 4] <= arrivals[4*vc +: 4] + {2'd0, arrived};
+            starved[4*vc +: 4] <= starved[4*vc +: 4] + {2'd0, arrived_starved};
+          end
+          demand[4*vc +: 4] <= (want_net > 7'd8) ? 4'd8 : want_net[3:0];
+        end
+      end
+    end
+  endgenerate
+
+  // C3 lanes
+  wire bypass0 = |bypass_lane0;
+  wire bypass1 = |bypass_lane1;
+  assign push = {|push_lane1, |push_lane0};
+
+  // credit pickers, round robin from the pointer
+  function [7:0] first_from(input [7:0] candidates, input [2:0] pointer);
+    reg [15:0] doubled;
+    reg [7:0] rotated;
+    reg [7:0] lowest;
+    begin
+      doubled = {candidates, candidates} >> pointer;
+      rotated = doubled[7:0];
+      lowest = rotated & (~rotated + 8'd1);
+      doubled = {lowest, lowest} << pointer;
+      first_from = doubled[15:8];
+    end
+  endfunction
+
+  function [2:0] encode(input [7:0] one_hot);
+    integer position;
+    begin
+      encode = 3'd0;
+      for (position = 0; position < 8; position = position + 1)
+        encode = encode | ({3{one_hot[position]}} & position[2:0]);
+    end
+  endfunction
+
+  always @* begin
+    forward_pick = first_from(forward_one, forward_pointer) & {8{credit_ok}};
+    forward_double = |(forward_pick & forward_two);
+    buffer_pick = first_from(buffer_candidate, buffer_pointer) & {8{credit_ok}};
+    buffer_issue = |buffer_pick & ~forward_double;
+  end
+
+  wire [2:0] forward_index = encode(forward_pick);
+  wire [2:0] buffer_index = encode(buffer_pick);
+  wire forward_issue = |forward_pick;
+
+  reg [1:0] credit_valid;
+  reg [5:0] credit_vc;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credit_valid <= 2'b00;
+      credit_vc <= 6'd0;
+      forward_pointer <= 3'd0;
+      buffer_pointer <= 3'd0;
+      shared_used <= 4'd0;
+      shared_issued <= 1'b0;
+    end else begin
+      credit_valid <= {forward_double | (forward_issue & buffer_issue), forward_issue | buffer_issue};
+      credit_vc[2:0] <= forward_issue ? forward_index : buffer_index;
+      credit_vc[5:3] <= forward_double ? forward_index : buffer_index;
+      if (forward_issue)
+        forward_pointer <= forward_index + 3'd1;
+      if (buffer_issue)
+        buffer_pointer <= buffer_index + 3'd1;
+      shared_used <= slot_excess[3:0] + slot_excess[7:4] + slot_excess[11:8] + slot_excess[15:12]
+                   + slot_excess[19:16] + slot_excess[23:20] + slot_excess[27:24] + slot_excess[31:28];
+      shared_issued <= buffer_issue & ~|(buffer_pick & own_slot);
+    end
+  end
+
+  assign phy_rx_credit_valid = credit_valid;
+  assign phy_rx_credit_vc = credit_vc;
+
+  // arbiter request: the VC with the largest demand, lowest VC on a tie
+  reg [7:0] winner;
+
+  always @* begin
+    for (index = 0; index < 8; index = index + 1)
+      winner[index] = demand[4*index +: 4] != 4'd0;
+    for (index = 0; index < 8; index = index + 1) begin : compare
+      integer other;
+      for (other = 0; other < 8; other = other + 1) begin
+        if (other < index && demand[4*other +: 4] >= demand[4*index +: 4])
+          winner[index] = 1'b0;
+        if (other > index && demand[4*other +: 4] > demand[4*index +: 4])
+          winner[index] = 1'b0;
+      end
+    end
+  end
+
+  wire [2:0] winner_index = encode(winner);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_vc <= 3'd0;
+      request_count <= 4'd0;
+    end else begin
+      request_valid <= |winner;
+      request_vc <= winner_index;
+      request_count <= demand[4*winner_index +: 4];
+    end
+  end
+
+  // C3 bypass register, packed towards lane 0
+  reg [1:0] bypass_valid;
+  reg [5:0] bypass_vc;
+  reg [1:0] bypass_head;
+  reg [1:0] bypass_tail;
+  reg [1:0] bypass_poison;
+  wire [255:0] bypass_data;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_valid <= 2'b00;
+      bypass_vc <= 6'd0;
+      bypass_head <= 2'b00;
+      bypass_tail <= 2'b00;
+      bypass_poison <= 2'b00;
+    end else begin
+      bypass_valid <= {bypass0 & bypass1, bypass0 | bypass1};
+      bypass_vc <= {in_vc[5:3], bypass0 ? in_vc[2:0] : in_vc[5:3]};
+      bypass_head <= {in_head[1], bypass0 ? in_head[0] : in_head[1]};
+      bypass_tail <= {in_tail[1], bypass0 ? in_tail[0] : in_tail[1]};
+      bypass_poison <= {in_poison[1], bypass0 ? in_poison[0] : in_poison[1]};
+    end
+  end
+
+  generate
+    for (lane = 0; lane < 2; lane = lane + 1) begin : bypass_lane
+      wire gclk;
+      reg [127:0] data;
+      wire enable = (lane == 0) ? (bypass0 | bypass1) : bypass1;
+      wire [127:0] source = (lane == 0 && bypass0) ? in_data[127:0] : in_data[255:128];
+
+      lanai_clock_gate gate (
+        .clk(clk),
+        .enable(enable),
+        .test_enable(scan_en),
+        .gclk(gclk)
+      );
+
+      always @(posedge gclk)
+        data <= source;
+
+      assign bypass_data[128*lane +: 128] = data;
+    end
+  endgenerate
+
+  // C4 buffer pops fill the lanes that the bypass leaves free
+  wire [5:0] pop_balance = balance[6*pop_vc +: 6];
+  assign pop[0] = head_valid[0] & ~bypass_valid[1] & pop_balance != 6'd0 & spend_ok;
+  assign pop[1] = pop[0] & ~bypass_valid[0] & head_valid[1] & pop_balance[5:1] != 5'd0;
+
+  wire [WIDTH-1:0] head0 = head_data[WIDTH-1:0];
+  wire [WIDTH-1:0] head1 = head_data[2*WIDTH-1:WIDTH];
+  wire [1:0] out_valid = {bypass_valid[1] | (bypass_valid[0] & pop[0]) | pop[1], bypass_valid[0] | pop[0]};
+  wire [WIDTH-1:0] out_lane0 = bypass_valid[0]
+                             ? {bypass_poison[0], bypass_tail[0], bypass_head[0], bypass_data[127:0]}
+                             : head0;
+  wire [WIDTH-1:0] out_lane1 = bypass_valid[1]
+                             ? {bypass_poison[1], bypass_tail[1], bypass_head[1], bypass_data[255:128]}
+                             : bypass_valid[0] ? head0 : head1;
+  wire [5:0] out_vc = {bypass_valid[1] ? bypass_vc[5:3] : pop_vc, bypass_valid[0] ? bypass_vc[2:0] : pop_vc};
+
+  // next pop VC, round robin after the current one
+  reg [7:0] pop_candidates;
+
+  always @* begin
+    pop_candidates = pop_ready;
+    pop_candidates[pop_vc] = pop_deep[pop_vc];
+  end
+
+  wire [7:0] pop_pick = first_from(pop_candidates, pop_vc + 3'd1);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      pop_vc <= 3'd0;
+    else if (|pop_pick)
+      pop_vc <= encode(pop_pick);
+  end
+
+  // C4 fabric output registers
+  reg [1:0] fab_valid;
+  reg [1:0] fab_head;
+  reg [1:0] fab_tail;
+  reg [1:0] fab_poison;
+  reg [5:0] fab_vc;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fab_valid <= 2'b00;
+      fab_head <= 2'b00;
+      fab_tail <= 2'b00;
+      fab_poison <= 2'b00;
+      fab_vc <= 6'd0;
+    end else begin
+      fab_valid <= out_valid;
+      fab_head <= {out_lane1[128], out_lane0[128]} & out_valid;
+      fab_tail <= {out_lane1[129], out_lane0[129]} & out_valid;
+      fab_poison <= {out_lane1[130], out_lane0[130]} & out_valid;
+      fab_vc <= out_vc;
+    end
+  end
+
+  generate
+    for (lane = 0; lane < 2; lane = lane + 1) begin : output_lane
+      wire gclk;
+      reg [127:0] data;
+      wire [127:0] source = (lane == 0) ? out_lane0[127:0] : out_lane1[127:0];
+
+      lanai_clock_gate gate (
+        .clk(clk),
+        .enable(out_valid[lane]),
+        .test_enable(scan_en),
+        .gclk(gclk)
+      );
+
+      always @(posedge gclk)
+        data <= source;
+
+      assign fab_out_data[128*lane +: 128] = data;
+    end
+  endgenerate
+
+  assign fab_out_valid = fab_valid;
+  assign fab_out_head = fab_head;
+  assign fab_out_tail = fab_tail;
+  assign fab_out_poison = fab_poison;
+  assign fab_out_vc = fab_vc;
+
+  // caller and balance errors
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ({3'd0, push[0]} + {3'd0, push[1]} <= free_count);
+    end
+  end
+
+endmodule
