@@ -37,7 +37,7 @@ module port_tx_unpack #(
 );
 
   // head lookahead queue: entry flit number and valid
-  reg [11:0] look [0:2];
+  wire [11:0] look [0:2];
   reg [1:0] look_count;
   reg [11:0] fill_seq;
   reg [11:0] heads_left;
@@ -119,12 +119,16 @@ module port_tx_unpack #(
 
       assign filled[i] = from0 ? {1'b1, table_flit0} : from1 ? {1'b1, table_flit1} : (kept > i) ? shifted[i] : 12'd0;
 
+      reg [11:0] entry;
+
       always @(posedge clk) begin
         if (!rst_n || replay_begin)
-          look[i] <= 12'd0;
+          entry <= 12'd0;
         else
-          look[i] <= filled[i];
+          entry <= filled[i];
       end
+
+      assign look[i] = entry;
     end
   endgenerate
 
