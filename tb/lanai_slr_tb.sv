@@ -72,7 +72,7 @@ package lanai_tb_pkg;
   typedef struct packed {
     logic [31:0]  errors;
     logic [2:0]   rx_busy;
-    logic [4:0]   tx_busy;
+    logic [5:0]   tx_busy;
     logic [31:0]  rx_pkts;
     logic [31:0]  rx_acked;
     logic [31:0]  rx_crc_errors;
@@ -270,10 +270,11 @@ module lanai_link_model
   endfunction
 
   // Reset pin history
-  logic core_p1, core_p2, half_p1, half_p2, quarter_p1, quarter_p2;
+  logic core_p1, core_p2, core_p3, half_p1, half_p2, quarter_p1, quarter_p2;
   int   core_low_age, half_low_age, quarter_low_age;
 
   // Phase tracking
+  bit   armed;
   bit   phase_ok;
   int   qpos;
   int   arb_low_until;
@@ -404,12 +405,14 @@ module lanai_link_model
   initial begin
     errors = 0;
     rng = 32'h9E3779B9;
-    core_p1 = 0;
-    core_p2 = 0;
-    half_p1 = 0;
-    half_p2 = 0;
-    quarter_p1 = 0;
-    quarter_p2 = 0;
+    core_p1 = 1;
+    core_p2 = 1;
+    core_p3 = 1;
+    half_p1 = 1;
+    half_p2 = 1;
+    quarter_p1 = 1;
+    quarter_p2 = 1;
+    armed = 0;
     core_low_age = 0;
     half_low_age = 0;
     quarter_low_age = 0;
@@ -712,7 +715,7 @@ module lanai_link_model
   endtask
 
   always @(posedge clk) begin : step
-    bit          core_rst_now, core_quiet, q_rst_now, q_quiet, h_rst_now;
+    bit          core_rst_now, core_quiet, core_quiet_quarter, q_quiet, h_quiet;
     bit          qedge, hedge;
     bit          taken;
     logic [127:0] d;
@@ -763,466 +766,484 @@ module lanai_link_model
       if (quarter_phase)
         $display("%0d quarter ready %0d req %0d vc %0d count %0d, grant %0d vc %0d count %0d", cycle, arb_ready, arb_req_valid,
                  arb_req_vc, arb_req_count, arb_grant_valid, arb_grant_vc, arb_grant_count);
+      if (rst_core_pin != core_p1 || rst_half_pin != half_p1 || rst_quarter_pin != quarter_p1)
+        $display("%0d reset pins core %0d half %0d quarter %0d", cycle, rst_core_pin, rst_half_pin, rst_quarter_pin);
+      if (arb_ready != ready_arb_d1)
+        $display("%0d arb_ready %0d", cycle, arb_ready);
       if (phy_rx_ready != ready_rx_d1 || phy_tx_ready != ready_tx_d1 || fab_in_ready != ready_fab_d1)
         $display("%0d ready phy_rx %0d phy_tx %0d fab_in %0d", cycle, phy_rx_ready, phy_tx_ready, fab_in_ready);
     end
 
+    // The pins are registered once at the top, and the partition acts on them one edge later
+    // (cycle r+2 for a pin first sampled low at edge r). The quarter and half domains take the
+    // reset at their first edge from r+2 on, which during a core reset is r+2 itself.
     core_rst_now = !core_p1;
     core_quiet = !core_p2;
-    q_rst_now = !quarter_p1;
+    core_quiet_quarter = !core_p3;
     q_quiet = !quarter_p2;
-    h_rst_now = !half_p1;
+    h_quiet = !half_p2;
     c_recent = core_low_age < 16;
     h_recent = half_low_age < 16;
     q_recent = quarter_low_age < 16;
 
-    // Quarter and half edges, known from quarter_phase once the core reset is over
-    if (!rst_core_pin || core_rst_now || core_quiet)
-      phase_ok = 0;
-    else if (quarter_phase)
-      phase_ok = 1;
-    qedge = phase_ok && quarter_phase;
-    qpos = qedge ? 0 : (qpos + 1) % 4;
-    hedge = phase_ok && (qpos == 0 || qpos == 2);
+    // Outputs mean nothing until the core reset has acted on them
+    if (core_quiet)
+      armed = 1;
 
-    // Quiet outputs during resets
-    if (core_quiet) begin
-      if (phy_rx_ready || phy_tx_ready || fab_in_ready || arb_ready)
-        fail($sformatf("ready high during core reset (phy_rx %0d phy_tx %0d fab_in %0d arb %0d)", phy_rx_ready, phy_tx_ready, fab_in_ready, arb_ready));
-      if (|phy_rx_credit_valid || |fab_in_credit_valid)
-        fail("credit returned during core reset");
-      if (|fab_out_valid || |phy_tx_valid || phy_rx_ack_valid)
-        fail("flit or ack sent during core reset");
-    end
-    if (q_quiet) begin
-      if (phy_rx_ready)
-        fail("phy_rx_ready high during quarter reset");
-      if (|phy_rx_credit_valid)
-        fail("receive credit returned during quarter reset");
-    end
-    if (arb_low_until >= int'(cycle) && arb_ready)
-      fail("arb_ready still high one quarter edge after the quarter reset was sampled");
-    if (tx_quiet_at == int'(cycle) && |phy_tx_valid)
-      fail("phy_tx_ flit sent while the half domain is in reset");
-    if (hedge && h_rst_now) begin
-      if (last_half_reset_edge == int'(cycle) - 2 && (|phy_tx_valid || txv_d1))
+    if (armed) begin
+      // Quarter and half edges, known from quarter_phase once the core reset is over
+      if (!rst_core_pin || core_rst_now || core_quiet)
+        phase_ok = 0;
+      else if (quarter_phase)
+        phase_ok = 1;
+      qedge = phase_ok && quarter_phase;
+      qpos = qedge ? 0 : (qpos + 1) % 4;
+      hedge = phase_ok && (qpos == 0 || qpos == 2);
+
+      // Quiet outputs during resets
+      if (core_quiet) begin
+        if (phy_rx_ready || phy_tx_ready || fab_in_ready)
+          fail($sformatf("ready high during core reset (phy_rx %0d phy_tx %0d fab_in %0d)", phy_rx_ready, phy_tx_ready, fab_in_ready));
+        if (|phy_rx_credit_valid || |fab_in_credit_valid)
+          fail("credit returned during core reset");
+        if (|fab_out_valid || |phy_tx_valid || phy_rx_ack_valid)
+          fail("flit or ack sent during core reset");
+      end
+      if (core_quiet_quarter && arb_ready)
+        fail("arb_ready high during core reset");
+      if (q_quiet) begin
+        if (phy_rx_ready)
+          fail("phy_rx_ready high during quarter reset");
+        if (|phy_rx_credit_valid)
+          fail("receive credit returned during quarter reset");
+      end
+      if (arb_low_until >= int'(cycle) && arb_ready)
+        fail("arb_ready did not fall at the first quarter edge that took the quarter reset");
+      if (tx_quiet_at == int'(cycle) && |phy_tx_valid)
         fail("phy_tx_ flit sent while the half domain is in reset");
-      last_half_reset_edge = cycle;
-      tx_quiet_at = cycle + 1;
-    end
-    if (qedge && q_rst_now && !core_rst_now)
-      arb_low_until = cycle + 4;
+      if (hedge && h_quiet) begin
+        if (last_half_reset_edge == int'(cycle) - 2 && (|phy_tx_valid || txv_d1))
+          fail("phy_tx_ flit sent while the half domain is in reset");
+        last_half_reset_edge = cycle;
+        tx_quiet_at = cycle + 1;
+      end
+      if (qedge && q_quiet && !core_rst_now)
+        arb_low_until = cycle + 4;
 
-    // What each reset alone leaves running
-    if (q_recent && !c_recent && !h_recent) begin
-      if (ready_fab_d1 && !fab_in_ready)
-        fail("fab_in_ready fell during a quarter reset");
-      if (ready_tx_d1 && !phy_tx_ready)
-        fail("phy_tx_ready fell during a quarter reset");
-    end
-    if (h_recent && !c_recent && !q_recent) begin
-      if (ready_rx_d1 && !phy_rx_ready)
-        fail("phy_rx_ready fell during a half reset");
-      if (ready_arb_d1 && !arb_ready)
-        fail("arb_ready fell during a half reset");
-      if (ready_fab_d1 && !fab_in_ready)
-        fail("fab_in_ready fell during a half reset");
-    end
+      // What each reset alone leaves running
+      if (q_recent && !c_recent && !h_recent) begin
+        if (ready_fab_d1 && !fab_in_ready)
+          fail("fab_in_ready fell during a quarter reset");
+        if (ready_tx_d1 && !phy_tx_ready)
+          fail("phy_tx_ready fell during a quarter reset");
+      end
+      if (h_recent && !c_recent && !q_recent) begin
+        if (ready_rx_d1 && !phy_rx_ready)
+          fail("phy_rx_ready fell during a half reset");
+        if (ready_arb_d1 && !arb_ready)
+          fail("arb_ready fell during a half reset");
+        if (ready_fab_d1 && !fab_in_ready)
+          fail("fab_in_ready fell during a half reset");
+      end
 
-    // arb_ outputs change only at quarter edges
-    arb_out = {arb_req_valid, arb_req_vc, arb_req_count, arb_ready};
-    if (phase_ok && !prev_qedge && arb_out != arb_out_d1 && !core_rst_now && !c_recent)
-      fail($sformatf("arb_ outputs changed between quarter edges (%h to %h)", arb_out_d1, arb_out));
-    if (!phy_rx_valid[0] && phy_rx_valid[1])
-      fail("testbench drove lane 1 without lane 0");
+      // arb_ outputs change only at quarter edges
+      arb_out = {arb_req_valid, arb_req_vc, arb_req_count, arb_ready};
+      if (phase_ok && !prev_qedge && arb_out != arb_out_d1 && !core_rst_now && !c_recent)
+        fail($sformatf("arb_ outputs changed between quarter edges (%h to %h)", arb_out_d1, arb_out));
+      if (!phy_rx_valid[0] && phy_rx_valid[1])
+        fail("testbench drove lane 1 without lane 0");
 
-    // Ingress: flits taken this cycle
-    taken = phy_rx_ready && phy_rx_valid[0];
-    if (taken) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        if (phy_rx_valid[lane]) begin
-          ref_take(lane, phy_rx_data[128*lane +: 128], phy_rx_head[lane], phy_rx_tail[lane]);
-          if (phy_rx_tail[lane]) begin
-            p = rxp_list[pres_idx[lane]];
-            p.used = 1;
-            rxp_list[pres_idx[lane]] = p;
-            rxp_gap = ctrl.rx_gap;
+      // Ingress: flits taken this cycle
+      taken = phy_rx_ready && phy_rx_valid[0];
+      if (taken) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (phy_rx_valid[lane]) begin
+            ref_take(lane, phy_rx_data[128*lane +: 128], phy_rx_head[lane], phy_rx_tail[lane]);
+            if (phy_rx_tail[lane]) begin
+              p = rxp_list[pres_idx[lane]];
+              p.used = 1;
+              rxp_list[pres_idx[lane]] = p;
+              rxp_gap = ctrl.rx_gap;
+            end
+          end
+        end
+        rxp_sp = pres_sp;
+        rxp_sf = pres_sf;
+      end
+
+      // Ingress: acks and nacks from the port
+      if (phy_rx_ack_valid && !core_quiet) begin
+        found = 0;
+        while (ref_events.size() > 0) begin
+          ev = ref_events.pop_front();
+          if (ev.nack == phy_rx_ack_nack && ev.seq == phy_rx_ack_seq) begin
+            found = 1;
+            break;
+          end
+          if (ev.nack) begin
+            fail($sformatf("phy_rx_ack_ sent %s %0d where nack %0d was due", ack_name(phy_rx_ack_nack), phy_rx_ack_seq, ev.seq));
+            found = 1;
+            break;
+          end
+        end
+        if (!found)
+          fail($sformatf("phy_rx_ack_ sent %s %0d, which no received packet called for", ack_name(phy_rx_ack_nack), phy_rx_ack_seq));
+        if (!ctrl.rx_ignore_acks) begin
+          while (rxp_list.size() > 0 && rxp_sp > 0 &&
+                 (phy_rx_ack_nack ? seq_before(rxp_list[0].seq, phy_rx_ack_seq)
+                                  : !seq_before(phy_rx_ack_seq, rxp_list[0].seq))) begin
+            void'(rxp_list.pop_front());
+            rxp_sp--;
+            rxp_idle = 0;
+          end
+          if (phy_rx_ack_nack) begin
+            if (rxp_list.size() == 0 || rxp_list[0].seq != phy_rx_ack_seq)
+              fail($sformatf("phy_rx_ack_ nack %0d names no outstanding packet", phy_rx_ack_seq));
+            else
+              rxp_replay = 1;
+            rxp_idle = 0;
           end
         end
       end
-      rxp_sp = pres_sp;
-      rxp_sf = pres_sf;
-    end
 
-    // Ingress: acks and nacks from the port
-    if (phy_rx_ack_valid && !core_quiet) begin
-      found = 0;
-      while (ref_events.size() > 0) begin
-        ev = ref_events.pop_front();
-        if (ev.nack == phy_rx_ack_nack && ev.seq == phy_rx_ack_seq) begin
-          found = 1;
-          break;
-        end
-        if (ev.nack) begin
-          fail($sformatf("phy_rx_ack_ sent %s %0d where nack %0d was due", ack_name(phy_rx_ack_nack), phy_rx_ack_seq, ev.seq));
-          found = 1;
-          break;
-        end
+      // Ingress: credits from the port
+      if (|phy_rx_credit_valid && !phy_rx_ready)
+        fail("receive credit returned while phy_rx_ready is low");
+      if (!phy_rx_ready) begin
+        for (int k = 0; k < 8; k++)
+          rxp_credit[k] = 0;
+      end else begin
+        for (int lane = 0; lane < 2; lane++)
+          if (phy_rx_credit_valid[lane])
+            rxp_credit[phy_rx_credit_vc[3*lane +: 3]]++;
       end
-      if (!found)
-        fail($sformatf("phy_rx_ack_ sent %s %0d, which no received packet called for", ack_name(phy_rx_ack_nack), phy_rx_ack_seq));
-      if (!ctrl.rx_ignore_acks) begin
-        while (rxp_list.size() > 0 && rxp_sp > 0 &&
-               (phy_rx_ack_nack ? seq_before(rxp_list[0].seq, phy_rx_ack_seq)
-                                : !seq_before(phy_rx_ack_seq, rxp_list[0].seq))) begin
-          void'(rxp_list.pop_front());
-          rxp_sp--;
-          rxp_idle = 0;
-        end
-        if (phy_rx_ack_nack) begin
-          if (rxp_list.size() == 0 || rxp_list[0].seq != phy_rx_ack_seq)
-            fail($sformatf("phy_rx_ack_ nack %0d names no outstanding packet", phy_rx_ack_seq));
-          else
-            rxp_replay = 1;
-          rxp_idle = 0;
-        end
-      end
-    end
 
-    // Ingress: credits from the port
-    if (|phy_rx_credit_valid && !phy_rx_ready)
-      fail("receive credit returned while phy_rx_ready is low");
-    if (!phy_rx_ready) begin
-      for (int k = 0; k < 8; k++)
-        rxp_credit[k] = 0;
-    end else begin
-      for (int lane = 0; lane < 2; lane++)
-        if (phy_rx_credit_valid[lane])
-          rxp_credit[phy_rx_credit_vc[3*lane +: 3]]++;
-    end
-
-    // Partner replay timer
-    if (rxp_sp > 0 || rxp_sf > 0) begin
-      rxp_idle++;
-      if (rxp_idle > int'(ctrl.rx_timeout)) begin
-        if (!ctrl.rx_timeout_ok)
-          fail($sformatf("no ack or nack for %0d cycles with packet %0d outstanding", rxp_idle, rxp_list[0].seq));
-        rxp_replay = 1;
+      // Partner replay timer
+      if (rxp_sp > 0 || rxp_sf > 0) begin
+        rxp_idle++;
+        if (rxp_idle > int'(ctrl.rx_timeout)) begin
+          if (!ctrl.rx_timeout_ok)
+            fail($sformatf("no ack or nack for %0d cycles with packet %0d outstanding", rxp_idle, rxp_list[0].seq));
+          rxp_replay = 1;
+          rxp_idle = 0;
+          cnt_rx_timeouts++;
+        end
+      end else begin
         rxp_idle = 0;
-        cnt_rx_timeouts++;
       end
-    end else begin
-      rxp_idle = 0;
-    end
 
-    // Fabric side of ingress
-    if (!fab_out_valid[0] && fab_out_valid[1])
-      fail("fab_out_ lane 1 valid without lane 0");
-    for (int lane = 0; lane < 2; lane++) begin
-      if (fab_out_valid[lane]) begin
-        v = fab_out_vc[3*lane +: 3];
-        cnt_fab_out++;
-        balance[v]--;
-        if (balance[v] < 0) begin
-          fail($sformatf("fab_out_ lane %0d VC %0d: flit beyond the fabric credits granted", lane, v));
-          balance[v] = 0;
-        end
-        if (fab_exp[v].size() == 0) begin
-          fail($sformatf("fab_out_ lane %0d VC %0d: unexpected flit %h head %0d tail %0d", lane, v, fab_out_data[128*lane +: 128], fab_out_head[lane], fab_out_tail[lane]));
-        end else begin
-          e = fab_exp[v].pop_front();
-          if (e.data != fab_out_data[128*lane +: 128] || e.head != fab_out_head[lane] || e.tail != fab_out_tail[lane] || e.poison != fab_out_poison[lane])
-            fail($sformatf("fab_out_ lane %0d VC %0d: got %h h%0d t%0d p%0d, expected %h h%0d t%0d p%0d (taken on phy_rx_ in cycle %0d)",
-                           lane, v, fab_out_data[128*lane +: 128], fab_out_head[lane], fab_out_tail[lane], fab_out_poison[lane],
-                           e.data, e.head, e.tail, e.poison, e.cycle));
-          lat = int'(cycle) - int'(e.cycle);
-          if (e.cycle >= ctrl.lat_from && e.cycle <= ctrl.lat_to && lat > lat_max)
-            lat_max = lat;
+      // Fabric side of ingress
+      if (!fab_out_valid[0] && fab_out_valid[1])
+        fail("fab_out_ lane 1 valid without lane 0");
+      for (int lane = 0; lane < 2; lane++) begin
+        if (fab_out_valid[lane]) begin
+          v = fab_out_vc[3*lane +: 3];
+          cnt_fab_out++;
+          balance[v]--;
+          if (balance[v] < 0) begin
+            fail($sformatf("fab_out_ lane %0d VC %0d: flit beyond the fabric credits granted", lane, v));
+            balance[v] = 0;
+          end
+          if (fab_exp[v].size() == 0) begin
+            fail($sformatf("fab_out_ lane %0d VC %0d: unexpected flit %h head %0d tail %0d", lane, v, fab_out_data[128*lane +: 128], fab_out_head[lane], fab_out_tail[lane]));
+          end else begin
+            e = fab_exp[v].pop_front();
+            if (e.data != fab_out_data[128*lane +: 128] || e.head != fab_out_head[lane] || e.tail != fab_out_tail[lane] || e.poison != fab_out_poison[lane])
+              fail($sformatf("fab_out_ lane %0d VC %0d: got %h h%0d t%0d p%0d, expected %h h%0d t%0d p%0d (taken on phy_rx_ in cycle %0d)",
+                             lane, v, fab_out_data[128*lane +: 128], fab_out_head[lane], fab_out_tail[lane], fab_out_poison[lane],
+                             e.data, e.head, e.tail, e.poison, e.cycle));
+            lat = int'(cycle) - int'(e.cycle);
+            if (e.cycle >= ctrl.lat_from && e.cycle <= ctrl.lat_to && lat > lat_max)
+              lat_max = lat;
+          end
         end
       end
-    end
 
-    // Arbiter at quarter edges
-    if (core_rst_now) begin
-      for (int k = 0; k < 8; k++)
-        balance[k] = 0;
-      arb_grant_valid <= 1'b0;
-      arb_grant_vc <= 3'd0;
-      arb_grant_count <= 4'd0;
-    end else if (qedge) begin
-      if (!arb_ready) begin
+      // Arbiter at quarter edges
+      if (core_rst_now) begin
         for (int k = 0; k < 8; k++)
           balance[k] = 0;
-      end else if (arb_grant_valid) begin
-        balance[arb_grant_vc] += int'(arb_grant_count);
-      end
-      if (arb_req_valid && (arb_req_count == 4'd0 || arb_req_count > 4'd8))
-        fail($sformatf("arb_req_count %0d outside 1 to 8", arb_req_count));
-      if (arb_ready && ctrl.arb_on && arb_req_valid && arb_req_count != 4'd0 && rand_below(100) < int'(ctrl.arb_rate_pct)) begin
-        arb_grant_valid <= 1'b1;
-        arb_grant_vc <= arb_req_vc;
-        arb_grant_count <= ctrl.arb_partial ? 4'(1 + rand_below(int'(arb_req_count))) : ((arb_req_count > 4'd8) ? 4'd8 : arb_req_count);
-      end else begin
         arb_grant_valid <= 1'b0;
         arb_grant_vc <= 3'd0;
         arb_grant_count <= 4'd0;
-      end
-    end
-
-    // Fabric sender: credits back, then flits taken
-    if (|fab_in_credit_valid && !fab_in_ready)
-      fail("fab_in_ credit returned while fab_in_ready is low");
-    for (int lane = 0; lane < 2; lane++) begin
-      if (fab_in_credit_valid[lane]) begin
-        v = fab_in_credit_vc[3*lane +: 3];
-        if (fab_cnt[v] == 0)
-          fail($sformatf("fab_in_ credit for VC %0d with no flit of that VC outstanding", v));
-        else begin
-          fab_cnt[v]--;
-          fab_bal++;
+      end else if (qedge) begin
+        if (!arb_ready) begin
+          for (int k = 0; k < 8; k++)
+            balance[k] = 0;
+        end else if (arb_grant_valid) begin
+          balance[arb_grant_vc] += int'(arb_grant_count);
+        end
+        if (arb_req_valid && (arb_req_count == 4'd0 || arb_req_count > 4'd8))
+          fail($sformatf("arb_req_count %0d outside 1 to 8", arb_req_count));
+        if (arb_ready && ctrl.arb_on && arb_req_valid && arb_req_count != 4'd0 && rand_below(100) < int'(ctrl.arb_rate_pct)) begin
+          arb_grant_valid <= 1'b1;
+          arb_grant_vc <= arb_req_vc;
+          arb_grant_count <= ctrl.arb_partial ? 4'(1 + rand_below(int'(arb_req_count))) : ((arb_req_count > 4'd8) ? 4'd8 : arb_req_count);
+        end else begin
+          arb_grant_valid <= 1'b0;
+          arb_grant_vc <= 3'd0;
+          arb_grant_count <= 4'd0;
         end
       end
-    end
-    if (fab_in_ready && !ready_fab_d1) begin
-      fab_bal = FAB_SLOTS;
-      for (int k = 0; k < 8; k++)
-        fab_cnt[k] = 0;
-      if (fab_in_valid[0])
-        cnt_fab_rise++;
-    end
-    if (fab_in_ready && fab_in_valid[0]) begin
+
+      // Fabric sender: credits back, then flits taken
+      if (|fab_in_credit_valid && !fab_in_ready)
+        fail("fab_in_ credit returned while fab_in_ready is low");
       for (int lane = 0; lane < 2; lane++) begin
-        if (fab_in_valid[lane]) begin
-          e = fab_q.pop_front();
-          e.cycle = cycle;
-          eg_exp[e.vc].push_back(e);
-          fab_bal--;
-          fab_cnt[e.vc]++;
-          if (e.tail)
-            cnt_fab_pkts++;
+        if (fab_in_credit_valid[lane]) begin
+          v = fab_in_credit_vc[3*lane +: 3];
+          if (fab_cnt[v] == 0)
+            fail($sformatf("fab_in_ credit for VC %0d with no flit of that VC outstanding", v));
+          else begin
+            fab_cnt[v]--;
+            fab_bal++;
+          end
         end
       end
-    end
+      if (fab_in_ready && !ready_fab_d1) begin
+        fab_bal = FAB_SLOTS;
+        for (int k = 0; k < 8; k++)
+          fab_cnt[k] = 0;
+        if (fab_in_valid[0])
+          cnt_fab_rise++;
+      end
+      if (fab_in_ready && fab_in_valid[0]) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (fab_in_valid[lane]) begin
+            e = fab_q.pop_front();
+            e.cycle = cycle;
+            eg_exp[e.vc].push_back(e);
+            fab_bal--;
+            fab_cnt[e.vc]++;
+            if (e.tail)
+              cnt_fab_pkts++;
+          end
+        end
+      end
 
-    // Egress link partner: flits on phy_tx_
-    for (int k = 0; k < 8; k++)
-      pres_now[k] = 0;
-    for (int lane = 0; lane < 2; lane++)
-      if (phy_tx_credit_valid[lane])
-        pres_now[phy_tx_credit_vc[3*lane +: 3]]++;
-    if (!phy_tx_valid[0] && phy_tx_valid[1])
-      fail("phy_tx_ lane 1 valid without lane 0");
-    for (int lane = 0; lane < 2; lane++) begin
-      if (phy_tx_valid[lane] && !core_quiet) begin
-        d = phy_tx_data[128*lane +: 128];
-        cnt_tx_flits++;
-        if (phy_tx_head[lane]) begin
-          if (tx_in)
-            fail($sformatf("phy_tx_ lane %0d: head of seq %0d inside packet %0d", lane, d[11:0], tx_seq));
-          tx_in = 1;
-          tx_n = 0;
-          tx_seq = d[11:0];
-          tx_vc = d[14:12];
-          if (d[15])
-            fail($sformatf("phy_tx_ head of seq %0d has bit 15 set", d[11:0]));
-        end else if (!tx_in) begin
-          fail($sformatf("phy_tx_ lane %0d: flit without a head", lane));
-          continue;
-        end
-        txc_out[tx_vc]--;
-        if (txc_out[tx_vc] - pres_now[tx_vc] < 0) begin
-          fail($sformatf("phy_tx_ lane %0d seq %0d VC %0d: flit without a transmit credit", lane, tx_seq, tx_vc));
-          txc_out[tx_vc] = pres_now[tx_vc];
-        end
-        if (tx_n == 16) begin
-          fail($sformatf("phy_tx_ packet seq %0d longer than 16 flits", tx_seq));
-          tx_in = 0;
-          continue;
-        end
-        tx_cur[tx_n] = d;
-        tx_cycles[tx_n] = cycle;
-        tx_n++;
-        if (phy_tx_tail[lane]) begin
-          tx_packet();
-          tx_in = 0;
-        end
-      end
-    end
-    if (!phy_tx_ready) begin
+      // Egress link partner: flits on phy_tx_
       for (int k = 0; k < 8; k++)
-        txc_out[k] = 0;
-    end
+        pres_now[k] = 0;
+      for (int lane = 0; lane < 2; lane++)
+        if (phy_tx_credit_valid[lane])
+          pres_now[phy_tx_credit_vc[3*lane +: 3]]++;
+      if (!phy_tx_valid[0] && phy_tx_valid[1])
+        fail("phy_tx_ lane 1 valid without lane 0");
+      for (int lane = 0; lane < 2; lane++) begin
+        if (phy_tx_valid[lane] && !core_quiet) begin
+          d = phy_tx_data[128*lane +: 128];
+          cnt_tx_flits++;
+          if (phy_tx_head[lane]) begin
+            if (tx_in)
+              fail($sformatf("phy_tx_ lane %0d: head of seq %0d inside packet %0d", lane, d[11:0], tx_seq));
+            tx_in = 1;
+            tx_n = 0;
+            tx_seq = d[11:0];
+            tx_vc = d[14:12];
+            if (d[15])
+              fail($sformatf("phy_tx_ head of seq %0d has bit 15 set", d[11:0]));
+          end else if (!tx_in) begin
+            fail($sformatf("phy_tx_ lane %0d: flit without a head", lane));
+            continue;
+          end
+          txc_out[tx_vc]--;
+          if (txc_out[tx_vc] - pres_now[tx_vc] < 0) begin
+            fail($sformatf("phy_tx_ lane %0d seq %0d VC %0d: flit without a transmit credit", lane, tx_seq, tx_vc));
+            txc_out[tx_vc] = pres_now[tx_vc];
+          end
+          if (tx_n == 16) begin
+            fail($sformatf("phy_tx_ packet seq %0d longer than 16 flits", tx_seq));
+            tx_in = 0;
+            continue;
+          end
+          tx_cur[tx_n] = d;
+          tx_cycles[tx_n] = cycle;
+          tx_n++;
+          if (phy_tx_tail[lane]) begin
+            tx_packet();
+            tx_in = 0;
+          end
+        end
+      end
+      if (!phy_tx_ready) begin
+        for (int k = 0; k < 8; k++)
+          txc_out[k] = 0;
+      end
 
-    // Link partner commands
-    if (nack_seen != ctrl.nack_req) begin
-      nack_seen = ctrl.nack_req;
-      if (oldest != seen_next) begin
-        nack_q.push_back(oldest);
-        rx_exp = oldest;
-        rx_disc = 1;
+      // Link partner commands
+      if (nack_seen != ctrl.nack_req) begin
+        nack_seen = ctrl.nack_req;
+        if (oldest != seen_next) begin
+          nack_q.push_back(oldest);
+          rx_exp = oldest;
+          rx_disc = 1;
+          ack_pend = 0;
+        end
+      end
+
+      // Core reset: both ends of every link start again
+      if (core_rst_now)
+        reset_models();
+
+      // Next cycle: receive flits
+      o_valid = '0;
+      o_head = '0;
+      o_tail = '0;
+      o_data = '0;
+      if (rxp_gap > 0)
+        rxp_gap--;
+      if (!core_rst_now && !core_quiet && rst_core_pin) begin
+        if (rxp_sf == 0) begin
+          if (rxp_replay) begin
+            rxp_sp = 0;
+            rxp_replay = 0;
+          end
+          while (rxp_sp < rxp_list.size() && rxp_list[rxp_sp].kind == KIND_DROP && !rxp_list[rxp_sp].used) begin
+            p = rxp_list[rxp_sp];
+            p.used = 1;
+            rxp_list[rxp_sp] = p;
+            rxp_sp++;
+          end
+        end
+        sp = rxp_sp;
+        sf = rxp_sf;
+        for (int k = 0; k < 8; k++)
+          cr[k] = rxp_credit[k];
+        for (int lane = 0; lane < 2; lane++) begin
+          if (sf == 0) begin
+            if (lane == 1 && (rxp_replay || ctrl.rx_gap != 0))
+              break;
+            if (sp >= rxp_list.size() && ctrl.rx_on && rxp_list.size() < RX_WINDOW_PKTS)
+              rxp_list.push_back(make_rx_packet());
+            if (sp >= rxp_list.size())
+              break;
+            if (lane == 1 && rxp_list[sp].kind == KIND_DROP && !rxp_list[sp].used)
+              break;
+            if (rxp_gap > 0)
+              break;
+          end
+          p = rxp_list[sp];
+          if (cr[p.vc] == 0)
+            break;
+          cr[p.vc]--;
+          d = p.flit[sf];
+          if (sf == int'(p.len) - 1 && p.kind == KIND_BAD && !p.used)
+            d[96] = ~d[96];
+          o_valid[lane] = 1'b1;
+          o_head[lane] = (sf == 0);
+          o_tail[lane] = (sf == int'(p.len) - 1);
+          o_data[128*lane +: 128] = d;
+          pres_idx[lane] = sp;
+          sf++;
+          if (sf == int'(p.len)) begin
+            sp++;
+            sf = 0;
+          end
+        end
+        for (int k = 0; k < 8; k++)
+          rxp_credit[k] = cr[k];
+        pres_sp = sp;
+        pres_sf = sf;
+      end
+      phy_rx_valid <= o_valid;
+      phy_rx_head <= o_head;
+      phy_rx_tail <= o_tail;
+      phy_rx_data <= o_data;
+
+      // Next cycle: fabric flits
+      o_valid = '0;
+      o_head = '0;
+      o_tail = '0;
+      o_poison = '0;
+      o_vc = '0;
+      o_data = '0;
+      begin
+        // The fabric keeps offering flits while fab_in_ready is low, so one is taken in the
+        // first cycle that ready is high again.
+        avail = fab_in_ready ? fab_bal : FAB_SLOTS;
+        for (int k = 0; k < 8; k++)
+          cnt[k] = fab_in_ready ? fab_cnt[k] : 0;
+        lanes = (rand_below(100) < int'(ctrl.fab_rate_pct)) ? 2 : 0;
+        for (int lane = 0; lane < lanes; lane++) begin
+          if (lane >= fab_q.size()) begin
+            if (ctrl.fab_on)
+              make_fab_packet();
+            else if (fab_single_seen != ctrl.fab_single_req) begin
+              fab_single_seen = fab_single_seen + 16'd1;
+              make_fab_packet();
+            end
+          end
+          if (lane >= fab_q.size())
+            break;
+          e = fab_q[lane];
+          if (avail == 0 || cnt[e.vc] >= FAB_VC_LIMIT)
+            break;
+          avail--;
+          cnt[e.vc]++;
+          d = e.data;
+          o_valid[lane] = 1'b1;
+          o_head[lane] = e.head;
+          o_tail[lane] = e.tail;
+          o_poison[lane] = e.poison;
+          o_vc[3*lane +: 3] = e.vc;
+          o_data[128*lane +: 128] = d;
+        end
+      end
+      fab_in_valid <= o_valid;
+      fab_in_head <= o_head;
+      fab_in_tail <= o_tail;
+      fab_in_poison <= o_poison;
+      fab_in_vc <= o_vc;
+      fab_in_data <= o_data;
+
+      // Next cycle: transmit credits, most needed VC first
+      o_valid = '0;
+      o_vc = '0;
+      if (phy_tx_ready && !core_rst_now) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          best = 0;
+          best_v = -1;
+          for (int i = 0; i < 8; i++) begin
+            v = 3'(txc_rr + i);
+            deficit = TX_CREDITS - txc_out[v];
+            if (!ctrl.tx_stop_vcs[v] && deficit > best) begin
+              best = deficit;
+              best_v = int'(v);
+            end
+          end
+          if (best_v < 0)
+            break;
+          txc_out[best_v]++;
+          o_valid[lane] = 1'b1;
+          o_vc[3*lane +: 3] = 3'(best_v);
+        end
+        txc_rr = (txc_rr + 1) % 8;
+      end
+      phy_tx_credit_valid <= o_valid;
+      phy_tx_credit_vc <= o_vc;
+
+      // Next cycle: ack or nack to the port
+      if (!core_rst_now && nack_q.size() > 0) begin
+        phy_tx_ack_valid <= 1'b1;
+        phy_tx_ack_nack <= 1'b1;
+        phy_tx_ack_seq <= nack_q[0];
+        if (seq_before(oldest, nack_q[0]))
+          oldest = nack_q[0];
+        void'(nack_q.pop_front());
+        cnt_tx_nacks++;
+      end else if (!core_rst_now && ack_pend && !ctrl.tx_hold_acks) begin
+        phy_tx_ack_valid <= 1'b1;
+        phy_tx_ack_nack <= 1'b0;
+        phy_tx_ack_seq <= ack_latest;
+        if (!seq_before(ack_latest, oldest))
+          oldest = ack_latest + 12'd1;
         ack_pend = 0;
+      end else begin
+        phy_tx_ack_valid <= 1'b0;
+        phy_tx_ack_nack <= 1'b0;
+        phy_tx_ack_seq <= 12'd0;
       end
-    end
 
-    // Core reset: both ends of every link start again
-    if (core_rst_now)
-      reset_models();
-
-    // Next cycle: receive flits
-    o_valid = '0;
-    o_head = '0;
-    o_tail = '0;
-    o_data = '0;
-    if (rxp_gap > 0)
-      rxp_gap--;
-    if (!core_rst_now && !core_quiet && rst_core_pin) begin
-      if (rxp_sf == 0) begin
-        if (rxp_replay) begin
-          rxp_sp = 0;
-          rxp_replay = 0;
-        end
-        while (rxp_sp < rxp_list.size() && rxp_list[rxp_sp].kind == KIND_DROP && !rxp_list[rxp_sp].used) begin
-          p = rxp_list[rxp_sp];
-          p.used = 1;
-          rxp_list[rxp_sp] = p;
-          rxp_sp++;
-        end
-      end
-      sp = rxp_sp;
-      sf = rxp_sf;
-      for (int k = 0; k < 8; k++)
-        cr[k] = rxp_credit[k];
-      for (int lane = 0; lane < 2; lane++) begin
-        if (sf == 0) begin
-          if (lane == 1 && (rxp_replay || ctrl.rx_gap != 0))
-            break;
-          if (sp >= rxp_list.size() && ctrl.rx_on && rxp_list.size() < RX_WINDOW_PKTS)
-            rxp_list.push_back(make_rx_packet());
-          if (sp >= rxp_list.size())
-            break;
-          if (lane == 1 && rxp_list[sp].kind == KIND_DROP && !rxp_list[sp].used)
-            break;
-          if (rxp_gap > 0)
-            break;
-        end
-        p = rxp_list[sp];
-        if (cr[p.vc] == 0)
-          break;
-        cr[p.vc]--;
-        d = p.flit[sf];
-        if (sf == int'(p.len) - 1 && p.kind == KIND_BAD && !p.used)
-          d[96] = ~d[96];
-        o_valid[lane] = 1'b1;
-        o_head[lane] = (sf == 0);
-        o_tail[lane] = (sf == int'(p.len) - 1);
-        o_data[128*lane +: 128] = d;
-        pres_idx[lane] = sp;
-        sf++;
-        if (sf == int'(p.len)) begin
-          sp++;
-          sf = 0;
-        end
-      end
-      for (int k = 0; k < 8; k++)
-        rxp_credit[k] = cr[k];
-      pres_sp = sp;
-      pres_sf = sf;
-    end
-    phy_rx_valid <= o_valid;
-    phy_rx_head <= o_head;
-    phy_rx_tail <= o_tail;
-    phy_rx_data <= o_data;
-
-    // Next cycle: fabric flits
-    o_valid = '0;
-    o_head = '0;
-    o_tail = '0;
-    o_poison = '0;
-    o_vc = '0;
-    o_data = '0;
-    if (!core_rst_now && !core_quiet) begin
-      avail = fab_in_ready ? fab_bal : FAB_SLOTS;
-      for (int k = 0; k < 8; k++)
-        cnt[k] = fab_in_ready ? fab_cnt[k] : 0;
-      lanes = (rand_below(100) < int'(ctrl.fab_rate_pct)) ? 2 : 0;
-      for (int lane = 0; lane < lanes; lane++) begin
-        if (lane >= fab_q.size()) begin
-          if (ctrl.fab_on)
-            make_fab_packet();
-          else if (fab_single_seen != ctrl.fab_single_req) begin
-            fab_single_seen = fab_single_seen + 16'd1;
-            make_fab_packet();
-          end
-        end
-        if (lane >= fab_q.size())
-          break;
-        e = fab_q[lane];
-        if (avail == 0 || cnt[e.vc] >= FAB_VC_LIMIT)
-          break;
-        avail--;
-        cnt[e.vc]++;
-        d = e.data;
-        o_valid[lane] = 1'b1;
-        o_head[lane] = e.head;
-        o_tail[lane] = e.tail;
-        o_poison[lane] = e.poison;
-        o_vc[3*lane +: 3] = e.vc;
-        o_data[128*lane +: 128] = d;
-      end
-    end
-    fab_in_valid <= o_valid;
-    fab_in_head <= o_head;
-    fab_in_tail <= o_tail;
-    fab_in_poison <= o_poison;
-    fab_in_vc <= o_vc;
-    fab_in_data <= o_data;
-
-    // Next cycle: transmit credits, most needed VC first
-    o_valid = '0;
-    o_vc = '0;
-    if (phy_tx_ready && !core_rst_now) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        best = 0;
-        best_v = -1;
-        for (int i = 0; i < 8; i++) begin
-          v = 3'(txc_rr + i);
-          deficit = TX_CREDITS - txc_out[v];
-          if (!ctrl.tx_stop_vcs[v] && deficit > best) begin
-            best = deficit;
-            best_v = int'(v);
-          end
-        end
-        if (best_v < 0)
-          break;
-        txc_out[best_v]++;
-        o_valid[lane] = 1'b1;
-        o_vc[3*lane +: 3] = 3'(best_v);
-      end
-      txc_rr = (txc_rr + 1) % 8;
-    end
-    phy_tx_credit_valid <= o_valid;
-    phy_tx_credit_vc <= o_vc;
-
-    // Next cycle: ack or nack to the port
-    if (!core_rst_now && nack_q.size() > 0) begin
-      phy_tx_ack_valid <= 1'b1;
-      phy_tx_ack_nack <= 1'b1;
-      phy_tx_ack_seq <= nack_q[0];
-      if (seq_before(oldest, nack_q[0]))
-        oldest = nack_q[0];
-      void'(nack_q.pop_front());
-      cnt_tx_nacks++;
-    end else if (!core_rst_now && ack_pend && !ctrl.tx_hold_acks) begin
-      phy_tx_ack_valid <= 1'b1;
-      phy_tx_ack_nack <= 1'b0;
-      phy_tx_ack_seq <= ack_latest;
-      if (!seq_before(ack_latest, oldest))
-        oldest = ack_latest + 12'd1;
-      ack_pend = 0;
-    end else begin
-      phy_tx_ack_valid <= 1'b0;
-      phy_tx_ack_nack <= 1'b0;
-      phy_tx_ack_seq <= 12'd0;
     end
 
     // History
@@ -1232,6 +1253,7 @@ module lanai_link_model
     if (core_low_age > 1000000) core_low_age = 1000000;
     if (half_low_age > 1000000) half_low_age = 1000000;
     if (quarter_low_age > 1000000) quarter_low_age = 1000000;
+    core_p3 = core_p2;
     core_p2 = core_p1;
     core_p1 = rst_core_pin;
     half_p2 = half_p1;
@@ -1249,7 +1271,7 @@ module lanai_link_model
     // Status
     stat.errors <= errors;
     stat.rx_busy <= {ref_disc, fab_exp_pending(), rxp_list.size() != 0};
-    stat.tx_busy <= {tx_in, rx_disc, oldest != seen_next, eg_exp_pending(), fab_q.size() != 0};
+    stat.tx_busy <= {fab_single_seen != ctrl.fab_single_req, tx_in, rx_disc, oldest != seen_next, eg_exp_pending(), fab_q.size() != 0};
     stat.rx_pkts <= cnt_rx_pkts;
     stat.rx_acked <= cnt_rx_acked;
     stat.rx_crc_errors <= cnt_rx_crc;
@@ -1725,6 +1747,8 @@ module lanai_slr_tb;
 
   task automatic wait_tx_idle(input int limit, input string what);
     int waited;
+    // the models report a new request in their status one edge later
+    step(2);
     waited = 0;
     while (!tx_idle() && waited < limit) begin
       step(1);
@@ -1750,6 +1774,7 @@ module lanai_slr_tb;
       ctrl[k].arb_rate_pct = 8'd100;
       ctrl[k].fab_rate_pct = 8'd100;
     end
+    step(2);
     waited = 0;
     while (!all_idle() && waited < limit) begin
       step(1);
@@ -1878,6 +1903,7 @@ module lanai_slr_tb;
       ctrl[k].rx_len_min = 5'd1;
       ctrl[k].rx_len_max = 5'd5;
       ctrl[k].rx_bad_pct = 8'd12;
+      ctrl[k].rx_drop_pct = 8'd3;
       ctrl[k].fab_rate_pct = 8'd30;
     end
     traffic(1, 1);
@@ -1897,6 +1923,7 @@ module lanai_slr_tb;
     int replayed0 [8];
     int starts0 [8];
     int pkts;
+    int start;
     logic [15:0] value;
 
     // The timer would replay while acks are held, so it is stopped.
@@ -1968,10 +1995,24 @@ module lanai_slr_tb;
       starts0[k] = stat[k].tx_replay_starts;
       ctrl[k].nack_req = ctrl[k].nack_req + 8'd1;
     end
+    start = cycle;
     step(2);
     for (int k = 0; k < 8; k++)
       ctrl[k].tx_hold_acks = 0;
-    step(700);
+    waited = 0;
+    while (waited < 1600) begin
+      pkts = 0;
+      for (int k = 0; k < 8; k++)
+        if (int'(stat[k].tx_replay_pkts) - replayed0[k] >= 64)
+          pkts++;
+      if (pkts == 8)
+        break;
+      step(1);
+      waited++;
+    end
+    // 1,023 flits at two per cycle, with room for the drain and the first SRAM reads
+    if (int'(cycle) - start > 600)
+      fail($sformatf("the replay of 1023 flits took %0d cycles (%0.2f flits per cycle)", int'(cycle) - start, 1023.0 / real'(int'(cycle) - start)));
     for (int k = 0; k < 8; k++) begin
       if (int'(stat[k].tx_replay_pkts) - replayed0[k] != 64)
         fail($sformatf("port %0d replayed %0d packets, expected the 64 outstanding", k, int'(stat[k].tx_replay_pkts) - replayed0[k]));
