@@ -34,7 +34,7 @@ define bench_run
 	    echo "FAIL $$test: $$(grep -m 1 'BENCH FAIL\|%Error' $$log || tail -n 1 $$log)"; status=1; \
 	  fi; \
 	done | tee $(1)/summary.txt; \
-	grep -h "^FIGURE" $(1)/logs/*.log | sed 's/^/  /'; \
+	grep -H "^FIGURE" $(1)/logs/*.log | sed 's|.*/\(.*\)\.log:|  \1 |'; \
 	! grep -q "^FAIL" $(1)/summary.txt
 endef
 

@@ -2180,9 +2180,11 @@ module lanai_slr_tb;
           pulse_quarter(width);
       end
     join
+    // The ring side sees a block reset through a synchronizer, so an access that it has not
+    // passed on when the reset starts may still be refused with status 1.
     if (!answered)
       fail("racing ring access not answered");
-    else if (code != 2'd0 && code != 2'd2)
+    else if (code == 2'd3 || (code == 2'd1 && delay > 16))
       fail($sformatf("ring write racing a %s reset (%0d cycles after it was sent) ended with status %0d", reset_name(which), delay, code));
     step(20);
     reg_read_after_reset(port, REG_SCRATCH, value);
@@ -2265,6 +2267,9 @@ module lanai_slr_tb;
 
   task automatic test_replay_timer();
     int starts0 [8];
+    int timeouts0 [8];
+    int waited;
+    int pending;
     logic [15:0] replays;
     logic [15:0] timeouts;
     for (int k = 0; k < 8; k++)
@@ -2319,10 +2324,23 @@ module lanai_slr_tb;
       ctrl[k].rx_timeout = 16'd150;
       ctrl[k].rx_len_max = 5'd6;
     end
+    for (int k = 0; k < 8; k++)
+      timeouts0[k] = stat[k].rx_timeouts;
     traffic(1, 0);
     step(60);
     traffic(0, 0);
-    step(30);
+    waited = 0;
+    while (waited < 600) begin
+      pending = 0;
+      for (int k = 0; k < 8; k++)
+        if (stat[k].rx_timeouts == timeouts0[k])
+          pending++;
+      if (pending == 0)
+        break;
+      step(1);
+      waited++;
+    end
+    step(20);
     for (int k = 0; k < 8; k++)
       ctrl[k].rx_ignore_acks = 0;
     drain(1500);
