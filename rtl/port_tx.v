@@ -289,8 +289,11 @@ module port_tx (
   reg open;
   wire stop_new = state != IDLE || replay_go;
   wire new_ok = !stop_new && advance;
-  wire go0 = new_ok && head_valid[0] && credit_ge1[pop_vc] && window1 && (!new_head0 || table1);
-  wire go1 = go0 && head_valid[1] && credit_ge2[pop_vc] && window2 && (!new_head1 || (new_head0 ? table2 : table1));
+  // Table room is asked of every flit, not only of heads, to keep the head flags out of this
+  // path. It costs throughput only while the table is nearly full, and the open packet, being
+  // the newest one in the table, never waits for its own release.
+  wire go0 = new_ok && head_valid[0] && credit_ge1[pop_vc] && window1 && table1;
+  wire go1 = go0 && head_valid[1] && credit_ge2[pop_vc] && window2 && table2;
 
   assign pop = {go1, go0};
   assign head_launch = {go1 && new_head1, go0 && new_head0};
