@@ -44,6 +44,8 @@ module slr_ring_hub (
   reg         out_valid;
   reg  [15:0] out_data;
   reg  [15:0] answer_data;
+  reg         earlier_flag;
+  reg         ready_seen;
 
   // access held for the block side, never reset so that a ring reset cannot disturb a read of it
   reg         access_write;
@@ -73,6 +75,7 @@ module slr_ring_hub (
   wire        req_block;
   wire        flag_ack_block;
   wire        handshake_idle;
+  wire        reset_cut;
 
   // crossings into the ring domain
   lanai_sync #(.RESET_VALUE(1'b1)) u_sync_ack (
@@ -123,6 +126,25 @@ module slr_ring_hub (
   assign flag_ack = flag_count[1];
   assign handshake_idle = !ack_ring && !flag_ring && !flag_ack;
 
+  // resets seen while an access is pending
+  // A flag already up when the access arrived belongs to an earlier reset: the access then waits
+  // for it to clear, or is answered with status 1 while the block is still in reset. A flag that
+  // rises later, or a ready block going back into reset, cuts the access with status 2.
+  always @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
+      earlier_flag <= 1'b0;
+      ready_seen <= 1'b0;
+    end else if (ring_state == RING_PENDING) begin
+      earlier_flag <= earlier_flag && flag_ring;
+      ready_seen <= ready_seen || block_ready_ring;
+    end else begin
+      earlier_flag <= flag_ring;
+      ready_seen <= block_ready_ring;
+    end
+  end
+
+  assign reset_cut = (flag_ring && !earlier_flag) || (ready_seen && !block_ready_ring);
+
   // ring access sequence
   always @(posedge clk_ring) begin
     if (!rst_ring_n) begin
@@ -147,27 +169,25 @@ module slr_ring_hub (
         end
 
         RING_PENDING: begin
-          if (!req) begin
-            if (!block_ready_ring) begin
-              out_valid <= 1'b1;
-              out_data <= {STATUS_IN_RESET, access_port, 3'd0, access_addr};
-              answer_data <= 16'd0;
-              ring_state <= RING_STATUS;
-            end else if (handshake_idle) begin
-              req <= 1'b1;
-            end
-          end else if (flag_ring) begin
+          if (reset_cut) begin
             req <= 1'b0;
             out_valid <= 1'b1;
             out_data <= {STATUS_RESET_CUT, access_port, 3'd0, access_addr};
             answer_data <= 16'd0;
             ring_state <= RING_STATUS;
-          end else if (ack_ring) begin
+          end else if (req && ack_ring) begin
             req <= 1'b0;
             out_valid <= 1'b1;
             out_data <= {STATUS_DONE, access_port, 3'd0, access_addr};
             answer_data <= reply_data;
             ring_state <= RING_STATUS;
+          end else if (!req && !block_ready_ring && earlier_flag) begin
+            out_valid <= 1'b1;
+            out_data <= {STATUS_IN_RESET, access_port, 3'd0, access_addr};
+            answer_data <= 16'd0;
+            ring_state <= RING_STATUS;
+          end else if (!req && handshake_idle) begin
+            req <= 1'b1;
           end
         end
 
