@@ -59,6 +59,7 @@ package lanai_tb_pkg;
     logic [7:0]   nack_req;
     logic [7:0]   drop_req;
     logic [7:0]   bad_req;
+    logic [7:0]   stray_req;
     logic         drop_nack;
     // arbiter
     logic         arb_on;
@@ -291,6 +292,7 @@ module lanai_link_model
   int          pres_sp, pres_sf;
   int          pres_idx [2];
   bit          rxp_replay;
+  bit          rxp_front_acked;
   logic [11:0] rxp_next_seq;
   int          rxp_credit [8];
   int          rxp_gap;
@@ -343,7 +345,8 @@ module lanai_link_model
   logic [11:0]        nack_q[$];
   logic [11:0]        last_bus_seq;
   bit                 bus_seq_valid;
-  logic [7:0]         nack_seen, drop_seen, bad_seen;
+  logic [7:0]         nack_seen, drop_seen, bad_seen, stray_seen;
+  logic [11:0]        stray_q[$];
   int                 txc_rr;
 
   // Counters
@@ -360,6 +363,7 @@ module lanai_link_model
     pres_sp = 0;
     pres_sf = 0;
     rxp_replay = 0;
+    rxp_front_acked = 0;
     rxp_next_seq = 12'd0;
     for (int v = 0; v < 8; v++) begin
       rxp_credit[v] = 0;
@@ -433,6 +437,7 @@ module lanai_link_model
     nack_seen = 8'd0;
     drop_seen = 8'd0;
     bad_seen = 8'd0;
+    stray_seen = 8'd0;
     txc_rr = 0;
     last_bus_seq = 12'd0;
     cnt_rx_pkts = 0;
@@ -869,6 +874,12 @@ module lanai_link_model
         end
         rxp_sp = pres_sp;
         rxp_sf = pres_sf;
+        if (rxp_front_acked && rxp_sp > 0 && rxp_sf == 0) begin
+          void'(rxp_list.pop_front());
+          rxp_sp--;
+          rxp_front_acked = 0;
+          rxp_idle = 0;
+        end
       end
 
       // Ingress: acks and nacks from the port
@@ -896,6 +907,11 @@ module lanai_link_model
             rxp_sp--;
             rxp_idle = 0;
           end
+          // A duplicate is acknowledged again from its head, so the ack can cover a packet that
+          // the partner is still sending. It is released once its tail is taken.
+          if (!phy_rx_ack_nack && rxp_list.size() > 0 && rxp_sp == 0 && rxp_sf > 0 &&
+              !seq_before(phy_rx_ack_seq, rxp_list[0].seq))
+            rxp_front_acked = 1;
           if (phy_rx_ack_nack) begin
             if (rxp_list.size() == 0 || rxp_list[0].seq != phy_rx_ack_seq)
               fail($sformatf("phy_rx_ack_ nack %0d names no outstanding packet", phy_rx_ack_seq));
@@ -1070,7 +1086,13 @@ module lanai_link_model
           txc_out[k] = 0;
       end
 
-      // Link partner commands
+      // Link partner commands. A stray nack and ack name packets that were never sent, and
+      // the port must ignore both.
+      if (stray_seen != ctrl.stray_req) begin
+        stray_seen = ctrl.stray_req;
+        stray_q.push_back(seen_next + 12'd200);
+        stray_q.push_back(seen_next + 12'd300);
+      end
       if (nack_seen != ctrl.nack_req) begin
         nack_seen = ctrl.nack_req;
         if (oldest != seen_next) begin
@@ -1223,7 +1245,12 @@ module lanai_link_model
       phy_tx_credit_vc <= o_vc;
 
       // Next cycle: ack or nack to the port
-      if (!core_rst_now && nack_q.size() > 0) begin
+      if (!core_rst_now && stray_q.size() > 0) begin
+        phy_tx_ack_valid <= 1'b1;
+        phy_tx_ack_nack <= (stray_q.size() == 2);
+        phy_tx_ack_seq <= stray_q[0];
+        void'(stray_q.pop_front());
+      end else if (!core_rst_now && nack_q.size() > 0) begin
         phy_tx_ack_valid <= 1'b1;
         phy_tx_ack_nack <= 1'b1;
         phy_tx_ack_seq <= nack_q[0];
@@ -1999,6 +2026,9 @@ module lanai_slr_tb;
     step(2);
     for (int k = 0; k < 8; k++)
       ctrl[k].tx_hold_acks = 0;
+    reg_read(0, REG_STATUS, value);
+    if (!value[0])
+      fail($sformatf("port 0 STATUS %04h does not show the replay of 1023 flits running", value));
     waited = 0;
     while (waited < 1600) begin
       pkts = 0;
@@ -2414,6 +2444,9 @@ module lanai_slr_tb;
     for (int k = 0; k < 8; k++)
       ctrl[k].tx_hold_acks = 1;
     step(40);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].stray_req = ctrl[k].stray_req + 8'd1;
+    step(6);
     for (int k = 0; k < 8; k++)
       ctrl[k].nack_req = ctrl[k].nack_req + 8'd1;
     step(2);
