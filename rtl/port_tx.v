@@ -1,9 +1,8 @@
-// Transmit unit: fabric flits into the egress buffer, scheduling, numbering, CRC and the PHY lanes.
+// Transmit unit: egress buffer, scheduler, numbering, CRC regeneration and the PHY lanes.
 // The scheduler sends one packet at a time from the head of a VC queue, up to two flits per
-// cycle, while transmit credits, the replay window and the sequence table allow. E1 writes the
-// link sequence number and VC into each head and forms the CRC terms, E2 merges the running CRC
-// into the tails, and E3 is the PHY output register. A replay stops new flits, drains E1 to E3
-// into the replay buffer and then sends the outstanding flits again from the read-ahead FIFO.
+// cycle, while transmit credits, the replay window and the sequence table allow. E1 stamps the
+// heads and forms CRC terms, E2 seals the tails, and E3 is the PHY output register. A replay
+// stops new flits, drains E1 to E3 into the replay buffer and sends the outstanding flits again.
 module port_tx (
   input          clk_core,
   input          clk_half,

@@ -1,9 +1,8 @@
 // Replay buffer port: pair packer, replay reads and the half-clock rp_ registers.
-// Sent flits are paired by egress number, and a complete pair is staged for its bank and written
-// at the next half edge. An even flit waits for its partner and is written alone only when a
-// replay drains the transmit path. Replay reads fetch up to one pair per bank per half cycle while
-// the read-ahead FIFO has room, and the returned pairs are handed on one per core cycle.
-// Every operation is prepared by the core in the cycle before a half edge (phase odd).
+// Sent flits are paired by egress number and each complete pair is written at the next half
+// edge, while an even flit waits for its partner and is written alone only in a replay's drain.
+// Replay reads fetch up to one pair per bank per half cycle while the read-ahead FIFO has room.
+// The core prepares every operation in the cycle before a half edge, in which phase is odd.
 module port_tx_pack #(
   parameter FIFO_FLITS = 8
 ) (

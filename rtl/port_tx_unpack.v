@@ -1,8 +1,7 @@
 // Replay unpacker: rebuilds head, tail and VC of replayed flits and queues them for the PHY.
-// Pairs arrive in order, one per core cycle at most. We walk the egress numbers from the first
-// replayed flit and compare them with the next three heads of the sequence table, which a small
-// lookahead queue keeps filled from two table read ports. A head takes its VC from its own
-// bits [14:12], and the other flits of the packet inherit it.
+// Pairs arrive in order, at most one per core cycle, and we compare their egress numbers with the
+// next three heads of the sequence table, which a small lookahead queue keeps filled. A head takes
+// its VC from its own bits [14:12], and the other flits of its packet inherit it.
 module port_tx_unpack #(
   parameter FIFO_FLITS = 8
 ) (
