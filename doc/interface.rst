@@ -400,8 +400,8 @@ has ended; words that arrive earlier are ignored.
      - ``[15:14]``
      - 0 done, 1 the block was in reset, 2 a reset ended the access
    * - status
-     - ``[14:12]`` of the command, ``[7:0]``
-     - echoed port and address
+     - ``[13:11]``, ``[7:0]``
+     - echoed port and address; bits ``[10:8]`` are zero
    * - read data
      - ``[15:0]``
      - register value; zero for a write or an error
@@ -539,7 +539,10 @@ asserted is answered by the ring side itself with status 1. A block-side reset
 that cuts off a pending access ends it with status 2: the block side keeps a
 flag of the reset until the ring side has seen it through a synchronizer,
 so even the shortest legal reset ends the access. After any reset the block
-side ignores a request until it has seen it idle, so no access runs twice.
+side ignores a request until it has seen it idle, so no access runs twice. An access
+sent within about four ring cycles of a reset's release can still be answered
+with status 1 or 2, because the ring side sees the reset through a
+synchronizer.
 
 Test mode
 ---------
