@@ -49,6 +49,7 @@ module port_credit #(
 
   localparam SHARED = BUFFER_FLITS - 8;
   localparam WIDTH = 131;
+  localparam [6:0] HOLD_TARGET = 7'd24;
 
   genvar vc;
   genvar lane;
@@ -148,8 +149,6 @@ module port_credit #(
   reg [8*5-1:0] buffered;
   reg [8*4-1:0] arrivals;
   reg [8*4-1:0] arrivals_last;
-  reg [8*4-1:0] starved;
-  reg [8*4-1:0] starved_last;
   reg [8*4-1:0] demand;
   reg [2:0] forward_pointer;
   reg [2:0] buffer_pointer;
@@ -242,7 +241,7 @@ module port_credit #(
       wire [5:0] forward_left = (out_forwarded > {4'd0, lanes_now}) ? out_forwarded - {4'd0, lanes_now} : 6'd0;
       wire [1:0] starved_next = ({4'd0, lanes_next} > forward_left) ? lanes_next - forward_left[1:0] : 2'd0;
       wire [6:0] reserve = {5'd0, used_buffered} + {5'd0, starved_next};
-      wire [6:0] room = {1'b0, held} - reserve;
+      wire [6:0] room = {1'b0, held} + {3'd0, granted} - reserve;
       wire [3:0] room_at_least;
 
       assign room_at_least[0] = ~room[6] & room[5:0] >= 6'd1;
@@ -287,31 +286,33 @@ module port_credit #(
       assign pop_ready[vc] = ~empty & held_one;
       assign pop_deep[vc] = waiting > 5'd2 & held > 6'd2;
 
-      // demand: recent arrivals, arrivals on buffered credits and waiting flits, less a full balance
-      wire [5:0] excess = (held > 6'd8) ? held - 6'd8 : 6'd0;
-      wire [6:0] want = {3'd0, arrivals_last[4*vc +: 4]} + {3'd0, starved_last[4*vc +: 4]} + {2'd0, waiting};
-      wire [6:0] want_net = (want > {1'b0, excess}) ? want - {1'b0, excess} : 7'd0;
+      // demand: recent arrivals and waiting flits, plus the shortfall of an active VC's holding
+      // below the target that covers the forwarded credit loop at the full rate
+      wire [6:0] holding = {1'b0, held} + {1'b0, out_forwarded};
+      reg [1:0] idle_quarters;
+      wire recent = idle_quarters != 2'd3;
+      wire [6:0] shortfall = (recent && holding < HOLD_TARGET) ? HOLD_TARGET - holding : 7'd0;
+      wire [6:0] want = {3'd0, arrivals_last[4*vc +: 4]} + {2'd0, waiting} + shortfall;
       wire [1:0] arrived = {1'b0, keep0} + {1'b0, keep1};
-      wire [1:0] arrived_starved = {1'b0, keep0 & ~forward0} + {1'b0, keep1 & ~forward1};
 
       always @(posedge clk) begin
         if (!rst_n) begin
           arrivals[4*vc +: 4] <= 4'd0;
           arrivals_last[4*vc +: 4] <= 4'd0;
-          starved[4*vc +: 4] <= 4'd0;
-          starved_last[4*vc +: 4] <= 4'd0;
           demand[4*vc +: 4] <= 4'd0;
+          idle_quarters <= 2'd3;
         end else begin
           if (quarter_edge) begin
+            if (arrivals[4*vc +: 4] != 4'd0 || arrived != 2'd0)
+              idle_quarters <= 2'd0;
+            else if (idle_quarters != 2'd3)
+              idle_quarters <= idle_quarters + 2'd1;
             arrivals[4*vc +: 4] <= 4'd0;
             arrivals_last[4*vc +: 4] <= arrivals[4*vc +: 4] + {2'd0, arrived};
-            starved[4*vc +: 4] <= 4'd0;
-            starved_last[4*vc +: 4] <= starved[4*vc +: 4] + {2'd0, arrived_starved};
           end else begin
             arrivals[4*vc +: 4] <= arrivals[4*vc +: 4] + {2'd0, arrived};
-            starved[4*vc +: 4] <= starved[4*vc +: 4] + {2'd0, arrived_starved};
           end
-          demand[4*vc +: 4] <= (want_net > 7'd8) ? 4'd8 : want_net[3:0];
+          demand[4*vc +: 4] <= (want > 7'd8) ? 4'd8 : want[3:0];
         end
       end
     end
