@@ -158,6 +158,7 @@ module lanai_link_model
   input  logic          rst_half_pin,
   input  logic          rst_quarter_pin,
   input  logic          quarter_phase,
+  input  logic          test_mode,
   input  link_ctrl_t    ctrl,
   output link_status_t  stat,
 
@@ -272,7 +273,7 @@ module lanai_link_model
 
   // Reset pin history
   logic core_p1, core_p2, core_p3, half_p1, half_p2, quarter_p1, quarter_p2;
-  int   core_low_age, half_low_age, quarter_low_age;
+  int   core_low_age, half_low_age, quarter_low_age, test_age, test_run;
 
   // Phase tracking
   bit   armed;
@@ -398,12 +399,14 @@ module lanai_link_model
     oldest = 12'd0;
     ack_pend = 0;
     nack_q.delete();
+    stray_q.delete();
     bus_seq_valid = 0;
     cnt_rx_acked = 0;
     cnt_rx_crc = 0;
     cnt_rx_poisoned = 0;
     cnt_tx_new = 0;
     cnt_tx_starts = 0;
+    cnt_tx_nacks = 0;
   endtask
 
   initial begin
@@ -418,6 +421,8 @@ module lanai_link_model
     quarter_p2 = 1;
     armed = 0;
     core_low_age = 0;
+    test_age = 1000;
+    test_run = 0;
     half_low_age = 0;
     quarter_low_age = 0;
     phase_ok = 0;
@@ -742,6 +747,7 @@ module lanai_link_model
     int          pres_now [8];
     logic [9:0]  arb_out;
     bit          c_recent, h_recent, q_recent;
+    bit          in_test;
 
     // Transfers of one port, for diagnosis
     if (trace_port == int'(port)) begin
@@ -790,6 +796,15 @@ module lanai_link_model
     c_recent = core_low_age < 16;
     h_recent = half_low_age < 16;
     q_recent = quarter_low_age < 16;
+
+    // Test mode runs half and quarter at the core rate, so only the ready outputs are judged
+    // until the core reset that follows it.
+    in_test = test_mode || test_age < 2;
+    if (in_test) begin
+      armed = 0;
+      if (test_mode && test_run >= 1 && (phy_rx_ready || phy_tx_ready || fab_in_ready || arb_ready))
+        fail($sformatf("ready high in test mode (phy_rx %0d phy_tx %0d fab_in %0d arb %0d)", phy_rx_ready, phy_tx_ready, fab_in_ready, arb_ready));
+    end
 
     // Outputs mean nothing until the core reset has acted on them
     if (core_quiet)
@@ -1271,9 +1286,18 @@ module lanai_link_model
         phy_tx_ack_seq <= 12'd0;
       end
 
+    end else begin
+      phy_rx_valid <= '0;
+      phy_tx_credit_valid <= '0;
+      phy_tx_ack_valid <= 1'b0;
+      fab_in_valid <= '0;
+      arb_grant_valid <= 1'b0;
     end
 
     // History
+    test_age = test_mode ? 0 : test_age + 1;
+    test_run = test_mode ? test_run + 1 : 0;
+    if (test_age > 1000) test_age = 1000;
     core_low_age = rst_core_pin ? core_low_age + 1 : 0;
     half_low_age = rst_half_pin ? half_low_age + 1 : 0;
     quarter_low_age = rst_quarter_pin ? quarter_low_age + 1 : 0;
@@ -1493,6 +1517,7 @@ module lanai_slr_tb;
       .rst_half_pin        (rst_half_n),
       .rst_quarter_pin     (rst_quarter_n),
       .quarter_phase       (quarter_phase),
+      .test_mode           (test_mode),
       .ctrl                (ctrl[k]),
       .stat                (stat[k]),
       .phy_rx_valid        (phy_rx_valid[2*k +: 2]),
@@ -1565,7 +1590,7 @@ module lanai_slr_tb;
   end
 
   always @(posedge clk_core) begin : phase_check
-    if (!rst_core_n) begin
+    if (!rst_core_n || test_mode) begin
       release_cycle = -1;
       first_quarter = -1;
     end else if (!core_d1) begin
@@ -2464,6 +2489,26 @@ module lanai_slr_tb;
       reg_expect(k, REG_TIMEOUTS, 16'(starts - int'(stat[k].tx_nacks)), "TIMEOUTS");
       reg_expect(k, REG_STATUS, 16'd0, "STATUS when idle");
     end
+
+    // Test mode holds every ready output low. A core and a ring reset then restart the relay.
+    test_mode = 1'b1;
+    step(12);
+    test_mode = 1'b0;
+    rst_core_n = 1'b0;
+    fork
+      pulse_ring(3);
+      step(8);
+    join
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    step(20);
+    reg_read_after_reset(3, REG_SCRATCH, value);
+    if (value != 16'd0)
+      fail($sformatf("port 3 SCRATCH reads %04h after test mode and a core reset", value));
+    reg_expect(3, REG_ID, 16'h1A51, "ID after test mode");
+    traffic(1, 1);
+    step(200);
+    drain(1500);
   endtask
 
   // Main sequence
