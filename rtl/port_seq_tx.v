@@ -1,6 +1,6 @@
 // Transmit sequence table, ack and nack processing and the replay timer.
 // Every head that leaves for the first time takes the next link sequence number, and its egress
-// flit number is kept in a 128-entry table until an ack or nack releases it. A nack, or the timer
+// flit number and VC are kept in a 128-entry table until an ack or nack releases it. A nack, or the timer
 // running out, asks the transmit unit for a replay from the oldest outstanding packet; the table
 // also serves the replay's head lookups.
 module port_seq_tx (
@@ -17,15 +17,16 @@ module port_seq_tx (
   input  [1:0]  head_launch,
   input  [10:0] head_flit0,
   input  [10:0] head_flit1,
+  input  [2:0]  head_vc,
 
   input         replay_busy,
   input         walk_active,
   input  [15:0] replay_timeout,
 
-  // table reads for the replay, entries read_index and read_index + 1
+  // table reads for the replay, entries read_index and read_index + 1, as {VC, flit}
   input  [6:0]  read_index,
-  output [10:0] read_flit0,
-  output [10:0] read_flit1,
+  output [13:0] read_entry0,
+  output [13:0] read_entry1,
 
   output [11:0] seq_next,
   output [11:0] seq_next_plus1,
@@ -65,22 +66,22 @@ module port_seq_tx (
   reg [1:0] write_valid;
   reg [6:0] write_index0;
   reg [6:0] write_index1;
-  reg [10:0] write_flit0;
-  reg [10:0] write_flit1;
+  reg [13:0] write_entry0;
+  reg [13:0] write_entry1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 2'b00;
       write_index0 <= 7'd0;
       write_index1 <= 7'd0;
-      write_flit0 <= 11'd0;
-      write_flit1 <= 11'd0;
+      write_entry0 <= 14'd0;
+      write_entry1 <= 14'd0;
     end else begin
       write_valid <= head_launch;
       write_index0 <= next_seq[6:0];
       write_index1 <= head_launch[0] ? next_seq_plus1[6:0] : next_seq[6:0];
-      write_flit0 <= head_flit0;
-      write_flit1 <= head_flit1;
+      write_entry0 <= {head_vc, head_flit0};
+      write_entry1 <= {head_vc, head_flit1};
     end
   end
 
@@ -92,10 +93,10 @@ module port_seq_tx (
   wire odd_write = lane_odd != 2'b00;
   wire [5:0] even_write_index = lane_even[0] ? write_index0[6:1] : write_index1[6:1];
   wire [5:0] odd_write_index = lane_odd[0] ? write_index0[6:1] : write_index1[6:1];
-  wire [10:0] even_write_flit = lane_even[0] ? write_flit0 : write_flit1;
-  wire [10:0] odd_write_flit = lane_odd[0] ? write_flit0 : write_flit1;
-  wire [10:0] even_flit [0:63];
-  wire [10:0] odd_flit [0:63];
+  wire [13:0] even_write_entry = lane_even[0] ? write_entry0 : write_entry1;
+  wire [13:0] odd_write_entry = lane_odd[0] ? write_entry0 : write_entry1;
+  wire [13:0] even_stored [0:63];
+  wire [13:0] odd_stored [0:63];
 
   genvar e;
 
@@ -103,8 +104,8 @@ module port_seq_tx (
     for (e = 0; e < 64; e = e + 1) begin : entry
       wire even_clk;
       wire odd_clk;
-      reg [10:0] even_entry;
-      reg [10:0] odd_entry;
+      reg [13:0] even_entry;
+      reg [13:0] odd_entry;
 
       lanai_clock_gate even_gate (
         .clk(clk),
@@ -121,15 +122,15 @@ module port_seq_tx (
       );
 
       always @(posedge even_clk) begin
-        even_entry <= even_write_flit;
+        even_entry <= even_write_entry;
       end
 
       always @(posedge odd_clk) begin
-        odd_entry <= odd_write_flit;
+        odd_entry <= odd_write_entry;
       end
 
-      assign even_flit[e] = even_entry;
-      assign odd_flit[e] = odd_entry;
+      assign even_stored[e] = even_entry;
+      assign odd_stored[e] = odd_entry;
     end
   endgenerate
 
@@ -141,25 +142,25 @@ module port_seq_tx (
   wire [5:0] odd_index = first_index[6:1];
   wire [63:0] even_select = 64'd1 << even_index;
   wire [63:0] odd_select = 64'd1 << odd_index;
-  reg [10:0] even_read;
-  reg [10:0] odd_read;
+  reg [13:0] even_read;
+  reg [13:0] odd_read;
   integer r;
 
   always @* begin
-    even_read = 11'd0;
-    odd_read = 11'd0;
+    even_read = 14'd0;
+    odd_read = 14'd0;
     for (r = 0; r < 64; r = r + 1) begin
-      even_read = even_read | ({11{even_select[r]}} & even_flit[r]);
-      odd_read = odd_read | ({11{odd_select[r]}} & odd_flit[r]);
+      even_read = even_read | ({14{even_select[r]}} & even_stored[r]);
+      odd_read = odd_read | ({14{odd_select[r]}} & odd_stored[r]);
     end
   end
 
-  wire [10:0] first_read = first_index[0] ? odd_read : even_read;
+  wire [13:0] first_read = first_index[0] ? odd_read : even_read;
   wire forward0 = write_valid[0] && write_index0 == first_index;
   wire forward1 = write_valid[1] && write_index1 == first_index;
 
-  assign read_flit0 = forward1 ? write_flit1 : forward0 ? write_flit0 : first_read;
-  assign read_flit1 = first_index[0] ? even_read : odd_read;
+  assign read_entry0 = forward1 ? write_entry1 : forward0 ? write_entry0 : first_read;
+  assign read_entry1 = first_index[0] ? even_read : odd_read;
 
   // ack input register
   reg ack_in_valid;
@@ -253,7 +254,7 @@ module port_seq_tx (
       oldest <= 11'd0;
     else if (any_outstanding) begin
       if (!walk_active)
-        oldest <= read_flit0;
+        oldest <= read_entry0[10:0];
     end else if (head_launch[0])
       oldest <= head_flit0;
     else if (head_launch[1])

@@ -54,7 +54,6 @@ module port_tx (
 );
 
   localparam EGRESS_FLITS = 16;
-  localparam FIFO_FLITS = 8;
   localparam WIDTH = 131;
 
   localparam IDLE = 2'd0;
@@ -221,8 +220,8 @@ module port_tx (
   wire replay_go;
   wire [11:0] replay_seq;
   wire [6:0] table_index;
-  wire [10:0] table_flit0;
-  wire [10:0] table_flit1;
+  wire [13:0] table_entry0;
+  wire [13:0] table_entry1;
   wire [1:0] head_launch;
   wire table_full;
 
@@ -236,12 +235,13 @@ module port_tx (
     .head_launch(head_launch),
     .head_flit0(next_flit),
     .head_flit1(next_flit_plus1),
+    .head_vc(pop_vc),
     .replay_busy(state != IDLE),
     .walk_active(state == SEND),
     .replay_timeout(replay_timeout),
     .read_index(table_index),
-    .read_flit0(table_flit0),
-    .read_flit1(table_flit1),
+    .read_entry0(table_entry0),
+    .read_entry1(table_entry1),
     .seq_next(seq_next),
     .seq_next_plus1(seq_next_plus1),
     .table_free(table_free),
@@ -338,28 +338,39 @@ module port_tx (
     end
   end
 
-  // replayed flits
-  wire [3:0] fifo_count;
-  wire [255:0] replay_data;
-  wire [1:0] replay_head;
-  wire [1:0] replay_tail;
-  wire [5:0] replay_vc;
-  wire [2:0] replay_vc0 = replay_vc[2:0];
-  wire [2:0] replay_vc1 = replay_vc[5:3];
-  wire replay_send = state == SEND && advance;
-  wire replay_go0 = replay_send && fifo_count != 4'd0 && credit_ge1[replay_vc0];
-  wire replay_go1 = replay_go0 && fifo_count > 4'd1 && (replay_vc1 == replay_vc0 ? credit_ge2[replay_vc0] : credit_ge1[replay_vc1]);
-  wire [1:0] replay_pop = {replay_go1, replay_go0};
-  wire [1:0] replay_count = {1'b0, replay_go0} + {1'b0, replay_go1};
+  // Replayed pairs. The walker offers the next pair with its flags and VCs, and a grant spends
+  // its transmit credits before the read, unless a half-domain reset made it read again.
+  wire walk_ready;
+  wire walk_paid;
+  wire [8:0] walk_pair;
+  wire [11:0] walk_tag;
+  wire walk_two = walk_tag[0];
+  wire [2:0] walk_vc0 = walk_tag[6:4];
+  wire [2:0] walk_vc1 = walk_tag[11:9];
+  wire walk_credit = credit_ge1[walk_vc0] && (!walk_two || (walk_vc1 == walk_vc0 ? credit_ge2[walk_vc0] : credit_ge1[walk_vc1]));
+  wire walk_grant = state == SEND && advance && walk_ready && (walk_paid || walk_credit);
+  wire walk_spend = walk_grant && !walk_paid;
 
   generate
     for (v = 0; v < 8; v = v + 1) begin : spending
       wire [1:0] new_spend = pop_vc == v ? new_count : 2'd0;
-      wire [1:0] replay_spend = {1'b0, replay_go0 && replay_vc0 == v} + {1'b0, replay_go1 && replay_vc1 == v};
+      wire [1:0] replay_spend = {1'b0, walk_spend && walk_vc0 == v} + {1'b0, walk_spend && walk_two && walk_vc1 == v};
 
       assign spend[v] = new_spend | replay_spend;
     end
   endgenerate
+
+  // pairs back from the replay buffer, straight to E1
+  wire pair_valid;
+  wire [255:0] pair_data;
+  wire [11:0] pair_tag;
+  wire replay_send = pair_valid;
+  wire [1:0] replay_valid = {pair_tag[0], 1'b1};
+  wire [255:0] replay_data = {pair_data[255:128], pair_tag[1] ? pair_data[255:128] : pair_data[127:0]};
+  wire [1:0] replay_head = {pair_tag[7], pair_tag[2]};
+  wire [1:0] replay_tail = {pair_tag[8], pair_tag[3]};
+  wire [5:0] replay_vc = {pair_tag[11:9], pair_tag[6:4]};
+  wire [1:0] replay_count = pair_tag[0] ? 2'd2 : 2'd1;
 
   // replay control
   reg [1:0] e1_valid;
@@ -396,9 +407,11 @@ module port_tx (
           end
         end
         default: begin
-          replay_left <= replay_left - {9'd0, replay_count};
-          if (replay_left == {9'd0, replay_count})
-            state <= IDLE;
+          if (replay_send) begin
+            replay_left <= replay_left - {9'd0, replay_count};
+            if (replay_left == {9'd0, replay_count})
+              state <= IDLE;
+          end
         end
       endcase
     end
@@ -422,15 +435,11 @@ module port_tx (
   assign status_table_full = table_full;
 
   // replay buffer port
-  wire pair_valid;
-  wire [255:0] pair_data;
   reg e3_replay;
   reg [9:0] e3_flit;
   reg [255:0] e3_data;
 
-  port_tx_pack #(
-    .FIFO_FLITS(FIFO_FLITS)
-  ) pack (
+  port_tx_pack pack (
     .clk_core(clk_core),
     .clk_half(clk_half),
     .rst_core_n(rst_core_n),
@@ -444,12 +453,12 @@ module port_tx (
     .drain(drain),
     .drained(drained),
     .rewrite_pending(replay_rewrite),
-    .read_begin(replay_begin),
-    .read_first_pair(replay_first[10:1]),
-    .read_last_pair(replay_last[10:1]),
-    .fifo_count(fifo_count),
+    .read_grant(walk_grant),
+    .read_pair(walk_pair),
+    .read_tag(walk_tag),
     .pair_valid(pair_valid),
     .pair_data(pair_data),
+    .pair_tag(pair_tag),
     .rp_addr0(rp_addr0),
     .rp_addr1(rp_addr1),
     .rp_ce(rp_ce),
@@ -458,12 +467,9 @@ module port_tx (
     .rp_rdata(rp_rdata)
   );
 
-  port_tx_unpack #(
-    .FIFO_FLITS(FIFO_FLITS)
-  ) unpack (
+  port_tx_unpack unpack (
     .clk(clk_core),
     .rst_n(rst_core_n),
-    .scan_en(scan_en),
     .replay_begin(replay_begin),
     .first_flit(replay_first),
     .last_flit(replay_last),
@@ -471,16 +477,18 @@ module port_tx (
     .first_seq(replay_first_seq),
     .end_seq(seq_next),
     .table_index(table_index),
-    .table_flit0(table_flit0),
-    .table_flit1(table_flit1),
-    .pair_valid(pair_valid),
-    .pair_data(pair_data),
-    .pop(replay_pop),
-    .fifo_count(fifo_count),
-    .out_data(replay_data),
-    .out_head(replay_head),
-    .out_tail(replay_tail),
-    .out_vc(replay_vc)
+    .table_entry0(table_entry0),
+    .table_entry1(table_entry1),
+    .walk_ready(walk_ready),
+    .walk_paid(walk_paid),
+    .walk_pair(walk_pair),
+    .walk_tag(walk_tag),
+    .walk_grant(walk_grant),
+    .delivered(pair_valid),
+    .delivered_two(pair_tag[0]),
+    .delivered_heads({pair_tag[7], pair_tag[2]}),
+    .delivered_vc(pair_tag[0] ? pair_tag[11:9] : pair_tag[6:4]),
+    .rewind(!rst_half_n || !half_rst_n)
   );
 
   // E1 sequence number and VC into heads
@@ -497,7 +505,7 @@ module port_tx (
 
   lanai_clock_gate e1_gate (
     .clk(clk_core),
-    .enable(advance & (go0 | replay_go0)),
+    .enable(advance & (go0 | replay_send)),
     .test_enable(scan_en),
     .gclk(e1_clk)
   );
@@ -518,7 +526,7 @@ module port_tx (
     if (!rst_core_n)
       e1_valid <= 2'b00;
     else if (advance)
-      e1_valid <= replay_send ? replay_pop : pop;
+      e1_valid <= replay_send ? replay_valid : pop;
   end
 
   wire [1:0] e1_new = e1_valid & {2{!e1_replay}};

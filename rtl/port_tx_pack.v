@@ -1,11 +1,10 @@
 // Replay buffer port: pair packer, replay reads and the half-clock rp_ registers.
 // Sent flits are paired by egress number and each complete pair is written at the next half
 // edge, while an even flit waits for its partner and is written alone only in a replay's drain.
-// Replay reads fetch up to one pair per bank per half cycle while the read-ahead FIFO has room.
-// The core prepares every operation in the cycle before a half edge, in which phase is odd.
-module port_tx_pack #(
-  parameter FIFO_FLITS = 8
-) (
+// Replay reads take up to one granted pair per bank per half cycle, and each pair is handed on in
+// one of the two core cycles after its data is registered. The core prepares every operation in
+// the cycle before a half edge, in which phase is odd.
+module port_tx_pack (
   input          clk_core,
   input          clk_half,
   input          rst_core_n,
@@ -23,12 +22,12 @@ module port_tx_pack #(
   input          drain,
   output         drained,
   output         rewrite_pending,
-  input          read_begin,
-  input  [9:0]   read_first_pair,
-  input  [9:0]   read_last_pair,
-  input  [3:0]   fifo_count,
+  input          read_grant,
+  input  [8:0]   read_pair,
+  input  [11:0]  read_tag,
   output         pair_valid,
   output [255:0] pair_data,
+  output [11:0]  pair_tag,
 
   // replay SRAM
   output [7:0]   rp_addr0,
@@ -56,15 +55,12 @@ module port_tx_pack #(
   reg [8:0] stage_pair;
   reg [1:0] rewrite;
   reg [1:0] last_write;
-  reg reading;
-  reg [9:0] issue_pair;
-  reg [9:0] issue_left;
-  reg [9:0] take_pair;
-  reg [9:0] take_left;
-  reg [2:0] pending;
-  reg [2:0] tag_issued;
-  reg [2:0] tag_read;
-  reg [2:0] tag_data;
+  reg held_valid;
+  reg [8:0] held_pair;
+  reg [11:0] held_tag;
+  reg [26:0] tag_issued;
+  reg [26:0] tag_read;
+  reg [26:0] tag_data;
 
   // pairing
   wire [127:0] lane0 = sent_data[127:0];
@@ -84,16 +80,27 @@ module port_tx_pack #(
   assign drained = drain && stages_empty && no_rewrite && (!low_valid || low_written);
   assign rewrite_pending = !no_rewrite;
 
-  // replay reads
-  wire [7:0] next_addr = issue_pair[8:1] + 8'd1;
-  wire [5:0] reserved = {2'd0, fifo_count} + {2'd0, pending, 1'b0};
-  wire room_one = reserved + 6'd2 <= FIFO_FLITS;
-  wire room_two = reserved + 6'd4 <= FIFO_FLITS;
-  wire read_go = issue && reading && no_rewrite && issue_left != 10'd0 && room_one;
-  wire read_two = issue_left > 10'd1 && room_two;
-  wire [1:0] read_count = read_two ? 2'd2 : 2'd1;
-  wire [1:0] read_bank = {read_go && (issue_pair[0] || read_two), read_go && (!issue_pair[0] || read_two)};
-  wire [15:0] read_addr = issue_pair[0] ? {issue_pair[8:1], next_addr} : {issue_pair[8:1], issue_pair[8:1]};
+  // Replay reads: a pair granted in the even cycle waits for the half edge, and one granted in the
+  // odd cycle goes with it. The two are consecutive and so read different banks.
+  wire direct_read = read_grant && half_edge;
+  wire [1:0] held_bank = {held_valid && held_pair[0], held_valid && !held_pair[0]};
+  wire [1:0] direct_bank = {direct_read && read_pair[0], direct_read && !read_pair[0]};
+  wire [1:0] read_bank = {2{issue && no_rewrite}} & (held_bank | direct_bank);
+  wire [15:0] read_addr = {held_bank[1] ? held_pair[8:1] : read_pair[8:1], held_bank[0] ? held_pair[8:1] : read_pair[8:1]};
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n || half_quiet || half_edge)
+      held_valid <= 1'b0;
+    else if (read_grant)
+      held_valid <= 1'b1;
+  end
+
+  always @(posedge clk_core) begin
+    if (read_grant && !half_edge) begin
+      held_pair <= read_pair;
+      held_tag <= read_tag;
+    end
+  end
 
   // operation per bank, in order of priority
   // A pair completed in the cycle before a half edge goes straight to the half registers, and
@@ -235,14 +242,17 @@ module port_tx_pack #(
   assign rp_addr1 = bank_addr[1];
 
   // Read tags follow each read to the half edge after the SRAM returned it:
-  // bit 0 bank of the first pair, bit 1 valid, bit 2 two pairs.
-  wire [2:0] new_tag = {read_go && read_two, read_go, read_go && issue_pair[0]};
+  // {bank 1 valid, bank 1 tag, bank 0 valid, bank 0 tag, bank of the first pair}.
+  wire [11:0] bank1_tag = held_bank[1] ? held_tag : read_tag;
+  wire [11:0] bank0_tag = held_bank[0] ? held_tag : read_tag;
+  wire first_bank = held_valid ? held_pair[0] : read_pair[0];
+  wire [26:0] new_tag = {read_bank[1], bank1_tag, read_bank[0], bank0_tag, first_bank};
 
   always @(posedge clk_core) begin
     if (!rst_core_n || half_quiet) begin
-      tag_issued <= 3'd0;
-      tag_read <= 3'd0;
-      tag_data <= 3'd0;
+      tag_issued <= 27'd0;
+      tag_read <= 27'd0;
+      tag_data <= 27'd0;
     end else if (half_edge) begin
       tag_issued <= new_tag;
       tag_read <= tag_issued;
@@ -256,7 +266,7 @@ module port_tx_pack #(
   generate
     for (b = 0; b < 2; b = b + 1) begin : returned
       wire data_clk;
-      wire load = tag_read[1] && (tag_read[0] == b || tag_read[2]);
+      wire load = tag_read[13*b + 13];
       reg [255:0] data;
 
       lanai_clock_gate data_gate (
@@ -275,53 +285,18 @@ module port_tx_pack #(
   endgenerate
 
   // first pair in the even cycle after the half edge, second pair in the odd one
-  wire second_half = half_edge;
-  wire take_bank = tag_data[0] ^ second_half;
+  wire take_bank = tag_data[0] ^ half_edge;
+  wire [1:0] data_valid = {tag_data[26], tag_data[13]};
+  wire both = data_valid == 2'b11;
 
-  assign pair_valid = !half_quiet && tag_data[1] && (!second_half || tag_data[2]);
+  assign pair_valid = !half_quiet && (half_edge ? both : data_valid != 2'b00);
   assign pair_data = take_bank ? read_data[1] : read_data[0];
+  assign pair_tag = take_bank ? tag_data[25:14] : tag_data[12:1];
 
   // a staged pair is never overwritten before it is written
   always @(posedge clk_core) begin
     if (rst_core_n)
       assert (!(stage_load && stage_valid && stage_go == 2'b00));
-  end
-
-  // read pointers; a cut-off read is issued again from the next pair not handed on
-  wire [9:0] pair_total = read_last_pair - read_first_pair + 10'd1;
-
-  always @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      reading <= 1'b0;
-      issue_pair <= 10'd0;
-      issue_left <= 10'd0;
-      take_pair <= 10'd0;
-      take_left <= 10'd0;
-      pending <= 3'd0;
-    end else if (read_begin) begin
-      reading <= 1'b1;
-      issue_pair <= read_first_pair;
-      issue_left <= pair_total;
-      take_pair <= read_first_pair;
-      take_left <= pair_total;
-      pending <= 3'd0;
-    end else if (half_quiet) begin
-      issue_pair <= take_pair;
-      issue_left <= take_left;
-      pending <= 3'd0;
-    end else begin
-      if (read_go) begin
-        issue_pair <= issue_pair + {8'd0, read_count};
-        issue_left <= issue_left - {8'd0, read_count};
-      end
-      if (pair_valid) begin
-        take_pair <= take_pair + 10'd1;
-        take_left <= take_left - 10'd1;
-      end
-      pending <= pending + (read_go ? {1'b0, read_count} : 3'd0) - {2'd0, pair_valid};
-      if (pair_valid && take_left == 10'd1)
-        reading <= 1'b0;
-    end
   end
 
 endmodule
