@@ -288,12 +288,12 @@ if {$block eq "lanai_slr"} {
   set rams1 {}
   foreach inst $macros {
     set name [$inst getName]
-    if {[regexp {g_port\[?\.?(\d+)\]?\.?/?u_port} $name -> port]} {
-      dict set partitions $port $inst
-    } elseif {[regexp {g_port\[?\.?(\d+)\]?\.?/?u_ram0} $name -> port]} {
-      dict set rams0 $port $inst
-    } elseif {[regexp {g_port\[?\.?(\d+)\]?\.?/?u_ram1} $name -> port]} {
-      dict set rams1 $port $inst
+    if {[regexp {g_port\\?\[(\d+)\\?\]\.u_(port|ram0|ram1)} $name -> port unit]} {
+      switch $unit {
+        port {dict set partitions $port $inst}
+        ram0 {dict set rams0 $port $inst}
+        ram1 {dict set rams1 $port $inst}
+      }
     }
   }
   judge {[dict size $partitions] == 8 && [dict size $rams0] == 8 && [dict size $rams1] == 8} \

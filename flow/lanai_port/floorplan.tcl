@@ -4,15 +4,16 @@ set block_db [ord::get_db_block]
 set units [$block_db getDbUnitsPerMicron]
 
 # Outline
-# The width is fixed by the column. The height holds the synthesized cell area at
-# the target utilization, in whole rows.
+# The width is fixed by the column. The height holds the synthesized cell area,
+# grown by what placement adds, at the target utilization, in whole rows.
 set cell_area 0.0
 foreach inst [$block_db getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
 set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
-set row_count [expr {int(ceil($cell_area / ($target_utilization * $core_width) / $row_height))}]
+set placed_area [expr {$cell_area * $placed_area_growth}]
+set row_count [expr {int(ceil($placed_area / ($target_utilization * $core_width) / $row_height))}]
 set core_height [expr {$row_count * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -28,7 +29,8 @@ puts $handle "synth_cell_area_um2 [format %.1f $cell_area]"
 puts $handle "die_um [format {%.3f %.3f} $die_width $die_height]"
 puts $handle "core_um [format {%.3f %.3f} $core_width $core_height]"
 puts $handle "rows $row_count"
-puts $handle "utilization [format %.4f [expr {$cell_area / $core_width / $core_height}]]"
+puts $handle "expected_placed_area_um2 [format %.1f $placed_area]"
+puts $handle "expected_utilization [format %.4f [expr {$placed_area / $core_width / $core_height}]]"
 close $handle
 
 # Pin row keep-outs under the M5 straps

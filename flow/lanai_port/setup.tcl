@@ -20,6 +20,9 @@ set core_period_ps 941
 # Floorplan
 set die_width 74.5
 set target_utilization 0.56
+# Placed area over synthesized area (buffers removed) in the last placement of this
+# RTL: repair buffers and sizing add about a tenth.
+set placed_area_growth 1.10
 set core_margin 1.08
 set top_routing_layer M6
 
@@ -29,4 +32,4 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # Placement
-set place_density 0.62
+set place_density 0.70

@@ -15,8 +15,9 @@ source $flow_root/flow/$block/floorplan.tcl
 
 # Taps and end caps
 # Every cell must lie within 30 um of a tap along both wells, so taps stand 25 um apart.
+# Rows around macros are already cut by the block's floorplan.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x 0 -halo_width_y 0
 
 source $flow_root/flow/$block/pdn.tcl
 foreach net {VDD VSS} {

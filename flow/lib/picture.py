@@ -1,61 +1,82 @@
-"""Layout picture of a placed block, drawn by KLayout from its DEF."""
+"""Layout picture of a placed block, drawn by KLayout from the flow's shape dump.
+
+usage: picture.py SHAPES PICTURE WIDTH
+SHAPES has one shape a line: die, macro NAME, cell UNIT or pin LAYER, then x0 y0 x1 y1 in um.
+"""
 
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
+PALETTE = [0x3b6fb6, 0xd9822b, 0x4a9a5a, 0xb8433f, 0x7d5ba6, 0x2a9d9d, 0xa07a3c, 0xc25a99]
+
 
 def main():
-    def_file, picture, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-    lef_files = sys.argv[4:]
+    shapes, picture, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 
-    options = db.LoadLayoutOptions()
-    config = db.LEFDEFReaderConfiguration()
-    config.lef_files = lef_files
-    config.read_lef_with_def = False
-    config.produce_cell_outlines = True
-    config.cell_outline_layer = "OUTLINE"
-    options.lefdef_config = config
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("TOP")
+    layers = {}
+    styles = {}
+
+    def layer(key, color, pattern):
+        if key not in layers:
+            layers[key] = layout.layer(len(layers) + 1, 0, key)
+            styles[key] = (color, pattern)
+        return layers[key]
+
+    units = []
+    with open(shapes) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            kind = fields[0]
+            if kind == "die":
+                key, color, pattern = "die", 0x000000, 1
+                box = fields[1:5]
+            elif kind == "macro":
+                key, color, pattern = "macro", 0x606060, 2
+                box = fields[2:6]
+            elif kind == "cell":
+                unit = fields[1]
+                if unit not in units:
+                    units.append(unit)
+                key = "cell " + unit
+                color, pattern = PALETTE[units.index(unit) % len(PALETTE)], 0
+                box = fields[2:6]
+            elif kind == "pin":
+                key, color, pattern = "pin", 0xd02020, 0
+                box = fields[2:6]
+            else:
+                raise ValueError("unknown shape: " + line)
+            x0, y0, x1, y1 = (float(value) for value in box)
+            top.shapes(layer(key, color, pattern)).insert(db.DBox(x0, y0, x1, y1))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.load_layout(def_file, options, True)
+    index = view.show_layout(layout, False)
+    view.active_cellview_index = index
+    for key, layer_index in layers.items():
+        color, pattern = styles[key]
+        node = lay.LayerProperties()
+        node.source_layer_index = layer_index
+        node.source_cellview = index
+        node.fill_color = color
+        node.frame_color = color
+        node.dither_pattern = pattern
+        node.width = 1
+        view.insert_layer(view.end_layers(), node)
     view.max_hier()
-    view.zoom_fit()
 
-    # Cells as outlines, supplies and pins by layer
-    styles = {
-        "OUTLINE": (0x7080a0, 0x7080a0, 1),
-        "M5": (0xc08020, 0xc08020, 5),
-        "M6": (0x30a040, 0x30a040, 5),
-        "M3": (0xc03030, 0xc03030, 5),
-        "M4": (0x8030c0, 0x8030c0, 5),
-        "M7": (0x208080, 0x208080, 5),
-    }
-    iterator = view.begin_layers()
-    while not iterator.at_end():
-        node = iterator.current()
-        name = node.source.split("/")[0].split(".")[0].split("@")[0]
-        layer_info = view.cellview(0).layout().get_info(node.layer_index()) if node.layer_index() >= 0 else None
-        label = layer_info.name if layer_info is not None and layer_info.name else name
-        base = label.split(".")[0]
-        if base in styles:
-            fill, frame, pattern = styles[base]
-            node.fill_color = fill
-            node.frame_color = frame
-            node.dither_pattern = pattern
-            node.visible = True
-        else:
-            node.visible = False
-        iterator.next()
-
-    box = view.cellview(0).cell.dbbox()
-    height = int(width * box.height() / box.width())
-    view.zoom_box(box)
-    view.save_image(picture, width, max(height, 64))
+    box = top.dbbox()
+    height = max(int(width * box.height() / box.width()), 64)
+    view.zoom_box(box.enlarged(box.width() * 0.01, box.width() * 0.01))
+    view.save_image(picture, width, height)
+    print("units: " + " ".join(units))
 
 
 if __name__ == "__main__":

@@ -10,8 +10,8 @@ set map_libs [corner_libs slow $vt_map_tags]
 foreach lib [corner_libs slow $vt_repair_tags] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
-if {[info exists macro_libs]} {
-  foreach lib $macro_libs {
+if {[info exists synth_macro_libs]} {
+  foreach lib $synth_macro_libs {
     read_liberty -overwrite -setattr liberty_cell -lib $lib
   }
 }
@@ -49,6 +49,9 @@ chformal -remove
 delete {t:$print}
 opt -purge
 
+# Registers take the names of the signals that they drive, so that timing reports name RTL registers.
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
 # Flops and gates
 set dont_use_args {}
 foreach cell $dont_use_cells {
@@ -68,6 +71,15 @@ foreach lib $map_libs {
 }
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
   -constr $constraint_file -D $core_period_ps
+
+# Black boxes stand as plain cells in the netlist
+if {[info exists black_box_files]} {
+  foreach file $black_box_files {
+    foreach {name value} $rtl_params {
+      setparam -unset $name t:[file rootname [file tail $file]]
+    }
+  }
+}
 
 setundef -zero
 splitnets

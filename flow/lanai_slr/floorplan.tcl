@@ -1,0 +1,143 @@
+# Top level floorplan: partitions along the south edge, replay SRAMs above them
+
+set block_db [ord::get_db_block]
+set units [expr {double([$block_db getDbUnitsPerMicron])}]
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# Macro sizes from their abstracts
+set partition_master [[ord::get_db] findMaster lanai_port]
+set sram_master [[ord::get_db] findMaster $sram_cell]
+set partition_height [expr {[$partition_master getHeight] / $units}]
+set sram_width [expr {[$sram_master getWidth] / $units}]
+set sram_height [expr {[$sram_master getHeight] / $units}]
+
+# Outline
+# Macro origins sit on a 0.192 um grid in y and 0.144 um in x, so that the partitions'
+# M3 to M6 pins and the SRAMs' M4 pins land on the top's tracks.
+set partition_y [snap $south_strip 0.192]
+set sram_y [snap_up [expr {$partition_y + $partition_height + $channel}] 0.192]
+set die_height [snap_up [expr {$sram_y + $sram_height + $north_strip}] $row_height]
+
+# The core stays one row inside the die, so that the outer rails get their vias.
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0.54 $row_height [expr {$die_width - 0.54}] [expr {$die_height - $row_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Macros by column
+# Instance names keep the generate block's index, as in g_port\[3\].u_ram0.u_ram.
+# Port k owns column k from the west. Its two SRAMs stand upright with their pins
+# facing the channel between them: bank 0 mirrored on the west, bank 1 on the east.
+set columns_x [expr {($die_width - 8 * $column_width) / 2}]
+foreach inst [$block_db getInsts] {
+  set name [$inst getName]
+  if {![regexp {g_port\\?\[(\d+)\\?\]\.u_(port|ram0|ram1)} $name -> port unit]} {
+    continue
+  }
+  set column [expr {$columns_x + $port * $column_width}]
+  switch $unit {
+    port {
+      set x [snap [expr {$column + ($column_width - $partition_width) / 2}] 0.144]
+      place_macro -macro_name $name -location [list $x $partition_y] -orientation R0 -exact
+    }
+    ram0 {
+      place_macro -macro_name $name -location [list $column $sram_y] -orientation MY -exact
+    }
+    ram1 {
+      set x [expr {$column + $sram_width + $sram_channel}]
+      place_macro -macro_name $name -location [list $x $sram_y] -orientation R0 -exact
+    }
+  }
+}
+
+# Rows only in the strips, the channel and the SRAM pin channels
+# A 2 um halo each side of a partition takes the rows out of the 4 um gaps.
+cut_rows -halo_width_x 2.0 -halo_width_y 0.0 -row_min_width 3.0
+
+set handle [open $build_dir/floorplan.rpt w]
+puts $handle "die_um [format {%.3f %.3f} $die_width $die_height]"
+puts $handle "aspect_ratio [format %.2f [expr {$die_width / $die_height}]]"
+puts $handle "partition_um [format {%.3f %.3f} $partition_width $partition_height]"
+puts $handle "sram_y_um [format %.3f $sram_y]"
+close $handle
+
+# Pins
+# Each partition pin on the south or north edge has its top-level bit straight
+# outside it: PHY pins at the south edge, fabric pins at the north edge across
+# the replay strip, in the partition's own order.
+set partition_pins {}
+foreach mterm [$partition_master getMTerms] {
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  if {$box eq ""} {
+    continue
+  }
+  dict set partition_pins [$mterm getName] [list \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+# Width of each partition bus
+set bus_width {}
+dict for {name place} $partition_pins {
+  regsub {\[[0-9]+\]$} $name {} base
+  dict incr bus_width $base
+}
+
+proc top_bit {name port} {
+  global bus_width
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
+    return "$base\[[expr {$port * [dict get $bus_width $base] + $index}]\]"
+  }
+  return "$name\[$port\]"
+}
+
+foreach inst [$block_db getInsts] {
+  if {![regexp {g_port\\?\[(\d+)\\?\]\.u_port} [$inst getName] -> port]} {
+    continue
+  }
+  set origin_x [expr {[lindex [$inst getOrigin] 0] / $units}]
+  foreach {prefixes edge layers} {
+    {phy_rx_} south {M3 M5}
+    {phy_tx_} south {M3 M5}
+    {fab_out_} north {M5 M7}
+    {fab_in_} north {M5 M7}
+  } {
+    set ordered {}
+    dict for {name place} $partition_pins {
+      foreach prefix $prefixes {
+        if {[string first $prefix $name] == 0} {
+          lappend ordered [list [top_bit $name $port] [lindex $place 0]]
+        }
+      }
+    }
+    set ordered [lsort -real -index 1 $ordered]
+    set from [expr {$origin_x + [lindex $ordered 0 1]}]
+    set to [expr {$origin_x + [lindex $ordered end 1]}]
+    place_pin_row [lmap item $ordered {lindex $item 0}] $edge $from $to $layers
+  }
+}
+
+# Clocks at the northwest corner, on the trunk's layers
+place_pin_row {clk_core clk_ring} north 4.0 8.0 {M7}
+
+# West edge: ring, resets and phase by the channel, arbiter and test pins below
+set channel_y [expr {$partition_y + $partition_height}]
+set west_upper [concat [ports_with_prefix ring_] [ports_with_prefix rst_] quarter_phase test_mode scan_en]
+place_pin_row $west_upper west [expr {$channel_y - 20.0}] [expr {$channel_y + $channel + 20.0}] {M4 M6}
+set west_lower [concat [ports_with_prefix arb_] [bus scan_in] [bus scan_out]]
+place_pin_row $west_lower west [expr {$partition_y + 2.0}] [expr {$channel_y - 22.0}] {M4 M6}
+
+# Every port placed
+foreach term [$block_db getBTerms] {
+  if {[$term getSigType] eq "SIGNAL" && [llength [$term getBPins]] == 0} {
+    fail "port [$term getName] has no place in the pin plan"
+  }
+}

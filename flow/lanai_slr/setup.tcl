@@ -1,0 +1,49 @@
+# Top level settings
+
+set design lanai_slr
+
+# Sources
+# The partition is a black box here; its abstract comes from the placed partition.
+set rtl_files [list \
+  $flow_root/rtl/lanai_slr.v \
+  $flow_root/rtl/slr_clock_gen.v \
+  $flow_root/rtl/slr_ring_hub.v \
+  $flow_root/rtl/slr_replay_ram.v \
+  $flow_root/rtl/lanai_sync.v \
+  $flow_root/rtl/lanai_clock_mux.v \
+  $flow_root/flow/lib/cells/lanai_clock_gate.v]
+set black_box_files [list $flow_root/rtl/lanai_port.v]
+set rtl_params [list BUFFER_FLITS [env_or BUFFER_FLITS 14]]
+set kept_modules {lanai_sync}
+
+set partition_dir [file normalize [env_or PARTITION_DIR $flow_root/build/lanai_port]]
+set macro_lefs [list $sram_lef $partition_dir/lanai_port.lef]
+set synth_macro_libs [list $sram_lib]
+set macro_libs [list $sram_lib]
+lappend macro_libs $partition_dir/lanai_port_slow.lib
+
+# Constraints
+set sdc_file [env_or FLOW_SDC $flow_root/constraints/lanai_slr.sdc]
+set core_period_ps 941
+
+# Floorplan
+# From south to north: buffer strip, partition row, channel, replay strip, buffer strip.
+set die_width 632.0
+set column_width 78.5
+set partition_width 74.5
+set partition_gap 4.0
+set south_strip 3.0
+set channel 12.0
+set sram_strip 84.0
+set north_strip 4.0
+set sram_channel 12.0
+set top_routing_layer M7
+
+# Power grid
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 2.7 offset 0.3}
+set strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
+set strap_m5_sram {width 0.12 spacing 0.072 pitch 5.4 offset 1.0}
+
+# Placement
+set place_density 0.55
