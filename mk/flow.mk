@@ -43,3 +43,16 @@ abstract-lanai_port: place-lanai_port
 	@BLOCK=lanai_port BUILD_DIR=$(call flow_build,lanai_port) FLOW_SDC=$(call flow_sdc,lanai_port) $(FLOW_STAGE) $(call flow_build,lanai_port) abstract lanai_port_slow.lib \
 	  "$(call flow_build,lanai_port)/3_place.odb $(call flow_sdc,lanai_port) $(FLOW_LIB) flow/lib/abstract.tcl flow/lanai_port/setup.tcl" \
 	  $(OPENROAD_RUN) flow/lib/abstract.tcl
+
+# Cell counts of the partition at each buffer depth the architecture allows
+FLOW_DEPTHS ?= 8 11 14 15
+.PHONY: depth-sweep-lanai_port
+depth-sweep-lanai_port:
+	@for depth in $(FLOW_DEPTHS); do \
+	  $(MAKE) --no-print-directory synth-lanai_port BUFFER_FLITS=$$depth || exit 1; \
+	done
+	@for depth in $(FLOW_DEPTHS); do \
+	  printf 'BUFFER_FLITS %2s: ' $$depth; \
+	  grep -E 'cells$$|Chip area for top' build/lanai_port-bf$$depth/synth_stat.txt | tail -2 | tr -s ' ' | tr '\n' ' '; \
+	  echo; \
+	done
