@@ -72,12 +72,13 @@ module port_tx_pack (
   wire [255:0] done_data = sent_flit[0] ? {lane0, low_data} : {lane1, lane0};
   wire keep_low0 = sent_valid[0] && !sent_flit[0] && !sent_valid[1];
   wire keep_low1 = sent_valid[1] && sent_flit[0];
-  // drain: complete pairs first, then the waiting flit alone
-  wire stages_empty = !stage_valid;
-  wire no_rewrite = rewrite == 2'b00;
-  wire low_stage = drain && stages_empty && low_valid && !low_written;
 
-  assign drained = drain && stages_empty && no_rewrite && (!low_valid || low_written);
+  // drain: complete pairs first, then the waiting flit alone
+  wire stage_empty = !stage_valid;
+  wire no_rewrite = rewrite == 2'b00;
+  wire low_stage = drain && stage_empty && low_valid && !low_written;
+
+  assign drained = drain && stage_empty && no_rewrite && (!low_valid || low_written);
   assign rewrite_pending = !no_rewrite;
 
   // Replay reads: a pair granted in the even cycle waits for the half edge, and one granted in the

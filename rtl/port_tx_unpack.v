@@ -81,11 +81,34 @@ module port_tx_unpack (
   // only while heads remain.
   wire look_ready = look_count == 2'd3 || heads_left == 12'd0;
 
-  assign walk_ready = look_ready && walk_left != 11'd0;
-  assign walk_pair = walk_flit[9:1];
-  assign walk_tag = {vc1, tail1, head1, vc0, tail0, head0, upper_only, two};
+  // The offered pair sits in a register, one step ahead of the walk, so that the head compares
+  // stay out of the grant and credit path.
+  reg offer_valid;
+  reg [8:0] offer_pair;
+  reg [11:0] offer_tag;
+  wire step = (walk_grant || !offer_valid) && look_ready && walk_left != 11'd0 && !rewind;
 
-  wire [1:0] used = walk_grant ? ({1'b0, head0} + {1'b0, head1}) : 2'd0;
+  always @(posedge clk) begin
+    if (!rst_n || replay_begin || rewind)
+      offer_valid <= 1'b0;
+    else if (step)
+      offer_valid <= 1'b1;
+    else if (walk_grant)
+      offer_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (step) begin
+      offer_pair <= walk_flit[9:1];
+      offer_tag <= {vc1, tail1, head1, vc0, tail0, head0, upper_only, two};
+    end
+  end
+
+  assign walk_ready = offer_valid;
+  assign walk_pair = offer_pair;
+  assign walk_tag = offer_tag;
+
+  wire [1:0] used = step ? ({1'b0, head0} + {1'b0, head1}) : 2'd0;
 
   // delivered position, where a rewind resumes
   reg [10:0] mark_flit;
@@ -116,7 +139,7 @@ module port_tx_unpack (
       walk_flit <= mark_flit;
       walk_left <= mark_left;
       current_vc <= mark_vc;
-    end else if (walk_grant) begin
+    end else if (step) begin
       walk_flit <= two ? flit_plus2 : flit_plus1;
       walk_left <= walk_left - (two ? 11'd2 : 11'd1);
       current_vc <= vc1;
