@@ -2,7 +2,7 @@
 
 BENCH_DIR := build/bench
 BENCH_TESTS := workload workload_one_vc crc_late replay_window poison credits reset_core reset_half reset_quarter ring_reset replay_timer registers
-BENCH_DEPTH_TESTS := workload workload_one_vc
+BENCH_DEPTH_TESTS := workload workload_one_vc registers
 BENCH_DEPTHS := 8 15
 BENCH_SOURCES := tb/fakeram7_256x256.v tb/lanai_slr_tb.sv
 BENCH_PERIOD_NS := 0.941
@@ -25,22 +25,23 @@ endef
 define bench_run
 	printf '%s\n' $(2) | xargs -P $(BENCH_JOBS) -I{} sh -c \
 	  '$(1)/obj/Vlanai_slr_tb +test={} $(3) +period_ns=$(BENCH_PERIOD_NS) > $(1)/logs/{}.log 2>&1; true'
-	status=0; for test in $(2); do \
+	for test in $(2); do \
 	  log=$(1)/logs/$$test.log; \
 	  last=$$(sed '/^- .*Verilog \$$finish\|^- S i m u l a t i o n/,$$d' $$log | grep -v '^FIGURE \|^ *$$' | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|%Fatal" $$log; then \
 	    echo "PASS $$test"; \
 	  else \
-	    echo "FAIL $$test: $$(grep -m 1 'BENCH FAIL\|%Error' $$log || tail -n 1 $$log)"; status=1; \
+	    echo "FAIL $$test: $$(grep -m 1 'BENCH FAIL\|%Error' $$log || tail -n 1 $$log)"; \
 	  fi; \
-	done | tee $(1)/summary.txt; \
-	grep -H "^FIGURE" $(1)/logs/*.log | sed 's|.*/\(.*\)\.log:|  \1 |'; \
-	! grep -q "^FAIL" $(1)/summary.txt
+	done | tee $(1)/summary.txt
+	@echo "Figures:"; \
+	grep -H "^FIGURE" $(1)/logs/*.log | sed 's|.*/\(.*\)\.log:|  \1 |' || true
 endef
 
 bench:
 	$(call bench_build,$(BENCH_DIR),rtl)
 	$(call bench_run,$(BENCH_DIR),$(BENCH_TESTS),)
+	! grep -q "^FAIL" $(BENCH_DIR)/summary.txt
 
 # The depth is set in a copy of the RTL, because Verilator overrides parameters of the top
 # module only, and the testbench is the top here.
@@ -57,3 +58,4 @@ bench-depths:
 	$(call bench_run,$(BENCH_DIR)/depth8,$(BENCH_DEPTH_TESTS),+buffer_flits=8)
 	$(call bench_build,$(BENCH_DIR)/depth15,$(BENCH_DIR)/depth15/rtl)
 	$(call bench_run,$(BENCH_DIR)/depth15,$(BENCH_DEPTH_TESTS),+buffer_flits=15)
+	! grep -q "^FAIL" $(BENCH_DIR)/depth8/summary.txt $(BENCH_DIR)/depth15/summary.txt

@@ -2416,12 +2416,26 @@ module lanai_slr_tb;
 
   task automatic test_registers();
     logic [15:0] value;
+    logic [7:0]  addr;
     int depth;
     int starts;
 
-    // Reset values and the register map, on port 0 in full
-    reg_expect(0, REG_ID, 16'h1A51, "ID");
+    // Reset values of the writable registers, then a write to every address of port 0
     reg_expect(0, REG_REPLAY_TIMEOUT, 16'd64, "REPLAY_TIMEOUT");
+    reg_expect(0, REG_SCRATCH, 16'd0, "SCRATCH");
+    for (int a = 0; a <= 12; a++) begin
+      addr = (a == 12) ? 8'hFF : 8'(a);
+      if (addr == REG_REPLAY_TIMEOUT)
+        reg_write(0, addr, 16'd300);
+      else if (addr == REG_SCRATCH)
+        reg_write(0, addr, 16'h5AA5);
+      else
+        reg_write(0, addr, 16'hFFFF);
+    end
+
+    // Read-only and unmapped addresses kept their values
+    reg_expect(0, REG_ID, 16'h1A51, "ID");
+    reg_expect(0, REG_REPLAY_TIMEOUT, 16'd300, "REPLAY_TIMEOUT after a write");
     reg_expect(0, REG_STATUS, 16'd0, "STATUS");
     reg_expect(0, REG_RX_PACKETS, 16'd0, "RX_PACKETS");
     reg_expect(0, REG_RX_CRC_ERRORS, 16'd0, "RX_CRC_ERRORS");
@@ -2429,7 +2443,7 @@ module lanai_slr_tb;
     reg_expect(0, REG_TX_PACKETS, 16'd0, "TX_PACKETS");
     reg_expect(0, REG_REPLAYS, 16'd0, "REPLAYS");
     reg_expect(0, REG_TIMEOUTS, 16'd0, "TIMEOUTS");
-    reg_expect(0, REG_SCRATCH, 16'd0, "SCRATCH");
+    reg_expect(0, REG_SCRATCH, 16'h5AA5, "SCRATCH after a write");
     reg_read(0, REG_BUFFER_FLITS, value);
     if ($value$plusargs("buffer_flits=%d", depth)) begin
       if (value != 16'(depth))
@@ -2439,16 +2453,6 @@ module lanai_slr_tb;
     end
     reg_expect(0, 8'h0B, 16'd0, "unmapped address");
     reg_expect(0, 8'hFF, 16'd0, "unmapped address");
-
-    // Writes: read-only and unmapped addresses keep their values
-    reg_write(0, REG_ID, 16'hFFFF);
-    reg_expect(0, REG_ID, 16'h1A51, "ID after a write");
-    reg_write(0, 8'h0B, 16'hBEEF);
-    reg_expect(0, 8'h0B, 16'd0, "unmapped address after a write");
-    reg_write(0, REG_RX_PACKETS, 16'h00FF);
-    reg_expect(0, REG_RX_PACKETS, 16'd0, "RX_PACKETS after a write");
-    reg_write(0, REG_REPLAY_TIMEOUT, 16'd300);
-    reg_expect(0, REG_REPLAY_TIMEOUT, 16'd300, "REPLAY_TIMEOUT after a write");
     reg_write(0, REG_REPLAY_TIMEOUT, 16'd64);
 
     // Every port answers at its own place on the chain
