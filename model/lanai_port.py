@@ -21,6 +21,9 @@ GRANT_MAX = 8
 REPLAY_TIMEOUT_RESET = 64
 REPLAY_TIMER_UNIT = 16
 
+# A head sent with room for 8 more pairs lets its packet finish without an ack.
+HEAD_RESERVE_FLITS = MAX_PACKET_FLITS
+
 FLIT_MASK = (1 << 128) - 1
 CRC_SHIFT = 96
 CRC_MASK = 0xFFFFFFFF
@@ -255,7 +258,8 @@ class Write:
 
 
 class Transmitter:
-    def __init__(self, replay_timeout: int = REPLAY_TIMEOUT_RESET) -> None:
+    def __init__(self, replay_timeout: int = REPLAY_TIMEOUT_RESET, head_reserve: bool = False) -> None:
+        self.head_reserve = head_reserve
         self.next_seq = 0
         self.next_flit = 0
         self.table: OrderedDict[int, int] = OrderedDict()
@@ -293,6 +297,8 @@ class Transmitter:
         if self.credits[flit.vc] == 0:
             return "credit"
         if not self.in_window(self.next_flit):
+            return "window"
+        if flit.head and self.head_reserve and not self.in_window(self.next_flit + HEAD_RESERVE_FLITS):
             return "window"
         if flit.head and len(self.table) >= SEQUENCE_TABLE:
             return "table"

@@ -395,6 +395,38 @@ def test_replay_waits_for_the_tail_of_the_packet_in_progress():
     assert [s.flit for s in replayed] == [s.flit for s in first + [last]]
 
 
+def fill_window(unit):
+    # 1,023 flits outstanding: packet 0 alone, then packets of 16 flits
+    send_packet(unit, 0, 1)
+    while unit.next_flit + 16 <= 1023:
+        send_packet(unit, 0, 16)
+    while unit.next_flit < 1023:
+        send_packet(unit, 0, 1)
+
+
+def test_window_full_mid_packet_stalls_the_replay():
+    # the specification's window rule: the lost packet 0 is never replayed
+    unit = transmitter(credits=4000)
+    fill_window(unit)
+    packet = fabric_packet(1, 4)
+    assert unit.send(packet[0]) is not None
+    unit.tick(port.REPLAY_TIMEOUT_RESET * port.REPLAY_TIMER_UNIT)
+    assert unit.replay_waiting == 0 and not unit.replaying
+    assert unit.blocked(packet[1]) == "window"
+
+
+def test_head_reserve_lets_the_replay_start():
+    unit = transmitter(credits=4000)
+    unit.head_reserve = True
+    send_packet(unit, 0, 1)
+    while unit.send(fabric_packet(0, 16)[0]) is not None:
+        for flit in fabric_packet(0, 16)[1:]:
+            assert unit.send(flit) is not None
+    assert port.pair_of(unit.next_flit) >= 512 - 8
+    unit.tick(port.REPLAY_TIMEOUT_RESET * port.REPLAY_TIMER_UNIT)
+    assert unit.replaying and unit.replay_queue[0].number == 0
+
+
 # Credit rules
 
 def test_receive_credits_forwarded_then_buffered():
