@@ -2,7 +2,7 @@
 // The scheduler sends one packet at a time from the head of a VC queue, up to two flits per
 // cycle, while transmit credits, the replay window and the sequence table allow. E1 stamps the
 // heads and forms CRC terms, E2 seals the tails, and E3 is the PHY output register. A replay
-// waits for the packet in progress to end, drains E1 to E3 into the replay buffer and sends the
+// lets the packet in progress end, drains E1 to E3 into the replay buffer and sends the
 // outstanding flits again.
 module port_tx (
   input          clk_core,
@@ -255,32 +255,28 @@ module port_tx (
     .table_full(table_full)
   );
 
-  // Replay window in flits, saturated at 20 and one cycle old; the flits sent since are taken off
-  // when it is used.
+  // Replay window in flits, saturated at four and one cycle old; the flits sent since are
+  // taken off when it is used.
   wire [9:0] pairs_ahead = next_flit[10:1] - oldest_flit[10:1];
-  wire [9:0] pairs_left = 10'd512 - pairs_ahead;
-  wire [4:0] flits_left = {pairs_left[3:0], 1'b0} - {4'd0, next_flit[0]};
-  reg [4:0] window_room;
+  reg [2:0] window_room;
   reg [1:0] sent_last;
   reg [1:0] heads_last;
 
   always @(posedge clk_core) begin
     if (!rst_core_n)
-      window_room <= 5'd20;
+      window_room <= 3'd4;
     else if (pairs_ahead[9])
-      window_room <= 5'd0;
-    else if (pairs_left > 10'd10)
-      window_room <= 5'd20;
+      window_room <= 3'd0;
+    else if (pairs_ahead == 10'd511)
+      window_room <= next_flit[0] ? 3'd1 : 3'd2;
+    else if (pairs_ahead == 10'd510)
+      window_room <= next_flit[0] ? 3'd3 : 3'd4;
     else
-      window_room <= flits_left;
+      window_room <= 3'd4;
   end
 
-  // A head leaves only with room for a whole packet of 16 flits, so a packet in progress never
-  // waits for the window; a replay that waits for its tail could otherwise wait for ever.
-  // Lane 1 is treated as a possible head, as for the table.
-  wire window1 = window_room > {3'd0, sent_last};
-  wire window16 = window_room >= {3'd0, sent_last} + 5'd16;
-  wire window17 = window_room >= {3'd0, sent_last} + 5'd17;
+  wire window1 = window_room > {1'b0, sent_last};
+  wire window2 = window_room > {1'b0, sent_last} + 3'd1;
   wire table1 = table_free > {1'b0, heads_last};
   wire table2 = table_free > {1'b0, heads_last} + 3'd1;
 
@@ -290,14 +286,14 @@ module port_tx (
   wire advance = rst_half_n && half_rst_n && !replay_rewrite;
 
   // New flits. A requested replay first lets the packet in progress finish on lane 0, so that no
-  // head appears on the lanes inside a packet.
+  // head appears on the lanes inside a packet (but see the drain below).
   // The table check follows the packet state instead of the head flags, which come late from the
   // buffer: lane 0 starts a packet exactly when none is open, and lane 1 is treated as a head. So
   // a packet in progress never waits for the table, and lane 1 waits only near a full table.
   reg open;
   wire new_ok = advance && (state == IDLE || (state == DRAIN && open));
-  wire go0 = new_ok && head_valid[0] && credit_ge1[pop_vc] && (open ? window1 : window16 && table1);
-  wire go1 = go0 && state == IDLE && head_valid[1] && credit_ge2[pop_vc] && window17 && (open ? table1 : table2);
+  wire go0 = new_ok && head_valid[0] && credit_ge1[pop_vc] && window1 && (open || table1);
+  wire go1 = go0 && state == IDLE && head_valid[1] && credit_ge2[pop_vc] && window2 && (open ? table1 : table2);
 
   assign pop = {go1, go0};
   assign head_launch = {go1 && new_head1, go0 && new_head0};
@@ -386,7 +382,10 @@ module port_tx (
   reg [10:0] replay_left;
   wire drained;
   wire pipeline_empty = e1_valid == 2'b00 && e2_valid == 2'b00 && e3_valid == 2'b00;
-  wire drain = state == DRAIN && !open && pipeline_empty;
+  // A packet in progress that waits for window room cannot finish before the replay, because the
+  // partner releases nothing until the replay arrives. The replay then starts without its tail,
+  // sends its flits so far, and the rest of it follows the replay.
+  wire drain = state == DRAIN && (!open || !window1) && pipeline_empty;
   wire replay_begin = drained;
   wire [10:0] replay_last = next_flit - 11'd1;
 
@@ -431,7 +430,7 @@ module port_tx (
       window_status <= 1'b0;
     end else begin
       replay_status <= state != IDLE;
-      window_status <= open ? !window1 : !window16;
+      window_status <= !window1;
     end
   end
 
