@@ -1619,6 +1619,7 @@ module lanai_slr_tb;
   end
 
   // Register ring master
+  bit          ring_trace;
   bit          ring_pending;
   bit          ring_done;
   bit          ring_sent;
@@ -1628,6 +1629,7 @@ module lanai_slr_tb;
   logic [15:0] ring_word1;
 
   initial begin
+    ring_trace = $test$plusargs("trace_ring");
     ring_pending = 0;
     ring_done = 0;
     ring_sent = 0;
@@ -1638,6 +1640,8 @@ module lanai_slr_tb;
   end
 
   always @(posedge clk_ring) begin : ring_monitor
+    if (ring_trace && (ring_in_valid || ring_out_valid || !rst_ring_n))
+      $display("%0d ring in %0d %04h out %0d %04h reset %0d", cycle, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, rst_ring_n);
     if (!rst_ring_n) begin
       ring_words = 0;
     end else if (ring_out_valid) begin
@@ -2222,6 +2226,7 @@ module lanai_slr_tb;
     logic [15:0] value;
     bit          answered;
     reg_write(port, REG_SCRATCH, 16'h1111);
+    ring_sent = 0;
     fork
       ring_access(1'b1, port, REG_SCRATCH, 16'h2222, code, rdata, answered);
       begin
@@ -2280,6 +2285,7 @@ module lanai_slr_tb;
     logic [15:0] value;
     bit          answered;
     reg_write(port, REG_SCRATCH, 16'h1111);
+    ring_sent = 0;
     fork
       ring_access(1'b1, port, REG_SCRATCH, 16'h2222, code, rdata, answered);
       begin
