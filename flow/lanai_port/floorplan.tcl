@@ -49,16 +49,17 @@ set bank0_pins [concat [bus rp_addr0] [bus rp_ce 0 0] [bus rp_we 0 0] \
 set bank1_pins [concat [bus rp_rdata 511 256] [bus rp_wdata 511 256] \
   [bus rp_we 1 1] [bus rp_ce 1 1] [bus rp_addr1 7 0]]
 set clock_pins [list clk_quarter clk_core clk_half]
-set north_pins [concat [ports_with_prefix fab_out_] $bank0_pins $clock_pins $bank1_pins \
+set north_groups [list [ports_with_prefix fab_out_] $bank0_pins $clock_pins $bank1_pins \
   [ports_with_prefix fab_in_]]
+set north_pins [concat {*}$north_groups]
 set north_span 66.0
 set north_from [expr {($die_width - $north_span) / 2}]
-place_pin_row $north_pins north $north_from [expr {$north_from + $north_span}] {M3 M5} $keep_clear
+place_pin_groups $north_groups north $north_from [expr {$north_from + $north_span}] {M3 M5} $keep_clear
 
 # South: PHY receive pins west, transmit pins east
 set middle [expr {$die_width / 2}]
-place_pin_row [ports_with_prefix phy_rx_] south $core_margin [expr {$middle - 1.0}] {M3 M5} $keep_clear
-place_pin_row [ports_with_prefix phy_tx_] south [expr {$middle + 1.0}] \
+place_pin_groups [list [ports_with_prefix phy_rx_]] south $core_margin [expr {$middle - 1.0}] {M3 M5} $keep_clear
+place_pin_groups [list [ports_with_prefix phy_tx_]] south [expr {$middle + 1.0}] \
   [expr {$die_width - $core_margin}] {M3 M5} $keep_clear
 
 # West and east: register chain, arbiter, resets and test

@@ -181,19 +181,17 @@ proc ports_with_prefix {prefix} {
 }
 
 # Pins on one edge
-# The pins are spread evenly between from and to (um along the edge), taking the
-# layers in turn, each pin on a track of its layer. Tracks inside a blocked span
-# of that layer ({layer from to} in keep_clear) are skipped.
+# The pins are spread evenly between from and to (um along the edge), each on a
+# track of one of the layers. The layers take pins in proportion to their free
+# tracks, so that every layer is used alike. Tracks inside a blocked span of a
+# layer ({layer from to} in keep_clear) are skipped.
 proc place_pin_row {names edge from to layers {keep_clear {}}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set units [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set count [llength $names]
-  set layer_count [llength $layers]
   foreach layer_name $layers {
-    set layer [$tech findLayer $layer_name]
-    set grid [$block findTrackGrid $layer]
+    set grid [$block findTrackGrid [$tech findLayer $layer_name]]
     if {$edge in {north south}} {
       set tracks [$grid getGridX]
     } else {
@@ -202,7 +200,7 @@ proc place_pin_row {names edge from to layers {keep_clear {}}} {
     set free {}
     foreach track $tracks {
       set position [expr {double($track) / $units}]
-      if {$position < $from || $position > $to} {
+      if {$position < $from || $position >= $to} {
         continue
       }
       set blocked 0
@@ -217,25 +215,55 @@ proc place_pin_row {names edge from to layers {keep_clear {}}} {
       }
     }
     dict set free_tracks $layer_name $free
+    dict set taken $layer_name {}
   }
-  for {set i 0} {$i < $count} {incr i} {
-    set layer_name [lindex $layers [expr {$i % $layer_count}]]
+
+  # Layer of each pin, by the share of free tracks still unused
+  foreach name $names {
+    set best {}
+    foreach layer_name $layers {
+      set load [expr {([llength [dict get $taken $layer_name]] + 1.0) / max(1, [llength [dict get $free_tracks $layer_name]])}]
+      if {$best eq {} || $load < $best_load} {
+        set best $layer_name
+        set best_load $load
+      }
+    }
+    dict lappend taken $best $name
+  }
+
+  foreach layer_name $layers {
     set free [dict get $free_tracks $layer_name]
-    set on_layer [expr {($count - 1 - $i % $layer_count) / $layer_count + 1}]
-    set rank [expr {$i / $layer_count}]
-    if {$on_layer > [llength $free]} {
-      fail "[llength $free] tracks on $layer_name between $from and $to for $on_layer pins"
+    set on_layer [dict get $taken $layer_name]
+    set count [llength $on_layer]
+    if {$count > [llength $free]} {
+      fail "[llength $free] tracks on $layer_name between $from and $to for $count pins"
     }
-    set index [expr {$on_layer > 1 ? round(double($rank) * ([llength $free] - 1) / ($on_layer - 1)) : [llength $free] / 2}]
-    set position [lindex $free $index]
-    switch $edge {
-      north {set location [list $position [expr {[$die yMax] / double($units)}]]}
-      south {set location [list $position [expr {[$die yMin] / double($units)}]]}
-      west {set location [list [expr {[$die xMin] / double($units)}] $position]}
-      east {set location [list [expr {[$die xMax] / double($units)}] $position]}
+    for {set rank 0} {$rank < $count} {incr rank} {
+      set index [expr {$count > 1 ? round(($rank + 0.5) * [llength $free] / $count - 0.5) : [llength $free] / 2}]
+      set position [lindex $free $index]
+      switch $edge {
+        north {set location [list $position [expr {[$die yMax] / double($units)}]]}
+        south {set location [list $position [expr {[$die yMin] / double($units)}]]}
+        west {set location [list [expr {[$die xMin] / double($units)}] $position]}
+        east {set location [list [expr {[$die xMax] / double($units)}] $position]}
+      }
+      place_pin -pin_name [lindex $on_layer $rank] -layer $layer_name -location $location \
+        -force_to_die_boundary -placed_status
     }
-    place_pin -pin_name [lindex $names $i] -layer $layer_name -location $location \
-      -force_to_die_boundary -placed_status
+  }
+}
+
+# Groups of pins in order along one edge, each group in its own share of the span
+proc place_pin_groups {groups edge from to layers {keep_clear {}}} {
+  set total 0
+  foreach group $groups {
+    incr total [llength $group]
+  }
+  set start $from
+  foreach group $groups {
+    set end [expr {$start + ($to - $from) * [llength $group] / double($total)}]
+    place_pin_row $group $edge $start $end $layers $keep_clear
+    set start $end
   }
 }
 
