@@ -6,9 +6,8 @@ Each level has one SDC, ``constraints/lanai_slr.sdc`` for the top and
 ps and fF, as the ASAP7 libraries are, and both serve the two modes, which
 the variable ``SIGNOFF_MODE`` selects (``func`` by default, or ``shift``).
 Sign-off reads them once for each mode and corner on the flat layout. The
-flow reads ``constraints/lanai_port_flow.sdc`` and
-``constraints/lanai_slr_flow.sdc``, which set ``TEST_CONTROLS_FREE`` and
-then read the same files.
+flow reads the same files with the variable ``TEST_CONTROLS_FREE`` set to 1,
+which leaves some test controls free (see Modes).
 
 Clocks
 ------
