@@ -382,6 +382,7 @@ module port_tx (
   reg [10:0] replay_left;
   wire drained;
   wire pipeline_empty = e1_valid == 2'b00 && e2_valid == 2'b00 && e3_valid == 2'b00;
+
   // A packet in progress that waits for window room cannot finish before the replay, because the
   // partner releases nothing until the replay arrives. The replay then starts without its tail,
   // sends its flits so far, and the rest of it follows the replay.
