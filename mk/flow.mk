@@ -10,6 +10,9 @@ OPENROAD_RUN = openroad -no_init -exit -threads $(FLOW_THREADS)
 
 export FLOW_THREADS BUFFER_FLITS
 
+# The top reads the abstract of the partition built at the same depth.
+export PARTITION_DIR = $(abspath $(call flow_build,lanai_port))
+
 # A depth given on the command line gets a build folder of its own.
 flow_build = build/$(1)$(if $(BUFFER_FLITS),-bf$(BUFFER_FLITS))
 flow_sdc = $(or $(FLOW_SDC),constraints/$(1).sdc)

@@ -13,7 +13,8 @@ set rtl_files [list \
   $flow_root/rtl/lanai_clock_mux.v \
   $flow_root/flow/lib/cells/lanai_clock_gate.v]
 set black_box_files [list $flow_root/rtl/lanai_port.v]
-set rtl_params [list BUFFER_FLITS [env_or BUFFER_FLITS 14]]
+# Depth 8 brings the placed partition nearest the planned size (see the flow document).
+set rtl_params [list BUFFER_FLITS [env_or BUFFER_FLITS 8]]
 set kept_modules {lanai_sync}
 
 set partition_dir [file normalize [env_or PARTITION_DIR $flow_root/build/lanai_port]]

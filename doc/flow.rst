@@ -1,0 +1,274 @@
+Implementation flow
+===================
+
+The flow takes each level from RTL to a legally placed database with our own
+Tcl scripts on Yosys and OpenROAD, driven by make. It reads the ASAP7 platform
+files where they lie under ``$FLOW_HOME/platforms/asap7`` and writes
+everything under ``build/<level>/``. The partition ``lanai_port`` is built
+first, because the top ``lanai_slr`` places it as a macro from its abstract.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - script
+     - reads
+     - writes
+   * - ``synth-LEVEL``
+     - ``flow/lib/synth.tcl`` (Yosys)
+     - RTL, ``flow/LEVEL/setup.tcl``
+     - ``1_synth.v``, ``synth_stat.txt``, ``synth_stat.json``
+   * - ``floorplan-LEVEL``
+     - ``flow/lib/floorplan.tcl`` with ``flow/LEVEL/floorplan.tcl`` and
+       ``pdn.tcl``
+     - ``1_synth.v``, constraints
+     - ``2_floorplan.odb``, ``floorplan.rpt``
+   * - ``place-LEVEL``
+     - ``flow/lib/place.tcl`` with ``flow/LEVEL/place.tcl``
+     - ``2_floorplan.odb``, constraints
+     - ``3_place.odb``, timing, cell and threshold reports, ``3_place.shapes``
+   * - ``abstract-lanai_port``
+     - ``flow/lib/abstract.tcl``
+     - ``3_place.odb``
+     - ``lanai_port.lef``, ``lanai_port_slow.lib``
+   * - ``depth-sweep-lanai_port``
+     - the synthesis stage at each depth
+     - RTL
+     - ``build/lanai_port-bfN/``
+
+A stage runs again only when the content of one of its inputs changes:
+``flow/lib/run_stage.sh`` hashes the input files, the buffer depth and the
+command, and compares the hash with the one stored beside the stage's output.
+File dates play no part, so a fresh checkout or a rebuilt netlist that comes
+out the same leaves the later stages alone. Each stage logs to
+``build/<level>/<stage>.log``. Tools run with four threads
+(``FLOW_THREADS``). Giving ``BUFFER_FLITS=N`` on the make command line
+builds that depth in ``build/lanai_port-bfN/``.
+
+The settings shared by every stage are in ``flow/lib/settings.tcl`` and those
+of one level in ``flow/LEVEL/setup.tcl``, arranged by stage.
+
+Constraints
+-----------
+
+Every OpenROAD stage reads the level's own constraints
+(``constraints/LEVEL.sdc``) with ``TEST_CONTROLS_FREE`` set, which leaves
+``scan_en`` and ``test_mode`` without case analysis so that gated and shift
+paths are timed and repaired. The 5% derate and the uncertainties come from
+the constraints. The flow stops when:
+
+* reading the constraints prints any warning, such as a port or pin that
+  matches nothing;
+* ``check_setup`` finds an unconstrained endpoint, an unclocked register, a
+  loop, a bad generated clock or a port without a delay;
+* ``check_placement`` finds an illegal cell or macro;
+* ``check_power_grid`` finds a supply shape or pin that is not connected;
+* more than 25% of the placed cells are SLVT.
+
+``check_setup`` also reports registers with more than one clock, but that
+finding is printed and not judged. At the top it names the ring hub's flops,
+behind the ring clock mux, even though ``test_mode`` is held at zero and
+timing sees only the ring clock there.
+
+Synthesis
+---------
+
+Yosys reads the RTL with ``read_verilog -sv``, sets ``BUFFER_FLITS`` with
+``chparam`` and keeps the units of the partition (``port_rx``,
+``port_seq_rx``, ``port_seq_tx``, ``port_credit``, ``port_tx``,
+``port_regs``) and every ``lanai_sync`` as modules of their own, so that no
+synchronizer stage is merged with another. The clock gate wrapper is replaced
+by the flow's cell view ``flow/lib/cells/lanai_clock_gate.v``, one
+``ICGx2_ASAP7_75t_L`` with its test enable on the wrapper's ``test_enable``.
+
+Generic synthesis runs with ``-noabc`` and without the full-adder map, and
+ABC then maps the whole design for delay against the 941 ps core period.
+Mapping uses LVT and RVT cells only. SLVT is offered to timing repair after
+placement, which is how the flow keeps it under the quarter of the cells that
+the specification allows. Flops are mapped to ``DFFHQNx1``, which has the scan
+twin ``SDFHx1``; ``DFFHQx4``, the negative-edge and the asynchronous flops are
+kept out of mapping and repair because they have none. Registers are named
+after the signal that they drive (``u_credit/credit_count[3]_reg``), so timing
+reports point at RTL registers.
+
+The top is synthesized with ``lanai_port`` as a black box, read from its RTL
+ports, and ``fakeram7_256x256`` as a macro.
+
+Buffer depth
+------------
+
+The architecture sizes the partition at about 26,000 cells and lets the
+buffer depth move between 8 and 15 to reach it. We synthesized the partition
+at the four depths from one source tree (RTL of commit ``cd3f3fd``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BUFFER_FLITS``
+     - cells
+     - cell area (um2)
+     - placed cells
+   * - 8
+     - 56,306
+     - 8,108
+     - see `Runs <../runs/README.rst>`_
+   * - 11
+     - 59,720
+     - 8,551
+     -
+   * - 14
+     - 61,771
+     - 8,814
+     - see `Runs <../runs/README.rst>`_
+   * - 15
+     - 62,062
+     - 8,880
+     -
+
+Each slot of the cut-through buffer costs about 960 cells, and even the
+smallest depth is more than twice the estimate, so depth 8 comes nearest
+26,000 cells and is the one we build. The rest of the size is the egress
+buffer, the transmit and replay registers and the CRC trees, which the depth
+does not touch. The synthesized area includes about 6,900 buffers from ABC,
+which the floorplan stage removes before it sizes the partition; placement
+buffers the nets again where their loads lie.
+
+Partition floorplan
+-------------------
+
+The partition is 74.5 um wide, so that with 4 um gaps it fills its 78.5 um
+column. Its core is inset 1.08 um from every edge, which leaves room for the
+pins and for the wires that leave them. The core height holds the cell area
+at 56% utilization in whole rows of 0.27 um. The area used is the
+synthesized area times the growth that placement adds (``placed_area_growth``
+in the setup, 1.10 from the first placement), because repair buffers and
+sizing otherwise push the placed utilization to 62%.
+
+For example, depth 14 gave 9,769 um2 after the ABC buffers were removed. With
+the growth that is 10,746 um2, which at 56% over the 72.31 um core width
+needs 265.4 um of rows, so 983 rows and a die of 74.5 x 267.6 um.
+
+**Pins.** The pin plan follows the plan document's floorplan section. Each
+edge is filled by ``place_pin_row``, which spreads a list of pins evenly over
+a span, shares the pins among the given layers in proportion to their free
+tracks, and puts every pin on a track of its layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, west to east or south to north
+     - layers
+   * - north, 66 um in the middle
+     - ``fab_out_``, bank 0 ``rp_`` (``rp_addr0``, ``rp_ce[0]``,
+       ``rp_we[0]``, ``rp_wdata[255:0]``, ``rp_rdata[255:0]``), the three
+       clocks, bank 1 ``rp_`` in mirror order, ``fab_in_``
+     - M3, M5
+   * - south
+     - ``phy_rx_`` in the west half, ``phy_tx_`` in the east half
+     - M3, M5
+   * - west
+     - ``reg_in_`` at 30 to 40% of the height, then ``arb_``, ``rst_``,
+       ``test_mode``, ``scan_en``, ``scan_in``
+     - M4
+   * - east
+     - ``reg_out_`` at the heights of ``reg_in_``, then ``scan_out``
+     - M4
+
+Each group of the north row gets its own share of the 66 um, so the groups
+never interleave. M5 tracks under the M5 supply straps are left free of pins,
+so every M5 pin can drop straight into the core.
+
+**Power grid.** The cell rows have M1 and M2 rails. M5 straps (0.12 um wide,
+5.4 um pitch) run north to south over them and M6 straps (0.288 um wide,
+5.4 um pitch) east to west. The M6 straps are the partition's supply pins,
+which the top's M7 straps join. Taps stand 25 um apart in every row, with
+end caps at both ends, so every cell lies within the 30 um tap distance.
+
+Top floorplan
+-------------
+
+The die is 632 um wide, eight columns of 78.5 um with 2 um at each edge.
+From south to north it holds a strip of rows 3 um high, the partition row, a
+12 um channel, the SRAM strip of 84 um and a strip of at least 4 um, and its
+height is the partition height plus about 104 um. In column k the partition
+is placed 2 um in from the column edge and both SRAMs of port k stand upright
+above the channel: bank 0 (``u_ram0``) mirrored about the y axis at the
+west, bank 1 (``u_ram1``) unmirrored 12 um east of it, so both have their M4
+pins in the channel between them. Macro origins are snapped to 0.144 um in x
+and 0.192 um in y, so the partition's M3 to M6 pins and the SRAMs' M4 pins
+land on the top's tracks.
+
+Rows are cut 2 um either side of every macro. That takes them out of the
+4 um gaps between partitions and leaves 8 um of rows in each SRAM pin
+channel for the SRAM wires' buffers. Every PHY pin of port k is placed at the
+south edge straight below the partition pin that it feeds, in the
+partition's order, and every fabric pin at the north edge above its
+partition pin, on M5 and M7 across the SRAM strip. The clocks enter on M7 at
+the northwest corner; the ring, reset, phase and test pins sit on the west
+edge beside the channel, and the arbiter and scan pins below them.
+
+The top grid has M1 and M2 rails, M5 straps every 5.4 um, M6 straps every
+2.7 um, so that the 3 um and 4 um strips each get a pair, and M7 straps
+(0.544 um wide, 10.8 um pitch) over the whole die. The M7 straps join the
+partitions' M6 pins. Over each SRAM a grid of M5 straps crosses its M4 supply
+pins. The vias from M6 to M7 use a cut pitch of 0.078 um, which the rule
+deck's V6 spacing needs.
+
+Placement
+---------
+
+Both levels run timing-driven global placement, repair of slew, capacitance
+and fanout on placement parasitics, setup repair over every violating
+endpoint, and detailed placement with mirroring. The top first adds a buffer
+at every top-level port, as the sign-off port check needs; ``test_mode`` is
+buffered by hand because ``buffer_ports`` skips an input held by case
+analysis. Clocks are ideal at this stage, and clock wires are estimated on
+M5 rather than at the platform's average of 51 ohm/um, which overstates them.
+
+The stage writes ``3_place.timing.rpt`` (the 20 worst paths of every group,
+setup and hold), ``3_place.summary.rpt`` (WNS, TNS, hold), ``3_place.cells.rpt``
+(placed cells and the SLVT share) and the cell usage by master.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` reads a placed database and the level's
+settings and lists every miss:
+
+.. code-block:: text
+
+   BLOCK=lanai_port openroad -no_init -exit scripts/check_floorplan.tcl
+   BLOCK=lanai_slr CHECK_DB=build/lanai_slr/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+It checks that every instance is placed, the utilization of the rows (56%
+within 2 points in the partition), the die width, the routing layer limit
+stored in the database and that no supply shape or pin lies above it (M6 in
+the partition, M7 at the top), and that every port has a pin. In the
+partition it checks the core inset, that every cell is inside the core, the
+edge and layers of every pin group, the order of the north row groups and of
+the PHY groups, the PHY halves and that ``reg_out_`` pins match the heights of
+``reg_in_``. At the top it checks the width, position and gaps of the eight
+partitions, bank 0 ``MY`` and bank 1 ``R0`` with the 12 um channel between
+them, that no row crosses a macro or a partition gap, the pin edges, the
+clock pins at the northwest corner and that every PHY and fabric pin lies in
+its port's column. Once scan flops are in the database it follows each chain
+from ``scan_in`` through ``SI`` pins, buffers and inverters to a
+``scan_out`` pin and counts the flops on the chains; until then it says so.
+
+The check was run on the floorplan database of the partition, whose cells are
+not yet placed, as a bad input. It failed with three misses:
+
+.. code-block:: text
+
+   MISS  every instance placed (8241 unplaced)
+   MISS  utilization 51.2% of the rows, target 56% within 2 points
+   MISS  every cell inside the core (8241 outside)
+   check_floorplan: FAIL
+
+Before pin groups got their own spans it also failed on a real placed
+partition, where a clock pin on M5 lay at the same x as the last bank 0 pin
+on M3 (``clocks after bank 0 rp_ along x (37.02 < 37.02)``).
