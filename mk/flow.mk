@@ -40,12 +40,15 @@ endef
 $(eval $(call flow_block,lanai_port))
 $(eval $(call flow_block,lanai_slr,abstract-lanai_port,$(call flow_build,lanai_port)/lanai_port.lef $(call flow_build,lanai_port)/lanai_port_slow.lib))
 
-# Partition abstract for the top: LEF and slow timing model of the placed partition
+# Partition abstract for the top: LEF and timing models of the placed partition
 .PHONY: abstract-lanai_port
 abstract-lanai_port: place-lanai_port
-	@BLOCK=lanai_port BUILD_DIR=$(call flow_build,lanai_port) FLOW_SDC=$(call flow_sdc,lanai_port) $(FLOW_STAGE) $(call flow_build,lanai_port) abstract lanai_port_slow.lib \
-	  "$(call flow_build,lanai_port)/3_place.odb $(call flow_sdc,lanai_port) $(FLOW_LIB) flow/lib/abstract.tcl flow/lanai_port/setup.tcl" \
-	  $(OPENROAD_RUN) flow/lib/abstract.tcl
+	@for corner in slow typical fast; do \
+	  ABSTRACT_CORNER=$$corner BLOCK=lanai_port BUILD_DIR=$(call flow_build,lanai_port) FLOW_SDC=$(call flow_sdc,lanai_port) \
+	  $(FLOW_STAGE) $(call flow_build,lanai_port) abstract-$$corner lanai_port_$$corner.lib \
+	    "$(call flow_build,lanai_port)/3_place.odb $(call flow_sdc,lanai_port) $(FLOW_LIB) flow/lib/abstract.tcl flow/lanai_port/setup.tcl" \
+	    $(OPENROAD_RUN) flow/lib/abstract.tcl || exit 1; \
+	done
 
 # Cell counts of the partition at each buffer depth the architecture allows
 FLOW_DEPTHS ?= 8 11 14 15
