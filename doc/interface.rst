@@ -316,7 +316,13 @@ is sent only when
 * its pair is fewer than 512 pairs ahead of the oldest unacknowledged pair
   (see replay buffer), and
 * for a head, the sequence table has a free entry (128 outstanding
-  packets).
+  packets) and the window has room for a whole packet of 16 flits from the
+  head on.
+
+Because of the last rule a packet, once started, never waits for the window,
+only for transmit credits. The two lanes of one cycle may carry the tail of
+one packet and the head of the next, of any VC, and the port uses them so:
+with packets of every VC waiting, it sends two flits in every cycle.
 
 The transmit unit numbers packets with link sequence numbers from zero after
 a core reset, writes the number and VC into bits ``[15:0]`` of the head, and
@@ -344,14 +350,15 @@ reaches the value of ``REPLAY_TIMEOUT`` times 16 it starts the same replay as
 a nack of the oldest outstanding packet. ``REPLAY_TIMEOUT`` of zero stops the
 timer.
 
-**Replay.** A replay stops new flits, lets the flits already in the
-transmit pipeline leave, writes every pair that is complete and then the
-last odd flit alone, and then sends every outstanding flit again from the
-head of packet s, in order, with the same flit contents, sequence numbers
-and CRCs. Head and tail flags are rebuilt from the sequence table. If packet
-s starts in the second half of a pair, only that half is sent. Replayed flits
-spend transmit credits and are read one pair per bank per half cycle. New
-flits follow the last replayed one.
+**Replay.** A replay waits until the packet in progress has been sent. It
+then stops new flits, lets the flits already in the transmit pipeline
+leave, writes every pair that is complete and then the last odd flit alone,
+and then sends every outstanding flit again from the head of packet s, in
+order, with the same flit contents, sequence numbers and CRCs. Head and tail
+flags and the VC are rebuilt from the sequence table. If packet s starts in
+the second half of a pair, only that half is sent. Replayed flits spend
+transmit credits and are read one pair per bank per half cycle. New flits
+follow the last replayed one.
 
 **Replay buffer.** The packer writes a pair to its bank at the half edge
 after both of its flits have been sent; four flits in a half cycle complete
