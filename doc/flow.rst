@@ -259,16 +259,17 @@ its port's column. Once scan flops are in the database it follows each chain
 from ``scan_in`` through ``SI`` pins, buffers and inverters to a
 ``scan_out`` pin and counts the flops on the chains; until then it says so.
 
-The check was run on the floorplan database of the partition, whose cells are
-not yet placed, as a bad input. It failed with three misses:
+The placed partition at depth 8 passes all 20 checks. To see the check fail,
+we moved one pin of that database, ``fab_in_valid[0]``, to x = 5 um on the
+north edge with ``place_pin``, wrote it to a scratch database and ran the
+check on it:
 
 .. code-block:: text
 
-   MISS  every instance placed (8241 unplaced)
-   MISS  utilization 51.2% of the rows, target 56% within 2 points
-   MISS  every cell inside the core (8241 outside)
+   MISS  fab_in_ after bank 1 rp_ along x (58.69 < 5.00)
+   check_floorplan lanai_port: 19 passed, 1 missed
    check_floorplan: FAIL
 
-Before pin groups got their own spans it also failed on a real placed
-partition, where a clock pin on M5 lay at the same x as the last bank 0 pin
-on M3 (``clocks after bank 0 rp_ along x (37.02 < 37.02)``).
+It exits with status 1 in that case. Run on the floorplan database of a
+partition, before its cells are placed, it fails on the unplaced cells, the
+utilization and the cells outside the core.

@@ -115,14 +115,29 @@ proc slack_ps {min_max} {
 
 proc report_stage_timing {name} {
   global build_dir
+
+  # Path groups by kind of start and end, beside the clock groups
+  group_path -name reg2reg -from [all_registers] -to [all_registers]
+  group_path -name in2reg -from [all_inputs] -to [all_registers]
+  group_path -name reg2out -from [all_registers] -to [all_outputs]
+  group_path -name in2out -from [all_inputs] -to [all_outputs]
+
   set path $build_dir/$name.timing.rpt
+  report_checks -path_delay max -group_path_count 1 -format end -digits 1 > $path
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $path
+    -fields {slew cap fanout} -digits 1 >> $path
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $path
+
   set handle [open $build_dir/$name.summary.rpt w]
   puts $handle "wns_ps [slack_ps max]"
   puts $handle "tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
   puts $handle "hold_wns_ps [slack_ps min]"
+  foreach group {reg2reg in2reg reg2out in2out} {
+    set worst [lindex [find_timing_paths -path_group $group -path_delay max -group_path_count 1] 0]
+    if {$worst ne ""} {
+      puts $handle "${group}_wns_ps [format %.1f [sta::time_sta_ui [$worst slack]]]"
+    }
+  }
   close $handle
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
