@@ -5,6 +5,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CI_DIR := build/ci
+CI_STEP_SECONDS := 3600
 
 .DEFAULT_GOAL := help
 .PHONY: help ci signoff signoff-lanai_port signoff-lanai_slr \
@@ -53,14 +54,15 @@ signoff-lanai_slr: signoff-lanai_port
 
 # CI
 # Two lanes run side by side, the source checks and the partition's layout. Each step is a make
-# target with its log in build/ci, and a failed step does not stop the others.
+# target with its log in build/ci, and a failed step does not stop the others. A step that
+# runs past an hour is stopped and counts as failed.
 CI_SOURCE_STEPS := rtl-signoff-lanai_slr rtl-signoff-lanai_port model-test early-lanai_slr
 CI_LAYOUT_STEPS := place-lanai_port early-lanai_port floorplan-check-lanai_port
 
 define ci_lane
 	for step in $(1); do \
 	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	  if timeout $(CI_STEP_SECONDS) $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
 	    echo "PASS $$step ($$((SECONDS - start)) s)" | tee -a $(CI_DIR)/results.txt; \
 	  else \
 	    echo "FAIL $$step ($$((SECONDS - start)) s), last lines of $(CI_DIR)/$$step.log:" | tee -a $(CI_DIR)/results.txt; \
