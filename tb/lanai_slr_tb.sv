@@ -8,6 +8,7 @@ package lanai_tb_pkg;
     logic         head;
     logic         tail;
     logic         poison;
+    logic         warm;
     logic [2:0]   vc;
     logic [31:0]  cycle;
   } flit_t;
@@ -60,6 +61,7 @@ package lanai_tb_pkg;
     logic [7:0]   drop_req;
     logic [7:0]   bad_req;
     logic [7:0]   stray_req;
+    logic [7:0]   dump_req;
     logic         drop_nack;
     // arbiter
     logic         arb_on;
@@ -90,6 +92,7 @@ package lanai_tb_pkg;
     logic [31:0]  tx_poisoned;
     logic [31:0]  tx_outstanding;
     logic [15:0]  lat_max;
+    logic [15:0]  lat_warm;
     logic [1:0]   late_lanes;
   } link_status_t;
 
@@ -325,6 +328,7 @@ module lanai_link_model
 
   // Egress link partner
   bit                 tx_in;
+  bit                 tx_first;
   logic [15:0][127:0] tx_cur;
   int                 tx_cycles [16];
   int                 tx_n;
@@ -346,7 +350,7 @@ module lanai_link_model
   logic [11:0]        nack_q[$];
   logic [11:0]        last_bus_seq;
   bit                 bus_seq_valid;
-  logic [7:0]         nack_seen, drop_seen, bad_seen, stray_seen;
+  logic [7:0]         nack_seen, drop_seen, bad_seen, stray_seen, dump_seen;
   logic [11:0]        stray_q[$];
   int                 txc_rr;
 
@@ -355,6 +359,8 @@ module lanai_link_model
   int cnt_fab_out, cnt_fab_pkts, cnt_fab_rise;
   int cnt_tx_flits, cnt_tx_new, cnt_tx_replay, cnt_tx_starts, cnt_tx_nacks, cnt_tx_poisoned;
   int lat_max;
+  int lat_warm;
+  logic [7:0] vc_delivered;
   logic [1:0] late_lanes;
 
   task automatic reset_models();
@@ -443,6 +449,7 @@ module lanai_link_model
     drop_seen = 8'd0;
     bad_seen = 8'd0;
     stray_seen = 8'd0;
+    dump_seen = 8'd0;
     txc_rr = 0;
     last_bus_seq = 12'd0;
     cnt_rx_pkts = 0;
@@ -455,6 +462,8 @@ module lanai_link_model
     cnt_tx_nacks = 0;
     cnt_tx_poisoned = 0;
     lat_max = 0;
+    lat_warm = 0;
+    vc_delivered = 8'd0;
     late_lanes = 2'b00;
     reset_models();
     phy_rx_valid = '0;
@@ -575,6 +584,7 @@ module lanai_link_model
       fe.head = head;
       fe.tail = tail;
       fe.vc = ref_vc;
+      fe.warm = vc_delivered[ref_vc];
       fe.cycle = cycle;
       if (tail) begin
         crc = packet_crc(ref_flits, ref_n);
@@ -608,8 +618,6 @@ module lanai_link_model
     logic [31:0] field;
     bit          poisoned;
     flit_t       e;
-    logic [10:0] last_f;
-    logic [9:0]  oldest_pair;
     logic [127:0] mask;
     string       what;
 
@@ -628,14 +636,6 @@ module lanai_link_model
     bus_seq_valid = 1;
 
     if (tx_seq == seen_next) begin
-      if (((tx_seq - oldest) & 12'hFFF) >= 12'd128)
-        fail($sformatf("phy_tx_ packet seq %0d sent with %0d packets outstanding", tx_seq, (tx_seq - oldest) & 12'hFFF));
-      head_fnum[tx_seq] = fnum_next;
-      last_f = fnum_next + 11'(tx_n - 1);
-      oldest_pair = (oldest == tx_seq) ? fnum_next[10:1] : head_fnum[oldest][10:1];
-      if (((last_f[10:1] - oldest_pair) & 10'h3FF) >= 10'd512)
-        fail($sformatf("phy_tx_ flit %0d of seq %0d is %0d pairs ahead of the oldest unacknowledged pair", last_f, tx_seq, (last_f[10:1] - oldest_pair) & 10'h3FF));
-      fnum_next = fnum_next + 11'(tx_n);
       for (int i = 0; i < tx_n; i++) begin
         if (eg_exp[tx_vc].size() == 0) begin
           fail($sformatf("phy_tx_ seq %0d flit %0d VC %0d: no fabric flit of that VC is waiting", tx_seq, i, tx_vc));
@@ -745,6 +745,7 @@ module lanai_link_model
     int          lanes;
     int          best, best_v, deficit;
     int          pres_now [8];
+    logic [9:0]  oldest_pair;
     logic [9:0]  arb_out;
     bit          c_recent, h_recent, q_recent;
     bit          in_test;
@@ -986,6 +987,10 @@ module lanai_link_model
             lat = int'(cycle) - int'(e.cycle);
             if (e.cycle >= ctrl.lat_from && e.cycle <= ctrl.lat_to && lat > lat_max)
               lat_max = lat;
+            if (e.cycle >= ctrl.lat_from && e.cycle <= ctrl.lat_to && e.warm && lat > lat_warm)
+              lat_warm = lat;
+            if (e.tail)
+              vc_delivered[v] = 1'b1;
           end
         end
       end
@@ -1071,6 +1076,12 @@ module lanai_link_model
             tx_n = 0;
             tx_seq = d[11:0];
             tx_vc = d[14:12];
+            tx_first = (tx_seq == seen_next);
+            if (tx_first) begin
+              if (((tx_seq - oldest) & 12'hFFF) >= 12'd128)
+                fail($sformatf("phy_tx_ packet seq %0d sent with %0d packets outstanding", tx_seq, (tx_seq - oldest) & 12'hFFF));
+              head_fnum[tx_seq] = fnum_next;
+            end
             if (d[15])
               fail($sformatf("phy_tx_ head of seq %0d has bit 15 set", d[11:0]));
           end else if (!tx_in) begin
@@ -1090,6 +1101,13 @@ module lanai_link_model
           tx_cur[tx_n] = d;
           tx_cycles[tx_n] = cycle;
           tx_n++;
+          // Egress flit numbers, and the window of 512 pairs from the oldest unacknowledged one
+          if (tx_first) begin
+            oldest_pair = head_fnum[oldest][10:1];
+            if (((fnum_next[10:1] - oldest_pair) & 10'h3FF) >= 10'd512)
+              fail($sformatf("phy_tx_ flit %0d of seq %0d is %0d pairs ahead of the oldest unacknowledged pair", fnum_next, tx_seq, (fnum_next[10:1] - oldest_pair) & 10'h3FF));
+            fnum_next = fnum_next + 11'd1;
+          end
           if (phy_tx_tail[lane]) begin
             tx_packet();
             tx_in = 0;
@@ -1103,6 +1121,14 @@ module lanai_link_model
 
       // Link partner commands. A stray nack and ack name packets that were never sent, and
       // the port must ignore both.
+      if (dump_seen != ctrl.dump_req) begin
+        dump_seen = ctrl.dump_req;
+        $display("port %0d state: egress queue of VC 0 to 7 %0d %0d %0d %0d %0d %0d %0d %0d, transmit credits held %0d %0d %0d %0d %0d %0d %0d %0d",
+                 port, eg_exp[0].size(), eg_exp[1].size(), eg_exp[2].size(), eg_exp[3].size(), eg_exp[4].size(), eg_exp[5].size(),
+                 eg_exp[6].size(), eg_exp[7].size(), txc_out[0], txc_out[1], txc_out[2], txc_out[3], txc_out[4], txc_out[5], txc_out[6], txc_out[7]);
+        $display("port %0d state: next new seq %0d, oldest unacknowledged %0d, expected %0d, discarding %0d, fabric slots %0d, ingress packets unacknowledged %0d",
+                 port, seen_next, oldest, rx_exp, rx_disc, fab_bal, rxp_list.size());
+      end
       if (stray_seen != ctrl.stray_req) begin
         stray_seen = ctrl.stray_req;
         stray_q.push_back(seen_next + 12'd200);
@@ -1135,6 +1161,8 @@ module lanai_link_model
             rxp_sp = 0;
             rxp_replay = 0;
           end
+          if (rxp_sp >= rxp_list.size() && ctrl.rx_on && rxp_list.size() < RX_WINDOW_PKTS)
+            rxp_list.push_back(make_rx_packet());
           while (rxp_sp < rxp_list.size() && rxp_list[rxp_sp].kind == KIND_DROP && !rxp_list[rxp_sp].used) begin
             p = rxp_list[rxp_sp];
             p.used = 1;
@@ -1339,6 +1367,7 @@ module lanai_link_model
     stat.tx_poisoned <= cnt_tx_poisoned;
     stat.tx_outstanding <= (oldest == seen_next) ? 32'd0 : 32'((fnum_next - head_fnum[oldest]) & 11'h7FF);
     stat.lat_max <= 16'(lat_max);
+    stat.lat_warm <= 16'(lat_warm);
     stat.late_lanes <= late_lanes;
   end
 
@@ -1819,6 +1848,7 @@ module lanai_slr_tb;
   // Stop new traffic and wait until every packet in both directions is delivered and acknowledged
   task automatic drain(input int limit);
     int waited;
+    logic [15:0] value;
     for (int k = 0; k < 8; k++) begin
       ctrl[k].rx_on = 0;
       ctrl[k].fab_on = 0;
@@ -1836,9 +1866,14 @@ module lanai_slr_tb;
       step(1);
       waited++;
     end
-    for (int k = 0; k < 8; k++)
-      if (stat[k].rx_busy != 0 || stat[k].tx_busy != 0)
+    for (int k = 0; k < 8; k++) begin
+      if (stat[k].rx_busy != 0 || stat[k].tx_busy != 0) begin
+        ctrl[k].dump_req = ctrl[k].dump_req + 8'd1;
+        reg_read(k, REG_STATUS, value);
+        $display("port %0d STATUS %04h", k, value);
         fail($sformatf("traffic of port %0d not drained after %0d cycles (ingress busy %b, egress busy %b)", k, limit, stat[k].rx_busy, stat[k].tx_busy));
+      end
+    end
     step(40);
   endtask
 
@@ -1930,8 +1965,8 @@ module lanai_slr_tb;
     lat = 0;
     for (int k = 0; k < 8; k++) begin
       r = flits_per_cycle(int'(stat[k].fab_out_flits) - rx0[k], int'(cycle) - start);
-      $display("port %0d: ingress %0.4f egress %0.4f flits per cycle, ingress latency %0d", k, r,
-               flits_per_cycle(int'(stat[k].tx_flits) - tx0[k], int'(cycle) - start), stat[k].lat_max);
+      $display("port %0d: ingress %0.4f egress %0.4f flits per cycle, ingress latency %0d, %0d once its VC has carried a packet",
+               k, r, flits_per_cycle(int'(stat[k].tx_flits) - tx0[k], int'(cycle) - start), stat[k].lat_max, stat[k].lat_warm);
       if (r < rx_rate)
         rx_rate = r;
       r = flits_per_cycle(int'(stat[k].tx_flits) - tx0[k], int'(cycle) - start);
@@ -1980,6 +2015,7 @@ module lanai_slr_tb;
     int starts0 [8];
     int pkts;
     int start;
+    int stable;
     logic [15:0] value;
 
     // The timer would replay while acks are held, so it is stopped.
@@ -2078,6 +2114,29 @@ module lanai_slr_tb;
       if (int'(stat[k].tx_replay_starts) - starts0[k] != 1)
         fail($sformatf("port %0d started %0d replays, expected 1", k, int'(stat[k].tx_replay_starts) - starts0[k]));
     end
+
+    // The window fills again with packets of any length on every VC, so a packet usually spans
+    // its end. Each flit is held to the window as it leaves.
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].fab_vcs = 8'hFF;
+      ctrl[k].fab_len_min = 5'd1;
+      ctrl[k].fab_len_max = 5'd16;
+      ctrl[k].tx_hold_acks = 1;
+    end
+    waited = 0;
+    stable = 0;
+    while (waited < 1200 && stable < 40) begin
+      outstanding = 0;
+      for (int k = 0; k < 8; k++)
+        outstanding += stat[k].tx_outstanding;
+      step(1);
+      waited++;
+      for (int k = 0; k < 8; k++)
+        outstanding -= stat[k].tx_outstanding;
+      stable = (outstanding == 0) ? stable + 1 : 0;
+    end
+    for (int k = 0; k < 8; k++)
+      $display("port %0d stopped with %0d flits unacknowledged", k, stat[k].tx_outstanding);
     drain(1500);
   endtask
 
@@ -2166,7 +2225,6 @@ module lanai_slr_tb;
   endtask
 
   task automatic test_reset_half();
-    logic [15:0] value;
     int starts0 [8];
     traffic(1, 1);
     reg_write(5, REG_SCRATCH, 16'hC3C3);
@@ -2177,6 +2235,8 @@ module lanai_slr_tb;
       step(30);
       align_quarter(phase % 4);
       pulse_half(phase == 4 ? 11 : 4);
+      if (phase == 1)
+        reg_expect(5, REG_SCRATCH, 16'hC3C3, "SCRATCH right after a half reset");
       step(30);
       for (int k = 0; k < 8; k++) begin
         starts0[k] = stat[k].tx_replay_starts;
@@ -2185,8 +2245,6 @@ module lanai_slr_tb;
       step(2);
       for (int k = 0; k < 8; k++)
         ctrl[k].tx_hold_acks = 0;
-      if (phase == 1)
-        reg_expect(5, REG_SCRATCH, 16'hC3C3, "SCRATCH after a half reset");
       step(200);
       for (int k = 0; k < 8; k++)
         if (stat[k].tx_replay_starts == starts0[k])
