@@ -10,6 +10,7 @@ MODEL_PYTHON ?= python3
 MODEL_RUNS := \
 	link:link::pass \
 	pipeline:pipeline::pass \
+	pipeline_squeeze:pipeline:PHY_SQUEEZE=true,CHECK_PROGRESS=false:pass \
 	pipeline_wide:pipeline:WINDOW=4,TABLE=4,SEQ_MOD=16,TAG_MOD=32,CHECK_PROGRESS=false:pass
 
 # Each design decision taken away again, with the error it must produce
@@ -20,6 +21,7 @@ MODEL_COUNTEREXAMPLES := \
 	link_large_table:link:TABLE=4:duplicate \
 	pipeline_no_rollback:pipeline:ROLLBACK=false:twice \
 	pipeline_no_lane_kill:pipeline:KILL_LATER_LANE=false:twice \
+	pipeline_early_reack:pipeline:PHY_SQUEEZE=true,CHECK_PROGRESS=false,RE_ACK_CHECKED=false:seen \
 	pipeline_replay_from_pair:pipeline:REPLAY_FROM_HEAD=false:outside \
 	pipeline_no_odd_write:pipeline:ODD_FLIT_ALONE=false:differs \
 	pipeline_packer_drops_odd:pipeline:PACKER_KEEPS_ODD=false:differs \
@@ -45,7 +47,7 @@ model:
 	    grep -q "^  $$constant: " $(MODEL_DIR)/$$name.m || { echo "$$name: no constant $$constant"; failed=1; continue 2; }; \
 	    sed -i "s/^  $$constant: .*;/  $$constant: $$value;/" $(MODEL_DIR)/$$name.m; \
 	  done; \
-	  if ! rumur --threads $(MODEL_THREADS) --colour off --quiet --output $(MODEL_DIR)/$$name.c $(MODEL_DIR)/$$name.m \
+	  if ! rumur --threads $(MODEL_THREADS) --pack-state off --colour off --quiet --output $(MODEL_DIR)/$$name.c $(MODEL_DIR)/$$name.m \
 	     || ! cc -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread; then \
 	    echo "$$name: does not build"; failed=1; continue; \
 	  fi; \

@@ -10,8 +10,8 @@ const
   TABLE: 3;
   MAX_LENGTH: 2;
 
-  -- Design decisions. Each one set false gives a counterexample, kept in the
-  -- model so that the testbench cases can be traced back to it.
+  -- Design decisions. Each one switched off gives a counterexample, and
+  -- WINDOW_IN_PAIRS does so together with HEAD_RESERVE.
   ROLLBACK: true;
   KILL_LATER_LANE: true;
   WINDOW_IN_PAIRS: true;
@@ -20,6 +20,10 @@ const
   PACKER_KEEPS_ODD: true;
   FINISH_PACKET: true;
   HEAD_RESERVE: true;
+  RE_ACK_CHECKED: true;
+
+  -- The adapter can hold flits and close the gaps between them.
+  PHY_SQUEEZE: false;
 
   -- The progress check is too slow beyond the smallest window.
   CHECK_PROGRESS: true;
@@ -80,12 +84,14 @@ var
   sram: array [0..SLOTS-1] of flit_t;
 
   -- link, ingress stages
+  phy: array [lane_t] of flit_record;
   c0: array [lane_t] of flit_record;
   c1: array [lane_t] of flit_record;
   ack: ack_record;
 
   -- receive check
   rx_expected: seq_t;
+  rx_acked: seq_t;
   rx_discarding: boolean;
   rx_in_packet: boolean;
   rx_accepting: boolean;
@@ -436,6 +442,7 @@ begin
           end;
         else
           outcome(message, false, c2_seq);
+          rx_acked := c2_seq;
           delivered := (delivered + 1) % TAG_MOD;
         end;
         c2_in_packet := false;
@@ -459,7 +466,11 @@ begin
           rx_discarding := false;
         elsif ahead > SEQ_MOD / 2 then
           rx_accepting := false;
-          outcome(message, false, (rx_expected + SEQ_MOD - 1) % SEQ_MOD);
+          if RE_ACK_CHECKED then
+            outcome(message, false, rx_acked);
+          else
+            outcome(message, false, (rx_expected + SEQ_MOD - 1) % SEQ_MOD);
+          end;
         else
           rx_accepting := false;
           if !rx_discarding then
@@ -507,6 +518,7 @@ begin
   tx_next_tag := tag_distance(tx_next_tag, shift);
   delivered := tag_distance(delivered, shift);
   rx_expected := seq_distance(rx_expected, seq_shift);
+  rx_acked := seq_distance(rx_acked, seq_shift);
   if c2_in_packet then
     c2_tag := tag_distance(c2_tag, shift);
     c2_seq := seq_distance(c2_seq, seq_shift);
@@ -515,6 +527,12 @@ begin
     ack.seq := seq_distance(ack.seq, seq_shift);
   end;
   for lane := 0 to 1 do
+    if phy[lane].valid then
+      phy[lane].tag := tag_distance(phy[lane].tag, shift);
+      if phy[lane].head then
+        phy[lane].seq := seq_distance(phy[lane].seq, seq_shift);
+      end;
+    end;
     if c0[lane].valid then
       c0[lane].tag := tag_distance(c0[lane].tag, shift);
       if c0[lane].head then
@@ -551,11 +569,57 @@ begin
   end;
 end;
 
+-- adapter between the two ports: up to two flits wait, the rest reach C0 together
+
+procedure squeeze(lanes: array [lane_t] of flit_record; deliver: 0..2);
+var
+  queue: array [0..3] of flit_record;
+  count: 0..4;
+  taken: 0..2;
+begin
+  count := 0;
+  for lane := 0 to 1 do
+    if phy[lane].valid then
+      queue[count] := phy[lane];
+      count := count + 1;
+    end;
+  end;
+  for lane := 0 to 1 do
+    if lanes[lane].valid then
+      queue[count] := lanes[lane];
+      count := count + 1;
+    end;
+  end;
+
+  taken := deliver;
+  if taken > count then
+    taken := count;
+  end;
+  if count - taken > 2 then
+    taken := count - 2;
+  end;
+
+  for lane := 0 to 1 do
+    undefine c0[lane];
+    c0[lane].valid := false;
+    undefine phy[lane];
+    phy[lane].valid := false;
+    if lane < taken then
+      c0[lane] := queue[lane];
+    end;
+    if lane + taken < count then
+      phy[lane] := queue[lane + taken];
+    end;
+  end;
+end;
+
 ruleset sends: 0..2; first_length: length_t; second_length: length_t; corrupt: 0..2;
-        lose: boolean; timer: boolean do
+        lose: boolean; timer: boolean; deliver: 0..2 do
   rule "core cycle"
-    (sends >= 1 | first_length = 1)
-    & (sends = 2 | second_length = 1)
+    (PHY_SQUEEZE | deliver = 2)
+    & (first_length = 1 | (sends >= 1 & tx_mode = SENDING & tx_left = 0))
+    & (second_length = 1 | (sends = 2 & (tx_mode = REPLAYING
+                                          | (tx_mode = SENDING & (tx_left = 1 | first_length = 1)))))
     & corrupt <= sends
     & (!lose | ack.valid)
     & (!timer | (tx_mode = SENDING & tx_count > 0))
@@ -573,7 +637,7 @@ ruleset sends: 0..2; first_length: length_t; second_length: length_t; corrupt: 0
       half_cycle();
     end;
     receive(message);
-    c0 := lanes;
+    squeeze(lanes, deliver);
     ack := message;
     half_edge := !half_edge;
     normalize();
@@ -602,12 +666,15 @@ begin
   for lane := 0 to 1 do
     undefine c0[lane];
     c0[lane].valid := false;
+    undefine phy[lane];
+    phy[lane].valid := false;
     undefine c1[lane];
     c1[lane].valid := false;
   end;
   undefine ack;
   ack.valid := false;
   rx_expected := 0;
+  rx_acked := SEQ_MOD - 1;
   rx_discarding := false;
   rx_in_packet := false;
   rx_accepting := false;
