@@ -437,7 +437,7 @@ class Transmitter:
             reads[-1].append(read)
         return reads
 
-    def send_replay(self, vc_credits_only: bool = True) -> SentFlit | None:
+    def send_replay(self) -> SentFlit | None:
         """Send the next replayed flit, spending a transmit credit of its VC."""
         if not self.replay_queue:
             return None

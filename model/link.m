@@ -9,12 +9,13 @@ const
   DATA_SLOTS: 2;
   ACK_SLOTS: 2;
 
-  -- A replay timer of zero is checked by setting TIMER false.
+  -- TIMER false stands for a REPLAY_TIMEOUT of zero
   TIMER: true;
-  -- The ack sideband carries no check code, so corrupting it is a separate case.
-  CORRUPT_ACKS: false;
+
+  -- channel faults
   LOSSY: true;
   CORRUPT_HEADS: true;
+  CORRUPT_ACKS: false;
 
 type
   seq_t: 0..SEQ_MOD-1;
