@@ -109,7 +109,11 @@ merges the CRC, and at a bad tail it nacks the packet, returns the expected
 number to it and discards every flit taken after the tail, the flit in the
 same C2 word included (R7 in the design review). A flit leaving C2 counts
 as delivered, because the stages after it only delay it. The ack or nack
-of each cycle goes back to the transmit unit one cycle later.
+of each cycle goes back to the transmit unit one cycle later. In one run an
+adapter stage between the ports can hold up to two flits and pass them on
+together, as a PHY adapter that waits for receive credits does. It closes
+the gaps that the transmit unit leaves, for example between its last new
+flit and the first replayed one.
 
 On the transmit side each new flit takes the next egress flit number, and
 each new head an entry in the sequence table. The packer queues a pair for
@@ -128,30 +132,41 @@ against the flits still unacknowledged.
 
    * - quantity
      - ``pipeline``
+     - ``pipeline_squeeze``
      - ``pipeline_wide``
    * - sequence numbers
+     - modulo 8
      - modulo 8
      - modulo 16
    * - sequence table
      - 3 packets
+     - 3 packets
      - 4 packets
    * - window and replay buffer
      - 2 pairs, one word per bank
+     - 2 pairs, one word per bank
      - 4 pairs, two words per bank
    * - egress flit numbers
+     - modulo 8
      - modulo 8
      - modulo 16
    * - packet length
      - 1 or 2 flits
      - 1 or 2 flits
+     - 1 or 2 flits
+   * - adapter stage
+     - no
+     - yes
+     - no
    * - progress check
      - yes
      - no
+     - no
 
-The small run has the progress check, and the wide one has per-bank
-addresses and a window that fills with four packets. The progress check
-on the wide run takes longer than five minutes, so it is left out
-there.
+The small run has the progress check, the squeeze run the adapter stage,
+and the wide one per-bank addresses and a window that fills with four
+packets. The progress check takes longer than five minutes on the two
+larger runs, so it is left out there.
 
 The model checks these properties:
 
@@ -183,6 +198,9 @@ in the model that can be switched off to reproduce its counterexample:
   16-flit packet spans up to 9 pairs.
 * Several outcomes in one cycle are merged in order (the C2 lanes first,
   then C1), where a later ack replaces an ack and nothing replaces a nack.
+* A duplicate is acked again with the number of the last packet that
+  passed C2, not with the expected number minus one (``RE_ACK_CHECKED``).
+  The two differ only while a packet is between C1 and C2.
 * Acks that arrive during a drain or a replay are held and applied when the
   replay ends. New flits are stopped then, so this is not visible at the
   ports except that packets acked meanwhile are still resent.
@@ -205,81 +223,92 @@ named. The state counts of those runs depend on the threads' timing.
    * - ``link``
      - as in the file
      - 1,117,216
-     - 30 s
+     - 32 s
      - no error
    * - ``pipeline``
      - as in the file
      - 8,527
      - 5 s
      - no error
+   * - ``pipeline_squeeze``
+     - adapter stage, no progress check
+     - 150,766
+     - 57 s
+     - no error
    * - ``pipeline_wide``
      - window 4, table 4, numbers modulo 16
      - 867,350
-     - 148 s
+     - 119 s
      - no error
    * - ``link_no_timer``
      - no timer, no loss, no head corruption
-     - 215
+     - 140
      - 0 s
      - deadlock (L1)
    * - ``link_lossy_no_timer``
      - no timer
-     - 496
+     - 1,246
      - 0 s
      - deadlock (L2)
    * - ``link_ack_errors``
      - acks can be corrupted
-     - 1,472
+     - 875
      - 0 s
      - ack aliases another packet (L3)
    * - ``link_large_table``
      - table of 4 with numbers modulo 8
-     - 310,903
+     - 289,789
      - 1 s
      - duplicate taken for a new packet (L4)
    * - ``pipeline_no_rollback``
      - ``ROLLBACK`` false
-     - 584
+     - 671
      - 0 s
      - packet delivered out of order (P1)
    * - ``pipeline_no_lane_kill``
      - ``KILL_LATER_LANE`` false
-     - 718
+     - 525
      - 0 s
      - packet delivered out of order (P1)
+   * - ``pipeline_early_reack``
+     - squeeze run, ``RE_ACK_CHECKED`` false
+     - 2,261
+     - 0 s
+     - ack for a packet not yet delivered (P8)
    * - ``pipeline_replay_from_pair``
      - ``REPLAY_FROM_HEAD`` false
-     - 2,190
-     - 0 s
+     - 715
+     - 1 s
      - flit outside a packet (P2)
    * - ``pipeline_no_odd_write``
      - ``ODD_FLIT_ALONE`` false
-     - 457
+     - 47
      - 0 s
      - replayed flit differs (P3)
    * - ``pipeline_packer_drops_odd``
      - ``PACKER_KEEPS_ODD`` false
-     - 1,686
+     - 1,839
      - 0 s
      - replayed flit differs (P4)
    * - ``pipeline_replay_mid_packet``
      - ``FINISH_PACKET`` false
-     - 171
+     - 182
      - 0 s
      - head inside a packet (P5)
    * - ``pipeline_no_head_reserve``
      - ``HEAD_RESERVE`` false
      - 49,636
-     - 59 s
+     - 37 s
      - progress violated (P6)
    * - ``pipeline_window_in_flits``
      - wide, window counted in flits, no head reserve
-     - 96,776
-     - 8 s
+     - 102,944
+     - 6 s
      - write overwrites an unacknowledged flit (P7)
 
-The whole of ``make model`` takes about six minutes, most of it in
-``pipeline_wide`` and in compiling the fifteen checkers.
+The whole of ``make model`` took seven minutes on a loaded machine, most of
+it in ``pipeline_wide``, ``pipeline_squeeze`` and in compiling the
+seventeen checkers.
 
 Counterexamples
 ---------------
@@ -380,6 +409,19 @@ its word with pair 0. The drain writes flit 8 alone and overwrites flit 1.
 Counting the window in pairs stops flit 8. Testbench case
 (``replay_window``): the window full with the oldest flit in the second
 half of a pair, then a replay compared with the first sending.
+
+**P8, a duplicate acked before the CRC check.** Packet 0 (one flit) is sent
+and the adapter holds it. The timer replays packet 0, and the adapter
+passes the first copy and the replayed copy in lanes 0 and 1 of one cycle.
+C1 accepts the first copy and takes the second for a duplicate, which it
+acks again with the expected number minus one, that is 0, a cycle before
+C2 checks packet 0's CRC. The sender releases packet 0. If the CRC then
+fails, the nack names a packet that is no longer outstanding and is
+ignored, and packet 0 is lost. Acking a duplicate with the last packet that
+passed C2 is always safe, so we decided on that. Testbench case: a link
+partner that sends a packet and, in the same cycle, the head of a replay of
+an earlier packet, with the first packet's CRC bad, and the port must not
+ack the bad packet.
 
 Reference model
 ---------------
