@@ -351,6 +351,40 @@ def test_nack_during_replay_is_ignored():
     assert list(unit.table) == [1, 2]
 
 
+def corrupted_replay_link(timeout):
+    # packets 0 to 2; packet 1 and then its first replayed copy arrive with bad CRCs
+    sender = transmitter(timeout=timeout)
+    receiver = port.Receiver()
+    sent = [[s.flit for s in send_packet(sender, 0, 1, seed=n)] for n in range(3)]
+    sender.take_ack(receiver.take(sent[0]).ack)
+    first_nack = receiver.take(corrupt(sent[1])).ack
+    assert receiver.take(sent[2]).ack is None
+    sender.take_ack(first_nack)
+    replayed = sender.send_replay().flit
+    second_nack = receiver.take(corrupt([replayed])).ack
+    assert second_nack == Ack(True, 1) and sender.replaying
+    sender.take_ack(second_nack)
+    assert receiver.take([sender.send_replay().flit]).ack is None
+    assert not sender.replaying and list(sender.table) == [1, 2]
+    return sender, receiver
+
+
+def test_nack_ignored_during_replay_recovers_by_the_timer():
+    sender, receiver = corrupted_replay_link(timeout=1)
+    sender.tick(16)
+    assert sender.timeouts == 1
+    for sent in replay_all(sender):
+        if sent.flit.tail:
+            sender.take_ack(receiver.take([sent.flit]).ack)
+    assert not sender.table and receiver.expected == 3
+
+
+def test_nack_ignored_during_replay_stalls_without_the_timer():
+    sender, receiver = corrupted_replay_link(timeout=0)
+    sender.tick(100000)
+    assert not sender.replaying and list(sender.table) == [1, 2] and receiver.expected == 1
+
+
 def test_replay_timer():
     unit = transmitter(timeout=2)
     send_packet(unit, 0, 2)
