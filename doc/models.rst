@@ -2,8 +2,8 @@ Lanai-SLR protocol models
 =========================
 
 The link replay protocol is the part of the port that is easiest to get
-wrong and hardest to test, so we model-check it in Murphi before the
-sequence and transmit units are written. There are two models. The link
+wrong and hardest to test, so we model-check it in Murphi. There are two
+models. The link
 model (``model/link.m``) has two ports exchanging packets, acks and nacks
 over a channel that loses and corrupts them, one message at a time. The
 pipeline model (``model/pipeline.m``) has the same protocol cycle by cycle,
