@@ -237,7 +237,10 @@ accepted and the expected number advances by one. Otherwise the whole
 packet is discarded:
 
 * a number behind the expected one (a duplicate, fewer than 2048 behind) is
-  acknowledged again with ``ack_seq`` equal to the expected number minus one;
+  acknowledged again with ``ack_seq`` equal to the last packet that passed its
+  CRC check (no ack if none has passed since the reset). The expected number
+  minus one would not do, because that packet's own CRC may still be unchecked
+  and a later nack of it would then be ignored;
 * a number ahead of it (a lost packet) makes the port send a nack for the
   expected number, once, and then discard every packet until the expected
   number arrives.
@@ -257,7 +260,8 @@ tail, two cycles after the tail was taken.
 
 A nack with number s also acknowledges every packet before s. When two tails
 are checked in one cycle the port sends one ack or nack for the later
-outcome. Acks and nacks are sent at most one per cycle; an ack may be
+outcome; when the first of them is bad, the second packet is discarded and
+has no outcome, and the nack stands. Acks and nacks are sent at most one per cycle; an ack may be
 replaced by a later one before it is sent, a nack never.
 
 **Credits.** The port hands out receive credits for a VC from two sources.
@@ -317,7 +321,8 @@ is sent only when
   (see replay buffer), and
 * for a head, the sequence table has a free entry (128 outstanding
   packets) and the window has room for a whole packet of 16 flits from the
-  head on.
+  head on (the pair of the flit 15 places after the head is fewer than 512
+  pairs ahead).
 
 Because of the last rule a packet, once started, never waits for the window,
 only for transmit credits. The two lanes of one cycle may carry the tail of
@@ -339,7 +344,8 @@ p mod 2 of the replay buffer at address (p/2) mod 256, flit 2p in bits
 ``[127:0]`` of the word and flit 2p+1 in ``[255:128]``. The sequence table
 keeps the egress number of each outstanding packet's head.
 
-**Acks.** An ack with number s, for an outstanding packet s, releases s and
+**Acks.** Acks and nacks on ``phy_tx_ack_`` arrive free of errors, because
+the link layer below the adapter protects them. An ack with number s, for an outstanding packet s, releases s and
 every earlier packet. A nack with number s releases every packet before s
 and starts a replay from s. An ack or nack whose number is not outstanding
 is ignored; a nack that arrives during a replay is ignored.
@@ -348,7 +354,9 @@ is ignored; a nack that arrives during a replay is ignored.
 It restarts when an ack releases a packet and when a replay starts. When it
 reaches the value of ``REPLAY_TIMEOUT`` times 16 it starts the same replay as
 a nack of the oldest outstanding packet. ``REPLAY_TIMEOUT`` of zero stops the
-timer.
+timer. Note that a nack that arrives during a replay is ignored, so a replayed
+copy that is corrupted again is recovered only by the timer, and never with
+the timer stopped.
 
 **Replay.** A replay waits until the packet in progress has been sent. It
 then stops new flits, lets the flits already in the transmit pipeline
