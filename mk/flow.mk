@@ -15,7 +15,8 @@ export PARTITION_DIR = $(abspath $(call flow_build,lanai_port))
 
 # A depth given on the command line gets a build folder of its own.
 flow_build = build/$(1)$(if $(BUFFER_FLITS),-bf$(BUFFER_FLITS))
-flow_sdc = $(or $(FLOW_SDC),constraints/$(1).sdc)
+# FLOW_SDC_<level> replaces a level's constraints, for trials.
+flow_sdc = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
 
 # Stage rules for one block
 define flow_block

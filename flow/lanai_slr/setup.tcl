@@ -27,6 +27,11 @@ lappend macro_libs $partition_dir/lanai_port_slow.lib
 set sdc_file [env_or FLOW_SDC $flow_root/constraints/lanai_slr.sdc]
 set core_period_ps 941
 
+# Endpoints that may stay unconstrained, with the reason
+set unconstrained_allowed {
+  scan_out* "the partition drives scan_out low until scan is inserted, so its model has no arc to it"
+}
+
 # Floorplan
 # From south to north: buffer strip, partition row, channel, replay strip, buffer strip.
 set die_width 632.0

@@ -102,9 +102,42 @@ proc read_constraints {} {
 
 # Multiple clocks are reported, not judged: the check sees both inputs of the top's
 # ring clock mux even with test_mode held by case analysis, while timing sees one.
+# An unconstrained endpoint fails unless the level's setup names it in
+# unconstrained_allowed, a list of pattern and reason pairs.
 proc check_constraints {} {
-  strict check_setup -unconstrained_endpoints -no_clock -loops \
-    -generated_clocks -no_input_delay -no_output_delay
+  strict check_setup -no_clock -loops -generated_clocks -no_input_delay -no_output_delay
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set output [utl::teeStringEnd]
+  set allowed {}
+  if {[info exists ::unconstrained_allowed]} {
+    set allowed $::unconstrained_allowed
+  }
+  set endpoints [lmap line [split $output "\n"] {
+    expr {[regexp {^\s+(\S+)$} $line -> name] ? $name : [continue]}
+  }]
+  set missed {}
+  set excused [dict create]
+  foreach endpoint $endpoints {
+    set reason {}
+    foreach {pattern why} $allowed {
+      if {[string match $pattern $endpoint]} {
+        set reason $why
+        break
+      }
+    }
+    if {$reason eq {}} {
+      lappend missed $endpoint
+    } else {
+      dict incr excused $reason
+    }
+  }
+  dict for {reason count} $excused {
+    puts "check_constraints: $count unconstrained endpoints allowed: $reason"
+  }
+  if {[llength $missed] > 0} {
+    fail "[llength $missed] unconstrained endpoints, first: [lrange $missed 0 4]"
+  }
   check_setup -multiple_clock
 }
 
