@@ -20,7 +20,7 @@ flow_sdc = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
 
 # Stage rules for one block
 define flow_block
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1)
 
 synth-$(1):
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) synth 1_synth.v \
@@ -36,6 +36,11 @@ place-$(1): floorplan-$(1)
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) place 3_place.odb \
 	  "$$(call flow_build,$(1))/2_floorplan.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/place.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl" \
 	  $(OPENROAD_RUN) flow/lib/place.tcl
+
+picture-$(1): place-$(1)
+	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) picture $(1)_place.png \
+	  "$$(call flow_build,$(1))/3_place.odb flow/lib/picture.tcl flow/lib/picture.py" \
+	  sh -c '$(OPENROAD_RUN) flow/lib/picture.tcl && $$$$PYTHON_EXE flow/lib/picture.py $$(call flow_build,$(1))/3_place.shapes $$(call flow_build,$(1))/$(1)_place.png 1200'
 endef
 
 $(eval $(call flow_block,lanai_port))
