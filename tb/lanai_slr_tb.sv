@@ -33,7 +33,7 @@ package lanai_tb_pkg;
   } ack_event_t;
 
   typedef struct packed {
-    // ingress link partner
+    // Ingress link partner
     logic         rx_on;
     logic [7:0]   rx_vcs;
     logic [4:0]   rx_len_min;
@@ -45,7 +45,7 @@ package lanai_tb_pkg;
     logic         rx_ignore_acks;
     logic         rx_timeout_ok;
     logic [15:0]  rx_timeout;
-    // fabric sender
+    // Fabric sender
     logic         fab_on;
     logic [7:0]   fab_vcs;
     logic [4:0]   fab_len_min;
@@ -53,7 +53,7 @@ package lanai_tb_pkg;
     logic [7:0]   fab_rate_pct;
     logic [7:0]   fab_poison_pct;
     logic [15:0]  fab_single_req;
-    // egress link partner
+    // Egress link partner
     logic         tx_hold_acks;
     logic         tx_drop_acks;
     logic [7:0]   tx_stop_vcs;
@@ -63,11 +63,11 @@ package lanai_tb_pkg;
     logic [7:0]   stray_req;
     logic [7:0]   dump_req;
     logic         drop_nack;
-    // arbiter
+    // Arbiter
     logic         arb_on;
     logic [7:0]   arb_rate_pct;
     logic         arb_partial;
-    // ingress latency window, in cycles
+    // Ingress latency window, in cycles
     logic [31:0]  lat_from;
     logic [31:0]  lat_to;
   } link_ctrl_t;
@@ -141,7 +141,7 @@ package lanai_tb_pkg;
     return "quarter";
   endfunction
 
-  // a is before b within half the sequence space
+  // Whether a is before b, within half the sequence space
   function automatic bit seq_before(logic [11:0] a, logic [11:0] b);
     logic [11:0] d;
     d = b - a;
@@ -629,7 +629,7 @@ module lanai_link_model
     else if (field != crc)
       fail($sformatf("phy_tx_ packet seq %0d VC %0d: CRC %08h, expected %08h", tx_seq, tx_vc, field, crc));
 
-    // replay starts are seen as a break in the sequence on the bus
+    // Replay starts show as a break in the sequence on the bus
     if (bus_seq_valid && tx_seq != last_bus_seq + 12'd1)
       cnt_tx_starts++;
     last_bus_seq = tx_seq;
@@ -687,7 +687,7 @@ module lanai_link_model
       fail($sformatf("phy_tx_ seq %0d skips ahead of the next new number %0d", tx_seq, seen_next));
     end
 
-    // link partner receive rules
+    // Link partner receive rules
     if (tx_seq == rx_exp) begin
       if (drop_seen != ctrl.drop_req) begin
         drop_seen = drop_seen + 8'd1;
@@ -1832,7 +1832,7 @@ module lanai_slr_tb;
 
   task automatic wait_tx_idle(input int limit, input string what);
     int waited;
-    // the models report a new request in their status one edge later
+    // The models report a new request in their status one edge later
     step(2);
     waited = 0;
     while (!tx_idle() && waited < limit) begin
@@ -2222,6 +2222,10 @@ module lanai_slr_tb;
     for (int k = 0; k < 8; k++)
       if (stat[k].fab_rise_xfers == 0)
         fail($sformatf("port %0d: no fabric flit was taken in the first cycle of fab_in_ready", k));
+
+    // Counters started again from zero at the last core reset
+    reg_expect(3, REG_RX_PACKETS, 16'(stat[3].rx_acked), "RX_PACKETS since the last core reset");
+    reg_expect(3, REG_TX_PACKETS, 16'(stat[3].tx_new_pkts), "TX_PACKETS since the last core reset");
   endtask
 
   task automatic test_reset_half();
