@@ -73,6 +73,9 @@ module port_credit #(
   // The balance is cleared at every quarter edge at which the arbiter samples arb_ready low.
   wire clear = quarter_edge & ~arb_ready_q;
   wire spend_ok = ~clear;
+
+  // Buffered flits stop two cycles before the balance is cleared, so none is on fab_out_ at that edge.
+  wire pop_ok = arb_ready_q | ~phase[1];
   wire ready_next = rst_quarter_n & ~stop & arb_ready_q & ~test_mode;
   wire credit_ok = ready & ready_next;
 
@@ -166,6 +169,9 @@ module port_credit #(
   wire [7:0] shared_wanted;
   wire [7:0] pop_ready;
   wire [7:0] pop_deep;
+  wire [7:0] held_two_more;
+  wire [7:0] held_three_more;
+  wire [7:0] held_two_or_more;
   wire [8*4-1:0] slot_excess;
 
   reg [7:0] forward_pick;
@@ -183,16 +189,25 @@ module port_credit #(
       wire [4:0] out_buffered = buffered[5*vc +: 5];
       wire [4:0] waiting = vc_count[5*vc +: 5];
       wire empty = waiting == 5'd0;
+      reg [3:0] room_q;
+      reg [1:0] issued_q;
+      reg own_q;
+      reg shared_q;
+      reg buffer_picked_q;
+      wire [1:0] issued_last = issued_q;
 
       // C3 credit use of each lane
       wire lane0 = in_valid[0] & in_vc[2:0] == vc;
       wire lane1 = in_valid[1] & in_vc[5:3] == vc;
       wire keep0 = lane0 & in_keep[0];
       wire keep1 = lane1 & in_keep[1];
-      wire has_forward = out_forwarded != 6'd0;
-      wire has_two_forward = out_forwarded[5:1] != 5'd0;
-      wire held_one = held != 6'd0;
-      wire held_two = held[5:1] != 5'd0;
+      // Credits picked in the previous cycle count as forwarded already.
+      wire has_forward = out_forwarded != 6'd0 | issued_last != 2'd0;
+      wire has_two_forward = out_forwarded[5:1] != 5'd0 | issued_last[1] | (out_forwarded != 6'd0 & issued_last != 2'd0);
+      // The pick of the previous cycle reaches the balance one cycle late, so it is taken off here.
+      wire [5:0] spare = held - {4'd0, issued_last};
+      wire held_one = spare != 6'd0;
+      wire held_two = spare[5:1] != 5'd0;
       wire forward0 = lane0 & has_forward;
       wire forward1 = lane1 & (lane0 ? has_two_forward : has_forward);
       wire bypass0 = keep0 & empty & (forward0 | (held_one & spend_ok));
@@ -228,10 +243,21 @@ module port_credit #(
           buffered[5*vc +: 5] <= 5'd0;
         end else begin
           balance[6*vc +: 6] <= held + {2'd0, granted} + {4'd0, returned}
-                                - {4'd0, issued_forward} - {4'd0, taken} - {4'd0, popped};
-          forwarded[6*vc +: 6] <= out_forwarded + {4'd0, issued_forward} - {4'd0, used_forward};
-          buffered[5*vc +: 5] <= out_buffered + {4'd0, issued_buffered} - {3'd0, used_buffered};
+                                - {4'd0, issued_last} - {4'd0, taken} - {4'd0, popped};
+          forwarded[6*vc +: 6] <= out_forwarded + {4'd0, issued_last} - {4'd0, used_forward};
+          buffered[5*vc +: 5] <= out_buffered + {4'd0, buffer_picked_q} - {3'd0, used_buffered};
         end
+      end
+
+      // the balance never goes below zero
+      wire [7:0] balance_after = {2'd0, held} + {4'd0, granted} + {6'd0, returned}
+                               - {6'd0, issued_last} - {6'd0, taken} - {6'd0, popped};
+
+      always @(posedge clk) begin
+        if (rst_n && !clear)
+          assert (balance_after < 8'd64);
+        if (rst_n)
+          assert (!(push0 & forward0) && !(push1 & forward1));
       end
 
       // Room for forwarded credits in the next cycle: the balance less what buffered-credit flits
@@ -241,7 +267,7 @@ module port_credit #(
       wire [5:0] forward_left = (out_forwarded > {4'd0, lanes_now}) ? out_forwarded - {4'd0, lanes_now} : 6'd0;
       wire [1:0] starved_next = ({4'd0, lanes_next} > forward_left) ? lanes_next - forward_left[1:0] : 2'd0;
       wire [6:0] reserve = {5'd0, used_buffered} + {5'd0, starved_next};
-      wire [6:0] room = {1'b0, held} + {3'd0, granted} - reserve;
+      wire [6:0] room = {1'b0, spare} + {3'd0, granted} - reserve;
       wire [3:0] room_at_least;
 
       assign room_at_least[0] = ~room[6] & room[5:0] >= 6'd1;
@@ -250,17 +276,12 @@ module port_credit #(
       assign room_at_least[3] = ~room[6] & room[5:0] >= 6'd4;
 
       // buffered credits: the VC's own slot, or a shared one while it has traffic and no room
-      wire [5:0] slots = {1'b0, waiting} + {1'b0, out_buffered};
+      wire [5:0] slots = {1'b0, waiting} + {1'b0, out_buffered} + {5'd0, buffer_picked_q};
       wire active = arrivals[4*vc +: 4] != 4'd0 | arrivals_last[4*vc +: 4] != 4'd0 | ~empty;
       assign own_slot[vc] = slots == 6'd0;
       assign shared_wanted[vc] = ~own_slot[vc] & active & ~room_at_least[0];
       assign slot_excess[4*vc +: 4] = (slots > 6'd1) ? slots[3:0] - 4'd1 : 4'd0;
 
-      reg [3:0] room_q;
-      reg [1:0] issued_q;
-      reg own_q;
-      reg shared_q;
-      reg buffer_picked_q;
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -270,7 +291,7 @@ module port_credit #(
           shared_q <= 1'b0;
           buffer_picked_q <= 1'b0;
         end else begin
-          room_q <= (empty & ~clear) ? room_at_least : 4'd0;
+          room_q <= (empty & ~push0 & ~push1 & ~clear) ? room_at_least : 4'd0;
           issued_q <= issued_forward;
           own_q <= own_slot[vc];
           shared_q <= shared_wanted[vc];
@@ -284,7 +305,10 @@ module port_credit #(
 
       // next pop VC
       assign pop_ready[vc] = ~empty & held_one;
-      assign pop_deep[vc] = waiting > 5'd2 & held > 6'd2;
+      assign pop_deep[vc] = waiting > 5'd2 & spare > 6'd2;
+      assign held_two_more[vc] = ~empty & spare > 6'd2;
+      assign held_three_more[vc] = ~empty & spare > 6'd3;
+      assign held_two_or_more[vc] = ~empty & spare > 6'd1;
 
       // demand: recent arrivals and waiting flits, plus the shortfall of an active VC's holding
       // below the target that covers the forwarded credit loop at the full rate
@@ -462,9 +486,12 @@ module port_credit #(
   endgenerate
 
   // C4 buffer pops fill the lanes that the bypass leaves free
-  wire [5:0] pop_balance = balance[6*pop_vc +: 6];
-  assign pop[0] = head_valid[0] & ~bypass_valid[1] & pop_balance != 6'd0 & spend_ok;
-  assign pop[1] = pop[0] & ~bypass_valid[0] & head_valid[1] & pop_balance[5:1] != 5'd0;
+  // The balance for the pops is checked a cycle ahead; a VC that keeps popping must hold two more.
+  reg pop_credit_one;
+  reg pop_credit_two;
+
+  assign pop[0] = head_valid[0] & ~bypass_valid[1] & pop_credit_one & pop_ok;
+  assign pop[1] = pop[0] & ~bypass_valid[0] & head_valid[1] & pop_credit_two;
 
   wire [WIDTH-1:0] head0 = head_data[WIDTH-1:0];
   wire [WIDTH-1:0] head1 = head_data[2*WIDTH-1:WIDTH];
@@ -487,11 +514,21 @@ module port_credit #(
 
   wire [7:0] pop_pick = first_from(pop_candidates, pop_vc + 3'd1);
 
+  wire [2:0] pop_next = (|pop_pick) ? encode(pop_pick) : pop_vc;
+  wire pop_same = pop_next == pop_vc;
+  wire [7:0] pop_next_one = pop_same ? held_two_more : pop_ready;
+  wire [7:0] pop_next_two = pop_same ? held_three_more : held_two_or_more;
+
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       pop_vc <= 3'd0;
-    else if (|pop_pick)
-      pop_vc <= encode(pop_pick);
+      pop_credit_one <= 1'b0;
+      pop_credit_two <= 1'b0;
+    end else begin
+      pop_vc <= pop_next;
+      pop_credit_one <= pop_next_one[pop_next] & ~clear;
+      pop_credit_two <= pop_next_two[pop_next] & ~clear;
+    end
   end
 
   // C4 fabric output registers
