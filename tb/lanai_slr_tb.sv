@@ -492,13 +492,15 @@ module lanai_link_model
     rng = 32'h9E3779B9 ^ (32'(port) * 32'h01000193) ^ 32'h5bd1e995;
   end
 
-  function automatic packet_t make_rx_packet();
+  // The next packet's VC is one that can be sent now where possible, as a link partner with
+  // a queue per VC would pick it.
+  function automatic packet_t make_rx_packet(logic [7:0] ready_vcs);
     packet_t     p;
     logic [31:0] crc;
     int          r;
     p = '0;
     p.seq = rxp_next_seq;
-    p.vc = pick_vc(ctrl.rx_vcs);
+    p.vc = pick_vc((ctrl.rx_vcs & ready_vcs) != 8'd0 ? (ctrl.rx_vcs & ready_vcs) : ctrl.rx_vcs);
     p.len = 5'(pick_len(ctrl.rx_len_min, ctrl.rx_len_max));
     r = rand_below(100);
     if (r < int'(ctrl.rx_bad_pct))
@@ -519,12 +521,12 @@ module lanai_link_model
     return p;
   endfunction
 
-  function automatic void make_fab_packet();
+  function automatic void make_fab_packet(logic [7:0] ready_vcs);
     flit_t f;
     logic [2:0] vc;
     int len;
     bit poison;
-    vc = pick_vc(ctrl.fab_vcs);
+    vc = pick_vc((ctrl.fab_vcs & ready_vcs) != 8'd0 ? (ctrl.fab_vcs & ready_vcs) : ctrl.fab_vcs);
     len = pick_len(ctrl.fab_len_min, ctrl.fab_len_max);
     poison = rand_below(100) < int'(ctrl.fab_poison_pct);
     for (int i = 0; i < len; i++) begin
@@ -1162,7 +1164,7 @@ module lanai_link_model
             rxp_replay = 0;
           end
           if (rxp_sp >= rxp_list.size() && ctrl.rx_on && rxp_list.size() < RX_WINDOW_PKTS)
-            rxp_list.push_back(make_rx_packet());
+            rxp_list.push_back(make_rx_packet(credit_vcs(rxp_credit)));
           while (rxp_sp < rxp_list.size() && rxp_list[rxp_sp].kind == KIND_DROP && !rxp_list[rxp_sp].used) begin
             p = rxp_list[rxp_sp];
             p.used = 1;
@@ -1179,7 +1181,7 @@ module lanai_link_model
             if (lane == 1 && (rxp_replay || ctrl.rx_gap != 0))
               break;
             if (sp >= rxp_list.size() && ctrl.rx_on && rxp_list.size() < RX_WINDOW_PKTS)
-              rxp_list.push_back(make_rx_packet());
+              rxp_list.push_back(make_rx_packet(credit_vcs(cr)));
             if (sp >= rxp_list.size())
               break;
             if (lane == 1 && rxp_list[sp].kind == KIND_DROP && !rxp_list[sp].used)
@@ -1232,10 +1234,10 @@ module lanai_link_model
         for (int lane = 0; lane < lanes; lane++) begin
           if (lane >= fab_q.size()) begin
             if (ctrl.fab_on)
-              make_fab_packet();
+              make_fab_packet(below_limit(cnt));
             else if (fab_single_seen != ctrl.fab_single_req) begin
               fab_single_seen = fab_single_seen + 16'd1;
-              make_fab_packet();
+              make_fab_packet(below_limit(cnt));
             end
           end
           if (lane >= fab_q.size())
@@ -1370,6 +1372,20 @@ module lanai_link_model
     stat.lat_warm <= 16'(lat_warm);
     stat.late_lanes <= late_lanes;
   end
+
+  function automatic logic [7:0] credit_vcs(int credits [8]);
+    logic [7:0] mask;
+    for (int k = 0; k < 8; k++)
+      mask[k] = credits[k] > 0;
+    return mask;
+  endfunction
+
+  function automatic logic [7:0] below_limit(int outstanding [8]);
+    logic [7:0] mask;
+    for (int k = 0; k < 8; k++)
+      mask[k] = outstanding[k] < FAB_VC_LIMIT;
+    return mask;
+  endfunction
 
   function automatic bit fab_exp_pending();
     for (int k = 0; k < 8; k++)
