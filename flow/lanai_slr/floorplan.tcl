@@ -39,7 +39,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set columns_x [expr {($die_width - 8 * $column_width) / 2}]
 foreach inst [$block_db getInsts] {
   set name [$inst getName]
-  if {![regexp {g_port\\?\[(\d+)\\?\]\.u_(port|ram0|ram1)} $name -> port unit]} {
+  if {![[$inst getMaster] isBlock] || ![regexp {g_port\\?\[(\d+)\\?\]\.u_(port|ram0|ram1)} $name -> port unit]} {
     continue
   }
   set column [expr {$columns_x + $port * $column_width}]
@@ -100,7 +100,7 @@ proc top_bit {name port} {
 }
 
 foreach inst [$block_db getInsts] {
-  if {![regexp {g_port\\?\[(\d+)\\?\]\.u_port} [$inst getName] -> port]} {
+  if {![[$inst getMaster] isBlock] || ![regexp {g_port\\?\[(\d+)\\?\]\.u_port} [$inst getName] -> port]} {
     continue
   }
   set origin_x [expr {[lindex [$inst getOrigin] 0] / $units}]
