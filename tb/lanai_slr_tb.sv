@@ -94,6 +94,8 @@ package lanai_tb_pkg;
     logic [15:0]  lat_max;
     logic [15:0]  lat_warm;
     logic [1:0]   late_lanes;
+    logic [31:0]  drop_cycle;
+    logic [31:0]  replay_cycle;
   } link_status_t;
 
   // CRC-32C, reflected, one bit at a time
@@ -360,6 +362,8 @@ module lanai_link_model
   int cnt_tx_flits, cnt_tx_new, cnt_tx_replay, cnt_tx_starts, cnt_tx_nacks, cnt_tx_poisoned;
   int lat_max;
   int lat_warm;
+  int drop_cycle;
+  int replay_cycle;
   logic [7:0] vc_delivered;
   logic [1:0] late_lanes;
 
@@ -463,6 +467,8 @@ module lanai_link_model
     cnt_tx_poisoned = 0;
     lat_max = 0;
     lat_warm = 0;
+    drop_cycle = 0;
+    replay_cycle = 0;
     vc_delivered = 8'd0;
     late_lanes = 2'b00;
     reset_models();
@@ -632,8 +638,10 @@ module lanai_link_model
       fail($sformatf("phy_tx_ packet seq %0d VC %0d: CRC %08h, expected %08h", tx_seq, tx_vc, field, crc));
 
     // Replay starts show as a break in the sequence on the bus
-    if (bus_seq_valid && tx_seq != last_bus_seq + 12'd1)
+    if (bus_seq_valid && tx_seq != last_bus_seq + 12'd1) begin
       cnt_tx_starts++;
+      replay_cycle = tx_cycles[0];
+    end
     last_bus_seq = tx_seq;
     bus_seq_valid = 1;
 
@@ -693,6 +701,7 @@ module lanai_link_model
     if (tx_seq == rx_exp) begin
       if (drop_seen != ctrl.drop_req) begin
         drop_seen = drop_seen + 8'd1;
+        drop_cycle = tx_cycles[0];
         gap_ok = 1;
       end else if (bad_seen != ctrl.bad_req) begin
         bad_seen = bad_seen + 8'd1;
@@ -1371,6 +1380,8 @@ module lanai_link_model
     stat.lat_max <= 16'(lat_max);
     stat.lat_warm <= 16'(lat_warm);
     stat.late_lanes <= late_lanes;
+    stat.drop_cycle <= drop_cycle;
+    stat.replay_cycle <= replay_cycle;
   end
 
   function automatic logic [7:0] credit_vcs(int credits [8]);
@@ -2415,6 +2426,10 @@ module lanai_slr_tb;
       reg_write(k, REG_REPLAY_TIMEOUT, 16'd4);
 
     // The last packet is lost
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].fab_len_min = 5'd1;
+      ctrl[k].fab_len_max = 5'd4;
+    end
     traffic(0, 1);
     step(200);
     traffic(0, 0);
@@ -2425,12 +2440,19 @@ module lanai_slr_tb;
       ctrl[k].fab_single_req = ctrl[k].fab_single_req + 16'd1;
     end
     wait_tx_idle(400, "lost last packet");
-    for (int k = 0; k < 8; k++)
+    // REPLAY_TIMEOUT 4 is 64 cycles from the packet's departure. The replay's head may arrive a
+    // few cycles sooner than that after the first head, since the replay path is shorter.
+    for (int k = 0; k < 8; k++) begin
       if (stat[k].tx_replay_starts == starts0[k])
         fail($sformatf("port %0d did not replay a lost last packet", k));
+      else if (int'(stat[k].replay_cycle) - int'(stat[k].drop_cycle) < 60 || int'(stat[k].replay_cycle) - int'(stat[k].drop_cycle) > 128)
+        fail($sformatf("port %0d replayed a lost packet %0d cycles after it was first sent, with the timer at 64", k,
+                       int'(stat[k].replay_cycle) - int'(stat[k].drop_cycle)));
+    end
 
     // A nack is lost
     for (int k = 0; k < 8; k++) begin
+      ctrl[k].fab_len_max = 5'd16;
       starts0[k] = stat[k].tx_replay_starts;
       ctrl[k].drop_nack = 1;
       ctrl[k].bad_req = ctrl[k].bad_req + 8'd1;
