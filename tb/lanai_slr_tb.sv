@@ -42,6 +42,7 @@ package lanai_tb_pkg;
     logic [7:0]   rx_bad_pct;
     logic [7:0]   rx_poison_pct;
     logic [7:0]   rx_drop_pct;
+    logic [7:0]   rx_drop_req;
     logic         rx_ignore_acks;
     logic         rx_timeout_ok;
     logic [15:0]  rx_timeout;
@@ -91,6 +92,7 @@ package lanai_tb_pkg;
     logic [31:0]  tx_nacks;
     logic [31:0]  tx_poisoned;
     logic [31:0]  tx_outstanding;
+    logic [11:0]  tx_outstanding_pkts;
     logic [15:0]  lat_max;
     logic [15:0]  lat_warm;
     logic [1:0]   late_lanes;
@@ -352,7 +354,7 @@ module lanai_link_model
   logic [11:0]        nack_q[$];
   logic [11:0]        last_bus_seq;
   bit                 bus_seq_valid;
-  logic [7:0]         nack_seen, drop_seen, bad_seen, stray_seen, dump_seen;
+  logic [7:0]         nack_seen, drop_seen, bad_seen, stray_seen, dump_seen, rx_drop_seen;
   logic [11:0]        stray_q[$];
   int                 txc_rr;
 
@@ -454,6 +456,7 @@ module lanai_link_model
     bad_seen = 8'd0;
     stray_seen = 8'd0;
     dump_seen = 8'd0;
+    rx_drop_seen = 8'd0;
     txc_rr = 0;
     last_bus_seq = 12'd0;
     cnt_rx_pkts = 0;
@@ -517,6 +520,10 @@ module lanai_link_model
       p.kind = KIND_DROP;
     else
       p.kind = KIND_GOOD;
+    if (rx_drop_seen != ctrl.rx_drop_req) begin
+      rx_drop_seen = ctrl.rx_drop_req;
+      p.kind = KIND_DROP;
+    end
     for (int i = 0; i < int'(p.len); i++)
       p.flit[i] = rand128();
     p.flit[0][15:0] = {1'b0, p.vc, p.seq};
@@ -1376,6 +1383,7 @@ module lanai_link_model
     stat.tx_replay_starts <= cnt_tx_starts;
     stat.tx_nacks <= cnt_tx_nacks;
     stat.tx_poisoned <= cnt_tx_poisoned;
+    stat.tx_outstanding_pkts <= seen_next - oldest;
     stat.tx_outstanding <= (oldest == seen_next) ? 32'd0 : 32'((fnum_next - head_fnum[oldest]) & 11'h7FF);
     stat.lat_max <= 16'(lat_max);
     stat.lat_warm <= 16'(lat_warm);
@@ -2165,6 +2173,25 @@ module lanai_slr_tb;
     for (int k = 0; k < 8; k++)
       $display("port %0d stopped with %0d flits unacknowledged", k, stat[k].tx_outstanding);
     drain(1500);
+
+    // One-flit packets with acks held fill the sequence table of 128 packets first
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].fab_len_max = 5'd1;
+      ctrl[k].tx_hold_acks = 1;
+      ctrl[k].fab_on = 1;
+    end
+    waited = 0;
+    while (waited < 600 && stat[0].tx_outstanding_pkts < 128) begin
+      step(1);
+      waited++;
+    end
+    step(40);
+    if (stat[0].tx_outstanding_pkts != 128)
+      fail($sformatf("port 0 stopped with %0d packets unacknowledged, expected a full table of 128", stat[0].tx_outstanding_pkts));
+    reg_read(0, REG_STATUS, value);
+    if (!value[2])
+      fail($sformatf("port 0 STATUS %04h does not show the sequence table full", value));
+    drain(1500);
   endtask
 
   task automatic test_poison();
@@ -2588,7 +2615,24 @@ module lanai_slr_tb;
     for (int k = 0; k < 8; k++)
       ctrl[k].tx_hold_acks = 0;
     step(300);
+
+    // A lost packet makes the port discard until the link partner's replay. The partner ignores
+    // the nack, so the discard lasts until its own timer and STATUS can show it.
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_ignore_acks = 1;
+      ctrl[k].rx_timeout_ok = 1;
+      ctrl[k].rx_timeout = 16'd600;
+      ctrl[k].rx_drop_req = ctrl[k].rx_drop_req + 8'd1;
+    end
+    step(40);
+    reg_read(0, REG_STATUS, value);
+    if (!value[3])
+      fail($sformatf("port 0 STATUS %04h does not show the ingress discarding after a lost packet", value));
     drain(1500);
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_timeout_ok = 0;
+      ctrl[k].rx_timeout = 16'd1500;
+    end
     for (int k = 0; k < 8; k += 6) begin
       reg_expect(k, REG_RX_PACKETS, 16'(stat[k].rx_acked), "RX_PACKETS");
       reg_expect(k, REG_RX_CRC_ERRORS, 16'(stat[k].rx_crc_errors), "RX_CRC_ERRORS");
