@@ -1,10 +1,18 @@
-# Transmit unit lint
+# Transmit unit lint and bench
 
 EGRESS_MODULES := port_tx port_seq_tx port_tx_pack port_tx_unpack port_tx_crc
+EGRESS_BENCH_DIR := build/egress2/bench
+EGRESS_BENCH_TESTS := workload workload_one_vc replay_window reset_half replay_timer registers poison credits
 
-.PHONY: lint-egress
+.PHONY: lint-egress bench-egress
 
 lint-egress:
 	for module in $(EGRESS_MODULES); do \
 	  verilator --lint-only -Wall --top-module $$module -y rtl rtl/$$module.v || exit 1; \
 	done
+
+# the project testbench on the runs that check egress, in a folder of its own
+bench-egress:
+	$(call bench_build,$(EGRESS_BENCH_DIR),rtl)
+	$(call bench_run,$(EGRESS_BENCH_DIR),$(EGRESS_BENCH_TESTS),)
+	! grep -q "^FAIL" $(EGRESS_BENCH_DIR)/summary.txt

@@ -15,9 +15,8 @@ module port_seq_tx (
 
   // heads numbered this cycle
   input  [1:0]  head_launch,
-  input  [10:0] head_flit0,
-  input  [10:0] head_flit1,
-  input  [2:0]  head_vc,
+  input  [10:0] head_flit,
+  input  [5:0]  head_vc,
 
   input         replay_busy,
   input         walk_active,
@@ -29,7 +28,6 @@ module port_seq_tx (
   output [13:0] read_entry1,
 
   output [11:0] seq_next,
-  output [11:0] seq_next_plus1,
   output [2:0]  table_free,
   output [10:0] oldest_flit,
   output        replay_go,
@@ -42,48 +40,49 @@ module port_seq_tx (
 );
 
   reg [11:0] next_seq;
-  reg [11:0] next_seq_plus1;
   reg [11:0] oldest_seq;
 
   assign seq_next = next_seq;
-  assign seq_next_plus1 = next_seq_plus1;
 
   // numbering
   wire [1:0] heads = {1'b0, head_launch[0]} + {1'b0, head_launch[1]};
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       next_seq <= 12'd0;
-      next_seq_plus1 <= 12'd1;
-    end else begin
+    else
       next_seq <= next_seq + {10'd0, heads};
-      next_seq_plus1 <= next_seq_plus1 + {10'd0, heads};
-    end
   end
 
   // Table writes are registered first: a launch is known late in the cycle and would otherwise
-  // reach every entry's clock gate. Port 0 forwards the pending writes.
+  // reach every entry's clock gate. Port 0 forwards the pending writes. The lane 1 head, when
+  // there is one, is always the flit after lane 0's and takes the number after lane 0's head.
   reg [1:0] write_valid;
-  reg [6:0] write_index0;
-  reg [6:0] write_index1;
-  reg [13:0] write_entry0;
-  reg [13:0] write_entry1;
+  reg write_both;
+  reg [6:0] write_seq;
+  reg [10:0] write_flit;
+  reg [5:0] write_vc;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 2'b00;
-      write_index0 <= 7'd0;
-      write_index1 <= 7'd0;
-      write_entry0 <= 14'd0;
-      write_entry1 <= 14'd0;
+      write_both <= 1'b0;
+      write_seq <= 7'd0;
+      write_flit <= 11'd0;
+      write_vc <= 6'd0;
     end else begin
       write_valid <= head_launch;
-      write_index0 <= next_seq[6:0];
-      write_index1 <= head_launch[0] ? next_seq_plus1[6:0] : next_seq[6:0];
-      write_entry0 <= {head_vc, head_flit0};
-      write_entry1 <= {head_vc, head_flit1};
+      write_both <= head_launch[0];
+      write_seq <= next_seq[6:0];
+      write_flit <= head_flit;
+      write_vc <= head_vc;
     end
   end
+
+  wire [6:0] write_index0 = write_seq;
+  wire [6:0] write_index1 = write_seq + {6'd0, write_both};
+  wire [13:0] write_entry0 = {write_vc[2:0], write_flit};
+  wire [13:0] write_entry1 = {write_vc[5:3], write_flit + 11'd1};
 
   // Table entries in two banks by the parity of the sequence number. The two heads of one cycle
   // and the two entries a replay reads at once always fall into different banks.
@@ -256,9 +255,9 @@ module port_seq_tx (
       if (!walk_active)
         oldest <= read_entry0[10:0];
     end else if (head_launch[0])
-      oldest <= head_flit0;
+      oldest <= head_flit;
     else if (head_launch[1])
-      oldest <= head_flit1;
+      oldest <= head_flit + 11'd1;
   end
 
   assign oldest_flit = oldest;

@@ -1,9 +1,10 @@
 // Transmit unit: egress buffer, scheduler, numbering, CRC regeneration and the PHY lanes.
 // The scheduler sends one packet at a time from the head of a VC queue, up to two flits per
-// cycle, while transmit credits, the replay window and the sequence table allow. E1 stamps the
-// heads and forms CRC terms, E2 seals the tails, and E3 is the PHY output register. A replay
-// lets the packet in progress end, drains E1 to E3 into the replay buffer and sends the
-// outstanding flits again.
+// cycle, while transmit credits, the replay window and the sequence table allow. A head register
+// beside the buffer holds one packet's head of another VC, so that lane 1 can start that packet
+// after a tail on lane 0. E1 stamps the heads and forms CRC terms, E2 seals the tails, and E3 is
+// the PHY output register. A replay waits for the packet in progress, drains E1 to E3 into the
+// replay buffer and sends the outstanding flits again.
 module port_tx (
   input          clk_core,
   input          clk_half,
@@ -66,7 +67,8 @@ module port_tx (
   reg tx_ready;
   reg [1:0] in_valid;
   wire [4:0] free_count;
-  wire buffer_idle = free_count == EGRESS_FLITS && in_valid == 2'b00;
+  reg head_held;
+  wire buffer_idle = free_count == EGRESS_FLITS && in_valid == 2'b00 && !head_held;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -117,6 +119,9 @@ module port_tx (
   wire [1:0] head_valid;
   wire [2*WIDTH-1:0] head_data;
   wire [8*5-1:0] vc_count;
+  wire [1:0] push_valid;
+  wire [2*WIDTH-1:0] push_data;
+  wire [5:0] push_vc;
 
   port_flit_buffer #(
     .SLOTS(EGRESS_FLITS),
@@ -125,9 +130,9 @@ module port_tx (
     .clk(clk_core),
     .rst_n(rst_core_n),
     .scan_en(scan_en),
-    .push_valid(in_valid),
-    .push_data({in_poison[1], in_tail[1], in_head[1], in_data[255:128], in_poison[0], in_tail[0], in_head[0], in_data[127:0]}),
-    .push_vc(in_vc),
+    .push_valid(push_valid),
+    .push_data(push_data),
+    .push_vc(push_vc),
     .pop_vc(pop_vc),
     .head_valid(head_valid),
     .head_data(head_data),
@@ -136,31 +141,40 @@ module port_tx (
     .free_count(free_count)
   );
 
-  wire [127:0] new_data0 = head_data[127:0];
-  wire new_head0 = head_data[128];
-  wire new_tail0 = head_data[129];
-  wire new_poison0 = head_data[130];
-  wire [127:0] new_data1 = head_data[WIDTH +: 128];
-  wire new_head1 = head_data[WIDTH + 128];
-  wire new_tail1 = head_data[WIDTH + 129];
-  wire new_poison1 = head_data[WIDTH + 130];
+  wire [WIDTH-1:0] in_flit0 = {in_poison[0], in_tail[0], in_head[0], in_data[127:0]};
+  wire [WIDTH-1:0] in_flit1 = {in_poison[1], in_tail[1], in_head[1], in_data[255:128]};
+  wire [WIDTH-1:0] buffer_flit0 = head_data[WIDTH-1:0];
+  wire [WIDTH-1:0] buffer_flit1 = head_data[2*WIDTH-1:WIDTH];
 
-  // fabric credits
-  reg [1:0] credit_out_valid;
-  reg [2:0] credit_out_vc;
+  // Head register. A head whose VC has nothing in the buffer goes here instead, so that it is
+  // the front of its VC's queue and can follow a tail of another VC on lane 1.
+  reg [WIDTH-1:0] held_flit;
+  reg [2:0] held_vc;
+  wire [2:0] in_vc0 = in_vc[2:0];
+  wire [2:0] in_vc1 = in_vc[5:3];
+  wire in_empty0 = vc_count[5*in_vc0 +: 5] == 5'd0;
+  wire in_empty1 = vc_count[5*in_vc1 +: 5] == 5'd0 && !(in_valid[0] && in_vc0 == in_vc1);
+  wire capture0 = !head_held && in_valid[0] && in_head[0] && in_empty0;
+  wire capture1 = !head_held && !capture0 && in_valid[1] && in_head[1] && in_empty1;
+  wire held_clk;
 
-  always @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      credit_out_valid <= 2'b00;
-      credit_out_vc <= 3'd0;
-    end else begin
-      credit_out_valid <= pop & {2{in_ready}};
-      credit_out_vc <= pop_vc;
-    end
+  assign push_valid = capture0 ? {1'b0, in_valid[1]} : capture1 ? 2'b01 : in_valid;
+  assign push_data = {in_flit1, capture0 ? in_flit1 : in_flit0};
+  assign push_vc = {in_vc1, capture0 ? in_vc1 : in_vc0};
+
+  lanai_clock_gate held_gate (
+    .clk(clk_core),
+    .enable(capture0 | capture1),
+    .test_enable(scan_en),
+    .gclk(held_clk)
+  );
+
+  always @(posedge held_clk) begin
+    held_flit <= capture0 ? in_flit0 : in_flit1;
+    held_vc <= capture0 ? in_vc0 : in_vc1;
   end
 
-  assign fab_in_credit_valid = credit_out_valid;
-  assign fab_in_credit_vc = {credit_out_vc, credit_out_vc};
+  wire held_tail = held_flit[WIDTH-2];
 
   // Transmit credits per VC. A count lags by the previous cycle's spend, so the flags for the
   // next cycle only select among precomputed compares once this cycle's spend is known.
@@ -213,9 +227,7 @@ module port_tx (
   // sequence table and acks
   reg [1:0] state;
   reg [10:0] next_flit;
-  reg [10:0] next_flit_plus1;
   wire [11:0] seq_next;
-  wire [11:0] seq_next_plus1;
   wire [2:0] table_free;
   wire [10:0] oldest_flit;
   wire replay_go;
@@ -224,6 +236,7 @@ module port_tx (
   wire [13:0] table_entry0;
   wire [13:0] table_entry1;
   wire [1:0] head_launch;
+  wire [2:0] lane1_vc;
   wire table_full;
 
   port_seq_tx seq (
@@ -234,9 +247,8 @@ module port_tx (
     .ack_nack(phy_tx_ack_nack),
     .ack_seq(phy_tx_ack_seq),
     .head_launch(head_launch),
-    .head_flit0(next_flit),
-    .head_flit1(next_flit_plus1),
-    .head_vc(pop_vc),
+    .head_flit(next_flit),
+    .head_vc({lane1_vc, pop_vc}),
     .replay_busy(state != IDLE),
     .walk_active(state == SEND),
     .replay_timeout(replay_timeout),
@@ -244,7 +256,6 @@ module port_tx (
     .read_entry0(table_entry0),
     .read_entry1(table_entry1),
     .seq_next(seq_next),
-    .seq_next_plus1(seq_next_plus1),
     .table_free(table_free),
     .oldest_flit(oldest_flit),
     .replay_go(replay_go),
@@ -255,28 +266,26 @@ module port_tx (
     .table_full(table_full)
   );
 
-  // Replay window in flits, saturated at four and one cycle old; the flits sent since are
-  // taken off when it is used.
+  // Window room for a head. The compares are made a cycle early from the flit count then, for
+  // each number of flits that the current cycle may find sent since, so a head on lane 0 needs
+  // 16 flits of room and one on lane 1 needs 17.
   wire [9:0] pairs_ahead = next_flit[10:1] - oldest_flit[10:1];
-  reg [2:0] window_room;
+  wire [9:0] pairs_left = 10'd512 - pairs_ahead;
+  wire [4:0] flits_left = {pairs_left[3:0], 1'b0} - {4'd0, next_flit[0]};
+  wire [4:0] room = pairs_ahead[9] ? 5'd0 : pairs_left > 10'd15 ? 5'd31 : flits_left;
+  reg [3:0] room_from16;
   reg [1:0] sent_last;
   reg [1:0] heads_last;
 
   always @(posedge clk_core) begin
     if (!rst_core_n)
-      window_room <= 3'd4;
-    else if (pairs_ahead[9])
-      window_room <= 3'd0;
-    else if (pairs_ahead == 10'd511)
-      window_room <= next_flit[0] ? 3'd1 : 3'd2;
-    else if (pairs_ahead == 10'd510)
-      window_room <= next_flit[0] ? 3'd3 : 3'd4;
+      room_from16 <= 4'b1111;
     else
-      window_room <= 3'd4;
+      room_from16 <= {room > 5'd18, room > 5'd17, room > 5'd16, room > 5'd15};
   end
 
-  wire window1 = window_room > {1'b0, sent_last};
-  wire window2 = window_room > {1'b0, sent_last} + 3'd1;
+  wire room_head0 = room_from16[sent_last];
+  wire room_head1 = room_from16[sent_last + 2'd1];
   wire table1 = table_free > {1'b0, heads_last};
   wire table2 = table_free > {1'b0, heads_last} + 3'd1;
 
@@ -286,58 +295,109 @@ module port_tx (
   wire advance = rst_half_n && half_rst_n && !replay_rewrite;
 
   // New flits. A requested replay first lets the packet in progress finish on lane 0, so that no
-  // head appears on the lanes inside a packet (but see the drain below).
-  // The table check follows the packet state instead of the head flags, which come late from the
-  // buffer: lane 0 starts a packet exactly when none is open, and lane 1 is treated as a head. So
-  // a packet in progress never waits for the table, and lane 1 waits only near a full table.
+  // head appears on the lanes inside a packet. Lane 0 starts a packet when none is open, from the
+  // head register when it holds the front of pop_vc. Lane 1 carries the next flit of pop_vc, or
+  // after a tail on lane 0 with nothing more of pop_vc, the held head.
   reg open;
+  reg held_first;
   wire new_ok = advance && (state == IDLE || (state == DRAIN && open));
-  wire go0 = new_ok && head_valid[0] && credit_ge1[pop_vc] && window1 && (open || table1);
-  wire go1 = go0 && state == IDLE && head_valid[1] && credit_ge2[pop_vc] && window2 && (open ? table1 : table2);
+  wire start_held = held_first && !open;
+  wire [WIDTH-1:0] lane0_flit = start_held ? held_flit : buffer_flit0;
+  wire lane0_head = lane0_flit[128];
+  wire lane0_tail = lane0_flit[129];
+  wire lane0_ready = start_held || head_valid[0];
+  wire go0 = new_ok && lane0_ready && credit_ge1[pop_vc] && (open || (room_head0 && table1));
 
-  assign pop = {go1, go0};
-  assign head_launch = {go1 && new_head1, go0 && new_head0};
+  wire lane1_room = !lane0_tail || (room_head1 && (lane0_head ? table2 : table1));
+  wire lane1_ok = go0 && state == IDLE && lane1_room;
+  wire go1_held = lane1_ok && !start_held && !head_valid[1] && lane0_tail && head_held && credit_ge1[held_vc];
+  wire go1_buffer = lane1_ok && (start_held ? head_valid[0] : head_valid[1]) && credit_ge2[pop_vc];
+  wire go1 = go1_held || go1_buffer;
+  wire [WIDTH-1:0] lane1_flit = go1_held ? held_flit : start_held ? buffer_flit0 : buffer_flit1;
+  wire lane1_head = lane1_flit[128];
+  wire lane1_tail = lane1_flit[129];
+  wire held_taken = (go0 && start_held) || go1_held;
+
+  assign pop = start_held ? {1'b0, go1_buffer} : {go1_buffer, go0};
+  assign lane1_vc = go1_held ? held_vc : pop_vc;
+  assign head_launch = {go1 && lane1_head, go0 && lane0_head};
 
   wire [1:0] new_count = {1'b0, go0} + {1'b0, go1};
-  wire last_tail = go1 ? new_tail1 : new_tail0;
+  wire last_tail = go1 ? lane1_tail : lane0_tail;
   wire open_next = go0 ? !last_tail : open;
 
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      head_held <= 1'b0;
+    else if (capture0 | capture1)
+      head_held <= 1'b1;
+    else if (held_taken)
+      head_held <= 1'b0;
+  end
+
   // next VC, round robin with the current one last
+  wire [7:0] waiting;
   reg [2:0] other_vc;
   reg [2:0] candidate;
   reg other_found;
   integer k;
+
+  generate
+    for (v = 0; v < 8; v = v + 1) begin : queue
+      assign waiting[v] = vc_count[5*v +: 5] != 5'd0 || (head_held && !go1_held && held_vc == v);
+    end
+  endgenerate
 
   always @* begin
     other_vc = pop_vc;
     other_found = 1'b0;
     for (k = 1; k < 8; k = k + 1) begin
       candidate = pop_vc + k[2:0];
-      if (!other_found && vc_count[5*candidate +: 5] != 5'd0) begin
+      if (!other_found && waiting[candidate]) begin
         other_vc = candidate;
         other_found = 1'b1;
       end
     end
   end
 
+  // A held one-flit packet sent on lane 1 leaves nothing to continue, so the pick goes on.
+  wire follow_held = go1_held && !held_tail;
+  wire [2:0] vc_next = follow_held ? held_vc : (!open_next && other_found) ? other_vc : pop_vc;
+
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       pop_vc <= 3'd0;
       open <= 1'b0;
+      held_first <= 1'b0;
       next_flit <= 11'd0;
-      next_flit_plus1 <= 11'd1;
       sent_last <= 2'd0;
       heads_last <= 2'd0;
     end else begin
+      pop_vc <= vc_next;
       open <= open_next;
-      if (!open_next && other_found)
-        pop_vc <= other_vc;
+      held_first <= (capture0 | capture1) ? (capture0 ? in_vc0 : in_vc1) == vc_next : head_held && !held_taken && held_vc == vc_next;
       next_flit <= next_flit + {9'd0, new_count};
-      next_flit_plus1 <= next_flit_plus1 + {9'd0, new_count};
       sent_last <= new_count;
       heads_last <= {1'b0, head_launch[0]} + {1'b0, head_launch[1]};
     end
   end
+
+  // fabric credits, one for each flit sent, of its VC
+  reg [1:0] credit_out_valid;
+  reg [5:0] credit_out_vc;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      credit_out_valid <= 2'b00;
+      credit_out_vc <= 6'd0;
+    end else begin
+      credit_out_valid <= {go1, go0} & {2{in_ready}};
+      credit_out_vc <= {lane1_vc, pop_vc};
+    end
+  end
+
+  assign fab_in_credit_valid = credit_out_valid;
+  assign fab_in_credit_vc = credit_out_vc;
 
   // Replayed pairs. The walker offers the next pair with its flags and VCs, and a grant spends
   // its transmit credits before the read, unless a half-domain reset made it read again.
@@ -354,7 +414,7 @@ module port_tx (
 
   generate
     for (v = 0; v < 8; v = v + 1) begin : spending
-      wire [1:0] new_spend = pop_vc == v ? new_count : 2'd0;
+      wire [1:0] new_spend = {1'b0, go0 && pop_vc == v} + {1'b0, go1 && lane1_vc == v};
       wire [1:0] replay_spend = {1'b0, walk_spend && walk_vc0 == v} + {1'b0, walk_spend && walk_two && walk_vc1 == v};
 
       assign spend[v] = new_spend | replay_spend;
@@ -383,10 +443,7 @@ module port_tx (
   wire drained;
   wire pipeline_empty = e1_valid == 2'b00 && e2_valid == 2'b00 && e3_valid == 2'b00;
 
-  // A packet in progress that waits for window room cannot finish before the replay, because the
-  // partner releases nothing until the replay arrives. The replay then starts without its tail,
-  // sends its flits so far, and the rest of it follows the replay.
-  wire drain = state == DRAIN && (!open || !window1) && pipeline_empty;
+  wire drain = state == DRAIN && !open && pipeline_empty;
   wire replay_begin = drained;
   wire [10:0] replay_last = next_flit - 11'd1;
 
@@ -431,7 +488,7 @@ module port_tx (
       window_status <= 1'b0;
     end else begin
       replay_status <= state != IDLE;
-      window_status <= !window1;
+      window_status <= !room_head0;
     end
   end
 
@@ -442,6 +499,7 @@ module port_tx (
   // replay buffer port
   reg e3_replay;
   reg [9:0] e3_flit;
+  wire [1:0] e3_new;
   reg [255:0] e3_data;
 
   port_tx_pack pack (
@@ -452,7 +510,7 @@ module port_tx (
     .half_rst_n(half_rst_n),
     .half_edge(phase[0]),
     .scan_en(scan_en),
-    .sent_valid(e3_valid & {2{!e3_replay}}),
+    .sent_valid(e3_new),
     .sent_flit(e3_flit),
     .sent_data(e3_data),
     .drain(drain),
@@ -478,7 +536,6 @@ module port_tx (
     .replay_begin(replay_begin),
     .first_flit(replay_first),
     .last_flit(replay_last),
-    .last_closed(!open),
     .first_seq(replay_first_seq),
     .end_seq(seq_next),
     .table_index(table_index),
@@ -505,7 +562,6 @@ module port_tx (
   reg [5:0] e1_vc;
   reg [11:0] e1_seq0;
   reg [11:0] e1_seq1;
-  reg [9:0] e1_flit;
   wire e1_clk;
 
   lanai_clock_gate e1_gate (
@@ -517,21 +573,20 @@ module port_tx (
 
   always @(posedge e1_clk) begin
     e1_replay <= replay_send;
-    e1_data <= replay_send ? replay_data : {new_data1, new_data0};
-    e1_head <= replay_send ? replay_head : {new_head1, new_head0};
-    e1_tail <= replay_send ? replay_tail : {new_tail1, new_tail0};
-    e1_poison <= replay_send ? 2'b00 : {new_poison1, new_poison0};
-    e1_vc <= replay_send ? replay_vc : {pop_vc, pop_vc};
+    e1_data <= replay_send ? replay_data : {lane1_flit[127:0], lane0_flit[127:0]};
+    e1_head <= replay_send ? replay_head : {lane1_head, lane0_head};
+    e1_tail <= replay_send ? replay_tail : {lane1_tail, lane0_tail};
+    e1_poison <= replay_send ? 2'b00 : {lane1_flit[130], lane0_flit[130]};
+    e1_vc <= replay_send ? replay_vc : {lane1_vc, pop_vc};
     e1_seq0 <= seq_next;
-    e1_seq1 <= new_head0 ? seq_next_plus1 : seq_next;
-    e1_flit <= next_flit[9:0];
+    e1_seq1 <= seq_next + {11'd0, lane0_head};
   end
 
   always @(posedge clk_core) begin
     if (!rst_core_n)
       e1_valid <= 2'b00;
     else if (advance)
-      e1_valid <= replay_send ? replay_valid : pop;
+      e1_valid <= replay_send ? replay_valid : {go1, go0};
   end
 
   wire [1:0] e1_new = e1_valid & {2{!e1_replay}};
@@ -560,7 +615,6 @@ module port_tx (
   reg [1:0] e2_head;
   reg [1:0] e2_tail;
   reg [1:0] e2_poison;
-  reg [9:0] e2_flit;
   wire e2_clk;
 
   lanai_clock_gate e2_gate (
@@ -576,7 +630,6 @@ module port_tx (
     e2_head <= e1_head;
     e2_tail <= e1_tail;
     e2_poison <= e1_poison;
-    e2_flit <= e1_flit;
   end
 
   always @(posedge clk_core) begin
@@ -609,7 +662,6 @@ module port_tx (
     e3_data <= {sealed1, sealed0};
     e3_head <= e2_head;
     e3_tail <= e2_tail;
-    e3_flit <= e2_flit;
   end
 
   always @(posedge clk_core) begin
@@ -617,6 +669,16 @@ module port_tx (
       e3_valid <= 2'b00;
     else
       e3_valid <= advance ? e2_valid : 2'b00;
+  end
+
+  // New flits leave E3 in egress order, so one count gives their numbers.
+  assign e3_new = e3_valid & {2{!e3_replay}};
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      e3_flit <= 10'd0;
+    else
+      e3_flit <= e3_flit + {9'd0, e3_new[0]} + {9'd0, e3_new[1]};
   end
 
   assign phy_tx_valid = e3_valid;

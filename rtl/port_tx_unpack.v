@@ -12,7 +12,6 @@ module port_tx_unpack (
   input          replay_begin,
   input  [10:0]  first_flit,
   input  [10:0]  last_flit,
-  input          last_closed,
   input  [11:0]  first_seq,
   input  [11:0]  end_seq,
 
@@ -49,7 +48,6 @@ module port_tx_unpack (
   // walk position
   reg [10:0] walk_flit;
   reg [10:0] walk_left;
-  reg closed;
   reg [2:0] current_vc;
 
   wire [10:0] flit_plus1 = walk_flit + 11'd1;
@@ -72,8 +70,8 @@ module port_tx_unpack (
   wire next_at1 = head0 ? b_at1 : a_at1;
   wire head1 = two && next_at1;
   wire next_at2 = head0 ? (head1 ? c_at2 : b_at2) : (head1 ? b_at2 : a_at2);
-  wire tail0 = next_at1 || (walk_left == 11'd1 && closed);
-  wire tail1 = next_at2 || (walk_left == 11'd2 && closed);
+  wire tail0 = next_at1 || walk_left == 11'd1;
+  wire tail1 = next_at2 || walk_left == 11'd2;
   wire [2:0] vc0 = head0 ? look[0][13:11] : current_vc;
   wire [2:0] vc1 = head1 ? (head0 ? look[1][13:11] : look[0][13:11]) : vc0;
 
@@ -127,13 +125,11 @@ module port_tx_unpack (
     if (!rst_n) begin
       walk_flit <= 11'd0;
       walk_left <= 11'd0;
-      closed <= 1'b0;
       current_vc <= 3'd0;
       last_seq <= 12'd0;
     end else if (replay_begin) begin
       walk_flit <= first_flit;
       walk_left <= last_flit - first_flit + 11'd1;
-      closed <= last_closed;
       last_seq <= end_seq;
     end else if (rewind) begin
       walk_flit <= mark_flit;
