@@ -59,8 +59,10 @@ foreach inst [$block_db getInsts] {
 }
 
 # Rows only in the strips, the channel and the SRAM pin channels
-# A 2 um halo each side of a partition takes the rows out of the 4 um gaps.
-cut_rows -halo_width_x 2.0 -halo_width_y 0.0 -row_min_width 3.0
+# A 2 um halo each side of a partition takes the rows out of the 4 um gaps. The
+# SRAM edges lie off the row grid, and a row that straddles one fails the placement
+# check's padding rule, so rows within 0.3 um of a macro's top or bottom go too.
+cut_rows -halo_width_x 2.0 -halo_width_y 0.3 -row_min_width 3.0
 
 set handle [open $build_dir/floorplan.rpt w]
 puts $handle "die_um [format {%.3f %.3f} $die_width $die_height]"
