@@ -293,6 +293,11 @@ balance, and the port clears it. Each flit on ``fab_out_`` spends one credit
 of its VC. The fabric counts a flit on ``fab_out_`` at the core edge that
 samples it, and every such flit is backed by a credit that the port held.
 
+The port asks for credits before flits need them. It keeps a standing
+balance of at least four fabric credits on every VC, so that a packet that
+arrives on an idle VC cuts through like any other, and while a VC carries
+traffic it asks for enough to cover the credit loop at two flits per cycle.
+
 Egress: fabric to PHY
 ---------------------
 
@@ -505,7 +510,9 @@ Resets
 All resets are synchronous and active low. ``rst_core_n``, ``rst_half_n`` and
 ``rst_quarter_n`` are sampled on core at the top's pins and registered once
 before they reach the generator and the partitions. ``rst_half_n`` and
-``rst_quarter_n`` must be held for at least four core cycles. A domain's
+``rst_quarter_n`` must be held for at least four core cycles. A reset is
+*sampled* at the edge at which the partition first sees the registered
+value, one core cycle after the edge that first samples the pin low. A domain's
 reset is its own pin combined with ``rst_core_n`` and retimed into the
 domain, so ``rst_core_n`` resets every domain but the ring side.
 
