@@ -101,38 +101,45 @@ Buffer depth
 ------------
 
 The architecture sizes the partition at about 26,000 cells and lets the
-buffer depth move between 8 and 15 to reach it. We synthesized the partition
-at the four depths from one source tree (RTL of commit ``cd3f3fd``):
+buffer depth move between 8 and 15 to reach it. We synthesized and placed
+the partition at the four depths from one source tree (RTL of commit
+``cd3f3fd``):
 
 .. list-table::
    :header-rows: 1
 
    * - ``BUFFER_FLITS``
-     - cells
-     - cell area (um2)
+     - synthesized cells
+     - synthesized area (um2)
      - placed cells
+     - placed area (um2)
    * - 8
      - 56,306
      - 8,108
-     - see `Runs <../runs/README.rst>`_
+     - 57,323
+     - 8,385
    * - 11
      - 59,720
      - 8,551
-     -
+     - 60,822
+     - 8,868
    * - 14
      - 61,771
      - 8,814
-     - see `Runs <../runs/README.rst>`_
+     - 62,469
+     - 9,089
    * - 15
      - 62,062
      - 8,880
-     -
+     - 62,942
+     - 9,175
 
-Each slot of the cut-through buffer costs about 960 cells, and even the
-smallest depth is more than twice the estimate, so depth 8 comes nearest
-26,000 cells and is the one we build. The rest of the size is the egress
+Each slot of the cut-through buffer costs about 800 placed cells, and even
+the smallest depth is more than twice the estimate, so depth 8 comes nearest
+26,000 cells and is the one we build. The run record (Runs, run 02) has the
+timing of each depth. The rest of the size is the egress
 buffer, the transmit and replay registers and the CRC trees, which the depth
-does not touch. The synthesized area includes about 6,900 buffers from ABC,
+does not touch. The synthesized netlist at depth 8 holds 4,733 buffers from ABC,
 which the floorplan stage removes before it sizes the partition; placement
 buffers the nets again where their loads lie.
 
@@ -147,9 +154,10 @@ synthesized area times the growth that placement adds (``placed_area_growth``
 in the setup, 1.10 from the first placement), because repair buffers and
 sizing otherwise push the placed utilization to 62%.
 
-For example, depth 14 gave 9,769 um2 after the ABC buffers were removed. With
-the growth that is 10,746 um2, which at 56% over the 72.31 um core width
-needs 265.4 um of rows, so 983 rows and a die of 74.5 x 267.6 um.
+For example, depth 8 gives 7,754 um2 once the ABC buffers are removed. With
+the growth that is 8,529 um2, which at 56% over the 72.31 um core width
+needs 210.6 um of rows, so 781 rows (210.87 um) and a die of 74.5 x 213.0 um.
+The placed partition then came out at 55.0%.
 
 **Pins.** The pin plan follows the plan document's floorplan section. Each
 edge is filled by ``place_pin_row``, which spreads a list of pins evenly over
