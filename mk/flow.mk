@@ -13,6 +13,10 @@ export FLOW_THREADS BUFFER_FLITS
 # The top reads the abstract of the partition built at the same depth.
 export PARTITION_DIR = $(abspath $(call flow_build,lanai_port))
 
+# Picture widths in pixels
+FLOW_PICTURE_WIDTH_lanai_port ?= 300
+FLOW_PICTURE_WIDTH_lanai_slr ?= 1000
+
 # A depth given on the command line gets a build folder of its own.
 flow_build = build/$(1)$(if $(BUFFER_FLITS),-bf$(BUFFER_FLITS))
 # FLOW_SDC_<level> replaces a level's constraints, for trials.
@@ -40,7 +44,7 @@ place-$(1): floorplan-$(1)
 picture-$(1): place-$(1)
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) picture $(1)_place.png \
 	  "$$(call flow_build,$(1))/3_place.odb flow/lib/picture.tcl flow/lib/picture.py" \
-	  sh -c '$(OPENROAD_RUN) flow/lib/picture.tcl && $$$$PYTHON_EXE flow/lib/picture.py $$(call flow_build,$(1))/3_place.shapes $$(call flow_build,$(1))/$(1)_place.png 1200'
+	  sh -c '$(OPENROAD_RUN) flow/lib/picture.tcl && $$$$PYTHON_EXE flow/lib/picture.py $$(call flow_build,$(1))/3_place.shapes $$(call flow_build,$(1))/$(1)_place.png $$(FLOW_PICTURE_WIDTH_$(1))'
 endef
 
 $(eval $(call flow_block,lanai_port))
