@@ -306,7 +306,7 @@ if {$block eq "lanai_slr"} {
     judge {abs($x1 - $x0 - $partition_width) < 0.01 && abs($y0 - $die_y0 - $south_strip) < 0.3} \
       "port $port partition [format %.2f [expr {$x1 - $x0}]] um wide at y [format %.2f $y0]"
     if {$previous_x1 ne {}} {
-      judge {abs($x0 - $previous_x1 - $partition_gap) < 0.06} "gap of [format %.2f [expr {$x0 - $previous_x1}]] um west of port $port"
+      judge {abs($x0 - $previous_x1 - $partition_gap) < 0.1} "gap of [format %.2f [expr {$x0 - $previous_x1}]] um west of port $port"
       lappend keep_outs [list $previous_x1 $y0 $x0 $y1]
     }
     set previous_x1 $x1
@@ -353,14 +353,22 @@ if {$block eq "lanai_slr"} {
   }
   judge {[llength $far_clock] == 0} "clock pins within 40 um of the northwest corner"
   set strays {}
-  foreach name [matching $places {phy_* fab_*}] {
-    regexp {^([a-z_]+)(\[(\d+)\])?$} $name -> base - index
-    set width [expr {[llength [matching $places "$base\\\[*"]] / 8}]
-    if {$index eq ""} {
-      set index 0
-      set width 1
+  set names [matching $places {phy_* fab_*}]
+  set widths [dict create]
+  foreach name $names {
+    regsub {\[[0-9]+\]$} $name {} base
+    dict incr widths $base
+  }
+  foreach name $names {
+    if {![regexp {^(.+)\[(\d+)\]$} $name -> base index]} {
+      lappend strays $name
+      continue
     }
-    set port [expr {$index / max($width, 1)}]
+    set port [expr {$index / ([dict get $widths $base] / 8)}]
+    if {![dict exists $columns $port]} {
+      lappend strays $name
+      continue
+    }
     lassign [dict get $columns $port] x0 x1
     set x [lindex [dict get $places $name] 2]
     if {$x < $x0 || $x > $x1} {

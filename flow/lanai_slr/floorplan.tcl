@@ -37,6 +37,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Port k owns column k from the west. Its two SRAMs stand upright with their pins
 # facing the channel between them: bank 0 mirrored on the west, bank 1 on the east.
 set columns_x [expr {($die_width - 8 * $column_width) / 2}]
+
+# Partitions step by the column width rounded to the 0.144 um grid (78.48 um),
+# so that every gap between them is the same.
+set partition_pitch [snap $column_width 0.144]
+set partition_x [snap [expr {$columns_x + ($column_width - $partition_width) / 2}] 0.144]
 foreach inst [$block_db getInsts] {
   set name [$inst getName]
   if {![[$inst getMaster] isBlock] || ![regexp {g_port\\?\[(\d+)\\?\]\.u_(port|ram0|ram1)} $name -> port unit]} {
@@ -45,7 +50,7 @@ foreach inst [$block_db getInsts] {
   set column [expr {$columns_x + $port * $column_width}]
   switch $unit {
     port {
-      set x [snap [expr {$column + ($column_width - $partition_width) / 2}] 0.144]
+      set x [expr {$partition_x + $port * $partition_pitch}]
       place_macro -macro_name $name -location [list $x $partition_y] -orientation R0 -exact
     }
     ram0 {

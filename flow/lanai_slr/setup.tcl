@@ -44,6 +44,8 @@ set sram_strip 84.0
 set north_strip 4.0
 set sram_channel 12.0
 set top_routing_layer M7
+set signal_layers M2-M7
+set clock_layers M4-M7
 
 # Power grid
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
