@@ -185,6 +185,7 @@ module port_seq_tx (
   wire any_outstanding = outstanding != 12'd0;
 
   reg replay_request;
+  reg timer_request;
   reg replay_start;
   reg [11:0] replay_from;
   wire busy = replay_busy | replay_request | replay_start;
@@ -229,10 +230,12 @@ module port_seq_tx (
   always @(posedge clk) begin
     if (!rst_n) begin
       replay_request <= 1'b0;
+      timer_request <= 1'b0;
       replay_start <= 1'b0;
       replay_from <= 12'd0;
     end else begin
       replay_request <= release_nack | release_timer;
+      timer_request <= release_timer;
       replay_start <= replay_request;
       if (release_nack)
         replay_from <= ack_in_seq;
@@ -280,7 +283,7 @@ module port_seq_tx (
   assign table_free = free;
   assign table_full = full;
 
-  // counters
+  // counters, replays counted from the registered request
   reg [15:0] tx_packets;
   reg [15:0] replays;
   reg [15:0] timeouts;
@@ -292,9 +295,9 @@ module port_seq_tx (
       timeouts <= 16'd0;
     end else begin
       tx_packets <= tx_packets + {14'd0, heads};
-      if (release_nack | release_timer)
+      if (replay_request)
         replays <= replays + 16'd1;
-      if (release_timer)
+      if (timer_request)
         timeouts <= timeouts + 16'd1;
     end
   end

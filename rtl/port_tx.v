@@ -56,7 +56,7 @@ module port_tx (
 );
 
   localparam EGRESS_FLITS = 16;
-  localparam WIDTH = 131;
+  localparam WIDTH = 130;
 
   localparam IDLE = 2'd0;
   localparam DRAIN = 2'd1;
@@ -141,8 +141,11 @@ module port_tx (
     .free_count(free_count)
   );
 
-  wire [WIDTH-1:0] in_flit0 = {in_poison[0], in_tail[0], in_head[0], in_data[127:0]};
-  wire [WIDTH-1:0] in_flit1 = {in_poison[1], in_tail[1], in_head[1], in_data[255:128]};
+  // A tail's poison mark travels in bit 96, which the CRC overwrites.
+  wire poison_bit0 = in_tail[0] ? in_poison[0] : in_data[96];
+  wire poison_bit1 = in_tail[1] ? in_poison[1] : in_data[224];
+  wire [WIDTH-1:0] in_flit0 = {in_tail[0], in_head[0], in_data[127:97], poison_bit0, in_data[95:0]};
+  wire [WIDTH-1:0] in_flit1 = {in_tail[1], in_head[1], in_data[255:225], poison_bit1, in_data[223:128]};
   wire [WIDTH-1:0] buffer_flit0 = head_data[WIDTH-1:0];
   wire [WIDTH-1:0] buffer_flit1 = head_data[2*WIDTH-1:WIDTH];
 
@@ -174,7 +177,7 @@ module port_tx (
     held_vc <= capture0 ? in_vc0 : in_vc1;
   end
 
-  wire held_tail = held_flit[WIDTH-2];
+  wire held_tail = held_flit[129];
 
   // Transmit credits per VC. A count lags by the previous cycle's spend, so the flags for the
   // next cycle only select among precomputed compares once this cycle's spend is known.
@@ -558,7 +561,6 @@ module port_tx (
   reg [255:0] e1_data;
   reg [1:0] e1_head;
   reg [1:0] e1_tail;
-  reg [1:0] e1_poison;
   reg [5:0] e1_vc;
   reg [11:0] e1_seq0;
   reg [11:0] e1_seq1;
@@ -576,7 +578,6 @@ module port_tx (
     e1_data <= replay_send ? replay_data : {lane1_flit[127:0], lane0_flit[127:0]};
     e1_head <= replay_send ? replay_head : {lane1_head, lane0_head};
     e1_tail <= replay_send ? replay_tail : {lane1_tail, lane0_tail};
-    e1_poison <= replay_send ? 2'b00 : {lane1_flit[130], lane0_flit[130]};
     e1_vc <= replay_send ? replay_vc : {lane1_vc, pop_vc};
     e1_seq0 <= seq_next;
     e1_seq1 <= seq_next + {11'd0, lane0_head};
@@ -614,7 +615,6 @@ module port_tx (
   reg [255:0] e2_data;
   reg [1:0] e2_head;
   reg [1:0] e2_tail;
-  reg [1:0] e2_poison;
   wire e2_clk;
 
   lanai_clock_gate e2_gate (
@@ -629,7 +629,6 @@ module port_tx (
     e2_data <= {stamped1, stamped0};
     e2_head <= e1_head;
     e2_tail <= e1_tail;
-    e2_poison <= e1_poison;
   end
 
   always @(posedge clk_core) begin
@@ -640,8 +639,8 @@ module port_tx (
   end
 
   wire [1:0] e2_seal = e2_valid & e2_tail & {2{!e2_replay}};
-  wire [31:0] seal0 = e2_poison[0] ? ~crc_lane0 : crc_lane0;
-  wire [31:0] seal1 = e2_poison[1] ? ~crc_lane1 : crc_lane1;
+  wire [31:0] seal0 = e2_data[96] ? ~crc_lane0 : crc_lane0;
+  wire [31:0] seal1 = e2_data[224] ? ~crc_lane1 : crc_lane1;
   wire [127:0] sealed0 = e2_seal[0] ? {seal0, e2_data[95:0]} : e2_data[127:0];
   wire [127:0] sealed1 = e2_seal[1] ? {seal1, e2_data[223:128]} : e2_data[255:128];
 
