@@ -68,8 +68,11 @@ the constraints. The flow stops when:
 * ``check_power_grid`` finds a supply shape or pin that is not connected;
 * more than 25% of the placed cells are SLVT.
 
-``check_setup`` also reports registers with more than one clock, but that
-finding is printed and not judged. At the top it names the ring hub's flops,
+A level may name endpoints that are allowed to stay unconstrained, each with
+its reason, in ``unconstrained_allowed``; the top names the ``scan_out`` bits,
+which the partition drives low until scan is inserted, so its timing model
+has no arc to them. ``check_setup`` also reports registers with more than one
+clock, but that finding is printed and not judged. At the top it names the ring hub's flops,
 behind the ring clock mux, even though ``test_mode`` is held at zero and
 timing sees only the ring clock there.
 
@@ -202,9 +205,10 @@ Top floorplan
 The die is 632 um wide, eight columns of 78.5 um with 2 um at each edge.
 From south to north it holds a strip of rows 3 um high, the partition row, a
 12 um channel, the SRAM strip of 84 um and a strip of at least 4 um, and its
-height is the partition height plus about 104 um. In column k the partition
-is placed 2 um in from the column edge and both SRAMs of port k stand upright
-above the channel: bank 0 (``u_ram0``) mirrored about the y axis at the
+height is the partition height plus about 104 um. At depth 8 that is
+632 x 316.4 um, 2.0 to 1. The partitions step by 78.48 um, the column width
+rounded to the 0.144 um grid, so every gap between them is 3.98 um. Both
+SRAMs of port k stand upright above the channel: bank 0 (``u_ram0``) mirrored about the y axis at the
 west, bank 1 (``u_ram1``) unmirrored 12 um east of it, so both have their M4
 pins in the channel between them. Macro origins are snapped to 0.144 um in x
 and 0.192 um in y, so the partition's M3 to M6 pins and the SRAMs' M4 pins
@@ -212,7 +216,9 @@ land on the top's tracks.
 
 Rows are cut 2 um either side of every macro. That takes them out of the
 4 um gaps between partitions and leaves 8 um of rows in each SRAM pin
-channel for the SRAM wires' buffers. Every PHY pin of port k is placed at the
+channel for the SRAM wires' buffers. Rows within 0.3 um of a macro's top or
+bottom are cut too, because the SRAM edges lie off the row grid and a row
+that straddles one fails the placement check. Every PHY pin of port k is placed at the
 south edge straight below the partition pin that it feeds, in the
 partition's order, and every fabric pin at the north edge above its
 partition pin, on M5 and M7 across the SRAM strip. The clocks enter on M7 at
@@ -229,7 +235,8 @@ deck's V6 spacing needs.
 Placement
 ---------
 
-Both levels run timing-driven global placement, repair of slew, capacitance
+Signals route on M2 to M6 in the partition and M2 to M7 at the top. Both
+levels run timing-driven global placement, repair of slew, capacitance
 and fanout on placement parasitics, setup repair over every violating
 endpoint, and detailed placement with mirroring. The top first adds a buffer
 at every top-level port, as the sign-off port check needs; ``test_mode`` is

@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Figures are at the
+slow corner (SS, 0.63 V, 100 C) with ideal clocks, the 5% derate and the
+uncertainties of the constraints, on placement parasitics. Nothing has been
+routed yet, so overflow and DRC counts are not available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - depth
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+   * - `01 <r01_port_first_place.rst>`_
+     - ``lanai_port``
+     - 14
+     - placed
+     - -262.9
+     - -463.5
+     - -13.7
+     - not routed
+     - not routed
+     - 10,791
+     - 76,017
+   * - `02 <r02_buffer_depth.rst>`_
+     - ``lanai_port``
+     - 8
+     - placed
+     - -200.6
+     - -95.5
+     - -13.7
+     - not routed
+     - not routed
+     - 8,385
+     - 57,323
+   * - `02 <r02_buffer_depth.rst>`_
+     - ``lanai_port``
+     - 11
+     - placed
+     - -193.1
+     - -75.4
+     - -13.7
+     - not routed
+     - not routed
+     - 8,868
+     - 60,822
+   * - `02 <r02_buffer_depth.rst>`_
+     - ``lanai_port``
+     - 14
+     - placed
+     - -202.7
+     - -67.4
+     - -13.7
+     - not routed
+     - not routed
+     - 9,089
+     - 62,469
+   * - `02 <r02_buffer_depth.rst>`_
+     - ``lanai_port``
+     - 15
+     - placed
+     - -278.9
+     - -138.0
+     - -13.7
+     - not routed
+     - not routed
+     - 9,175
+     - 62,942
+   * - `03 <r03_top_place.rst>`_
+     - ``lanai_slr``
+     - 8
+     - placed
+     - -547.6
+     - -5.6
+     - 32.7
+     - not routed
+     - not routed
+     - 173,435 with macros
+     - 14,789 and 24 macros
+
+The cell area of the top counts its macros. Hold is with ideal clocks and
+before any hold repair. The pictures below are drawn by ``make picture-LEVEL``
+(``flow/lib/picture.py``) from the placed databases of runs 02 (depth 8) and
+03. Cells are coloured by unit (in the partition: receive red, credit orange,
+transmit green, receive sequence purple, registers teal, cells outside the
+units blue) and macros are hatched.
+
+.. image:: lanai_port_place.png
+   :width: 150
+
+.. image:: lanai_slr_place.png
+   :width: 600
