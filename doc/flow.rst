@@ -68,6 +68,13 @@ the constraints. The flow stops when:
 * ``check_power_grid`` finds a supply shape or pin that is not connected;
 * more than 25% of the placed cells are SLVT.
 
+At the top the floorplan stage stops on 4,579 unconstrained endpoints with
+the constraints as they stand: the core clock reaches the partitions through
+the generator's core gate, whose enable is tied high, and OpenSTA passes no
+rising edge through such a gate. The top was placed with a private copy of
+the constraints that adds a generated clock on that gate's output (Runs,
+run 03).
+
 A level may name endpoints that are allowed to stay unconstrained, each with
 its reason, in ``unconstrained_allowed``; the top names the ``scan_out`` bits,
 which the partition drives low until scan is inserted, so its timing model
