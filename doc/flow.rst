@@ -33,7 +33,12 @@ Stages
    * - ``abstract-lanai_port``
      - ``flow/lib/abstract.tcl``
      - ``3_place.odb``
-     - ``lanai_port.lef``, ``lanai_port_slow.lib``
+     - ``lanai_port.lef``, ``lanai_port_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``
+   * - ``picture-LEVEL``
+     - ``flow/lib/picture.tcl``, ``flow/lib/picture.py`` (KLayout)
+     - ``3_place.odb``
+     - ``LEVEL_place.png``
    * - ``depth-sweep-lanai_port``
      - the synthesis stage at each depth
      - RTL
@@ -61,12 +66,12 @@ paths are timed and repaired. The 5% derate and the uncertainties come from
 the constraints. The flow stops when:
 
 * reading the constraints prints any warning, such as a port or pin that
-  matches nothing;
+  matches nothing
 * ``check_setup`` finds an unconstrained endpoint, an unclocked register, a
-  loop, a bad generated clock or a port without a delay;
-* ``check_placement`` finds an illegal cell or macro;
-* ``check_power_grid`` finds a supply shape or pin that is not connected;
-* more than 25% of the placed cells are SLVT.
+  loop, a bad generated clock or a port without a delay
+* ``check_placement`` finds an illegal cell or macro
+* ``check_power_grid`` finds a supply shape or pin that is not connected
+* more than 25% of the placed cells are SLVT
 
 At the top the floorplan stage stops on 4,579 unconstrained endpoints with
 the constraints as they stand: the core clock reaches the partitions through
@@ -76,9 +81,9 @@ the constraints that adds a generated clock on that gate's output (Runs,
 run 03).
 
 A level may name endpoints that are allowed to stay unconstrained, each with
-its reason, in ``unconstrained_allowed``; the top names the ``scan_out`` bits,
-which the partition drives low until scan is inserted, so its timing model
-has no arc to them. ``check_setup`` also reports registers with more than one
+its reason, in ``unconstrained_allowed``. The top names the ``scan_out``
+bits, which the partition drives low until scan is inserted, so its timing
+model has no arc to them. ``check_setup`` also reports registers with more than one
 clock, but that finding is printed and not judged. At the top it names the ring hub's flops,
 behind the ring clock mux, even though ``test_mode`` is held at zero and
 timing sees only the ring clock there.
@@ -99,9 +104,9 @@ ABC then maps the whole design for delay against the 941 ps core period.
 Mapping uses LVT and RVT cells only. SLVT is offered to timing repair after
 placement, which is how the flow keeps it under the quarter of the cells that
 the specification allows. Flops are mapped to ``DFFHQNx1``, which has the scan
-twin ``SDFHx1``; ``DFFHQx4``, the negative-edge and the asynchronous flops are
+twin ``SDFHx1``. ``DFFHQx4``, the negative-edge and the asynchronous flops are
 kept out of mapping and repair because they have none. Registers are named
-after the signal that they drive (``u_credit/credit_count[3]_reg``), so timing
+after the signal that they drive (``u_credit/balance[5]_reg``), so timing
 reports point at RTL registers.
 
 The top is synthesized with ``lanai_port`` as a black box, read from its RTL
