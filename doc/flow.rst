@@ -80,6 +80,16 @@ rising edge through such a gate. The top was placed with a private copy of
 the constraints that adds a generated clock on that gate's output (Runs,
 run 03).
 
+For example, one line added to a copy of the partition's constraints,
+``set_false_path -from [get_pins u_credit/no_such_reg/CLK]``, stopped the
+floorplan stage with exit status 1:
+
+.. code-block:: text
+
+   [WARNING STA-0363] pin 'u_credit/no_such_reg/CLK' not found.
+   [WARNING STA-0471] no valid objects specified for -from.
+   FLOW-ERROR: read_sdc gave 2 warnings, first: [WARNING STA-0363] pin 'u_credit/no_such_reg/CLK' not found.
+
 A level may name endpoints that are allowed to stay unconstrained, each with
 its reason, in ``unconstrained_allowed``. The top names the ``scan_out``
 bits, which the partition drives low until scan is inserted, so its timing

@@ -20,7 +20,7 @@ proc strict {args} {
   if {$status} {
     fail "$args: $result"
   }
-  set warnings [regexp -all -inline -line {^.*(WARNING|Warning).*$} $output]
+  set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning).*$} $output]
   if {[llength $warnings] > 0} {
     fail "[lindex $args 0] gave [llength $warnings] warnings, first: [lindex $warnings 0]"
   }
