@@ -63,7 +63,7 @@ synthesized cells.
 
 The worst slack at every depth is set by the inputs ``test_mode`` and
 ``rst_half_n``, not by the buffer. Register-to-register paths at depth 8
-close within 35.4 ps of the period:
+miss by at most 35.4 ps, inside the -47 ps allowed on core at this stage:
 
 .. code-block:: text
 
