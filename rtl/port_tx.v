@@ -338,34 +338,56 @@ module port_tx (
       head_held <= 1'b0;
   end
 
-  // next VC, round robin with the current one last
-  wire [7:0] waiting;
-  reg [2:0] other_vc;
+  // Next VC, round robin with the current one last. Two picks are made from registers, one
+  // counting the held head and one for a cycle in which lane 1 takes it, and the late launch
+  // signals only choose between them.
+  wire [7:0] waiting_buffer;
+  wire [7:0] waiting_any;
+  reg [2:0] other_buffer;
+  reg [2:0] other_any;
+  reg found_buffer;
+  reg found_any;
   reg [2:0] candidate;
-  reg other_found;
   integer k;
 
   generate
     for (v = 0; v < 8; v = v + 1) begin : queue
-      assign waiting[v] = vc_count[5*v +: 5] != 5'd0 || (head_held && !go1_held && held_vc == v);
+      assign waiting_buffer[v] = vc_count[5*v +: 5] != 5'd0;
+      assign waiting_any[v] = waiting_buffer[v] || (head_held && held_vc == v);
     end
   endgenerate
 
   always @* begin
-    other_vc = pop_vc;
-    other_found = 1'b0;
+    other_buffer = pop_vc;
+    other_any = pop_vc;
+    found_buffer = 1'b0;
+    found_any = 1'b0;
     for (k = 1; k < 8; k = k + 1) begin
       candidate = pop_vc + k[2:0];
-      if (!other_found && waiting[candidate]) begin
-        other_vc = candidate;
-        other_found = 1'b1;
+      if (!found_buffer && waiting_buffer[candidate]) begin
+        other_buffer = candidate;
+        found_buffer = 1'b1;
+      end
+      if (!found_any && waiting_any[candidate]) begin
+        other_any = candidate;
+        found_any = 1'b1;
       end
     end
   end
 
   // A held one-flit packet sent on lane 1 leaves nothing to continue, so the pick goes on.
   wire follow_held = go1_held && !held_tail;
-  wire [2:0] vc_next = follow_held ? held_vc : (!open_next && other_found) ? other_vc : pop_vc;
+  wire pick_buffer = !open_next && go1_held && held_tail && found_buffer;
+  wire pick_any = !open_next && !go1_held && found_any;
+  wire [2:0] vc_next = follow_held ? held_vc : pick_buffer ? other_buffer : pick_any ? other_any : pop_vc;
+
+  // held head at the front of the next pop_vc, compared per choice
+  wire [2:0] front_vc = head_held ? held_vc : capture0 ? in_vc0 : in_vc1;
+  wire front_valid = (head_held && !held_taken) || capture0 || capture1;
+  wire front_on_buffer = front_vc == other_buffer;
+  wire front_on_any = front_vc == other_any;
+  wire front_on_pop = front_vc == pop_vc;
+  wire front_first = front_valid && !follow_held && (pick_buffer ? front_on_buffer : pick_any ? front_on_any : front_on_pop);
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -378,7 +400,7 @@ module port_tx (
     end else begin
       pop_vc <= vc_next;
       open <= open_next;
-      held_first <= (capture0 | capture1) ? (capture0 ? in_vc0 : in_vc1) == vc_next : head_held && !held_taken && held_vc == vc_next;
+      held_first <= front_first;
       next_flit <= next_flit + {9'd0, new_count};
       sent_last <= new_count;
       heads_last <= {1'b0, head_launch[0]} + {1'b0, head_launch[1]};
