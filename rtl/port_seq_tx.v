@@ -44,14 +44,17 @@ module port_seq_tx (
 
   assign seq_next = next_seq;
 
-  // numbering
-  wire [1:0] heads = {1'b0, head_launch[0]} + {1'b0, head_launch[1]};
+  // numbering; the launch only selects among sums made from the register
+  wire [11:0] seq_plus1 = next_seq + 12'd1;
+  wire [11:0] seq_plus2 = next_seq + 12'd2;
 
   always @(posedge clk) begin
     if (!rst_n)
       next_seq <= 12'd0;
-    else
-      next_seq <= next_seq + {10'd0, heads};
+    else if (head_launch == 2'b11)
+      next_seq <= seq_plus2;
+    else if (head_launch != 2'b00)
+      next_seq <= seq_plus1;
   end
 
   // Table writes are registered first: a launch is known late in the cycle and would otherwise
@@ -283,7 +286,7 @@ module port_seq_tx (
   assign table_free = free;
   assign table_full = full;
 
-  // counters, replays counted from the registered request
+  // counters, from the registered table writes and replay request
   reg [15:0] tx_packets;
   reg [15:0] replays;
   reg [15:0] timeouts;
@@ -294,7 +297,7 @@ module port_seq_tx (
       replays <= 16'd0;
       timeouts <= 16'd0;
     end else begin
-      tx_packets <= tx_packets + {14'd0, heads};
+      tx_packets <= tx_packets + {15'd0, write_valid[0]} + {15'd0, write_valid[1]};
       if (replay_request)
         replays <= replays + 16'd1;
       if (timer_request)

@@ -311,7 +311,10 @@ module port_tx (
   wire lane0_ready = start_held || head_valid[0];
   wire go0 = new_ok && lane0_ready && credit_ge1[pop_vc] && (open || (room_head0 && table1));
 
-  wire lane1_room = !lane0_tail || (room_head1 && (lane0_head ? table2 : table1));
+  // Lane 1 from the buffer is treated as a possible head, which keeps the buffer's flags out of
+  // its pop. A packet's later flits then go one per cycle while the window or the table is
+  // nearly full.
+  wire lane1_room = room_head1 && (open ? table1 : table2);
   wire lane1_ok = go0 && state == IDLE && lane1_room;
   wire go1_held = lane1_ok && !start_held && !head_valid[1] && lane0_tail && head_held && credit_ge1[held_vc];
   wire go1_buffer = lane1_ok && (start_held ? head_valid[0] : head_valid[1]) && credit_ge2[pop_vc];

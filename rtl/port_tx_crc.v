@@ -1,7 +1,7 @@
 // Packet CRC regeneration for two transmit lanes.
 // In E1 we reduce each new flit to a 32-bit CRC term, including the start value for a head, and
 // register it. In E2 the running CRC is advanced over one or two flits by fixed XOR matrices and
-// merged with those terms.
+// merged with those terms, so the loop through the CRC register is a single matrix level.
 // Replayed lanes leave the running CRC alone.
 module port_tx_crc (
   input          clk,
@@ -45,6 +45,8 @@ module port_tx_crc (
 
   localparam [32*160-1:0] MAP_128 = crc_map(128, 0);
   localparam [32*160-1:0] MAP_96 = crc_map(96, 0);
+  localparam [32*160-1:0] MAP_128_128 = crc_map(128, 128);
+  localparam [32*160-1:0] MAP_128_96 = crc_map(128, 96);
 
   // E1 data terms
   // A tail carries 12 bytes. Shifted up behind 32 zero bits it has the same term from a zero
@@ -100,28 +102,32 @@ module port_tx_crc (
   end
 
   // E2 merge
-  // Lane 1 of the same packet continues from the lane 0 result, so the loop through the CRC
-  // register passes two 32-input matrices.
+  // Every matrix here has 32 inputs, and the lane 0 term reaches lane 1 through its own matrix
+  // so that lane 1 does not wait for the lane 0 result.
   reg [31:0] state;
   wire [31:0] state_full;
   wire [31:0] state_short;
-  wire [31:0] lane0_full;
-  wire [31:0] lane0_short;
-  wire [31:0] after0;
+  wire [31:0] state_twice_full;
+  wire [31:0] state_full_short;
+  wire [31:0] term0_full;
+  wire [31:0] term0_short;
 
   generate
     for (i = 0; i < 32; i = i + 1) begin : merge
       assign state_full[i] = ^(state & MAP_128[i*160 + 128 +: 32]);
       assign state_short[i] = ^(state & MAP_96[i*160 + 128 +: 32]);
-      assign lane0_full[i] = ^(after0 & MAP_128[i*160 + 128 +: 32]);
-      assign lane0_short[i] = ^(after0 & MAP_96[i*160 + 128 +: 32]);
+      assign state_twice_full[i] = ^(state & MAP_128_128[i*160 + 128 +: 32]);
+      assign state_full_short[i] = ^(state & MAP_128_96[i*160 + 128 +: 32]);
+      assign term0_full[i] = ^(lane0_term & MAP_128[i*160 + 128 +: 32]);
+      assign term0_short[i] = ^(lane0_term & MAP_96[i*160 + 128 +: 32]);
     end
   endgenerate
 
   wire [31:0] carried0 = tail[0] ? state_short : state_full;
-  wire [31:0] carried1 = tail[1] ? lane0_short : lane0_full;
-  assign after0 = (head[0] ? 32'd0 : carried0) ^ lane0_term;
-  wire [31:0] after1 = head[1] ? lane1_term : carried1 ^ lane1_term;
+  wire [31:0] carried1 = tail[1] ? state_full_short : state_twice_full;
+  wire [31:0] passed0 = tail[1] ? term0_short : term0_full;
+  wire [31:0] after0 = (head[0] ? 32'd0 : carried0) ^ lane0_term;
+  wire [31:0] after1 = head[1] ? lane1_term : ((head[0] ? 32'd0 : carried1) ^ passed0 ^ lane1_term);
 
   always @(posedge clk) begin
     if (!rst_n)
