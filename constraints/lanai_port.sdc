@@ -1,8 +1,8 @@
 # Port partition lanai_port, in ps and fF
 
 # Mode and variants
-# SIGNOFF_MODE picks func or shift. TEST_CONTROLS_FREE=1 leaves scan_en and test_mode
-# without case analysis, so that the flow repairs hold on gated and shift paths.
+# SIGNOFF_MODE picks func or shift. TEST_CONTROLS_FREE=1 leaves scan_en, and in shift mode
+# test_mode, without case analysis, so that the flow repairs hold on gated and shift paths.
 # PORT_DRIVERS=0 drops the input drivers, for writing the partition's timing views.
 proc sdc_setting {name default} {
   if {[info exists ::$name]} {
@@ -47,9 +47,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
+if {$mode eq "func"} {
+  # Functional mode runs with test mode off; it is a static pin, so the flow holds it too.
+  set_case_analysis 0 [get_ports test_mode]
+}
 if {!$test_controls_free && $mode eq "func"} {
-  # Functional mode runs with test mode and scan shift off.
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  # Functional mode runs with scan shift off.
+  set_case_analysis 0 [get_ports scan_en]
 }
 if {!$test_controls_free && $mode eq "shift"} {
   # Shift mode holds test mode and scan shift on.
@@ -111,8 +115,11 @@ if {$mode eq "func"} {
   port_budget $half_reference 300 {rp_addr* rp_ce* rp_we* rp_wdata*}
   port_budget $half_reference 410 rp_rdata*
 
-  # Resets and test pins
-  port_budget $core_reference 470 {rst_* test_mode scan_en scan_in* scan_out*}
+  # Resets, from the top's reset registers
+  port_budget $core_reference 320 rst_*
+
+  # Test pins
+  port_budget $core_reference 470 {test_mode scan_en scan_in* scan_out*}
 } else {
   set scan_reference [at_mean_arrival scan]
 

@@ -205,9 +205,17 @@ um. A run of 100 um then has 1.9 kohm and 17 fF and adds about 17 ps.
      - 1,880 ps
      - 2,330 ps
      - 1,344 ps
-   * - ``rst_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - the top's reset registers or test pins and up to 320 um of buffered
-       wire, about 260 ps derated
+   * - ``rst_*``
+     - the top's reset register (clock to output about 55 ps derated) and up
+       to 320 um of buffered wire, about 260 ps derated
+     - 315 ps
+     - registered at the top
+     - 320 ps
+     - 591 ps
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - the top's test pins and up to 320 um of buffered wire, about 260 ps
+       derated; in functional mode ``test_mode`` is held at 0 by case
+       analysis, in the flow as well, because it is a static pin
      - 260 ps
      - 470 ps at the pins
      - 470 ps
