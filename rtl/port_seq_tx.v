@@ -44,7 +44,7 @@ module port_seq_tx (
 
   assign seq_next = next_seq;
 
-  // numbering; the launch only selects among sums made from the register
+  // numbering, the launch selecting among sums made ahead
   wire [11:0] seq_plus1 = next_seq + 12'd1;
   wire [11:0] seq_plus2 = next_seq + 12'd2;
 
