@@ -86,6 +86,17 @@ routed yet, so overflow and DRC counts are not available.
      - not routed
      - 173,435 with macros
      - 14,789 and 24 macros
+   * - `04 <r04_port_current_rtl.rst>`_
+     - ``lanai_port``
+     - 8
+     - placed
+     - -283.3
+     - -88.8
+     - -19.9
+     - not routed
+     - not routed
+     - 8,729
+     - 60,569
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair. The pictures below are drawn by ``make picture-LEVEL``
