@@ -29,7 +29,7 @@ Stages
    * - ``place-LEVEL``
      - ``flow/lib/place.tcl`` with ``flow/LEVEL/place.tcl``
      - ``2_floorplan.odb``, constraints
-     - ``3_place.odb``, timing, cell and threshold reports, ``3_place.shapes``
+     - ``3_place.odb``, timing, cell and threshold reports
    * - ``abstract-lanai_port``
      - ``flow/lib/abstract.tcl``
      - ``3_place.odb``
@@ -38,7 +38,7 @@ Stages
    * - ``picture-LEVEL``
      - ``flow/lib/picture.tcl``, ``flow/lib/picture.py`` (KLayout)
      - ``3_place.odb``
-     - ``LEVEL_place.png``
+     - ``3_place.shapes``, ``LEVEL_place.png``
    * - ``depth-sweep-lanai_port``
      - the synthesis stage at each depth
      - RTL
