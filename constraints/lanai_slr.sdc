@@ -37,6 +37,11 @@ proc gate_output {gate} {
 if {$mode eq "func"} {
   create_clock -name core -period 941 [get_ports clk_core]
 
+  # The core gate's enable is tied high, and OpenSTA passes no edge through a gate held so,
+  # which would leave every core register behind it unclocked. This clock names that edge.
+  create_generated_clock -name core_gated -source [get_ports clk_core] -master_clock core \
+    -divide_by 1 [gate_output u_gate_core]
+
   # Half and quarter are core through the generator's gates, so every divided edge is a core edge.
   create_generated_clock -name half -source [get_ports clk_core] -master_clock core \
     -edges {1 2 5} [gate_output u_gate_half]
@@ -45,7 +50,7 @@ if {$mode eq "func"} {
 
   create_clock -name ring -period 5000 [get_ports clk_ring]
 
-  set_clock_uncertainty -setup 30 [get_clocks core]
+  set_clock_uncertainty -setup 30 [get_clocks {core core_gated}]
   set_clock_uncertainty -setup 50 [get_clocks half]
   set_clock_uncertainty -setup 90 [get_clocks quarter]
   set_clock_uncertainty -setup 150 [get_clocks ring]
@@ -110,7 +115,7 @@ proc port_budget {reference delay patterns} {
 }
 
 if {$mode eq "func"} {
-  set core_reference [at_mean_arrival core]
+  set core_reference [at_mean_arrival core_gated]
   set quarter_reference [at_mean_arrival quarter]
   set ring_reference [at_mean_arrival ring]
 
