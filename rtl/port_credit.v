@@ -56,7 +56,9 @@ module port_credit #(
   integer index;
 
   // readiness and the quarter interface
-  wire quarter_edge = phase == 2'd3;
+  // Phase 3 ends at a quarter edge; the flags are registered a cycle ahead for their fanout.
+  reg quarter_edge;
+  reg clear;
   reg stop;
   reg ready;
   reg arb_ready_q;
@@ -71,13 +73,22 @@ module port_credit #(
   reg [3:0] arb_req_count_q;
 
   // The balance is cleared at every quarter edge at which the arbiter samples arb_ready low.
-  wire clear = quarter_edge & ~arb_ready_q;
   wire spend_ok = ~clear;
 
   // Buffered flits stop two cycles before the balance is cleared, so none is on fab_out_ at that edge.
   wire pop_ok = arb_ready_q | ~phase[1];
   wire ready_next = rst_quarter_n & ~stop & arb_ready_q & ~test_mode;
   wire credit_ok = ready & ready_next;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      quarter_edge <= 1'b0;
+      clear <= 1'b0;
+    end else begin
+      quarter_edge <= phase == 2'd2;
+      clear <= phase == 2'd2 & ~arb_ready_q;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -115,8 +126,22 @@ module port_credit #(
   assign arb_req_count = arb_req_count_q;
   assign phy_rx_ready = ready;
 
-  // grants count from the core edge after the quarter edge that sampled them
-  wire grant_apply = grant_valid & (phase == 2'd0);
+  // A grant is copied into core flops in the first core cycle after the quarter edge that sampled
+  // it, and counts from the end of the second.
+  reg [7:0] grant_hot;
+  reg [3:0] grant_amount;
+  integer bit_index;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      grant_hot <= 8'd0;
+      grant_amount <= 4'd0;
+    end else begin
+      for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+        grant_hot[bit_index] <= grant_valid & phase == 2'd0 & grant_vc == bit_index[2:0];
+      grant_amount <= grant_count;
+    end
+  end
 
   // buffer
   wire [1:0] head_valid;
@@ -124,6 +149,9 @@ module port_credit #(
   wire [8*5-1:0] vc_count;
   wire [4:0] free_count;
   wire [1:0] push;
+  reg [1:0] write_valid;
+  reg [5:0] write_vc;
+  wire [2*WIDTH-1:0] write_data;
   wire [1:0] pop;
   reg [2:0] pop_vc;
 
@@ -134,10 +162,9 @@ module port_credit #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .push_valid(push),
-    .push_data({in_poison[1], in_tail[1], in_head[1], in_data[255:128],
-                in_poison[0], in_tail[0], in_head[0], in_data[127:0]}),
-    .push_vc(in_vc),
+    .push_valid(write_valid),
+    .push_data(write_data),
+    .push_vc(write_vc),
     .pop_vc(pop_vc),
     .head_valid(head_valid),
     .head_data(head_data),
@@ -153,10 +180,11 @@ module port_credit #(
   reg [8*4-1:0] arrivals;
   reg [8*4-1:0] arrivals_last;
   reg [8*4-1:0] demand;
-  reg [2:0] forward_pointer;
-  reg [2:0] buffer_pointer;
+  reg [7:0] forward_above;
+  reg [7:0] buffer_above;
+  reg [31:0] excess_q;
   reg [3:0] shared_used;
-  reg shared_issued;
+  reg [1:0] shared_issued;
 
   wire [7:0] bypass_lane0;
   wire [7:0] bypass_lane1;
@@ -166,12 +194,10 @@ module port_credit #(
   wire [7:0] forward_two;
   wire [7:0] own_slot;
   wire [7:0] buffer_candidate;
+  wire [7:0] own_last;
   wire [7:0] shared_wanted;
   wire [7:0] pop_ready;
-  wire [7:0] pop_deep;
-  wire [7:0] held_two_more;
-  wire [7:0] held_three_more;
-  wire [7:0] held_two_or_more;
+  wire [31:0] room_for_pop;
   wire [8*4-1:0] slot_excess;
 
   reg [7:0] forward_pick;
@@ -180,15 +206,20 @@ module port_credit #(
   reg buffer_issue;
   wire [1:0] pop_count = {1'b0, pop[0]} + {1'b0, pop[1]};
 
-  wire shared_ok = {1'b0, shared_used} + {4'd0, shared_issued} < SHARED;
+  // The shared count is two cycles old, so the shared credits of the last two picks are added.
+  wire shared_ok = {1'b0, shared_used} + {4'd0, shared_issued[0]} + {4'd0, shared_issued[1]} < SHARED;
 
   generate
     for (vc = 0; vc < 8; vc = vc + 1) begin : queue
       wire [5:0] held = balance[6*vc +: 6];
       wire [5:0] out_forwarded = forwarded[6*vc +: 6];
       wire [4:0] out_buffered = buffered[5*vc +: 5];
+      wire [1:0] writing = {1'b0, write_valid[0] & write_vc[2:0] == vc} + {1'b0, write_valid[1] & write_vc[5:3] == vc};
       wire [4:0] waiting = vc_count[5*vc +: 5];
-      wire empty = waiting == 5'd0;
+      wire stored = waiting != 5'd0;
+      reg pending;
+      wire empty = ~stored & ~pending;
+
       reg [3:0] room_q;
       reg [1:0] issued_q;
       reg own_q;
@@ -226,11 +257,19 @@ module port_credit #(
       assign push_lane0[vc] = push0;
       assign push_lane1[vc] = push1;
 
+      // the VC has flits on their way into the buffer
+      always @(posedge clk) begin
+        if (!rst_n)
+          pending <= 1'b0;
+        else
+          pending <= push0 | push1;
+      end
+
       // issue, grants and pops
       wire [1:0] issued_forward = forward_pick[vc] ? (forward_double ? 2'd2 : 2'd1) : 2'd0;
       wire issued_buffered = buffer_pick[vc] & buffer_issue;
       wire [1:0] popped = (pop_vc == vc) ? pop_count : 2'd0;
-      wire [3:0] granted = (grant_apply & grant_vc == vc) ? grant_count : 4'd0;
+      wire [3:0] granted = grant_hot[vc] ? grant_amount : 4'd0;
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -276,7 +315,7 @@ module port_credit #(
       assign room_at_least[3] = ~room[6] & room[5:0] >= 6'd4;
 
       // buffered credits: the VC's own slot, or a shared one while it has traffic and no room
-      wire [5:0] slots = {1'b0, waiting} + {1'b0, out_buffered} + {5'd0, buffer_picked_q};
+      wire [5:0] slots = {1'b0, waiting} + {4'd0, writing} + {1'b0, out_buffered} + {5'd0, buffer_picked_q};
       wire active = arrivals[4*vc +: 4] != 4'd0 | arrivals_last[4*vc +: 4] != 4'd0 | ~empty;
       assign own_slot[vc] = slots == 6'd0;
       assign shared_wanted[vc] = ~own_slot[vc] & active & ~room_at_least[0];
@@ -302,13 +341,12 @@ module port_credit #(
       assign forward_one[vc] = (issued_q == 2'd0) ? room_q[0] : (issued_q == 2'd1) ? room_q[1] : room_q[2];
       assign forward_two[vc] = (issued_q == 2'd0) ? room_q[1] : (issued_q == 2'd1) ? room_q[2] : room_q[3];
       assign buffer_candidate[vc] = ~buffer_picked_q & (own_q | (shared_q & shared_ok));
+      assign own_last[vc] = own_q;
 
       // next pop VC
-      assign pop_ready[vc] = ~empty & held_one;
-      assign pop_deep[vc] = waiting > 5'd2 & spare > 6'd2;
-      assign held_two_more[vc] = ~empty & spare > 6'd2;
-      assign held_three_more[vc] = ~empty & spare > 6'd3;
-      assign held_two_or_more[vc] = ~empty & spare > 6'd1;
+      assign pop_ready[vc] = stored & held_one;
+      assign room_for_pop[4*vc +: 4] = {waiting > 5'd3, waiting > 5'd2, waiting > 5'd1, stored}
+                                     & {spare > 6'd3, spare > 6'd2, spare > 6'd1, spare != 6'd0};
 
       // demand: recent arrivals and waiting flits, plus the shortfall of an active VC's holding
       // below the target that covers the forwarded credit loop at the full rate
@@ -316,7 +354,7 @@ module port_credit #(
       reg [1:0] idle_quarters;
       wire recent = idle_quarters != 2'd3;
       wire [6:0] shortfall = (recent && holding < HOLD_TARGET) ? HOLD_TARGET - holding : 7'd0;
-      wire [6:0] want = {3'd0, arrivals_last[4*vc +: 4]} + {2'd0, waiting} + shortfall;
+      wire [6:0] want = {3'd0, arrivals_last[4*vc +: 4]} + {2'd0, waiting} + {5'd0, writing} + shortfall;
       wire [1:0] arrived = {1'b0, keep0} + {1'b0, keep1};
 
       always @(posedge clk) begin
@@ -347,17 +385,55 @@ module port_credit #(
   wire bypass1 = |bypass_lane1;
   assign push = {|push_lane1, |push_lane0};
 
-  // credit pickers, round robin from the pointer
-  function [7:0] first_from(input [7:0] candidates, input [2:0] pointer);
-    reg [15:0] doubled;
-    reg [7:0] rotated;
-    reg [7:0] lowest;
+  // Flits that wait are written into the buffer from a register one cycle after C3.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 2'b00;
+      write_vc <= 6'd0;
+    end else begin
+      write_valid <= push;
+      write_vc <= in_vc;
+    end
+  end
+
+  generate
+    for (lane = 0; lane < 2; lane = lane + 1) begin : write_lane
+      wire gclk;
+      reg [WIDTH-1:0] data;
+
+      lanai_clock_gate gate (
+        .clk(clk),
+        .enable(push[lane]),
+        .test_enable(scan_en),
+        .gclk(gclk)
+      );
+
+      always @(posedge gclk)
+        data <= {in_poison[lane], in_tail[lane], in_head[lane], in_data[128*lane +: 128]};
+
+      assign write_data[WIDTH*lane +: WIDTH] = data;
+    end
+  endgenerate
+
+  // Round robin pickers: the lowest candidate above the last pick, else the lowest one.
+  function [7:0] lowest(input [7:0] candidates);
     begin
-      doubled = {candidates, candidates} >> pointer;
-      rotated = doubled[7:0];
-      lowest = rotated & (~rotated + 8'd1);
-      doubled = {lowest, lowest} << pointer;
-      first_from = doubled[15:8];
+      lowest = candidates & (~candidates + 8'd1);
+    end
+  endfunction
+
+  function [7:0] first_above(input [7:0] candidates, input [7:0] above);
+    begin
+      first_above = (|(candidates & above)) ? lowest(candidates & above) : lowest(candidates);
+    end
+  endfunction
+
+  function [7:0] above_of(input [7:0] one_hot);
+    integer position;
+    begin
+      above_of[0] = 1'b0;
+      for (position = 1; position < 8; position = position + 1)
+        above_of[position] = above_of[position - 1] | one_hot[position - 1];
     end
   endfunction
 
@@ -371,9 +447,9 @@ module port_credit #(
   endfunction
 
   always @* begin
-    forward_pick = first_from(forward_one, forward_pointer) & {8{credit_ok}};
+    forward_pick = first_above(forward_one, forward_above) & {8{credit_ok}};
     forward_double = |(forward_pick & forward_two);
-    buffer_pick = first_from(buffer_candidate, buffer_pointer) & {8{credit_ok}};
+    buffer_pick = first_above(buffer_candidate, buffer_above) & {8{credit_ok}};
     buffer_issue = |buffer_pick & ~forward_double;
   end
 
@@ -388,21 +464,23 @@ module port_credit #(
     if (!rst_n) begin
       credit_valid <= 2'b00;
       credit_vc <= 6'd0;
-      forward_pointer <= 3'd0;
-      buffer_pointer <= 3'd0;
+      forward_above <= 8'hFF;
+      buffer_above <= 8'hFF;
+      excess_q <= 32'd0;
       shared_used <= 4'd0;
-      shared_issued <= 1'b0;
+      shared_issued <= 2'b00;
     end else begin
       credit_valid <= {forward_double | (forward_issue & buffer_issue), forward_issue | buffer_issue};
       credit_vc[2:0] <= forward_issue ? forward_index : buffer_index;
       credit_vc[5:3] <= forward_double ? forward_index : buffer_index;
       if (forward_issue)
-        forward_pointer <= forward_index + 3'd1;
+        forward_above <= above_of(forward_pick);
       if (buffer_issue)
-        buffer_pointer <= buffer_index + 3'd1;
-      shared_used <= slot_excess[3:0] + slot_excess[7:4] + slot_excess[11:8] + slot_excess[15:12]
-                   + slot_excess[19:16] + slot_excess[23:20] + slot_excess[27:24] + slot_excess[31:28];
-      shared_issued <= buffer_issue & ~|(buffer_pick & own_slot);
+        buffer_above <= above_of(buffer_pick);
+      excess_q <= slot_excess;
+      shared_used <= excess_q[3:0] + excess_q[7:4] + excess_q[11:8] + excess_q[15:12]
+                   + excess_q[19:16] + excess_q[23:20] + excess_q[27:24] + excess_q[31:28];
+      shared_issued <= {shared_issued[0], buffer_issue & ~|(buffer_pick & own_last)};
     end
   end
 
@@ -448,15 +526,20 @@ module port_credit #(
   reg [1:0] bypass_poison;
   wire [255:0] bypass_data;
 
+  // A separate copy of the bypass valids for the pop control, away from the wide output mux.
+  reg [1:0] lanes_free;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       bypass_valid <= 2'b00;
+      lanes_free <= 2'b11;
       bypass_vc <= 6'd0;
       bypass_head <= 2'b00;
       bypass_tail <= 2'b00;
       bypass_poison <= 2'b00;
     end else begin
       bypass_valid <= {bypass0 & bypass1, bypass0 | bypass1};
+      lanes_free <= {~(bypass0 | bypass1), ~(bypass0 & bypass1)};
       bypass_vc <= {in_vc[5:3], bypass0 ? in_vc[2:0] : in_vc[5:3]};
       bypass_head <= {in_head[1], bypass0 ? in_head[0] : in_head[1]};
       bypass_tail <= {in_tail[1], bypass0 ? in_tail[0] : in_tail[1]};
@@ -485,13 +568,13 @@ module port_credit #(
     end
   endgenerate
 
-  // C4 buffer pops fill the lanes that the bypass leaves free
-  // The balance for the pops is checked a cycle ahead; a VC that keeps popping must hold two more.
+  // C4 buffer pops fill the lanes that the bypass leaves free. Whether the pop VC holds flits and
+  // balance for one or two pops is decided a cycle ahead.
   reg pop_credit_one;
   reg pop_credit_two;
 
-  assign pop[0] = head_valid[0] & ~bypass_valid[1] & pop_credit_one & pop_ok;
-  assign pop[1] = pop[0] & ~bypass_valid[0] & head_valid[1] & pop_credit_two;
+  assign pop[0] = lanes_free[0] & pop_credit_one & pop_ok;
+  assign pop[1] = pop[0] & lanes_free[1] & pop_credit_two;
 
   wire [WIDTH-1:0] head0 = head_data[WIDTH-1:0];
   wire [WIDTH-1:0] head1 = head_data[2*WIDTH-1:WIDTH];
@@ -504,30 +587,36 @@ module port_credit #(
                              : bypass_valid[0] ? head0 : head1;
   wire [5:0] out_vc = {bypass_valid[1] ? bypass_vc[5:3] : pop_vc, bypass_valid[0] ? bypass_vc[2:0] : pop_vc};
 
-  // next pop VC, round robin after the current one
+  // next pop VC, round robin after the current one from candidates a cycle old
   reg [7:0] pop_candidates;
+  reg [7:0] pop_current;
+  reg [7:0] pop_above;
+  wire [7:0] pop_pick = first_above(pop_candidates, pop_above);
+  wire [7:0] pop_next = (|pop_pick) ? pop_pick : pop_current;
+  wire [1:0] popping = (|(pop_next & pop_current)) ? pop_count : 2'd0;
+  reg [3:0] pop_room;
 
   always @* begin
-    pop_candidates = pop_ready;
-    pop_candidates[pop_vc] = pop_deep[pop_vc];
+    pop_room = 4'd0;
+    for (index = 0; index < 8; index = index + 1)
+      pop_room = pop_room | ({4{pop_next[index]}} & room_for_pop[4*index +: 4]);
   end
-
-  wire [7:0] pop_pick = first_from(pop_candidates, pop_vc + 3'd1);
-
-  wire [2:0] pop_next = (|pop_pick) ? encode(pop_pick) : pop_vc;
-  wire pop_same = pop_next == pop_vc;
-  wire [7:0] pop_next_one = pop_same ? held_two_more : pop_ready;
-  wire [7:0] pop_next_two = pop_same ? held_three_more : held_two_or_more;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       pop_vc <= 3'd0;
+      pop_current <= 8'd1;
+      pop_above <= 8'hFE;
+      pop_candidates <= 8'd0;
       pop_credit_one <= 1'b0;
       pop_credit_two <= 1'b0;
     end else begin
-      pop_vc <= pop_next;
-      pop_credit_one <= pop_next_one[pop_next] & ~clear;
-      pop_credit_two <= pop_next_two[pop_next] & ~clear;
+      pop_vc <= encode(pop_next);
+      pop_current <= pop_next;
+      pop_above <= above_of(pop_next);
+      pop_candidates <= pop_ready;
+      pop_credit_one <= ~clear & pop_room[popping];
+      pop_credit_two <= ~clear & pop_room[popping + 2'd1];
     end
   end
 
@@ -583,7 +672,9 @@ module port_credit #(
   // caller and balance errors
   always @(posedge clk) begin
     if (rst_n) begin
-      assert ({3'd0, push[0]} + {3'd0, push[1]} <= free_count);
+      assert ({3'd0, write_valid[0]} + {3'd0, write_valid[1]} <= free_count);
+      assert (!pop[0] || head_valid[0]);
+      assert (!pop[1] || head_valid[1]);
     end
   end
 
