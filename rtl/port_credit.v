@@ -170,7 +170,14 @@ module port_credit #(
     .head_data(head_data),
     .pop(pop),
     .vc_count(vc_count),
-    .free_count(free_count)
+    .free_count(free_count),
+    .pop_vc_next(3'd0),
+    .view_vc_next(3'd0),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .view_valid(),
+    .view_data(),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .view_pop(1'b0)
   );
 
   // per-VC state and decisions
