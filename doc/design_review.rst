@@ -1,13 +1,12 @@
 Lanai-SLR design review
 =======================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They worked concrete
-cases through it by reading, and nothing was run. Each row below is a fault
-shown with a failing case. R1 to R11 come from the review of the first plan,
-and R12 to R16 from a second review of the revised plan together with the
-interface specification. Every fix is in the specification or the plan, and
-no requirement was eased.
+The plan was reviewed before design work against the requirements alone.
+The review worked concrete cases through it by reading, and nothing was
+run. Each row below is a fault shown with a failing case. R1 to R11 come
+from the review of the first plan, and R12 to R16 from a second review of
+the revised plan. Every fix is in the specification or the plan, and no
+requirement was eased.
 
 The last column says whether the covering test or run has been carried out.
 Testbench runs are named by their ``+test`` argument. The two Murphi models
