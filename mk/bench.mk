@@ -1,6 +1,6 @@
 # Top-level testbench on the RTL, with Verilator
 
-BENCH_DIR := build/bench
+BENCH_DIR ?= build/bench
 BENCH_TESTS := workload workload_one_vc crc_late replay_window poison credits reset_core reset_half reset_quarter ring_reset replay_timer registers
 BENCH_DEPTH_TESTS := workload workload_one_vc registers
 BENCH_DEPTHS := 8 15

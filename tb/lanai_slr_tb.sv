@@ -28,9 +28,9 @@ package lanai_tb_pkg;
   localparam logic [1:0] KIND_DROP = 2'd3;
 
   typedef struct packed {
-    logic         nack;
     logic [11:0]  seq;
-  } ack_event_t;
+    logic [31:0]  cycle;
+  } nack_event_t;
 
   typedef struct packed {
     // Ingress link partner
@@ -43,6 +43,9 @@ package lanai_tb_pkg;
     logic [7:0]   rx_poison_pct;
     logic [7:0]   rx_drop_pct;
     logic [7:0]   rx_drop_req;
+    logic [7:0]   rx_dup_req;
+    logic [7:0]   rx_single_pct;
+    logic         rx_vc_walk;
     logic         rx_ignore_acks;
     logic         rx_timeout_ok;
     logic [15:0]  rx_timeout;
@@ -54,6 +57,7 @@ package lanai_tb_pkg;
     logic [7:0]   fab_rate_pct;
     logic [7:0]   fab_poison_pct;
     logic [15:0]  fab_single_req;
+    logic         fab_stall_mid;
     // Egress link partner
     logic         tx_hold_acks;
     logic         tx_drop_acks;
@@ -62,6 +66,7 @@ package lanai_tb_pkg;
     logic [7:0]   drop_req;
     logic [7:0]   bad_req;
     logic [7:0]   stray_req;
+    logic [7:0]   alias_req;
     logic [7:0]   dump_req;
     logic         drop_nack;
     // Arbiter
@@ -95,7 +100,13 @@ package lanai_tb_pkg;
     logic [11:0]  tx_outstanding_pkts;
     logic [15:0]  lat_max;
     logic [15:0]  lat_warm;
-    logic [1:0]   late_lanes;
+    logic [2:0]   late_lanes;
+    logic [7:0]   rx_dup_done;
+    logic [15:0]  rx_list_pkts;
+    logic [10:0]  fnum_next;
+    logic [15:0]  lat_cold;
+    logic [7:0]   lat_cold_vcs;
+    logic [7:0]   balance_low_vcs;
     logic [31:0]  drop_cycle;
     logic [31:0]  replay_cycle;
   } link_status_t;
@@ -218,7 +229,7 @@ module lanai_link_model
 );
 
   localparam int TX_CREDITS = 24;
-  localparam int RX_WINDOW_PKTS = 96;
+  localparam int RX_WINDOW_PKTS = 128;
   localparam int FAB_SLOTS = 16;
   localparam int FAB_VC_LIMIT = 9;
 
@@ -299,6 +310,7 @@ module lanai_link_model
   int          rxp_sp, rxp_sf;
   int          pres_sp, pres_sf;
   int          pres_idx [2];
+  bit          pres_dup;
   bit          rxp_replay;
   bit          rxp_front_acked;
   logic [11:0] rxp_next_seq;
@@ -315,7 +327,9 @@ module lanai_link_model
   logic [2:0]         ref_vc;
   logic [15:0][127:0] ref_flits;
   int                 ref_n;
-  ack_event_t         ref_events[$];
+  nack_event_t        ref_nacks[$];
+  bit                 ref_passed [4096];
+  int                 ref_pass_cycle [4096];
   flit_t              fab_exp [8][$];
   int                 bad_tail_lane;
   int                 bad_tail_cycle;
@@ -354,7 +368,10 @@ module lanai_link_model
   logic [11:0]        nack_q[$];
   logic [11:0]        last_bus_seq;
   bit                 bus_seq_valid;
-  logic [7:0]         nack_seen, drop_seen, bad_seen, stray_seen, dump_seen, rx_drop_seen;
+  logic [7:0]         nack_seen, drop_seen, bad_seen, stray_seen, dump_seen, rx_drop_seen, rx_dup_seen, alias_seen;
+  int                 rx_dup_done;
+  logic [2:0]         rx_walk_vc;
+
   logic [11:0]        stray_q[$];
   int                 txc_rr;
 
@@ -364,10 +381,12 @@ module lanai_link_model
   int cnt_tx_flits, cnt_tx_new, cnt_tx_replay, cnt_tx_starts, cnt_tx_nacks, cnt_tx_poisoned;
   int lat_max;
   int lat_warm;
+  int lat_cold;
+  logic [7:0] lat_cold_vcs;
   int drop_cycle;
   int replay_cycle;
   logic [7:0] vc_delivered;
-  logic [1:0] late_lanes;
+  logic [2:0] late_lanes;
 
   task automatic reset_models();
     rxp_list.delete();
@@ -393,7 +412,9 @@ module lanai_link_model
     ref_in = 0;
     ref_acc = 0;
     ref_n = 0;
-    ref_events.delete();
+    ref_nacks.delete();
+    for (int s = 0; s < 4096; s++)
+      ref_passed[s] = 0;
     bad_tail_lane = -1;
     fab_bal = FAB_SLOTS;
     // The port lost the start of a packet that the fabric had begun, so the fabric abandons it.
@@ -457,6 +478,10 @@ module lanai_link_model
     stray_seen = 8'd0;
     dump_seen = 8'd0;
     rx_drop_seen = 8'd0;
+    rx_dup_seen = 8'd0;
+    alias_seen = 8'd0;
+    rx_dup_done = 0;
+    rx_walk_vc = 3'd0;
     txc_rr = 0;
     last_bus_seq = 12'd0;
     cnt_rx_pkts = 0;
@@ -470,10 +495,12 @@ module lanai_link_model
     cnt_tx_poisoned = 0;
     lat_max = 0;
     lat_warm = 0;
+    lat_cold = 0;
+    lat_cold_vcs = 8'd0;
     drop_cycle = 0;
     replay_cycle = 0;
     vc_delivered = 8'd0;
-    late_lanes = 2'b00;
+    late_lanes = 3'b000;
     reset_models();
     phy_rx_valid = '0;
     phy_rx_data = '0;
@@ -509,7 +536,14 @@ module lanai_link_model
     int          r;
     p = '0;
     p.seq = rxp_next_seq;
-    p.vc = pick_vc((ctrl.rx_vcs & ready_vcs) != 8'd0 ? (ctrl.rx_vcs & ready_vcs) : ctrl.rx_vcs);
+    if (ctrl.rx_vc_walk) begin
+      while (!ctrl.rx_vcs[rx_walk_vc])
+        rx_walk_vc = rx_walk_vc + 3'd1;
+      p.vc = rx_walk_vc;
+      rx_walk_vc = rx_walk_vc + 3'd1;
+    end else begin
+      p.vc = pick_vc((ctrl.rx_vcs & ready_vcs) != 8'd0 ? (ctrl.rx_vcs & ready_vcs) : ctrl.rx_vcs);
+    end
     p.len = 5'(pick_len(ctrl.rx_len_min, ctrl.rx_len_max));
     r = rand_below(100);
     if (r < int'(ctrl.rx_bad_pct))
@@ -553,7 +587,9 @@ module lanai_link_model
     end
   endfunction
 
-  // Receive check reference, one taken flit at a time
+  // Receive check reference, one taken flit at a time. A packet passes its CRC check at its
+  // tail; the port may acknowledge any packet that has passed, and must send every nack below
+  // in order.
   task automatic ref_take(input int lane, input logic [127:0] data, input logic head, input logic tail);
     logic [11:0] seq;
     logic [31:0] crc;
@@ -571,18 +607,19 @@ module lanai_link_model
           late_lanes[0] = 1'b1;
         if (bad_tail_lane == 1 && bad_tail_cycle + 1 == int'(cycle) && lane == 0)
           late_lanes[1] = 1'b1;
+        if (bad_tail_lane == 0 && bad_tail_cycle + 1 == int'(cycle) && lane == 0)
+          late_lanes[2] = 1'b1;
         bad_tail_lane = -1;
       end
       if (seq == ref_exp) begin
         ref_acc = 1;
         ref_disc = 0;
         ref_exp = ref_exp + 12'd1;
+        ref_passed[seq] = 0;
       end else begin
         ref_acc = 0;
-        if (seq_before(seq, ref_exp))
-          ref_events.push_back('{nack: 1'b0, seq: ref_exp - 12'd1});
-        else if (!ref_disc) begin
-          ref_events.push_back('{nack: 1'b1, seq: ref_exp});
+        if (!seq_before(seq, ref_exp) && !ref_disc) begin
+          ref_nacks.push_back('{seq: ref_exp, cycle: cycle});
           ref_disc = 1;
         end
       end
@@ -603,17 +640,16 @@ module lanai_link_model
       fe.cycle = cycle;
       if (tail) begin
         crc = packet_crc(ref_flits, ref_n);
-        if (data[127:96] == crc) begin
-          ref_events.push_back('{nack: 1'b0, seq: ref_seq});
+        if (data[127:96] == crc || data[127:96] == ~crc) begin
+          fe.poison = (data[127:96] == ~crc);
+          ref_passed[ref_seq] = 1;
+          ref_pass_cycle[ref_seq] = cycle;
           cnt_rx_acked++;
-        end else if (data[127:96] == ~crc) begin
-          fe.poison = 1;
-          ref_events.push_back('{nack: 1'b0, seq: ref_seq});
-          cnt_rx_acked++;
-          cnt_rx_poisoned++;
+          if (fe.poison)
+            cnt_rx_poisoned++;
         end else begin
           fe.poison = 1;
-          ref_events.push_back('{nack: 1'b1, seq: ref_seq});
+          ref_nacks.push_back('{seq: ref_seq, cycle: cycle});
           ref_exp = ref_seq;
           ref_disc = 1;
           cnt_rx_crc++;
@@ -710,6 +746,16 @@ module lanai_link_model
         drop_seen = drop_seen + 8'd1;
         drop_cycle = tx_cycles[0];
         gap_ok = 1;
+      end else if (alias_seen != ctrl.alias_req) begin
+        // The head number read as a duplicate's, so the packet is acknowledged again with the
+        // last one received and is lost without a nack.
+        alias_seen = alias_seen + 8'd1;
+        drop_cycle = tx_cycles[0];
+        gap_ok = 1;
+        if (!ctrl.tx_drop_acks && rx_exp != 12'd0) begin
+          ack_pend = 1;
+          ack_latest = rx_exp - 12'd1;
+        end
       end else if (bad_seen != ctrl.bad_req) begin
         bad_seen = bad_seen + 8'd1;
         rx_disc = 1;
@@ -749,7 +795,6 @@ module lanai_link_model
     logic [127:0] d;
     logic [2:0]  v;
     flit_t       e;
-    ack_event_t  ev;
     bit          found;
     int          lat;
     int          sp, sf;
@@ -764,6 +809,7 @@ module lanai_link_model
     int          best, best_v, deficit;
     int          pres_now [8];
     logic [9:0]  oldest_pair;
+    logic [9:0]  last_pair;
     logic [9:0]  arb_out;
     bit          c_recent, h_recent, q_recent;
     bit          in_test;
@@ -908,6 +954,10 @@ module lanai_link_model
         end
         rxp_sp = pres_sp;
         rxp_sf = pres_sf;
+        if (pres_dup) begin
+          rx_dup_seen = ctrl.rx_dup_req;
+          rx_dup_done++;
+        end
         if (rxp_front_acked && rxp_sp > 0 && rxp_sf == 0) begin
           void'(rxp_list.pop_front());
           rxp_sp--;
@@ -918,21 +968,24 @@ module lanai_link_model
 
       // Ingress: acks and nacks from the port
       if (phy_rx_ack_valid && !core_quiet) begin
-        found = 0;
-        while (ref_events.size() > 0) begin
-          ev = ref_events.pop_front();
-          if (ev.nack == phy_rx_ack_nack && ev.seq == phy_rx_ack_seq) begin
-            found = 1;
-            break;
-          end
-          if (ev.nack) begin
-            fail($sformatf("phy_rx_ack_ sent %s %0d where nack %0d was due", ack_name(phy_rx_ack_nack), phy_rx_ack_seq, ev.seq));
-            found = 1;
-            break;
-          end
+        if (phy_rx_ack_nack) begin
+          if (ref_nacks.size() == 0)
+            fail($sformatf("phy_rx_ack_ sent nack %0d, which no received packet called for", phy_rx_ack_seq));
+          else if (ref_nacks[0].seq != phy_rx_ack_seq)
+            fail($sformatf("phy_rx_ack_ sent nack %0d where nack %0d was due (cycle %0d)", phy_rx_ack_seq, ref_nacks[0].seq, ref_nacks[0].cycle));
+          else
+            void'(ref_nacks.pop_front());
+        end else begin
+          // Any packet that has passed its check may be acknowledged, also again for a
+          // duplicate, but only from two cycles after its tail and never past a nack still due.
+          if (!ref_passed[phy_rx_ack_seq])
+            fail($sformatf("phy_rx_ack_ sent ack %0d for a packet that has not passed its CRC check", phy_rx_ack_seq));
+          else if (int'(cycle) < ref_pass_cycle[phy_rx_ack_seq] + 2)
+            fail($sformatf("phy_rx_ack_ sent ack %0d %0d cycles after its tail was taken, before the CRC check", phy_rx_ack_seq,
+                           int'(cycle) - ref_pass_cycle[phy_rx_ack_seq]));
+          else if (ref_nacks.size() > 0 && !seq_before(phy_rx_ack_seq, ref_nacks[0].seq))
+            fail($sformatf("phy_rx_ack_ sent ack %0d where nack %0d was due", phy_rx_ack_seq, ref_nacks[0].seq));
         end
-        if (!found)
-          fail($sformatf("phy_rx_ack_ sent %s %0d, which no received packet called for", ack_name(phy_rx_ack_nack), phy_rx_ack_seq));
         if (!ctrl.rx_ignore_acks) begin
           while (rxp_list.size() > 0 && rxp_sp > 0 &&
                  (phy_rx_ack_nack ? seq_before(rxp_list[0].seq, phy_rx_ack_seq)
@@ -946,11 +999,19 @@ module lanai_link_model
           if (!phy_rx_ack_nack && rxp_list.size() > 0 && rxp_sp == 0 && rxp_sf > 0 &&
               !seq_before(phy_rx_ack_seq, rxp_list[0].seq))
             rxp_front_acked = 1;
+          // A nack of a packet that the partner's own replay has yet to send needs no new replay.
           if (phy_rx_ack_nack) begin
-            if (rxp_list.size() == 0 || rxp_list[0].seq != phy_rx_ack_seq)
+            found = 0;
+            for (int i = 0; i < rxp_list.size(); i++) begin
+              if (rxp_list[i].seq == phy_rx_ack_seq) begin
+                found = 1;
+                if (i < rxp_sp || (i == rxp_sp && rxp_sf > 0))
+                  rxp_replay = 1;
+                break;
+              end
+            end
+            if (!found)
               fail($sformatf("phy_rx_ack_ nack %0d names no outstanding packet", phy_rx_ack_seq));
-            else
-              rxp_replay = 1;
             rxp_idle = 0;
           end
         end
@@ -1007,6 +1068,11 @@ module lanai_link_model
               lat_max = lat;
             if (e.cycle >= ctrl.lat_from && e.cycle <= ctrl.lat_to && e.warm && lat > lat_warm)
               lat_warm = lat;
+            if (e.cycle >= ctrl.lat_from && e.cycle <= ctrl.lat_to && !e.warm) begin
+              lat_cold_vcs[v] = 1'b1;
+              if (lat > lat_cold)
+                lat_cold = lat;
+            end
             if (e.tail)
               vc_delivered[v] = 1'b1;
           end
@@ -1099,6 +1165,11 @@ module lanai_link_model
               if (((tx_seq - oldest) & 12'hFFF) >= 12'd128)
                 fail($sformatf("phy_tx_ packet seq %0d sent with %0d packets outstanding", tx_seq, (tx_seq - oldest) & 12'hFFF));
               head_fnum[tx_seq] = fnum_next;
+              oldest_pair = head_fnum[oldest][10:1];
+              last_pair = 11'(fnum_next + 11'd15) >> 1;
+              if (((last_pair - oldest_pair) & 10'h3FF) >= 10'd512)
+                fail($sformatf("phy_tx_ head of seq %0d at flit %0d: flit %0d would be %0d pairs ahead of the oldest unacknowledged pair",
+                               tx_seq, fnum_next, 11'(fnum_next + 11'd15), (last_pair - oldest_pair) & 10'h3FF));
             end
             if (d[15])
               fail($sformatf("phy_tx_ head of seq %0d has bit 15 set", d[11:0]));
@@ -1190,9 +1261,41 @@ module lanai_link_model
         end
         sp = rxp_sp;
         sf = rxp_sf;
+        pres_dup = 0;
         for (int k = 0; k < 8; k++)
           cr[k] = rxp_credit[k];
-        for (int lane = 0; lane < 2; lane++) begin
+
+        // A new one-flit packet with a bad CRC in lane 0 and, in lane 1, the head of a replay of
+        // the oldest packet, which the port has taken already and must treat as a duplicate.
+        if (rx_dup_seen != ctrl.rx_dup_req && sf == 0 && !rxp_replay && sp >= 1 && sp == rxp_list.size() - 1 &&
+            !rxp_list[sp].used && rxp_list[sp].kind != KIND_DROP && rxp_gap == 0 && cr[rxp_list[0].vc] > 0) begin
+          cr[rxp_list[0].vc]--;
+          p = rxp_list[sp];
+          p.len = 5'd1;
+          p.kind = KIND_BAD;
+          p.flit[0][127:96] = packet_crc(p.flit, 1);
+          rxp_list[sp] = p;
+          if (cr[p.vc] > 0) begin
+            cr[p.vc]--;
+            d = p.flit[0];
+            d[96] = ~d[96];
+            o_valid = 2'b11;
+            o_head = 2'b11;
+            o_tail = {rxp_list[0].len == 5'd1, 1'b1};
+            o_data = {rxp_list[0].flit[0], d};
+            pres_idx[0] = sp;
+            pres_idx[1] = 0;
+            pres_dup = 1;
+            sp = (rxp_list[0].len == 5'd1) ? 1 : 0;
+            sf = (rxp_list[0].len == 5'd1) ? 0 : 1;
+          end else begin
+            cr[rxp_list[0].vc]++;
+          end
+        end
+
+        for (int lane = 0; lane < 2 && !pres_dup; lane++) begin
+          if (lane == 1 && rand_below(100) < int'(ctrl.rx_single_pct))
+            break;
           if (sf == 0) begin
             if (lane == 1 && (rxp_replay || ctrl.rx_gap != 0))
               break;
@@ -1259,7 +1362,7 @@ module lanai_link_model
           if (lane >= fab_q.size())
             break;
           e = fab_q[lane];
-          if (avail == 0 || cnt[e.vc] >= FAB_VC_LIMIT)
+          if (avail == 0 || cnt[e.vc] >= FAB_VC_LIMIT || (ctrl.fab_stall_mid && !e.head))
             break;
           avail--;
           cnt[e.vc]++;
@@ -1367,7 +1470,7 @@ module lanai_link_model
 
     // Status
     stat.errors <= errors;
-    stat.rx_busy <= {ref_disc, fab_exp_pending(), rxp_list.size() != 0};
+    stat.rx_busy <= {ref_disc || ref_nacks.size() != 0, fab_exp_pending(), rxp_list.size() != 0};
     stat.tx_busy <= {fab_single_seen != ctrl.fab_single_req, tx_in, rx_disc, oldest != seen_next, eg_exp_pending(), fab_q.size() != 0};
     stat.rx_pkts <= cnt_rx_pkts;
     stat.rx_acked <= cnt_rx_acked;
@@ -1388,6 +1491,13 @@ module lanai_link_model
     stat.lat_max <= 16'(lat_max);
     stat.lat_warm <= 16'(lat_warm);
     stat.late_lanes <= late_lanes;
+    stat.rx_dup_done <= 8'(rx_dup_done);
+    stat.rx_list_pkts <= 16'(rxp_list.size());
+    stat.fnum_next <= fnum_next;
+    stat.lat_cold <= 16'(lat_cold);
+    stat.lat_cold_vcs <= lat_cold_vcs;
+    for (int k = 0; k < 8; k++)
+      stat.balance_low_vcs[k] <= balance[k] < 4;
     stat.drop_cycle <= drop_cycle;
     stat.replay_cycle <= replay_cycle;
   end
@@ -1754,8 +1864,10 @@ module lanai_slr_tb;
       answered = 1;
       code = ring_word0[15:14];
       rdata = ring_word1;
-      if (ring_word0[7:0] != addr)
-        fail($sformatf("ring answer echoes address %02h for an access to %02h", ring_word0[7:0], addr));
+      if (ring_word0[7:0] != addr || ring_word0[13:11] != 3'(port))
+        fail($sformatf("ring answer echoes port %0d address %02h for an access to port %0d address %02h", ring_word0[13:11], ring_word0[7:0], port, addr));
+      if (ring_word0[10:8] != 3'd0)
+        fail($sformatf("ring status word %04h has bits 10 to 8 set", ring_word0));
       if ((write || code != 2'd0) && rdata != 16'd0)
         fail($sformatf("ring answer to a %s with status %0d carries data %04h", rw_name(write), code, rdata));
       if (code == 2'd3)
@@ -1957,6 +2069,7 @@ module lanai_slr_tb;
   task automatic test_workload(input bit one_vc);
     int   rx0 [8];
     int   tx0 [8];
+    logic [7:0] idle_low [8];
     int   start;
     int   window;
     real  rx_rate, tx_rate, r;
@@ -1968,12 +2081,15 @@ module lanai_slr_tb;
       end
       ctrl[k].rx_len_min = 5'd1;
       ctrl[k].rx_len_max = 5'd4;
-      ctrl[k].rx_gap = 8'd40;
+      ctrl[k].rx_gap = 8'd30;
+      ctrl[k].rx_vc_walk = 1'b1;
       ctrl[k].fab_rate_pct = 8'd5;
     end
     step(100);
+    for (int k = 0; k < 8; k++)
+      idle_low[k] = stat[k].balance_low_vcs;
 
-    // Single packets: ingress latency without contention
+    // Single packets, the first on each VC while that VC is idle: ingress latency without contention
     for (int k = 0; k < 8; k++) begin
       ctrl[k].lat_from = cycle;
       ctrl[k].lat_to = cycle + 400;
@@ -1981,6 +2097,9 @@ module lanai_slr_tb;
     traffic(1, 1);
     step(400);
     for (int k = 0; k < 8; k++) begin
+      if (stat[k].lat_cold_vcs != ctrl[k].rx_vcs)
+        fail($sformatf("port %0d: latency measured on the first packet of VCs %b only, of %b", k, stat[k].lat_cold_vcs, ctrl[k].rx_vcs));
+      ctrl[k].rx_vc_walk = 1'b0;
       ctrl[k].rx_gap = 8'd0;
       ctrl[k].rx_len_max = 5'd16;
       ctrl[k].fab_rate_pct = 8'd100;
@@ -2000,8 +2119,8 @@ module lanai_slr_tb;
     lat = 0;
     for (int k = 0; k < 8; k++) begin
       r = flits_per_cycle(int'(stat[k].fab_out_flits) - rx0[k], int'(cycle) - start);
-      $display("port %0d: ingress %0.4f egress %0.4f flits per cycle, ingress latency %0d, %0d once its VC has carried a packet",
-               k, r, flits_per_cycle(int'(stat[k].tx_flits) - tx0[k], int'(cycle) - start), stat[k].lat_max, stat[k].lat_warm);
+      $display("port %0d: ingress %0.4f egress %0.4f flits per cycle, ingress latency %0d, %0d on an idle VC, %0d once its VC has carried a packet",
+               k, r, flits_per_cycle(int'(stat[k].tx_flits) - tx0[k], int'(cycle) - start), stat[k].lat_max, stat[k].lat_cold, stat[k].lat_warm);
       if (r < rx_rate)
         rx_rate = r;
       r = flits_per_cycle(int'(stat[k].tx_flits) - tx0[k], int'(cycle) - start);
@@ -2021,15 +2140,22 @@ module lanai_slr_tb;
       fail("no ingress latency was measured");
     if (lat > 8)
       fail($sformatf("ingress latency %0d cycles, above 8", lat));
+    for (int k = 0; k < 8; k++)
+      if (idle_low[k] != 8'd0)
+        fail($sformatf("port %0d held fewer than four fabric credits on idle VCs %b, 100 cycles after reset", k, idle_low[k]));
     drain(1500);
   endtask
 
   task automatic test_crc_late();
+    int crc0 [8];
+    int waited;
+    int pending;
     for (int k = 0; k < 8; k++) begin
       ctrl[k].rx_len_min = 5'd1;
       ctrl[k].rx_len_max = 5'd5;
       ctrl[k].rx_bad_pct = 8'd12;
       ctrl[k].rx_drop_pct = 8'd3;
+      ctrl[k].rx_single_pct = 8'd25;
       ctrl[k].fab_rate_pct = 8'd30;
     end
     traffic(1, 1);
@@ -2038,8 +2164,65 @@ module lanai_slr_tb;
     for (int k = 0; k < 8; k++) begin
       if (stat[k].rx_crc_errors == 0)
         fail($sformatf("port %0d received no packet with a bad CRC", k));
-      if (stat[k].late_lanes != 2'b11)
-        fail($sformatf("port %0d: a bad tail followed at once by the next head was seen in lanes %b only (bit per tail lane)", k, stat[k].late_lanes));
+      if (stat[k].late_lanes != 3'b111)
+        fail($sformatf("port %0d: a bad tail followed at once by the next head seen only as %b (lane 0 then lane 1, lane 1 then lane 0, lane 0 then lane 0 a cycle later)",
+                       k, stat[k].late_lanes));
+    end
+
+    // A bad one-flit packet in lane 0 and a replayed duplicate head in lane 1 of the same cycle.
+    // The duplicate is taken before the bad packet's CRC is checked, and must not acknowledge it.
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_bad_pct = 8'd0;
+      ctrl[k].rx_drop_pct = 8'd0;
+      ctrl[k].rx_single_pct = 8'd0;
+      ctrl[k].rx_len_max = 5'd3;
+      crc0[k] = stat[k].rx_crc_errors;
+    end
+    traffic(1, 0);
+    step(60);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].rx_dup_req = ctrl[k].rx_dup_req + 8'd1;
+    waited = 0;
+    pending = 8;
+    while (pending > 0 && waited < 300) begin
+      step(1);
+      waited++;
+      pending = 0;
+      for (int k = 0; k < 8; k++)
+        if (stat[k].rx_dup_done == 0)
+          pending++;
+    end
+    step(40);
+    drain(1500);
+    for (int k = 0; k < 8; k++) begin
+      if (stat[k].rx_dup_done != 1)
+        fail($sformatf("port %0d: the link partner sent %0d bad packets with a duplicate head beside them, expected 1", k, stat[k].rx_dup_done));
+      if (int'(stat[k].rx_crc_errors) != crc0[k] + 1)
+        fail($sformatf("port %0d: %0d CRC errors beside the duplicate, expected 1", k, int'(stat[k].rx_crc_errors) - crc0[k]));
+    end
+  endtask
+
+  // Requested fabric packets of one length on a port, made as its queue empties
+  task automatic fab_packets(input int port, input int len, input int count);
+    ctrl[port].fab_len_min = 5'(len);
+    ctrl[port].fab_len_max = 5'(len);
+    ctrl[port].fab_single_req = ctrl[port].fab_single_req + 16'(count);
+  endtask
+
+  // Until every requested fabric packet has been made
+  task automatic wait_fab_made(input int limit);
+    int waited;
+    int pending;
+    step(2);
+    waited = 0;
+    pending = 8;
+    while (pending > 0 && waited < limit) begin
+      pending = 0;
+      for (int k = 0; k < 8; k++)
+        if (stat[k].tx_busy[5])
+          pending++;
+      step(1);
+      waited++;
     end
   endtask
 
@@ -2048,48 +2231,42 @@ module lanai_slr_tb;
     int waited;
     int replayed0 [8];
     int starts0 [8];
+    int new0 [8];
+    int full_flits [8];
+    int full_pkts [8];
+    int most [8];
     int pkts;
     int start;
     int stable;
     logic [15:0] value;
+    logic [15:0] timeouts0;
 
     // The timer would replay while acks are held, so it is stopped.
     for (int k = 0; k < 8; k++)
       reg_write(k, REG_REPLAY_TIMEOUT, 16'd0);
 
     // One VC, so the port sends packets in fabric order. A three-flit packet puts the oldest
-    // unacknowledged flit (number 3) in the second half of pair 1. The window then ends at flit
-    // 1025: 63 packets of 16 flits and one of 15 fill it exactly.
+    // unacknowledged flit (number 3) in the second half of pair 1, so the window ends at flit
+    // 1025 and a head may start at flit 1010 at the latest. Even ports send one packet of 15 flits
+    // and then 63 of 16, which ends exactly at flit 1025. Odd ports send the 63 packets of 16
+    // flits first, and the one of 15 then waits at flit 1011 with 1008 flits outstanding.
     for (int k = 0; k < 8; k++) begin
       ctrl[k].fab_vcs = 8'(1 << k);
-      ctrl[k].fab_len_min = 5'd3;
-      ctrl[k].fab_len_max = 5'd3;
-      ctrl[k].fab_single_req = ctrl[k].fab_single_req + 16'd1;
+      fab_packets(k, 3, 1);
     end
     wait_tx_idle(300, "first packet");
     for (int k = 0; k < 8; k++) begin
       ctrl[k].tx_hold_acks = 1;
-      ctrl[k].fab_len_min = 5'd16;
-      ctrl[k].fab_len_max = 5'd16;
-      ctrl[k].fab_single_req = ctrl[k].fab_single_req + 16'd63;
+      full_flits[k] = (k % 2 == 0) ? 1023 : 1008;
+      full_pkts[k] = (k % 2 == 0) ? 64 : 63;
+      fab_packets(k, (k % 2 == 0) ? 15 : 16, (k % 2 == 0) ? 1 : 63);
     end
-    waited = 0;
-    while (waited < 900) begin
-      pkts = 0;
-      for (int k = 0; k < 8; k++)
-        if (stat[k].fab_taken_pkts >= 64)
-          pkts++;
-      if (pkts == 8)
-        break;
-      step(1);
-      waited++;
-    end
-    for (int k = 0; k < 8; k++) begin
-      ctrl[k].fab_len_min = 5'd15;
-      ctrl[k].fab_len_max = 5'd15;
-      ctrl[k].fab_single_req = ctrl[k].fab_single_req + 16'd1;
-    end
-    step(20);
+    wait_fab_made(900);
+    for (int k = 0; k < 8; k++)
+      fab_packets(k, (k % 2 == 0) ? 16 : 15, (k % 2 == 0) ? 63 : 1);
+    wait_fab_made(900);
+
+    // More packets wait, and no further head may leave
     for (int k = 0; k < 8; k++) begin
       ctrl[k].fab_len_min = 5'd16;
       ctrl[k].fab_len_max = 5'd16;
@@ -2099,27 +2276,34 @@ module lanai_slr_tb;
     while (waited < 900) begin
       outstanding = 0;
       for (int k = 0; k < 8; k++)
-        if (stat[k].tx_outstanding >= 1023)
+        if (int'(stat[k].tx_outstanding) >= full_flits[k])
           outstanding++;
       if (outstanding == 8)
         break;
       step(1);
       waited++;
     end
-    step(60);
     for (int k = 0; k < 8; k++)
-      if (stat[k].tx_outstanding != 1023)
-        fail($sformatf("port %0d holds %0d unacknowledged flits, expected the full window of 1023 from flit 3", k, stat[k].tx_outstanding));
+      new0[k] = stat[k].tx_new_pkts;
+    step(60);
+    for (int k = 0; k < 8; k++) begin
+      if (int'(stat[k].tx_outstanding) != full_flits[k])
+        fail($sformatf("port %0d holds %0d unacknowledged flits, expected %0d from flit 3 with the head rule", k, stat[k].tx_outstanding, full_flits[k]));
+      if (int'(stat[k].tx_outstanding_pkts) != full_pkts[k] || stat[k].tx_new_pkts != new0[k])
+        fail($sformatf("port %0d holds %0d packets and sent %0d more with the window full, expected %0d and none", k,
+                       stat[k].tx_outstanding_pkts, int'(stat[k].tx_new_pkts) - new0[k], full_pkts[k]));
+    end
     reg_read(0, REG_STATUS, value);
     if (!value[1])
       fail($sformatf("port 0 STATUS %04h does not show the window full", value));
     if (value[0])
       fail($sformatf("port 0 STATUS %04h shows a replay running before the nack", value));
 
-    // Nack the oldest packet and check the replay flit by flit
+    // Nack the oldest packet, whose head is flit 3, and check the replay flit by flit
     for (int k = 0; k < 8; k++) begin
       replayed0[k] = stat[k].tx_replay_pkts;
       starts0[k] = stat[k].tx_replay_starts;
+      ctrl[k].fab_on = 0;
       ctrl[k].nack_req = ctrl[k].nack_req + 8'd1;
     end
     start = cycle;
@@ -2133,7 +2317,7 @@ module lanai_slr_tb;
     while (waited < 1600) begin
       pkts = 0;
       for (int k = 0; k < 8; k++)
-        if (int'(stat[k].tx_replay_pkts) - replayed0[k] >= 64)
+        if (int'(stat[k].tx_replay_pkts) - replayed0[k] >= full_pkts[k])
           pkts++;
       if (pkts == 8)
         break;
@@ -2144,11 +2328,52 @@ module lanai_slr_tb;
     if (int'(cycle) - start > 600)
       fail($sformatf("the replay of 1023 flits took %0d cycles (%0.2f flits per cycle)", int'(cycle) - start, 1023.0 / real'(int'(cycle) - start)));
     for (int k = 0; k < 8; k++) begin
-      if (int'(stat[k].tx_replay_pkts) - replayed0[k] != 64)
-        fail($sformatf("port %0d replayed %0d packets, expected the 64 outstanding", k, int'(stat[k].tx_replay_pkts) - replayed0[k]));
+      if (int'(stat[k].tx_replay_pkts) - replayed0[k] != full_pkts[k])
+        fail($sformatf("port %0d replayed %0d packets, expected the %0d outstanding", k, int'(stat[k].tx_replay_pkts) - replayed0[k], full_pkts[k]));
       if (int'(stat[k].tx_replay_starts) - starts0[k] != 1)
         fail($sformatf("port %0d started %0d replays, expected 1", k, int'(stat[k].tx_replay_starts) - starts0[k]));
     end
+    wait_tx_idle(600, "after the window replay");
+
+    // The oldest packet is lost and its nack too, while 16-flit packets fill the window. Only
+    // the timer recovers, and it must find no packet open at the window's end.
+    for (int k = 0; k < 8; k++)
+      reg_write(k, REG_REPLAY_TIMEOUT, 16'd48);
+    reg_read(0, REG_TIMEOUTS, timeouts0);
+    for (int k = 0; k < 8; k++) begin
+      starts0[k] = stat[k].tx_replay_starts;
+      most[k] = 0;
+      ctrl[k].drop_nack = 1;
+      ctrl[k].bad_req = ctrl[k].bad_req + 8'd1;
+      ctrl[k].fab_len_min = 5'd16;
+      ctrl[k].fab_len_max = 5'd16;
+      ctrl[k].fab_on = 1;
+    end
+    waited = 0;
+    pkts = 0;
+    while (waited < 1500 && pkts < 8) begin
+      step(1);
+      waited++;
+      pkts = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (stat[k].tx_replay_starts != starts0[k])
+          pkts++;
+        else if (int'(stat[k].tx_outstanding) > most[k])
+          most[k] = stat[k].tx_outstanding;
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].fab_on = 0;
+      ctrl[k].drop_nack = 0;
+      if (stat[k].tx_replay_starts == starts0[k])
+        fail($sformatf("port %0d did not replay a lost packet with the window full", k));
+      if (most[k] < 1008)
+        fail($sformatf("port %0d held at most %0d unacknowledged flits before the timer replay, expected the window full", k, most[k]));
+    end
+    wait_tx_idle(1500, "lost packet with the window full");
+    reg_expect(0, REG_TIMEOUTS, timeouts0 + 16'd1, "TIMEOUTS after a lost packet with the window full");
+    for (int k = 0; k < 8; k++)
+      reg_write(k, REG_REPLAY_TIMEOUT, 16'd0);
 
     // The window fills again with packets of any length on every VC, so a packet usually spans
     // its end. Each flit is held to the window as it leaves.
@@ -2445,10 +2670,14 @@ module lanai_slr_tb;
   task automatic test_replay_timer();
     int starts0 [8];
     int timeouts0 [8];
+    int replayed0 [8];
+    int new0 [8];
+    bit partner [8];
     int waited;
     int pending;
     logic [15:0] replays;
     logic [15:0] timeouts;
+    logic [15:0] timeouts0_reg;
     for (int k = 0; k < 8; k++)
       reg_write(k, REG_REPLAY_TIMEOUT, 16'd4);
 
@@ -2477,6 +2706,149 @@ module lanai_slr_tb;
                        int'(stat[k].replay_cycle) - int'(stat[k].drop_cycle)));
     end
 
+    // The last packet's head number is corrupted into a duplicate's, so the link partner acks
+    // an older packet again and the packet is lost without a nack.
+    for (int k = 0; k < 8; k++) begin
+      starts0[k] = stat[k].tx_replay_starts;
+      ctrl[k].alias_req = ctrl[k].alias_req + 8'd1;
+      ctrl[k].fab_single_req = ctrl[k].fab_single_req + 16'd1;
+    end
+    wait_tx_idle(400, "last packet taken for a duplicate");
+    for (int k = 0; k < 8; k++) begin
+      if (stat[k].tx_replay_starts == starts0[k])
+        fail($sformatf("port %0d did not replay a last packet taken for a duplicate", k));
+      else if (int'(stat[k].replay_cycle) - int'(stat[k].drop_cycle) < 60 || int'(stat[k].replay_cycle) - int'(stat[k].drop_cycle) > 128)
+        fail($sformatf("port %0d replayed a packet taken for a duplicate %0d cycles after it was first sent, with the timer at 64", k,
+                       int'(stat[k].replay_cycle) - int'(stat[k].drop_cycle)));
+    end
+
+    // An odd flit waits in the packer when the timer replays its packet, one more flit then
+    // completes the pair, and a second replay must still send the first flit as it was.
+    for (int k = 0; k < 8; k++)
+      if (stat[k].fnum_next[0])
+        fab_packets(k, 1, 1);
+    wait_tx_idle(300, "even flit count");
+    for (int k = 0; k < 8; k++) begin
+      if (stat[k].fnum_next[0])
+        fail($sformatf("port %0d: testbench could not reach an even flit count", k));
+      starts0[k] = stat[k].tx_replay_starts;
+      replayed0[k] = stat[k].tx_replay_pkts;
+      partner[k] = 0;
+      ctrl[k].tx_hold_acks = 1;
+      fab_packets(k, 1, 1);
+    end
+    waited = 0;
+    pending = 8;
+    while (pending > 0 && waited < 400) begin
+      step(1);
+      waited++;
+      pending = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (!partner[k] && int'(stat[k].tx_replay_starts) - starts0[k] >= 1) begin
+          partner[k] = 1;
+          fab_packets(k, 1, 1);
+        end
+        if (int'(stat[k].tx_replay_starts) - starts0[k] < 2)
+          pending++;
+      end
+    end
+    step(10);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].tx_hold_acks = 0;
+    wait_tx_idle(400, "odd flit replayed twice");
+    for (int k = 0; k < 8; k++)
+      if (int'(stat[k].tx_replay_starts) - starts0[k] < 2 || int'(stat[k].tx_replay_pkts) - replayed0[k] < 3)
+        fail($sformatf("port %0d: %0d replays of %0d packets around an odd flit, expected two replays, the second of both packets", k,
+                       int'(stat[k].tx_replay_starts) - starts0[k], int'(stat[k].tx_replay_pkts) - replayed0[k]));
+
+    // A gap on fab_in_ inside a packet when the timer expires, then when a nack arrives. The
+    // replay must wait for the packet's tail.
+    for (int variant = 0; variant < 2; variant++) begin
+      if (variant == 1)
+        for (int k = 0; k < 8; k++)
+          reg_write(k, REG_REPLAY_TIMEOUT, 16'd32);
+      for (int k = 0; k < 8; k++) begin
+        starts0[k] = stat[k].tx_replay_starts;
+        new0[k] = stat[k].tx_new_pkts;
+        ctrl[k].tx_hold_acks = 1;
+        fab_packets(k, 4, 1);
+      end
+      waited = 0;
+      pending = 8;
+      while (pending > 0 && waited < 200) begin
+        step(1);
+        waited++;
+        pending = 0;
+        for (int k = 0; k < 8; k++)
+          if (stat[k].tx_new_pkts == new0[k])
+            pending++;
+      end
+      for (int k = 0; k < 8; k++) begin
+        ctrl[k].fab_stall_mid = 1;
+        fab_packets(k, 6, 1);
+      end
+      step(30);
+      if (variant == 1) begin
+        for (int k = 0; k < 8; k++)
+          ctrl[k].nack_req = ctrl[k].nack_req + 8'd1;
+        step(2);
+        for (int k = 0; k < 8; k++)
+          ctrl[k].tx_hold_acks = 0;
+      end
+      step(80);
+      for (int k = 0; k < 8; k++) begin
+        if (stat[k].tx_replay_starts != starts0[k])
+          fail($sformatf("port %0d replayed inside a packet whose tail the fabric had not sent", k));
+        ctrl[k].fab_stall_mid = 0;
+      end
+      waited = 0;
+      pending = 8;
+      while (pending > 0 && waited < 200) begin
+        step(1);
+        waited++;
+        pending = 0;
+        for (int k = 0; k < 8; k++)
+          if (stat[k].tx_replay_starts == starts0[k])
+            pending++;
+      end
+      for (int k = 0; k < 8; k++)
+        ctrl[k].tx_hold_acks = 0;
+      wait_tx_idle(400, "gap inside a packet");
+      for (int k = 0; k < 8; k++)
+        if (stat[k].tx_replay_starts == starts0[k])
+          fail($sformatf("port %0d did not replay after a %s during a gap inside a packet", k, variant ? "nack" : "timeout"));
+    end
+
+    // The replayed copy of a bad packet is corrupted again. The nack for it arrives during the
+    // replay and is ignored, so only the timer recovers.
+    reg_read(0, REG_TIMEOUTS, timeouts0_reg);
+    for (int k = 0; k < 8; k++) begin
+      starts0[k] = stat[k].tx_replay_starts;
+      ctrl[k].fab_len_min = 5'd1;
+      ctrl[k].fab_len_max = 5'd16;
+      ctrl[k].tx_hold_acks = 1;
+    end
+    traffic(0, 1);
+    step(40);
+    traffic(0, 0);
+    // The nack goes first, so that the corruption hits the replayed copy and no packet in flight.
+    for (int k = 0; k < 8; k++)
+      ctrl[k].nack_req = ctrl[k].nack_req + 8'd1;
+    step(1);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].bad_req = ctrl[k].bad_req + 8'd1;
+    step(1);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].tx_hold_acks = 0;
+    wait_tx_idle(900, "corrupted replayed copy");
+    for (int k = 0; k < 8; k++)
+      if (int'(stat[k].tx_replay_starts) - starts0[k] != 2)
+        fail($sformatf("port %0d made %0d replays for a corrupted replayed copy, expected the nack's and the timer's", k,
+                       int'(stat[k].tx_replay_starts) - starts0[k]));
+    reg_expect(0, REG_TIMEOUTS, timeouts0_reg + 16'd1, "TIMEOUTS after a corrupted replayed copy");
+    for (int k = 0; k < 8; k++)
+      reg_write(k, REG_REPLAY_TIMEOUT, 16'd4);
+
     // A nack is lost
     for (int k = 0; k < 8; k++) begin
       ctrl[k].fab_len_max = 5'd16;
@@ -2494,29 +2866,65 @@ module lanai_slr_tb;
         fail($sformatf("port %0d did not replay after a lost nack", k));
     end
 
-    // Acks are lost, so the replay brings duplicates that are acked again
-    for (int k = 0; k < 8; k++)
+    // Every ack is lost until 128 packets are outstanding, so the timer replays them all and the
+    // link partner acks the copies again.
+    for (int k = 0; k < 8; k++) begin
+      reg_write(k, REG_REPLAY_TIMEOUT, 16'd16);
+      starts0[k] = stat[k].tx_replay_starts;
+      ctrl[k].fab_len_min = 5'd1;
+      ctrl[k].fab_len_max = 5'd1;
       ctrl[k].tx_drop_acks = 1;
+    end
     traffic(0, 1);
-    step(40);
+    waited = 0;
+    pending = 8;
+    while (pending > 0 && waited < 400) begin
+      step(1);
+      waited++;
+      pending = 0;
+      for (int k = 0; k < 8; k++)
+        if (stat[k].tx_outstanding_pkts < 128)
+          pending++;
+    end
     traffic(0, 0);
-    step(20);
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < 8; k++) begin
+      if (stat[k].tx_outstanding_pkts != 128)
+        fail($sformatf("port %0d has %0d packets outstanding with every ack lost, expected 128", k, stat[k].tx_outstanding_pkts));
       ctrl[k].tx_drop_acks = 0;
-    wait_tx_idle(600, "lost acks");
+    end
+    wait_tx_idle(900, "lost acks");
+    for (int k = 0; k < 8; k++) begin
+      if (int'(stat[k].tx_replay_starts) - starts0[k] != 1)
+        fail($sformatf("port %0d made %0d replays of 128 packets whose acks were lost, expected 1", k, int'(stat[k].tx_replay_starts) - starts0[k]));
+      reg_write(k, REG_REPLAY_TIMEOUT, 16'd4);
+    end
 
-    // The port's acks are lost, so the link partner's own timer sends duplicates
+    // The port's acks are lost until the link partner has 128 packets outstanding. Its own timer
+    // then sends them all again, and the port must ack the copies, none of which it may take
+    // for a packet ahead.
     for (int k = 0; k < 8; k++) begin
       ctrl[k].rx_ignore_acks = 1;
       ctrl[k].rx_timeout_ok = 1;
-      ctrl[k].rx_timeout = 16'd150;
-      ctrl[k].rx_len_max = 5'd6;
+      ctrl[k].rx_timeout = 16'd250;
+      ctrl[k].rx_len_max = 5'd1;
     end
     for (int k = 0; k < 8; k++)
       timeouts0[k] = stat[k].rx_timeouts;
     traffic(1, 0);
-    step(60);
+    waited = 0;
+    pending = 8;
+    while (pending > 0 && waited < 240) begin
+      step(1);
+      waited++;
+      pending = 0;
+      for (int k = 0; k < 8; k++)
+        if (stat[k].rx_list_pkts < 128)
+          pending++;
+    end
     traffic(0, 0);
+    for (int k = 0; k < 8; k++)
+      if (stat[k].rx_list_pkts != 128 || stat[k].rx_timeouts != timeouts0[k])
+        fail($sformatf("port %0d: the link partner has %0d packets outstanding before its timer, expected 128", k, stat[k].rx_list_pkts));
     waited = 0;
     while (waited < 600) begin
       pending = 0;
@@ -2528,7 +2936,6 @@ module lanai_slr_tb;
       step(1);
       waited++;
     end
-    step(20);
     for (int k = 0; k < 8; k++)
       ctrl[k].rx_ignore_acks = 0;
     drain(1500);
@@ -2538,12 +2945,14 @@ module lanai_slr_tb;
       ctrl[k].rx_timeout_ok = 0;
     end
 
-    // Every replay here was started by the timer
+    // Every replay here was started by the timer but those of two nacks. A third nack came
+    // during a replay and started none.
     for (int k = 0; k < 8; k += 3) begin
       reg_read(k, REG_REPLAYS, replays);
       reg_read(k, REG_TIMEOUTS, timeouts);
-      if (replays != 16'(stat[k].tx_replay_starts) || timeouts != replays || replays < 16'd3)
-        fail($sformatf("port %0d REPLAYS %0d TIMEOUTS %0d, with %0d replays seen, all by the timer", k, replays, timeouts, stat[k].tx_replay_starts));
+      if (replays != 16'(stat[k].tx_replay_starts) || int'(timeouts) != int'(replays) - 2 || stat[k].tx_nacks != 3 || replays < 16'd8)
+        fail($sformatf("port %0d REPLAYS %0d TIMEOUTS %0d, with %0d replays seen and %0d nacks sent, of which two started a replay", k,
+                       replays, timeouts, stat[k].tx_replay_starts, stat[k].tx_nacks));
     end
   endtask
 
