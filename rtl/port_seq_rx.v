@@ -2,7 +2,8 @@
 // At C1 every head is compared with the expected link sequence number: a match is accepted, a
 // duplicate is acked again and a gap is nacked once before the port discards until the expected
 // packet arrives. Ack and nack events travel with the flits and are made at C2 next to the CRC
-// verdict, so nothing is acked before every earlier tail has been checked. A bad CRC sets the
+// verdict, so nothing is acked before every earlier tail has been checked, and a duplicate is
+// acked with the last packet that passed. A bad CRC sets the
 // expected number back to that packet one cycle later and kills everything taken after its tail.
 module port_seq_rx (
   input         clk,
@@ -38,7 +39,6 @@ module port_seq_rx (
 
   wire [11:0] seq0 = frame_seq[11:0];
   wire [11:0] seq1 = frame_seq[23:12];
-  wire [11:0] expected_minus = expected - 12'd1;
   wire [11:0] expected_plus2 = expected + 12'd2;
   wire [11:0] expected_plus3 = expected + 12'd3;
 
@@ -121,11 +121,9 @@ module port_seq_rx (
       c1_keep <= frame_valid & frame_accept & {2{~rollback}};
       c1_duplicate <= {duplicate1, duplicate0} & {2{~rollback}};
       c1_gap <= {gap1, gap0} & {2{~rollback}};
-      // tails carry their packet number, duplicates the last accepted one, gaps the expected one
-      c1_seq[11:0] <= duplicate0 ? expected_minus : gap0 ? expected : packet_seq0;
-      c1_seq[23:12] <= duplicate1 ? (advance0 ? expected : expected_minus)
-                     : gap1 ? (advance0 ? expected_next : expected)
-                     : packet_seq1;
+      // tails carry their packet number and gaps the expected one; duplicates get theirs at C2
+      c1_seq[11:0] <= gap0 ? expected : packet_seq0;
+      c1_seq[23:12] <= gap1 ? (advance0 ? expected_next : expected) : packet_seq1;
     end
   end
 
@@ -133,7 +131,27 @@ module port_seq_rx (
   wire [1:0] checked = c1_tail & c1_keep;
   wire [1:0] bad = checked & ~check_good & ~check_poisoned;
   wire [1:0] live = {~bad[0], 1'b1} & {2{~rollback}};
-  wire [1:0] ack_lane = ((checked & ~bad) | c1_duplicate) & live;
+  wire [1:0] passed = checked & ~bad & live;
+
+  // A duplicate is acked again with the last packet that passed its check, lane 0's included.
+  // The expected number less one is not safe, because that packet may still wait for its CRC.
+  // Lane 1 counts lane 0's tail without its verdict: a bad one drops lane 1's events anyway.
+  reg any_passed;
+  reg [11:0] last_passed;
+  wire [1:0] duplicate_known = c1_duplicate & {any_passed | checked[0], any_passed};
+  wire [23:0] duplicate_seq = {checked[0] ? c1_seq[11:0] : last_passed, last_passed};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      any_passed <= 1'b0;
+      last_passed <= 12'd0;
+    end else if (|passed) begin
+      any_passed <= 1'b1;
+      last_passed <= passed[1] ? c1_seq[23:12] : c1_seq[11:0];
+    end
+  end
+
+  wire [1:0] ack_lane = passed | (duplicate_known & live);
   wire [1:0] nack_lane = (bad | c1_gap) & live;
 
   always @(posedge clk) begin
@@ -170,7 +188,8 @@ module port_seq_rx (
       event_good <= checked & check_good & live;
       event_poisoned <= checked & check_poisoned & live;
       event_bad <= bad & live;
-      event_seq <= c1_seq;
+      event_seq[11:0] <= c1_duplicate[0] ? duplicate_seq[11:0] : c1_seq[11:0];
+      event_seq[23:12] <= c1_duplicate[1] ? duplicate_seq[23:12] : c1_seq[23:12];
     end
   end
 
