@@ -1,6 +1,6 @@
 // Port partition: receive, sequence, credit and transmit units and the register endpoint
 module lanai_port #(
-  parameter BUFFER_FLITS = 14
+  parameter BUFFER_FLITS = 8
 ) (
   input          clk_core,
   input          clk_half,
