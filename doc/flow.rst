@@ -26,9 +26,13 @@ Stages
        ``pdn.tcl``
      - ``1_synth.v``, constraints
      - ``2_floorplan.odb``, ``floorplan.rpt``
+   * - ``global-place-LEVEL``
+     - ``flow/lib/global_place.tcl`` with ``flow/LEVEL/global_place.tcl``
+     - ``2_floorplan.odb``, constraints
+     - ``3_1_global.odb``, timing reports
    * - ``place-LEVEL``
      - ``flow/lib/place.tcl`` with ``flow/LEVEL/place.tcl``
-     - ``2_floorplan.odb``, constraints
+     - ``3_1_global.odb``, constraints
      - ``3_place.odb``, timing, cell and threshold reports
    * - ``abstract-lanai_port``
      - ``flow/lib/abstract.tcl``
@@ -60,10 +64,11 @@ Constraints
 -----------
 
 Every OpenROAD stage reads the level's own constraints
-(``constraints/LEVEL.sdc``) with ``TEST_CONTROLS_FREE`` set, which leaves
-``scan_en`` and ``test_mode`` without case analysis so that gated and shift
-paths are timed and repaired. The 5% derate and the uncertainties come from
-the constraints. The flow stops when:
+(``constraints/LEVEL.sdc``) in functional mode with ``TEST_CONTROLS_FREE``
+set, which leaves ``scan_en`` without case analysis so that the clock gates'
+test enables are timed and repaired. ``test_mode`` is a static pin and stays
+at 0 in the flow as in sign-off. The 5% derate and the uncertainties come
+from the constraints. The flow stops when:
 
 * reading the constraints prints any warning, such as a port or pin that
   matches nothing
@@ -73,12 +78,11 @@ the constraints. The flow stops when:
 * ``check_power_grid`` finds a supply shape or pin that is not connected
 * more than 25% of the placed cells are SLVT
 
-At the top the floorplan stage stops on 4,579 unconstrained endpoints with
-the constraints as they stand: the core clock reaches the partitions through
-the generator's core gate, whose enable is tied high, and OpenSTA passes no
-rising edge through such a gate. The top was placed with a private copy of
-the constraints that adds a generated clock on that gate's output (Runs,
-run 03).
+The core clock reaches the top's partitions through the generator's core
+gate, whose enable is tied high, and OpenSTA passes no rising edge through
+such a gate. The top's constraints therefore name a generated clock,
+``core_gated``, on that gate's output. Without it the floorplan stage stopped
+on 4,579 unconstrained endpoints (Runs, run 03).
 
 For example, one line added to a copy of the partition's constraints,
 ``set_false_path -from [get_pins u_credit/no_such_reg/CLK]``, stopped the
@@ -257,18 +261,34 @@ deck's V6 spacing needs.
 Placement
 ---------
 
-Signals route on M2 to M6 in the partition and M2 to M7 at the top. Both
-levels run timing-driven global placement, repair of slew, capacitance
-and fanout on placement parasitics, setup repair over every violating
-endpoint, and detailed placement with mirroring. The top first adds a buffer
-at every top-level port, as the sign-off port check needs; ``test_mode`` is
-buffered by hand because ``buffer_ports`` skips an input held by case
-analysis. Clocks are ideal at this stage, and clock wires are estimated on
-M5 rather than at the platform's average of 51 ohm/um, which overstates them.
+Signals route on M2 to M6 in the partition and M2 to M7 at the top.
+Placement runs in two stages. The global stage spreads the cells with
+timing-driven global placement, which buffers and sizes for slew,
+capacitance and fanout as it goes, and then legalizes them with detailed
+placement. It checks the legal placement and the supplies and writes
+``3_1_global.odb``. The placement stage starts from that database. It repairs
+slew, capacitance and fanout on placement parasitics, repairs setup over every
+violating endpoint, and legalizes again with mirroring. The top first adds a
+buffer at every top-level port, as the sign-off port check needs.
+``test_mode`` is buffered by hand because ``buffer_ports`` skips an input held
+by case analysis. Clocks are ideal in both stages, and clock wires are
+estimated on M5 rather than at the platform's average of 51 ohm/um, which
+overstates them.
 
-The stage writes ``3_place.timing.rpt`` (the 20 worst paths of every group,
-setup and hold), ``3_place.summary.rpt`` (WNS, TNS, hold), ``3_place.cells.rpt``
+Both stages write the 20 worst paths of every group, setup and hold
+(``3_1_global.timing.rpt``, ``3_place.timing.rpt``), and WNS, TNS and hold by
+path kind (``.summary.rpt``). The placement stage adds ``3_place.cells.rpt``
 (placed cells and the SLVT share) and the cell usage by master.
+
+The legalized global placement is what a quick check of the partition needs:
+``make global-place-lanai_port`` runs synthesis, floorplan and the global
+stage with every stop listed under Constraints. Its database is legal, so the
+floorplan check (``CHECK_DB=build/lanai_port/3_1_global.odb``) and
+``signoff run signoff/lanai_port.toml --early build/lanai_port/3_1_global.odb``
+both read it. On four threads, with other runs on the machine, the three stages
+of the partition took 339 s, 111 s and 370 s, 13.7 minutes in all, of which
+global placement itself is about 250 s. The placement stage adds 350 s, mostly
+in setup repair.
 
 Floorplan check
 ---------------

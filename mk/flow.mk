@@ -1,5 +1,5 @@
 # Physical flow: synthesis, floorplan and placement of each level
-#   make synth-lanai_port floorplan-lanai_port place-lanai_port
+#   make synth-lanai_port floorplan-lanai_port global-place-lanai_port place-lanai_port
 #   make place-lanai_slr
 # A stage runs again only when the content of its inputs changes.
 
@@ -24,7 +24,7 @@ flow_sdc = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
 
 # Stage rules for one block
 define flow_block
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) picture-$(1)
 
 synth-$(1):
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) synth 1_synth.v \
@@ -36,9 +36,14 @@ floorplan-$(1): synth-$(1) $(2)
 	  "$$(call flow_build,$(1))/1_synth.v $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(3)" \
 	  $(OPENROAD_RUN) flow/lib/floorplan.tcl
 
-place-$(1): floorplan-$(1)
+global-place-$(1): floorplan-$(1)
+	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) global-place 3_1_global.odb \
+	  "$$(call flow_build,$(1))/2_floorplan.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/global_place.tcl flow/$(1)/setup.tcl flow/$(1)/global_place.tcl" \
+	  $(OPENROAD_RUN) flow/lib/global_place.tcl
+
+place-$(1): global-place-$(1)
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) place 3_place.odb \
-	  "$$(call flow_build,$(1))/2_floorplan.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/place.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl" \
+	  "$$(call flow_build,$(1))/3_1_global.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/place.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl" \
 	  $(OPENROAD_RUN) flow/lib/place.tcl
 
 picture-$(1): place-$(1)

@@ -1,7 +1,4 @@
-# Port partition placement
-
-# Global placement
-global_placement -timing_driven -routability_driven -density $place_density
+# Port partition repair and legal placement
 
 # Repair on placement parasitics
 estimate_parasitics -placement

@@ -9,8 +9,12 @@ set rtl_files [concat \
   [lsort [glob -nocomplain $flow_root/rtl/port_*.v]] \
   $flow_root/rtl/lanai_sync.v \
   $flow_root/flow/lib/cells/lanai_clock_gate.v]
-# Depth 8 brings the placed partition nearest the planned size (see the flow document).
-set rtl_params [list BUFFER_FLITS [env_or BUFFER_FLITS 8]]
+# The RTL's default depth of 8 brings the placed partition nearest the planned size
+# (see the flow document). BUFFER_FLITS on the make command line builds another.
+set rtl_params {}
+if {[env_or BUFFER_FLITS ""] ne ""} {
+  set rtl_params [list BUFFER_FLITS $::env(BUFFER_FLITS)]
+}
 # Synchronizers stay whole so that no stage is merged with a twin that samples the same signal.
 set kept_modules {port_rx port_seq_rx port_seq_tx port_credit port_tx port_regs lanai_sync}
 

@@ -13,8 +13,16 @@ set rtl_files [list \
   $flow_root/rtl/lanai_clock_mux.v \
   $flow_root/flow/lib/cells/lanai_clock_gate.v]
 set black_box_files [list $flow_root/rtl/lanai_port.v]
-# Depth 8 brings the placed partition nearest the planned size (see the flow document).
-set rtl_params [list BUFFER_FLITS [env_or BUFFER_FLITS 8]]
+# The partition is built at its own default depth, or at BUFFER_FLITS when that is
+# given. The top is handed the depth only while its RTL still declares it, because
+# Yosys stops on a parameter that a module lacks.
+set handle [open $flow_root/rtl/lanai_slr.v]
+set top_declares_depth [regexp {parameter\s+BUFFER_FLITS\M} [read $handle]]
+close $handle
+set rtl_params {}
+if {$top_declares_depth} {
+  set rtl_params [list BUFFER_FLITS [env_or BUFFER_FLITS 8]]
+}
 set kept_modules {lanai_sync}
 
 set partition_dir [file normalize [env_or PARTITION_DIR $flow_root/build/lanai_port]]

@@ -141,6 +141,15 @@ proc check_constraints {} {
   check_setup -multiple_clock
 }
 
+# Legality and supplies
+proc check_layout {} {
+  strict check_placement -verbose
+  global_connect
+  foreach net {VDD VSS} {
+    strict check_power_grid -net $net
+  }
+}
+
 # Reports
 proc slack_ps {min_max} {
   return [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]]

@@ -1,20 +1,15 @@
-# Placement stage: global placement, repair and legal placement
+# Placement stage: repair on the legalized global placement, then legal placement again
 
 source [file join [file dirname [info script]] common.tcl]
 
 read_views
-load_stage 2_floorplan
+load_stage 3_1_global
 read_constraints
 check_constraints
 
 source $flow_root/flow/$block/place.tcl
 
-# Legality and supplies
-strict check_placement -verbose
-global_connect
-foreach net {VDD VSS} {
-  strict check_power_grid -net $net
-}
+check_layout
 
 # Threshold mix
 set cell_count 0

@@ -1,0 +1,3 @@
+# Port partition global placement
+
+global_placement -timing_driven -routability_driven -density $place_density
