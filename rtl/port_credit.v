@@ -4,9 +4,11 @@
 // a slot). A flit whose VC has a fabric credit and no older flit in the buffer cuts through (C3 to
 // the bypass register, C4 to fab_out_); otherwise it waits in the buffer until credits arrive.
 // Forwarded credits are handed out only while the VC's queue is empty, so a forwarded flit never
-// needs a slot.
+// needs a slot. Requests to the arbiter bring what a VC holds and has asked for up to a target,
+// four credits on an idle VC so that its first packet cuts through, and the credit loop at two
+// flits per cycle on an active one.
 module port_credit #(
-  parameter BUFFER_FLITS = 14
+  parameter BUFFER_FLITS = 8
 ) (
   input          clk,
   input          clk_quarter,
@@ -49,7 +51,10 @@ module port_credit #(
 
   localparam SHARED = BUFFER_FLITS - 8;
   localparam WIDTH = 131;
-  localparam [6:0] HOLD_TARGET = 7'd24;
+  // An active VC's target covers about 20 credits asked for and not yet granted, 12 between a
+  // pick and C3, a quarter's grant and the adapter's spare credits.
+  localparam [7:0] ACTIVE_TARGET = 8'd56;
+  localparam [7:0] STANDING_TARGET = 8'd4;
 
   genvar vc;
   genvar lane;
@@ -78,7 +83,12 @@ module port_credit #(
   // Buffered flits stop two cycles before the balance is cleared, so none is on fab_out_ at that edge.
   wire pop_ok = arb_ready_q | ~phase[1];
   wire ready_next = rst_quarter_n & ~stop & arb_ready_q & ~test_mode;
+
+  // Picks count from registers alone, so the reset and test pins reach only the credit outputs.
+  // A pick in the cycle in which rst_quarter_n falls is never shown and is counted until the
+  // balance is cleared at the quarter edge that takes arb_ready low.
   wire credit_ok = ready & ready_next;
+  wire pick_ok = ready & ~stop & arb_ready_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -185,8 +195,8 @@ module port_credit #(
   reg [8*6-1:0] forwarded;
   reg [8*5-1:0] buffered;
   reg [8*4-1:0] arrivals;
-  reg [8*4-1:0] arrivals_last;
-  reg [8*4-1:0] demand;
+  reg [8*6-1:0] demand;
+  wire [8*6-1:0] asked;
   reg [7:0] forward_above;
   reg [7:0] buffer_above;
   reg [31:0] excess_q;
@@ -214,7 +224,22 @@ module port_credit #(
   wire [1:0] pop_count = {1'b0, pop[0]} + {1'b0, pop[1]};
 
   // The shared count is two cycles old, so the shared credits of the last two picks are added.
-  wire shared_ok = {1'b0, shared_used} + {4'd0, shared_issued[0]} + {4'd0, shared_issued[1]} < SHARED;
+  // At a depth of 8 every slot is some VC's own, and the shared count has no reader.
+  wire shared_ok;
+
+  generate
+    if (SHARED > 0) begin : shared_slots
+      wire [4:0] shared_total = {1'b0, shared_used} + {4'd0, shared_issued[0]} + {4'd0, shared_issued[1]};
+
+      assign shared_ok = shared_total < SHARED;
+    end else begin : no_shared_slots
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire unused = |shared_used | |shared_issued;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign shared_ok = 1'b0;
+    end
+  endgenerate
 
   generate
     for (vc = 0; vc < 8; vc = vc + 1) begin : queue
@@ -321,9 +346,13 @@ module port_credit #(
       assign room_at_least[2] = ~room[6] & room[5:0] >= 6'd3;
       assign room_at_least[3] = ~room[6] & room[5:0] >= 6'd4;
 
+      // the VC carried flits in this quarter or the three before, or has some waiting
+      reg [1:0] idle_quarters;
+      wire recent = idle_quarters != 2'd3;
+      wire active = recent | arrivals[4*vc +: 4] != 4'd0 | ~empty;
+
       // buffered credits: the VC's own slot, or a shared one while it has traffic and no room
       wire [5:0] slots = {1'b0, waiting} + {4'd0, writing} + {1'b0, out_buffered} + {5'd0, buffer_picked_q};
-      wire active = arrivals[4*vc +: 4] != 4'd0 | arrivals_last[4*vc +: 4] != 4'd0 | ~empty;
       assign own_slot[vc] = slots == 6'd0;
       assign shared_wanted[vc] = ~own_slot[vc] & active & ~room_at_least[0];
       assign slot_excess[4*vc +: 4] = (slots > 6'd1) ? slots[3:0] - 4'd1 : 4'd0;
@@ -338,10 +367,10 @@ module port_credit #(
           buffer_picked_q <= 1'b0;
         end else begin
           room_q <= (empty & ~push0 & ~push1 & ~clear) ? room_at_least : 4'd0;
-          issued_q <= issued_forward;
+          issued_q <= issued_forward & {2{pick_ok}};
           own_q <= own_slot[vc];
           shared_q <= shared_wanted[vc];
-          buffer_picked_q <= issued_buffered;
+          buffer_picked_q <= issued_buffered & pick_ok;
         end
       end
 
@@ -355,20 +384,18 @@ module port_credit #(
       assign room_for_pop[4*vc +: 4] = {waiting > 5'd3, waiting > 5'd2, waiting > 5'd1, stored}
                                      & {spare > 6'd3, spare > 6'd2, spare > 6'd1, spare != 6'd0};
 
-      // demand: recent arrivals and waiting flits, plus the shortfall of an active VC's holding
-      // below the target that covers the forwarded credit loop at the full rate
+      // Demand: the VC's target less the credits it holds and has asked for, plus its waiting flits.
+      // An active VC covers the credit loop at two flits per cycle, an idle one a standing balance.
       wire [6:0] holding = {1'b0, held} + {1'b0, out_forwarded};
-      reg [1:0] idle_quarters;
-      wire recent = idle_quarters != 2'd3;
-      wire [6:0] shortfall = (recent && holding < HOLD_TARGET) ? HOLD_TARGET - holding : 7'd0;
-      wire [6:0] want = {3'd0, arrivals_last[4*vc +: 4]} + {2'd0, waiting} + {5'd0, writing} + shortfall;
+      wire [7:0] target = active ? ACTIVE_TARGET : STANDING_TARGET;
+      wire [8:0] need = {1'b0, target} + {4'd0, waiting} + {7'd0, writing}
+                      - {2'd0, holding} - {3'd0, asked[6*vc +: 6]};
       wire [1:0] arrived = {1'b0, keep0} + {1'b0, keep1};
 
       always @(posedge clk) begin
         if (!rst_n) begin
           arrivals[4*vc +: 4] <= 4'd0;
-          arrivals_last[4*vc +: 4] <= 4'd0;
-          demand[4*vc +: 4] <= 4'd0;
+          demand[6*vc +: 6] <= 6'd0;
           idle_quarters <= 2'd3;
         end else begin
           if (quarter_edge) begin
@@ -377,11 +404,10 @@ module port_credit #(
             else if (idle_quarters != 2'd3)
               idle_quarters <= idle_quarters + 2'd1;
             arrivals[4*vc +: 4] <= 4'd0;
-            arrivals_last[4*vc +: 4] <= arrivals[4*vc +: 4] + {2'd0, arrived};
           end else begin
             arrivals[4*vc +: 4] <= arrivals[4*vc +: 4] + {2'd0, arrived};
           end
-          demand[4*vc +: 4] <= (want > 7'd8) ? 4'd8 : want[3:0];
+          demand[6*vc +: 6] <= need[8] ? 6'd0 : (need[7:6] != 2'd0) ? 6'd63 : need[5:0];
         end
       end
     end
@@ -454,9 +480,9 @@ module port_credit #(
   endfunction
 
   always @* begin
-    forward_pick = first_above(forward_one, forward_above) & {8{credit_ok}};
+    forward_pick = first_above(forward_one, forward_above);
     forward_double = |(forward_pick & forward_two);
-    buffer_pick = first_above(buffer_candidate, buffer_above) & {8{credit_ok}};
+    buffer_pick = first_above(buffer_candidate, buffer_above);
     buffer_issue = |buffer_pick & ~forward_double;
   end
 
@@ -477,41 +503,48 @@ module port_credit #(
       shared_used <= 4'd0;
       shared_issued <= 2'b00;
     end else begin
-      credit_valid <= {forward_double | (forward_issue & buffer_issue), forward_issue | buffer_issue};
+      credit_valid <= {forward_double | (forward_issue & buffer_issue), forward_issue | buffer_issue} & {2{credit_ok}};
       credit_vc[2:0] <= forward_issue ? forward_index : buffer_index;
       credit_vc[5:3] <= forward_double ? forward_index : buffer_index;
-      if (forward_issue)
+      if (forward_issue & pick_ok)
         forward_above <= above_of(forward_pick);
-      if (buffer_issue)
+      if (buffer_issue & pick_ok)
         buffer_above <= above_of(buffer_pick);
       excess_q <= slot_excess;
       shared_used <= excess_q[3:0] + excess_q[7:4] + excess_q[11:8] + excess_q[15:12]
                    + excess_q[19:16] + excess_q[23:20] + excess_q[27:24] + excess_q[31:28];
-      shared_issued <= {shared_issued[0], buffer_issue & ~|(buffer_pick & own_last)};
+      shared_issued <= {shared_issued[0], buffer_issue & ~|(buffer_pick & own_last) & pick_ok};
     end
   end
 
   assign phy_rx_credit_valid = credit_valid;
   assign phy_rx_credit_vc = credit_vc;
 
-  // arbiter request: the VC with the largest demand, lowest VC on a tie
+  // arbiter request: the VC with the largest demand, lowest VC on a tie, for up to 8 credits
   reg [7:0] winner;
 
   always @* begin
     for (index = 0; index < 8; index = index + 1)
-      winner[index] = demand[4*index +: 4] != 4'd0;
+      winner[index] = demand[6*index +: 6] != 6'd0;
     for (index = 0; index < 8; index = index + 1) begin : compare
       integer other;
       for (other = 0; other < 8; other = other + 1) begin
-        if (other < index && demand[4*other +: 4] >= demand[4*index +: 4])
+        if (other < index && demand[6*other +: 6] >= demand[6*index +: 6])
           winner[index] = 1'b0;
-        if (other > index && demand[4*other +: 4] > demand[4*index +: 4])
+        if (other > index && demand[6*other +: 6] > demand[6*index +: 6])
           winner[index] = 1'b0;
       end
     end
   end
 
-  wire [2:0] winner_index = encode(winner);
+  reg [3:0] winner_count;
+
+  always @* begin
+    winner_count = 4'd0;
+    for (index = 0; index < 8; index = index + 1)
+      winner_count = winner_count
+                   | ({4{winner[index]}} & ((demand[6*index +: 6] > 6'd8) ? 4'd8 : demand[6*index +: 4]));
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -520,10 +553,53 @@ module port_credit #(
       request_count <= 4'd0;
     end else begin
       request_valid <= |winner;
-      request_vc <= winner_index;
-      request_count <= demand[4*winner_index +: 4];
+      request_vc <= encode(winner);
+      request_count <= winner_count;
     end
   end
+
+  // Requests not yet answered: the last two sent to the arbiter, and the one before them until its
+  // grant reaches the balance, two core cycles after the quarter edge that sampled the grant.
+  reg [2:0] sent_valid;
+  reg [8:0] sent_vc;
+  reg [11:0] sent_count;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sent_valid <= 3'b000;
+      sent_vc <= 9'd0;
+      sent_count <= 12'd0;
+    end else if (clear) begin
+      sent_valid <= 3'b000;
+    end else if (quarter_edge) begin
+      sent_valid <= {sent_valid[1:0], request_valid & ~stop};
+      sent_vc <= {sent_vc[5:0], request_vc};
+      sent_count <= {sent_count[7:0], request_count};
+    end else if (phase == 2'd1) begin
+      sent_valid[2] <= 1'b0;
+    end
+  end
+
+  generate
+    for (vc = 0; vc < 8; vc = vc + 1) begin : asked_vc
+      wire [3:0] count0 = (sent_valid[0] && sent_vc[2:0] == vc) ? sent_count[3:0] : 4'd0;
+      wire [3:0] count1 = (sent_valid[1] && sent_vc[5:3] == vc) ? sent_count[7:4] : 4'd0;
+      wire [3:0] count2 = (sent_valid[2] && sent_vc[8:6] == vc) ? sent_count[11:8] : 4'd0;
+      reg [5:0] total;
+
+      // The sum lags the slots by a cycle. A request is made from the demand of the second cycle
+      // after a quarter edge, when the sum holds that edge's request and still counts the oldest,
+      // whose grant is not yet in the balance.
+      always @(posedge clk) begin
+        if (!rst_n)
+          total <= 6'd0;
+        else
+          total <= {2'd0, count0} + {2'd0, count1} + {2'd0, count2};
+      end
+
+      assign asked[6*vc +: 6] = total;
+    end
+  endgenerate
 
   // C3 bypass register, packed towards lane 0
   reg [1:0] bypass_valid;
