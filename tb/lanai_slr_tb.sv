@@ -482,6 +482,7 @@ module lanai_link_model
     alias_seen = 8'd0;
     rx_dup_done = 0;
     rx_walk_vc = 3'd0;
+    pres_dup = 0;
     txc_rr = 0;
     last_bus_seq = 12'd0;
     cnt_rx_pkts = 0;
