@@ -44,15 +44,20 @@ bench:
 	! grep -q "^FAIL" $(BENCH_DIR)/summary.txt
 
 # The depth is set in a copy of the RTL, because Verilator overrides parameters of the top
-# module only, and the testbench is the top here.
+# module only, and the testbench is the top here. The partition holds the buffer, and the top
+# may pass the depth down as well, so both defaults are set.
+BENCH_DEPTH_PARAM := parameter[[:space:]]+BUFFER_FLITS[[:space:]]*=[[:space:]]*
+
 bench-depths:
 	for depth in $(BENCH_DEPTHS); do \
 	  mkdir -p $(BENCH_DIR)/depth$$depth/rtl; \
 	  cp rtl/*.v $(BENCH_DIR)/depth$$depth/rtl/; \
-	  sed -i -E "s/(parameter[[:space:]]+BUFFER_FLITS[[:space:]]*=[[:space:]]*)[0-9]+/\1$$depth/" \
-	    $(BENCH_DIR)/depth$$depth/rtl/lanai_slr.v; \
-	  grep -Eq "parameter[[:space:]]+BUFFER_FLITS[[:space:]]*=[[:space:]]*$$depth\b" \
-	    $(BENCH_DIR)/depth$$depth/rtl/lanai_slr.v || { echo "BUFFER_FLITS not set to $$depth"; exit 1; }; \
+	  sed -i -E "s/($(BENCH_DEPTH_PARAM))[0-9]+/\1$$depth/" \
+	    $(BENCH_DIR)/depth$$depth/rtl/lanai_port.v $(BENCH_DIR)/depth$$depth/rtl/lanai_slr.v; \
+	  grep -Eq "$(BENCH_DEPTH_PARAM)$$depth\b" $(BENCH_DIR)/depth$$depth/rtl/lanai_port.v \
+	    || { echo "BUFFER_FLITS of lanai_port not set to $$depth"; exit 1; }; \
+	  ! grep -E "$(BENCH_DEPTH_PARAM)[0-9]+" $(BENCH_DIR)/depth$$depth/rtl/lanai_slr.v | grep -Evq "=[[:space:]]*$$depth\b" \
+	    || { echo "BUFFER_FLITS of lanai_slr not set to $$depth"; exit 1; }; \
 	done
 	$(call bench_build,$(BENCH_DIR)/depth8,$(BENCH_DIR)/depth8/rtl)
 	$(call bench_run,$(BENCH_DIR)/depth8,$(BENCH_DEPTH_TESTS),+buffer_flits=8)

@@ -979,7 +979,7 @@ module lanai_link_model
         end else begin
           // Any packet that has passed its check may be acknowledged, also again for a
           // duplicate, but only from two cycles after its tail and never past a nack still due.
-          if (!ref_passed[phy_rx_ack_seq])
+          if (!ref_passed[phy_rx_ack_seq] || !seq_before(phy_rx_ack_seq, ref_exp))
             fail($sformatf("phy_rx_ack_ sent ack %0d for a packet that has not passed its CRC check", phy_rx_ack_seq));
           else if (int'(cycle) < ref_pass_cycle[phy_rx_ack_seq] + 2)
             fail($sformatf("phy_rx_ack_ sent ack %0d %0d cycles after its tail was taken, before the CRC check", phy_rx_ack_seq,
