@@ -136,18 +136,26 @@ module port_seq_rx (
   // A duplicate is acked again with the last packet that passed its check, lane 0's included.
   // The expected number less one is not safe, because that packet may still wait for its CRC.
   // Lane 1 counts lane 0's tail without its verdict: a bad one drops lane 1's events anyway.
+  // The last passed number is kept from the event registers, off the CRC compare's path.
   reg any_passed;
   reg [11:0] last_passed;
-  wire [1:0] duplicate_known = c1_duplicate & {any_passed | checked[0], any_passed};
-  wire [23:0] duplicate_seq = {checked[0] ? c1_seq[11:0] : last_passed, last_passed};
+  reg [1:0] event_good;
+  reg [1:0] event_poisoned;
+  reg [23:0] event_seq;
+  wire [1:0] event_passed = event_good | event_poisoned;
+  wire [11:0] passed_seq = event_passed[1] ? event_seq[23:12] : event_seq[11:0];
+  wire passed_before = any_passed | |event_passed;
+  wire [11:0] passed_latest = |event_passed ? passed_seq : last_passed;
+  wire [1:0] duplicate_known = c1_duplicate & {passed_before | checked[0], passed_before};
+  wire [23:0] duplicate_seq = {checked[0] ? c1_seq[11:0] : passed_latest, passed_latest};
 
   always @(posedge clk) begin
     if (!rst_n) begin
       any_passed <= 1'b0;
       last_passed <= 12'd0;
-    end else if (|passed) begin
+    end else if (|event_passed) begin
       any_passed <= 1'b1;
-      last_passed <= passed[1] ? c1_seq[23:12] : c1_seq[11:0];
+      last_passed <= passed_seq;
     end
   end
 
@@ -169,10 +177,7 @@ module port_seq_rx (
   // C2 event registers
   reg [1:0] event_ack;
   reg [1:0] event_nack;
-  reg [1:0] event_good;
-  reg [1:0] event_poisoned;
   reg [1:0] event_bad;
-  reg [23:0] event_seq;
 
   always @(posedge clk) begin
     if (!rst_n) begin
