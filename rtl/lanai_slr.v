@@ -1,7 +1,5 @@
 // Lanai-SLR top: eight port partitions with their replay SRAMs, clock generator and ring hub
-module lanai_slr #(
-  parameter BUFFER_FLITS = 14
-) (
+module lanai_slr (
   input           clk_core,
   input           clk_ring,
   input           rst_core_n,
@@ -138,7 +136,7 @@ module lanai_slr #(
       wire [511:0] rp_wdata;
       wire [511:0] rp_rdata;
 
-      lanai_port #(.BUFFER_FLITS(BUFFER_FLITS)) u_port (
+      lanai_port u_port (
         .clk_core            (clk_core_gated),
         .clk_half            (clk_half),
         .clk_quarter         (clk_quarter),
