@@ -106,7 +106,7 @@ Synthesis
 ---------
 
 Yosys reads the RTL with ``read_verilog -sv``, sets ``BUFFER_FLITS`` with
-``chparam`` and keeps the units of the partition (``port_rx``,
+``chparam`` when a depth is given and keeps the units of the partition (``port_rx``,
 ``port_seq_rx``, ``port_seq_tx``, ``port_credit``, ``port_tx``,
 ``port_regs``) and every ``lanai_sync`` as modules of their own, so that no
 synchronizer stage is merged with another. The clock gate wrapper is replaced
@@ -289,6 +289,19 @@ both read it. On four threads, with other runs on the machine, the three stages
 of the partition took 339 s, 111 s and 370 s, 13.7 minutes in all, of which
 global placement itself is about 250 s. The placement stage adds 350 s, mostly
 in setup repair.
+
+Partition abstract
+------------------
+
+``make abstract-lanai_port`` writes the partition's LEF and one timing model
+per corner from the placed database, with the partition's constraints and
+without input drivers. The partition is placed with ideal clocks, but the
+model writer still measures its unbuffered clock nets and states them as the
+cell's clock tree path (353 ps on ``clk_core`` at the slow corner). The top,
+also with ideal clocks, takes that path off every clock-to-output arc, so
+that ``phy_tx_valid[0]``, which leaves the partition 245 ps after the clock,
+read -108 ps. Until the partition has a clock tree, the abstract stage sets
+the stated clock tree paths to zero and stops if it finds none.
 
 Floorplan check
 ---------------

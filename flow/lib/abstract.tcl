@@ -13,7 +13,28 @@ set ::PORT_DRIVERS 0
 read_constraints
 estimate_parasitics -placement
 
-write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+set model_path $build_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $model_path
+
+# The model states the delay of the unbuffered clock nets as the partition's clock
+# tree path (about 350 ps on clk_core), while its arcs are timed with ideal clocks.
+# The top, with ideal clocks too, takes that insertion off every clock-to-output
+# arc, so they read about 340 ps early. Until the partition has a clock tree, the
+# stated tree paths are set to zero.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set handle [open $model_path]
+  set model [read $handle]
+  close $handle
+  set pattern {(timing_type : (?:min|max)_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\(")[-0-9.]+("\);\s+\}\s+cell_fall\(scalar\) \{\s+values\(")[-0-9.]+}
+  set count [regsub -all $pattern $model {\10.00000\20.00000} model]
+  if {$count == 0} {
+    fail "no clock tree path in $model_path"
+  }
+  set handle [open $model_path w]
+  puts -nonewline $handle $model
+  close $handle
+  puts "abstract: $count clock tree paths set to zero"
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }
