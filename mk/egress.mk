@@ -1,7 +1,7 @@
 # Transmit unit lint and bench
 
-EGRESS_MODULES := port_tx port_seq_tx port_tx_pack port_tx_unpack port_tx_crc
-EGRESS_BENCH_DIR := build/egress2/bench
+EGRESS_MODULES := port_tx port_seq_tx port_tx_pack port_tx_unpack port_tx_crc port_flit_buffer
+EGRESS_BENCH_DIR := build/egress/bench
 EGRESS_BENCH_TESTS := workload workload_one_vc replay_window reset_half replay_timer registers poison credits
 
 .PHONY: lint-egress bench-egress
@@ -10,6 +10,7 @@ lint-egress:
 	for module in $(EGRESS_MODULES); do \
 	  verilator --lint-only -Wall --top-module $$module -y rtl rtl/$$module.v || exit 1; \
 	done
+	verilator --lint-only -Wall --top-module port_flit_buffer -GSLOTS=16 -GWIDTH=130 -GSELECT_COPIES=8 -y rtl rtl/port_flit_buffer.v
 
 # the project testbench on the runs that check egress, in a folder of its own
 bench-egress:

@@ -1,10 +1,10 @@
 // Transmit unit: egress buffer, scheduler, numbering, CRC regeneration and the PHY lanes.
 // The scheduler sends one packet at a time from the head of a VC queue, up to two flits per
 // cycle, while transmit credits, the replay window and the sequence table allow. A head register
-// beside the buffer holds one packet's head of another VC, so that lane 1 can start that packet
-// after a tail on lane 0. E1 stamps the heads and forms CRC terms, E2 seals the tails, and E3 is
-// the PHY output register. A replay waits for the packet in progress, drains E1 to E3 into the
-// replay buffer and sends the outstanding flits again.
+// beside the buffer and the buffer's second view each offer one packet's head of another VC, so
+// that lane 1 can start that packet after a tail on lane 0. E1 stamps the heads and forms CRC
+// terms, E2 seals the tails, and E3 is the PHY output register. A replay waits for the packet in
+// progress, drains E1 to E3 into the replay buffer and sends the outstanding flits again.
 module port_tx (
   input          clk_core,
   input          clk_half,
@@ -57,6 +57,7 @@ module port_tx (
 
   localparam EGRESS_FLITS = 16;
   localparam WIDTH = 130;
+  localparam SELECT_COPIES = 8;
 
   localparam IDLE = 2'd0;
   localparam DRAIN = 2'd1;
@@ -122,10 +123,18 @@ module port_tx (
   wire [1:0] push_valid;
   wire [2*WIDTH-1:0] push_data;
   wire [5:0] push_vc;
+  wire [2:0] vc_next;
+  wire [2:0] view_next;
+  reg [2:0] view_stay;
+  reg [2:0] view_move;
+  reg [2:0] view_vc;
+  wire view_valid;
+  wire [WIDTH-1:0] view_data;
 
   port_flit_buffer #(
     .SLOTS(EGRESS_FLITS),
-    .WIDTH(WIDTH)
+    .WIDTH(WIDTH),
+    .SELECT_COPIES(SELECT_COPIES)
   ) buffer (
     .clk(clk_core),
     .rst_n(rst_core_n),
@@ -139,13 +148,11 @@ module port_tx (
     .pop(pop),
     .vc_count(vc_count),
     .free_count(free_count),
-    .pop_vc_next(3'd0),
-    .view_vc_next(3'd0),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .view_valid(),
-    .view_data(),
-    /* verilator lint_on PINCONNECTEMPTY */
-    .view_pop(1'b0)
+    .pop_vc_next(vc_next),
+    .view_vc_next(view_next),
+    .view_valid(view_valid),
+    .view_data(view_data),
+    .view_pop(refill | go1_view)
   );
 
   // A tail's poison mark travels in bit 96, which the CRC overwrites.
@@ -157,7 +164,9 @@ module port_tx (
   wire [WIDTH-1:0] buffer_flit1 = head_data[2*WIDTH-1:WIDTH];
 
   // Head register. A head whose VC has nothing in the buffer goes here instead, so that it is
-  // the front of its VC's queue and can follow a tail of another VC on lane 1.
+  // the front of its VC's queue and can follow a tail of another VC on lane 1. While it is empty,
+  // or as its head leaves, it takes the front flit of the buffer's second view, which is always a
+  // head.
   reg [WIDTH-1:0] held_flit;
   reg [2:0] held_vc;
   wire [2:0] in_vc0 = in_vc[2:0];
@@ -166,6 +175,10 @@ module port_tx (
   wire in_empty1 = vc_count[5*in_vc1 +: 5] == 5'd0 && !(in_valid[0] && in_vc0 == in_vc1);
   wire capture0 = !head_held && in_valid[0] && in_head[0] && in_empty0;
   wire capture1 = !head_held && !capture0 && in_valid[1] && in_head[1] && in_empty1;
+  wire go1_view;
+  wire held_taken;
+  wire view_ok = view_valid && !(head_held && held_vc == view_vc);
+  wire refill = (!head_held || held_taken) && !capture0 && !capture1 && view_ok && !go1_view;
   wire held_clk;
 
   assign push_valid = capture0 ? {1'b0, in_valid[1]} : capture1 ? 2'b01 : in_valid;
@@ -174,14 +187,14 @@ module port_tx (
 
   lanai_clock_gate held_gate (
     .clk(clk_core),
-    .enable(capture0 | capture1),
+    .enable(capture0 | capture1 | refill),
     .test_enable(scan_en),
     .gclk(held_clk)
   );
 
   always @(posedge held_clk) begin
-    held_flit <= capture0 ? in_flit0 : in_flit1;
-    held_vc <= capture0 ? in_vc0 : in_vc1;
+    held_flit <= capture0 ? in_flit0 : capture1 ? in_flit1 : view_data;
+    held_vc <= capture0 ? in_vc0 : capture1 ? in_vc1 : view_vc;
   end
 
   wire held_tail = held_flit[129];
@@ -299,10 +312,23 @@ module port_tx (
   wire table1 = table_free > {1'b0, heads_last};
   wire table2 = table_free > {1'b0, heads_last} + 3'd1;
 
-  // Half-domain reset: nothing moves from E1 to the PHY until the half domain is out of reset
-  // and the writes it cut off are made again.
+  // Half-domain reset. The pin is registered before it stops the pipeline, so that it reaches
+  // only the E3 valid bits directly. E1 to E3 still move in the cycle in which the pin is first
+  // low, and E3 then parks its flits instead of sending them. Nothing moves until the half domain
+  // is out of reset and the writes it cut off are made again, and the parked flits leave first.
   wire replay_rewrite;
-  wire advance = rst_half_n && half_rst_n && !replay_rewrite;
+  reg rst_half_d;
+  reg [1:0] e3_parked;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      rst_half_d <= 1'b1;
+    else
+      rst_half_d <= rst_half_n;
+  end
+
+  wire half_run = rst_half_d && half_rst_n && !replay_rewrite;
+  wire advance = half_run && e3_parked == 2'b00;
 
   // New flits. A requested replay first lets the packet in progress finish on lane 0, so that no
   // head appears on the lanes inside a packet. Lane 0 starts a packet when none is open, from the
@@ -320,19 +346,24 @@ module port_tx (
 
   // Lane 1 from the buffer is treated as a possible head, which keeps the buffer's flags out of
   // its pop. A packet's later flits then go one per cycle while the window or the table is
-  // nearly full.
+  // nearly full. After a tail on lane 0 with nothing more of pop_vc, lane 1 starts the held head,
+  // or the head in the buffer's second view when the head register has none to give. The data
+  // select leaves out the launch terms, because it drives every bit of the lane.
   wire lane1_room = room_head1 && (open ? table1 : table2);
   wire lane1_ok = go0 && state == IDLE && lane1_room;
-  wire go1_held = lane1_ok && !start_held && !head_valid[1] && lane0_tail && head_held && credit_ge1[held_vc];
+  wire lane1_held = !start_held && !head_valid[1] && head_held;
+  wire lane1_view = start_held ? !head_valid[0] : !head_valid[1] && !head_held;
+  wire go1_held = lane1_ok && lane1_held && lane0_tail && credit_ge1[held_vc];
+  assign go1_view = lane1_ok && lane1_view && lane0_tail && view_ok && credit_ge1[view_vc];
   wire go1_buffer = lane1_ok && (start_held ? head_valid[0] : head_valid[1]) && credit_ge2[pop_vc];
-  wire go1 = go1_held || go1_buffer;
-  wire [WIDTH-1:0] lane1_flit = go1_held ? held_flit : start_held ? buffer_flit0 : buffer_flit1;
+  wire go1 = go1_held || go1_view || go1_buffer;
+  wire [WIDTH-1:0] lane1_flit = lane1_held ? held_flit : lane1_view ? view_data : start_held ? buffer_flit0 : buffer_flit1;
   wire lane1_head = lane1_flit[128];
   wire lane1_tail = lane1_flit[129];
-  wire held_taken = (go0 && start_held) || go1_held;
+  assign held_taken = (go0 && start_held) || go1_held;
 
   assign pop = start_held ? {1'b0, go1_buffer} : {go1_buffer, go0};
-  assign lane1_vc = go1_held ? held_vc : pop_vc;
+  assign lane1_vc = lane1_held ? held_vc : lane1_view ? view_vc : pop_vc;
   assign head_launch = {go1 && lane1_head, go0 && lane0_head};
 
   wire [1:0] new_count = {1'b0, go0} + {1'b0, go1};
@@ -342,7 +373,7 @@ module port_tx (
   always @(posedge clk_core) begin
     if (!rst_core_n)
       head_held <= 1'b0;
-    else if (capture0 | capture1)
+    else if (capture0 | capture1 | refill)
       head_held <= 1'b1;
     else if (held_taken)
       head_held <= 1'b0;
@@ -357,21 +388,38 @@ module port_tx (
   reg [2:0] other_any;
   reg found_buffer;
   reg found_any;
+  reg found_view;
+  reg found_view_move;
+  reg [2:0] other_past_view;
+  reg found_past_view;
   reg [2:0] candidate;
   integer k;
+
+  wire [7:0] waiting_view;
+  wire [7:0] waiting_past_view;
+  wire [7:0] waiting_view_move;
 
   generate
     for (v = 0; v < 8; v = v + 1) begin : queue
       assign waiting_buffer[v] = vc_count[5*v +: 5] != 5'd0;
       assign waiting_any[v] = waiting_buffer[v] || (head_held && held_vc == v);
+      assign waiting_past_view[v] = waiting_any[v] && !(view_vc == v && vc_count[5*v +: 5] == 5'd1);
+      assign waiting_view[v] = (waiting_buffer[v] || (in_valid[0] && in_vc0 == v) || (in_valid[1] && in_vc1 == v)) && !(head_held && held_vc == v);
+      assign waiting_view_move[v] = waiting_view[v] && view_vc != v;
     end
   endgenerate
 
   always @* begin
     other_buffer = pop_vc;
     other_any = pop_vc;
+    view_stay = pop_vc;
+    view_move = pop_vc;
+    other_past_view = pop_vc;
     found_buffer = 1'b0;
     found_any = 1'b0;
+    found_view = 1'b0;
+    found_view_move = 1'b0;
+    found_past_view = 1'b0;
     for (k = 1; k < 8; k = k + 1) begin
       candidate = pop_vc + k[2:0];
       if (!found_buffer && waiting_buffer[candidate]) begin
@@ -382,22 +430,56 @@ module port_tx (
         other_any = candidate;
         found_any = 1'b1;
       end
+      if (!found_view && waiting_view[candidate]) begin
+        view_stay = candidate;
+        found_view = 1'b1;
+      end
+      if (!found_view_move && waiting_view_move[candidate]) begin
+        view_move = candidate;
+        found_view_move = 1'b1;
+      end
+      if (!found_past_view && waiting_past_view[candidate]) begin
+        other_past_view = candidate;
+        found_past_view = 1'b1;
+      end
     end
   end
 
-  // A held one-flit packet sent on lane 1 leaves nothing to continue, so the pick goes on.
+  // Second view of the buffer. It looks at the next VC after pop_vc whose buffered front is a
+  // head, that is one that is neither pop_vc nor behind the held head, counting the flits that
+  // enter the buffer in this cycle. When the view's own head leaves this cycle, the pick passes
+  // over its VC. The buffer shows the view only while it differs from the pop_vc of its cycle,
+  // and we use it only while it differs from a head that entered the head register since the
+  // pick.
+  assign view_next = (go1_view || refill) ? view_move : view_stay;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      view_vc <= 3'd0;
+    else
+      view_vc <= view_next;
+  end
+
+  // A one-flit packet started on lane 1 leaves nothing to continue, so the pick goes on, past its
+  // VC if that packet was all it held.
   wire follow_held = go1_held && !held_tail;
+  wire follow_view = go1_view && !lane1_tail;
+  wire follow = follow_held || follow_view;
   wire pick_buffer = !open_next && go1_held && held_tail && found_buffer;
-  wire pick_any = !open_next && !go1_held && found_any;
-  wire [2:0] vc_next = follow_held ? held_vc : pick_buffer ? other_buffer : pick_any ? other_any : pop_vc;
+  wire pick_past_view = !open_next && go1_view && lane1_tail && found_past_view;
+  wire pick_any = !open_next && !go1_held && !go1_view && found_any;
+  assign vc_next = follow_held ? held_vc : follow_view ? view_vc : pick_buffer ? other_buffer : pick_past_view ? other_past_view :
+                   pick_any ? other_any : pop_vc;
 
   // held head at the front of the next pop_vc, compared per choice
-  wire [2:0] front_vc = head_held ? held_vc : capture0 ? in_vc0 : in_vc1;
-  wire front_valid = (head_held && !held_taken) || capture0 || capture1;
+  wire held_stays = head_held && !held_taken;
+  wire [2:0] front_vc = held_stays ? held_vc : capture0 ? in_vc0 : capture1 ? in_vc1 : view_vc;
+  wire front_valid = held_stays || capture0 || capture1 || refill;
   wire front_on_buffer = front_vc == other_buffer;
   wire front_on_any = front_vc == other_any;
+  wire front_on_past_view = front_vc == other_past_view;
   wire front_on_pop = front_vc == pop_vc;
-  wire front_first = front_valid && !follow_held && (pick_buffer ? front_on_buffer : pick_any ? front_on_any : front_on_pop);
+  wire front_first = front_valid && !follow && (pick_buffer ? front_on_buffer : pick_past_view ? front_on_past_view : pick_any ? front_on_any : front_on_pop);
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -476,7 +558,7 @@ module port_tx (
   reg [11:0] replay_first_seq;
   reg [10:0] replay_left;
   wire drained;
-  wire pipeline_empty = e1_valid == 2'b00 && e2_valid == 2'b00 && e3_valid == 2'b00;
+  wire pipeline_empty = e1_valid == 2'b00 && e2_valid == 2'b00 && e3_valid == 2'b00 && e3_parked == 2'b00;
 
   wire drain = state == DRAIN && !open && pipeline_empty;
   wire replay_begin = drained;
@@ -585,7 +667,7 @@ module port_tx (
     .delivered_two(pair_tag[0]),
     .delivered_heads({pair_tag[7], pair_tag[2]}),
     .delivered_vc(pair_tag[0] ? pair_tag[11:9] : pair_tag[6:4]),
-    .rewind(!rst_half_n || !half_rst_n)
+    .rewind(!rst_half_d || !half_rst_n)
   );
 
   // E1 sequence number and VC into heads
@@ -695,11 +777,20 @@ module port_tx (
     e3_tail <= e2_tail;
   end
 
+  wire send_ok = rst_half_n && half_run;
+
   always @(posedge clk_core) begin
-    if (!rst_core_n)
+    if (!rst_core_n) begin
       e3_valid <= 2'b00;
-    else
-      e3_valid <= advance ? e2_valid : 2'b00;
+      e3_parked <= 2'b00;
+    end else if (e3_parked != 2'b00) begin
+      e3_valid <= send_ok ? e3_parked : 2'b00;
+      if (send_ok)
+        e3_parked <= 2'b00;
+    end else begin
+      e3_valid <= send_ok ? e2_valid : 2'b00;
+      e3_parked <= (half_run && !rst_half_n) ? e2_valid : 2'b00;
+    end
   end
 
   // New flits leave E3 in egress order, so one count gives their numbers.
@@ -710,6 +801,12 @@ module port_tx (
       e3_flit <= 10'd0;
     else
       e3_flit <= e3_flit + {9'd0, e3_new[0]} + {9'd0, e3_new[1]};
+  end
+
+  // replayed pairs arrive only while the pipeline moves
+  always @(posedge clk_core) begin
+    if (rst_core_n)
+      assert (!pair_valid || advance);
   end
 
   assign phy_tx_valid = e3_valid;
