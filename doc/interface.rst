@@ -356,7 +356,8 @@ and starts a replay from s. An ack or nack whose number is not outstanding
 is ignored; a nack that arrives during a replay is ignored.
 
 **Replay timer.** While packets are outstanding a timer counts core cycles.
-It restarts when an ack releases a packet and when a replay starts. When it
+It restarts when an ack releases a packet, and it stands at zero while a
+replay waits or runs. When it
 reaches the value of ``REPLAY_TIMEOUT`` times 16 it starts the same replay as
 a nack of the oldest outstanding packet. ``REPLAY_TIMEOUT`` of zero stops the
 timer. Note that a nack that arrives during a replay is ignored, so a replayed
@@ -368,7 +369,12 @@ then stops new flits, lets the flits already in the transmit pipeline
 leave, writes every pair that is complete and then the last odd flit alone,
 and then sends every outstanding flit again from the head of packet s, in
 order, with the same flit contents, sequence numbers and CRCs. Head and tail
-flags and the VC are rebuilt from the sequence table. If packet s starts in
+flags and the VC are rebuilt from the sequence table. An ack that arrives
+while the replay waits or runs releases packets as usual, and the replay
+still starts from packet s; the partner discards the copies that it already
+holds and acknowledges them again. Their data is intact, because the packet
+in progress lies inside the window of the oldest packet before that ack and
+no new packet starts until the replay ends. If packet s starts in
 the second half of a pair, only that half is sent. Replayed flits spend
 transmit credits and are read one pair per bank per half cycle. New flits
 follow the last replayed one.
