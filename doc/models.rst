@@ -24,7 +24,8 @@ Link model
 The sending port numbers packets, keeps each outstanding packet's head flit
 number in its sequence table, and counts its window in pairs. The receiving
 port checks each packet's number against the one it expects. It accepts the
-expected packet, acks a duplicate again with the expected number minus one,
+expected packet, acks a duplicate again with the expected number minus one
+(the model has no CRC stage, so that is the last checked packet),
 and nacks the expected number once when a packet arrives ahead of it, then
 discards until that number arrives. A packet with a bad CRC is nacked and
 the expected number stays on it. The sender releases packets on an ack,
@@ -193,9 +194,10 @@ in the model that can be switched off to reproduce its counterexample:
 * The drain lets the packet in progress finish before the replay starts
   (``FINISH_PACKET``).
 * A head is sent only when the packet's last possible flit would still be
-  inside the window (``HEAD_RESERVE``). In the design that is a head pair
-  fewer than 504 pairs ahead of the oldest unacknowledged pair, because a
-  16-flit packet spans up to 9 pairs.
+  inside the window (``HEAD_RESERVE``). In the design the pair of the flit
+  15 places after the head must be fewer than 512 pairs ahead of the oldest
+  unacknowledged pair, so a head at an even flit may be up to 504 pairs ahead
+  and one at an odd flit up to 503.
 * Several outcomes in one cycle are merged in order (the C2 lanes first,
   then C1), where a later ack replaces an ack and nothing replaces a nack.
 * A duplicate is acked again with the number of the last packet that
