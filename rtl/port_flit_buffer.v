@@ -42,6 +42,7 @@ module port_flit_buffer #(
   assign vc_count = count;
   assign free_count = free;
 
+  (* keep *)
   always @(posedge clk) begin
     if (!rst_n)
       view_vc <= 3'd0;

@@ -312,10 +312,12 @@ module port_tx (
   wire table1 = table_free > {1'b0, heads_last};
   wire table2 = table_free > {1'b0, heads_last} + 3'd1;
 
-  // Half-domain reset. The pin is registered before it stops the pipeline, so that it reaches
-  // only the E3 valid bits directly. E1 to E3 still move in the cycle in which the pin is first
-  // low, and E3 then parks its flits instead of sending them. Nothing moves until the half domain
-  // is out of reset and the writes it cut off are made again, and the parked flits leave first.
+  // Half-domain reset. The pin is registered before it stops the pipeline and the replay buffer
+  // port, so that it reaches only the E3 valid bits directly. E1 to E3 still move in the cycle in
+  // which the pin is first low, and E3 then parks its flits instead of sending them. Nothing moves
+  // until the half domain is out of reset and the writes it cut off are made again, and the
+  // parked flits leave first. The SRAM wrapper drops the operations of that cycle, because the
+  // half domain is in reset by the half edge at which they would reach the SRAM.
   wire replay_rewrite;
   reg rst_half_d;
   reg [1:0] e3_parked;
@@ -409,19 +411,30 @@ module port_tx (
     end
   endgenerate
 
+  // The picks rotate from their own copy of pop_vc, which has a large fanout.
+  reg [2:0] pick_base;
+
+  (* keep *)
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      pick_base <= 3'd0;
+    else
+      pick_base <= vc_next;
+  end
+
   always @* begin
-    other_buffer = pop_vc;
-    other_any = pop_vc;
-    view_stay = pop_vc;
-    view_move = pop_vc;
-    other_past_view = pop_vc;
+    other_buffer = pick_base;
+    other_any = pick_base;
+    view_stay = pick_base;
+    view_move = pick_base;
+    other_past_view = pick_base;
     found_buffer = 1'b0;
     found_any = 1'b0;
     found_view = 1'b0;
     found_view_move = 1'b0;
     found_past_view = 1'b0;
     for (k = 1; k < 8; k = k + 1) begin
-      candidate = pop_vc + k[2:0];
+      candidate = pick_base + k[2:0];
       if (!found_buffer && waiting_buffer[candidate]) begin
         other_buffer = candidate;
         found_buffer = 1'b1;
@@ -453,6 +466,7 @@ module port_tx (
   // pick.
   assign view_next = (go1_view || refill) ? view_move : view_stay;
 
+  (* keep *)
   always @(posedge clk_core) begin
     if (!rst_core_n)
       view_vc <= 3'd0;
@@ -481,16 +495,25 @@ module port_tx (
   wire front_on_pop = front_vc == pop_vc;
   wire front_first = front_valid && !follow && (pick_buffer ? front_on_buffer : pick_past_view ? front_on_past_view : pick_any ? front_on_any : front_on_pop);
 
+  // The buffer keeps its own copies of pop_vc and view_vc for its read muxes, so these registers
+  // carry keep as well, because synthesis would otherwise merge them with one of the copies.
+  // The same holds for pick_base.
+  (* keep *)
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      pop_vc <= 3'd0;
+    else
+      pop_vc <= vc_next;
+  end
+
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
-      pop_vc <= 3'd0;
       open <= 1'b0;
       held_first <= 1'b0;
       next_flit <= 11'd0;
       sent_last <= 2'd0;
       heads_last <= 2'd0;
     end else begin
-      pop_vc <= vc_next;
       open <= open_next;
       held_first <= front_first;
       next_flit <= next_flit + {9'd0, new_count};
@@ -623,7 +646,7 @@ module port_tx (
     .clk_core(clk_core),
     .clk_half(clk_half),
     .rst_core_n(rst_core_n),
-    .rst_half_n(rst_half_n),
+    .rst_half_n(rst_half_d),
     .half_rst_n(half_rst_n),
     .half_edge(phase[0]),
     .scan_en(scan_en),

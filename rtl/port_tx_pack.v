@@ -285,14 +285,12 @@ module port_tx_pack (
     end
   endgenerate
 
-  // First pair in the even cycle after the half edge, second pair in the odd one. The tags are
-  // cleared while the half domain is quiet, so a pair is handed on at most in the cycle in which
-  // the pin falls, while the transmit pipeline still moves.
+  // first pair in the even cycle after the half edge, second pair in the odd one
   wire take_bank = tag_data[0] ^ half_edge;
   wire [1:0] data_valid = {tag_data[26], tag_data[13]};
   wire both = data_valid == 2'b11;
 
-  assign pair_valid = half_edge ? both : data_valid != 2'b00;
+  assign pair_valid = !half_quiet && (half_edge ? both : data_valid != 2'b00);
   assign pair_data = take_bank ? read_data[1] : read_data[0];
   assign pair_tag = take_bank ? tag_data[25:14] : tag_data[12:1];
 
