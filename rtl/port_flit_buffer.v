@@ -3,7 +3,9 @@
 // oldest flits of a VC are its slots of rank 0 and 1. Popping n flits of a VC lowers the rank of
 // its other slots by n. A push takes a slot that was free at the start of the cycle (lane 0 the
 // lowest, lane 1 the highest) at the rank its VC has after this cycle's pops. A second view shows
-// the oldest flit of another VC and can pop it in the same cycle.
+// the oldest flit of view_vc, a VC other than pop_vc that the caller names a cycle ahead, and pops
+// it alongside pop_vc. With SELECT_COPIES set, every slice of the read muxes takes its VC selects
+// from its own registered copy, loaded from the caller's next pop_vc.
 module port_flit_buffer #(
   parameter SLOTS = 14,
   parameter WIDTH = 132,
@@ -21,7 +23,10 @@ module port_flit_buffer #(
   input [1:0] pop,
   output [8*5-1:0] vc_count,
   output [4:0] free_count,
+  // read only by the select copies
+  /* verilator lint_off UNUSEDSIGNAL */
   input [2:0] pop_vc_next,
+  /* verilator lint_on UNUSEDSIGNAL */
   input [2:0] view_vc_next,
   output view_valid,
   output [WIDTH-1:0] view_data,
@@ -123,6 +128,11 @@ module port_flit_buffer #(
 
         assign first_vc = pop_copy;
         assign other_vc = view_copy;
+
+        always @(posedge clk) begin
+          if (rst_n)
+            assert (pop_copy == pop_vc && view_copy == view_vc);
+        end
       end else begin : direct
         assign first_vc = pop_vc;
         assign other_vc = view_vc;
@@ -254,23 +264,12 @@ module port_flit_buffer #(
   endgenerate
 
   // caller errors
-  reg [2:0] pop_vc_last;
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      pop_vc_last <= 3'd0;
-    else
-      pop_vc_last <= pop_vc_next;
-  end
-
   always @(posedge clk) begin
     if (rst_n) begin
       assert ({3'd0, push_total} <= free);
       assert (!pop[1] || pop[0]);
       assert ({3'd0, pop_amount} <= pop_vc_count);
       assert (!view_pop || view_valid);
-      if (SELECT_COPIES > 0)
-        assert (pop_vc == pop_vc_last);
     end
   end
 
