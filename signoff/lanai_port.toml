@@ -65,6 +65,12 @@ name = ["rp_rdata*"]
 modes = ["func"]
 input_ns = [0.0, 0.410]
 
+# Resets come from the top's reset registers, not from its pins
+[[timing.port]]
+name = ["rst_*"]
+modes = ["func"]
+input_ns = [0.0, 0.320]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
