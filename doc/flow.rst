@@ -286,9 +286,11 @@ stage with every stop listed under Constraints. Its database is legal, so the
 floorplan check (``CHECK_DB=build/lanai_port/3_1_global.odb``) and
 ``signoff run signoff/lanai_port.toml --early build/lanai_port/3_1_global.odb``
 both read it. On four threads, with other runs on the machine, the three stages
-of the partition took 339 s, 111 s and 370 s, 13.7 minutes in all, of which
-global placement itself is about 250 s. The placement stage adds 350 s, mostly
-in setup repair.
+of the partition took 13.7 minutes (339 s, 111 s and 370 s) to 17.4 minutes
+(403 s, 132 s and 510 s). Global placement itself is about 250 s of the global
+stage, and its two supply checks take another 130 s, because
+``check_power_grid`` is slow once timing is loaded. The placement stage adds
+230 to 350 s, mostly in setup repair.
 
 Partition abstract
 ------------------

@@ -98,10 +98,33 @@ routed yet, so overflow and DRC counts are not available.
      - 8,729
      - 60,569
 
+   * - `05 <r05_port_new_constraints.rst>`_
+     - ``lanai_port``
+     - 8
+     - placed
+     - 5.5
+     - 0
+     - -13.8
+     - not routed
+     - not routed
+     - 9,308
+     - 64,717
+   * - `06 <r06_top_committed_constraints.rst>`_
+     - ``lanai_slr``
+     - 8
+     - placed
+     - -377.4
+     - -2.8
+     - -1.0
+     - not routed
+     - not routed
+     - 189,188 with macros
+     - 14,966 and 24 macros
+
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair. The pictures below are drawn by ``make picture-LEVEL``
-(``flow/lib/picture.py``) from the placed databases of runs 02 (depth 8) and
-03. Cells are coloured by unit (in the partition: receive red, credit orange,
+(``flow/lib/picture.py``) from the placed databases of runs 05 and 06
+(RTL ``1ee626b``). Cells are coloured by unit (in the partition: receive red, credit orange,
 transmit green, receive sequence purple, registers teal, cells outside the
 units blue) and macros are hatched.
 
