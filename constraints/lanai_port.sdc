@@ -60,6 +60,13 @@ if {!$test_controls_free && $mode eq "shift"} {
   set_case_analysis 1 [get_ports {test_mode scan_en}]
 }
 
+# In the flow's functional variant scan_en stays free only so that hold is repaired on the
+# gated paths. No mode launches a functional-speed edge on it: sign-off holds it at 0 in
+# functional mode and times it on the 10 ns scan clock in shift mode.
+if {$test_controls_free && $mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # Drivers and loads
 if {$port_drivers} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -97,8 +97,12 @@ free in shift mode. OpenSTA passes no rising edge through an ICG cell whose
 leave every gated register untimed in shift mode and repair no hold there.
 At the top the variant keeps ``test_mode`` at 0 in functional mode, because
 a free ``test_mode`` would put core and ring together on the hub's ring
-side. Note that the same timer behaviour applies to the generator's core
-gate, whose ``ENA`` is tied high in the RTL.
+side. In functional mode the variant also holds ``test_mode`` at 0 at the
+partition, since it is a static pin, and cuts setup from ``scan_en`` (see
+Exceptions). Note that the same timer behaviour applies to the generator's
+core gate, whose ``ENA`` is tied high in the RTL. The top therefore creates
+``core_gated`` on that gate's output, a generated clock of core divided by
+one, so that the registers behind it are clocked in every tool.
 
 Port budgets at the top
 -----------------------
@@ -298,6 +302,16 @@ gives the same reasons in full.
      - top, func
      - hold has no meaning between asynchronous clocks, and the maximum
        delay keeps the paths bounded
+   * - ``set_false_path -setup`` from ``scan_en``
+     - both levels, func, the flow's variant only
+     - ``scan_en`` is left free there only so that hold is repaired on the
+       gated paths; no mode launches a functional-speed edge on it, since
+       sign-off holds it at 0 in functional mode and times it on the 10 ns
+       scan clock in shift mode
+   * - ``create_generated_clock core_gated`` on the core gate's output
+     - top, func
+     - the gate's enable is tied high and OpenSTA passes no edge through a
+       gate held so; the clock is core divided by one and names that edge
 
 Every path between ``ring`` and ``quarter`` runs through the ring hub (see
 the design plan, section Registers). Each one ends at the first stage of a
