@@ -31,8 +31,8 @@ rtl-signoff-lanai_port:
 	$(SIGNOFF) run signoff/lanai_port.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-ci/port
 
 # Constraints and taps before routing
-early-lanai_port: place-lanai_port
-	$(SIGNOFF) run signoff/lanai_port.toml -j $(SIGNOFF_CORES) --early build/lanai_port/3_place.odb \
+early-lanai_port: global-place-lanai_port
+	$(SIGNOFF) run signoff/lanai_port.toml -j $(SIGNOFF_CORES) --early build/lanai_port/3_1_global.odb \
 	  --out build/signoff-ci/port-early
 
 early-lanai_slr: synth-lanai_slr
@@ -40,8 +40,8 @@ early-lanai_slr: synth-lanai_slr
 	  --out build/signoff-ci/slr-early
 
 # Floorplan and scan targets on the placed partition
-floorplan-check-lanai_port: place-lanai_port
-	BLOCK=lanai_port openroad -no_init -exit scripts/check_floorplan.tcl
+floorplan-check-lanai_port: global-place-lanai_port
+	BLOCK=lanai_port CHECK_DB=build/lanai_port/3_1_global.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Full sign-off, partition first because the top takes its views and its verdict
 signoff: signoff-lanai_slr
@@ -57,7 +57,7 @@ signoff-lanai_slr: signoff-lanai_port
 # target with its log in build/ci, and a failed step does not stop the others. A step that
 # runs past an hour is stopped and counts as failed.
 CI_SOURCE_STEPS := rtl-signoff-lanai_slr rtl-signoff-lanai_port model-test early-lanai_slr
-CI_LAYOUT_STEPS := place-lanai_port early-lanai_port floorplan-check-lanai_port
+CI_LAYOUT_STEPS := global-place-lanai_port early-lanai_port floorplan-check-lanai_port
 
 define ci_lane
 	for step in $(1); do \
