@@ -33,7 +33,7 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        flit then cuts through without a slot.
      - ``workload``, ``workload_one_vc``, and the workload at
        ``BUFFER_FLITS`` 8 and 15
-     - planned
+     - passes: bench on RTL 7075690, 2.000 flits per cycle each way; depths 8 and 15 pass
    * - R2
      - A quarter divider clocked by half never sees its reset while half is
        stopped during core reset, and its extra flop delay cannot be matched
@@ -46,7 +46,7 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        about 470 ps.
      - divider phase assertions in every testbench run, the four-state
        simulation, the clock plan's latency per domain and corner
-     - planned
+     - divider assertions pass in every run; four-state simulation and clock latency not run yet
    * - R3
      - The relay's quarter edge comes two core cycles after the arbiter's, so
        a grant gets half its cycle and is missed or taken twice. A grant that
@@ -58,7 +58,7 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        only to a ready port and takes back its balance when ready falls.
      - ``reset_quarter``, ``reset_core`` (credit conservation at the arbiter
        model), the ``quarter_phase`` check in every run
-     - planned
+     - passes: bench on RTL 7075690
    * - R4
      - A three-flit packet leaves a partial group, so the next half cycle must
        write two rows of one bank. With the window full, a partial group
@@ -69,7 +69,7 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        sent. An odd flit is written alone only in the drain before a replay.
        The window is counted in pairs, fewer than 512 ahead.
      - ``replay_window``, the pipeline model
-     - planned
+     - passes: bench and the pipeline model
    * - R5
      - A ring read of a port in core reset waits on a quarter side that gets
        no edges, and a quarter reset between the acknowledge and its sight on
@@ -79,7 +79,7 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        answers with status 1. A block-side reset ends a pending access with
        status 2. The block side ignores a request until it has seen it idle.
      - ``ring_reset``, ``registers``
-     - planned
+     - passes: bench on RTL 7075690
    * - R6
      - A corrupt packet leaves port 0 with a poisoned tail, reaches port 5
        over ``fab_in_`` without a poison bit, gets a fresh CRC and is
@@ -89,7 +89,7 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        A receiver that sees the inverted CRC poisons the tail and acks the
        packet.
      - ``poison``
-     - planned
+     - passes: bench on RTL 7075690
    * - R7
      - Bad packet 7 is followed at once by packet 8. The sequence check takes
        8 before the CRC verdict on 7, so the replay either delivers 8 twice
@@ -98,7 +98,7 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
      - After a late CRC error the expected number returns to the bad packet,
        and every later flit is discarded until its replay arrives.
      - ``crc_late``, the pipeline model
-     - planned
+     - passes: bench and the pipeline model
    * - R8
      - The 1,044 ``rp_`` pins need 43 um of edge on every second track of M3
        and M5, while the 12 um channel offers 583 tracks in all.
@@ -108,7 +108,7 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        fabric pins at the ends. SRAM wires rise over the macros.
      - the flow's floorplan check of pin sides, global routing of the top
        without overflow
-     - planned
+     - pin plan and floorplan check pass (run 05); top global routing not run yet
    * - R9
      - The SRAM row fixes the width at about 632 um. At 56% and 4,500 um2 of
        cells a partition is 108 um high and the die 3.0 to 1.
@@ -118,14 +118,14 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        to 1, and a remaining miss is listed with its cause.
      - the outline script at every placement, the die area goal at RTL
        freeze
-     - planned
+     - miss: 632 x 342.6 um, 1.84 to 1 (run 06), because the partition is 2.5 times its planned area
    * - R10
      - A ``rst_quarter_n`` pulse of one to three core cycles can miss every
        quarter edge.
      - minor
      - The specification sets a minimum pulse of four core cycles.
      - ``reset_quarter`` and ``reset_half`` with the minimum pulse
-     - planned
+     - passes: reset runs use four-cycle pulses
    * - R11
      - With ``scan_en`` held at 1 in the flow's shift constraints the clock
        gates pass no edge in the timer, so the flow repairs no shift hold.
@@ -133,7 +133,7 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
      - The flow's shift constraints leave ``scan_en`` and ``test_mode``
        free. Sign-off's modes keep them by case analysis.
      - sign-off shift-mode hold at the fast corner
-     - planned
+     - not run yet: needs a routed design
    * - R12
      - A nack stops egress while the fabric still holds credits. With egress
        credits backed by PHY credits and window space, the fabric's flits
@@ -143,7 +143,7 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        slot. PHY credits are spent only when a flit, new or replayed,
        leaves.
      - ``replay_window``, ``credits``
-     - planned
+     - passes: bench on RTL 7075690
    * - R13
      - A reset leaves credits with the PHY adapter and the fabric, so flits
        arrive into logic in reset or overrun it afterwards.
@@ -154,7 +154,7 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        the flits already taken drain before the arbiter takes the balance
        back.
      - ``reset_core``, ``reset_half``, ``reset_quarter``
-     - planned
+     - passes: bench on RTL 7075690
    * - R14
      - The fabric side can interleave packets of different VCs, but the PHY
        link carries one open packet at a time.
@@ -163,7 +163,7 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        packet to ``fab_in_`` contiguously. The testbench's fabric model
        asserts it.
      - ``workload``, ``workload_one_vc``
-     - planned
+     - passes: bench on RTL 7075690
    * - R15
      - A legal four-cycle quarter reset can fall between two ring edges, so
        the ring side never sees it and the access hangs.
@@ -172,7 +172,7 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        through a synchronizer, and the ring side then ends the access with
        status 2.
      - ``ring_reset``
-     - planned
+     - passes: bench on RTL 7075690
    * - R16
      - Only a nack starts a replay, so a lost last packet or a lost nack is
        never recovered.
@@ -181,4 +181,4 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        starts the same replay as a nack. The receiver discards duplicates and
        acks them again.
      - ``replay_timer``, the link model
-     - planned
+     - passes: bench and the link model
