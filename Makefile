@@ -3,7 +3,7 @@
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 6
 CI_DIR := build/ci
 CI_STEP_SECONDS := 3600
 
@@ -15,7 +15,7 @@ CI_STEP_SECONDS := 3600
 help:
 	@echo "make ci                    the CI run: RTL sign-off checks, partition placement, early sign-off"
 	@echo "                           of both levels, floorplan check and model tests"
-	@echo "make rtl-signoff-LEVEL     signoff lock, design and bench checks of lanai_port or lanai_slr"
+	@echo "make rtl-signoff-LEVEL     signoff lock, design, bench and mutant checks of lanai_port or lanai_slr"
 	@echo "make early-LEVEL           signoff constraint checks on the placed partition or the synthesized top"
 	@echo "make signoff               full sign-off of both levels on the built layouts"
 	@echo "make bench                 the testbench on the RTL (mk/bench.mk)"
@@ -25,10 +25,10 @@ help:
 
 # Sign-off checks that need only the sources
 rtl-signoff-lanai_slr:
-	$(SIGNOFF) run signoff/lanai_slr.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-ci/slr
+	$(SIGNOFF) run signoff/lanai_slr.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff-ci/slr
 
 rtl-signoff-lanai_port:
-	$(SIGNOFF) run signoff/lanai_port.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-ci/port
+	$(SIGNOFF) run signoff/lanai_port.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff-ci/port
 
 # Constraints and taps before routing
 early-lanai_port: global-place-lanai_port
@@ -53,10 +53,12 @@ signoff-lanai_slr: signoff-lanai_port
 	$(SIGNOFF) run signoff/lanai_slr.toml -j $(SIGNOFF_CORES)
 
 # CI
-# Two lanes run side by side, the source checks and the partition's layout. Each step is a make
+# Three lanes run side by side: the top's source checks, the partition's source checks, and the
+# partition's layout. Mutants take most of a source lane. Each step is a make
 # target with its log in build/ci, and a failed step does not stop the others. A step that
 # runs past an hour is stopped and counts as failed.
-CI_SOURCE_STEPS := rtl-signoff-lanai_slr rtl-signoff-lanai_port model-test early-lanai_slr
+CI_SOURCE_STEPS := rtl-signoff-lanai_slr model-test early-lanai_slr
+CI_PORT_STEPS := rtl-signoff-lanai_port
 CI_LAYOUT_STEPS := global-place-lanai_port early-lanai_port floorplan-check-lanai_port
 
 define ci_lane
@@ -75,9 +77,10 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@( $(call ci_lane,$(CI_SOURCE_STEPS)) ) & \
+	( $(call ci_lane,$(CI_PORT_STEPS)) ) & \
 	( $(call ci_lane,$(CI_LAYOUT_STEPS)) ) & \
 	wait
-	@steps=$$(echo $(CI_SOURCE_STEPS) $(CI_LAYOUT_STEPS) | wc -w); \
+	@steps=$$(echo $(CI_SOURCE_STEPS) $(CI_PORT_STEPS) $(CI_LAYOUT_STEPS) | wc -w); \
 	passed=$$(grep -c '^PASS ' $(CI_DIR)/results.txt); \
 	failed=$$((steps - passed)); \
 	echo "$$passed passed, $$failed failed"; \
