@@ -46,7 +46,7 @@ the specification's uncertainties, on placement parasitics.
 | --- | --- | --- | --- |
 | ingress and egress throughput | 2 flits per core cycle per port | 2.000 and 2.000 (minimum over the eight ports), all VCs and one VC | bench `workload`, `workload_one_vc`, 7075690 |
 | ingress latency without contention | at most 8 core cycles | 5 cycles, also for the first packet on an idle VC | bench `workload`, 7075690 |
-| throughput at `BUFFER_FLITS` 8 and 15 | 2 flits per core cycle | 2.000 at both depths | `make bench-depths`, 1ee626b |
+| throughput at `BUFFER_FLITS` 8 and 15 | 2 flits per core cycle | 2.000 at both depths, latency 5 | `make bench-depths`, 7075690 |
 | partition cells | about 26,000 placed | 64,717 placed at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL) | runs 02 and 05, 1ee626b |
 | core clock, partition | 941 ps at SS | worst setup slack +5.5 ps after placement (goal for this stage: no worse than -47 ps) | run 05, 1ee626b |
 | core clock, top | 941 ps at SS | -377.4 ps after placement: flow-only `scan_en` paths (since cut) and the reset to port 7 | run 06, 1ee626b |
