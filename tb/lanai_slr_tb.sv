@@ -1837,6 +1837,21 @@ module lanai_slr_tb;
     end
   end
 
+  // Ring outputs are launched by rising clk_ring edges, so they must hold while clk_ring is low.
+  // Test mode puts core on the ring side, and the first reset gives the outputs their start values.
+  bit ring_started;
+
+  initial ring_started = 0;
+
+  always @(posedge clk_ring)
+    if (!rst_ring_n && !test_mode)
+      ring_started <= 1;
+
+  always @(ring_out_valid, ring_out_data) begin
+    if (ring_started && !test_mode && clk_ring !== 1'b1)
+      fail($sformatf("ring_out_ changed to %0d %04h while clk_ring was low", ring_out_valid, ring_out_data));
+  end
+
   task automatic ring_access(input bit write, input int port, input logic [7:0] addr, input logic [15:0] wdata,
                              output logic [1:0] code, output logic [15:0] rdata, output bit answered);
     int waited;
@@ -2418,6 +2433,7 @@ module lanai_slr_tb;
     if (!value[2])
       fail($sformatf("port 0 STATUS %04h does not show the sequence table full", value));
     drain(1500);
+
   endtask
 
   task automatic test_poison();
