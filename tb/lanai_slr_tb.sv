@@ -2433,7 +2433,6 @@ module lanai_slr_tb;
     if (!value[2])
       fail($sformatf("port 0 STATUS %04h does not show the sequence table full", value));
     drain(1500);
-
   endtask
 
   task automatic test_poison();
