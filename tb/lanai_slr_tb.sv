@@ -2433,6 +2433,49 @@ module lanai_slr_tb;
     if (!value[2])
       fail($sformatf("port 0 STATUS %04h does not show the sequence table full", value));
     drain(1500);
+
+    // A head in lane 1 just past the last legal head. After a core reset a three-flit packet is
+    // acknowledged, so the window again ends at flit 1025. The packets then fill flits 3 to 1011
+    // while streaming, and the next head (flit 1012, in lane 1 beside the tail at 1011) must wait.
+    for (int k = 0; k < 8; k++)
+      ctrl[k].fab_on = 0;
+    pulse_core(4);
+    step(80);
+    for (int k = 0; k < 8; k++) begin
+      reg_write(k, REG_REPLAY_TIMEOUT, 16'd0);
+      ctrl[k].fab_vcs = 8'(1 << k);
+      fab_packets(k, 3, 1);
+    end
+    wait_tx_idle(300, "first packet before the lane 1 head");
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].tx_hold_acks = 1;
+      fab_packets(k, (k % 2 == 0) ? 1 : 2, 1);
+    end
+    wait_fab_made(100);
+    for (int k = 0; k < 8; k++)
+      fab_packets(k, 16, 62);
+    wait_fab_made(900);
+    for (int k = 0; k < 8; k++)
+      fab_packets(k, (k % 2 == 0) ? 16 : 15, 1);
+    wait_fab_made(100);
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].fab_len_min = 5'd16;
+      ctrl[k].fab_len_max = 5'd16;
+      ctrl[k].fab_on = 1;
+    end
+    step(120);
+    for (int k = 0; k < 8; k++)
+      if (int'(stat[k].tx_outstanding) != 1009 || stat[k].tx_outstanding_pkts != 64)
+        fail($sformatf("port %0d holds %0d unacknowledged flits in %0d packets, expected flits 3 to 1011 in 64", k,
+                       stat[k].tx_outstanding, stat[k].tx_outstanding_pkts));
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].fab_on = 0;
+      ctrl[k].nack_req = ctrl[k].nack_req + 8'd1;
+    end
+    step(2);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].tx_hold_acks = 0;
+    drain(1500);
   endtask
 
   task automatic test_poison();
