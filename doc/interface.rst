@@ -515,12 +515,11 @@ Resets
 
 All resets are synchronous and active low. ``rst_core_n``, ``rst_half_n`` and
 ``rst_quarter_n`` are sampled on core at the top's pins and registered once
-before they reach the generator and the partitions. ``rst_half_n`` and
-``rst_quarter_n``, and ``rst_core_n`` as well, must be held for at least
-four core cycles, because a shorter pulse can fall between two quarter
-edges. A reset is
-*sampled* at the edge at which the partition first sees the registered
-value, one core cycle after the edge that first samples the pin low. A domain's
+before they reach the generator and the partitions. Each of the three must
+be held for at least four core cycles, because a shorter pulse can fall
+between two quarter edges. A reset is *sampled* at the edge at which the
+partition first sees the registered value, one core cycle after the edge
+that first samples the pin low. A domain's
 reset is its own pin combined with ``rst_core_n`` and retimed into the
 domain, so ``rst_core_n`` resets every domain but the ring side.
 
