@@ -38,3 +38,10 @@ value of the hub's reset-flag synchronizer, the ring clock mux's functional
 input inverted, and two bits of credit bookkeeping. Each needs a better test,
 and the figure stands as an open item until then. Not run: coverage, and
 the partition's own mutant draw at the time of this record.
+
+After the testbench checked that ``ring_out_`` changes only after rising
+``clk_ring`` edges and added a lane-1 head just past the last legal head on
+every port (bench of commit ``7e44e27``), the same RTL gave 24 of 30 and 16 of
+20 at the top. The partition's own draw, on the same RTL and bench, gave 23 of
+30 and 17 of 20. Both "all" figures stand open in the sign-off open items, and
+both bench and depth runs still pass.

@@ -59,6 +59,7 @@ the specification's uncertainties, on placement parasitics.
 | skew within a domain and at core crossings | at most 100 ps | not measured: no clock tree yet | |
 | top channels | at most 12 um wide | 12 um by construction of the floorplan | run 06 |
 | static IR drop, partition / top | 1% / 2% of the supply | not measured: no routed design yet | |
+| mutants caught, all / control draws | at least 85% / 70% | top 24 of 30 / 16 of 20, partition 23 of 30 / 17 of 20 (open) | `signoff run --only mutants`, RTL 7075690, bench 7e44e27 |
 | sign-off | SIGNOFF PASS at every level | not run in full; lock, design and bench pass on both levels | CI |
 
 The partition is far over its planned size. The cut-through buffer is only a small part of it (about 800
