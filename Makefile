@@ -46,10 +46,10 @@ floorplan-check-lanai_port: global-place-lanai_port
 # Full sign-off, partition first because the top takes its views and its verdict
 signoff: signoff-lanai_slr
 
-signoff-lanai_port:
+signoff-lanai_port: gds-lanai_port
 	$(SIGNOFF) run signoff/lanai_port.toml -j $(SIGNOFF_CORES)
 
-signoff-lanai_slr: signoff-lanai_port
+signoff-lanai_slr: gds-lanai_slr signoff-lanai_port
 	$(SIGNOFF) run signoff/lanai_slr.toml -j $(SIGNOFF_CORES)
 
 # CI

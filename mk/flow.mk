@@ -22,13 +22,18 @@ flow_build = build/$(1)$(if $(BUFFER_FLITS),-bf$(BUFFER_FLITS))
 # FLOW_SDC_<level> replaces a level's constraints, for trials.
 flow_sdc = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
 
+# RTL read by each level's synthesis; the top reads the partition for its ports only
+flow_rtl_lanai_port = rtl/lanai_port.v $(sort $(wildcard rtl/port_*.v)) rtl/lanai_sync.v
+flow_rtl_lanai_slr = rtl/lanai_slr.v $(sort $(wildcard rtl/slr_*.v)) rtl/lanai_sync.v rtl/lanai_clock_mux.v rtl/lanai_port.v
+
 # Stage rules for one block
 define flow_block
-.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) \
+  final-$(1) gds-$(1) picture-$(1)
 
 synth-$(1):
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) synth 1_synth.v \
-	  "$$(sort $$(wildcard rtl/*.v)) flow/lib/cells/lanai_clock_gate.v flow/lib/settings.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl" \
+	  "$$(flow_rtl_$(1)) flow/lib/cells/lanai_clock_gate.v flow/lib/settings.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl" \
 	  yosys -c flow/lib/synth.tcl
 
 floorplan-$(1): synth-$(1) $(2)
@@ -46,22 +51,54 @@ place-$(1): global-place-$(1)
 	  "$$(call flow_build,$(1))/3_1_global.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/place.tcl flow/$(1)/setup.tcl flow/$(1)/place.tcl" \
 	  $(OPENROAD_RUN) flow/lib/place.tcl
 
+cts-$(1): place-$(1)
+	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) cts 4_cts.odb \
+	  "$$(call flow_build,$(1))/3_place.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/cts.tcl" \
+	  $(OPENROAD_RUN) flow/lib/cts.tcl
+
+global-route-$(1): cts-$(1)
+	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) global-route 5_1_grt.odb \
+	  "$$(call flow_build,$(1))/4_cts.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl" \
+	  $(OPENROAD_RUN) flow/lib/global_route.tcl
+
+route-$(1): global-route-$(1)
+	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) route 5_route.odb \
+	  "$$(call flow_build,$(1))/5_1_grt.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/detail_route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl" \
+	  $(OPENROAD_RUN) flow/lib/detail_route.tcl
+
+final-$(1): route-$(1)
+	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) final 6_final.odb \
+	  "$$(call flow_build,$(1))/5_route.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/final.tcl flow/$(1)/setup.tcl" \
+	  $(OPENROAD_RUN) flow/lib/final.tcl
+
+gds-$(1): final-$(1) $(4)
+	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) gds 6_final.gds \
+	  "$$(call flow_build,$(1))/6_final.def flow/lib/gds.sh $(5)" \
+	  sh flow/lib/gds.sh $$(call flow_build,$(1)) $(1) "$(5)"
+
 picture-$(1): place-$(1)
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) picture $(1)_place.png \
 	  "$$(call flow_build,$(1))/3_place.odb flow/lib/picture.tcl flow/lib/picture.py" \
 	  sh -c '$(OPENROAD_RUN) flow/lib/picture.tcl && $$$$PYTHON_EXE flow/lib/picture.py $$(call flow_build,$(1))/3_place.shapes $$(call flow_build,$(1))/$(1)_place.png $$(FLOW_PICTURE_WIDTH_$(1))'
 endef
 
+# The top reads the partition's abstract at floorplan and merges its GDS at the end.
 $(eval $(call flow_block,lanai_port))
-$(eval $(call flow_block,lanai_slr,abstract-lanai_port,$(call flow_build,lanai_port)/lanai_port.lef $(call flow_build,lanai_port)/lanai_port_slow.lib))
+$(eval $(call flow_block,lanai_slr,abstract-lanai_port,$(call flow_build,lanai_port)/lanai_port.lef $(call flow_build,lanai_port)/lanai_port_slow.lib,gds-lanai_port,$(call flow_build,lanai_port)/6_final.gds))
 
-# Partition abstract for the top: LEF and timing models of the placed partition
+# Partition abstract for the top: LEF and timing models of one partition stage
+# ABSTRACT_STAGE=3_place lets the top's own stages be tried before the partition is routed.
+ABSTRACT_STAGE ?= 6_final
+abstract_after_3_place = place
+abstract_after_4_cts = cts
+abstract_after_6_final = final
+export ABSTRACT_STAGE
 .PHONY: abstract-lanai_port
-abstract-lanai_port: place-lanai_port
+abstract-lanai_port: $(abstract_after_$(ABSTRACT_STAGE))-lanai_port
 	@for corner in slow typical fast; do \
 	  ABSTRACT_CORNER=$$corner BLOCK=lanai_port BUILD_DIR=$(call flow_build,lanai_port) FLOW_SDC=$(call flow_sdc,lanai_port) \
 	  $(FLOW_STAGE) $(call flow_build,lanai_port) abstract-$$corner lanai_port_$$corner.lib \
-	    "$(call flow_build,lanai_port)/3_place.odb $(call flow_sdc,lanai_port) $(FLOW_LIB) flow/lib/abstract.tcl flow/lanai_port/setup.tcl" \
+	    "$(call flow_build,lanai_port)/$(ABSTRACT_STAGE).odb $(call flow_sdc,lanai_port) $(FLOW_LIB) flow/lib/abstract.tcl flow/lanai_port/setup.tcl" \
 	    $(OPENROAD_RUN) flow/lib/abstract.tcl || exit 1; \
 	done
 

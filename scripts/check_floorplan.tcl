@@ -379,71 +379,102 @@ if {$block eq "lanai_slr"} {
 }
 
 # Scan chains
+# Every flop is a scan flop, every chain runs from its scan_in pin to a scan_out pin,
+# and no chain ends on a synchronizer's first stage.
 set scan_flops 0
+set plain_flops {}
 foreach inst [$block_db getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDF* $master_name]} {
     incr scan_flops
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+    lappend plain_flops [$inst getName]
   }
 }
-if {$scan_flops == 0} {
-  puts "  note  no scan flops in the database, so chains are not judged"
-} else {
-  # Follow each chain from its scan_in pin through SI pins, buffers and inverters
-  proc next_on_chain {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend found {*}[next_on_chain [$output getNet]]
-          }
+judge {$scan_flops > 0} "scan flops in the database ($scan_flops)"
+judge {[llength $plain_flops] == 0} "no flop without scan ([llength $plain_flops], first [lindex $plain_flops 0])"
+
+# Each chain is followed from its scan_in pin through SI pins, buffers, inverters and, at
+# the top, through each partition from its scan_in pin to its scan_out pin of the same index.
+proc next_on_chain {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    set pin_name [[$iterm getMTerm] getName]
+    if {[string match SDF* $master_name] && $pin_name eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin_name -> index]} {
+      lappend found [list block $inst $index]
+    } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[next_on_chain [$output getNet]]
         }
       }
     }
-    foreach term [$net getBTerms] {
-      if {[$term getIoType] eq "OUTPUT"} {
-        lappend found [list port $term]
-      }
-    }
-    return $found
   }
-  set on_chains 0
-  set broken {}
-  foreach name [matching $places scan_in*] {
-    set net [[$block_db findBTerm $name] getNet]
-    set length 0
-    set ended 0
-    while {$net ne "NULL" && $length <= $scan_flops} {
-      set next [next_on_chain $net]
-      set step [lsearch -inline -index 0 $next flop]
-      if {$step eq {}} {
-        set ended [expr {[lsearch -index 0 $next port] >= 0}]
-        break
-      }
-      incr length
-      set flop [lindex $step 1]
-      set net NULL
-      foreach iterm [$flop getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set net [$iterm getNet]
-        }
-      }
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] eq "OUTPUT"} {
+      lappend found [list port $term]
     }
-    if {!$ended} {
-      lappend broken $name
-    }
-    incr on_chains $length
   }
-  judge {[llength $broken] == 0} "every scan chain reaches a scan_out pin ([llength $broken] broken)"
-  judge {$on_chains == $scan_flops} "$on_chains of $scan_flops scan flops on the chains"
+  return $found
 }
+set on_chains 0
+set broken {}
+set sync_ends {}
+set chain_count 0
+foreach name [matching $places scan_in*] {
+  incr chain_count
+  set net [[$block_db findBTerm $name] getNet]
+  set length 0
+  set ended 0
+  set last {}
+  set steps 0
+  while {$net ne "NULL" && $steps <= $scan_flops + 8} {
+    incr steps
+    set next [next_on_chain $net]
+    set step [lsearch -inline -index 0 $next flop]
+    if {$step eq {}} {
+      set step [lsearch -inline -index 0 $next block]
+    }
+    if {$step eq {}} {
+      set ended [expr {[lsearch -index 0 $next port] >= 0}]
+      break
+    }
+    if {[lindex $step 0] eq "block"} {
+      set net [[[lindex $step 1] findITerm "scan_out\[[lindex $step 2]\]"] getNet]
+      set last {}
+      continue
+    }
+    incr length
+    set flop [lindex $step 1]
+    set last [$flop getName]
+    set net NULL
+    foreach iterm [$flop getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if {!$ended} {
+    lappend broken $name
+  }
+  if {[string match *stage1_reg $last]} {
+    lappend sync_ends $name
+  }
+  incr on_chains $length
+}
+set scan_chains [dict get {lanai_port 4 lanai_slr 32} $block]
+judge {$chain_count == $scan_chains} "$chain_count scan chains, $scan_chains planned"
+judge {[llength $broken] == 0} "every scan chain reaches a scan_out pin ([llength $broken] broken, first [lindex $broken 0])"
+judge {[llength $sync_ends] == 0} "no scan chain ends on a synchronizer's first stage ([llength $sync_ends])"
+judge {$on_chains == $scan_flops} "$on_chains of $scan_flops scan flops on the chains"
 
 puts "check_floorplan $block: $passes passed, [llength $misses] missed"
 if {[llength $misses] > 0} {

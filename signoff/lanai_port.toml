@@ -4,7 +4,7 @@ design = "designs/lanai_port.json"
 
 [files]
 synth = "build/lanai_port/1_synth.v"
-odb = "build/lanai_port/3_place.odb"
+odb = "build/lanai_port/6_final.odb"
 gds = "build/lanai_port/6_final.gds"
 
 [[mode]]

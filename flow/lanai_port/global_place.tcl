@@ -1,3 +1,28 @@
 # Port partition global placement
 
 global_placement -timing_driven -routability_driven -density $place_density
+write_db $build_dir/3_1_spread.odb
+
+# Scan chains
+# Four bands by height, each walked in rows of ten placement rows.
+source $flow_root/flow/lib/scan_stitch.tcl
+set scan_chain_count 4
+set scan_row_height [expr {10 * $row_height * $units}]
+set flops [lsort -integer -index 1 [lmap inst [scan_flops] {list $inst [lindex [flop_center $inst] 1]}]]
+set flops [lmap item $flops {lindex $item 0}]
+set band_size [expr {int(ceil([llength $flops] / double($scan_chain_count)))}]
+set chain_rows {}
+set order_handle [open $build_dir/scan_chains.order w]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set band [lrange $flops [expr {$chain * $band_size}] [expr {($chain + 1) * $band_size - 1}]]
+  set members [safe_end [serpentine $band $scan_row_height]]
+  set last_net [join_chain $members [port_net "scan_in\[$chain\]"]]
+  drive_port "scan_out\[$chain\]" $last_net
+  lappend chain_rows [list $chain "scan_in\[$chain\]" "scan_out\[$chain\]" [llength $members] [llength $members]]
+  foreach inst $members {
+    puts $order_handle "$chain [$inst getName]"
+  }
+}
+close $order_handle
+write_chain_file $build_dir/scan_chains.txt $chain_rows
+puts "scan: [llength $flops] flops in $scan_chain_count chains"

@@ -7,5 +7,100 @@
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_mode_buffer
 
+# Clock root
+# The generator's three gates stand one above the other in the middle of the channel,
+# where the trunk from the northwest corner ends and the matched trunks to the columns
+# begin. Each takes the orientation of its row.
+set block_db [ord::get_db_block]
+set units [$block_db getDbUnitsPerMicron]
+set channel_bottom [[[$block_db findInst {g_port[0].u_port}] getBBox] yMax]
+set channel_top [[[$block_db findInst {g_port[0].u_ram0.u_ram}] getBBox] yMin]
+set root_x [expr {int($die_width / 2 * $units)}]
+set root_y [expr {($channel_bottom + $channel_top) / 2}]
+set channel_rows {}
+foreach row [$block_db getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= $root_x && [$box xMax] > $root_x && [$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top} {
+    lappend channel_rows [list [$box yMin] $row]
+  }
+}
+set channel_rows [lsort -integer -index 0 $channel_rows]
+set middle [expr {[llength $channel_rows] / 2}]
+if {$middle < 2} {
+  fail "too few rows in the channel at the clock root"
+}
+set index [expr {$middle - 1}]
+foreach gate {core half quarter} {
+  set inst [$block_db findInst u_clock_gen.u_gate_$gate.gate]
+  if {$inst eq "NULL"} {
+    fail "no clock gate u_clock_gen.u_gate_$gate.gate"
+  }
+  lassign [lindex $channel_rows $index] row_y row
+  set site_width_db [[$row getSite] getWidth]
+  set origin_x [lindex [$row getOrigin] 0]
+  set x [expr {$origin_x + (($root_x - $origin_x) / $site_width_db) * $site_width_db}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  incr index
+}
+
 # Cells go only where rows are: the strips, the channel and the SRAM pin channels.
 global_placement -timing_driven -density $place_density
+
+# Scan chains
+# The top's own flops join the chains of port 0: chain i runs from its scan_in
+# buffer through a quarter of the top's flops, taken west to east, and then into
+# port 0's chain i. The partition's chain lengths come from its chain file.
+source $flow_root/flow/lib/scan_stitch.tcl
+set scan_chain_count 4
+set flops [lsort -integer -index 1 [lmap inst [scan_flops] {list $inst [lindex [flop_center $inst] 0]}]]
+set flops [lmap item $flops {lindex $item 0}]
+set band_size [expr {int(ceil([llength $flops] / double($scan_chain_count)))}]
+set port_lengths {}
+set handle [open $::env(PARTITION_DIR)/scan_chains.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\d+) \S+ \S+ (\d+) (\d+)$} $line -> chain length inversions]} {
+    dict set port_lengths $chain [list $length $inversions]
+  }
+}
+close $handle
+if {[dict size $port_lengths] != $scan_chain_count} {
+  fail "the partition's chain file lists [dict size $port_lengths] chains"
+}
+
+set port_zero [$block_db findInst {g_port[0].u_port}]
+if {$port_zero eq "NULL"} {
+  fail "no instance g_port\[0\].u_port"
+}
+set order_handle [open $build_dir/scan_chains.order w]
+set top_lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set band [lrange $flops [expr {$chain * $band_size}] [expr {($chain + 1) * $band_size - 1}]]
+  set members [safe_end $band]
+  set port_pin [$port_zero findITerm "scan_in\[$chain\]"]
+  set feed [$port_pin getNet]
+  $port_pin disconnect
+  set last_net [join_chain $members $feed]
+  $port_pin connect $last_net
+  dict set top_lengths $chain [llength $members]
+  foreach inst $members {
+    puts $order_handle "$chain [$inst getName]"
+  }
+}
+close $order_handle
+
+set chain_rows {}
+for {set port 0} {$port < 8} {incr port} {
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set index [expr {4 * $port + $chain}]
+    lassign [dict get $port_lengths $chain] length inversions
+    if {$port == 0} {
+      incr length [dict get $top_lengths $chain]
+      incr inversions [dict get $top_lengths $chain]
+    }
+    lappend chain_rows [list $index "scan_in\[$index\]" "scan_out\[$index\]" $length $inversions]
+  }
+}
+write_chain_file $build_dir/scan_chains.txt $chain_rows
+puts "scan: [llength $flops] top flops ahead of port 0's chains"

@@ -5,13 +5,22 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set corner [env_or ABSTRACT_CORNER slow]
+set stage [env_or ABSTRACT_STAGE 6_final]
 read_views $corner
-load_stage 3_place
+load_stage $stage
 
 # The model is written without input drivers, which would count a driving cell into every arc.
 set ::PORT_DRIVERS 0
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_constraints
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set model_path $build_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $model_path

@@ -77,6 +77,7 @@ proc load_stage {name} {
 proc write_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
+  write_verilog $build_dir/$name.v
 }
 
 # Constraints and parasitic estimates
@@ -98,6 +99,8 @@ proc read_constraints {} {
   foreach cell $::dont_use_cells {
     set_dont_use [get_lib_cells */$cell]
   }
+  # The flow swaps in the scan flops itself, and repair may size them.
+  unset_dont_use [get_lib_cells */SDFH*]
 }
 
 # Multiple clocks are reported, not judged: the check sees both inputs of the top's

@@ -11,6 +11,8 @@ check_constraints
 # ABC's fanout buffers go; placement buffers the nets again where their loads lie.
 remove_buffers
 
+source $flow_root/flow/lib/scan_swap.tcl
+
 source $flow_root/flow/$block/floorplan.tcl
 
 # Taps and end caps

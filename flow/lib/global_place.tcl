@@ -5,9 +5,11 @@ source [file join [file dirname [info script]] common.tcl]
 read_views
 load_stage 2_floorplan
 read_constraints
-check_constraints
 
+# The SI pins are open until the block's script stitches the chains, so the
+# constraints are checked after it.
 source $flow_root/flow/$block/global_place.tcl
+check_constraints
 
 # The spread cells are legalized here, so that the checks, early sign-off and the
 # floorplan check can read this database, and repair starts from legal places.

@@ -1,0 +1,172 @@
+# Top level clock trees
+# The trunk takes clk_core from the northwest corner along the north strip and down
+# the pin channel of column 3 to the generator's gates in the middle of the channel.
+# From there core, half and quarter each leave through the same H-tree in the channel:
+# two buffers at the middles of the west and east halves, four at the middles of each
+# pair of columns, and a tap at each column's middle. A tap drives its partition's
+# clock pin and, for half, the column's two SRAM clock pins. The top's own registers
+# hang from a local buffer at their nearest tap, and only those local nets and the
+# ring clock get trees from the tree builder.
+
+set setup_margin 5
+set hold_margin 12
+set block_db [ord::get_db_block]
+set units [$block_db getDbUnitsPerMicron]
+set trunk_cell BUFx12f_ASAP7_75t_L
+set local_cell BUFx8_ASAP7_75t_L
+
+proc um {value} {
+  return [expr {int(round($value * $::units))}]
+}
+
+# A clock buffer at a point (um), fed by in_net; returns its output net.
+proc clock_buffer {name master_name x y in_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $in_net
+  set out_net [odb::dbNet_create $block ${name}_out]
+  $out_net setSigType CLOCK
+  [$inst findITerm Y] connect $out_net
+  lappend ::clock_buffers $inst
+  return $out_net
+}
+
+# Every input pin on a net, taken off it
+proc take_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      $iterm disconnect
+    }
+  }
+  return $loads
+}
+
+proc gate_output_net {gate} {
+  set inst [[ord::get_db_block] findInst u_clock_gen.u_gate_$gate.gate]
+  if {$inst eq "NULL"} {
+    fail "no clock gate u_clock_gen.u_gate_$gate.gate"
+  }
+  return [[$inst findITerm GCLK] getNet]
+}
+
+proc center_x {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}]
+}
+
+# Floorplan points
+set partitions {}
+for {set port 0} {$port < 8} {incr port} {
+  set inst [$block_db findInst "g_port\[$port\].u_port"]
+  if {$inst eq "NULL"} {
+    fail "no partition g_port\[$port\].u_port"
+  }
+  lappend partitions $inst
+}
+set column_x [lmap inst $partitions {expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $units}}]
+set channel_bottom [expr {[[[lindex $partitions 0] getBBox] yMax] / double($units)}]
+set channel_top [expr {[[[$block_db findInst {g_port[0].u_ram0.u_ram}] getBBox] yMin] / double($units)}]
+set channel_y [expr {($channel_bottom + $channel_top) / 2}]
+set die_top [expr {[[$block_db getDieArea] yMax] / double($units)}]
+set north_y [expr {$die_top - 2.0}]
+set sram_middle_y [expr {($channel_top + $die_top) / 2}]
+set root_x [expr {[[$block_db getDieArea] xMax] / 2.0 / $units}]
+
+# Trunk from the corner to the root
+set clock_buffers {}
+set root_net [[[$block_db findInst u_clock_gen.u_gate_core.gate] findITerm CLK] getNet]
+set root_loads [take_loads $root_net]
+set trunk_points [list [list 20 $north_y] [list 95 $north_y] [list 170 $north_y] [list 245 $north_y] \
+  [list [lindex $column_x 3] $sram_middle_y]]
+set net $root_net
+set index 0
+foreach point $trunk_points {
+  set net [clock_buffer clock_trunk_$index $trunk_cell {*}$point $net]
+  incr index
+}
+foreach iterm $root_loads {
+  $iterm connect $net
+}
+
+# Matched trees from the gates
+set level_one [list [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}] \
+  [expr {([lindex $column_x 4] + [lindex $column_x 7]) / 2}]]
+set local_nets {}
+set row_offset 0
+foreach {gate pin} {core clk_core half clk_half quarter clk_quarter} {
+  set gate_net [gate_output_net $gate]
+  set loads [take_loads $gate_net]
+  set y [expr {$channel_y + $row_offset * $row_height}]
+  incr row_offset
+
+  set taps {}
+  for {set half_index 0} {$half_index < 2} {incr half_index} {
+    set one [clock_buffer clock_${gate}_l1_$half_index $trunk_cell [lindex $level_one $half_index] $y $gate_net]
+    for {set pair 0} {$pair < 2} {incr pair} {
+      set first [expr {4 * $half_index + 2 * $pair}]
+      set x [expr {([lindex $column_x $first] + [lindex $column_x [expr {$first + 1}]]) / 2}]
+      set two [clock_buffer clock_${gate}_l2_[expr {$first / 2}] $trunk_cell $x $y $one]
+      foreach column [list $first [expr {$first + 1}]] {
+        lappend taps [clock_buffer clock_${gate}_tap_$column $trunk_cell [lindex $column_x $column] $y $two]
+      }
+    }
+  }
+
+  # Partition and SRAM pins to their column's tap, the rest to a local buffer at the nearest tap
+  set locals {}
+  foreach iterm $loads {
+    set inst_name [[$iterm getInst] getName]
+    if {[regexp {^g_port\[(\d+)\]\.u_(port|ram0\.u_ram|ram1\.u_ram)$} $inst_name -> column unit]} {
+      $iterm connect [lindex $taps $column]
+      continue
+    }
+    set x [center_x $iterm]
+    set nearest 0
+    for {set column 1} {$column < 8} {incr column} {
+      if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $nearest])} {
+        set nearest $column
+      }
+    }
+    dict lappend locals $nearest $iterm
+  }
+  dict for {column iterms} $locals {
+    set local [clock_buffer clock_${gate}_local_$column $local_cell [lindex $column_x $column] \
+      [expr {$y + 3 * $row_height}] [lindex $taps $column]]
+    foreach iterm $iterms {
+      $iterm connect $local
+    }
+    lappend local_nets [$local getName]
+  }
+  foreach column {0 1 2 3 4 5 6 7} {
+    set tap [lindex $taps $column]
+    set pins [lmap iterm [$tap getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+    puts "clock tree: $gate tap $column drives [llength $pins] pins"
+  }
+}
+
+# Trunk and tree buffers on legal sites, then fixed
+detailed_placement
+foreach inst $clock_buffers {
+  $inst setPlacementStatus FIRM
+}
+
+# Trees below the local buffers and on the ring clock
+set ring_net [$block_db findNet clk_ring_root]
+if {$ring_net eq "NULL"} {
+  fail "no net clk_ring_root"
+}
+lappend local_nets [$ring_net getName]
+puts "clock tree: tree builder on [llength $local_nets] nets: $local_nets"
+clock_tree_synthesis \
+  -clk_nets $local_nets \
+  -root_buf $local_cell \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40
+set_propagated_clock [all_clocks]
+detailed_placement

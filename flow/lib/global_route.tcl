@@ -1,0 +1,37 @@
+# Global route stage: routing guides, repair on routed parasitics and antenna repair
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_views {slow fast}
+load_stage 4_cts
+set ::clock_tree_built 1
+read_constraints
+
+source $flow_root/flow/$block/route.tcl
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 78
+repair_timing -hold -hold_margin $hold_margin -max_utilization 78
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $build_dir/5_1_antennas.rpt
+
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt
+report_design_area
+write_guides $build_dir/route.guide
+write_stage 5_1_grt
