@@ -1,0 +1,260 @@
+Lanai-SLR verification scripts
+==============================
+
+The testbench and the sign-off command check the function, the netlists and
+the layout of both levels. Two scripts of the project cover what they do not
+measure: a four-state simulation of the top RTL, which shows that no control
+output is unknown after reset, and a scan shift simulation, which shows that
+every scan chain of a netlist shifts with exactly the length and inversion
+that the flow wrote for it. Both keep their work files under
+``build/h-sim/``.
+
+Four-state simulation
+---------------------
+
+``make four-state`` runs ``scripts/four_state.py``. It reads the ports of
+``lanai_slr`` with Yosys, writes a small driver into
+``build/h-sim/four_state/``, compiles the driver with ``rtl/*.v`` and the
+SRAM model ``tb/fakeram7_256x256.v`` in Icarus Verilog (``-g2012``) and runs
+it with ``vvp``. The testbench of the project is not used.
+
+Every input is held at 0, apart from the clocks and the resets. ``clk_core``
+runs at 941 ps and ``clk_ring`` at 5 ns, started 123 ps off the core grid so
+that no ring edge meets a core edge. The resets follow the interface
+specification (section Resets), with every pulse 24 core cycles long, which
+also spans four ring cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequence
+     - resets asserted
+     - released at the falling core edge of cycle
+   * - power-up
+     - all four, from time zero
+     - 24
+   * - core
+     - ``rst_core_n``
+     - 348
+   * - half
+     - ``rst_half_n``
+     - 672
+   * - quarter
+     - ``rst_quarter_n``
+     - 996
+   * - ring
+     - ``rst_ring_n``
+     - 1,320
+   * - all
+     - all four
+     - 1,644
+
+After each release 300 cycles are simulated, 1,944 core cycles in all. The
+outputs are checked at the falling edge of every core cycle, from the first
+release to the end, so the later resets are checked while they are asserted
+as well.
+
+**Control outputs.** These must be 0 or 1 in every checked cycle. Each pattern
+must match at least one output of the top, or the run fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pattern
+     - outputs of ``lanai_slr``
+   * - ``*_valid``
+     - ``arb_req_valid``, ``fab_in_credit_valid``, ``fab_out_valid``,
+       ``phy_rx_ack_valid``, ``phy_rx_credit_valid``, ``phy_tx_valid``,
+       ``ring_out_valid``
+   * - ``*_credit_valid``, ``*_ack_valid``, ``ring_out_valid``
+     - the same valids by name
+   * - ``*_head``, ``*_tail``
+     - ``fab_out_head``, ``phy_tx_head``, ``fab_out_tail``, ``phy_tx_tail``
+   * - ``*_poison``
+     - ``fab_out_poison``
+   * - ``*_ready``
+     - ``arb_ready``, ``fab_in_ready``, ``phy_rx_ready``, ``phy_tx_ready``
+   * - ``quarter_phase``
+     - ``quarter_phase``
+   * - ``scan_out``
+     - ``scan_out`` (function mode, ``test_mode`` and ``scan_en`` low)
+
+That is 18 outputs and 226 bits a cycle.
+
+**Data outputs.** Every other output must end in ``_data``, ``_vc``,
+``_seq``, ``_count`` or ``_nack``, and it belongs to the valid whose name is
+the longest prefix of its own (``phy_rx_ack_seq`` to ``phy_rx_ack_valid``).
+Its width is split evenly over the valid's bits, and a lane is checked only
+in cycles in which its valid is 1. An output of neither kind, or a data
+output without a valid, fails the run.
+
+**Verdict.** The script passes when the simulation prints its end line, at
+least one bit was checked, no bit was unknown (x or z), and ``vvp`` printed
+no error, warning or assertion. It fails when Yosys cannot read the ports,
+when Icarus does not compile the design, when the simulation runs past
+300 seconds or stops early, and on any unknown bit. Each unknown output is
+listed once, with the cycles in which it was unknown and the first of them.
+The run takes about 32 seconds (5 s to compile, 26 s to simulate).
+
+``FOUR_STATE_PATCH=FILE`` applies a patch to a scratch copy of the RTL in
+``build/h-sim/four_state/rtl`` before the run. The patch
+``tests/cases/four_state/clock_counter_without_reset.patch`` takes the reset
+off the generator's divider counter, so that the counter never becomes
+known. The script then reports:
+
+.. code-block:: text
+
+   UNKNOWN quarter_phase: up to 1 bits in 1870 cycles, first in cycle 26
+   four_state: FAIL: 63278 control or valid data bits were unknown
+
+On RTL ``7075690`` the run fails. Icarus does not compile ``port_tx.v``,
+which uses ``refill`` and ``go1_view`` in the port list of the egress buffer
+before it declares them (Verilator and Yosys accept this). With the two
+declarations moved ahead of that instance in a scratch copy, the simulation
+reaches its end and finds ``phy_tx_head`` and ``phy_tx_tail`` unknown in
+every cycle from the first release, 61,408 of 535,654 checked bits. They come
+from the E3 registers ``e3_head`` and ``e3_tail``, which have no reset and
+are clocked only when a flit passes. The patch above was run on that scratch
+copy, so its count includes these bits as well. Every other control output
+and every valid data lane was known in every checked cycle.
+
+Scan shift simulation
+---------------------
+
+``make scan-flush LEVEL=lanai_port STAGE=3_1_global`` runs
+``scripts/scan_flush.py`` on ``build/LEVEL/STAGE.v`` with the chain file
+``build/LEVEL/scan_chains.txt``. ``STAGE`` defaults to ``6_final``. For
+``LEVEL=lanai_slr`` the script also reads the partition netlist
+``build/lanai_port/PORT_STAGE.v`` (``PORT_STAGE`` defaults to ``STAGE``), so
+each of the eight copies of the partition is simulated from its own gates.
+
+The cell models are built at run time. Yosys reads the kit's typical Liberty
+(AO, INVBUF, OA, SEQ and SIMPLE, in LVT, RVT and SLVT) and writes a model of
+every cell it can. It leaves out the clock gates, whose Liberty has no
+function, so ``scripts/scan_flush/icg_cells.v`` models ``ICGx*``: the enable
+(``ENA`` or ``SE``) is latched while ``CLK`` is low and ``GCLK`` is ``CLK``
+and the latched enable. A cell that has no model and is placed without any
+pin (tap and filler cells) gets an empty module. Any other cell without a
+model fails the run. The SRAM macros use ``tb/fakeram7_256x256.v``.
+
+**Shift mode.** ``test_mode`` and ``scan_en`` are held at 1, the resets at
+their inactive level from ``design.json``, and every other input at 0.
+``clk_core`` toggles with a 10 ns period. A partition alone also gets the same
+clock on ``clk_half`` and ``clk_quarter``, because in test mode the
+generator makes both equal to core at the top. An input that looks like a
+reset but has no level in ``design.json`` fails the run.
+
+**Pattern.** Each chain gets its own 32-bit LFSR (x^32 + x^22 + x^2 + x + 1)
+with its own seed, one bit on ``scan_in`` before each rising edge. After
+rising edge k, with k at least the chain's flop count n, ``scan_out`` must
+equal the bit that was applied before edge k - n + 1, inverted when the
+chain's inversion count is odd. The simulation runs for the longest chain
+plus 256 cycles, so every chain is compared at least 256 times. A chain one
+flop longer or shorter shows the pattern shifted by one place, which differs
+from the expected bit in about half of the cycles. A broken chain shows an
+unknown or a constant value.
+
+**Verdict.** One line is printed for each chain, with its length, inversion
+count and pass or fail, and then a count of passed and failed chains. The
+script exits with status 1 when any chain fails or is not compared at all,
+when a line of the chain file cannot be parsed, when the chain file does not
+list every ``scan_in`` and ``scan_out`` bit of the level exactly once, when a
+netlist or a cell model is missing, when the simulation does not build, and
+when it does not reach its end within an hour.
+
+**Simulator.** ``SCAN_SIMULATOR`` chooses Verilator (the default) or Icarus
+Verilog (``icarus``). Verilator builds with four threads and without any
+machine-specific option. We timed both on the partition's floorplan
+netlist of RTL ``7075690`` (about 65,000 cells and 11,190 scan flops), with
+the flops stitched into four chains of 2,796 to 2,798 in file order for the
+purpose, and Verilator also on a top of eight copies of it (3,054 shift
+cycles each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - simulator
+     - build
+     - run
+   * - partition
+     - Icarus
+     - 16 s
+     - 452 s
+   * - partition
+     - Verilator
+     - 144 s
+     - under 1 s
+   * - eight partitions and a top
+     - Verilator
+     - 426 s (5.5 GB)
+     - under 1 s
+
+Icarus would take about an hour on the top, so Verilator is the default.
+
+**Cases.** ``make scan-flush-cases`` runs the script on the hand-written
+netlists in ``tests/cases/scan_flush/``, a partition with two chains (a gated
+flop, a flop on each divided clock, a buffer and an inverter on the chains,
+tap and filler cells) and a top with two copies of it, a clock gate, an SRAM
+and flops of its own at both ends of the chains. It fails unless each case
+gives the expected verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change
+     - expected
+     - result
+   * - ``port``, ``top``
+     - none
+     - pass
+     - pass
+   * - ``port_long``
+     - chain 0 listed one flop longer
+     - fail
+     - chain 0: 124 of 257 bits wrong
+   * - ``port_short``, ``top_short``
+     - a chain listed one flop shorter
+     - fail
+     - 124 of 259 and 119 of 259 bits wrong
+   * - ``port_parity``
+     - chain 0 listed with an even inversion count
+     - fail
+     - 257 of 257 bits wrong
+   * - ``port_broken``
+     - one scan input of chain 1 left open
+     - fail
+     - 130 of 258 bits wrong in Verilator, all 258 in Icarus
+
+Every case gave the expected verdict in both simulators.
+
+**Results.** The partition's placed netlist of RTL ``7075690``, with the
+chains that the flow stitched after global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - chain file
+     - simulator
+     - result
+     - build, run
+   * - ``lanai_port`` ``3_1_global``
+     - as written: 2,798, 2,798, 2,798 and 2,796 flops, one inversion each
+     - Verilator
+     - 4 chains passed
+     - 77 s, 0.1 s
+   * - ``lanai_port`` ``3_1_global``
+     - as written
+     - Icarus
+     - 4 chains passed
+     - 17 s, 421 s
+   * - ``lanai_port`` ``3_1_global``
+     - chain 2 listed as 2,799 flops and 2,799 inversions
+     - Verilator
+     - chain 2 failed, 124 of 257 bits wrong
+     - 91 s, 0.1 s
+
+The later stages of the partition and every stage of the top were not run,
+because their netlists did not exist yet.
