@@ -95,14 +95,15 @@ counts only where rows lie in it, since only there can cells go. Gaps without
 rows, such as the 4 um between partitions, are measured like the others when
 they lie between two macros. Any gap wider than 12 um fails, and the script
 lists the widest. Note that the flow rounds the SRAM row up to the 0.192 um
-grid above the 12 um channel, so the channel can come out a little wider
-than 12 um.
+grid above the 12 um channel, so the channel comes out as much as 0.19 um
+wider than 12 um. On the top's floorplan with the partition of 261 um it is
+12.126 um, and the script reports the 24 sides along it as misses.
 
 **Outline.** ``outline.tcl`` reads the die of the top. The plan sizes it for
 about 2.5 to 1 and tries other macro arrangements above 2.75 to 1, so we
-accept 2.25 to 2.75 with the width east-west. The die at the first
-placement, 632 x 316 um (2.0 to 1), is a listed miss, because the partition
-is far larger than planned.
+accept 2.25 to 2.75 with the width east-west. While the partition is far
+larger than planned the top is too tall for that (632 x 364.5 um, 1.73 to 1,
+with the partition of 261 um).
 
 IR drop of both levels
 ----------------------
@@ -130,6 +131,8 @@ The kit's clock gate gives its falling arc a condition that also holds when
 generator's core gate is tied so, and the core registers would lose the gate
 from their insertion delay. We therefore read run-time copies of the
 sequential libraries without that condition, written to ``TARGETS_OUT``.
+With the kit's own files the passing self-test case reads a core insertion of
+60 ps instead of 83 ps, and its first core register 0.1 ps after the pin.
 
 .. list-table:: Inputs, with their defaults
    :header-rows: 1
@@ -149,7 +152,9 @@ sequential libraries without that condition, written to ``TARGETS_OUT``.
 
 **Clock insertion and skew.** ``clocks.tcl`` takes the late arrival of the
 rising edge at every register and SRAM clock pin, in every partition copy and
-at the top, measured from ``clk_core``. Registers on ``core`` and
+at the top, measured from the clock edge at ``clk_core``. It includes the
+delay of the driver that the constraints put on every input (``BUFx4``),
+which errs on the safe side. Registers on ``core`` and
 ``core_gated`` form the core domain. The insertion delay of a domain is its
 latest arrival, and its skew is the latest less the earliest. For each
 crossing (core to half, half to core, core to quarter and quarter to core)

@@ -21,7 +21,7 @@ proc box_um {box} {
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    dict set macros [$inst getName] [box_um [$inst getBBox]]
+    dict set macros [string map {\\ {}} [$inst getName]] [box_um [$inst getBBox]]
   }
 }
 if {[dict size $macros] < 2} {

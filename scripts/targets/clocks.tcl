@@ -16,10 +16,9 @@ proc judge {label value limit} {
   puts [format "%s %s %s: %.1f ps (at most %d)" $verdict $label $::corner $value $limit]
 }
 
-# Late arrival at each clock pin by domain, in ps
-sta::worst_slack_cmd max
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
+# Late arrival of each domain at a clock pin, in ps
+proc arrivals_at {pin} {
+  set found {}
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]
   while {[$paths has_next]} {
@@ -30,17 +29,26 @@ foreach pin [all_registers -clock_pins] {
     if {$kind eq "ideal"} {
       fail "clock $clock is ideal at [get_full_name $pin]"
     }
-    dict for {domain clocks} $domain_clocks {
+    dict for {domain clocks} $::domain_clocks {
       if {$clock in $clocks} {
         set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
-        set name [get_full_name $pin]
-        if {![dict exists $arrivals $domain $name] || $time > [dict get $arrivals $domain $name]} {
-          dict set arrivals $domain $name $time
+        if {![dict exists $found $domain] || $time > [dict get $found $domain]} {
+          dict set found $domain $time
         }
       }
     }
   }
   $paths finish
+  return $found
+}
+
+sta::worst_slack_cmd max
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  dict for {domain time} [arrivals_at $pin] {
+    dict set arrivals $domain $name $time
+  }
 }
 
 # Insertion and skew within each domain
@@ -68,11 +76,14 @@ foreach {launch capture} {core half half core core quarter quarter core} {
   set pairs 0
   set worst -1
   foreach end $ends {
-    set capture_pin [get_full_name [[$end target_clk_path] pin]]
-    if {![dict exists $arrivals $capture $capture_pin]} {
-      fail "no $capture arrival at $capture_pin"
+    # A clock gate's enable is captured at the gate, which is no register.
+    set capture_pin [[$end target_clk_path] pin]
+    set capture_times [arrivals_at $capture_pin]
+    if {![dict exists $capture_times $capture]} {
+      fail "no $capture arrival at [get_full_name $capture_pin]"
     }
-    set capture_time [dict get $arrivals $capture $capture_pin]
+    set capture_time [dict get $capture_times $capture]
+    set capture_pin [get_full_name $capture_pin]
     foreach start [get_fanin -to [$end pin] -startpoints_only -flat] {
       set start_pin [get_full_name $start]
       if {![dict exists $arrivals $launch $start_pin]} {

@@ -17,7 +17,7 @@ set port_netlist [env_or PORT_NETLIST $flow_root/build/signoff/lanai_port/layout
 set top_spef_dir [env_or TOP_SPEF_DIR $flow_root/build/signoff/lanai_slr/parasitics]
 set port_spef_dir [env_or PORT_SPEF_DIR $flow_root/build/signoff/lanai_port/parasitics]
 set sdc [env_or TARGET_SDC $flow_root/constraints/lanai_slr.sdc]
-set work_dir [file normalize [env_or TARGET_WORK $flow_root/build/h-targets/work]]
+set work_dir [file normalize [env_or TARGET_WORK $flow_root/build/targets/work]]
 
 if {![dict exists {SS slow TT typical FF fast} $corner]} {
   fail "unknown corner $corner"
