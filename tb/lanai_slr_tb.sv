@@ -2487,6 +2487,20 @@ module lanai_slr_tb;
     end
     traffic(1, 1);
     step(1200);
+
+    // Scarce grants, so that flits of some VCs wait in the buffer while others cut through
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_len_max = 5'd3;
+      ctrl[k].rx_single_pct = 8'd30;
+      ctrl[k].arb_partial = 1;
+      ctrl[k].arb_rate_pct = 8'd30;
+    end
+    step(800);
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_single_pct = 8'd0;
+      ctrl[k].arb_partial = 0;
+      ctrl[k].arb_rate_pct = 8'd100;
+    end
     drain(1500);
     for (int k = 0; k < 8; k++) begin
       if (stat[k].rx_poisoned == 0)
@@ -2530,9 +2544,25 @@ module lanai_slr_tb;
       ctrl[k].arb_rate_pct = 8'd60;
     end
     step(500);
+
+    // Scarce partial grants with short packets on one or two VCs at a time, which keeps the
+    // balance near zero while forwarded and buffered credits share it
+    for (int phase = 0; phase < 32; phase++) begin
+      for (int k = 0; k < 8; k++) begin
+        ctrl[k].rx_vcs = 8'(1 << (phase % 8)) | ((phase % 16 >= 8) ? 8'(1 << ((phase + 1) % 8)) : 8'd0);
+        ctrl[k].rx_len_max = 5'(1 + phase % 2);
+        ctrl[k].rx_single_pct = (phase < 16) ? 8'd50 : 8'd25;
+        ctrl[k].arb_partial = 1;
+        ctrl[k].arb_rate_pct = (phase % 4 < 2) ? 8'd45 : 8'd20;
+      end
+      step(250);
+    end
     for (int k = 0; k < 8; k++) begin
       ctrl[k].arb_partial = 0;
       ctrl[k].arb_rate_pct = 8'd100;
+      ctrl[k].rx_len_max = 5'd16;
+      ctrl[k].rx_single_pct = 8'd0;
+      ctrl[k].rx_vcs = 8'hFF;
     end
     drain(2000);
   endtask
@@ -2614,6 +2644,25 @@ module lanai_slr_tb;
       end
       step(150);
     end
+
+    // A backlog builds while the arbiter grants nothing. The first grant after it then meets a
+    // quarter reset at one of eight offsets, one of which takes arb_ready low at the quarter edge
+    // that samples the grant, and buffered flits must stop before the balance is cleared.
+    for (int k = 0; k < 8; k++)
+      ctrl[k].rx_vcs = 8'(1 << k);
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int k = 0; k < 8; k++)
+        ctrl[k].arb_on = 0;
+      step(80);
+      align_quarter(0);
+      for (int k = 0; k < 8; k++)
+        ctrl[k].arb_on = 1;
+      step(offset);
+      pulse_quarter(4);
+      step(60);
+    end
+    for (int k = 0; k < 8; k++)
+      ctrl[k].rx_vcs = 8'hFF;
     drain(1500);
     acked = stat[2].rx_acked;
     reg_expect(2, REG_RX_PACKETS, 16'(acked), "RX_PACKETS across quarter resets");
@@ -3013,6 +3062,56 @@ module lanai_slr_tb;
         fail($sformatf("port %0d REPLAYS %0d TIMEOUTS %0d, with %0d replays seen and %0d nacks sent, of which two started a replay", k,
                        replays, timeouts, stat[k].tx_replay_starts, stat[k].tx_nacks));
     end
+
+    // The adapter stops giving transmit credits of one VC at a time while fabric packets of
+    // that VC wait. The port must spend exactly the credits that it holds, which also holds the
+    // replays above to the VCs of the packets that they sent.
+    for (int k = 0; k < 8; k++)
+      reg_write(k, REG_REPLAY_TIMEOUT, 16'd0);
+    for (int v = 0; v < 8; v++) begin
+      step(40);
+      for (int k = 0; k < 8; k++) begin
+        ctrl[k].tx_stop_vcs = 8'(1 << v);
+        ctrl[k].fab_vcs = 8'(1 << v);
+        fab_packets(k, 4, 8);
+      end
+      wait_fab_made(200);
+      step(20);
+      for (int k = 0; k < 8; k++)
+        ctrl[k].tx_stop_vcs = 8'h00;
+      wait_tx_idle(300, "transmit credits of one VC spent");
+    end
+
+    // Transmit credits run out inside a replay of one VC. After 21 new flits from an even flit
+    // number three credits are left, so the second replayed pair finds one and must wait.
+    for (int k = 0; k < 8; k++)
+      if (stat[k].fnum_next[0])
+        fab_packets(k, 1, 1);
+    wait_tx_idle(300, "even flit count before the credit stall");
+    step(120);
+    for (int k = 0; k < 8; k++) begin
+      replayed0[k] = stat[k].tx_replay_pkts;
+      ctrl[k].fab_vcs = 8'(1 << ((3 * k + 1) % 8));
+      ctrl[k].tx_stop_vcs = 8'hFF;
+      ctrl[k].tx_hold_acks = 1;
+      fab_packets(k, 3, 7);
+    end
+    wait_fab_made(200);
+    step(60);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].nack_req = ctrl[k].nack_req + 8'd1;
+    step(100);
+    for (int k = 0; k < 8; k++) begin
+      if (stat[k].tx_replay_pkts != replayed0[k])
+        fail($sformatf("port %0d replayed %0d packets with one transmit credit left, expected the replay to wait inside its first packet", k,
+                       int'(stat[k].tx_replay_pkts) - replayed0[k]));
+      ctrl[k].tx_stop_vcs = 8'h00;
+      ctrl[k].tx_hold_acks = 0;
+    end
+    wait_tx_idle(600, "replay after the credit stall");
+    for (int k = 0; k < 8; k++)
+      if (int'(stat[k].tx_replay_pkts) - replayed0[k] != 7)
+        fail($sformatf("port %0d replayed %0d packets after the credit stall, expected 7", k, int'(stat[k].tx_replay_pkts) - replayed0[k]));
   endtask
 
   task automatic test_registers();
