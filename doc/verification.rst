@@ -164,33 +164,13 @@ when it does not reach its end within an hour.
 
 **Simulator.** ``SCAN_SIMULATOR`` chooses Verilator (the default) or Icarus
 Verilog (``icarus``). Verilator builds with four threads and without any
-machine-specific option. We timed both on the partition's floorplan
-netlist of RTL ``7075690`` (about 65,000 cells and 11,190 scan flops), with
-the flops stitched into four chains of 2,796 to 2,798 in file order for the
-purpose, and Verilator also on a top of eight copies of it (3,054 shift
-cycles each):
-
-.. list-table::
-   :header-rows: 1
-
-   * - netlist
-     - simulator
-     - build
-     - run
-   * - partition
-     - Icarus
-     - 16 s
-     - 452 s
-   * - partition
-     - Verilator
-     - 144 s
-     - under 1 s
-   * - eight partitions and a top
-     - Verilator
-     - 426 s (5.5 GB)
-     - under 1 s
-
-Icarus would take about an hour on the top, so Verilator is the default.
+machine-specific option. On the placed partition (about 65,000 cells and
+11,190 scan flops, 3,054 shift cycles) Icarus took 421 s to simulate, while
+Verilator took 77 s to build and 0.1 s to run. The top, with the eight
+partitions flat, took Verilator about 6 minutes to build, with up to 5.9 GB of
+memory, and 0.4 s to run. Icarus would take eight times the partition's
+time there, about an hour, so
+Verilator is the default. The results below give each run's times.
 
 **Cases.** ``make scan-flush-cases`` runs the script on the hand-written
 netlists in ``tests/cases/scan_flush/``, a partition with two chains (a gated
@@ -229,32 +209,45 @@ gives the expected verdict:
 
 Every case gave the expected verdict in both simulators.
 
-**Results.** The partition's placed netlist of RTL ``7075690``, with the
-chains that the flow stitched after global placement:
+**Results.** The placed netlists of RTL ``7075690`` (stage ``3_1_global``),
+with the chains that the flow stitched after global placement. At the top,
+chains 0 to 3 hold 166 flops of the top beside partition 0's chains (2,840,
+2,840, 2,840 and 2,836 flops), and the other 28 chains are the partitions'
+own. Every chain inverts once per flop.
 
 .. list-table::
    :header-rows: 1
 
-   * - netlist
+   * - level
      - chain file
      - simulator
      - result
      - build, run
-   * - ``lanai_port`` ``3_1_global``
-     - as written: 2,798, 2,798, 2,798 and 2,796 flops, one inversion each
+   * - ``lanai_port``
+     - as written: 2,798, 2,798, 2,798 and 2,796 flops
      - Verilator
      - 4 chains passed
      - 77 s, 0.1 s
-   * - ``lanai_port`` ``3_1_global``
+   * - ``lanai_port``
      - as written
      - Icarus
      - 4 chains passed
      - 17 s, 421 s
-   * - ``lanai_port`` ``3_1_global``
+   * - ``lanai_port``
      - chain 2 listed as 2,799 flops and 2,799 inversions
      - Verilator
      - chain 2 failed, 124 of 257 bits wrong
      - 91 s, 0.1 s
+   * - ``lanai_slr``
+     - as written: 32 chains of 2,796 to 2,840 flops
+     - Verilator
+     - 32 chains passed
+     - 355 s, 0.4 s
+   * - ``lanai_slr``
+     - chain 0 listed as 2,839 flops and 2,839 inversions
+     - Verilator
+     - chain 0 failed, 134 of 258 bits wrong
+     - 364 s, 0.3 s
 
-The later stages of the partition and every stage of the top were not run,
-because their netlists did not exist yet.
+The later stages (``4_cts`` to ``6_final``) were not run, because their
+netlists did not exist yet.

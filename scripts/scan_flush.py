@@ -264,7 +264,10 @@ def main():
             fail(f"{args.level} has no {name} port")
         direction, width, lsb = ports[name]
         bits = {f"{name}[{index}]" for index in range((lsb or 0), (lsb or 0) + width)} if lsb is not None else {name}
-        listed = {chain["in" if name == "scan_in" else "out"] for chain in chains}
+        column = [chain["in" if name == "scan_in" else "out"] for chain in chains]
+        listed = set(column)
+        if len(listed) != len(column):
+            fail(f"the chain file lists a {name} bit twice")
         if bits != listed:
             fail(f"the chain file lists {len(listed)} of {name}'s {len(bits)} bits, "
                  f"missing {' '.join(sorted(bits - listed)) or 'none'}, unknown {' '.join(sorted(listed - bits)) or 'none'}")
