@@ -25,11 +25,12 @@ if {$mode ni {func shift}} {
 if {$mode eq "func"} {
   create_clock -name core -period 941 [get_ports clk_core]
 
-  # Half and quarter are core through the top's clock gates, so every divided edge is a core edge.
-  create_generated_clock -name half -source [get_ports clk_core] -master_clock core \
-    -edges {1 2 5} [get_ports clk_half]
-  create_generated_clock -name quarter -source [get_ports clk_core] -master_clock core \
-    -edges {1 2 9} [get_ports clk_quarter]
+  # Half and quarter are core through the top's clock gates, so each rises with a core
+  # rising edge and falls with the next core falling edge. They enter on pins of their
+  # own, with no path from clk_core inside the partition, so they are clocks on those
+  # pins with that waveform rather than clocks generated from clk_core.
+  create_clock -name half -period 1882 -waveform {0 470.5} [get_ports clk_half]
+  create_clock -name quarter -period 3764 -waveform {0 470.5} [get_ports clk_quarter]
 
   set_clock_uncertainty -setup 30 [get_clocks core]
   set_clock_uncertainty -setup 50 [get_clocks half]

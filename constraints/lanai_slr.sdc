@@ -85,6 +85,22 @@ if {!$test_controls_free && $mode eq "shift"} {
 # functional mode and times it on the 10 ns scan clock in shift mode.
 if {$test_controls_free && $mode eq "func"} {
   set_false_path -setup -from [get_ports scan_en]
+
+  # Scan data moves only in shift mode, which sign-off times on the 10 ns scan clock, and
+  # the flow keeps these paths in its functional variant only for hold repair. The top's
+  # chains run from the west pins through the top's registers to the partitions and back,
+  # which at functional speed would be repaired as if they were real paths.
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+  set scan_data_pins [get_pins -quiet -hierarchical {*/SI */scan_in*}]
+  if {[llength $scan_data_pins]} {
+    set_false_path -setup -to $scan_data_pins
+  }
+
+  # The ring side shares no clock with core or half outside shift mode, where the ring mux
+  # gives it core, so scan data between them is not checked for hold at functional speed.
+  set_false_path -hold -from [get_clocks {core core_gated half}] -to [get_clocks ring]
+  set_false_path -hold -from [get_clocks ring] -to [get_clocks {core core_gated half}]
 }
 
 # Drivers and loads

@@ -25,8 +25,12 @@ it does not find exactly one.
 
 The partition receives the three clocks on its own pins and does not see the
 gates. Its SDC creates ``half`` and ``quarter`` on ``clk_half`` and
-``clk_quarter`` as generated clocks of ``core`` with the same edges, so that
-core, half and quarter keep one master at both levels.
+``clk_quarter`` as clocks with the waveform that those edges give (rising at
+0, falling at 470.5 ps, periods of 1882 and 3764 ps). Inside the partition
+there is no path from ``clk_core`` to those pins, so generated clocks there
+leave OpenSTA without a source latency once clocks are propagated (STA-1062).
+Clocks on one time base are related, so every path among the three is still
+timed at its real edge relation.
 
 .. list-table::
    :header-rows: 1

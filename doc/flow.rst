@@ -34,9 +34,29 @@ Stages
      - ``flow/lib/place.tcl`` with ``flow/LEVEL/place.tcl``
      - ``3_1_global.odb``, constraints
      - ``3_place.odb``, timing, cell and threshold reports
+   * - ``cts-LEVEL``
+     - ``flow/lib/cts.tcl`` with ``flow/LEVEL/cts.tcl`` and ``repair.tcl``
+     - ``3_place.odb``, constraints
+     - ``4_cts.odb``, ``4_cts.skew.rpt``, timing reports
+   * - ``global-route-LEVEL``
+     - ``flow/lib/global_route.tcl`` with ``flow/LEVEL/route.tcl``
+     - ``4_cts.odb``, constraints
+     - ``5_1_grt.odb``, ``route.guide``, congestion and antenna reports
+   * - ``route-LEVEL``
+     - ``flow/lib/detail_route.tcl``
+     - ``5_1_grt.odb``, ``route.guide``
+     - ``5_route.odb``, ``5_route_drc.rpt``, antenna report
+   * - ``final-LEVEL``
+     - ``flow/lib/final.tcl``
+     - ``5_route.odb``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``
+   * - ``gds-LEVEL``
+     - ``flow/lib/gds.sh`` (KLayout)
+     - ``6_final.def``, the kit's cell GDS, the partition's GDS at the top
+     - ``6_final.gds``
    * - ``abstract-lanai_port``
      - ``flow/lib/abstract.tcl``
-     - ``3_place.odb``
+     - ``6_final.odb`` (``ABSTRACT_STAGE`` picks another stage)
      - ``lanai_port.lef``, ``lanai_port_slow.lib``, ``_typical.lib``,
        ``_fast.lib``
    * - ``picture-LEVEL``

@@ -3,7 +3,8 @@
 #   make place-lanai_slr
 # A stage runs again only when the content of its inputs changes.
 
-FLOW_THREADS ?= 4
+# Results repeat exactly only at one thread count, so it is fixed.
+FLOW_THREADS := 8
 FLOW_STAGE = flow/lib/run_stage.sh
 FLOW_LIB = flow/lib/settings.tcl flow/lib/common.tcl
 OPENROAD_RUN = openroad -no_init -exit -threads $(FLOW_THREADS)
@@ -53,12 +54,12 @@ place-$(1): global-place-$(1)
 
 cts-$(1): place-$(1)
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) cts 4_cts.odb \
-	  "$$(call flow_build,$(1))/3_place.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/cts.tcl" \
+	  "$$(call flow_build,$(1))/3_place.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/repair.tcl flow/$(1)/cts.tcl" \
 	  $(OPENROAD_RUN) flow/lib/cts.tcl
 
 global-route-$(1): cts-$(1)
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) global-route 5_1_grt.odb \
-	  "$$(call flow_build,$(1))/4_cts.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl" \
+	  "$$(call flow_build,$(1))/4_cts.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/repair.tcl flow/$(1)/route.tcl" \
 	  $(OPENROAD_RUN) flow/lib/global_route.tcl
 
 route-$(1): global-route-$(1)

@@ -2,9 +2,6 @@
 # clk_core, clk_half and clk_quarter enter side by side in the middle of the north
 # edge, and each gets its own tree of LVT buffers routed on M4 to M6.
 
-set setup_margin 5
-# Hold inside the partition reads 4 to 6 ps worse in flat timing than alone.
-set hold_margin 12
 
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
@@ -12,6 +9,62 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
-  -repair_clock_nets
+  -balance_levels
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Matched insertion
+# Core has ten times the registers of half and a hundred times those of quarter, so
+# its tree is deeper and reaches its registers about 190 ps later. Core registers
+# meet half and quarter registers at every crossing, so the two shallow trees are
+# delayed at their pins by a chain of buffers until their median register
+# latency is within half a buffer of core's.
+proc median_latency {clock} {
+  set latencies {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {[lsearch -exact [get_property [get_property $pin clocks] full_name] $clock] < 0} {
+      continue
+    }
+    lappend latencies [get_property $pin arrival_max_rise]
+  }
+  if {[llength $latencies] == 0} {
+    fail "no register on clock $clock"
+  }
+  set latencies [lsort -real $latencies]
+  return [lindex $latencies [expr {[llength $latencies] / 2}]]
+}
+
+set delay_cell BUFx4_ASAP7_75t_L
+set core_latency [median_latency core]
+foreach {clock port} {half clk_half quarter clk_quarter} {
+  set added 0
+  while {1} {
+    set gap [expr {$core_latency - [median_latency $clock]}]
+    if {$gap < 12.0 || $added >= 16} {
+      break
+    }
+    set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set term_box [lindex [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBoxes] 0]
+    set name ${port}_match_$added
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $delay_cell] $name]
+    $inst setLocation [$term_box xMin] [expr {[$term_box yMin] - 4000 - 600 * $added}]
+    $inst setPlacementStatus PLACED
+    set out_net [odb::dbNet_create [ord::get_db_block] ${name}_out]
+    $out_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $out_net
+    detailed_placement
+    estimate_parasitics -placement
+    incr added
+  }
+  puts "clock tree: $added buffers ahead of $clock, median latency [format %.1f [median_latency $clock]] ps against core's [format %.1f $core_latency] ps"
+}
 detailed_placement

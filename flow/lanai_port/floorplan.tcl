@@ -67,16 +67,19 @@ place_pin_groups [list [ports_with_prefix phy_tx_]] south [expr {$middle + 1.0}]
 # gap between partitions straight.
 set chain_from [expr {0.30 * $die_height}]
 set chain_to [expr {0.40 * $die_height}]
-set west_pins [concat [ports_with_prefix arb_] [ports_with_prefix rst_] \
-  test_mode scan_en [bus scan_in]]
+# The resets enter at the north end of the west edge, beside the top's channel,
+# because they are the only west pins timed to core: from there the top's reset
+# wires run in the channel and drop only a few um down the gap between partitions.
+set west_pins [concat [ports_with_prefix arb_] test_mode scan_en [bus scan_in]]
 place_pin_row [ports_with_prefix reg_in_] west $chain_from $chain_to {M4}
 place_pin_row $west_pins west [expr {0.42 * $die_height}] [expr {0.70 * $die_height}] {M4}
+place_pin_row [ports_with_prefix rst_] west [expr {$die_height - 6.0}] [expr {$die_height - 2.0}] {M4}
 place_pin_row [ports_with_prefix reg_out_] east $chain_from $chain_to {M4}
 place_pin_row [bus scan_out] east [expr {0.42 * $die_height}] [expr {0.50 * $die_height}] {M4}
 
 # Every port placed once
 set placed_pins [concat $north_pins [ports_with_prefix phy_rx_] [ports_with_prefix phy_tx_] \
-  [ports_with_prefix reg_in_] $west_pins [ports_with_prefix reg_out_] [bus scan_out]]
+  [ports_with_prefix reg_in_] $west_pins [ports_with_prefix rst_] [ports_with_prefix reg_out_] [bus scan_out]]
 if {[llength [lsort -unique $placed_pins]] != [llength $placed_pins]} {
   fail "a port is listed on two edges"
 }

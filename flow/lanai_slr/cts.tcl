@@ -2,14 +2,12 @@
 # The trunk takes clk_core from the northwest corner along the north strip and down
 # the pin channel of column 3 to the generator's gates in the middle of the channel.
 # From there core, half and quarter each leave through the same H-tree in the channel:
-# two buffers at the middles of the west and east halves, four at the middles of each
-# pair of columns, and a tap at each column's middle. A tap drives its partition's
-# clock pin and, for half, the column's two SRAM clock pins. The top's own registers
-# hang from a local buffer at their nearest tap, and only those local nets and the
-# ring clock get trees from the tree builder.
+# a root buffer beside the gate, two buffers at the middles of the west and east
+# halves, four at the middles of each pair of columns, and a tap at each column's
+# middle, which drives the partition's clock pin. The top's own registers hang from
+# a local buffer at their nearest tap, and only those local nets and the ring clock
+# get trees from the tree builder.
 
-set setup_margin 5
-set hold_margin 12
 set block_db [ord::get_db_block]
 set units [$block_db getDbUnitsPerMicron]
 set trunk_cell BUFx12f_ASAP7_75t_L
@@ -61,7 +59,7 @@ proc center_x {iterm} {
 # Floorplan points
 set partitions {}
 for {set port 0} {$port < 8} {incr port} {
-  set inst [$block_db findInst "g_port\[$port\].u_port"]
+  set inst [$block_db findInst "g_port\\\[$port\\\].u_port"]
   if {$inst eq "NULL"} {
     fail "no partition g_port\[$port\].u_port"
   }
@@ -69,7 +67,7 @@ for {set port 0} {$port < 8} {incr port} {
 }
 set column_x [lmap inst $partitions {expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $units}}]
 set channel_bottom [expr {[[[lindex $partitions 0] getBBox] yMax] / double($units)}]
-set channel_top [expr {[[[$block_db findInst {g_port[0].u_ram0.u_ram}] getBBox] yMin] / double($units)}]
+set channel_top [expr {[[[$block_db findInst {g_port\[0\].u_ram0.u_ram}] getBBox] yMin] / double($units)}]
 set channel_y [expr {($channel_bottom + $channel_top) / 2}]
 set die_top [expr {[[$block_db getDieArea] yMax] / double($units)}]
 set north_y [expr {$die_top - 2.0}]
@@ -93,19 +91,24 @@ foreach iterm $root_loads {
 }
 
 # Matched trees from the gates
+# Each gate drives a root buffer beside it and the registers that stand at the root
+# (the generator's own and the reset registers). Half's tap drives the partition pin
+# and a buffer in the column's SRAM pin channel, between the two SRAM clock pins.
+set root_cell BUFx16f_ASAP7_75t_L
 set level_one [list [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}] \
   [expr {([lindex $column_x 4] + [lindex $column_x 7]) / 2}]]
 set local_nets {}
 set row_offset 0
-foreach {gate pin} {core clk_core half clk_half quarter clk_quarter} {
+foreach gate {core half quarter} {
   set gate_net [gate_output_net $gate]
   set loads [take_loads $gate_net]
   set y [expr {$channel_y + $row_offset * $row_height}]
   incr row_offset
 
+  set root [clock_buffer clock_${gate}_root $root_cell [expr {$root_x + 2.0}] $y $gate_net]
   set taps {}
   for {set half_index 0} {$half_index < 2} {incr half_index} {
-    set one [clock_buffer clock_${gate}_l1_$half_index $trunk_cell [lindex $level_one $half_index] $y $gate_net]
+    set one [clock_buffer clock_${gate}_l1_$half_index $root_cell [lindex $level_one $half_index] $y $root]
     for {set pair 0} {$pair < 2} {incr pair} {
       set first [expr {4 * $half_index + 2 * $pair}]
       set x [expr {([lindex $column_x $first] + [lindex $column_x [expr {$first + 1}]]) / 2}]
@@ -116,12 +119,20 @@ foreach {gate pin} {core clk_core half clk_half quarter clk_quarter} {
     }
   }
 
-  # Partition and SRAM pins to their column's tap, the rest to a local buffer at the nearest tap
   set locals {}
+  set sram_pins {}
   foreach iterm $loads {
     set inst_name [[$iterm getInst] getName]
-    if {[regexp {^g_port\[(\d+)\]\.u_(port|ram0\.u_ram|ram1\.u_ram)$} $inst_name -> column unit]} {
+    if {[string match u_clock_gen.* $inst_name] || [string match rst_*_q_reg $inst_name]} {
+      $iterm connect $gate_net
+      continue
+    }
+    if {[regexp {^g_port\\?\[(\d+)\\?\]\.u_port$} $inst_name -> column]} {
       $iterm connect [lindex $taps $column]
+      continue
+    }
+    if {[regexp {^g_port\\?\[(\d+)\\?\]\.u_ram[01]\.u_ram$} $inst_name -> column]} {
+      dict lappend sram_pins $column $iterm
       continue
     }
     set x [center_x $iterm]
@@ -133,6 +144,18 @@ foreach {gate pin} {core clk_core half clk_half quarter clk_quarter} {
     }
     dict lappend locals $nearest $iterm
   }
+  dict for {column iterms} $sram_pins {
+    set pin_y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x_db pin_y_db
+      set pin_y [expr {$pin_y + $pin_y_db / double($units) / [llength $iterms]}]
+    }
+    set sram_net [clock_buffer clock_${gate}_sram_$column $trunk_cell [lindex $column_x $column] $pin_y \
+      [lindex $taps $column]]
+    foreach iterm $iterms {
+      $iterm connect $sram_net
+    }
+  }
   dict for {column iterms} $locals {
     set local [clock_buffer clock_${gate}_local_$column $local_cell [lindex $column_x $column] \
       [expr {$y + 3 * $row_height}] [lindex $taps $column]]
@@ -140,11 +163,6 @@ foreach {gate pin} {core clk_core half clk_half quarter clk_quarter} {
       $iterm connect $local
     }
     lappend local_nets [$local getName]
-  }
-  foreach column {0 1 2 3 4 5 6 7} {
-    set tap [lindex $taps $column]
-    set pins [lmap iterm [$tap getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
-    puts "clock tree: $gate tap $column drives [llength $pins] pins"
   }
 }
 

@@ -13,8 +13,8 @@ insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_mo
 # begin. Each takes the orientation of its row.
 set block_db [ord::get_db_block]
 set units [$block_db getDbUnitsPerMicron]
-set channel_bottom [[[$block_db findInst {g_port[0].u_port}] getBBox] yMax]
-set channel_top [[[$block_db findInst {g_port[0].u_ram0.u_ram}] getBBox] yMin]
+set channel_bottom [[[$block_db findInst {g_port\[0\].u_port}] getBBox] yMax]
+set channel_top [[[$block_db findInst {g_port\[0\].u_ram0.u_ram}] getBBox] yMin]
 set root_x [expr {int($die_width / 2 * $units)}]
 set root_y [expr {($channel_bottom + $channel_top) / 2}]
 set channel_rows {}
@@ -29,21 +29,29 @@ set middle [expr {[llength $channel_rows] / 2}]
 if {$middle < 2} {
   fail "too few rows in the channel at the clock root"
 }
-set index [expr {$middle - 1}]
-foreach gate {core half quarter} {
-  set inst [$block_db findInst u_clock_gen.u_gate_$gate.gate]
-  if {$inst eq "NULL"} {
-    fail "no clock gate u_clock_gen.u_gate_$gate.gate"
+# The reset registers stand just west of the gates, so that the farthest partition is
+# half the die away from them rather than the whole die.
+proc place_at_root {names row_index x_offset} {
+  global block_db channel_rows root_x
+  foreach name $names {
+    set inst [$block_db findInst $name]
+    if {$inst eq "NULL"} {
+      fail "no instance $name"
+    }
+    lassign [lindex $channel_rows $row_index] row_y row
+    set site_width_db [[$row getSite] getWidth]
+    set origin_x [lindex [$row getOrigin] 0]
+    set x [expr {$root_x + $x_offset}]
+    set x [expr {$origin_x + (($x - $origin_x) / $site_width_db) * $site_width_db}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    incr row_index
   }
-  lassign [lindex $channel_rows $index] row_y row
-  set site_width_db [[$row getSite] getWidth]
-  set origin_x [lindex [$row getOrigin] 0]
-  set x [expr {$origin_x + (($root_x - $origin_x) / $site_width_db) * $site_width_db}]
-  $inst setOrient [$row getOrient]
-  $inst setLocation $x $row_y
-  $inst setPlacementStatus FIRM
-  incr index
 }
+place_at_root {u_clock_gen.u_gate_core.gate u_clock_gen.u_gate_half.gate u_clock_gen.u_gate_quarter.gate} \
+  [expr {$middle - 1}] 0
+place_at_root {rst_core_q_reg rst_half_q_reg rst_quarter_q_reg} [expr {$middle - 1}] -3000
 
 # Cells go only where rows are: the strips, the channel and the SRAM pin channels.
 global_placement -timing_driven -density $place_density
@@ -69,7 +77,7 @@ if {[dict size $port_lengths] != $scan_chain_count} {
   fail "the partition's chain file lists [dict size $port_lengths] chains"
 }
 
-set port_zero [$block_db findInst {g_port[0].u_port}]
+set port_zero [$block_db findInst {g_port\[0\].u_port}]
 if {$port_zero eq "NULL"} {
   fail "no instance g_port\[0\].u_port"
 }

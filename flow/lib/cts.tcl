@@ -7,6 +7,7 @@ read_views {slow fast}
 load_stage 3_place
 read_constraints
 
+source $flow_root/flow/$block/repair.tcl
 source $flow_root/flow/$block/cts.tcl
 
 # Constraints again with the tree built, so that port budgets count from the mean
@@ -19,8 +20,8 @@ report_clock_latency -digits 1 >> $build_dir/4_cts.skew.rpt
 
 # Repair
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement
 check_layout
 

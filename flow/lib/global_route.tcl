@@ -7,6 +7,7 @@ load_stage 4_cts
 set ::clock_tree_built 1
 read_constraints
 
+source $flow_root/flow/$block/repair.tcl
 source $flow_root/flow/$block/route.tcl
 
 pin_access
@@ -20,8 +21,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 78
-repair_timing -hold -hold_margin $hold_margin -max_utilization 78
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
