@@ -83,7 +83,7 @@ are macros, and each level is judged on its own cells.
 **Utilization.** ``utilization.tcl`` divides the standard-cell area by the
 core area less the part of any macro inside the core. Taps and end caps
 count as cells, fillers and decaps do not. The plan gives 56% and no
-tolerance, so we use the 2 points of the floorplan check (54 to 58%). The
+tolerance, so we use the 2 points of the floorplan check. The
 flow sizes the partition for 56% after the growth that placement adds, and
 repair after routing moves the figure further, which is why it is measured
 again on the final database.
@@ -101,9 +101,9 @@ wider than 12 um. On the top's floorplan with the partition of 261 um it is
 
 **Outline.** ``outline.tcl`` reads the die of the top. The plan sizes it for
 about 2.5 to 1 and tries other macro arrangements above 2.75 to 1, so we
-accept 2.25 to 2.75 with the width east-west. While the partition is far
-larger than planned the top is too tall for that (632 x 364.5 um, 1.73 to 1,
-with the partition of 261 um).
+take the band as symmetric about 2.5, with the width east-west. While the
+partition is far larger than planned the top is too tall for that
+(632 x 364.5 um, 1.73 to 1, with the partition of 261 um).
 
 IR drop of both levels
 ----------------------
@@ -154,27 +154,13 @@ With the kit's own files the passing self-test case reads a core insertion of
 rising edge at every register and SRAM clock pin, in every partition copy and
 at the top, measured from the clock edge at ``clk_core``. It includes the
 delay of the driver that the constraints put on every input (``BUFx4``),
-which errs on the safe side. Registers on ``core`` and
-``core_gated`` form the core domain. The insertion delay of a domain is its
+which errs on the safe side. Registers on ``core`` and ``core_gated`` form
+the core domain. The insertion delay of a domain is its
 latest arrival, and its skew is the latest less the earliest. For each
 crossing (core to half, half to core, core to quarter and quarter to core)
 the script finds every endpoint that a path from the one domain reaches in
 the other, and every register of the launching domain in its fan-in. The
 crossing skew is the largest difference of arrival over those pairs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - limit
-   * - insertion delay, core
-     - 600 ps
-   * - insertion delay, half and quarter
-     - 700 ps
-   * - skew within each domain
-     - 100 ps
-   * - skew at each crossing
-     - 100 ps
 
 **Flat timing.** ``timing.tcl`` reports the worst setup and hold slack of the
 flat design at the corner and mode, with the start and end of each worst
