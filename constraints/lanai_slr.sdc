@@ -37,8 +37,8 @@ proc gate_output {gate} {
 if {$mode eq "func"} {
   create_clock -name core -period 941 [get_ports clk_core]
 
-  # The core gate's enable is tied high, and OpenSTA passes no edge through a gate held so,
-  # which would leave every core register behind it unclocked. This clock names that edge.
+  # The core gate's output is named as a clock of its own, so that the registers behind
+  # the gate are reported apart from the divider counter in front of it.
   create_generated_clock -name core_gated -source [get_ports clk_core] -master_clock core \
     -divide_by 1 [gate_output u_gate_core]
 

@@ -103,10 +103,15 @@ At the top the variant keeps ``test_mode`` at 0 in functional mode, because
 a free ``test_mode`` would put core and ring together on the hub's ring
 side. In functional mode the variant also holds ``test_mode`` at 0 at the
 partition, since it is a static pin, and cuts setup from ``scan_en`` (see
-Exceptions). Note that the same timer behaviour applies to the generator's
-core gate, whose ``ENA`` is tied high in the RTL. The top therefore creates
+Exceptions). The same timer behaviour is why the generator's core
+gate takes its enable from a register (``core_enable``, low only while
+``scan_en`` shifts in test mode) rather than a tie. With a tied enable the
+timer passes no edge through the gate, and the core domain would be timed
+from the gate output without the trunk and gate delays that half and
+quarter carry (about 240 ps in the first top tree). The top also creates
 ``core_gated`` on that gate's output, a generated clock of core divided by
-one, so that the registers behind it are clocked in every tool.
+one, so that the registers behind the gate are reported apart from the
+divider counter in front of it.
 
 Port budgets at the top
 -----------------------

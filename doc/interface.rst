@@ -579,4 +579,4 @@ Test mode
 With ``test_mode`` high, half and quarter equal core, a clock mux puts core
 on the ring side, the SRAMs are disabled, and every ready output is low.
 ``scan_en`` shifts the chains; chain 4k+i of the top passes partition k's
-chain i.
+chain i. ``scan_en`` must be low whenever ``test_mode`` is low.

@@ -93,6 +93,7 @@ module lanai_slr (
     .clk_ring       (clk_ring),
     .rst_core_n     (rst_core_q),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .clk_core_gated (clk_core_gated),
     .clk_half       (clk_half),
     .clk_quarter    (clk_quarter),

@@ -7,6 +7,7 @@ module slr_clock_gen (
   input  clk_ring,
   input  rst_core_n,
   input  test_mode,
+  input  scan_en,
   output clk_core_gated,
   output clk_half,
   output clk_quarter,
@@ -30,10 +31,22 @@ module slr_clock_gen (
   assign half_enable = !rst_core_n || counter[0];
   assign quarter_enable = !rst_core_n || (counter == 2'd3);
 
-  // clock gates
+  // The core gate is enabled from a register as well, which is low only while scan_en
+  // shifts in test mode, where the test enable opens every gate. Timing passes no clock
+  // edge through a gate whose enable is tied high, and the core domain would then be
+  // timed from the gate output without the trunk and gate delays that half and quarter carry.
+  reg core_enable;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      core_enable <= 1'b1;
+    else
+      core_enable <= !scan_en;
+  end
+
   lanai_clock_gate u_gate_core (
     .clk         (clk_core),
-    .enable      (1'b1),
+    .enable      (core_enable),
     .test_enable (test_mode),
     .gclk        (clk_core_gated)
   );

@@ -22,7 +22,8 @@ set sram_height [expr {[$sram_master getHeight] / $units}]
 # Macro origins sit on a 0.192 um grid in y and 0.144 um in x, so that the partitions'
 # M3 to M6 pins and the SRAMs' M4 pins land on the top's tracks.
 set partition_y [snap $south_strip 0.192]
-set sram_y [snap_up [expr {$partition_y + $partition_height + $channel}] 0.192]
+# The SRAM row is rounded down, so that the channel stays within its 12 um.
+set sram_y [snap [expr {floor(($partition_y + $partition_height + $channel) / 0.192 + 1e-9) * 0.192}] 0.192]
 set die_height [snap_up [expr {$sram_y + $sram_height + $north_strip}] $row_height]
 
 # The core stays one row inside the die, so that the outer rails get their vias.
