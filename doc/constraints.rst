@@ -319,8 +319,9 @@ gives the same reasons in full.
        scan clock in shift mode
    * - ``create_generated_clock core_gated`` on the core gate's output
      - top, func
-     - the gate's enable is tied high and OpenSTA passes no edge through a
-       gate held so; the clock is core divided by one and names that edge
+     - the clock is core divided by one and names the gate's output, so that
+       the registers behind the gate are reported apart from the divider
+       counter in front of it
 
 Every path between ``ring`` and ``quarter`` runs through the ring hub (see
 the design plan, section Registers). Each one ends at the first stage of a
