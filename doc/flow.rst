@@ -312,6 +312,84 @@ stage, and its two supply checks take another 130 s, because
 ``check_power_grid`` is slow once timing is loaded. The placement stage adds
 230 to 350 s, mostly in setup repair.
 
+Scan
+----
+
+Synthesis maps every register to ``DFFHQNx1`` to ``x3``. The floorplan stage
+swaps each for the ``SDFH`` of the same drive and threshold flavor by
+database edits (``flow/lib/scan_swap.tcl``), with ``SE`` on ``scan_en``, and
+stops on any other flop type. The global stage stitches the chains by
+location right after global placement (``flow/lib/scan_stitch.tcl``), so that
+legalization and repair see the chain nets.
+
+In the partition the flops are cut into four bands of equal count by height,
+and each band is walked in rows of ten placement rows, west to east and back.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``; the tie cell that held
+``scan_out[i]`` low in the RTL is removed. At the top its own flops (167) are
+cut into four groups from west to east, and group i is stitched ahead of port
+0's chain i, so top chain 4k+i passes partition k's chain i and only chains
+0 to 3 hold top flops. No chain ends on a synchronizer's first stage
+(``stage1_reg``): such a flop is moved back in its chain. ``SDFH`` has only
+``QN``, so every flop inverts the chain once. Each level writes
+``scan_chains.txt`` (chain, ports, flops, inversions), which the scan flush
+simulation reads, and ``scan_chains.order`` with the flops in chain order.
+
+The flow's functional variant of the constraints times the ``SI`` paths only
+for hold. At the top it also cuts setup to ``SI`` pins, to the partitions'
+``scan_in`` pins and to and from the scan ports, and hold between ring and
+the core clocks, because at functional speed the top's chains would be
+repaired as if they were real paths across the die. Sign-off holds
+``scan_en`` at 0 in functional mode and times the chains on the 10 ns scan
+clock in shift mode.
+
+Clock trees
+-----------
+
+In the partition ``clk_core``, ``clk_half`` and ``clk_quarter`` enter side by
+side in the middle of the north edge. Each gets its own tree of LVT buffers
+(``BUFx4`` to ``BUFx12f``) with sink clustering and balanced levels. Core has
+about 10,000 registers behind its clock gates, half about 1,000 and quarter
+about 80, so the core tree is the deepest and reached its registers about
+190 ps after half's in the first trial. Every crossing between core and a
+divided clock then lost that much hold margin. The clock stage therefore puts
+a chain of ``BUFx4`` cells at the ``clk_half`` and ``clk_quarter`` pins and
+adds one at a time until the median register latency of each is within
+12 ps of core's (seven for half and five for quarter in that trial).
+
+At the top, ``clk_core`` enters at the northwest corner. Five ``BUFx12f``
+trunk buffers take it along the north strip and down the SRAM pin channel of
+column 3 to the generator, whose three gates and the three reset registers
+stand fixed in the middle of the channel. Each gate drives a ``BUFx16f``
+root buffer beside it, which feeds the same H-tree for core, half and
+quarter in the channel: two ``BUFx16f`` at the middles of the west and east
+halves, four ``BUFx12f`` at the middles of each pair of columns, and a
+``BUFx12f`` tap at the middle of each column, which drives the partition's
+clock pin. Half's tap also drives a buffer in the column's SRAM pin channel
+for the two SRAM clock pins. The three trees use the same cells at the same
+places, one row apart, so core, half and quarter reach each partition
+together. The top's own registers hang from a local buffer at their nearest
+tap, and only those nets and the ring clock get trees from the tree builder.
+The buffers are legalized once and then fixed.
+
+After the trees are built, the constraints are read again with
+``clock_tree_built`` set, so that port budgets count from the mean clock
+arrival at the registers, and the stage repairs slew, setup at the slow
+corner and hold at the fast corner, with the margins and utilization limit of
+``flow/LEVEL/repair.tcl``.
+
+Routing and GDS
+---------------
+
+Global routing runs with a 0.25 capacity adjustment on every layer, repairs
+slew, setup and hold on its parasitics, routes the changed nets again, and
+repairs antennas with diodes. Detailed routing uses M2 up to M6 in the
+partition and M7 at the top, with up to three rounds of antenna repair.
+Fillers and decaps go in last. The final stage writes the database, DEF and
+netlist, and ``flow/lib/gds.sh`` streams the DEF with KLayout and merges the
+kit's cell GDS (and the partition's GDS at the top). The kit has no GDS for
+the replay SRAM, so its cell stays empty in the stream, as in the kit's own
+designs.
+
 Partition abstract
 ------------------
 
@@ -347,9 +425,15 @@ the PHY groups, the PHY halves and that ``reg_out_`` pins match the heights of
 partitions, bank 0 ``MY`` and bank 1 ``R0`` with the 12 um channel between
 them, that no row crosses a macro or a partition gap, the pin edges, the
 clock pins at the northwest corner and that every PHY and fabric pin lies in
-its port's column. Once scan flops are in the database it follows each chain
-from ``scan_in`` through ``SI`` pins, buffers and inverters to a
-``scan_out`` pin and counts the flops on the chains; until then it says so.
+its port's column. It also checks that every flop is a scan flop, follows each
+chain from ``scan_in`` through ``SI`` pins, buffers, inverters and, at the
+top, through each partition from its ``scan_in`` to its ``scan_out`` pin of
+the same index, to a ``scan_out`` port, counts the chains (4 in the
+partition, 32 at the top) and the flops on them, and fails a chain that ends
+on a synchronizer's first stage. With one ``SI`` pin disconnected in a
+scratch copy of the stitched partition the check reports
+``MISS every scan chain reaches a scan_out pin (1 broken, first scan_in[1])``
+and ``MISS 10494 of 11190 scan flops on the chains``, and fails.
 
 The placed partition at depth 8 passes all 20 checks. To see the check fail,
 we moved one pin of that database, ``fab_in_valid[0]``, to x = 5 um on the
