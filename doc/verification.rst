@@ -209,8 +209,8 @@ gives the expected verdict:
 
 Every case gave the expected verdict in both simulators.
 
-**Results.** The placed netlists of RTL ``7075690`` (stage ``3_1_global``),
-with the chains that the flow stitched after global placement. At the top,
+**Results.** The netlists of RTL ``7075690``, with the chains that the flow
+stitched after global placement. At the top,
 chains 0 to 3 hold 166 flops of the top beside partition 0's chains (2,840,
 2,840, 2,840 and 2,836 flops), and the other 28 chains are the partitions'
 own. Every chain inverts once per flop.
@@ -218,36 +218,50 @@ own. Every chain inverts once per flop.
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - netlist
      - chain file
      - simulator
      - result
      - build, run
-   * - ``lanai_port``
+   * - ``lanai_port`` ``3_1_global``
      - as written: 2,798, 2,798, 2,798 and 2,796 flops
      - Verilator
      - 4 chains passed
      - 77 s, 0.1 s
-   * - ``lanai_port``
+   * - ``lanai_port`` ``3_1_global``
      - as written
      - Icarus
      - 4 chains passed
      - 17 s, 421 s
-   * - ``lanai_port``
+   * - ``lanai_port`` ``3_1_global``
      - chain 2 listed as 2,799 flops and 2,799 inversions
      - Verilator
      - chain 2 failed, 124 of 257 bits wrong
      - 91 s, 0.1 s
-   * - ``lanai_slr``
+   * - ``lanai_port`` ``4_cts``
+     - as written
+     - Verilator
+     - 4 chains passed
+     - 93 s, 0.1 s
+   * - ``lanai_port`` ``4_cts``
+     - as written
+     - Icarus
+     - 4 chains passed
+     - 14 s, 535 s
+   * - ``lanai_slr`` ``3_1_global``
      - as written: 32 chains of 2,796 to 2,840 flops
      - Verilator
      - 32 chains passed
      - 355 s, 0.4 s
-   * - ``lanai_slr``
+   * - ``lanai_slr`` ``3_1_global``
      - chain 0 listed as 2,839 flops and 2,839 inversions
      - Verilator
      - chain 0 failed, 134 of 258 bits wrong
      - 364 s, 0.3 s
 
-The later stages (``4_cts`` to ``6_final``) were not run, because their
-netlists did not exist yet.
+The partition's ``4_cts`` netlist holds its clock tree (1,508 buffers
+named clkbuf), and both simulators passed it. A zero-delay simulation sees
+no race in the tree, because every flop model updates with a nonblocking
+assignment, after the clock has reached every flop. Routing and
+the final stage of the partition, and every stage of the top after
+``3_1_global``, were not run, because their netlists did not exist yet.
