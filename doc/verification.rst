@@ -93,7 +93,8 @@ least one bit was checked, no bit was unknown (x or z), and ``vvp`` printed
 no error, warning or assertion. It fails when Yosys cannot read the ports,
 when Icarus does not compile the design, when the simulation runs past
 300 seconds or stops early, and on any unknown bit. Each unknown output is
-listed once, with the cycles in which it was unknown and the first of them.
+listed once, with the number of cycles in which it was unknown and the first
+of them.
 The run takes about 32 seconds (5 s to compile, 26 s to simulate).
 
 ``FOUR_STATE_PATCH=FILE`` applies a patch to a scratch copy of the RTL in
