@@ -5,7 +5,7 @@ The partition was built at depth 8 from RTL ``7075690`` (the partition's
 RTL has not changed since) with the flow of commit ``ca7d554``: scan flops
 swapped in at the floorplan and stitched after global placement, the resets
 moved to the north end of the west edge, and eight threads. The same stages
-on seven threads earlier in the day gave identical figures.
+built a first time earlier in the day gave identical figures.
 
 .. code-block:: text
 
