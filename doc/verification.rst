@@ -212,9 +212,11 @@ Every case gave the expected verdict in both simulators.
 
 **Results.** The netlists of RTL ``7075690``, with the chains that the flow
 stitched after global placement. At the top,
-chains 0 to 3 hold 166 flops of the top beside partition 0's chains (2,840,
+chains 0 to 3 hold the top's own flops beside partition 0's chains (2,840,
 2,840, 2,840 and 2,836 flops), and the other 28 chains are the partitions'
-own. Every chain inverts once per flop.
+own. The top was later built again from a new synthesis, with one flop more
+on chain 3, and that netlist was flushed as well. Every chain inverts once
+per flop.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +261,11 @@ own. Every chain inverts once per flop.
      - Verilator
      - chain 0 failed, 134 of 258 bits wrong
      - 364 s, 0.3 s
+   * - ``lanai_slr`` ``3_1_global``, built again
+     - as written: chain 3 of 2,837 flops
+     - Verilator
+     - 32 chains passed
+     - 429 s, 0.4 s
 
 The partition's ``4_cts`` netlist holds its clock tree (1,508 buffers
 named clkbuf), and both simulators passed it. A zero-delay simulation sees
