@@ -98,6 +98,7 @@ set root_cell BUFx16f_ASAP7_75t_L
 set level_one [list [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}] \
   [expr {([lindex $column_x 4] + [lindex $column_x 7]) / 2}]]
 set local_nets {}
+set matched {}
 set row_offset 0
 foreach gate {core half quarter} {
   set gate_net [gate_output_net $gate]
@@ -123,10 +124,6 @@ foreach gate {core half quarter} {
   set sram_pins {}
   foreach iterm $loads {
     set inst_name [[$iterm getInst] getName]
-    if {[string match u_clock_gen.* $inst_name] || [string match rst_*_q_reg $inst_name]} {
-      $iterm connect $gate_net
-      continue
-    }
     if {[regexp {^g_port\\?\[(\d+)\\?\]\.u_port$} $inst_name -> column]} {
       $iterm connect [lindex $taps $column]
       continue
@@ -152,6 +149,7 @@ foreach gate {core half quarter} {
     }
     set sram_net [clock_buffer clock_${gate}_sram_$column $trunk_cell [lindex $column_x $column] $pin_y \
       [lindex $taps $column]]
+    lappend matched [list $gate clock_${gate}_sram_$column]
     foreach iterm $iterms {
       $iterm connect $sram_net
     }
@@ -163,13 +161,8 @@ foreach gate {core half quarter} {
       $iterm connect $local
     }
     lappend local_nets [$local getName]
+    lappend matched [list $gate clock_${gate}_local_$column]
   }
-}
-
-# Trunk and tree buffers on legal sites, then fixed
-detailed_placement
-foreach inst $clock_buffers {
-  $inst setPlacementStatus FIRM
 }
 
 # Trees below the local buffers and on the ring clock
@@ -187,4 +180,132 @@ clock_tree_synthesis \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40
 set_propagated_clock [all_clocks]
+
+# Latency matched to the partitions' registers
+# The partitions' registers sit behind their own trees, about 300 to 400 ps past their
+# clock pins, and port budgets and every path between the top's registers or the SRAMs
+# and a partition count from those registers. Each local and SRAM buffer therefore gets
+# a chain of delay buffers in front of it, until the median latency of its sinks is
+# within 10 ps of the partitions' pins plus the partition's own tree, as its timing
+# model states it (midway between its shortest and longest path, slow corner).
+proc partition_tree_latency {pin} {
+  set handle [open $::partition_dir/lanai_port_slow.lib]
+  set model [read $handle]
+  close $handle
+  set values {}
+  foreach type {min max} {
+    set pattern [format {pin\("%s"\).*?timing_type : %s_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\("([-0-9.]+)"\)} $pin $type]
+    if {![regexp $pattern $model -> value]} {
+      fail "no $type clock tree path for $pin in the partition's timing model"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Clock pins of registers and macros below a net, through buffers
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^BUF} [$master getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend sinks {*}[clock_sinks $out]
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+proc median_arrival {pins} {
+  set times [lsort -real [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+  return [lindex $times [expr {[llength $times] / 2}]]
+}
+
+estimate_parasitics -placement
+set delay_cell BUFx4_ASAP7_75t_L
+foreach {gate pin} {core clk_core half clk_half quarter clk_quarter} {
+  set partition_pins [lmap inst $partitions {format "%s/%s" [$inst getName] $pin}]
+  set target($gate) [expr {[median_arrival $partition_pins] + [partition_tree_latency $pin]}]
+  puts "clock tree: $gate target latency [format %.1f $target($gate)] ps"
+}
+# A chain of count delay buffers in front of a buffer
+proc add_delays {buffer count} {
+  global block_db delay_cell clock_buffers
+  set name [$buffer getName]
+  set input [$buffer findITerm A]
+  set location [$buffer getLocation]
+  for {set step 0} {$step < $count} {incr step} {
+    set index [llength [lsearch -all -glob [lmap inst $clock_buffers {$inst getName}] ${name}_delay_*]]
+    set feed [$input getNet]
+    set delay [odb::dbInst_create $block_db [[ord::get_db] findMaster $delay_cell] ${name}_delay_$index]
+    $delay setLocation [expr {[lindex $location 0] - 700 * ($index % 6)}] \
+      [expr {[lindex $location 1] - 540 * ($index / 6 + 1)}]
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block_db ${name}_delay_${index}_out]
+    $delayed setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delayed
+    $input connect $delayed
+    lappend clock_buffers $delay
+  }
+}
+
+# Half the gap at a first guess of 18 ps a buffer, then rounds at the step measured on
+# each chain, so that no chain overshoots by more than a buffer.
+set step_ps {}
+set last_latency {}
+set last_count {}
+for {set round 0} {$round < 5} {incr round} {
+  set changed 0
+  foreach item $matched {
+    lassign $item gate name
+    set buffer [$block_db findInst $name]
+    set latency [median_arrival [clock_sinks [[$buffer findITerm Y] getNet]]]
+    set count [llength [lsearch -all -glob [lmap inst $clock_buffers {$inst getName}] ${name}_delay_*]]
+    if {[dict exists $last_count $name] && $count > [dict get $last_count $name]} {
+      set measured [expr {($latency - [dict get $last_latency $name]) / ($count - [dict get $last_count $name])}]
+      if {$measured > 5.0} {
+        dict set step_ps $name $measured
+      }
+    }
+    dict set last_latency $name $latency
+    dict set last_count $name $count
+    set gap [expr {$target($gate) - $latency}]
+    if {$gap <= 10.0} {
+      continue
+    }
+    if {[dict exists $step_ps $name]} {
+      set add [expr {max(1, int(round($gap / [dict get $step_ps $name])))}]
+    } else {
+      set add [expr {max(1, int(floor($gap / 36.0)))}]
+    }
+    add_delays $buffer $add
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+foreach item $matched {
+  lassign $item gate name
+  set buffer [$block_db findInst $name]
+  set count [llength [lsearch -all -glob [lmap inst $clock_buffers {$inst getName}] ${name}_delay_*]]
+  puts "clock tree: $count delay buffers ahead of $name, median sink latency\
+    [format %.1f [median_arrival [clock_sinks [[$buffer findITerm Y] getNet]]]] ps against [format %.1f $target($gate)] ps"
+}
+
+# Every clock buffer on a legal site, then fixed
 detailed_placement
+foreach inst $clock_buffers {
+  $inst setPlacementStatus FIRM
+}
