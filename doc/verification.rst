@@ -108,9 +108,10 @@ known. The script then reports:
    UNKNOWN quarter_phase: up to 1 bits in 1870 cycles, first in cycle 26
    four_state: FAIL: 63278 control or valid data bits were unknown
 
-On RTL ``7075690`` the run fails. Icarus does not compile ``port_tx.v``,
-which uses ``refill`` and ``go1_view`` in the port list of the egress buffer
-before it declares them (Verilator and Yosys accept this). With the two
+On RTL ``fe064cc``, as on ``7075690`` before it, the run fails. Icarus does
+not compile ``port_tx.v``, which uses ``refill`` and ``go1_view`` in the port
+list of the egress buffer before it declares them (Verilator and Yosys accept
+this). With the two
 declarations moved ahead of that instance in a scratch copy, the simulation
 reaches its end and finds ``phy_tx_head`` and ``phy_tx_tail`` unknown in
 every cycle from the first release, 61,408 of 535,654 checked bits. They come
