@@ -215,8 +215,9 @@ Every case gave the expected verdict in both simulators.
 stitched after global placement. At the top,
 chains 0 to 3 hold the top's own flops beside partition 0's chains (2,840,
 2,840, 2,840 and 2,836 flops), and the other 28 chains are the partitions'
-own. The top was later built again from a new synthesis, with one flop more
-on chain 3, and that netlist was flushed as well. Every chain inverts once
+own. The top was later built again on RTL ``fe064cc``, whose generator adds
+a register (``core_enable``), one flop more on chain 3, and that netlist was
+flushed as well. Every chain inverts once
 per flop.
 
 .. list-table::
@@ -262,7 +263,7 @@ per flop.
      - Verilator
      - chain 0 failed, 134 of 258 bits wrong
      - 364 s, 0.3 s
-   * - ``lanai_slr`` ``3_1_global``, built again
+   * - ``lanai_slr`` ``3_1_global``, RTL ``fe064cc``
      - as written: chain 3 of 2,837 flops
      - Verilator
      - 32 chains passed
