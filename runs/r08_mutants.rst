@@ -12,7 +12,9 @@ bench-depths`` at depths 8 and 15. The workload figures are unchanged:
    workload FIGURE ingress_latency_cycles 5
 
 In the top's mutant check the twelve runs on the unmutated design took 13.5 s
-together, against 12.6 s with the previous bench.
+together, against 12.6 s with the previous bench. The twelve runs also pass on
+the RTL of commit ``fe064cc``, whose clock generator takes the core gate's
+enable from a register.
 
 Survivors before
 ----------------
@@ -91,8 +93,13 @@ RTL and the bench of ``fb9bec9``:
      - 17 of 20
      - 17 of 20
 
-The partition passes both bars and its open item is removed. The top's "all"
-figure stays open at 25 of 30, with 85% needed.
+The partition passes both bars and its open item is removed. Run again with
+the item removed, on the tree of ``fe064cc``, its check passes (422 s). The top's "all"
+figure stays open at 25 of 30, with 85% needed. The top's check was repeated on
+the RTL of ``fe064cc`` from a copy of its configuration with ``patience = 4``,
+which gives every proof four times as long. It drew the same mutants but one
+in the changed generator, which was caught, and left the same five survivors,
+so more time does not let the prover settle 4, 13 or 14.
 
 What still survives
 -------------------
