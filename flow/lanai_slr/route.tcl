@@ -4,3 +4,5 @@
 set top_routing_layer M7
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set congestion_iterations 50
+set global_route_args {}

@@ -11,7 +11,8 @@ source $flow_root/flow/$block/repair.tcl
 source $flow_root/flow/$block/route.tcl
 
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+global_route -congestion_iterations $congestion_iterations {*}$global_route_args \
+  -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
