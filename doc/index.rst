@@ -27,6 +27,11 @@ explain how the design meets it and how it is built.
    * - `Protocol models <models.rst>`_
      - the Murphi models of the link and the pipeline, and what they leave
        out
+   * - `Verification <verification.rst>`_
+     - the four-state reset simulation and the scan shift simulation
+   * - `Target scripts <targets.rst>`_
+     - the specification's targets that sign-off does not measure, and how
+       each script decides
    * - `Design review <design_review.rst>`_
      - faults found in the plan, their fixes and the runs that cover them
 

@@ -16,6 +16,9 @@ Ports
 Top-level vectors pack the eight ports: port k occupies bits
 ``[k*W +: W]`` of a signal whose partition width is W. The partition has the
 same names with one port's width. The table gives the partition's view.
+A flit lane's data, head, tail, poison and VC bits are meaningful only while
+the lane's valid bit is high, and may hold any value, unknown included,
+while it is low.
 
 .. list-table:: Partition ports
    :header-rows: 1

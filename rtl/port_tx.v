@@ -130,6 +130,8 @@ module port_tx (
   reg [2:0] view_vc;
   wire view_valid;
   wire [WIDTH-1:0] view_data;
+  wire go1_view;
+  wire refill;
 
   port_flit_buffer #(
     .SLOTS(EGRESS_FLITS),
@@ -175,10 +177,9 @@ module port_tx (
   wire in_empty1 = vc_count[5*in_vc1 +: 5] == 5'd0 && !(in_valid[0] && in_vc0 == in_vc1);
   wire capture0 = !head_held && in_valid[0] && in_head[0] && in_empty0;
   wire capture1 = !head_held && !capture0 && in_valid[1] && in_head[1] && in_empty1;
-  wire go1_view;
   wire held_taken;
   wire view_ok = view_valid && !(head_held && held_vc == view_vc);
-  wire refill = (!head_held || held_taken) && !capture0 && !capture1 && view_ok && !go1_view;
+  assign refill = (!head_held || held_taken) && !capture0 && !capture1 && view_ok && !go1_view;
   wire held_clk;
 
   assign push_valid = capture0 ? {1'b0, in_valid[1]} : capture1 ? 2'b01 : in_valid;

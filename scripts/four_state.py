@@ -19,16 +19,14 @@ CONTROL_PATTERNS = [
     "*_credit_valid",
     "*_ack_valid",
     "ring_out_valid",
-    "*_head",
-    "*_tail",
-    "*_poison",
     "*_ready",
     "quarter_phase",
     "scan_out",
 ]
 
-# Data outputs, each known only while the valid of its lane is high
-DATA_PATTERNS = ["*_data", "*_vc", "*_seq", "*_count", "*_nack"]
+# Lane outputs, each known only while the valid of its lane is high: the interface
+# specification qualifies a lane's data, head, tail, poison and VC bits by its valid bit.
+DATA_PATTERNS = ["*_data", "*_head", "*_tail", "*_poison", "*_vc", "*_seq", "*_count", "*_nack"]
 
 CORE_PERIOD_PS = 941
 RING_PERIOD_PS = 5000
