@@ -182,21 +182,26 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # Latency matched to the partitions' registers
-# The partitions' registers sit behind their own trees, about 300 to 400 ps past their
+# The partitions' registers sit behind their own trees, about 200 to 400 ps past their
 # clock pins, and port budgets and every path between the top's registers or the SRAMs
 # and a partition count from those registers. Each local and SRAM buffer therefore gets
 # a chain of delay buffers in front of it, until the median latency of its sinks is
 # within 10 ps of the partitions' pins plus the partition's own tree, as its timing
-# model states it (midway between its shortest and longest path, slow corner).
-proc partition_tree_latency {pin} {
-  set handle [open $::partition_dir/lanai_port_slow.lib]
+# model states it (midway between its shortest and longest path). The match is made at
+# the fast corner, where hold binds: the trunk and H-tree are mostly wire and scale
+# less between corners than the partition's buffer trees, and a match at the slow corner
+# left every PHY input 50 to 70 ps short of the partitions' hold at the fast corner.
+set match_corner fast
+
+proc partition_tree_latency {pin corner} {
+  set handle [open $::partition_dir/lanai_port_$corner.lib]
   set model [read $handle]
   close $handle
   set values {}
   foreach type {min max} {
     set pattern [format {pin\("%s"\).*?timing_type : %s_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\("([-0-9.]+)"\)} $pin $type]
     if {![regexp $pattern $model -> value]} {
-      fail "no $type clock tree path for $pin in the partition's timing model"
+      fail "no $type clock tree path for $pin in the partition's $corner timing model"
     }
     lappend values $value
   }
@@ -224,8 +229,23 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# Median rising clock arrival at the pins at one corner, midway between early and late (ps)
 proc median_arrival {pins} {
-  set times [lsort -real [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+  global match_corner
+  sta::worst_slack_cmd max
+  set times {}
+  foreach name $pins {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+      if {[dict exists $corners $match_corner]} {
+        lappend times [expr {[dict get $corners $match_corner] * 1e12}]
+      }
+    }
+  }
+  if {[llength $times] == 0} {
+    fail "no clock arrival at [lindex $pins 0] at the $match_corner corner"
+  }
+  set times [lsort -real $times]
   return [lindex $times [expr {[llength $times] / 2}]]
 }
 
@@ -233,9 +253,10 @@ estimate_parasitics -placement
 set delay_cell BUFx4_ASAP7_75t_L
 foreach {gate pin} {core clk_core half clk_half quarter clk_quarter} {
   set partition_pins [lmap inst $partitions {format "%s/%s" [$inst getName] $pin}]
-  set target($gate) [expr {[median_arrival $partition_pins] + [partition_tree_latency $pin]}]
-  puts "clock tree: $gate target latency [format %.1f $target($gate)] ps"
+  set target($gate) [expr {[median_arrival $partition_pins] + [partition_tree_latency $pin $match_corner]}]
+  puts "clock tree: $gate target latency [format %.1f $target($gate)] ps at the $match_corner corner"
 }
+
 # A chain of count delay buffers in front of a buffer
 proc add_delays {buffer count} {
   global block_db delay_cell clock_buffers
@@ -259,7 +280,7 @@ proc add_delays {buffer count} {
   }
 }
 
-# Half the gap at a first guess of 18 ps a buffer, then rounds at the step measured on
+# Half the gap at a first guess of 12 ps a buffer, then rounds at the step measured on
 # each chain, so that no chain overshoots by more than a buffer.
 set step_ps {}
 set last_latency {}
@@ -286,7 +307,7 @@ for {set round 0} {$round < 5} {incr round} {
     if {[dict exists $step_ps $name]} {
       set add [expr {max(1, int(round($gap / [dict get $step_ps $name])))}]
     } else {
-      set add [expr {max(1, int(floor($gap / 36.0)))}]
+      set add [expr {max(1, int(floor($gap / 24.0)))}]
     }
     add_delays $buffer $add
     incr changed

@@ -4,3 +4,7 @@
 set setup_margin 5
 set hold_margin 12
 set repair_utilization 92
+# Every PHY and fabric input reaches a partition pin with 30 to 75 ps of hold to find at
+# the fast corner, and the generator's registers at the root meet registers clocked
+# about 400 ps later, so hold repair needs more buffers than the tool's default allows.
+set hold_buffer_percent 60

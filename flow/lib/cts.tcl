@@ -21,7 +21,8 @@ report_clock_latency -digits 1 >> $build_dir/4_cts.skew.rpt
 # Repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization \
+  -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_layout
 
