@@ -89,12 +89,12 @@ set_timing_derate -late 1.05 -net_delay
 # Each budget is the top's at its pin plus the top's buffer and wire to the partition edge.
 source /opt/signoff/sdc.tcl
 
-proc port_budget {reference delay patterns} {
+proc port_budget {reference delay patterns {min_delay 0}} {
   set inputs [get_ports -quiet -filter "direction == input" $patterns]
   set outputs [get_ports -quiet -filter "direction == output" $patterns]
   if {[llength $inputs]} {
     set_input_delay {*}$reference -max $delay $inputs
-    set_input_delay {*}$reference -min 0 $inputs
+    set_input_delay {*}$reference -min $min_delay $inputs
   }
   if {[llength $outputs]} {
     set_output_delay {*}$reference -max $delay $outputs
@@ -121,7 +121,9 @@ if {$mode eq "func"} {
 
   # Replay SRAMs
   port_budget $half_reference 300 {rp_addr* rp_ce* rp_we* rp_wdata*}
-  port_budget $half_reference 410 rp_rdata*
+  # Read data leaves the SRAM no sooner than its clock to output less the 10% derate of a
+  # typical-only view (196 ps) and the 100 ps of skew allowed against the partition.
+  port_budget $half_reference 410 rp_rdata* 90
 
   # Resets, from the top's reset registers
   port_budget $core_reference 320 rst_*

@@ -269,6 +269,13 @@ which has only a typical corner and gets the 10% derate:
        100 ps of skew and 50 ps of margin
      - 410 ps
 
+Every minimum input delay is 0 except on ``rp_rdata``, whose read data leaves
+the SRAM no sooner than its clock to output less the 10% derate of a
+typical-only view (196 ps) and the 100 ps of skew allowed between the SRAM's
+clock pin and the partition's registers. Its minimum is 90 ps. With 0 the
+flow put hold buffers on all 512 read data inputs in the north band, where
+global routing already overflows (run 10).
+
 Loads follow the wire to the top's first buffer: 5 fF on PHY outputs, 20 fF
 on fabric and SRAM outputs, 25 fF on arbiter outputs (a 140 um segment) and
 10 fF elsewhere. The partition's sign-off configuration holds its SDC to

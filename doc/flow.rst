@@ -219,7 +219,7 @@ tracks, and puts every pin on a track of its layer:
    * - edge
      - pins, west to east or south to north
      - layers
-   * - north, 66 um in the middle
+   * - north, 72 um in the middle
      - ``fab_out_``, bank 0 ``rp_`` (``rp_addr0``, ``rp_ce[0]``,
        ``rp_we[0]``, ``rp_wdata[255:0]``, ``rp_rdata[255:0]``), the three
        clocks, bank 1 ``rp_`` in mirror order, ``fab_in_``
@@ -235,7 +235,9 @@ tracks, and puts every pin on a track of its layer:
      - ``reg_out_`` at the heights of ``reg_in_``, then ``scan_out``
      - M4
 
-Each group of the north row gets its own share of the 66 um, so the groups
+The row needs 66 um on every second track, but it is spread over 72 um,
+because global routing overflowed in the band below a 66 um row (run 10).
+Each group of the north row gets its own share of the span, so the groups
 never interleave. M5 tracks under the M5 supply straps are left free of pins,
 so every M5 pin can drop straight into the core.
 
@@ -435,7 +437,7 @@ scratch copy of the stitched partition the check reports
 ``MISS every scan chain reaches a scan_out pin (1 broken, first scan_in[1])``
 and ``MISS 10494 of 11190 scan flops on the chains``, and fails.
 
-The placed partition at depth 8 passes all 20 checks. To see the check fail,
+The placed partition at depth 8 passed all 20 checks of the time. To see the check fail,
 we moved one pin of that database, ``fab_in_valid[0]``, to x = 5 um on the
 north edge with ``place_pin``, wrote it to a scratch database and ran the
 check on it:

@@ -63,7 +63,7 @@ load_ff = 20
 [[timing.port]]
 name = ["rp_rdata*"]
 modes = ["func"]
-input_ns = [0.0, 0.410]
+input_ns = [0.090, 0.410]
 
 # Resets come from the top's reset registers, not from its pins
 [[timing.port]]

@@ -11,5 +11,5 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # detailed routing and sign-off show it.
 set_global_routing_layer_adjustment M2-M5 0.15
 set_global_routing_layer_adjustment M6 0.25
-set congestion_iterations 20
+set congestion_iterations 8
 set global_route_args {-allow_congestion}
