@@ -120,6 +120,28 @@ routed yet, so overflow and DRC counts are not available.
      - not routed
      - 189,188 with macros
      - 14,966 and 24 macros
+   * - `09 <r09_port_scan_place.rst>`_
+     - ``lanai_port``
+     - 8
+     - placed, scan stitched
+     - 0.2
+     - 0
+     - -8.1
+     - not routed
+     - not routed
+     - 10,275
+     - 65,379
+   * - `10 <r10_port_clock_route.rst>`_
+     - ``lanai_port``
+     - 8
+     - clock trees, global route stopped
+     - 1.1
+     - 0
+     - 8.1
+     - 11,124 (trial, five rounds)
+     - not routed
+     - 11,652
+     - 80,088
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair. The pictures below are drawn by ``make picture-LEVEL``

@@ -49,6 +49,7 @@ After repair the stage reports:
      - 213 to 414
      - 200
 
+The partition then holds 80,088 cells, 461 of them SLVT (0.6%).
 Setup and hold are met on placement parasitics, but the spread inside each
 domain is about twice the 100 ps that the specification allows, and 12,485
 hold buffers raised the cell area by 8.5% to 62% of the core. Most of the
