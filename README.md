@@ -22,8 +22,10 @@ The protocol models (`make model`) also need `rumur`.
 
     make ci                  the test command: the CI run, ending in a line "N passed, M failed"
     make bench               the testbench on the RTL
-    make place-lanai_port    the partition through placement
-    make signoff             sign-off of both levels on the built layouts
+    make four-state          four-state reset simulation of the top RTL
+    make route-lanai_port    the partition through detailed routing (stages in doc/flow.rst)
+    make signoff             both levels rebuilt to GDS, the sign-off command on each level and the
+                             project's own scripts, ending in a line "N passed, M failed"
 
 `bash .ci/run` installs what the run needs and then runs `make ci`. `make help` lists the main
 targets. Every output goes under `build/`.
@@ -31,10 +33,12 @@ targets. Every output goes under `build/`.
 ## Status
 
 The RTL of both levels is complete at full size, and the self-checking testbench passes all twelve of its
-runs on it. Both levels are synthesized and placed legally on their designed floorplans. No clock tree,
-routing, GDS or full sign-off run exists yet, so the design is **not signed off**; the open items stand in
-`signoff/pending` and in the table below.
-
+runs on it. Scan flops are swapped in and stitched into 4 chains in the partition and 32 at the top, and
+both levels have clock trees: the partition's own trees with matched medians, and at the top a trunk from
+the northwest corner and one H-tree each for core, half and quarter. Global routing of the partition
+overflows in the band under its north pin row, so neither level is routed yet, no GDS exists and no full
+sign-off run has been made. The design is **not signed off**. The open items stand in `signoff/pending`
+and in the table below.
 
 ## Targets and results
 
@@ -44,23 +48,23 @@ the specification's uncertainties, on placement parasitics.
 
 | target | specification | measured | run, RTL commit |
 | --- | --- | --- | --- |
-| ingress and egress throughput | 2 flits per core cycle per port | 2.000 and 2.000 (minimum over the eight ports), all VCs and one VC | bench `workload`, `workload_one_vc`, 7075690 |
-| ingress latency without contention | at most 8 core cycles | 5 cycles, also for the first packet on an idle VC | bench `workload`, 7075690 |
-| throughput at `BUFFER_FLITS` 8 and 15 | 2 flits per core cycle | 2.000 at both depths, latency 5 | `make bench-depths`, 7075690 |
-| partition cells | about 26,000 placed | 64,717 placed at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL) | runs 02 and 05, 1ee626b |
-| core clock, partition | 941 ps at SS | worst setup slack +5.5 ps after placement (goal for this stage: no worse than -47 ps) | run 05, 1ee626b |
-| core clock, top | 941 ps at SS | -377.4 ps after placement: flow-only `scan_en` paths (since cut) and the reset to port 7 | run 06, 1ee626b |
-| partition utilization | 56% | 54% placed, 74.5 x 239.5 um | run 05, 1ee626b |
-| outline | about 2.5:1, long side east-west | 632 x 342.6 um, 1.84:1 (miss: the partition is 2.5 times its planned area) | run 06, 1ee626b |
-| SLVT cells | at most 25% | 0.03% partition, 0.64% top | runs 05 and 06, 1ee626b |
-| setup uncertainty core / half / quarter / ring | 30 / 50 / 90 / 150 ps | in the constraints | `signoff run --early`, both levels |
-| port budgets PHY / fabric / arbiter / ring | 375 ps / 515 ps / 1.88 ns / 2.25 ns | in the constraints; partition budgets derived in `doc/constraints.rst` | `signoff run --early`, both levels |
-| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | not measured: no clock tree yet | |
-| skew within a domain and at core crossings | at most 100 ps | not measured: no clock tree yet | |
-| top channels | at most 12 um wide | 12 um by construction of the floorplan | run 06 |
+| ingress and egress throughput | 2 flits per core cycle per port | 2.000 and 2.000 (minimum over the eight ports), all VCs and one VC | bench `workload`, `workload_one_vc`, fe064cc |
+| ingress latency without contention | at most 8 core cycles | 5 cycles, also for the first packet on an idle VC | bench `workload`, fe064cc |
+| throughput at `BUFFER_FLITS` 8 and 15 | 2 flits per core cycle | 2.000 at both depths, latency 5 | `make bench-depths`, fe064cc |
+| partition cells | about 26,000 placed | 65,379 placed with scan flops at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL); 80,088 after the clock trees and hold repair | runs 02, 09 and 10, 7075690 |
+| core clock, partition | 941 ps at SS | +0.2 ps placed with scan flops and ideal clocks (goal for placement: no worse than -47 ps); +1.1 ps after the clock trees on placement parasitics | runs 09 and 10, 7075690 |
+| core clock, top | 941 ps at SS | -224.8 ps before repair after the clock trees, on the partition's post-tree model: fabric outputs across the replay strip | top clock tree trial, fe064cc |
+| partition utilization | 56% | 55% placed, 62% after 12,485 hold buffers (miss), 74.5 x 261.1 um | runs 09 and 10, 7075690 |
+| outline | about 2.5:1, long side east-west | 632 x 364.5 um, 1.73:1 (miss: the partition is 2.5 times its planned area) | `make targets-lanai_slr` on the top placement, fe064cc |
+| SLVT cells | at most 25% | 0.23% placed and 0.58% after the clock trees in the partition, 0.31% at the top | runs 09 and 10, `make targets-lanai_slr` |
+| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | about 800 ps at SS to the partitions' registers (miss): 240 ps of trunk and gate, 250 ps of H-tree, 310 ps inside the partition | top clock tree trial on the partition's post-tree model, fe064cc |
+| skew within a domain and at core crossings | at most 100 ps | inside the partition 250 / 193 / 200 ps on core / half / quarter (miss); medians of the three matched within 8 ps | run 10, 7075690 |
+| top channels | at most 12 um wide | 12.126 um on the first top placement (miss of the SRAM row's rounding, since rounded down) | `make targets-lanai_slr`, 7075690 |
 | static IR drop, partition / top | 1% / 2% of the supply | not measured: no routed design yet | |
-| mutants caught, all / control draws | at least 85% / 70% | top 24 of 30 / 16 of 20, partition 23 of 30 / 17 of 20 (open) | `signoff run --only mutants`, RTL 7075690, bench 7e44e27 |
-| sign-off | SIGNOFF PASS at every level | not run in full; lock, design and bench pass on both levels | CI |
+| mutants caught, all / control draws | at least 85% / 70% | top 25 of 30 (open) / 16 of 20, partition 26 of 30 / 17 of 20 | run 08, RTL 7075690, bench fb9bec9 |
+| four-state simulation | no control output unknown after reset | 382,134 bits checked after six reset sequences, none unknown | `make four-state`, this RTL |
+| scan shift | every chain flushes | partition 4 of 4 chains, top 32 of 32 (placed netlists), partition 4 of 4 after the clock trees | `make scan-flush`, doc/verification.rst |
+| sign-off | SIGNOFF PASS at every level | not run in full: no routed layout; lock, design and bench pass on both levels, early checks pass on both | CI |
 
 The partition is far over its planned size. The cut-through buffer is only a small part of it (about 800
 placed cells a slot): most of it is the egress buffer of 16 flits, the replay registers at the SRAM port, the
