@@ -144,9 +144,9 @@ routed yet, so overflow and DRC counts are not available.
      - 80,088
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
-before any hold repair. The pictures below are drawn by ``make picture-LEVEL``
-(``flow/lib/picture.py``) from the placed databases of runs 05 and 06
-(RTL ``1ee626b``). Cells are coloured by unit (in the partition: receive red, credit orange,
+before any hold repair, except in run 10. The pictures below are drawn by
+``make picture-LEVEL`` (``flow/lib/picture.py``) from the placed databases of
+run 09 (partition, RTL ``7075690``) and run 06 (top, RTL ``1ee626b``). Cells are coloured by unit (in the partition: receive red, credit orange,
 transmit green, receive sequence purple, registers teal, cells outside the
 units blue) and macros are hatched.
 
