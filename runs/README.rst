@@ -142,6 +142,28 @@ routed yet, so overflow and DRC counts are not available.
      - not routed
      - 11,652
      - 80,088
+   * - `11 <r11_pin_row_route.rst>`_
+     - ``lanai_port``
+     - 8
+     - clock trees, global route
+     - 5.1
+     - 0
+     - 11.8 after the tree
+     - 0
+     - see run 11
+     - 11,514
+     - 77,990
+   * - `11 <r11_pin_row_route.rst>`_
+     - ``lanai_slr``
+     - 8
+     - clock trees, global route stopped
+     - -126.4
+     - -31.5
+     - -499.5
+     - overflow, stopped
+     - not routed
+     - 15,012 cells and 24 macros
+     - 15,012 and 24 macros
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair, except in run 10. The pictures below are drawn by
