@@ -162,7 +162,7 @@ routed yet, so overflow and DRC counts are not available.
      - -499.5
      - overflow, stopped
      - not routed
-     - 15,012 cells and 24 macros
+     - 202,552 with macros
      - 15,012 and 24 macros
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
