@@ -108,7 +108,10 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        fabric pins at the ends. SRAM wires rise over the macros.
      - the flow's floorplan check of pin sides, global routing of the top
        without overflow
-     - pin plan and floorplan check pass (run 05); top global routing not run yet
+     - pin plan and floorplan check pass (runs 05 and 11). Inside the
+       partition a 66 um row overflowed global routing in the band below it
+       (run 10); spread over 72 um it routes without overflow (run 11). Top
+       global routing overflowed and was stopped (run 11)
    * - R9
      - The SRAM row fixes the width at about 632 um. At 56% and 4,500 um2 of
        cells a partition is 108 um high and the die 3.0 to 1.
