@@ -382,9 +382,12 @@ corner and hold at the fast corner, with the margins and utilization limit of
 Routing and GDS
 ---------------
 
-Global routing runs with a 0.25 capacity adjustment on every layer, repairs
-slew, setup and hold on its parasitics, routes the changed nets again, and
-repairs antennas with diodes. Detailed routing uses M2 up to M6 in the
+Global routing holds back 0.15 of the capacity of M2 to M5 and 0.25 of M6 in
+the partition (``flow/LEVEL/route.tcl``), repairs slew and setup on its
+parasitics, routes the changed nets again, and repairs antennas with diodes.
+Hold is repaired after the tree only: hold repair on global-route parasitics
+ran for over 20 minutes on the partition without finishing (run 11), so what
+routing moves is left to an ECO stage on the routed database. Detailed routing uses M2 up to M6 in the
 partition and M7 at the top, with up to three rounds of antenna repair.
 Fillers and decaps go in last. The final stage writes the database, DEF and
 netlist, and ``flow/lib/gds.sh`` streams the DEF with KLayout and merges the
