@@ -146,9 +146,9 @@ routed yet, so overflow and DRC counts are not available.
      - ``lanai_port``
      - 8
      - clock trees, global route
-     - 5.1
-     - 0
-     - 11.8 after the tree
+     - -15.5
+     - -0.07
+     - -51.4
      - 0
      - see run 11
      - 11,514

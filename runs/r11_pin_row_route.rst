@@ -45,7 +45,10 @@ Partition
 
 The wider row, the lighter hold repair at the read data inputs and the
 smaller hold-back together removed the overflow. On global-route parasitics
-setup fell to -88.3 ps and repair brought it back to +5.1 ps. Hold repair on
+setup fell to -88.3 ps, and after repair and the incremental route of the
+repaired nets the stage ends at -15.5 ps (TNS -71.0 ps, on
+``u_tx/unpack.look[1][0]_reg``), with hold at -51.4 ps and 62% of the core
+filled. Antenna checking after global routing finds no violation. Hold repair on
 the same parasitics then ran for over 20 minutes on 2,645 endpoints
 (worst -51.4 ps, most of them scan paths) without finishing, so the global
 route stage no longer repairs hold, and what routing moves is left to an

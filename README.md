@@ -52,7 +52,7 @@ the specification's uncertainties, on placement parasitics.
 | ingress latency without contention | at most 8 core cycles | 5 cycles, also for the first packet on an idle VC | bench `workload`, fe064cc |
 | throughput at `BUFFER_FLITS` 8 and 15 | 2 flits per core cycle | 2.000 at both depths, latency 5 | `make bench-depths`, fe064cc |
 | partition cells | about 26,000 placed | 65,379 placed with scan flops at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL); 77,990 after the clock trees and hold repair | runs 02, 09 and 11, 7075690 |
-| core clock, partition | 941 ps at SS | +0.2 ps placed with scan flops and ideal clocks (goal for placement: no worse than -47 ps); +1.0 ps after the clock trees; +5.1 ps after repair on global-route parasitics | runs 09 and 11, 7075690 |
+| core clock, partition | 941 ps at SS | +0.2 ps placed with scan flops and ideal clocks (goal for placement: no worse than -47 ps); +1.0 ps after the clock trees; -15.5 ps at the end of global routing (hold -51.4 ps, left to an ECO stage) | runs 09 and 11, 7075690 |
 | core clock, top | 941 ps at SS | -126.4 ps after the clock trees and repair, on the partition's post-tree model: fabric outputs across the replay strip; hold -499.5 ps | run 11, fe064cc |
 | partition utilization | 56% | 55% placed, 61.5% after 10,327 hold buffers (miss), 74.5 x 261.1 um | runs 09 and 11, 7075690 |
 | outline | about 2.5:1, long side east-west | 632 x 364.2 um, 1.74:1 (miss: the partition is 2.5 times its planned area) | `make targets-lanai_slr` on the top placement of run 11, fe064cc |
