@@ -7,8 +7,21 @@ load_stage 5_route
 set ::clock_tree_built 1
 read_constraints
 
-if {![grt::have_routes]} {
-  fail "the design has no routes"
+# Every signal net with a driver and a load carries detailed wiring
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  fail "[llength $unrouted] nets without wiring, first: [lrange $unrouted 0 4]"
 }
 check_layout
 write_def $build_dir/6_final.def
