@@ -168,7 +168,7 @@ routed yet, so overflow and DRC counts are not available.
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair, except in run 10. The pictures below are drawn by
 ``make picture-LEVEL`` (``flow/lib/picture.py``) from the placed databases of
-run 09 (partition, RTL ``7075690``) and run 06 (top, RTL ``1ee626b``). Cells are coloured by unit (in the partition: receive red, credit orange,
+run 09 (partition, RTL ``7075690``) and run 11 (top, RTL ``fe064cc``, placed against the partition of run 11). Cells are coloured by unit (in the partition: receive red, credit orange,
 transmit green, receive sequence purple, registers teal, cells outside the
 units blue) and macros are hatched.
 
