@@ -145,12 +145,12 @@ routed yet, so overflow and DRC counts are not available.
    * - `11 <r11_pin_row_route.rst>`_
      - ``lanai_port``
      - 8
-     - clock trees, global route
+     - clock trees, global route, first detailed pass
      - -15.5
      - -0.07
      - -51.4
      - 0
-     - see run 11
+     - 44,955 after the first pass, stopped
      - 11,514
      - 77,990
    * - `11 <r11_pin_row_route.rst>`_

@@ -54,6 +54,28 @@ the same parasitics then ran for over 20 minutes on 2,645 endpoints
 route stage no longer repairs hold, and what routing moves is left to an
 ECO stage.
 
+Detailed routing then ran its first pass in 34 minutes on eight threads and
+left 44,955 violations, most of them on M2 and M3:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 44955.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0      0    871      0    771      0     16      0
+   EOL                  0      0   2153      0   1138      0    463      0     90      0      4
+   Metal Spacing       86      0   1169      0   3945      0    671      0    593      0     14
+   Recheck              9      0   3063      0   2447      0    980      0    224      0      7
+   Short                0      1   4146    258   2586     44    532     80    633      1      5
+   eolKeepOut           0      0  11643      0   3644      0   2179      0    477      0     12
+
+The run was stopped early in its second pass, so no routed database, GDS or
+sign-off run of the partition exists. The violations sit on the two lowest
+routing layers, where pin access to cells packed at 62% and the 10,327 hold
+buffers compete, while M6 carries 6.7 mm of the 650 mm of wire. The next
+attempt cuts the hold buffers first (chains ordered after the tree, gated
+branches balanced), which brings the core back towards 56%, and only then
+routes again.
+
 The partition targets on the database after the tree:
 
 .. code-block:: text

@@ -36,8 +36,8 @@ The RTL of both levels is complete at full size, and the self-checking testbench
 runs on it. Scan flops are swapped in and stitched into 4 chains in the partition and 32 at the top, and
 both levels have clock trees: the partition's own trees with matched medians, and at the top a trunk from
 the northwest corner and one H-tree each for core, half and quarter. Global routing of the partition
-overflows in the band under its north pin row, so neither level is routed yet, no GDS exists and no full
-sign-off run has been made. The design is **not signed off**. The open items stand in `signoff/pending`
+now completes without overflow, but the first detailed routing pass left 44,955 violations and was
+stopped, so neither level is routed yet, no GDS exists and no full sign-off run has been made. The design is **not signed off**. The open items stand in `signoff/pending`
 and in the table below.
 
 ## Targets and results
@@ -64,7 +64,7 @@ the specification's uncertainties, on placement parasitics.
 | mutants caught, all / control draws | at least 85% / 70% | top 25 of 30 (open) / 16 of 20, partition 26 of 30 / 17 of 20 | run 08, RTL 7075690, bench fb9bec9 |
 | four-state simulation | no control output unknown after reset | 382,134 bits checked after six reset sequences, none unknown | `make four-state`, this RTL |
 | scan shift | every chain flushes | partition 4 of 4 chains, top 32 of 32 (placed netlists), partition 4 of 4 after the clock trees | `make scan-flush`, doc/verification.rst |
-| partition routing | M1 to M6, no overflow | global route without overflow; detailed routing see run 11 | run 11 |
+| partition routing | M1 to M6, routed clean | global route without overflow; the first detailed routing pass left 44,955 violations, mostly on M2 and M3, and was stopped | run 11 |
 | sign-off | SIGNOFF PASS at every level | not run in full: no GDS; lock, design and bench pass on both levels, early checks pass on both | CI |
 
 The partition is far over its planned size. The cut-through buffer is only a small part of it (about 800
