@@ -71,7 +71,9 @@ detailed_placement
 
 # Scan chains in clock order
 source $flow_root/flow/lib/scan_stitch.tcl
-set chain_order [order_chains_by_clock $build_dir/scan_chains.order]
+# On run 13's trees a 3 ps window cut the chains' length from 69 to 41 mm, and the
+# scan inputs under the hold margin rose from 367 to 872.
+set chain_order [order_chains_by_clock $build_dir/scan_chains.order 3.0]
 set handle [open $build_dir/4_cts.scan.order w]
 foreach {chain members} $chain_order {
   foreach inst $members {

@@ -1,5 +1,9 @@
 # Port partition global placement
 
+# At 0.70 the placer packed the core's logic into its west and north and left the
+# southeast nearly empty, and detailed routing did not converge in those bands
+# (run 13). The kit's usual density spreads the cells over the whole core.
+set place_density 0.60
 global_placement -timing_driven -routability_driven -density $place_density
 write_db $build_dir/3_1_spread.odb
 

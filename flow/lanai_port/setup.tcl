@@ -35,6 +35,3 @@ set top_routing_layer M6
 # M5 straps run north-south and M6 straps east-west; the M6 straps are the supply pins.
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-
-# Placement
-set place_density 0.70

@@ -120,11 +120,11 @@ proc write_chain_file {path rows} {
 # Chains ordered after the clock tree
 # With the tree built, a hop between flops on different clock branches needs a hold
 # buffer unless its launch is the later one. Each chain keeps its flops, its first and
-# its last, and its interior is regrouped by clock leaf net, latest branch first, so
-# that every hop inside a branch shares the whole clock path and every hop between
-# branches runs from a later clock to an earlier one. Within a branch the flops are
-# walked nearest first. Buffers left driving nothing are removed.
-proc order_chains_by_clock {order_path} {
+# its last, and its interior is regrouped by clock leaf net. The next branch is the
+# nearest one among those within window_ps of the latest branch left, and its flops
+# are walked nearest first. Taking branches strictly by latency made a long hop at
+# nearly every branch (run 13). Buffers left driving nothing are removed.
+proc order_chains_by_clock {order_path window_ps} {
   set block [ord::get_db_block]
   if {![file exists $order_path]} {
     fail "no scan chain order $order_path"
@@ -160,8 +160,29 @@ proc order_chains_by_clock {order_path} {
     }
     set ordered [list $first]
     lassign [flop_center $first] x y
-    foreach item [lsort -real -decreasing -index 0 $keyed] {
-      set rest [lindex $item 1]
+    set waiting [lsort -real -decreasing -index 0 $keyed]
+    while {[llength $waiting] > 0} {
+      set latest [lindex $waiting 0 0]
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach item $waiting {
+        lassign $item latency flops
+        if {$latest - $latency > $window_ps} {
+          break
+        }
+        foreach inst $flops {
+          lassign [flop_center $inst] fx fy
+          set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        incr index
+      }
+      set rest [lindex $waiting $best 1]
+      set waiting [lreplace $waiting $best $best]
       while {[llength $rest] > 0} {
         set best 0
         set best_distance inf
