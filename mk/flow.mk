@@ -97,10 +97,14 @@ picture-$(1): place-$(1)
 endef
 
 # Pictures of the routed levels, from their GDS
-.PHONY: picture-routed-lanai_port picture-routed-lanai_slr
-picture-routed-%: gds-%
-	$$PYTHON_EXE flow/lib/picture_gds.py $(call flow_build,$*)/6_final.gds $(call flow_build,$*)/$*_routed.png \
-	  $(FLOW_PICTURE_WIDTH_$*)
+# Make looks up no pattern rule for a phony target, so each level has its own rule.
+define picture_routed
+.PHONY: picture-routed-$(1)
+picture-routed-$(1): gds-$(1)
+	$$$$PYTHON_EXE flow/lib/picture_gds.py $(call flow_build,$(1))/6_final.gds $(call flow_build,$(1))/$(1)_routed.png \
+	  $(FLOW_PICTURE_WIDTH_$(1))
+endef
+$(foreach level,lanai_port lanai_slr,$(eval $(call picture_routed,$(level))))
 
 # The top reads the partition's abstract at floorplan and merges its GDS at the end.
 $(eval $(call flow_block,lanai_port))
