@@ -1,6 +1,9 @@
 # Port partition lanai_port, as the flow builds it
 include = "signoff/lanai_port.limits.toml"
 design = "designs/lanai_port.json"
+# Half and quarter are divided from core at the top and enter on pins of their own,
+# so they keep a fixed phase with core.
+related_clocks = [["core", "half"], ["core", "quarter"]]
 
 [files]
 synth = "build/lanai_port/1_synth.v"
