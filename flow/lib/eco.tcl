@@ -41,6 +41,12 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utili
   -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization
 
+# Modes that the functional constraints leave out, where the level's ECO settings name a
+# repair for them
+if {[llength [info procs repair_other_modes]] > 0} {
+  repair_other_modes
+}
+
 # Legal placement that moves only new and resized cells
 set locked {}
 foreach inst [$block_db getInsts] {
@@ -78,7 +84,7 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $build_dir/5_3_congestion_eco.rpt
 
-set route_args [list -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter [env_or ROUTE_END_ITER 64] -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
