@@ -17,8 +17,20 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$stage eq "5_1_grt"} {
-  read_guides $build_dir/route.guide
+  # The stage's guides can't be used here: after read_guides, estimate_parasitics
+  # -global_routing warns (GRT-0008) and leaves long clock nets with no wire delay
+  # to some of their loads. We route again with the stage's settings instead.
+  source $flow_root/flow/$block/route.tcl
+  pin_access
+  global_route -congestion_iterations $congestion_iterations {*}$global_route_args
   estimate_parasitics -global_routing
+} elseif {[string match 5_route* $stage] || $stage in {5_3_eco 6_final}} {
+  # Routed stages: extracted parasitics
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_path $build_dir/$stage.$mode.$corner.spef
+  write_spef $spef_path
+  read_spef $spef_path
 } else {
   estimate_parasitics -placement
 }
