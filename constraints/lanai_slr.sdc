@@ -103,6 +103,16 @@ if {$test_controls_free && $mode eq "func"} {
   set_false_path -hold -from [get_clocks ring] -to [get_clocks {core core_gated half}]
 }
 
+# With test_mode free in the flow's shift variant, OpenSTA infers clock gating checks at the
+# ring clock mux, where test_mode meets the core clock. Sign-off holds test_mode at 1 in shift
+# mode, which leaves no such check, so the flow must not repair them.
+if {$test_controls_free && $mode eq "shift"} {
+  set ring_mux [get_cells -of_objects [get_pins -of_objects [get_nets clk_ring_root] -filter "direction == output"]]
+  set mux_inputs [get_nets -of_objects [get_pins -of_objects $ring_mux -filter "direction == input"]]
+  set_disable_inferred_clock_gating $ring_mux
+  set_disable_inferred_clock_gating [get_cells -of_objects [get_pins -of_objects $mux_inputs -filter "direction == output"]]
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 # Shift mode holds the PHY outputs to the common 10 fF.

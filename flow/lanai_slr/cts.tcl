@@ -181,7 +181,7 @@ foreach gate {core half quarter} {
       $iterm connect $local
     }
     lappend local_nets [$local getName]
-    lappend matched [list $gate clock_${gate}_local_$column]
+    lappend matched [list [expr {$gate eq "core" ? "core_reference" : $gate}] clock_${gate}_local_$column]
   }
 }
 
@@ -302,6 +302,15 @@ foreach {gate pin} {core clk_core half clk_half quarter clk_quarter} {
 set generator_lead 25.0
 set target(generator) [expr {$target(core) - $generator_lead}]
 
+# The top's four core registers fix every partition input and output budget, which
+# counts from their mean late arrival. Their 13 to 15 delay buffers are derated 5% each
+# way and share nothing with a partition's clock pin, while the partition's own tree is
+# folded into its model's setup and hold values, which take no derate. Matched level at the fast corner, they stood 24 ps (FF) and
+# 52 ps (SS) behind the partitions' registers after global routing, and fab_in_valid[0]
+# missed setup by that at SS. They are matched ahead by reference_lead.
+set reference_lead 25.0
+set target(core_reference) [expr {$target(core) - $reference_lead}]
+
 # In shift mode the ring side's registers take the gated core clock through the mux
 # and the ring tree, so the mux input is matched that much ahead of the core target.
 # It stood about 70 ps behind the other registers on every scan chain that passes
@@ -388,3 +397,6 @@ detailed_placement
 foreach inst $clock_buffers {
   $inst setPlacementStatus FIRM
 }
+
+# Shift mode hold, ahead of the stage's functional repair
+repair_shift_hold $hold_margin
