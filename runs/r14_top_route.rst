@@ -234,3 +234,40 @@ before it wrote a database, to keep within the memory given to the top. The
 route was started again with ``ROUTE_END_ITER=40``, which stops before the
 first stubborn-tiles pass. The router repeats exactly at one thread count, so
 it reached the same 65 violations.
+
+ECO
+---
+
+The top's ECO settings (``flow/lanai_slr/eco.tcl``) keep a hold margin of
+10 ps and a setup margin of 5 ps, and name the shift-mode repair. The stage
+ran on the routed database with ``ROUTE_END_ITER=10`` for its own routing, to
+fit the time left. Extraction covered 34,153 nets. In the
+stage's session, with both corners loaded, the repairs went as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - endpoints
+     - result
+   * - hold, functional, both corners in one session
+     - 410
+     - 413 buffers, -3.6 to +10.0 ps
+   * - setup, functional
+     - 41
+     - 60 cells resized, -21.1 to -13.5 ps, 11 endpoints left
+   * - hold, shift mode, in a session of its own
+     - 26
+     - 44 buffers, -10.1 to +10.0 ps
+
+One corner at a time, the routed database fails hold at only 8 endpoints at
+FF. The other 400 or so come from the two corners in one session, where the
+generated clocks take the slow corner's source latency at the fast one too,
+so most of the 413 buffers answer misses that sign-off does not see. The new
+and moved cells took 977 nets back to the router, whose first pass took
+20 min 50 s (10.1 GB at its peak) and left 1,602 violations on every layer,
+mostly shorts on M2 and M3 in the strips where the buffers went. The second
+pass had reached 1,105 violations at 40% after 8 min 42 s when the stage was
+ended, because its remaining passes would not have finished before this run's
+time was up. It wrote no database, so the final stage took the routed
+database as it was (``FINAL_FROM=5_route``), without the ECO.
