@@ -92,14 +92,18 @@ In shift mode the ring side's registers take the core clock through the ring
 mux and stand at the core target, while the hub's quarter registers stand at
 the later quarter target. The chains pass between them, and the flow's
 functional variant leaves hold between the ring clock and the block clocks
-unchecked, so no repair saw those hops:
+unchecked, so no repair saw those hops. After run 12's tree, at SS:
 
 .. code-block:: text
 
-   Startpoint: u_ring_hub.answer_data[3]_reg (rising edge-triggered flip-flop clocked by scan)
-   Endpoint: u_ring_hub.reply_data[11]_reg (rising edge-triggered flip-flop clocked by scan)
-     583.6 ^ u_ring_hub.answer_data[3]_reg/CLK (SDFHx1_ASAP7_75t_L)
-     768.0 ^ u_ring_hub.reply_data[11]_reg/CLK (SDFHx2_ASAP7_75t_R)
+   Startpoint: u_ring_hub.access_wdata[12]_reg
+   Endpoint: chain_data[1]_reg (rising edge-triggered flip-flop clocked by scan)
+      0.4  752.2 ^ u_ring_hub.access_wdata[12]_reg/CLK (SDFHx1_ASAP7_75t_L)
+      1.5  866.4 ^ chain_data[1]_reg/CLK (SDFHx1_ASAP7_75t_L)
+           -45.4   slack (VIOLATED)
+
+The ring inputs into the hub's ring registers missed by as much, against the
+mean arrival of all the top's registers.
 
 Both modes can't share one session, because each mode's port budgets take
 reference pins, which OpenSTA can't replace or unset. The clock stage now
@@ -176,8 +180,9 @@ to 451 ps), and the worst setup path is now an output:
                   -5.8   slack (VIOLATED)
 
 The east half of the H-tree takes 99.6 ps through its level-one buffer and
-the west half 77.9 ps, because the router put the two level-one nets on
-different layers. The trunk and the H-tree still need layers of their own.
+the west half 77.9 ps. The two halves are alike in the floorplan, so the
+difference lies in their routes. The trunk and the H-tree still need layers
+of their own.
 
 Detailed route
 --------------
@@ -271,3 +276,132 @@ pass had reached 1,105 violations at 40% after 8 min 42 s when the stage was
 ended, because its remaining passes would not have finished before this run's
 time was up. It wrote no database, so the final stage took the routed
 database as it was (``FINAL_FROM=5_route``), without the ECO.
+
+Sign-off, without the GDS
+-------------------------
+
+The final stage took 62 s. Sign-off was run on its database with the checks
+that need no GDS and no routed partition:
+
+.. code-block:: text
+
+   signoff run signoff/lanai_slr.toml --only timing,placement,macros,grid,routing,antenna --out build/signoff-top-r14 -j 6
+
+It times the top with the partition's post-tree Liberty views, so its timing
+figures are estimates too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement
+     - pass (4 of 4)
+   * - grid
+     - pass (7 of 7)
+   * - macros
+     - pass (11 of 11)
+   * - parasitics
+     - pass (3 of 3)
+   * - corners
+     - pass (11 of 11)
+   * - antenna
+     - not applicable, the kit has no antenna rules
+   * - routing
+     - fail (4 of 7): the 62 spacing and 3 short markers on M7 at the north
+       edge above
+   * - electrical
+     - fail (7 of 13): slew on 48 pins at SS, worst 2.10 ns at
+       ``side_buffer_273/A`` against 0.32 ns
+   * - slack
+     - fail (24 of 36), below
+
+.. list-table:: Slack failures of sign-off, worst (ns) and endpoints
+   :header-rows: 1
+
+   * - item
+     - SS
+     - TT
+     - FF
+   * - setup, functional
+     - -1.483 (27)
+     - -1.277 (18)
+     - -1.165 (11)
+   * - output setup, functional
+     - -0.776 (57)
+     - -0.507 (27)
+     - -0.346 (24)
+   * - hold, functional
+     - -0.347 (2)
+     - -0.281 (2)
+     - -0.271 (10)
+   * - hold, shift
+     - -0.0055 (3)
+     - -0.0082 (9)
+     - -0.0101 (19)
+
+The other 24 items pass, setup in shift mode and output hold among them. The
+paths that sign-off's reports list for the functional misses (9 setup and 2
+hold paths at SS) are all scan paths, timed at functional speed across
+unrelated clocks. The worst setup path runs from ``scan_in[0]``, whose budget counts from
+``core_gated``, to ``u_ring_hub.in_data_q[9]_reg/SI`` on the ring clock, with
+4 ps between the two edges. The output misses run from the partitions'
+``scan_out`` pins to the ``scan_out`` ports, and the hold misses from ring
+registers to the partitions' ``scan_in`` pins. The flow's functional variant
+cuts setup to ``SI`` and scan ports and hold between ring and the core clocks,
+but the variant that sign-off reads has neither, and holding ``scan_en`` at 0
+does not remove the checks on ``SI``. The shift-mode misses are the ones that
+the routed database left (3 and 19 endpoints at SS and FF in the flow's own
+timing), which the ECO would have repaired.
+
+The slew failures are on the ``test_mode`` net. One input buffer drives the
+three clock gates' ``SE`` pins, the ring mux and the eight buffers above the
+partition gaps, across the channel. The flow holds ``test_mode`` at 0 by case
+analysis in functional mode, and repair then leaves the constant net alone.
+The other slew misses (0.50 to 0.68 ns) are long-wire buffers placed on
+estimated parasitics, which no repair saw after routing because the ECO did
+not finish.
+
+Sign-off's clocks, sdc, constrained and exceptions checks had not ended when
+this record was written; their results are not given here.
+
+Not run
+-------
+
+* The GDS stage, and with it sign-off's drc, lvs and levels checks: the
+  partition has no GDS yet.
+* Sign-off's power and ir checks, which simulate the workload on the final
+  netlist, for lack of time.
+* The ECO stage to its end (ended in its second routing pass), so no
+  ``5_3_eco`` database or timing exists. The final stage and sign-off read
+  the routed database without the ECO.
+* Detailed routing with the full limit of passes (ended in pass 47 for
+  memory; the record's route stops at 40).
+
+Open
+----
+
+* The M7 fabric pins at the north edge stand over the ends of the M7 supply
+  straps, which leaves the 65 routing violations. The pin plan must keep
+  those tracks clear, and the top must be rebuilt from its floorplan.
+* The ECO's hold repair loads both corners in one session and repaired 410
+  endpoints where one corner at a time shows 8. Its 413 buffers left 1,602
+  router violations after one pass, and each routing pass of the ECO took 20
+  minutes. The repair needs one corner a session, as the report script does.
+* Sign-off times scan paths in functional mode across ring and the core
+  clocks (setup -1.48 ns, output setup -0.78 ns, hold -0.35 ns at SS). The
+  cuts that the flow's variant makes need an equivalent, with its reason, in
+  the variant that sign-off reads, or the chains must not cross between ring
+  and core registers.
+* The ``test_mode`` net has a slew of 2.1 ns after routing: it needs a buffer
+  tree that the flow builds even though the net is constant in functional
+  mode.
+* The H-tree's two level-one nets were routed unlike each other (99.6 against
+  77.9 ps at SS at global route), so the partitions' clock pins spread by 34 to 36 ps,
+  and the fabric outputs miss setup by up to 21 ps at SS after routing. The
+  trunk and the H-tree need layers of their own.
+* Clock insertion to the partitions' registers is 742 / 742 / 759 ps at SS
+  for core / half / quarter after routing, over the 600 / 700 ps limits, as
+  an estimate on the post-tree model.
+* Every figure here rests on the partition's post-tree timing model. The top
+  is to be rebuilt on the routed partition's views.
