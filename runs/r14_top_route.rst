@@ -107,7 +107,7 @@ mean arrival of all the top's registers.
 
 Both modes can't share one session, because each mode's port budgets take
 reference pins, which OpenSTA can't replace or unset. The clock stage now
-writes its database after the trees, repairs hold in a session of its own with
+writes a scratch copy of its database after the trees, repairs hold in a session of its own with
 the shift constraints read (``repair_shift_hold`` in the top's repair
 settings), and applies the new nets, cells and pin connections that session
 reports, before its functional repair. The ECO stage does the same on the
@@ -305,6 +305,14 @@ figures are estimates too.
      - pass (3 of 3)
    * - corners
      - pass (11 of 11)
+   * - clocks
+     - pass (16 of 16)
+   * - sdc
+     - pass (21 of 21)
+   * - constrained
+     - pass (19 of 19)
+   * - exceptions
+     - pass (3 of 3)
    * - antenna
      - not applicable, the kit has no antenna rules
    * - routing
@@ -362,8 +370,13 @@ The other slew misses (0.50 to 0.68 ns) are long-wire buffers placed on
 estimated parasitics, which no repair saw after routing because the ECO did
 not finish.
 
-Sign-off's clocks, sdc, constrained and exceptions checks had not ended when
-this record was written; their results are not given here.
+The run took 17 min on six cores with a peak of 6.6 GB and ended in
+``SIGNOFF FAIL`` (9 passed, routing, slack and electrical failed). Its
+figures, as estimates: setup slack -1.483 ns and hold slack -0.347 ns
+(functional, SS), shift-mode setup +3.715 ns and hold -0.0055 ns at SS,
+clock latency 0.822 ns (scan, SS), clock skew 0.131 ns, port skew 0.082 ns,
+clock slew 33.3 ps, 16,498 placed cells, 88.2% utilization of the core with
+the macros, 1,171,700 um of wire and 242,060 vias.
 
 Not run
 -------
