@@ -122,6 +122,20 @@ proc top_bit {name port} {
   return "$name\[$port\]"
 }
 
+# Pin row keep-outs over the M7 strap pairs
+# The M7 straps end at the core's top edge, 0.26 um below the die edge. A fabric pin
+# on a track over a strap has no legal way down from there, and the router left
+# spacing and short violations at every such pin. pdngen centers the first strap of
+# a pair at the core's edge plus the offset.
+set core_x [expr {[[$block_db getCoreArea] xMin] / $units}]
+set strap_half [expr {[dict get $strap_m7 width] / 2.0}]
+set pair_span [expr {2 * [dict get $strap_m7 width] + [dict get $strap_m7 spacing]}]
+set keep_clear {}
+for {set x [expr {$core_x + [dict get $strap_m7 offset]}]} {$x < $die_width} \
+    {set x [expr {$x + [dict get $strap_m7 pitch]}]} {
+  lappend keep_clear [list M7 [expr {$x - $strap_half - 0.1}] [expr {$x - $strap_half + $pair_span + 0.1}]]
+}
+
 foreach inst [$block_db getInsts] {
   if {![[$inst getMaster] isBlock] || ![regexp {g_port\\?\[(\d+)\\?\]\.u_port} [$inst getName] -> port]} {
     continue
@@ -144,7 +158,7 @@ foreach inst [$block_db getInsts] {
     set ordered [lsort -real -index 1 $ordered]
     set from [expr {$origin_x + [lindex $ordered 0 1]}]
     set to [expr {$origin_x + [lindex $ordered end 1]}]
-    place_pin_row [lmap item $ordered {lindex $item 0}] $edge $from $to $layers
+    place_pin_row [lmap item $ordered {lindex $item 0}] $edge $from $to $layers $keep_clear
   }
 }
 
