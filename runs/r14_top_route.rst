@@ -237,8 +237,68 @@ detailed routing beside it held 23 GB and was still growing, with 7.5 GB of
 the machine left. The run was ended in pass 47, the next stubborn-tiles pass,
 before it wrote a database, to keep within the memory given to the top. The
 route was started again with ``ROUTE_END_ITER=40``, which stops before the
-first stubborn-tiles pass. The router repeats exactly at one thread count, so
-it reached the same 65 violations.
+first stubborn-tiles pass. The router repeats exactly at one thread count, and
+every pass gave the count of the first attempt, ending at 65 violations. The
+stage took 1 h 25 min (5,106 s) with a peak of 9.4 GB, and found no antenna
+violation. It routed 1,171,704 um of wire with 242,060 vias.
+
+Every violation left lies at the north edge, between the ends of the M7
+supply straps (``y`` = 363.969 um, the core's top) and the wires of fabric pins
+on M7 just above them:
+
+.. code-block:: text
+
+   Short M7 165.0560 363.9570 165.0880 363.9690 net:VDD net:fab_out_data[573]
+   Metal Spacing M7 164.7360 363.9690 164.7680 364.0210 net:VSS net:fab_out_data[569]
+
+.. code-block:: text
+
+   VSS M7 164268 261 164812 363969
+   VDD M7 164908 261 165452 363969
+   fab_out_data[569] pin M7 164736 364160 164768 364230
+
+The top's pin plan put the fabric pins on M5 and M7 tracks without keeping
+clear of the supply straps, so a pin could stand over the end of an M7 strap.
+M7 runs north to south only, and the 0.19 um between the strap's end and the
+pin leaves the router no legal way down. The top's floorplan now keeps the
+fabric pins' M7 tracks 0.1 um clear of every M7 strap pair, as the partition
+does for its M5 pins. Only the floorplan stage was run with it, in a scratch
+folder: 222 of 1,878 M7 signal pins stood over a strap or within 0.072 um of
+one before, and none of 1,746 after, the rest going to M5. The floorplan
+check gives 49 passed and 2 missed on both databases (cells not yet placed
+and chains not yet stitched, as on every floorplan database). The top was not
+routed again with it.
+
+.. list-table:: After detailed routing, extracted, one corner at a time (ps)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - setup WNS / TNS, functional
+     - -20.9 / -232.4 (29 endpoints)
+     - +123.8
+   * - hold WNS, functional
+     - +29.6
+     - -3.6 (8 endpoints)
+   * - hold WNS, shift
+     - -5.5 (3 endpoints)
+     - -10.1 (19 endpoints)
+   * - top core registers (median)
+     - 739
+     - 492
+   * - partitions' core clock pins (least, median, most)
+     - 411, 431, 445
+     - 283, 300, 315
+   * - partitions' core registers (median)
+     - 742
+     - 504
+
+The setup misses at SS are the partitions' fabric outputs
+(``fab_out_vc``, ``fab_in_credit_vc``, ``fab_in_ready``), whose wires cross
+the replay strip to the north edge, and one input (``fab_in_valid[0]`` of
+port 7, -6.2 ps). The stage's own report estimates every wire from placement
+and gives +0.5 ps, which means nothing once the routes exist.
 
 ECO
 ---
@@ -394,9 +454,9 @@ Not run
 Open
 ----
 
-* The M7 fabric pins at the north edge stand over the ends of the M7 supply
-  straps, which leaves the 65 routing violations. The pin plan must keep
-  those tracks clear, and the top must be rebuilt from its floorplan.
+* The 65 routing violations at the north edge. The pin plan that keeps the
+  M7 fabric pins off the straps is written and checked on the floorplan, and
+  the top must be rebuilt from its floorplan to route with it.
 * The ECO's hold repair loads both corners in one session and repaired 410
   endpoints where one corner at a time shows 8. Its 413 buffers left 1,602
   router violations after one pass, and each routing pass of the ECO took 20
