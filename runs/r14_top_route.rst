@@ -235,7 +235,8 @@ The router's pass 44 was its first on stubborn tiles. It took 24 min 29 s and
 raised the router's memory from 7.1 GB to 17.5 GB, while the partition's
 detailed routing beside it held 23 GB and was still growing, with 7.5 GB of
 the machine left. The run was ended in pass 47, the next stubborn-tiles pass,
-before it wrote a database, to keep within the memory given to the top. The
+1 h 46 min after it started and before it wrote a database, to keep within
+the memory given to the top. The
 route was started again with ``ROUTE_END_ITER=40``, which stops before the
 first stubborn-tiles pass. The router repeats exactly at one thread count, and
 every pass gave the count of the first attempt, ending at 65 violations. The
@@ -326,12 +327,12 @@ stage's session, with both corners loaded, the repairs went as follows:
      - 44 buffers, -10.1 to +10.0 ps
 
 One corner at a time, the routed database fails hold at only 8 endpoints at
-FF. The other 400 or so come from the two corners in one session, where the
-generated clocks take the slow corner's source latency at the fast one too,
-so most of the 413 buffers answer misses that sign-off does not see. The new
+FF. With two corners in one session the generated clocks take the slow
+corner's source latency at the fast one too, which would account for the
+other 400 or so, although they were not traced one by one. The new
 and moved cells took 977 nets back to the router, whose first pass took
 20 min 50 s (10.1 GB at its peak) and left 1,602 violations on every layer,
-mostly shorts on M2 and M3 in the strips where the buffers went. The second
+mostly shorts on M2 and M3. The second
 pass had reached 1,105 violations at 40% after 8 min 42 s when the stage was
 ended, because its remaining passes would not have finished before this run's
 time was up. It wrote no database, so the final stage took the routed
