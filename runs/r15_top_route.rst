@@ -1,4 +1,4 @@
-Run 14: the top through detailed route, ECO and final
+Run 15: the top through detailed route, ECO and final
 =====================================================
 
 The top was taken on from the placement of run 12 (RTL ``fe064cc``) and the
@@ -130,8 +130,8 @@ Clock stage and global route
 
    * - figure
      - run 12, tree
-     - run 14, tree
-     - run 14, global route
+     - run 15, tree
+     - run 15, global route
    * - setup WNS at SS, functional
      - -29.2 (8 endpoints)
      - +2.1
