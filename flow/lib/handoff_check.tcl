@@ -38,7 +38,15 @@ proc captured {args} {
 
 # Netlist
 # Only physical cells (taps, fillers, decaps) may lack a timing view.
-set macros [macro_libs slow]
+# OpenSTA alone has no common.tcl, so the slow corner's macro views are taken here
+# as its macro_libs gives them.
+set macros {}
+if {[info exists macro_libs]} {
+  set macros $macro_libs
+}
+if {[info exists macro_corner_libs] && [dict exists $macro_corner_libs slow]} {
+  lappend macros {*}[dict get $macro_corner_libs slow]
+}
 foreach lib [concat [corner_libs slow $vt_repair_tags] $macros] {
   read_liberty $lib
 }
