@@ -343,17 +343,22 @@ simulation reads, and ``scan_chains.order`` with the flops in chain order.
 
 Once the partition's trees are built, the clock stage orders each chain
 again, before any repair. A chain keeps its flops, its first flop and its
-last, and its interior is grouped by clock leaf net, the latest branch
-first. A hop inside a branch then shares the whole clock path, and a hop
-between branches runs from a later clock to an earlier one, which holds by
-itself. Within a branch the flops are taken nearest first, and buffers that
-placement had put on the old chain nets and that now drive nothing are
-removed (554 in run 13). The new order is written to ``4_cts.scan.order``.
+last, and its interior is grouped by clock leaf net. The next branch taken
+is the nearest one among the branches whose median latency is within 3 ps
+of the latest branch left, and within a branch the flops are taken nearest
+first. A hop inside a branch shares the whole clock path, and a hop between
+branches meets a capture clock at most 3 ps later than its launch. Buffers
+that placement had put on the old chain nets and that now drive nothing are
+removed. The new order is written to ``4_cts.scan.order``.
+
 In run 11, with the chains in placement order, hold repair after the tree
-added 10,327 buffers, 5,945 of them on ``SI`` paths. In run 13 it added
-2,976, and the core is 58% full after the tree instead of 61.5%. Most of
-those left guard the partition's inputs, whose minimum input delay is zero
-from the mean clock arrival.
+added 10,327 buffers, 5,945 of them on ``SI`` paths. Run 13 took the
+branches strictly latest first, which held every hop between branches by
+itself and cut the hold buffers to 2,976, but made a long hop at nearly
+every branch: the chains grew from 16 mm in placement order to 69 mm. On
+run 13's trees the 3 ps window gives 41 mm, with 872 scan inputs under the
+hold margin instead of 367. Most hold buffers guard the partition's data
+inputs, whose minimum input delay is zero from the mean clock arrival.
 
 The flow's functional variant of the constraints times the ``SI`` paths only
 for hold. At the top it also cuts setup to ``SI`` pins, to the partitions'

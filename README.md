@@ -36,13 +36,14 @@ targets. Every output goes under `build/`.
 The RTL of both levels is complete at full size. The self-checking testbench passes all twelve of its
 runs on it and covers 98.97% of the top's lines and 98.85% of its branches. Scan flops are swapped in and
 stitched into 4 chains in the partition and 32 at the top, and the partition's chains are ordered again by
-clock branch once its trees are built, which cut its hold buffers from 10,327 to 2,976. Both levels have
-clock trees and route globally without overflow. Detailed routing has run on both levels without ending
-clean: the partition kept 16,242 violations after three passes, mostly on M2 and M3, and its stage then stopped at filler placement (fixed since), and the top, on the
-partition's post-tree model, 127 after twelve passes. No GDS and no full sign-off run exist yet. An ECO
-stage for hold and setup on the routed database and the hand-off views (`make handoff-LEVEL`) are written,
-and neither has run on a routed database. The design is **not signed off**. The open items stand in
-`signoff/pending` and in the table below.
+clock branch once its trees are built. The partition has been taken to GDS and through a full sign-off
+run (run 14), with three detailed routing passes that left 8,936 router violations: it routes globally
+without overflow, but on its two vertical signal layers, M3 and M5, about 2,000 nets cross every line
+through it, and detailed routing has not converged. The top was routed on the partition's post-tree model
+to 65 violations, all on M7 under the fabric pins (run 15, fixed in the floorplan since and not yet
+routed), and sign-off's timing and layout checks ran on it; its GDS needs the routed partition and was not
+written. The design is **not signed off**. The open items stand in `signoff/pending` and in the table
+below.
 
 ## Targets and results
 
@@ -55,13 +56,13 @@ the specification's uncertainties, on placement parasitics.
 | ingress and egress throughput | 2 flits per core cycle per port | 2.000 and 2.000 (minimum over the eight ports), all VCs and one VC | bench `workload`, `workload_one_vc`, fe064cc |
 | ingress latency without contention | at most 8 core cycles | 5 cycles, also for the first packet on an idle VC | bench `workload`, fe064cc |
 | throughput at `BUFFER_FLITS` 8 and 15 | 2 flits per core cycle | 2.000 at both depths, latency 5 | `make bench-depths`, fe064cc |
-| partition cells | about 26,000 placed | 65,379 placed with scan flops at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL); 70,102 after the clock trees, hold repair and global routing with the chains ordered after the tree (77,990 after the trees in run 11) | runs 02, 09 and 13, 7075690 |
-| core clock, partition | 941 ps at SS | +0.2 ps placed with scan flops and ideal clocks; +5.0 ps after the clock trees; +4.8 ps at the end of global routing (hold -33.5 ps, for the ECO stage) | runs 09 and 13, 7075690 |
-| core clock, top | 941 ps at SS | one corner a session, on the partition's post-tree models: -29.2 ps after the clock trees (8 endpoints, `fab_in_valid[0]`), -33.8 ps at the end of global routing; hold +39.0 / +12.0 ps at SS / FF after the trees and +0.3 / -17.7 ps after global routing (86 endpoints at FF); shift-mode hold -128 ps at SS after global routing | run 12, `make corner-timing-lanai_slr`, fe064cc |
-| partition utilization | 56% | 55% placed, 58.3% after the trees and global routing with 2,976 hold buffers (miss by 0.3 points; 61.5% with 10,327 in run 11), 74.5 x 261.1 um | runs 09 and 13, `make targets-lanai_port`, 7075690 |
+| partition cells | about 26,000 placed | 65,379 placed with scan flops at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL); 71,732 routed with 4,194 hold buffers after the placement was spread (70,102 at global route in run 13) | runs 02, 09 and 14, 7075690 |
+| core clock, partition | 941 ps at SS | sign-off on the routed partition without the ECO: setup -131.6 ps at SS (2,561 endpoints, TNS -90.9 ns), hold -37.4 / -72.2 ps at SS / FF in functional mode (20 / 66 endpoints) and -90.2 ps at FF in shift mode (603 endpoints, `reg_in_data` into `u_regs`); +4.8 ps at the end of global routing in run 13 before the placement was spread | run 14, `signoff run`, 7075690 |
+| core clock, top | 941 ps at SS | on the partition's post-tree models, one corner a session: +2.1 ps after the clock trees, -5.8 ps after global routing, -20.9 ps routed (fabric outputs); sign-off on the routed top without the ECO: setup -1.483 ns and hold -0.347 ns in functional mode, all on scan paths at functional speed across the ring clock, shift-mode hold -10.1 ps at FF | run 15, fe064cc |
+| partition utilization | 56% | 55% placed, 59.0% routed with 4,194 hold buffers (miss), 74.5 x 261.1 um | runs 09 and 14, `make targets-lanai_port`, 7075690 |
 | outline | about 2.5:1, long side east-west | 632 x 364.2 um, 1.74:1 (miss: the partition is 2.5 times its planned area) | `make targets-lanai_slr` on the top placement of run 11, fe064cc |
-| SLVT cells | at most 25% | 0.23% placed and 0.58% after the clock trees in the partition, 0.53% at the top after its trees | runs 09 and 11, `make targets-LEVEL` |
-| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | 594 / 609 / 650 ps at SS to the partitions' registers on global-route parasitics (735 / 757 / 770 ps on placement estimates); an estimate on the partition's post-tree model, with the partition's clock pins spread over 68 to 102 ps | run 12, fe064cc |
+| SLVT cells | at most 25% | partition 1.27% routed, top 0.53% after its trees | runs 11 and 14, `make targets-LEVEL` |
+| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | 739 / 760 / 795 ps at SS to the partitions' registers on wired clocks (miss on core), an estimate on the partition's post-tree model; run 12's 594 / 609 / 650 ps came from a report that read the guides back and gave some clock loads no wire | run 15, fe064cc |
 | skew within a domain and at core crossings | at most 100 ps | inside the partition, over the registers of all three domains, one corner at a time: 77.4 ps at SS (337.2 to 414.6 ps) and 56.8 ps at FF; the 250 ps of run 10 mixed the two corners. Flat across both levels not measured | run 13, placement parasitics, 7075690 |
 | top channels | at most 12 um wide | 12.000 um, 92 gaps (12.126 um before the SRAM row was rounded down) | `make targets-lanai_slr` on the top placement of run 11, fe064cc |
 | static IR drop, partition / top | 1% / 2% of the supply | not measured: no routed design yet | |
@@ -69,8 +70,8 @@ the specification's uncertainties, on placement parasitics.
 | line and branch coverage of the RTL by the testbench | at least 90% of lines and of branches | top 98.97% of lines (1,250 of 1,263) and 98.85% of branches (686 of 694), partition 98.82% and 98.72%; no input reaches the 13 lines and 8 branches left (doc/verification.rst) | `make coverage`, RTL 92d95ca, bench 84671b2 |
 | four-state simulation | no control output unknown after reset | 382,134 bits checked after six reset sequences, none unknown | `make four-state`, this RTL |
 | scan shift | every chain flushes | partition 4 of 4 chains, top 32 of 32 (placed netlists), partition 4 of 4 after the trees with the chains ordered by clock branch | `make scan-flush`, runs 11 and 13 |
-| partition routing | M1 to M6, routed clean | global route without overflow; 51,368 violations after the first detailed pass and 16,242 after the third, mostly on M2 and M3 (miss); the stage stopped at filler placement before writing its database | run 13 |
-| top routing | up to M7, routed clean | global route without overflow; 8,501 violations after the first detailed pass and 127 after twelve, mostly on M4 to M7, stopped before the database was written (on the partition's post-tree model) | run 12 |
+| partition routing | M1 to M6, routed clean | global route without overflow; 40,943 violations after the first detailed pass, 10,627 after the second and 8,936 after the third, mostly on M2 and M3 in the east half (miss); about 2,000 nets cross every line through the partition on M3 and M5 | run 14 |
+| top routing | up to M7, routed clean | 65 violations after 40 passes, all on M7 where fabric pins sat over the ends of the M7 straps (miss; the floorplan now keeps them clear, not yet routed), on the partition's post-tree model | run 15 |
 | sign-off | SIGNOFF PASS at every level | not run in full: no GDS; lock, design, bench, mutants and coverage run in CI on both levels, early checks pass on both | CI |
 
 The partition is far over its planned size. The cut-through buffer is only a small part of it (about 800
