@@ -186,16 +186,45 @@ says otherwise. DRC is the detailed router's count of violations.
      - 51,368 after the first pass, 16,242 after the third; the stage then stopped at filler placement
      - 10,913
      - 70,102
+   * - `14 <r14_port_spread_route.rst>`_
+     - ``lanai_port``
+     - 8
+     - three detailed passes, final, GDS, full sign-off run
+     - -14.1 after the trees, -75.5 at global route, -131.6 in sign-off
+     - -28.0 at global route, -90.9 in sign-off
+     - +11.9 after the trees, -82.4 at global route, -72.2 (FF) in sign-off
+     - 0
+     - 40,943 after the first pass, 8,936 after the third
+     - 11,045
+     - 71,732
+   * - `15 <r15_top_route.rst>`_
+     - ``lanai_slr``
+     - 8
+     - routed (40 passes), final; sign-off without GDS
+     - +2.1 after the trees, -5.8 at global route, -20.9 routed (one corner a session)
+     - -0.23 routed
+     - +39.0 (FF +12.0) after the trees, FF -3.6 routed
+     - 0
+     - 8,598 after the first pass, 65 after forty
+     - 202,309 with macros
+     - 16,498 and 24 macros
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
-before any hold repair, except in runs 10 and 12. Run 12 gives each corner in
-a session of its own, on propagated clocks after repair. The pictures below are drawn by
+before any hold repair, except in runs 10 and 12 to 15. Runs 12 and 15 give
+each corner in a session of its own, on propagated clocks after repair, and
+run 14's sign-off figures are sign-off's own. The pictures below are drawn by
 ``make picture-LEVEL`` (``flow/lib/picture.py``) from the placed databases of
-run 09 (partition, RTL ``7075690``) and run 11 (top, RTL ``fe064cc``, placed against the partition of run 11). Cells are coloured by unit (in the partition: receive red, credit orange,
-transmit green, receive sequence purple, registers teal, cells outside the
-units blue) and macros are hatched.
+run 14 (partition, RTL ``7075690``) and run 11 (top, RTL ``fe064cc``, placed
+against the partition of run 11), and by ``make picture-routed-lanai_port``
+(``flow/lib/picture_gds.py``) from the partition's GDS of run 14. Cells are
+coloured by unit (in the partition: receive red, credit orange, transmit
+green, receive sequence purple, registers teal, cells outside the units blue)
+and macros are hatched.
 
 .. image:: lanai_port_place.png
+   :width: 150
+
+.. image:: lanai_port_routed.png
    :width: 150
 
 .. image:: lanai_slr_place.png
