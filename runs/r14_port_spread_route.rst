@@ -214,9 +214,18 @@ unlisted. With ``related_clocks`` added, the check passes alone
    * - lock, design, size, structure, equiv, placement, coverage,
        parasitics, corners, bench, grid, exceptions, constrained, sdc,
        mutants
-     - pass
+     - pass (17 checks with power and ir); levels, goals, faults, macros,
+       antenna, frozen and rebuilt have nothing to judge
    * - power, ir
-     - pass; POWER_IR
+     - pass: 30.9 mW on the ``workload`` test at TT (5.4 mW of it in the
+       clocks); static drop 0.73% on VDD and 0.78% on VSS (5.09 and 5.46 mV)
+       against 1%, worst near the northwest corner
+   * - rtl
+     - fail (4 of 5): 9 of 11,205 registers have next states that differ
+       from the RTL (``u_credit.pop_above[1]`` to ``[5]`` and four more),
+       compared with ``scan_en`` at 0; not yet traced
+   * - record
+     - error: ``runs/signoff.csv`` had no row for the partition
    * - crossings
      - fail in the full run (7,509 unlisted), pass with ``related_clocks``
    * - lvs
@@ -249,7 +258,9 @@ unlisted. With ``related_clocks`` added, the check passes alone
 The gate-level failure is a finding about the design and not about the
 layout: with registers starting at random values, the outputs are not yet
 quiet two cycles into the first core reset, which the testbench requires.
-It has not been traced further. The hand-off views were written from this
+It has not been traced further, nor has the register mismatch that the rtl
+check reports. The whole run took 47 minutes on six cores beside other
+work. The hand-off views were written from this
 run's final database (``make handoff-lanai_port``) and every hand-off check
 passed; they carry the layout's faults and are not for integration. The
 scan flush passes on the final netlist (4 of 4 chains, ``make scan-flush

@@ -65,14 +65,14 @@ the specification's uncertainties, on placement parasitics.
 | clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | 739 / 760 / 795 ps at SS to the partitions' registers on wired clocks (miss on core), an estimate on the partition's post-tree model; run 12's 594 / 609 / 650 ps came from a report that read the guides back and gave some clock loads no wire | run 15, fe064cc |
 | skew within a domain and at core crossings | at most 100 ps | inside the partition, over the registers of all three domains, one corner at a time: 77.4 ps at SS (337.2 to 414.6 ps) and 56.8 ps at FF; the 250 ps of run 10 mixed the two corners. Flat across both levels not measured | run 13, placement parasitics, 7075690 |
 | top channels | at most 12 um wide | 12.000 um, 92 gaps (12.126 um before the SRAM row was rounded down) | `make targets-lanai_slr` on the top placement of run 11, fe064cc |
-| static IR drop, partition / top | 1% / 2% of the supply | not measured: no routed design yet | |
+| static IR drop, partition / top | 1% / 2% of the supply | partition 0.73% on VDD and 0.78% on VSS (5.09 and 5.46 mV) at 30.9 mW on the `workload` test at TT, on its routed database with the router's faults; top not measured | run 14, `signoff run` |
 | mutants caught, all / control draws | at least 85% / 70% | top 25 of 30 (open) / 16 of 20, partition 26 of 30 / 17 of 20 | run 08, RTL 7075690, bench fb9bec9 |
 | line and branch coverage of the RTL by the testbench | at least 90% of lines and of branches | top 98.97% of lines (1,250 of 1,263) and 98.85% of branches (686 of 694), partition 98.82% and 98.72%; no input reaches the 13 lines and 8 branches left (doc/verification.rst) | `make coverage`, RTL 92d95ca, bench 84671b2 |
 | four-state simulation | no control output unknown after reset | 382,134 bits checked after six reset sequences, none unknown | `make four-state`, this RTL |
-| scan shift | every chain flushes | partition 4 of 4 chains, top 32 of 32 (placed netlists), partition 4 of 4 after the trees with the chains ordered by clock branch | `make scan-flush`, runs 11 and 13 |
+| scan shift | every chain flushes | partition 4 of 4 chains on its routed netlist, top 32 of 32 on its placed netlist | `make scan-flush`, runs 11 and 14 |
 | partition routing | M1 to M6, routed clean | global route without overflow; 40,943 violations after the first detailed pass, 10,627 after the second and 8,936 after the third, mostly on M2 and M3 in the east half (miss); about 2,000 nets cross every line through the partition on M3 and M5 | run 14 |
 | top routing | up to M7, routed clean | 65 violations after 40 passes, all on M7 where fabric pins sat over the ends of the M7 straps (miss; the floorplan now keeps them clear, not yet routed), on the partition's post-tree model | run 15 |
-| sign-off | SIGNOFF PASS at every level | not run in full: no GDS; lock, design, bench, mutants and coverage run in CI on both levels, early checks pass on both | CI |
+| sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO: lvs, drc, routing, slack, electrical, clocks, rtl and gate-level simulation fail (open rows), crossings failed until core, half and quarter were named related and then pass alone, the other checks pass; top, timing and layout checks without GDS on the partition's post-tree model: routing, electrical and slack fail (open rows) | runs 14 and 15, `signoff run` |
 
 The partition is far over its planned size. The cut-through buffer is only a small part of it (about 800
 placed cells a slot): most of it is the egress buffer of 16 flits, the replay registers at the SRAM port, the
