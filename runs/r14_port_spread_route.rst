@@ -223,7 +223,8 @@ unlisted. With ``related_clocks`` added, the check passes alone
    * - rtl
      - fail (4 of 5): 9 of 11,205 registers have next states that differ
        from the RTL (``u_credit.pop_above[1]`` to ``[5]`` and four more),
-       compared with ``scan_en`` at 0; not yet traced
+       compared with ``scan_en`` at 0, and 410 more left undecided
+       (``u_credit.balance`` among them); not yet traced
    * - record
      - error: ``runs/signoff.csv`` had no row for the partition
    * - crossings
