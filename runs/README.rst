@@ -229,3 +229,7 @@ and macros are hatched.
 
 .. image:: lanai_slr_place.png
    :width: 600
+
+``signoff.csv`` holds the main figures of the last sign-off run of each
+level, written by ``signoff run signoff/NAME.toml --record``, against which
+the record check holds later runs. The partition's come from run 14.

@@ -226,7 +226,10 @@ unlisted. With ``related_clocks`` added, the check passes alone
        compared with ``scan_en`` at 0, and 410 more left undecided
        (``u_credit.balance`` among them); not yet traced
    * - record
-     - error: ``runs/signoff.csv`` had no row for the partition
+     - error: ``runs/signoff.csv`` had no row for the partition. A second
+       full run with ``--record`` wrote its 16 figures; with the open rows
+       in place its verdict was FAIL on ``rtl`` alone, the row for which was
+       added after it started
    * - crossings
      - fail in the full run (7,509 unlisted), pass with ``related_clocks``
    * - lvs
