@@ -34,6 +34,8 @@ FINAL_FROM ?= 5_3_eco
 # Passes of the detailed router. Fewer give a routed database that is not clean, to
 # learn sign-off's findings early.
 ROUTE_END_ITER ?= 64
+# Passes of the detailed router after the ECO, which routes the whole block again
+ECO_ROUTE_END_ITER ?= 64
 
 # Stage rules for one block
 define flow_block
@@ -62,12 +64,12 @@ place-$(1): global-place-$(1)
 
 cts-$(1): place-$(1)
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) cts 4_cts.odb \
-	  "$$(call flow_build,$(1))/3_place.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/repair.tcl flow/$(1)/cts.tcl" \
+	  "$$(call flow_build,$(1))/3_place.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/$(1)/setup.tcl flow/$(1)/repair.tcl flow/$(1)/cts.tcl$(if $(filter lanai_slr,$(1)), flow/lib/shift_hold.tcl)" \
 	  $(OPENROAD_RUN) flow/lib/cts.tcl
 
 global-route-$(1): cts-$(1)
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) global-route 5_1_grt.odb \
-	  "$$(call flow_build,$(1))/4_cts.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/repair.tcl flow/$(1)/route.tcl" \
+	  "$$(call flow_build,$(1))/4_cts.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/repair.tcl flow/$(1)/route.tcl$(if $(filter lanai_slr,$(1)), flow/lib/shift_hold.tcl)" \
 	  $(OPENROAD_RUN) flow/lib/global_route.tcl
 
 route-$(1): global-route-$(1)
@@ -77,8 +79,8 @@ route-$(1): global-route-$(1)
 
 eco-$(1): route-$(1)
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) eco 5_3_eco.odb \
-	  "$$(call flow_build,$(1))/5_route.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/setup.tcl flow/$(1)/repair.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl" \
-	  $(OPENROAD_RUN) flow/lib/eco.tcl
+	  "$$(call flow_build,$(1))/5_route.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/shift_hold.tcl flow/$(1)/setup.tcl flow/$(1)/repair.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl" \
+	  env ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) $(OPENROAD_RUN) flow/lib/eco.tcl
 
 final-$(1): $(if $(filter 5_route,$(FINAL_FROM)),route-$(1),eco-$(1))
 	@FINAL_FROM=$(FINAL_FROM) BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) final 6_final.odb \
