@@ -68,6 +68,28 @@ if {$test_controls_free && $mode eq "func"} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# Scan data in functional mode
+# Scan data moves only in shift mode, which is timed on the 10 ns scan clock. A scan register
+# takes its SI input only while its SE pin is high, and functional mode holds scan_en, which
+# drives every SE pin, at 0, so no functional edge on a chain reaches a register or a pin that
+# is read. The flow's variant keeps hold on the hops, so that they are also repaired at the
+# functional clocks' skew.
+if {$mode eq "func"} {
+  set scan_inputs [get_pins -quiet -hierarchical */SI]
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+  if {[llength $scan_inputs]} {
+    set_false_path -setup -to $scan_inputs
+  }
+  if {!$test_controls_free} {
+    set_false_path -hold -from [get_ports scan_in*]
+    set_false_path -hold -to [get_ports scan_out*]
+    if {[llength $scan_inputs]} {
+      set_false_path -hold -to $scan_inputs
+    }
+  }
+}
+
 # Drivers and loads
 if {$port_drivers} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -86,21 +86,33 @@ if {!$test_controls_free && $mode eq "shift"} {
 if {$test_controls_free && $mode eq "func"} {
   set_false_path -setup -from [get_ports scan_en]
 
-  # Scan data moves only in shift mode, which sign-off times on the 10 ns scan clock, and
-  # the flow keeps these paths in its functional variant only for hold repair. The top's
-  # chains run from the west pins through the top's registers to the partitions and back,
-  # which at functional speed would be repaired as if they were real paths.
-  set_false_path -setup -from [get_ports scan_in*]
-  set_false_path -setup -to [get_ports scan_out*]
-  set scan_data_pins [get_pins -quiet -hierarchical {*/SI */scan_in*}]
-  if {[llength $scan_data_pins]} {
-    set_false_path -setup -to $scan_data_pins
-  }
-
   # The ring side shares no clock with core or half outside shift mode, where the ring mux
   # gives it core, so scan data between them is not checked for hold at functional speed.
   set_false_path -hold -from [get_clocks {core core_gated half}] -to [get_clocks ring]
   set_false_path -hold -from [get_clocks ring] -to [get_clocks {core core_gated half}]
+}
+
+# Scan data in functional mode
+# Scan data moves only in shift mode, which is timed on the 10 ns scan clock. A scan register
+# takes its SI input only while its SE pin is high, and functional mode holds scan_en, which
+# drives every SE pin, at 0, so no functional edge on a chain reaches a register or a pin that
+# is read. The top's chains run from the west pins through the top's registers to the
+# partitions and back, which at functional speed would read as real paths. The flow's variant
+# keeps hold on them, so that the hops are also repaired at the functional clocks' skew.
+if {$mode eq "func"} {
+  set scan_inputs [get_pins -quiet -hierarchical {*/SI */scan_in*}]
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+  if {[llength $scan_inputs]} {
+    set_false_path -setup -to $scan_inputs
+  }
+  if {!$test_controls_free} {
+    set_false_path -hold -from [get_ports scan_in*]
+    set_false_path -hold -to [get_ports scan_out*]
+    if {[llength $scan_inputs]} {
+      set_false_path -hold -to $scan_inputs
+    }
+  }
 }
 
 # With test_mode free in the flow's shift variant, OpenSTA infers clock gating checks at the

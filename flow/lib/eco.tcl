@@ -36,6 +36,10 @@ foreach inst [$block_db getInsts] {
 remove_fillers
 
 # Repair
+# The guides read back with the routed database miss pins of some nets (run 14: RSZ-0074 on
+# a net of 60 pins in setup repair), so every net is routed globally again first.
+pin_access
+global_route -congestion_iterations $congestion_iterations {*}$global_route_args
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization \
   -max_buffer_percent $hold_buffer_percent
