@@ -324,6 +324,24 @@ gives the same reasons in full.
        gated paths; no mode launches a functional-speed edge on it, since
        sign-off holds it at 0 in functional mode and times it on the 10 ns
        scan clock in shift mode
+   * - ``set_false_path -setup`` from ``scan_in``, to ``scan_out`` and to
+       every scan input (``SI`` of the scan registers, and ``scan_in`` of the
+       partitions at the top)
+     - both levels, func
+     - scan data moves only in shift mode, which is timed on the 10 ns scan
+       clock; a scan register takes ``SI`` only while its ``SE`` pin is high,
+       and functional mode holds ``scan_en``, which drives every ``SE`` pin,
+       at 0, so no functional edge on a chain reaches a register or a pin
+       that is read (see below)
+   * - ``set_false_path -hold`` on the same paths
+     - both levels, func, sign-off's variant only
+     - the same reason; the flow's variant keeps hold on the hops, so that
+       they are also repaired at the functional clocks' skew
+   * - ``set_false_path -hold`` between ``ring`` and ``core``,
+       ``core_gated`` and ``half``
+     - top, func, the flow's variant only
+     - ring shares no clock with core and half outside shift mode, so the scan
+       hops between them are not repaired for hold at functional speed
    * - ``create_generated_clock core_gated`` on the core gate's output
      - top, func
      - the clock is core divided by one and names the gate's output, so that
@@ -342,3 +360,16 @@ clock latency. The held data then settles at least a full cycle before the
 signal that qualifies it is used, and each first stage has the rest of its
 cycle to resolve. The sign-off configuration lists the same crossings, with
 their schemes, for the crossing check.
+
+The scan-data cuts join registers of one clock, so they rest on a
+structural argument rather than on a clock relation. The cell selects
+``SI`` only while ``SE`` is high, and every scan register's ``SE`` pin is
+driven from ``scan_en`` through buffers only: a trace from each ``SE`` pin
+back to its port found 11,367 of 11,367 in the partition of run 14 and
+167 of 167 scan registers at the top of run 15 (the three clock gates'
+``SE`` pins are test enables, driven from ``test_mode``). The rtl check of the sign-off
+command compares each register's next state in the netlist, with
+``scan_en`` at 0, against the RTL, which never reads ``scan_in``; where that
+check passes it proves the cut. On run 15's routed top, the sign-off
+variant with these cuts reads -20.9 ps setup and +34.7 ps hold at SS in
+functional mode, against -1,483 ps and -347 ps without them.
