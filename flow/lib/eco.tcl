@@ -36,14 +36,14 @@ foreach inst [$block_db getInsts] {
 remove_fillers
 
 # Repair
-# The guides read back with the routed database miss pins of some nets (run 14: RSZ-0074 on
-# a net of 60 pins in setup repair), so every net is routed globally again first.
-pin_access
-global_route -congestion_iterations $congestion_iterations {*}$global_route_args
+# Setup is repaired by sizing, threshold swaps and load splitting only. Rebuffering builds
+# trees from the global routes, and on the partition of run 14 it stopped on a net whose
+# route reached 1 of its 60 pins (RSZ-0074), also after a fresh global route.
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization \
   -max_buffer_percent $hold_buffer_percent
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # Modes that the functional constraints leave out, where the level's ECO settings name a
 # repair for them
