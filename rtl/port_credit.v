@@ -752,12 +752,13 @@ module port_credit #(
   assign fab_out_poison = fab_poison;
   assign fab_out_vc = fab_vc;
 
-  // caller and balance errors
+  // caller, balance and pop pick errors
   always @(posedge clk) begin
     if (rst_n) begin
       assert ({3'd0, write_valid[0]} + {3'd0, write_valid[1]} <= free_count);
       assert (!pop[0] || head_valid[0]);
       assert (!pop[1] || head_valid[1]);
+      assert (pop_above == above_of(pop_current));
     end
   end
 
