@@ -224,7 +224,8 @@ unlisted. With ``related_clocks`` added, the check passes alone
      - fail (4 of 5): 9 of 11,205 registers have next states that differ
        from the RTL (``u_credit.pop_above[1]`` to ``[5]`` and four more),
        compared with ``scan_en`` at 0, and 410 more left undecided
-       (``u_credit.balance`` among them); not yet traced
+       (``u_credit.balance`` among them); an error of the check, traced
+       below
    * - record
      - error: ``runs/signoff.csv`` had no row for the partition. A second
        full run with ``--record`` wrote its 16 figures; with the open rows
@@ -262,8 +263,25 @@ unlisted. With ``related_clocks`` added, the check passes alone
 The gate-level failure is a finding about the design and not about the
 layout: with registers starting at random values, the outputs are not yet
 quiet two cycles into the first core reset, which the testbench requires.
-It has not been traced further, nor has the register mismatch that the rtl
-check reports. The whole run took 47 minutes on six cores beside other
+It has not been traced further.
+
+The register mismatch of the rtl check comes from a merge that synthesis is
+free to make, which the check does not follow. In the RTL,
+``u_credit.pop_current[0]`` and ``u_credit.pop_above[1]`` have the same next
+state and both reset to 1, so synthesis keeps one flip-flop for the two
+(``pop_above[1]_reg``; ``1_synth.v`` has no ``pop_current[0]_reg``). The nine
+registers reported are exactly those whose next state reads
+``pop_current[0]``, so they can differ only in states where the two RTL bits
+differ, which no reset reaches. The equiv check had already proved the final
+netlist equal to the synthesized one. The credit unit now asserts in every
+bench run that ``pop_above`` marks the VCs above ``pop_current``, the equality
+that the merge rests on; the assertion fails at once on a wrong reset value.
+The 410 undecided registers are mostly CRC terms and sums (``u_rx.c1_term``,
+``u_rx.c1_target``, ``u_tx.crc``, ``u_credit.balance`` and
+``u_credit.demand``). The check would have left them to its random runs,
+which it skips once a register differs.
+
+The whole run took 47 minutes on six cores beside other
 work. The hand-off views were written from this
 run's final database (``make handoff-lanai_port``) and every hand-off check
 passed; they carry the layout's faults and are not for integration. The
