@@ -80,8 +80,10 @@ module lanai_slr (
   wire [8:0]  chain_valid;
   wire [143:0] chain_data;
 
-  // reset pins, registered once on core
-  always @(posedge clk_core_gated) begin
+  // The reset pins are registered on core in front of the generator's gates. The core gate's
+  // enable register powers up unknown, so behind the gate the first edge after power-up could
+  // be held back and the first core reset would then act a cycle late.
+  always @(posedge clk_core) begin
     rst_core_q <= rst_core_n;
     rst_half_q <= rst_half_n;
     rst_quarter_q <= rst_quarter_n;
