@@ -7,7 +7,8 @@ measure: a four-state simulation of the top RTL, which shows that no control
 output is unknown after reset, and a scan shift simulation, which shows that
 every scan chain of a netlist shifts with exactly the length and inversion
 that the flow wrote for it. Both keep their work files under
-``build/h-sim/``. Coverage of the RTL by the testbench is measured by the
+``build/h-sim/``. The testbench is also run on the RTL from random initial
+states. Coverage of the RTL by the testbench is measured by the
 sign-off command itself, and the last section gives the figures and every
 point that the testbench does not reach.
 
@@ -124,6 +125,42 @@ present RTL the run passes:
 
    four_state: 6 reset sequences released in cycles 24, 348, 672, 996, 1320, 1644, 1944 core cycles, 382134 output bits checked, 0 unknown
    four_state: PASS
+
+Random initial state
+--------------------
+
+The sign-off command runs the testbench on the netlists from random initial
+states, but not on the RTL. ``make bench-random`` (``mk/bench_random.mk``)
+does so on the RTL in about three minutes. It builds the testbench with Verilator's ``--x-initial
+unique`` and runs the ``workload`` test from Verilator's random
+initialization with seeds 1 to 16. One test is enough, because the initial
+state matters only until the first core reset, which every test begins with.
+The RTL's assertions are switched off (``+verilator+noassert``), since they
+are qualified by resets that are still random at the first edge. A run
+passes as in ``make bench``, and the target fails when any seed fails.
+
+On RTL ``7b30a3a`` seeds 3 and 10 failed, as seed 3 had failed the sign-off
+command's gate-level simulation of both partition netlists of run 14:
+
+.. code-block:: text
+
+   FAIL seed 3: BENCH FAIL workload port 0 cycle 2: ready high during core reset (phy_rx 0 phy_tx 1 fab_in 0)
+   FAIL seed 10: BENCH FAIL workload port 0 cycle 2: ready high during core reset (phy_rx 0 phy_tx 1 fab_in 1)
+
+The top registered its reset pins on the gated core clock. The core gate's
+enable register (``core_enable``) is reset by the registered
+``rst_core_n`` itself, so it can power up low while ``rst_core_q`` powers
+up high. The gate then holds back core edge 0, ``rst_core_q`` first samples
+the pin at edge 1, and the partitions take the reset at edge 2 instead of
+edge 1. At edge 1, still out of reset, ``tx_ready`` in ``port_tx`` loads
+``!test_mode`` and the pipelines move their random contents, so
+``phy_tx_ready`` is high and flits leave in cycle 2. The interface
+specification (section Resets) samples the pins on core, with the partition
+acting one cycle after the edge that first samples the pin low, and the
+testbench checks every ready low from cycle 2. The reset registers now run
+on core in front of the gates, where every edge reaches them, and all
+16 seeds pass. Only the first reset after power-up was affected, because
+``core_enable`` is high from edge 0 on.
 
 Scan shift simulation
 ---------------------

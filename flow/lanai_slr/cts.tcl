@@ -96,9 +96,8 @@ foreach iterm $root_loads {
 }
 
 # Matched trees from the gates
-# Each gate drives a root buffer beside it and the registers that stand at the root
-# (the generator's own and the reset registers). Half's tap drives the partition pin
-# and a buffer in the column's SRAM pin channel, between the two SRAM clock pins.
+# Each gate drives a root buffer beside it. Half's tap drives the partition pin and a
+# buffer in the column's SRAM pin channel, between the two SRAM clock pins.
 set root_cell BUFx16f_ASAP7_75t_L
 set level_one [list [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}] \
   [expr {([lindex $column_x 4] + [lindex $column_x 7]) / 2}]]
@@ -186,8 +185,9 @@ foreach gate {core half quarter} {
 }
 
 # Generator registers
-# The divider counter and the core gate's enable run on the ungated clock, but they
-# are clocked near the latency of the other top registers rather than at the root.
+# The divider counter, the core gate's enable and the reset registers run on the
+# ungated clock, but they are clocked near the latency of the other top registers
+# rather than at the root.
 # At the root they stood 400 to 600 ps ahead of every register that their scan
 # chain and quarter_phase feed, which no hold repair can cover. Late, their enables
 # reach the gates with a cycle less the H-tree and the partition's tree, so they are

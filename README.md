@@ -22,6 +22,7 @@ The protocol models (`make model`) also need `rumur`.
 
     make ci                  the test command: the CI run, ending in a line "N passed, M failed"
     make bench               the testbench on the RTL
+    make bench-random        the testbench's workload on the RTL from 16 random initial states
     make four-state          four-state reset simulation of the top RTL
     make coverage            line and branch coverage of the RTL by the testbench, both levels
     make route-lanai_port    the partition through detailed routing (stages in doc/flow.rst)
