@@ -83,9 +83,8 @@ signoff-lanai_slr: gds-lanai_slr signoff-lanai_port
 # Three lanes run side by side: the top's source checks, the partition's source checks with
 # the four-state simulation and the self-tests of the project's own scripts, and the
 # partition's layout with the testbench from random starts. Mutants take most of a source
-# lane. Each step is a make
-# target with its log in build/ci, and a failed step does not stop the others. A step that
-# runs past an hour is stopped and counts as failed.
+# lane. Each step is a make target with its log in build/ci, and a failed step does not stop
+# the others. A step that runs past an hour is stopped and counts as failed.
 CI_SOURCE_STEPS := rtl-signoff-lanai_slr model-test early-lanai_slr
 CI_PORT_STEPS := rtl-signoff-lanai_port four-state scan-flush-cases targets-selftest coverage
 CI_LAYOUT_STEPS := global-place-lanai_port early-lanai_port floorplan-check-lanai_port bench-random
