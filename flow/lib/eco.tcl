@@ -86,7 +86,8 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $build_dir/5_3_congestion_eco.rpt
+# The level's global routing goes on with what overflow remains, and so does this step.
+global_route -end_incremental {*}$global_route_args -congestion_report_file $build_dir/5_3_congestion_eco.rpt
 
 set route_args [list -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter [env_or ROUTE_END_ITER 64] -verbose 1]
 detailed_route {*}$route_args
