@@ -1,8 +1,9 @@
 """Cells of a register set and of the logic that it feeds, for a placement region trial.
 
-usage: band.py NETLIST PATTERN [--share 0.5] > cells.txt
+usage: band.py NETLIST PATTERN [--share 0.5 | --names] > cells.txt
 PATTERN (a regular expression) names the registers and ports of the set. A logic cell
 joins when at least SHARE of the registers and ports in its fan-in are in the set.
+With --names the set is every cell whose name matches PATTERN.
 Prints one cell a line and the area on standard error.
 """
 
@@ -19,10 +20,19 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("pattern")
     parser.add_argument("--share", type=float, default=0.5)
+    parser.add_argument("--names", action="store_true")
     arguments = parser.parse_args()
     pattern = re.compile(arguments.pattern)
 
     _, cells, nets = read_netlist(arguments.netlist)
+    if arguments.names:
+        chosen = [inst for inst in cells if pattern.search(inst) and not cells[inst][0].startswith("TAP")]
+        if not chosen:
+            fail(f"no cell matches {arguments.pattern}")
+        print(f"band: {len(chosen)} cells, {sum(cells[inst][3] for inst in chosen):.1f} um2", file=sys.stderr)
+        for inst in sorted(chosen):
+            print(inst)
+        return
     design = Design(cells, nets)
 
     # fan-in registers and ports of every logic cell, in topological order from the registers

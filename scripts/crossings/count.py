@@ -280,6 +280,7 @@ FUNCTIONS = [
     ("ingress buffer write data", r"^(logic from )?u_rx/out_.* -> .*u_credit/"),
     ("receive pipeline", r"^(logic from )?u_rx/"),
     ("ingress buffer write selects", r"^(logic from )?u_credit/(buffer\.(count|slot_valid|push_valid|push_vc)|write_lane).* -> .*u_credit/buffer\.slot"),
+    ("ingress output: fabric registers to pins", r"^(logic from )?u_credit/fab_out_|-> .*port fab_out_"),
     ("ingress buffer read data and selects", r"^(logic from )?u_credit/(buffer\.|bypass_).* -> .*(u_credit/fab_out|port fab_out)"),
     ("ingress credits and control", r"u_credit/|port arb_"),
     ("receive sequence", r"u_seq_rx/"),
@@ -401,6 +402,27 @@ def max_flow_cut(design, y):
             flow += amount
 
 
+def profile(die, nets, guides, step, units):
+    """Crossings on lines step apart, one line of output for each."""
+    spans = []
+    for name, net in nets.items():
+        terminals = ([net["driver"]] if net["driver"] else []) + net["loads"]
+        if guides is None and terminals:
+            spans.append((min(t[4] for t in terminals), max(t[4] for t in terminals)))
+    totals = []
+    y = step
+    while y < die[3]:
+        if guides is None:
+            totals.append((y, sum(1 for low, high in spans if low <= y < high)))
+        else:
+            totals.append((y, sum(sum(crossings_of(boxes, y, units).values()) for boxes in guides.values())))
+        y += step
+    for y, total in totals:
+        print(f"y {y:6.1f} um: {total}")
+    values = [total for _, total in totals]
+    print(f"max {max(values)} mean {sum(values) / len(values):.0f} over {len(values)} lines")
+
+
 def median(values):
     return statistics.median(values) if values else float("nan")
 
@@ -413,6 +435,7 @@ def main():
     parser.add_argument("--groups", type=int, default=0, help="also the largest driver and load groups")
     parser.add_argument("--units", type=int, default=1000)
     parser.add_argument("--cut", action="store_true", help="also the pin plan's cut at each line")
+    parser.add_argument("--profile", type=float, default=0, help="only the totals, on lines this far apart (um)")
     arguments = parser.parse_args()
     lines = [float(value) for value in arguments.lines.split(",")]
 
@@ -426,6 +449,10 @@ def main():
     design = Design(cells, nets)
     print(f"nets {len(nets)}, logical signals {len(design.trees)}, "
           f"counted {'from guides' if guides else 'where net ends straddle a line (placement estimate)'}")
+
+    if arguments.profile:
+        profile(die, nets, guides, arguments.profile, arguments.units)
+        return
 
     sources = {}
     targets = {}

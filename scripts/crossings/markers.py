@@ -1,9 +1,10 @@
 """Detailed-route markers by place and layer, beside vertical wiring and cell density.
 
 usage: markers.py DRC_REPORT NETLIST GUIDE [--tile 15,30]
-Tiles are counted from the core's lower left corner. Per tile: markers, mean number of
-M3 and M5 guide spans across its rows, cell utilization, and the share of its area in
-hold and placement buffers. The rank correlation of markers with each closes the report.
+Tiles are counted from the die's lower left corner. Per tile: markers, mean number of
+M3 and M5 guide spans across its rows, routing cells whose M3 holds FULL nets or more,
+cell utilization, and the share of its area in hold and placement buffers. The rank
+correlation of markers with each closes the report.
 """
 
 import argparse
@@ -73,6 +74,8 @@ def main():
     parser.add_argument("guide")
     parser.add_argument("--tile", default="15,30")
     parser.add_argument("--units", type=int, default=1000)
+    parser.add_argument("--gcell", type=int, default=570, help="routing cell size in database units")
+    parser.add_argument("--full", type=int, default=14, help="M3 nets that fill a routing cell")
     arguments = parser.parse_args()
     width, height = (float(value) for value in arguments.tile.split(","))
 
@@ -116,10 +119,28 @@ def main():
                 if y0 < level * arguments.units < y1:
                     spans[(column, min(rows - 1, int(level // height)))] += 1
 
+    # routing cells whose M3 is full
+    full = collections.Counter()
+    for boxes in guides.values():
+        cells_used = set()
+        for x0, y0, x1, y1, layer in boxes:
+            if layer != "M3":
+                continue
+            for column in range(x0 // arguments.gcell, (x1 - 1) // arguments.gcell + 1):
+                for row in range(y0 // arguments.gcell, (y1 - 1) // arguments.gcell + 1):
+                    cells_used.add((column, row))
+        for key in cells_used:
+            full[key] += 1
+    full_tiles = collections.Counter()
+    for (column, row), nets_in_cell in full.items():
+        if nets_in_cell >= arguments.full:
+            size = arguments.gcell / arguments.units
+            full_tiles[tile((column + 0.5) * size, (row + 0.5) * size)] += 1
+
     print(f"markers {len(markers)}; by layer, west and east half: " + ", ".join(
         f"{layer} {halves[False]}/{halves[True]}" for layer, halves in sorted(by_layer.items())))
-    print(f"tiles of {width:g} x {height:g} um: markers / mean M3+M5 spans / utilization % / "
-          "hold and placement buffers % of area")
+    print(f"tiles of {width:g} x {height:g} um: markers / mean M3+M5 spans / full M3 routing cells / "
+          "utilization % / hold and placement buffers % of area")
     keys = []
     for row in reversed(range(rows)):
         line = [f"{row * height:5.0f}"]
@@ -127,17 +148,19 @@ def main():
             key = (column, row)
             tile_area = width * min(height, die[3] - row * height)
             demand = spans[key] / max(1, samples[row])
-            line.append(f"{count[key]:5d} {demand:4.0f} {100 * area[key] / tile_area:3.0f} "
+            line.append(f"{count[key]:5d} {demand:4.0f} {full_tiles[key]:4d} {100 * area[key] / tile_area:3.0f} "
                         f"{100 * buffers[key] / tile_area:3.0f}")
             keys.append(key)
         print("  |".join(line))
-    print("      " + "".join(f"x {column * width:<20g}" for column in range(columns)))
+    print("      " + "".join(f"x {column * width:<25g}" for column in range(columns)))
 
     marker_counts = [count[key] for key in keys]
     demand = [spans[key] / max(1, samples[key[1]]) for key in keys]
     utilization = [area[key] for key in keys]
     buffer_area = [buffers[key] for key in keys]
+    full_counts = [full_tiles[key] for key in keys]
     print(f"rank correlation of markers with vertical spans {correlation(marker_counts, demand):.2f}, "
+          f"with full M3 routing cells {correlation(marker_counts, full_counts):.2f}, "
           f"with utilization {correlation(marker_counts, utilization):.2f}, "
           f"with hold and placement buffers {correlation(marker_counts, buffer_area):.2f} "
           f"({len(keys)} tiles)")
