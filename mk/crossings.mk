@@ -33,7 +33,7 @@ crossings-trial:
 	BLOCK=lanai_port BUILD_DIR=$(TRIAL_DIR) TRIAL=$(TRIAL) \
 	  TRIAL_CELLS="$(if $(TRIAL_CELLS_PATTERN),$(TRIAL_DIR)/$(TRIAL).cells)" TRIAL_BOX="$(TRIAL_BOX)" \
 	  openroad -no_init -exit -threads 1 $(CROSSINGS_SCRIPTS)/place_trial.tcl > $(TRIAL_DIR)/$(TRIAL).place.log
-	BLOCK=lanai_port BUILD_DIR=$(TRIAL_DIR) TRIAL=$(TRIAL) TRIAL_LEGALIZE=0 \
+	BLOCK=lanai_port BUILD_DIR=$(TRIAL_DIR) TRIAL=$(TRIAL) \
 	  openroad -no_init -exit -threads 1 $(CROSSINGS_SCRIPTS)/route_trial.tcl > $(TRIAL_DIR)/$(TRIAL).route.log
 	CROSSINGS_DB=$(TRIAL_DIR)/$(TRIAL)_grt.odb CROSSINGS_OUT=$(TRIAL_DIR)/$(TRIAL)_grt.netlist \
 	  openroad -no_init -exit -threads 1 $(CROSSINGS_SCRIPTS)/netlist.tcl

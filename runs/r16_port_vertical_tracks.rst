@@ -19,15 +19,17 @@ vertical track. Trials ran ``place_trial.tcl`` (global placement and
 ``repair_design`` as in the place stage, without the setup passes) and
 ``route_trial.tcl`` (global route with the partition's layer settings, clocks
 routed as plain nets) on one thread each. On one thread, global placement
-gave exactly run 14's result, so the trials compare directly with it.
+gave run 14's placement exactly (the same wire length and the same crossing
+estimate), so the trials compare directly with it.
 
 Where the logic sits
 --------------------
 
 Run 14 placed both flit buffers one bit above another. Each bit's slots lie
 close together, but the bits are spread over a third to a half of the
-partition's height, and so are the stages behind them. Heights of the main register groups after global
-routing, with the 10th and 90th percentiles:
+partition's height, and so are the stages behind them. The heights of the
+main register groups after global routing, with the 10th and 90th
+percentiles:
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +159,8 @@ Buffers add to this. Nets driven by timing-driven placement's buffers carry
 anyway. Beyond one crossing per signal, the line sees 253 crossings where a
 single net crosses again (a Steiner tree with branches on both sides), 364
 where more than one net of a buffer tree crosses, and 124 from signals whose
-ends all lie on one side. The largest zig-zags are high-fanout trees:
-``scan_en`` crosses 61 times through its 366 buffers and ``rst_core_n`` 29
+ends all lie on one side. The largest zig-zags are in high-fanout trees.
+``scan_en`` crosses 61 times through its 366 buffers, and ``rst_core_n`` 29
 times at 90 um. Hold buffers drive 53 crossing nets at 170 um.
 
 Pin plan and placement
@@ -255,8 +257,12 @@ follow from the long nets rather than cause them. A variant with the
 pipeline above the buffer in three bands overfilled its smaller regions at
 the target density and is left out.
 
-Three trials were routed globally. Legalizing the region trials ran over ten
-minutes without finishing, so all four were routed as placed:
+Four trials were legalized and routed globally. The regions steer global
+placement only, and they are removed before legalization. The 4,424 buffers
+that timing-driven placement inserted inside the band belong to no group, and
+with the region in place the legalizer ran for over ten minutes without
+finishing, because it had to move them all out of the band. Without the
+region it took 2 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -264,33 +270,36 @@ minutes without finishing, so all four were routed as placed:
    * - trial
      - crossings, max / mean over 26 lines
      - M3 / M5 demand (tracks x gcells)
-     - y = 90 / 170 / 210 um
    * - base, as run 14
-     - 2,419 / 1,777
-     - 473,461 / 258,686
-     - 1,478 / 2,075 / 2,061
+     - 2,443 / 1,841
+     - 479,904 / 270,585
    * - transmit unit without sequence table, north band
-     - 2,376 / 1,554
-     - 428,646 / 204,585
-     - 1,140 / 1,919 / 2,376
+     - 2,414 / 1,654
+     - 438,370 / 219,014
+   * - the same, pipeline, replay and input registers on top
+     - 2,549 / 1,720
+     - 446,218 / 246,720
    * - transmit unit with sequence table, north band
-     - 2,597 / 1,817
-     - 462,058 / 278,543
-     - not counted
-   * - pipeline, replay and input registers on top of the band
-     - 2,429 / 1,658
-     - 439,852 / 232,047
-     - not counted
+     - 2,662 / 1,884
+     - 476,415 / 291,371
 
-With the transmit unit in the north band, the lines below 150 um lose a
-quarter of their crossings and the vertical wire on M3 and M5 falls by 13%.
-The lines inside the band keep the base case's peak, with 2,376 crossings at
-210 um against 2,419 at 200 um. Of those at 210 um, 688 are egress buffer
-reads, 578 CRC, 272 the ingress output and 247 the PHY output on its way
-down. The worst setup path after ``repair_design`` moved
-from ``rst_core_n`` into the credit unit (-668.5 ps) to the sequence table's
-``seq_next`` (-87.2 ps, against -125.9 ps in the base case), and the total
-negative slack from -451 ns to -0.6 ns.
+With the transmit unit in the north band, the lines below 150 um lose 22% of
+their crossings (1,237 against 1,566 at 90 um), and the vertical wire on M3
+and M5 falls by 12%. The lines inside the band keep the base case's peak,
+with 2,414 crossings at 210 um against 2,443 at 200 um. Of those at 210 um,
+671 are egress buffer reads and selects, 604 CRC, 271 the ingress output on
+its way to the fabric pins and 245 the PHY output on its way down. The worst
+setup path after ``repair_design`` moved from ``rst_core_n`` into the credit
+unit (-668.5 ps) to the sequence table's ``seq_next`` (-87.2 ps, against
+-125.9 ps in the base case), and the total negative slack from -451 ns to
+-0.6 ns.
+
+The band also takes the replay SRAM's write data from near the north edge.
+E2 and E3 sit at 223 um (median) beside the replay write registers at
+248 um, and the replay write and read data crossing 210 um fall from 249 and
+225 in the base case to 46 and 98. The RTL cannot take the write data any
+earlier than E2, because replayed flits go out without a new CRC and the SRAM
+must hold them sealed.
 
 Detailed route markers
 ----------------------
@@ -330,23 +339,29 @@ What next
 
 For the next build of the partition we would hold the transmit unit, without
 its sequence table, in a full-width region at the north edge from y = 150 um
-(``u_tx`` cells other than ``u_tx/seq``, 4,912 um2 at 62%). In the trials it
-cut the mean crossing in the guides by 13% and the vertical wire by 13%,
-emptied a quarter of the tracks below 150 um, and took the worst slack after ``repair_design``
-from -668.5 to -87.2 ps. It leaves the peak inside the band, so the
-detailed router would still meet about 2,400 crossings there, and the
-legalizer's run time with a region has to be checked before the flow takes
-it (a legalization of this trial was started on one thread and had not
-finished when this record was written).
+during global placement only (``u_tx`` cells other than ``u_tx/seq``,
+4,912 um2 at 62%), and remove the region before legalization so that the
+buffers of later stages are free. This command repeats the trial:
+
+.. code-block:: text
+
+   make crossings-trial TRIAL=north TRIAL_CELLS_PATTERN='^u_tx/(?!seq/)' \
+     TRIAL_BOX="1.08 150 73.386 260.01"
+
+After legalization it cut the mean crossing by 10% and the
+vertical wire by 12%, took 22% of the crossings off the lines below 150 um,
+and took the worst slack after ``repair_design`` from -668.5 to -87.2 ps. It
+leaves the peak inside the band, so the detailed router would still meet about
+2,400 crossings there.
 
 We would not pad cells in the east half, keep fewer placement buffers, or
 move the sequence table into the band. The markers follow vertical wiring
 and not density, repair puts the buffers back, and the sequence table in the
-band raised the peak to 2,597. Layer adjustments can only move crossings
+band raised the peak to 2,662. Layer adjustments can only move crossings
 between M3 and M5, which at 170 um carry 63% and 37% of them against 57% and
 43% of the tracks, so balancing them would move about 150 crossings a line.
 
 The remaining peak is the egress buffer's read gather and the CRC's XOR
 trees over the bit-stacked E1 data. Forming the CRC terms per group of bits
 in the RTL would bound its share at a line to about 64 partial terms instead
-of 578; this has not been tried.
+of 604. This has not been tried.

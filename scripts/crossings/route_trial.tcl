@@ -13,10 +13,21 @@ read_views
 load_stage $trial
 read_constraints
 
-# Legalizing took over ten minutes without end on a trial with regions, so
-# TRIAL_LEGALIZE=0 routes the global placement as it is.
+# Regions steer global placement only. The buffers that timing-driven placement
+# inserts belong to no group, so with the regions in place the legalizer has to
+# move thousands of them out of the band, which ran for over ten minutes without
+# end. TRIAL_LEGALIZE=0 routes the global placement as it is.
+set db_block [ord::get_db_block]
+foreach group [$db_block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$db_block getRegions] {
+  odb::dbRegion_destroy $region
+}
 if {[env_or TRIAL_LEGALIZE 1]} {
+  set start [clock seconds]
   detailed_placement
+  puts "trial: legalized in [expr {[clock seconds] - $start}] s"
 }
 source $flow_root/flow/$block/route.tcl
 global_route -congestion_iterations $congestion_iterations {*}$global_route_args -verbose
