@@ -201,9 +201,10 @@ Placement trials
 
 Each trial started from run 14's floorplan. Regions are hard: the placer keeps
 a region's cells inside it and all other cells out. The estimate counts nets
-whose ends straddle a line, on 25 lines from 10 to 250 um, and runs at about
-85% of the guide count after global routing. A second run of the base case at
-a density of 0.62 moved the estimate's maximum by 2.5% and its mean by 1.5%,
+whose ends straddle a line, on 26 lines 10 um apart (``count.py --profile
+10`` without guides), and runs at about 80% of the guide count after global
+routing. A second run of the base case at a density of 0.62 moved the
+estimate's maximum by 2.5% and its mean by 1.4%,
 but single lines by up to 14%, so only the maximum and mean are compared.
 Slack is after ``repair_design``, before any setup repair.
 
@@ -216,39 +217,39 @@ Slack is after ``repair_design``, before any setup repair.
      - worst slack (ps)
    * - base, as run 14
      - none
-     - 2,004 / 1,517
+     - 2,004 / 1,520
      - -668.5
    * - base at density 0.62
      - none
-     - 2,054 / 1,494
+     - 2,054 / 1,499
      - -568.1
    * - no timing-driven buffers kept
      - none, ``-keep_resize_below_overflow 0``
-     - 1,914 / 1,478
+     - 1,914 / 1,483
      - -661.8
    * - transmit pipeline, replay and input registers
      - east half, y 160 to 260 um
-     - 2,121 / 1,547
+     - 2,121 / 1,549
      - -531.5
    * - transmit unit without sequence table
      - full width, y 150 to 260 um
-     - 1,933 / 1,284
+     - 1,933 / 1,296
      - -87.2
    * - the same, pipeline, replay and input registers on top
      - y 215 to 260 um, the rest y 145 to 215 um
-     - 1,821 / 1,366
+     - 1,821 / 1,376
      - -530.9
    * - the same, buffer and control on top
      - y 190 to 260 um, pipeline y 145 to 190 um
-     - 2,475 / 1,452
+     - 2,475 / 1,458
      - -488.4
    * - transmit unit with sequence table
      - full width, y 125 to 260 um
-     - 2,254 / 1,545
+     - 2,254 / 1,547
      - -407.8
    * - three bands: replay and input registers, buffer, pipeline
      - y 240 to 260, 174 to 240, 147 to 174 um
-     - 2,802 / 1,546
+     - 2,802 / 1,549
      - -121.1
 
 Without kept buffers, ``repair_design`` inserted 4,651 buffers for slew and

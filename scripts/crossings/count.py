@@ -1,6 +1,6 @@
 """Vertical crossings of a globally routed block, counted from its routing guides.
 
-usage: count.py NETLIST GUIDE [--lines 90,170,210] [--groups 25] [--cut]
+usage: count.py NETLIST [GUIDE] [--lines 90,170,210] [--groups N] [--cut] [--profile STEP]
 NETLIST is written by netlist.tcl from the database that wrote GUIDE.
 """
 
@@ -296,15 +296,6 @@ def function_of(source, target):
     return "other"
 
 
-def unit_of(name):
-    match = re.match(r"(?:logic (?:from|to) )?(u_\w+)(?:/(\w+)[./])?", name)
-    if not match:
-        return "top"
-    if match.group(1) == "u_tx" and match.group(2) in ("buffer", "seq", "pack", "unpack", "crc"):
-        return f"u_tx/{match.group(2)}"
-    return match.group(1)
-
-
 def side(terminal, y):
     return terminal[4] > y
 
@@ -405,7 +396,7 @@ def max_flow_cut(design, y):
 def profile(die, nets, guides, step, units):
     """Crossings on lines step apart, one line of output for each."""
     spans = []
-    for name, net in nets.items():
+    for net in nets.values():
         terminals = ([net["driver"]] if net["driver"] else []) + net["loads"]
         if guides is None and terminals:
             spans.append((min(t[4] for t in terminals), max(t[4] for t in terminals)))
