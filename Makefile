@@ -86,7 +86,7 @@ signoff-lanai_slr: gds-lanai_slr signoff-lanai_port
 # lane. Each step is a make target with its log in build/ci, and a failed step does not stop
 # the others. A step that runs past an hour is stopped and counts as failed.
 CI_SOURCE_STEPS := rtl-signoff-lanai_slr model-test early-lanai_slr
-CI_PORT_STEPS := rtl-signoff-lanai_port four-state scan-flush-cases targets-selftest coverage
+CI_PORT_STEPS := rtl-signoff-lanai_port four-state scan-flush-cases targets-selftest crossings-selftest coverage
 CI_LAYOUT_STEPS := global-place-lanai_port early-lanai_port floorplan-check-lanai_port bench-random
 
 define ci_lane
