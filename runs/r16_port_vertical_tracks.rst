@@ -18,9 +18,11 @@ and final loads give it a function. A crossing counted this way takes one
 vertical track. Trials ran ``place_trial.tcl`` (global placement and
 ``repair_design`` as in the place stage, without the setup passes) and
 ``route_trial.tcl`` (global route with the partition's layer settings, clocks
-routed as plain nets) on one thread each. On one thread, global placement
-gave run 14's placement exactly (the same wire length and the same crossing
-estimate), so the trials compare directly with it.
+routed as plain nets). They were meant to run on one thread, but make
+exports the flow's ``FLOW_THREADS=8``, which the scripts' thread setting
+follows, so they ran on eight threads like run 14 (see the last section).
+The base trial gave run 14's placement exactly (the same wire length and the
+same crossing estimate), so the trials compare directly with it.
 
 Where the logic sits
 --------------------
@@ -366,3 +368,115 @@ The remaining peak is the egress buffer's read gather and the CRC's XOR
 trees over the bit-stacked E1 data. Forming the CRC terms per group of bits
 in the RTL would bound its share at a line to about 64 partial terms instead
 of 604. This has not been tried.
+
+The band in the flow
+--------------------
+
+The partition's global stage now holds the transmit unit without its sequence
+table in the north 42.5% of the core (y 149.97 to 260.01 um at depth 8,
+31,829 cells, 4,911 um2, 62% full) and removes the region right after global
+placement, before scan stitching and legalization. We ran the global and
+placement stages on one thread from run 14's floorplan, once with the band
+and once with the flow as it was, and routed each placed database globally
+with ``route_trial.tcl`` (``TRIAL_LEGALIZE=0``) for the 26-line profile of
+``count.py``.
+
+These figures are not directly comparable with the trials above. The north
+trial's log shows eight threads, because make exports ``FLOW_THREADS=8``
+from ``mk/flow.mk`` to the trial recipes and the scripts' thread setting
+follows it, not ``-threads 1``. The trials also stitched no scan chains and
+routed after ``repair_design`` only, while the flow stitches the chains
+before legalization and routes after setup repair. Our two runs read the
+partition's current constraints, which no longer time setup on the scan data
+in functional mode, and the trials read run 14's. Without the band the
+placement stage ended at -185.5 ps, against +0.2 ps in run 14, so the thread
+count and the constraints together moved the result a long way, and only our
+two runs compare with each other directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - threads
+     - crossings, max / mean
+     - M3 + M5 demand (tracks x gcells)
+   * - base trial
+     - 8
+     - 2,443 / 1,841
+     - 750,489
+   * - north band trial
+     - 8
+     - 2,414 / 1,654
+     - 657,384
+   * - flow without the band
+     - 1
+     - 2,459 / 1,883
+     - 768,233
+   * - flow with the band
+     - 1
+     - 2,580 / 1,782
+     - 714,958
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst slack before setup repair (ps)
+     - worst slack after the placement stage (ps)
+     - placed cells
+     - legalizer displacement, mean / max (um)
+   * - run 14, eight threads
+     - -669.7
+     - +0.2
+     - 65,906
+     - 0.2 / 1.4
+   * - base trial
+     - -668.5
+     - not run
+     - not recorded
+     - not recorded
+   * - north band trial
+     - -87.2
+     - not run
+     - 63,365
+     - 0.3 / 4.4
+   * - flow without the band
+     - -677.0
+     - -185.5 (TNS -72.3 ns)
+     - 66,119
+     - 0.2 / 1.3
+   * - flow with the band
+     - -643.8
+     - -78.3 (TNS -16.9 ns)
+     - 66,834
+     - 0.4 / 4.4
+
+The trial's cell count is its legalizer's, less the 2,879 tap cells. Slack
+before setup repair is after ``repair_design``, which in the flow's
+placement stage changed under ten nets.
+
+On one thread the band cut the mean crossing by 5.4% and the vertical demand
+by 6.9%, about half of what the trial showed. The lines below 150 um lost 17%
+of their crossings (mean 1,422 against 1,715), while those from 150 um up
+gained 6% (2,203 against 2,080), and the peak rose to 2,580 at 210 um. The
+total global route length stayed at 745 mm, and M4 took up most of what M3
+and M5 gave.
+
+The trial's gain in slack before setup repair did not recur. In both
+one-thread runs the worst path runs from ``rst_core_n``, which enters at the
+northwest corner, into the credit unit's queue registers. The band keeps every
+other cell out of the north 42%, so those registers sat at a median height of
+35 um against 105 um without it, and the fabric output register
+(``u_credit/fab_out_data``) at 135 um against 250 um, far below its pins on
+the north edge. After the placement stage the band still ended 107 ps better
+(-78.3 against -185.5 ps), but the fabric outputs went from +27.5 to -20.4 ps.
+The global stage took 352 s and the placement stage 286 s on one thread.
+
+An eight-thread build with the band has not been run. A band that leaves
+room for the fabric output register and the reset's first buffers near the
+north edge has not been tried either.
+
+The band was not taken into the flow. On the same footing it gave half of
+the trial's gain, raised the peak line that the router has to pass, and
+moved the fabric output register away from its pins, so the next partition
+build places without it.
