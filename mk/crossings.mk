@@ -32,9 +32,9 @@ crossings-trial:
 	  '$(TRIAL_CELLS_PATTERN)' --names > $(TRIAL_DIR)/$(TRIAL).cells)
 	BLOCK=lanai_port BUILD_DIR=$(TRIAL_DIR) TRIAL=$(TRIAL) \
 	  TRIAL_CELLS="$(if $(TRIAL_CELLS_PATTERN),$(TRIAL_DIR)/$(TRIAL).cells)" TRIAL_BOX="$(TRIAL_BOX)" \
-	  openroad -no_init -exit -threads 1 $(CROSSINGS_SCRIPTS)/place_trial.tcl > $(TRIAL_DIR)/$(TRIAL).place.log
+	  openroad -no_init -exit -threads $(FLOW_THREADS) $(CROSSINGS_SCRIPTS)/place_trial.tcl > $(TRIAL_DIR)/$(TRIAL).place.log
 	BLOCK=lanai_port BUILD_DIR=$(TRIAL_DIR) TRIAL=$(TRIAL) \
-	  openroad -no_init -exit -threads 1 $(CROSSINGS_SCRIPTS)/route_trial.tcl > $(TRIAL_DIR)/$(TRIAL).route.log
+	  openroad -no_init -exit -threads $(FLOW_THREADS) $(CROSSINGS_SCRIPTS)/route_trial.tcl > $(TRIAL_DIR)/$(TRIAL).route.log
 	CROSSINGS_DB=$(TRIAL_DIR)/$(TRIAL)_grt.odb CROSSINGS_OUT=$(TRIAL_DIR)/$(TRIAL)_grt.netlist \
 	  openroad -no_init -exit -threads 1 $(CROSSINGS_SCRIPTS)/netlist.tcl
 	$$PYTHON_EXE $(CROSSINGS_SCRIPTS)/count.py $(TRIAL_DIR)/$(TRIAL)_grt.netlist $(TRIAL_DIR)/$(TRIAL).guide \
