@@ -417,12 +417,19 @@ Fillers and decaps go in last.
 
 The ECO stage extracts the routed database with the kit's RC rules, reads
 the result into the slow and the fast corner separately, and repairs hold
-(margin ``eco_hold_margin``) and then setup. Cells that were already placed
-are locked during legalization, so only new and resized cells move. Every
-net of a new, resized or moved cell loses its wires and is routed again by
-incremental global routing and detailed routing, followed by antenna repair
-and fillers. ``ROUTE_END_ITER`` limits the detailed router's passes (64 by
-default) and ``FINAL_FROM=5_route`` lets the final stage take the routed
+(margin ``eco_hold_margin``) and then setup. Setup is repaired by sizing,
+threshold swaps and load splitting only, because rebuffering builds trees
+from global routes and stopped on the partition (run 17). A level's
+``repair_other_modes`` then repairs shift-mode hold in a session of its own
+with the shift constraints (``flow/lib/shift_hold.tcl``), at both levels.
+Cells that were already placed are locked during legalization, so only new
+and resized cells move. Every net of a new, resized or moved cell loses its
+wires and is routed again by incremental global routing, which goes on with
+remaining overflow as the level's global routing does. The detailed router
+then routes the whole block again from the existing wires, followed by
+antenna repair and fillers. ``ROUTE_END_ITER`` limits the detailed router's
+passes in the routing stage and ``ECO_ROUTE_END_ITER`` after the ECO (64 by
+default), and ``FINAL_FROM=5_route`` lets the final stage take the routed
 database without the ECO. Together they give a database that is routed but
 not clean, on which sign-off lists every class of finding early. The final stage writes the database, DEF and
 netlist, and ``flow/lib/gds.sh`` streams the DEF with KLayout and merges the
