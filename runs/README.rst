@@ -208,6 +208,28 @@ says otherwise. DRC is the detailed router's count of violations.
      - 8,598 after the first pass, 65 after forty
      - 202,309 with macros
      - 16,498 and 24 macros
+   * - `16 <r16_port_vertical_tracks.rst>`_
+     - ``lanai_port``
+     - 8
+     - crossings counted on run 14's guides; placement trials to global route
+     - -668.5 (base) and -87.2 (north band) after ``repair_design``
+     - not run
+     - not run
+     - trials only
+     - not routed
+     - as run 14
+     - as run 14
+   * - `17 <r17_port_eco.rst>`_
+     - ``lanai_port``
+     - 8
+     - ECO on run 14's routed database; router stopped in its third pass
+     - -131.6 before, -64.1 after repair (extracted, SS)
+     - -112.4 before, -22.4 after
+     - -72.2 before, -6.2 after (functional); shift -97.6 before, +8.0 after
+     - not reported
+     - 25,299 after the first pass, 11,834 after the second
+     - not written
+     - not written
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair, except in runs 10 and 12 to 15. Runs 12 and 15 give
