@@ -72,16 +72,18 @@ if {$test_controls_free && $mode eq "func"} {
 # Scan data moves only in shift mode, which is timed on the 10 ns scan clock. A scan register
 # takes its SI input only while its SE pin is high, and functional mode holds scan_en, which
 # drives every SE pin, at 0, so no functional edge on a chain reaches a register or a pin that
-# is read. The flow's variant keeps hold on the hops, so that they are also repaired at the
-# functional clocks' skew.
+# is read. Sign-off's variant keeps setup on the hops between registers, which bounds the
+# hops between core, half and quarter as the crossing check needs. The flow's variant cuts
+# setup on them and keeps hold, so that they are also repaired at the functional clocks' skew.
 if {$mode eq "func"} {
   set scan_inputs [get_pins -quiet -hierarchical */SI]
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
-  if {[llength $scan_inputs]} {
-    set_false_path -setup -to $scan_inputs
-  }
-  if {!$test_controls_free} {
+  if {$test_controls_free} {
+    if {[llength $scan_inputs]} {
+      set_false_path -setup -to $scan_inputs
+    }
+  } else {
     set_false_path -hold -from [get_ports scan_in*]
     set_false_path -hold -to [get_ports scan_out*]
     if {[llength $scan_inputs]} {

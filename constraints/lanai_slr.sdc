@@ -85,11 +85,6 @@ if {!$test_controls_free && $mode eq "shift"} {
 # functional mode and times it on the 10 ns scan clock in shift mode.
 if {$test_controls_free && $mode eq "func"} {
   set_false_path -setup -from [get_ports scan_en]
-
-  # The ring side shares no clock with core or half outside shift mode, where the ring mux
-  # gives it core, so scan data between them is not checked for hold at functional speed.
-  set_false_path -hold -from [get_clocks {core core_gated half}] -to [get_clocks ring]
-  set_false_path -hold -from [get_clocks ring] -to [get_clocks {core core_gated half}]
 }
 
 # Scan data in functional mode
@@ -97,16 +92,19 @@ if {$test_controls_free && $mode eq "func"} {
 # takes its SI input only while its SE pin is high, and functional mode holds scan_en, which
 # drives every SE pin, at 0, so no functional edge on a chain reaches a register or a pin that
 # is read. The top's chains run from the west pins through the top's registers to the
-# partitions and back, which at functional speed would read as real paths. The flow's variant
-# keeps hold on them, so that the hops are also repaired at the functional clocks' skew.
+# partitions and back, which at functional speed would read as real paths. Sign-off's variant
+# keeps setup on the hops between registers, which bounds the hops between clocks as the
+# crossing check needs. The flow's variant cuts setup on them and keeps hold, so that they
+# are also repaired at the functional clocks' skew.
 if {$mode eq "func"} {
   set scan_inputs [get_pins -quiet -hierarchical {*/SI */scan_in*}]
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
-  if {[llength $scan_inputs]} {
-    set_false_path -setup -to $scan_inputs
-  }
-  if {!$test_controls_free} {
+  if {$test_controls_free} {
+    if {[llength $scan_inputs]} {
+      set_false_path -setup -to $scan_inputs
+    }
+  } else {
     set_false_path -hold -from [get_ports scan_in*]
     set_false_path -hold -to [get_ports scan_out*]
     if {[llength $scan_inputs]} {
@@ -200,4 +198,13 @@ if {$mode eq "func"} {
   set_max_delay -ignore_clock_latency -from [get_clocks quarter] -to [get_clocks ring] 1880
   # Quarter to ring: no hold check between asynchronous clocks
   set_false_path -hold -from [get_clocks quarter] -to [get_clocks ring]
+
+  # Ring to and from core and half: no functional path. The only paths are scan hops between
+  # the ring hub's registers and their neighbours in the chain, which carry data only in
+  # shift mode, where the ring mux gives the ring side core. They are bounded like the
+  # crossings above, with no hold check between asynchronous clocks.
+  set_max_delay -ignore_clock_latency -from [get_clocks ring] -to [get_clocks {core core_gated half}] 1880
+  set_max_delay -ignore_clock_latency -from [get_clocks {core core_gated half}] -to [get_clocks ring] 1880
+  set_false_path -hold -from [get_clocks ring] -to [get_clocks {core core_gated half}]
+  set_false_path -hold -from [get_clocks {core core_gated half}] -to [get_clocks ring]
 }
