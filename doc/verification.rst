@@ -135,9 +135,14 @@ does so on the RTL in about three minutes. It builds the testbench with Verilato
 unique`` and runs the ``workload`` test from Verilator's random
 initialization with seeds 1 to 16. One test is enough, because the initial
 state matters only until the first core reset, which every test begins with.
-The RTL's assertions are switched off (``+verilator+noassert``), since they
-are qualified by resets that are still random at the first edge. A run
-passes as in ``make bench``, and the target fails when any seed fails.
+The RTL's assertions stay on. Each module that has them holds them off
+with a flag (``checks_on``) that rises once its reset has been low at a
+clock edge, because the state and even the registered resets are random
+before that. Without the flag, the assertions fired before reset from 6 of
+the 16 seeds, and the sign-off command's gate-level simulation of the top,
+which takes the partitions as RTL, failed every test from its second random
+start and from all ones (run 18). A run passes as in ``make bench``, and the
+target fails when any seed fails.
 
 On RTL ``7b30a3a`` seeds 3 and 10 failed, as seed 3 had failed the sign-off
 command's gate-level simulation of both partition netlists of run 14:

@@ -8,9 +8,8 @@ BENCH_RANDOM_JOBS := 2
 .PHONY: bench-random
 
 # Every run is the workload test from a fresh random start, because the power-up state only
-# matters up to the first core reset, which every test begins with. The RTL's assertions are
-# switched off with +verilator+noassert: they are gated by resets that are themselves random
-# until the first reset edge, so they fire before reset from many starts.
+# matters up to the first core reset, which every test begins with. The RTL's assertions stay
+# on: each module holds them off until its reset has acted.
 bench-random:
 	rm -rf $(BENCH_RANDOM_DIR)/obj $(BENCH_RANDOM_DIR)/logs
 	mkdir -p $(BENCH_RANDOM_DIR)/logs
@@ -19,7 +18,7 @@ bench-random:
 	  -Mdir $(BENCH_RANDOM_DIR)/obj -o Vlanai_slr_tb $(BENCH_SOURCES) $(BENCH_RANDOM_RTL)/*.v \
 	  > $(BENCH_RANDOM_DIR)/build.log 2>&1 || { tail -40 $(BENCH_RANDOM_DIR)/build.log; exit 1; }
 	printf '%s\n' $(BENCH_RANDOM_SEEDS) | xargs -P $(BENCH_RANDOM_JOBS) -I{} sh -c \
-	  '$(BENCH_RANDOM_DIR)/obj/Vlanai_slr_tb +test=workload +verilator+noassert +verilator+rand+reset+2 \
+	  '$(BENCH_RANDOM_DIR)/obj/Vlanai_slr_tb +test=workload +verilator+rand+reset+2 \
 	  +verilator+seed+{} +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_RANDOM_DIR)/logs/seed{}.log 2>&1; true'
 	for seed in $(BENCH_RANDOM_SEEDS); do \
 	  log=$(BENCH_RANDOM_DIR)/logs/seed$$seed.log; \

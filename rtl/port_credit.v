@@ -49,6 +49,14 @@ module port_credit #(
   input  [3:0]   arb_grant_count
 );
 
+  // The state is random until reset has acted, so the checks below wait for it.
+  reg checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   localparam SHARED = BUFFER_FLITS - 8;
   localparam WIDTH = 131;
   // An active VC's target covers about 20 credits asked for and not yet granted, 12 between a
@@ -325,9 +333,9 @@ module port_credit #(
                                - {6'd0, issued_last} - {6'd0, taken} - {6'd0, popped};
 
       always @(posedge clk) begin
-        if (rst_n && !clear)
+        if (rst_n && checks_on && !clear)
           assert (balance_after < 8'd64);
-        if (rst_n)
+        if (rst_n && checks_on)
           assert (!(push0 & forward0) && !(push1 & forward1));
       end
 
@@ -754,7 +762,7 @@ module port_credit #(
 
   // caller, balance and pop pick errors
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert ({3'd0, write_valid[0]} + {3'd0, write_valid[1]} <= free_count);
       assert (!pop[0] || head_valid[0]);
       assert (!pop[1] || head_valid[1]);

@@ -33,6 +33,14 @@ module port_flit_buffer #(
   input view_pop
 );
 
+  // The state is random until reset has acted, so the checks below wait for it.
+  reg checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   localparam RANK_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
   localparam COPIES = (SELECT_COPIES > 0) ? SELECT_COPIES : 1;
   localparam SLICE = (WIDTH + COPIES - 1) / COPIES;
@@ -130,7 +138,7 @@ module port_flit_buffer #(
         assign other_vc = view_copy;
 
         always @(posedge clk) begin
-          if (rst_n)
+          if (rst_n && checks_on)
             assert (pop_copy == pop_vc && view_copy == view_vc);
         end
       end else begin : direct
@@ -265,7 +273,7 @@ module port_flit_buffer #(
 
   // caller errors
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert ({3'd0, push_total} <= free);
       assert (!pop[1] || pop[0]);
       assert ({3'd0, pop_amount} <= pop_vc_count);

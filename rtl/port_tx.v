@@ -55,6 +55,14 @@ module port_tx (
   output         status_table_full
 );
 
+  // The state is random until reset has acted, so the checks below wait for it.
+  reg checks_on = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      checks_on <= 1'b1;
+  end
+
   localparam EGRESS_FLITS = 16;
   localparam WIDTH = 130;
   localparam SELECT_COPIES = 8;
@@ -829,7 +837,7 @@ module port_tx (
 
   // replayed pairs arrive only while the pipeline moves
   always @(posedge clk_core) begin
-    if (rst_core_n)
+    if (rst_core_n && checks_on)
       assert (!pair_valid || advance);
   end
 

@@ -38,6 +38,14 @@ module port_tx_pack (
   input  [511:0] rp_rdata
 );
 
+  // The state is random until reset has acted, so the checks below wait for it.
+  reg checks_on = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      checks_on <= 1'b1;
+  end
+
   // A half-domain reset, seen on either side of its retiming flop, stops new reads and drops
   // those in flight, and the last write of each bank is made again afterwards. Staged pairs are
   // still written while the retimed reset is high, because the flits that were on the PHY lanes
@@ -296,7 +304,7 @@ module port_tx_pack (
 
   // a staged pair is never overwritten before it is written
   always @(posedge clk_core) begin
-    if (rst_core_n)
+    if (rst_core_n && checks_on)
       assert (!(stage_load && stage_valid && stage_go == 2'b00));
   end
 

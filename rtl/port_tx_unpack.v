@@ -36,6 +36,14 @@ module port_tx_unpack (
   input          rewind
 );
 
+  // The state is random until reset has acted, so the checks below wait for it.
+  reg checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // head lookahead queue, entries {valid, VC, flit}
   wire [14:0] look [0:2];
   reg [1:0] look_count;
@@ -230,7 +238,7 @@ module port_tx_unpack (
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!walk_grant || walk_ready);
       assert (!delivered || in_flight != 4'd0 || walk_grant);
     end
