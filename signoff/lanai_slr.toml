@@ -37,33 +37,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow; the RTL ties scan_out low and leaves scan_in unread"
 
-# Ring hub crossings
+# Ring hub crossings, by the final netlist's register names
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_hub.req", "u_ring_hub.flag_count[1]"]
+from = ["u_ring_hub.req_reg", "u_ring_hub.flag_ack_reg"]
 modes = ["func"]
 reason = "ring-side request and reset-flag acknowledge, each into a two-flop synchronizer on quarter"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_hub.ack", "u_ring_hub.reset_flag"]
+from = ["u_ring_hub.ack_reg", "u_ring_hub.reset_flag_reg"]
 modes = ["func"]
 reason = "quarter-side acknowledge and reset flag, each into a two-flop synchronizer on the ring clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["quarter_rst_n"]
+from = ["quarter_rst_n_reg"]
 modes = ["func"]
 reason = "the quarter-domain reset, synchronized so that the ring side answers accesses to a block in reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_hub.access_write", "u_ring_hub.access_port", "u_ring_hub.access_addr", "u_ring_hub.access_wdata"]
+from = ["u_ring_hub.access_write_reg", "u_ring_hub.access_port[*]_reg", "u_ring_hub.access_addr[*]_reg", "u_ring_hub.access_wdata[*]_reg"]
 modes = ["func"]
 reason = "the access is held in ring flops from before the request rises until the acknowledge is seen, and the quarter side reads it only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_hub.reply_data"]
+from = ["u_ring_hub.reply_data[*]_reg"]
 modes = ["func"]
 reason = "the read data is loaded with the acknowledge and held until the request falls, and the ring side reads it only on the synchronized acknowledge"
+
+# Scan chain hops into the partitions' scan inputs, which the check sees as macro pins
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "ring_out_data[*]_reg", "u_ring_hub.ring_state[*]_reg", "u_ring_hub.answer_data[*]_reg"]
+to = ["g_port[*].u_port.scan_in"]
+modes = ["func"]
+reason = "scan data moves only in shift mode, where one scan clock reaches both sides; in functional mode scan_en holds every scan register on its functional input, and the top's scan pins are cut from functional timing"
