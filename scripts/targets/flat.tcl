@@ -82,25 +82,13 @@ if {[llength $partitions] == 0} {
 }
 
 # Parasitics
-# A flat layout's SPEF may use another divider, because its names hold slashes.
-proc read_parasitics {path args} {
-  set handle [open $path]
-  set divider /
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-      break
-    }
-  }
-  close $handle
-  sta::set_path_divider $divider
-  read_spef {*}$args $path
-  sta::set_path_divider /
-}
-
+# read_spef takes each file's divider from its header. The sign-off SPEF of a flat layout uses
+# "|", because its names hold slashes; setting the timer's own divider to match while reading
+# left every such name unmatched on the real netlists (553,177 nets of run 18).
 if {$use_spef} {
-  read_parasitics $top_spef_dir/$corner.spef
+  read_spef $top_spef_dir/$corner.spef
   foreach cell $partitions {
-    read_parasitics $port_spef_dir/$corner.spef -path [get_full_name $cell]
+    read_spef -path [get_full_name $cell] $port_spef_dir/$corner.spef
   }
 
   # Every driven net annotated, so that a copy read under a wrong path shows
