@@ -230,15 +230,27 @@ says otherwise. DRC is the detailed router's count of violations.
      - 25,299 after the first pass, 11,834 after the second
      - not written
      - not written
+   * - `18 <r18_top_routed_port.rst>`_
+     - ``lanai_slr``
+     - 8
+     - routed (64 passes) on run 14's routed partition, final, GDS, sign-off check by check
+     - +10.7 after the trees, +5.3 at global route; setup met in sign-off at SS and FF
+     - 0 in sign-off
+     - -18.6 after the trees (flow), -13.5 (FF) in sign-off
+     - 0
+     - 12,937 after the first pass, 4 after the 64th
+     - 203,179 with macros
+     - 28,306 and 24 macros
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
-before any hold repair, except in runs 10 and 12 to 15. Runs 12 and 15 give
+before any hold repair, except in runs 10, 12 to 15 and 18. Runs 12 and 15 give
 each corner in a session of its own, on propagated clocks after repair, and
 run 14's sign-off figures are sign-off's own. The pictures below are drawn by
 ``make picture-LEVEL`` (``flow/lib/picture.py``) from the placed databases of
 run 14 (partition, RTL ``7075690``) and run 11 (top, RTL ``fe064cc``, placed
-against the partition of run 11), and by ``make picture-routed-lanai_port``
-(``flow/lib/picture_gds.py``) from the partition's GDS of run 14. Cells are
+against the partition of run 11), and by ``make picture-routed-LEVEL``
+(``flow/lib/picture_gds.py``) from the GDS of run 14 (partition) and run 18
+(top, with the partitions merged). Cells are
 coloured by unit (in the partition: receive red, credit orange, transmit
 green, receive sequence purple, registers teal, cells outside the units blue)
 and macros are hatched.
@@ -250,6 +262,9 @@ and macros are hatched.
    :width: 150
 
 .. image:: lanai_slr_place.png
+   :width: 600
+
+.. image:: lanai_slr_routed.png
    :width: 600
 
 ``signoff.csv`` holds the main figures of the last sign-off run of each

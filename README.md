@@ -35,16 +35,20 @@ targets. Every output goes under `build/`.
 ## Status
 
 The RTL of both levels is complete at full size. The self-checking testbench passes all twelve of its
-runs on it and covers 98.97% of the top's lines and 98.85% of its branches. Scan flops are swapped in and
-stitched into 4 chains in the partition and 32 at the top, and the partition's chains are ordered again by
-clock branch once its trees are built. The partition has been taken to GDS and through a full sign-off
-run (run 14), with three detailed routing passes that left 8,936 router violations: it routes globally
-without overflow, but on its two vertical signal layers, M3 and M5, about 2,000 nets cross every line
-through it, and detailed routing has not converged. The top was routed on the partition's post-tree model
-to 65 violations, all on M7 under the fabric pins (run 15, fixed in the floorplan since and not yet
-routed), and sign-off's timing and layout checks ran on it; its GDS needs the routed partition and was not
-written. The design is **not signed off**. The open items stand in `signoff/pending` and in the table
-below.
+runs on it, also from 16 random initial states (`make bench-random`), and covers 98.97% of the top's lines
+and 98.85% of its branches. Scan flops are swapped in and stitched into 4 chains in the partition and 32
+at the top. The partition has been taken to GDS and through a full sign-off run (run 14), with three
+detailed routing passes that left 8,936 router violations: about 2,000 nets cross every line through it
+on its two vertical signal layers, M3 and M5, mostly from the transmit unit's bit-stacked datapath (run 16),
+and detailed routing has not converged. An ECO on that database (run 17) met both holds and halved the
+setup miss, but its routing stopped in the third pass. The top was built again against the routed
+partition and routed to 4 violations, written to GDS and signed off check by check (run 18): setup is met
+in both modes at both corners, hold misses by 13.5 ps at FF, and gate-level simulation, crossings, power
+and IR pass. The top's DRC check was stopped for memory before it finished, so DRC and LVS of the top
+are still open. Flat across both levels, clock insertion is 877 ps on core against 600 ps and skew
+within a domain up to 289 ps against 100 ps (run 18). The design is **not signed off**. The open
+items stand in `signoff/pending` and in the table below; the rtl check's row for the partition is a fault
+of the sign-off command (`tool:`), with a testbench assertion standing in for the proof it could not give.
 
 ## Targets and results
 
@@ -58,22 +62,22 @@ the specification's uncertainties, on placement parasitics.
 | ingress latency without contention | at most 8 core cycles | 5 cycles, also for the first packet on an idle VC | bench `workload`, fe064cc |
 | throughput at `BUFFER_FLITS` 8 and 15 | 2 flits per core cycle | 2.000 at both depths, latency 5 | `make bench-depths`, fe064cc |
 | partition cells | about 26,000 placed | 65,379 placed with scan flops at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL); 71,732 routed with 4,194 hold buffers after the placement was spread (70,102 at global route in run 13) | runs 02, 09 and 14, 7075690 |
-| core clock, partition | 941 ps at SS | sign-off on the routed partition without the ECO: setup -131.6 ps at SS (2,561 endpoints, TNS -90.9 ns), hold -37.4 / -72.2 ps at SS / FF in functional mode (20 / 66 endpoints) and -90.2 ps at FF in shift mode (603 endpoints, `reg_in_data` into `u_regs`); +4.8 ps at the end of global routing in run 13 before the placement was spread | run 14, `signoff run`, 7075690 |
-| core clock, top | 941 ps at SS | on the partition's post-tree models, one corner a session: +2.1 ps after the clock trees, -5.8 ps after global routing, -20.9 ps routed (fabric outputs); sign-off on the routed top without the ECO: setup -1.483 ns and hold -0.347 ns in functional mode, all on scan paths at functional speed across the ring clock, shift-mode hold -10.1 ps at FF | run 15, fe064cc |
+| core clock, partition | 941 ps at SS | sign-off on the routed partition without the ECO: setup -131.6 ps at SS (2,561 endpoints, TNS -90.9 ns), hold -37.4 / -72.2 ps at SS / FF in functional mode (20 / 66 endpoints, scan hops, cut from functional hold since) and -90.2 ps at FF in shift mode (603 endpoints); after the ECO's repair on extracted parasitics, in the flow's session: setup -64.1 ps (942 endpoints, TNS -22.4 ns), functional hold -6.2 ps inside its 8 ps margin, shift hold +8.0 ps, with 1,886 buffers; no sign-off run after the ECO, whose routing stopped | runs 14 and 17, 7075690 |
+| core clock, top | 941 ps at SS | sign-off on the routed top against the routed partition, without the ECO: setup met in both modes at SS and FF; hold -13.5 ps at FF in both modes (81 endpoints, partition `rp_addr` into SRAM `addr_in`) | run 18, top RTL e3bb652 with partition 7075690 |
 | partition utilization | 56% | 55% placed, 59.0% routed with 4,194 hold buffers (miss), 74.5 x 261.1 um | runs 09 and 14, `make targets-lanai_port`, 7075690 |
 | outline | about 2.5:1, long side east-west | 632 x 364.2 um, 1.74:1 (miss: the partition is 2.5 times its planned area) | `make targets-lanai_slr` on the top placement of run 11, fe064cc |
 | SLVT cells | at most 25% | partition 1.27% routed, top 0.53% after its trees | runs 11 and 14, `make targets-LEVEL` |
-| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | 739 / 760 / 795 ps at SS to the partitions' registers on wired clocks (miss on core), an estimate on the partition's post-tree model; run 12's 594 / 609 / 650 ps came from a report that read the guides back and gave some clock loads no wire | run 15, fe064cc |
-| skew within a domain and at core crossings | at most 100 ps | inside the partition, over the registers of all three domains, one corner at a time: 77.4 ps at SS (337.2 to 414.6 ps) and 56.8 ps at FF; the 250 ps of run 10 mixed the two corners. Flat across both levels not measured | run 13, placement parasitics, 7075690 |
+| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | flat across both levels at SS: 877.3 / 872.4 / 968.6 ps (miss); the partition's own tree is about 400 ps deep against the plan's 120 ps | run 18 with the partition of run 14, `make clock-skew` |
+| skew within a domain and at core crossings | at most 100 ps | flat across both levels at SS: core 276.1 ps, half 114.8 ps, quarter 289.4 ps; between core and half 265.2 / 218.1 ps and core and quarter 309.5 / 187.9 ps (miss) | run 18 with the partition of run 14, `make clock-skew` |
 | top channels | at most 12 um wide | 12.000 um, 92 gaps (12.126 um before the SRAM row was rounded down) | `make targets-lanai_slr` on the top placement of run 11, fe064cc |
-| static IR drop, partition / top | 1% / 2% of the supply | partition 0.73% on VDD and 0.78% on VSS (5.09 and 5.46 mV) at 30.9 mW on the `workload` test at TT, on its routed database with the router's faults; top not measured | run 14, `signoff run` |
+| static IR drop, partition / top | 1% / 2% of the supply | partition 0.73% on VDD and 0.78% on VSS (5.09 and 5.46 mV) at 30.9 mW on the `workload` test at TT, on its routed database with the router's faults; top passes its 2% with ideal supplies at its 63 M7 pin shapes per net, the partitions and SRAMs counted only through their views (the run that measured it was stopped before it wrote its figures) | runs 14 and 18, `signoff run` |
 | mutants caught, all / control draws | at least 85% / 70% | top 25 of 30 (open) / 16 of 20, partition 26 of 30 / 17 of 20 | run 08, RTL 7075690, bench fb9bec9 |
 | line and branch coverage of the RTL by the testbench | at least 90% of lines and of branches | top 98.97% of lines (1,250 of 1,263) and 98.85% of branches (686 of 694), partition 98.82% and 98.72%; no input reaches the 13 lines and 8 branches left (doc/verification.rst) | `make coverage`, RTL 92d95ca, bench 84671b2 |
 | four-state simulation | no control output unknown after reset | 382,134 bits checked after six reset sequences, none unknown | `make four-state`, this RTL |
-| scan shift | every chain flushes | partition 4 of 4 chains on its routed netlist, top 32 of 32 on its placed netlist | `make scan-flush`, runs 11 and 14 |
+| scan shift | every chain flushes | partition 4 of 4 chains on its routed netlist, top 32 of 32 on its routed netlist with the partition's | `make scan-flush`, runs 14 and 18 |
 | partition routing | M1 to M6, routed clean | global route without overflow; 40,943 violations after the first detailed pass, 10,627 after the second and 8,936 after the third, mostly on M2 and M3 in the east half (miss); about 2,000 nets cross every line through the partition on M3 and M5 | run 14 |
-| top routing | up to M7, routed clean | 65 violations after 40 passes, all on M7 where fabric pins sat over the ends of the M7 straps (miss; the floorplan now keeps them clear, not yet routed), on the partition's post-tree model | run 15 |
-| sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO: lvs, drc, routing, slack, electrical, clocks, rtl and gate-level simulation fail (open rows), crossings failed until core, half and quarter were named related and then pass alone, the other checks pass; top, timing and layout checks without GDS on the partition's post-tree model: routing, electrical and slack fail (open rows) | runs 14 and 15, `signoff run` |
+| top routing | up to M7, routed clean | 4 violations after 64 passes, where `arb_grant_vc` wires meet partition 0's west edge (miss); run 15's 65 on M7 are gone with the floorplan fix | run 18 |
+| sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO (run 14): lvs, drc, routing, slack, electrical, clocks and gate-level simulation fail (open rows; gate-level simulation is fixed in the top RTL since), rtl fails by a fault of the command (`tool:` row), the other checks pass; top (run 18), check by check: lock, design, bench, coverage, size, structure, crossings, placement, grid, macros, parasitics, corners, power, ir and gate-level simulation pass, mutants, slack, electrical, clocks, routing, equiv and rtl fail (open rows), drc stopped for memory and lvs not reached | runs 14 and 18, `signoff run` |
 
 The partition is far over its planned size. The cut-through buffer is only a small part of it (about 800
 placed cells a slot): most of it is the egress buffer of 16 flits, the replay registers at the SRAM port, the
