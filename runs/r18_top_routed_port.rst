@@ -133,7 +133,9 @@ the measurement at SS reads:
      - 289.4 ps
      - 309.5 ps core to quarter, 187.9 ps quarter to core
 
-Every figure misses its limit of 100 ps or its insertion limit. The
+At FF the insertion is 584.8 / 563.1 / 675.6 ps, within its limits, and the
+skews are 188.4 / 62.4 / 223.1 ps within core / half / quarter and 132.8 to
+230.6 ps at the crossings. At SS every figure misses its limit. The
 partition's own tree, about 400 ps deep where the plan allows 120 ps, is the
 largest part of the insertion, and the spread of its registers' latency
 (188 to 454 ps after its tree in run 14) the largest part of the skew.

@@ -67,8 +67,8 @@ the specification's uncertainties, on placement parasitics.
 | partition utilization | 56% | 55% placed, 59.0% routed with 4,194 hold buffers (miss), 74.5 x 261.1 um | runs 09 and 14, `make targets-lanai_port`, 7075690 |
 | outline | about 2.5:1, long side east-west | 632 x 364.2 um, 1.74:1 (miss: the partition is 2.5 times its planned area) | `make targets-lanai_slr` on the top placement of run 11, fe064cc |
 | SLVT cells | at most 25% | partition 1.27% routed, top 0.53% after its trees | runs 11 and 14, `make targets-LEVEL` |
-| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | flat across both levels at SS: 877.3 / 872.4 / 968.6 ps (miss); the partition's own tree is about 400 ps deep against the plan's 120 ps | run 18 with the partition of run 14, `make clock-skew` |
-| skew within a domain and at core crossings | at most 100 ps | flat across both levels at SS: core 276.1 ps, half 114.8 ps, quarter 289.4 ps; between core and half 265.2 / 218.1 ps and core and quarter 309.5 / 187.9 ps (miss) | run 18 with the partition of run 14, `make clock-skew` |
+| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | flat across both levels: 877.3 / 872.4 / 968.6 ps at SS (miss), 584.8 / 563.1 / 675.6 ps at FF; the partition's own tree is about 400 ps deep against the plan's 120 ps | run 18 with the partition of run 14, `make clock-skew` |
+| skew within a domain and at core crossings | at most 100 ps | flat across both levels at SS: core 276.1 ps, half 114.8 ps, quarter 289.4 ps; between core and half 265.2 / 218.1 ps and core and quarter 309.5 / 187.9 ps (miss); at FF core 188.4 ps, half 62.4 ps, quarter 223.1 ps and 132.8 to 230.6 ps at crossings | run 18 with the partition of run 14, `make clock-skew` |
 | top channels | at most 12 um wide | 12.000 um, 92 gaps (12.126 um before the SRAM row was rounded down) | `make targets-lanai_slr` on the top placement of run 11, fe064cc |
 | static IR drop, partition / top | 1% / 2% of the supply | partition 0.73% on VDD and 0.78% on VSS (5.09 and 5.46 mV) at 30.9 mW on the `workload` test at TT, on its routed database with the router's faults; top passes its 2% with ideal supplies at its 63 M7 pin shapes per net, the partitions and SRAMs counted only through their views (the run that measured it was stopped before it wrote its figures) | runs 14 and 18, `signoff run` |
 | mutants caught, all / control draws | at least 85% / 70% | top 25 of 30 (open) / 16 of 20, partition 26 of 30 / 17 of 20 | run 08, RTL 7075690, bench fb9bec9 |
