@@ -199,12 +199,10 @@ if {$mode eq "func"} {
   # Quarter to ring: no hold check between asynchronous clocks
   set_false_path -hold -from [get_clocks quarter] -to [get_clocks ring]
 
-  # Ring to and from core and half: no functional path. The only paths are scan hops between
-  # the ring hub's registers and their neighbours in the chain, which carry data only in
-  # shift mode, where the ring mux gives the ring side core. They are bounded like the
-  # crossings above, with no hold check between asynchronous clocks.
+  # Ring to core and half: no functional path. The only paths are scan hops from the ring
+  # hub's registers to their neighbours in the chain, which carry data only in shift mode,
+  # where the ring mux gives the ring side core. They are bounded like the crossings above,
+  # with no hold check between asynchronous clocks. No path runs the other way.
   set_max_delay -ignore_clock_latency -from [get_clocks ring] -to [get_clocks {core core_gated half}] 1880
-  set_max_delay -ignore_clock_latency -from [get_clocks {core core_gated half}] -to [get_clocks ring] 1880
   set_false_path -hold -from [get_clocks ring] -to [get_clocks {core core_gated half}]
-  set_false_path -hold -from [get_clocks {core core_gated half}] -to [get_clocks ring]
 }

@@ -324,9 +324,9 @@ gives the same reasons in full.
        gated paths; no mode launches a functional-speed edge on it, since
        sign-off holds it at 0 in functional mode and times it on the 10 ns
        scan clock in shift mode
-   * - ``set_false_path -setup`` from ``scan_in``, to ``scan_out`` and to
-       every scan input (``SI`` of the scan registers, and ``scan_in`` of the
-       partitions at the top)
+   * - ``set_false_path -setup`` from ``scan_in``, to ``scan_out``, and in
+       the flow's variant also to every scan input (``SI`` of the scan
+       registers, and ``scan_in`` of the partitions at the top)
      - both levels, func
      - scan data moves only in shift mode, which is timed on the 10 ns scan
        clock; a scan register takes ``SI`` only while its ``SE`` pin is high,
@@ -335,13 +335,18 @@ gives the same reasons in full.
        that is read (see below)
    * - ``set_false_path -hold`` on the same paths
      - both levels, func, sign-off's variant only
-     - the same reason; the flow's variant keeps hold on the hops, so that
-       they are also repaired at the functional clocks' skew
-   * - ``set_false_path -hold`` between ``ring`` and ``core``,
-       ``core_gated`` and ``half``
-     - top, func, the flow's variant only
-     - ring shares no clock with core and half outside shift mode, so the scan
-       hops between them are not repaired for hold at functional speed
+     - the same reason; sign-off's variant keeps setup on the hops between
+       registers, which bounds the hops between related clocks as the
+       crossing check needs, and the flow's variant keeps hold on them, so
+       that they are also repaired at the functional clocks' skew
+   * - ``set_max_delay -ignore_clock_latency`` of 1,880 ps and
+       ``set_false_path -hold`` from ``ring`` to ``core``, ``core_gated`` and
+       ``half``
+     - top, func
+     - no functional path joins them; the only paths are scan hops from the
+       ring hub's registers, which carry data only in shift mode, so they are
+       bounded like the ring crossings, with no hold check between
+       asynchronous clocks (no path runs the other way)
    * - ``create_generated_clock core_gated`` on the core gate's output
      - top, func
      - the clock is core divided by one and names the gate's output, so that
@@ -370,6 +375,7 @@ back to its port found 11,367 of 11,367 in the partition of run 14 and
 ``SE`` pins are test enables, driven from ``test_mode``). The rtl check of the sign-off
 command compares each register's next state in the netlist, with
 ``scan_en`` at 0, against the RTL, which never reads ``scan_in``; where that
-check passes it proves the cut. On run 15's routed top, the sign-off
-variant with these cuts reads -20.9 ps setup and +34.7 ps hold at SS in
-functional mode, against -1,483 ps and -347 ps without them.
+check passes it proves the cut. Without the cuts, run 15's routed top read
+-1,483 ps setup and -347 ps hold in functional mode, all on scan paths; with
+them, run 18's sign-off meets setup in both modes at SS and FF, and its hold
+misses (-13.5 ps at FF) are between the partitions and the SRAMs.
