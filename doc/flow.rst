@@ -373,14 +373,26 @@ Clock trees
 
 In the partition ``clk_core``, ``clk_half`` and ``clk_quarter`` enter side by
 side in the middle of the north edge. Each gets its own tree of LVT buffers
-(``BUFx4`` to ``BUFx12f``) with sink clustering and balanced levels. Core has
-about 10,000 registers behind its clock gates, half about 1,000 and quarter
-about 80, so the core tree is the deepest and reached its registers about
-190 ps after half's in the first trial. Every crossing between core and a
-divided clock then lost that much hold margin. The clock stage therefore puts
-a chain of ``BUFx4`` cells at the ``clk_half`` and ``clk_quarter`` pins and
-adds one at a time until the median register latency of each is within
-12 ps of core's (seven for half and five for quarter in that trial).
+(``BUFx4`` to ``BUFx12f``). The tree builder gives the clock gates a tree of
+their own, in clusters of up to eight gates within 30 um, and builds a tree
+with ``BUFx12f`` leaves behind each gate and for the ungated registers, with
+cluster sizes of its own choice. It buffers long clock wires, such as the
+150 um from the pins to the roots in the middle of the partition, and may
+take SLVT buffers there, as repair does (one each on core and quarter in
+run 19). It then pads every branch with delay buffers up to the latest
+branch behind a gate, so that branch sets the insertion delay of the domain. With its default
+clusters of four gates within 50 um the gates' tree had four levels instead
+of three, and core's median register latency at the slow corner was 408 ps
+instead of 339 ps (run 19).
+
+Core has about 10,000 registers, 8,300 of them behind its clock gates, half
+about 1,000 and quarter about 80, so the core tree is the deepest and reached
+its registers about 190 ps after half's in the first trial. Every crossing
+between core and a divided clock then lost that much hold margin. The clock
+stage therefore puts a chain of ``BUFx4`` cells at the ``clk_half`` and
+``clk_quarter`` pins and adds one at a time until the median register
+latency of each is within 12 ps of core's (seven for half and five for
+quarter in run 19).
 
 At the top, ``clk_core`` enters at the northwest corner. Five ``BUFx12f``
 trunk buffers take it along the north strip and down the SRAM pin channel of

@@ -2,14 +2,19 @@
 # clk_core, clk_half and clk_quarter enter side by side in the middle of the north
 # edge, and each gets its own tree of LVT buffers routed on M4 to M6.
 
-
+# The tree builder gives the clock gates a tree of their own and pads every other
+# branch up to the latest branch behind a gate. Clusters of up to 8 gates within 30 um
+# take the gates' tree from four levels to three, and with BUFx12f leaves and the long
+# wire from the pins buffered (by repair, which may take SLVT), core's median register
+# latency at SS fell from 408 to 339 ps on run 14's placement (run 19).
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
-  -balance_levels
+  -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 30 \
+  -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
