@@ -241,6 +241,17 @@ says otherwise. DRC is the detailed router's count of violations.
      - 12,937 after the first pass, 4 after the 64th
      - 203,179 with macros
      - 28,306 and 24 macros
+   * - `19 <r19_port_clock_latency.rst>`_
+     - ``lanai_port``
+     - 8
+     - clock stage trials from run 14's placement
+     - -14.1 (run 14's settings) and -12.0 (chosen) after the clock stage
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - 10,953 (chosen)
+     - as run 14, with 2,853 hold buffers (4,194 in run 14)
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair, except in runs 10, 12 to 15 and 18. Runs 12 and 15 give
