@@ -46,7 +46,9 @@ partition and routed to 4 violations, written to GDS and signed off check by che
 in both modes at both corners, hold misses by 13.5 ps at FF, and gate-level simulation, crossings, power
 and IR pass. The top's DRC check was stopped for memory before it finished, so DRC and LVS of the top
 are still open. Flat across both levels, clock insertion is 877 ps on core against 600 ps and skew
-within a domain up to 289 ps against 100 ps (run 18). The design is **not signed off**. The open
+within a domain up to 289 ps against 100 ps (run 18); the partition's own tree is most of both, and
+new clock-tree settings took its core median latency from 408 to 339 ps on run 14's placement (run 19),
+for its next build. The design is **not signed off**. The open
 items stand in `signoff/pending` and in the table below; the rtl check's row for the partition is a fault
 of the sign-off command (`tool:`), with a testbench assertion standing in for the proof it could not give.
 
