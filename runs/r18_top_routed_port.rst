@@ -139,3 +139,28 @@ skews are 188.4 / 62.4 / 223.1 ps within core / half / quarter and 132.8 to
 partition's own tree, about 400 ps deep where the plan allows 120 ps, is the
 largest part of the insertion, and the spread of its registers' latency
 (188 to 454 ps after its tree in run 14) the largest part of the skew.
+
+Flat timing (``make flat-timing``) on the same outputs, one corner and mode
+a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner and mode
+     - setup
+     - hold
+   * - SS, functional
+     - -208.3 ps, ``rst_half_q_reg`` into partition 0's
+       ``u_tx/e3_parked[1]_reg``
+     - -83.4 ps, inside partition 4's credit unit
+       (``request_count`` into ``arb_req_count``)
+   * - SS, shift
+     - +3,506.2 ps
+     - -113.4 ps, a scan hop inside partition 4 into
+       ``u_regs/replay_timeout[6]_reg/SI``
+
+The functional hold and the shift-mode hold misses lie inside the partition
+of run 14, which had no ECO; the partition's own sign-off found -37.4 ps and
+-90.2 ps there. The setup miss is the top's half-domain reset register, now
+on the ungated clock, into a partition, which the partition's port budget
+for resets hides from the hierarchical check.

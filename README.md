@@ -43,10 +43,10 @@ on its two vertical signal layers, M3 and M5, mostly from the transmit unit's bi
 and detailed routing has not converged. An ECO on that database (run 17) met both holds and halved the
 setup miss, but its routing stopped in the third pass. The top was built again against the routed
 partition and routed to 4 violations, written to GDS and signed off check by check (run 18): setup is met
-in both modes at both corners, hold misses by 13.5 ps at FF, and gate-level simulation, crossings, power
-and IR pass. The top's DRC check was stopped for memory before it finished, so DRC and LVS of the top
-are still open. Flat across both levels, clock insertion is 877 ps on core against 600 ps and skew
-within a domain up to 289 ps against 100 ps (run 18); the partition's own tree is most of both, and
+in both modes at both corners and hold misses by 13.5 ps at FF (flat across both levels, setup misses by
+208 ps at SS on a reset path), and gate-level simulation, crossings, power and IR pass. The top's DRC check was stopped for memory before it finished, so DRC and LVS of the top
+are still open. Flat across both levels at SS, clock insertion is 877 ps on core against 600 ps and
+skew within a domain up to 289 ps against 100 ps (run 18); the partition's own tree is most of both, and
 new clock-tree settings took its core median latency from 408 to 339 ps on run 14's placement (run 19),
 for its next build. The design is **not signed off**. The open
 items stand in `signoff/pending` and in the table below; the rtl check's row for the partition is a fault
@@ -65,7 +65,7 @@ the specification's uncertainties, on placement parasitics.
 | throughput at `BUFFER_FLITS` 8 and 15 | 2 flits per core cycle | 2.000 at both depths, latency 5 | `make bench-depths`, fe064cc |
 | partition cells | about 26,000 placed | 65,379 placed with scan flops at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL); 71,732 routed with 4,194 hold buffers after the placement was spread (70,102 at global route in run 13) | runs 02, 09 and 14, 7075690 |
 | core clock, partition | 941 ps at SS | sign-off on the routed partition without the ECO: setup -131.6 ps at SS (2,561 endpoints, TNS -90.9 ns), hold -37.4 / -72.2 ps at SS / FF in functional mode (20 / 66 endpoints, scan hops, cut from functional hold since) and -90.2 ps at FF in shift mode (603 endpoints); after the ECO's repair on extracted parasitics, in the flow's session: setup -64.1 ps (942 endpoints, TNS -22.4 ns), functional hold -6.2 ps inside its 8 ps margin, shift hold +8.0 ps, with 1,886 buffers; no sign-off run after the ECO, whose routing stopped | runs 14 and 17, 7075690 |
-| core clock, top | 941 ps at SS | sign-off on the routed top against the routed partition, without the ECO: setup met in both modes at SS and FF; hold -13.5 ps at FF in both modes (81 endpoints, partition `rp_addr` into SRAM `addr_in`) | run 18, top RTL e3bb652 with partition 7075690 |
+| core clock, top | 941 ps at SS | sign-off on the routed top against the routed partition, without the ECO: setup met in both modes at SS and FF; hold -13.5 ps at FF in both modes (81 endpoints, partition `rp_addr` into SRAM `addr_in`). Flat across both levels at SS (`make flat-timing`): functional setup -208.3 ps (`rst_half_q_reg` into partition 0's transmit unit) and hold -83.4 ps (inside partition 4's credit unit), shift-mode setup met and hold -113.4 ps (a scan hop inside partition 4) | run 18, top RTL e3bb652 with partition 7075690 |
 | partition utilization | 56% | 55% placed, 59.0% routed with 4,194 hold buffers (miss), 74.5 x 261.1 um | runs 09 and 14, `make targets-lanai_port`, 7075690 |
 | outline | about 2.5:1, long side east-west | 632 x 364.2 um, 1.74:1 (miss: the partition is 2.5 times its planned area) | `make targets-lanai_slr` on the top placement of run 11, fe064cc |
 | SLVT cells | at most 25% | partition 1.27% routed, top 0.53% after its trees | runs 11 and 14, `make targets-LEVEL` |
@@ -79,7 +79,7 @@ the specification's uncertainties, on placement parasitics.
 | scan shift | every chain flushes | partition 4 of 4 chains on its routed netlist, top 32 of 32 on its routed netlist with the partition's | `make scan-flush`, runs 14 and 18 |
 | partition routing | M1 to M6, routed clean | global route without overflow; 40,943 violations after the first detailed pass, 10,627 after the second and 8,936 after the third, mostly on M2 and M3 in the east half (miss); about 2,000 nets cross every line through the partition on M3 and M5 | run 14 |
 | top routing | up to M7, routed clean | 4 violations after 64 passes, where `arb_grant_vc` wires meet partition 0's west edge (miss); run 15's 65 on M7 are gone with the floorplan fix | run 18 |
-| sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO (run 14): lvs, drc, routing, slack, electrical, clocks and gate-level simulation fail (open rows; gate-level simulation is fixed in the top RTL since), rtl fails by a fault of the command (`tool:` row), the other checks pass; top (run 18), check by check: lock, design, bench, coverage, size, structure, crossings, placement, grid, macros, parasitics, corners, power, ir and gate-level simulation pass, mutants, slack, electrical, clocks, routing, equiv and rtl fail (open rows), drc stopped for memory and lvs not reached | runs 14 and 18, `signoff run` |
+| sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO (run 14): lvs, drc, routing, slack, electrical, clocks and gate-level simulation fail (open rows; gate-level simulation is fixed in the top RTL since), rtl fails by a fault of the command (`tool:` row), the other checks pass; top (run 18), check by check: lock, design, bench, coverage, size, structure, crossings, placement, grid, macros, parasitics, corners, power, ir, sdc, constrained, exceptions and gate-level simulation pass, mutants, slack, electrical, clocks, routing, equiv and rtl fail (open rows), drc stopped for memory and lvs not reached | runs 14 and 18, `signoff run` |
 
 The partition is far over its planned size. The cut-through buffer is only a small part of it (about 800
 placed cells a slot): most of it is the egress buffer of 16 flits, the replay registers at the SRAM port, the
