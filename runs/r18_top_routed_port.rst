@@ -161,6 +161,7 @@ a session:
 
 The functional hold and the shift-mode hold misses lie inside the partition
 of run 14, which had no ECO; the partition's own sign-off found -37.4 ps and
--90.2 ps there. The setup miss is the top's half-domain reset register, now
-on the ungated clock, into a partition, which the partition's port budget
-for resets hides from the hierarchical check.
+-90.2 ps there. The setup miss runs from the top's half-domain reset register,
+now on the ungated clock, into a partition. The hierarchical check, on the
+partition's timing view, did not report it; the difference has not been
+traced.
