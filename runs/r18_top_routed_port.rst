@@ -158,6 +158,9 @@ a session:
      - +3,506.2 ps
      - -113.4 ps, a scan hop inside partition 4 into
        ``u_regs/replay_timeout[6]_reg/SI``
+   * - FF, functional
+     - +57.2 ps
+     - -111.2 ps, the same path inside partition 4
 
 The functional hold and the shift-mode hold misses lie inside the partition
 of run 14, which had no ECO; the partition's own sign-off found -37.4 ps and
