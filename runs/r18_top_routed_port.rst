@@ -161,6 +161,9 @@ a session:
    * - FF, functional
      - +57.2 ps
      - -111.2 ps, the same path inside partition 4
+   * - FF, shift
+     - +3,952.5 ps
+     - -125.1 ps, the same scan hop inside partition 4
 
 The functional hold and the shift-mode hold misses lie inside the partition
 of run 14, which had no ECO; the partition's own sign-off found -37.4 ps and

@@ -65,7 +65,7 @@ the specification's uncertainties, on placement parasitics.
 | throughput at `BUFFER_FLITS` 8 and 15 | 2 flits per core cycle | 2.000 at both depths, latency 5 | `make bench-depths`, fe064cc |
 | partition cells | about 26,000 placed | 65,379 placed with scan flops at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL); 71,732 routed with 4,194 hold buffers after the placement was spread (70,102 at global route in run 13) | runs 02, 09 and 14, 7075690 |
 | core clock, partition | 941 ps at SS | sign-off on the routed partition without the ECO: setup -131.6 ps at SS (2,561 endpoints, TNS -90.9 ns), hold -37.4 / -72.2 ps at SS / FF in functional mode (20 / 66 endpoints, scan hops, cut from functional hold since) and -90.2 ps at FF in shift mode (603 endpoints); after the ECO's repair on extracted parasitics, in the flow's session: setup -64.1 ps (942 endpoints, TNS -22.4 ns), functional hold -6.2 ps inside its 8 ps margin, shift hold +8.0 ps, with 1,886 buffers; no sign-off run after the ECO, whose routing stopped | runs 14 and 17, 7075690 |
-| core clock, top | 941 ps at SS | sign-off on the routed top against the routed partition, without the ECO: setup met in both modes at SS and FF; hold -13.5 ps at FF in both modes (81 endpoints, partition `rp_addr` into SRAM `addr_in`). Flat across both levels at SS (`make flat-timing`): functional setup -208.3 ps (`rst_half_q_reg` into partition 0's transmit unit) and hold -83.4 ps (inside partition 4's credit unit), shift-mode setup met and hold -113.4 ps (a scan hop inside partition 4); at FF functional setup +57.2 ps and hold -111.2 ps (the same path in partition 4) | run 18, top RTL e3bb652 with partition 7075690 |
+| core clock, top | 941 ps at SS | sign-off on the routed top against the routed partition, without the ECO: setup met in both modes at SS and FF; hold -13.5 ps at FF in both modes (81 endpoints, partition `rp_addr` into SRAM `addr_in`). Flat across both levels at SS (`make flat-timing`): functional setup -208.3 ps (`rst_half_q_reg` into partition 0's transmit unit) and hold -83.4 ps (inside partition 4's credit unit), shift-mode setup met and hold -113.4 ps (a scan hop inside partition 4); at FF functional setup +57.2 ps and hold -111.2 ps, shift-mode hold -125.1 ps (the same paths in partition 4) | run 18, top RTL e3bb652 with partition 7075690 |
 | partition utilization | 56% | 55% placed, 59.0% routed with 4,194 hold buffers (miss), 74.5 x 261.1 um | runs 09 and 14, `make targets-lanai_port`, 7075690 |
 | outline | about 2.5:1, long side east-west | 632 x 364.2 um, 1.74:1 (miss: the partition is 2.5 times its planned area) | `make targets-lanai_slr` on the top placement of run 11, fe064cc |
 | SLVT cells | at most 25% | partition 1.27% routed, top 0.53% after its trees | runs 11 and 14, `make targets-LEVEL` |
