@@ -34,8 +34,12 @@ FINAL_FROM ?= 5_3_eco
 # Passes of the detailed router. Fewer give a routed database that is not clean, to
 # learn sign-off's findings early.
 ROUTE_END_ITER ?= 64
+# Antenna repair rounds after detailed routing, each a routing run of its own
+ROUTE_ANTENNA_ROUNDS ?= 3
 # Passes of the detailed router after the ECO, which routes the whole block again
 ECO_ROUTE_END_ITER ?= 64
+# Antenna repair rounds after detailed routing, each a routing run of its own
+ROUTE_ANTENNA_ROUNDS ?= 3
 
 # Stage rules for one block
 define flow_block
@@ -75,7 +79,7 @@ global-route-$(1): cts-$(1)
 route-$(1): global-route-$(1)
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) route 5_route.odb \
 	  "$$(call flow_build,$(1))/5_1_grt.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/detail_route.tcl flow/$(1)/setup.tcl flow/$(1)/route.tcl" \
-	  env ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD_RUN) flow/lib/detail_route.tcl
+	  env ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) $(OPENROAD_RUN) flow/lib/detail_route.tcl
 
 eco-$(1): route-$(1)
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) eco 5_3_eco.odb \

@@ -13,7 +13,10 @@ read_guides $build_dir/route.guide
 # The layers come from set_routing_layers in the level's route settings.
 set route_args [list -output_drc $build_dir/5_route_drc.rpt -droute_end_iter [env_or ROUTE_END_ITER 64] -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# Antenna repair rounds; a database routed with few passes is not clean, and each round
+# routes it again, so ROUTE_ANTENNA_ROUNDS=0 leaves the antennas to sign-off.
+set antenna_rounds [env_or ROUTE_ANTENNA_ROUNDS 3]
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
