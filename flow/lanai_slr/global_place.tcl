@@ -146,13 +146,12 @@ foreach inst [$block_db getInsts] {
     $iterm connect $branch
   }
 }
-# Every gap wire is twice as wide on M5 to M7, and M3 is blocked in the gaps, so that
-# the runs up a gap take M5 or M7 at a quarter of the resistance of M3. In run 18 a run
-# lay on M3 for 263 um and reached 739 ps of slew at SS behind a BUFx16f.
-create_ndr -name gap_wide -width {M5 *2 M6 *2 M7 *2}
-set gap_rule [$block_db findNonDefaultRule gap_wide]
+# M3 is blocked in the gaps, so that the runs up a gap take M5 or M7 instead of M3. In
+# run 18 a run lay on M3 for 263 um and reached 739 ps of slew at SS behind a BUFx16f.
+# The gap wires keep the default width: at twice the width on M5 to M7 the router
+# left 19,482 of the 20,798 markers in its report after two passes on those nets in the
+# gaps (run 25), most of them RECTONLY, spacing and shorts on M5.
 foreach net $gap_nets {
-  $net setNonDefaultRule $gap_rule
   $net setDoNotTouch 1
 }
 set m3 [[[ord::get_db] getTech] findLayer M3]
