@@ -37,6 +37,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow; the RTL ties scan_out low and leaves scan_in unread"
 
+# Scan hops: the scan_in ports feed the partitions' chains, and the top's own scan
+# registers are stitched behind those chains, so the register that ends a chain drives a
+# scan_out port. Which registers end the chains follows the stitch by location; the list
+# names those of the last build. This entry stands ahead of the qualified ones, which
+# would otherwise take these hops.
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "ring_out_data[*]_reg", "u_ring_hub.access_wdata[*]_reg"]
+to = ["g_port[*].u_port.scan_in", "scan_out[*]"]
+modes = ["func"]
+reason = "scan data moves only in shift mode, where one scan clock reaches both sides; in functional mode scan_en holds every scan register on its functional input, and the top's scan pins are cut from functional timing"
+
 # Ring hub crossings, by the final netlist's register names
 [[crossing]]
 scheme = "synchroniser"
@@ -67,11 +79,3 @@ scheme = "qualified"
 from = ["u_ring_hub.reply_data[*]_reg"]
 modes = ["func"]
 reason = "the read data is loaded with the acknowledge and held until the request falls, and the ring side reads it only on the synchronized acknowledge"
-
-# Scan chain hops into the partitions' scan inputs, which the check sees as macro pins
-[[crossing]]
-scheme = "other"
-from = ["scan_in", "ring_out_data[*]_reg", "u_ring_hub.ring_state[*]_reg", "u_ring_hub.answer_data[*]_reg"]
-to = ["g_port[*].u_port.scan_in"]
-modes = ["func"]
-reason = "scan data moves only in shift mode, where one scan clock reaches both sides; in functional mode scan_en holds every scan register on its functional input, and the top's scan pins are cut from functional timing"
