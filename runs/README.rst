@@ -307,17 +307,50 @@ says otherwise. DRC is the detailed router's count of violations.
      - not routed
      - 205,066 with macros
      - 15,597 and 24 macros
+   * - `25 <r25_first_full_pass.rst>`_
+     - ``lanai_port``
+     - 8
+     - two detailed passes, final, GDS, full sign-off run without the ECO
+     - +4.7 after the clock stage; +5.1 at global route; -45.3 at sign-off (SS)
+     - -3.05 at sign-off (309 endpoints)
+     - -10.9 functional and -38.1 shift at FF at sign-off
+     - 0
+     - 37,252 after the first pass, 9,296 after the second
+     - 11,147 routed
+     - 71,121 routed
+   * - `25 <r25_first_full_pass.rst>`_
+     - ``lanai_slr``
+     - 8
+     - run 24's global route, two detailed passes, final, GDS, sign-off without drc and lvs
+     - -76.3 at sign-off (SS, functional)
+     - -18.52 at sign-off (987 endpoints)
+     - -39.8 output hold at FF (functional), -64.8 at SS (shift)
+     - 0
+     - 58,757 after the first pass, 24,773 after the second, 19,482 of the report's 20,798 on the wide gap wires
+     - 205,066 with macros
+     - 15,597 and 24 macros
+   * - `26 <r26_top_gap_width.rst>`_
+     - ``lanai_slr``
+     - 8
+     - gap wires at the default width, against run 25's final partition views, to detailed routing
+     - +76.1 placed; +8.5 at global route (both corners in one session)
+     - 0 at global route
+     - -30.4 at global route (both corners in one session)
+     - 0
+     - 4,795 at 60% of the first pass (run 25: 36,948)
+     - 205,085 with macros at global route
+     - 27,689 instances at global route, taps and the 24 macros among them
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
-before any hold repair, except in runs 10, 12 to 15, 18, 20 and 22 to 24. Runs 12, 15,
+before any hold repair, except in runs 10, 12 to 15, 18, 20 and 22 to 26. Runs 12, 15,
 20 and 24 give each corner in a session of its own, on propagated clocks after repair, and
 run 14's sign-off figures are sign-off's own. The pictures below are drawn by
 ``make picture-LEVEL`` (``flow/lib/picture.py``) from the placed databases of
 run 14 (partition, RTL ``7075690``) and run 20 (top, RTL ``e3bb652``, placed
 on the 728 um outline against the clock-stage view of the partition with RTL
 ``ee1446e``), and by ``make picture-routed-LEVEL``
-(``flow/lib/picture_gds.py``) from the GDS of run 14 (partition) and run 18
-(top, with the partitions merged). Cells are
+(``flow/lib/picture_gds.py``) from the GDS of run 25 (partition, and top
+with the partitions merged). Cells are
 coloured by unit (in the partition: receive red, credit orange, transmit
 green, receive sequence purple, registers teal, cells outside the units blue)
 and macros are hatched.
@@ -336,4 +369,5 @@ and macros are hatched.
 
 ``signoff.csv`` holds the main figures of the last sign-off run of each
 level, written by ``signoff run signoff/NAME.toml --record``, against which
-the record check holds later runs. The partition's come from run 14.
+the record check holds later runs. The partition's come from run 14, and those
+of its slack, exceptions, parasitics, routing and placement checks from run 25.

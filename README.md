@@ -39,26 +39,24 @@ runs on it, also from 16 random initial states (`make bench-random`), and covers
 and 98.85% of its branches. Sign-off's mutant checks pass at both levels, 26 of 30 at each (run 21). Scan
 flops are swapped in and stitched into 4 chains in the partition and 32 at the top.
 
-The partition was first routed at 74.5 x 261.1 um (run 14), where about 2,000 nets crossed every line
-through it on its two vertical signal layers, M3 and M5 (run 16), and three detailed routing passes left
-8,936 router violations. It is now 86.5 x 228.7 um, and its CRC terms are formed per 16-bit group
-(`make crc-equiv` proves them equal to the earlier terms). Its first build at that width (run 22) used 65%
-of M3 and 42% of M5 at global route, against 71% and 56% in run 14, with 36 overflows left in its
-northeast corner. The first detailed routing pass left 35,771 violations (40,943 in run 14), and the run
-was stopped at 14,433 in its second pass, so detailed routing has still not converged. The partition of run 14 is the
-last one taken to GDS and through a full sign-off run. A timer-based balancing step in the partition's clock
-stage takes core's register spread at SS from 101 to 59 ps on run 22's placement (run 23), for its next
-build.
+The partition is 86.5 x 228.7 um, with its CRC terms formed per 16-bit group (`make crc-equiv` proves them
+equal to the earlier terms) and its core clock branches balanced on the timer (run 23). Run 25 took it to GDS
+and through a full sign-off run with two detailed routing passes and no ECO: global route had no overflow,
+the router left 9,296 violations (most on M2 and M3, in the northeast corner under the fabric pins and in the
+east half), and sign-off found 486 shorts in LVS, 231 DRC markers in that corner, setup -45.3 ps at SS and
+shift-mode hold -78.4 ps; the other checks pass, or stand open with their figures. Detailed routing has not
+converged at either width (run 14 at 74.5 um: 8,936 after three passes).
 
-The top now stands on a 728 x 331.8 um outline (2.19 to 1) with the SRAM pairs centred in 90.5 um columns.
-Built to global route against the new partition's post-tree view (runs 20 and 24), it has no overflow, and
-setup and hold are met in both modes at both corners there, with its clock trees on M6 and M7; the
-partitions' core registers sit 692.8 ps after `clk_core` at SS, against 600 ps. The last routed top is run
-18, on the old outline and run 14's partition: routed to 4 violations and signed off check by check, with
-setup met, hold missing by 13.5 ps at FF, and DRC and LVS of the top not finished. The design is **not
+The top stands on a 728 x 331.8 um outline (2.19 to 1) with the SRAM pairs centred in 90.5 um columns. Run
+25 routed it for the first time on this outline and took it to GDS with the partitions merged and through
+sign-off without drc and lvs: equiv, rtl, clocks and crossings now pass, setup misses by 76.3 ps at the
+fabric inputs and output hold by up to 64.8 ps, and the router left 24,773 violations, nearly all on the gap
+wires, which were twice as wide on M5 to M7. With those wires at the default width (run 26) the router's
+first pass leaves 6,720 violations against 58,757. Flat across both levels at SS, the partitions' core
+registers sit 822.4 ps after `clk_core` (limit 600) with 148.0 ps of skew (limit 100). The design is **not
 signed off**. The open items stand in `signoff/pending` and in the table below; the rtl check's row for the
 partition is a fault of the sign-off command (`tool:`), with a testbench assertion standing in for the
-proof it could not give.
+proof it could not give; it was run again on run 25 and gave the same nine registers.
 
 ## Targets and results
 
@@ -71,23 +69,23 @@ the specification's uncertainties, on placement parasitics.
 | ingress and egress throughput | 2 flits per core cycle per port | 2.000 and 2.000 (minimum over the eight ports), all VCs and one VC | bench `workload`, `workload_one_vc`, fe064cc |
 | ingress latency without contention | at most 8 core cycles | 5 cycles, also for the first packet on an idle VC | bench `workload`, fe064cc |
 | throughput at `BUFFER_FLITS` 8 and 15 | 2 flits per core cycle | 2.000 at both depths, latency 5 | `make bench-depths`, fe064cc |
-| partition cells | about 26,000 placed | 65,939 placed and 70,939 at global route on the CRC RTL at 86.5 um (run 22, ee1446e); 65,379 placed with scan flops at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL); 71,732 routed with 4,194 hold buffers after the placement was spread (70,102 at global route in run 13) | runs 02, 09 and 14, 7075690 |
-| core clock, partition | 941 ps at SS | sign-off on the routed partition without the ECO: setup -131.6 ps at SS (2,561 endpoints, TNS -90.9 ns), hold -37.4 / -72.2 ps at SS / FF in functional mode (20 / 66 endpoints, scan hops, cut from functional hold since) and -90.2 ps at FF in shift mode (603 endpoints); after the ECO's repair on extracted parasitics, in the flow's session: setup -64.1 ps (942 endpoints, TNS -22.4 ns), functional hold -6.2 ps inside its 8 ps margin, shift hold +8.0 ps, with 1,886 buffers; no sign-off run after the ECO, whose routing stopped | runs 14 and 17, 7075690 |
-| core clock, top | 941 ps at SS | at global route on the 728 um outline, estimated against the partition's post-tree view (run 24): setup +6.6 ps at SS and hold +8.1 ps at FF in both modes; in run 18, sign-off on the routed top against the routed partition, without the ECO: setup met in both modes at SS and FF; hold -13.5 ps at FF in both modes (81 endpoints, partition `rp_addr` into SRAM `addr_in`). Flat across both levels at SS (`make flat-timing`): functional setup -208.3 ps (`rst_half_q_reg` into partition 0's transmit unit) and hold -83.4 ps (inside partition 4's credit unit), shift-mode setup met and hold -113.4 ps (a scan hop inside partition 4); at FF functional setup +57.2 ps and hold -111.2 ps, shift-mode hold -125.1 ps (the same paths in partition 4) | runs 18 and 24, top RTL e3bb652 with partition 7075690 (run 18) and ee1446e (run 24) |
-| partition utilization | 56% | 86.5 x 228.7 um: 55% placed, 58% after the clock trees and at global route (run 22, RTL ee1446e); at 74.5 x 261.1 um 59.0% routed with 4,194 hold buffers (miss, run 14, 7075690) | runs 09, 14 and 22, `make targets-lanai_port` for run 14 |
+| partition cells | about 26,000 placed | 71,121 routed with 3,463 hold buffers from the clock stage, 65,939 placed, on the CRC RTL at 86.5 um (run 25, with run 22's placement); 65,379 placed with scan flops at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL) | runs 02, 09, 22 and 25, ee1446e |
+| core clock, partition | 941 ps at SS | sign-off on the routed partition without the ECO (run 25): setup -45.3 ps at SS (309 endpoints, TNS -3.05 ns), met at TT (+89.3 ps) and FF; functional hold -10.9 ps at FF (7 endpoints); shift-mode hold -78.4 / -49.6 / -38.1 ps at SS / TT / FF (519 to 545 endpoints, SRAM read data into `u_tx/pack`); run 14 at 74.5 um: setup -131.6 ps | run 25, ee1446e |
+| core clock, top | 941 ps at SS | sign-off on the routed top against the routed partition, without the ECO (run 25): functional setup -76.3 ps at SS (987 endpoints, the `fab_in_data` ports into the partitions), met at TT and FF; output hold from the partitions' `phy_tx_tail` pins to the top's ports -39.8 ps at FF (functional) and -64.8 ps at SS (shift); shift-mode hold -30.2 ps at FF in the ring hub; functional hold at the registers met. Flat across both levels: not yet run on run 25 (run 18: functional setup -208.3 ps at SS) | run 25, top RTL e3bb652 with partition ee1446e |
+| partition utilization | 56% | 58.4% routed, 11,146.7 of 19,095.1 um2 (miss by 0.4 points); 55% placed (run 25, 86.5 x 228.7 um) | run 25, `make targets-lanai_port`, ee1446e |
 | outline | about 2.5:1, long side east-west | 728 x 331.8 um, 2.19:1 (miss: the partition is 2.5 times its planned area and sets the top's height; the columns follow the SRAM pairs at the 12 um channel limit); 632 x 364.2 um, 1.74:1 before the partition was widened (run 11) | `make targets-lanai_slr` on the top placement of run 20, top RTL e3bb652 with partition ee1446e |
-| SLVT cells | at most 25% | partition 1.27% routed, top 0.53% after its trees | runs 11 and 14, `make targets-LEVEL` |
-| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | at global route on the 728 um outline (run 24, estimate on the partition's post-tree view): 692.8 / 727.9 / 727.7 ps at SS to the partitions' core / half / quarter registers (miss); in run 18, flat across both levels: 877.3 / 872.4 / 968.6 ps at SS (miss), 584.8 / 563.1 / 675.6 ps at FF; the partition's own tree is about 400 ps deep against the plan's 120 ps | runs 24 and 18 (with the partition of run 14), `make clock-skew` |
-| skew within a domain and at core crossings | at most 100 ps | flat across both levels at SS: core 276.1 ps, half 114.8 ps, quarter 289.4 ps; between core and half 265.2 / 218.1 ps and core and quarter 309.5 / 187.9 ps (miss); at FF core 188.4 ps, half 62.4 ps, quarter 223.1 ps and 132.8 to 230.6 ps at crossings | run 18 with the partition of run 14, `make clock-skew` |
+| SLVT cells | at most 25% | partition 0.58% routed (409 of 71,121), top 1.38% routed (215 of 15,597) | run 25, `make targets-LEVEL` |
+| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | flat across both levels at SS on run 25: 822.4 / 831.7 / 802.4 ps to the registers of core / half / quarter (miss); the top was routed against run 22's post-tree partition view, before the partition's balancing step; run 18: 877.3 / 872.4 / 968.6 ps | run 25, `make clock-skew` (SS) |
+| skew within a domain and at core crossings | at most 100 ps | flat across both levels at SS on run 25: core 148.0 ps, half 165.9 ps (miss), quarter 69.9 ps; between core and half 149.4 ps (miss); run 18: 276.1 / 114.8 / 289.4 ps | run 25, `make clock-skew` (SS) |
 | top channels | at most 12 um wide | 12.000 um, 94 gaps | `make targets-lanai_slr` on the top placement of run 20 |
-| static IR drop, partition / top | 1% / 2% of the supply | partition 0.73% on VDD and 0.78% on VSS (5.09 and 5.46 mV) at 30.9 mW on the `workload` test at TT, on its routed database with the router's faults; top passes its 2% with ideal supplies at its 63 M7 pin shapes per net, the partitions and SRAMs counted only through their views (the run that measured it was stopped before it wrote its figures) | runs 14 and 18, `signoff run` |
+| static IR drop, partition / top | 1% / 2% of the supply | partition 0.60% on VDD and 0.63% on VSS (4.2 and 4.4 mV) at 31.15 mW on the `workload` test at TT, on its routed database with the router's faults; top 0.66% and 0.68% (4.61 and 4.74 mV) at 187.8 mW with ideal supplies at its M7 pin shapes, the partitions and SRAMs counted only through their views | run 25, `signoff run` |
 | mutants caught, all / control draws | at least 85% / 70% | top 26 of 30 / 17 of 20 (the four survivors argued in run 21), partition 26 of 30 / 17 of 20 | run 21, RTL ee1446e, bench 05dc0e1 |
 | line and branch coverage of the RTL by the testbench | at least 90% of lines and of branches | top 98.97% of lines (1,250 of 1,263) and 98.85% of branches (686 of 694), partition 98.82% and 98.72%; no input reaches the 13 lines and 8 branches left (doc/verification.rst) | `make coverage`, RTL 92d95ca, bench 84671b2 |
 | four-state simulation | no control output unknown after reset | 382,134 bits checked after six reset sequences, none unknown | `make four-state`, this RTL |
-| scan shift | every chain flushes | partition 4 of 4 chains on its routed netlist, top 32 of 32 on its routed netlist with the partition's | `make scan-flush`, runs 14 and 18 |
-| partition routing | M1 to M6, routed clean | 86.5 um wide: global route with 36 overflows in its northeast corner, M3 65% and M5 42%, and 35,771 violations after the first detailed pass, run stopped in the second (miss, run 22, ee1446e); 74.5 um wide: 8,936 violations after three passes, about 2,000 nets crossing every line on M3 and M5 (run 14) | runs 14 and 22 |
-| top routing | up to M7, routed clean | 4 violations after 64 passes, where `arb_grant_vc` wires meet partition 0's west edge (miss); run 15's 65 on M7 are gone with the floorplan fix | run 18 |
-| sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO (run 14): lvs, drc, routing, slack, electrical, clocks and gate-level simulation fail (open rows; gate-level simulation is fixed in the top RTL since), rtl fails by a fault of the command (`tool:` row), the other checks pass; top (run 18), check by check: lock, design, bench, coverage, size, structure, crossings, placement, grid, macros, parasitics, corners, power, ir, sdc, constrained, exceptions and gate-level simulation pass, mutants, slack, electrical, clocks, routing, equiv and rtl fail (open rows), drc stopped for memory and lvs not reached | runs 14 and 18, `signoff run` |
+| scan shift | every chain flushes | partition 4 of 4 chains on its routed netlist (run 25); top 32 of 32 on its routed netlist with the partition's (run 18) | `make scan-flush`, runs 25 and 18 |
+| partition routing | M1 to M6, routed clean | 86.5 um wide: global route without overflow, 9,296 violations after two detailed passes, most on M2 and M3 in the northeast corner and the east half (miss, run 25); 74.5 um wide: 8,936 after three passes (run 14) | runs 14 and 25, ee1446e |
+| top routing | up to M7, routed clean | 728 um outline: 24,773 violations after two passes, 19,482 of the 20,798 in the router's report on the gap wires at twice the width (miss, run 25); with the gap wires at the default width, 6,720 after the first pass against 58,757 (run 26); 632 um outline: 4 violations after 64 passes (run 18) | runs 18, 25 and 26 |
+| sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO (run 25): lvs, drc, routing, slack, electrical, clocks and gate-level simulation open, rtl open by a fault of the command (`tool:` row), record renewed for the changed figures, the other checks pass; top (run 25), every check but drc, lvs and the source checks: equiv, rtl, clocks and crossings pass now, slack, electrical, routing open and gate-level simulation open; top drc and lvs not run on run 25 | run 25, `signoff run` |
 
 The partition is far over its planned size. The cut-through buffer is only a small part of it (about 800
 placed cells a slot): most of it is the egress buffer of 16 flits, the replay registers at the SRAM port, the
