@@ -122,7 +122,15 @@ beside the top's routing and the top's sign-off:
    * - gatesim
      - 23 of 24: the synthesized netlist passes every test from every
        start; the final netlist fails the ``registers`` test from every
-       start at cycle 7860, with ``ready`` high in test mode; not traced
+       start at cycle 7860, with ``ready`` high in test mode. The test
+       raises ``scan_en`` for six cycles in test mode and holds that every
+       ready output stays low meanwhile. In the final netlist the ready
+       registers are scan flops (``u_tx/phy_tx_ready_reg`` is an
+       ``SDFHx1`` with its ``SE`` on ``scan_en``), so they take scan data
+       while ``scan_en`` is high. The synthesized netlist has no scan flops,
+       and the equiv check compares only with ``scan_en`` at 0, so neither
+       shows it. The ready outputs need gating by ``test_mode`` after their
+       registers, or those registers kept out of the chains
    * - routing
      - 4 of 33 rules pass: the router's markers by rule
    * - rtl
@@ -240,9 +248,9 @@ run 18) was held by run 26's routing.
      - 4 of 40 rules pass: the router's markers
    * - gatesim
      - 23 of 24: the final netlist fails the ``registers`` test from every
-       start at cycle 7868, a ring answer word with no access pending; the
-       partition's final netlist fails the same test at cycle 7860, so the
-       partition's final netlist is the first place to look; not traced
+       start at cycle 7868, a ring answer word with no access pending, in
+       the same test-mode step in which ``scan_en`` shifts the chains; the
+       top's ring output registers are scan flops too; not traced further
 
 What was not done
 -----------------
@@ -250,7 +258,8 @@ What was not done
 * Drc and lvs of the top were not run on this run.
 * Neither level had the ECO, so timing is that of the routed database as
   the router left it, with its shorts.
-* The gate-level failure of the ``registers`` test on both final netlists
-  was not traced.
+* The ready outputs (and, at the top, the ring outputs) are not yet held
+  low in test mode while the chains shift; the RTL or the flow change for
+  that is not made, so both final netlists fail the ``registers`` test.
 * The flat timing script, the clock script at TT and FF, and the top's
   scan flush had not finished when this record was written.
