@@ -165,8 +165,9 @@ Project scripts on run 25
   to its own folder.
 * ``make clock-skew`` with the top's sign-off netlist and parasitics, at SS:
   insertion 822.4 / 831.7 / 802.4 ps for core / half / quarter (limits 600
-  and 700), skew 148.0 / 165.9 / 69.9 ps within them and 149.4 ps between
-  core and half (limit 100). The top's tree was balanced against run 22's
+  and 700), skew 148.0 / 165.9 / 69.9 ps within them, 149.4 / 180.2 ps
+  between core and half and 119.0 / 102.1 ps between core and quarter, each
+  way (limit 100). The top's tree was balanced against run 22's
   post-tree partition view, not this run's balanced partition.
 
 Top stages
