@@ -155,7 +155,8 @@ Project scripts on run 25
 -------------------------
 
 * ``make scan-flush LEVEL=lanai_port STAGE=6_final``: 4 of 4 chains flush
-  (2,796 to 2,798 flops each).
+  (2,796 to 2,798 flops each); ``make scan-flush LEVEL=lanai_slr
+  STAGE=6_final`` with the partition's final netlist: 32 of 32 chains.
 * ``make targets-lanai_port``: SLVT 0.58% (409 of 71,121 cells, pass);
   utilization 58.4%, 11,146.7 of 19,095.1 um2 (fail against 56% within 2
   points).
@@ -262,5 +263,5 @@ What was not done
 * The ready outputs (and, at the top, the ring outputs) are not yet held
   low in test mode while the chains shift; the RTL or the flow change for
   that is not made, so both final netlists fail the ``registers`` test.
-* The flat timing script, the clock script at TT and FF, and the top's
-  scan flush had not finished when this record was written.
+* The flat timing script and the clock script at TT and FF had not
+  finished when this record was written.
