@@ -169,7 +169,10 @@ Project scripts on run 25
   and 700), skew 148.0 / 165.9 / 69.9 ps within them, 149.4 / 180.2 ps
   between core and half and 119.0 / 102.1 ps between core and quarter, each
   way (limit 100). The top's tree was balanced against run 22's
-  post-tree partition view, not this run's balanced partition.
+  post-tree partition view, not this run's balanced partition. At TT:
+  insertion 656.8 / 647.0 / 629.9 ps, skew 134.6 / 122.9 / 62.9 ps, and
+  123.7 / 127.0 ps between core and half and 100.2 / 67.5 ps between core
+  and quarter.
 
 Top stages
 ----------
@@ -263,5 +266,5 @@ What was not done
 * The ready outputs (and, at the top, the ring outputs) are not yet held
   low in test mode while the chains shift; the RTL or the flow change for
   that is not made, so both final netlists fail the ``registers`` test.
-* The flat timing script and the clock script at TT and FF had not
-  finished when this record was written.
+* The flat timing script and the clock script at FF had not finished when
+  this record was written.
