@@ -369,5 +369,6 @@ and macros are hatched.
 
 ``signoff.csv`` holds the main figures of the last sign-off run of each
 level, written by ``signoff run signoff/NAME.toml --record``, against which
-the record check holds later runs. The partition's come from run 14, and those
-of its slack, exceptions, parasitics, routing and placement checks from run 25.
+the record check holds later runs. The partition's come from run 14; run 25's
+sign-off moved four of them by more than the check allows, and the file has not been
+renewed.

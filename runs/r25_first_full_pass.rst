@@ -142,9 +142,10 @@ beside the top's routing and the top's sign-off:
      - 26 of 30 and 17 of 20, as in run 21
    * - record
      - 14 of 18: setup slack, wire length, exceptions and excepted
-       endpoints moved from run 14's figures in ``runs/signoff.csv``; the
-       slack, exceptions, parasitics, routing and placement checks were run
-       again with ``--record`` to renew them
+       endpoints moved from run 14's figures in ``runs/signoff.csv``; a run
+       of the slack, exceptions, parasitics, routing and placement checks
+       with ``--record`` to renew them had not finished when this record
+       was written, so the file still holds run 14's figures
 
 Power is 31.15 mW on the ``workload`` test at TT (6.42 mW of it in the
 clocks), and the static drop 0.60% on VDD and 0.63% on VSS (4.2 and 4.4 mV)
@@ -172,7 +173,9 @@ Project scripts on run 25
   post-tree partition view, not this run's balanced partition. At TT:
   insertion 656.8 / 647.0 / 629.9 ps, skew 134.6 / 122.9 / 62.9 ps, and
   123.7 / 127.0 ps between core and half and 100.2 / 67.5 ps between core
-  and quarter.
+  and quarter. At FF: insertion 564.5 / 543.8 / 532.4 ps (within the
+  limits), skew 127.8 / 99.4 / 58.7 ps, and 107.1 / 94.8 ps between core
+  and half and 88.5 / 56.6 ps between core and quarter.
 
 Top stages
 ----------
@@ -266,5 +269,4 @@ What was not done
 * The ready outputs (and, at the top, the ring outputs) are not yet held
   low in test mode while the chains shift; the RTL or the flow change for
   that is not made, so both final netlists fail the ``registers`` test.
-* The flat timing script and the clock script at FF had not finished when
-  this record was written.
+* The flat timing script had not finished when this record was written.
