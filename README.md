@@ -75,8 +75,8 @@ the specification's uncertainties, on placement parasitics.
 | partition utilization | 56% | 58.4% routed, 11,146.7 of 19,095.1 um2 (miss by 0.4 points); 55% placed (run 25, 86.5 x 228.7 um) | run 25, `make targets-lanai_port`, ee1446e |
 | outline | about 2.5:1, long side east-west | 728 x 331.8 um, 2.19:1 (miss: the partition is 2.5 times its planned area and sets the top's height; the columns follow the SRAM pairs at the 12 um channel limit); 632 x 364.2 um, 1.74:1 before the partition was widened (run 11) | `make targets-lanai_slr` on the top placement of run 20, top RTL e3bb652 with partition ee1446e |
 | SLVT cells | at most 25% | partition 0.58% routed (409 of 71,121), top 1.38% routed (215 of 15,597) | run 25, `make targets-LEVEL` |
-| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | flat across both levels at SS on run 25: 822.4 / 831.7 / 802.4 ps to the registers of core / half / quarter (miss); the top was routed against run 22's post-tree partition view, before the partition's balancing step; run 18: 877.3 / 872.4 / 968.6 ps | run 25, `make clock-skew` (SS) |
-| skew within a domain and at core crossings | at most 100 ps | flat across both levels at SS on run 25: core 148.0 ps, half 165.9 ps (miss), quarter 69.9 ps; between core and half 149.4 / 180.2 ps and between core and quarter 119.0 / 102.1 ps, each way (miss); run 18: 276.1 / 114.8 / 289.4 ps | run 25, `make clock-skew` (SS) |
+| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | flat across both levels on run 25: 822.4 / 831.7 / 802.4 ps at SS to the registers of core / half / quarter (miss), 656.8 / 647.0 / 629.9 ps at TT and 564.5 / 543.8 / 532.4 ps at FF; the top was routed against run 22's post-tree partition view, before the partition's balancing step; run 18: 877.3 / 872.4 / 968.6 ps | run 25, `make clock-skew` |
+| skew within a domain and at core crossings | at most 100 ps | flat across both levels at SS on run 25: core 148.0 ps, half 165.9 ps (miss), quarter 69.9 ps; between core and half 149.4 / 180.2 ps and between core and quarter 119.0 / 102.1 ps, each way (miss); at FF 127.8 / 99.4 / 58.7 ps and 107.1 ps from core to half; run 18 at SS: 276.1 / 114.8 / 289.4 ps | run 25, `make clock-skew` |
 | top channels | at most 12 um wide | 12.000 um, 94 gaps | `make targets-lanai_slr` on the top placement of run 20 |
 | static IR drop, partition / top | 1% / 2% of the supply | partition 0.60% on VDD and 0.63% on VSS (4.2 and 4.4 mV) at 31.15 mW on the `workload` test at TT, on its routed database with the router's faults; top 0.66% and 0.68% (4.61 and 4.74 mV) at 187.8 mW with ideal supplies at its M7 pin shapes, the partitions and SRAMs counted only through their views | run 25, `signoff run` |
 | mutants caught, all / control draws | at least 85% / 70% | top 26 of 30 / 17 of 20 (the four survivors argued in run 21), partition 26 of 30 / 17 of 20 | run 21, RTL ee1446e, bench 05dc0e1 |
