@@ -369,6 +369,7 @@ and macros are hatched.
 
 ``signoff.csv`` holds the main figures of the last sign-off run of each
 level, written by ``signoff run signoff/NAME.toml --record``, against which
-the record check holds later runs. The partition's come from run 14; run 25's
-sign-off moved four of them by more than the check allows, and the file has not been
-renewed.
+the record check holds later runs. The partition's come from run 25, written by
+a run of its slack, exceptions, parasitics, routing and placement checks with
+``--record``; its power, synthesized cells, timed endpoints and bench figures stay
+run 14's, which run 25 met within 2%.

@@ -142,10 +142,11 @@ beside the top's routing and the top's sign-off:
      - 26 of 30 and 17 of 20, as in run 21
    * - record
      - 14 of 18: setup slack, wire length, exceptions and excepted
-       endpoints moved from run 14's figures in ``runs/signoff.csv``; a run
+       endpoints moved from run 14's figures in ``runs/signoff.csv``. A run
        of the slack, exceptions, parasitics, routing and placement checks
-       with ``--record`` to renew them had not finished when this record
-       was written, so the file still holds run 14's figures
+       with ``--record`` wrote nine figures of run 25 to the file; the
+       others (power, synthesized cells, timed endpoints, bench) stay run
+       14's, within 2% of run 25's
 
 Power is 31.15 mW on the ``workload`` test at TT (6.42 mW of it in the
 clocks), and the static drop 0.60% on VDD and 0.63% on VSS (4.2 and 4.4 mV)

@@ -85,7 +85,7 @@ the specification's uncertainties, on placement parasitics.
 | scan shift | every chain flushes | partition 4 of 4 chains on its routed netlist, top 32 of 32 on its routed netlist with the partition's | `make scan-flush`, run 25 |
 | partition routing | M1 to M6, routed clean | 86.5 um wide: global route without overflow, 9,296 violations after two detailed passes, most on M2 and M3 in the northeast corner and the east half (miss, run 25); 74.5 um wide: 8,936 after three passes (run 14) | runs 14 and 25, ee1446e |
 | top routing | up to M7, routed clean | 728 um outline: 24,773 violations after two passes, 19,482 of the 20,798 in the router's report on the gap wires at twice the width (miss, run 25); with the gap wires at the default width, 6,720 after the first pass against 58,757 (run 26); 632 um outline: 4 violations after 64 passes (run 18) | runs 18, 25 and 26 |
-| sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO (run 25): lvs, drc, routing, slack, electrical, clocks and gate-level simulation open, rtl open by a fault of the command (`tool:` row), record fails on four figures that moved from run 14's (`runs/signoff.csv` not yet renewed), the other checks pass; top (run 25), every check but drc, lvs and the source checks: equiv, rtl, clocks and crossings pass now, slack, electrical, routing open and gate-level simulation open; top drc and lvs not run on run 25. Gate-level simulation fails at both levels in the test-mode step where `scan_en` shifts: the ready registers are scan flops and take scan data, where the bench requires the ready outputs held low | run 25, `signoff run` |
+| sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO (run 25): lvs, drc, routing, slack, electrical, clocks and gate-level simulation open, rtl open by a fault of the command (`tool:` row), `runs/signoff.csv` renewed with run 25's figures, the other checks pass; top (run 25), every check but drc, lvs and the source checks: equiv, rtl, clocks and crossings pass now, slack, electrical, routing open and gate-level simulation open; top drc and lvs not run on run 25. Gate-level simulation fails at both levels in the test-mode step where `scan_en` shifts: the ready registers are scan flops and take scan data, where the bench requires the ready outputs held low | run 25, `signoff run` |
 
 The partition is far over its planned size. The cut-through buffer is only a small part of it (about 800
 placed cells a slot): most of it is the egress buffer of 16 flits, the replay registers at the SRAM port, the
