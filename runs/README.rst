@@ -332,12 +332,12 @@ says otherwise. DRC is the detailed router's count of violations.
    * - `26 <r26_top_gap_width.rst>`_
      - ``lanai_slr``
      - 8
-     - gap wires at the default width, against run 25's final partition views, to detailed routing
+     - gap wires at the default width, against run 25's final partition views, detailed routing
      - +76.1 placed; +8.5 at global route (both corners in one session)
      - 0 at global route
      - -30.4 at global route (both corners in one session)
      - 0
-     - 4,795 at 60% of the first pass (run 25: 36,948)
+     - 6,720 after the first pass (run 25: 58,757), 0 after the seventh
      - 205,085 with macros at global route
      - 27,689 instances at global route, taps and the 24 macros among them
 

@@ -75,9 +75,33 @@ outline. None is ``Rect Only`` now:
    Short                0    119      5    103     19    219     52    962     33    350     15     70
    eolKeepOut           0    147      0     81      0    713      0    663      0     78      0     27
 
-The later passes were still running when this record was written, so the
-stage has written no database yet, and final, GDS and sign-off of this top
-are to come.
+The later passes took the count to zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations
+     - 6,720
+     - 689
+     - 448
+     - 30
+     - 12
+     - 12
+     - 0
+
+The router took 1 h 8 min (11.0 GB at the peak), its antenna check found no
+violation, and the stage wrote its database in 4,237 s in all. This is the
+first top on the 728 um outline that the router leaves clean. Final, GDS
+and sign-off of this top had been started, and had not finished, when this
+record was written.
 
 What was not done
 -----------------

@@ -52,7 +52,7 @@ The top stands on a 728 x 331.8 um outline (2.19 to 1) with the SRAM pairs centr
 sign-off without drc and lvs: equiv, rtl, clocks and crossings now pass, setup misses by 76.3 ps at the
 fabric inputs and output hold by up to 64.8 ps, and the router left 24,773 violations, nearly all on the gap
 wires, which were twice as wide on M5 to M7. With those wires at the default width (run 26) the router's
-first pass leaves 6,720 violations against 58,757. Flat across both levels at SS, the partitions' core
+first pass leaves 6,720 violations against 58,757, and the seventh none: the top routes clean. Flat across both levels at SS, the partitions' core
 registers sit 822.4 ps after `clk_core` (limit 600) with 148.0 ps of skew (limit 100). The design is **not
 signed off**. The open items stand in `signoff/pending` and in the table below; the rtl check's row for the
 partition is a fault of the sign-off command (`tool:`), with a testbench assertion standing in for the
@@ -84,7 +84,7 @@ the specification's uncertainties, on placement parasitics.
 | four-state simulation | no control output unknown after reset | 382,134 bits checked after six reset sequences, none unknown | `make four-state`, this RTL |
 | scan shift | every chain flushes | partition 4 of 4 chains on its routed netlist, top 32 of 32 on its routed netlist with the partition's | `make scan-flush`, run 25 |
 | partition routing | M1 to M6, routed clean | 86.5 um wide: global route without overflow, 9,296 violations after two detailed passes, most on M2 and M3 in the northeast corner and the east half (miss, run 25); 74.5 um wide: 8,936 after three passes (run 14) | runs 14 and 25, ee1446e |
-| top routing | up to M7, routed clean | 728 um outline: 24,773 violations after two passes, 19,482 of the 20,798 in the router's report on the gap wires at twice the width (miss, run 25); with the gap wires at the default width, 6,720 after the first pass against 58,757 (run 26); 632 um outline: 4 violations after 64 passes (run 18) | runs 18, 25 and 26 |
+| top routing | up to M7, routed clean | 728 um outline: 24,773 violations after two passes, 19,482 of the 20,798 in the router's report on the gap wires at twice the width (miss, run 25); with the gap wires at the default width, 6,720 after the first pass against 58,757 and 0 after the seventh, no antenna violation (run 26); 632 um outline: 4 violations after 64 passes (run 18) | runs 18, 25 and 26 |
 | sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO (run 25): lvs, drc, routing, slack, electrical, clocks and gate-level simulation open, rtl open by a fault of the command (`tool:` row), `runs/signoff.csv` renewed with run 25's figures, the other checks pass; top (run 25), every check but drc, lvs and the source checks: equiv, rtl, clocks and crossings pass now, slack, electrical, routing open and gate-level simulation open; top drc and lvs not run on run 25. Gate-level simulation fails at both levels in the test-mode step where `scan_en` shifts: the ready registers are scan flops and take scan data, where the bench requires the ready outputs held low | run 25, `signoff run` |
 
 The partition is far over its planned size. The cut-through buffer is only a small part of it (about 800
