@@ -332,10 +332,10 @@ says otherwise. DRC is the detailed router's count of violations.
    * - `26 <r26_top_gap_width.rst>`_
      - ``lanai_slr``
      - 8
-     - gap wires at the default width, against run 25's final partition views, detailed routing
-     - +76.1 placed; +8.5 at global route (both corners in one session)
-     - 0 at global route
-     - -30.4 at global route (both corners in one session)
+     - gap wires at the default width, against run 25's final partition views, routed clean, final, GDS, sign-off without drc and lvs
+     - +8.5 at global route (both corners in one session); -168.0 at sign-off (SS, functional, 5 scan hops)
+     - -0.366 at sign-off (5 endpoints)
+     - -5.4 functional at FF at sign-off; shift met
      - 0
      - 6,720 after the first pass (run 25: 58,757), 0 after the seventh
      - 205,085 with macros at global route
@@ -349,8 +349,8 @@ run 14's sign-off figures are sign-off's own. The pictures below are drawn by
 run 14 (partition, RTL ``7075690``) and run 20 (top, RTL ``e3bb652``, placed
 on the 728 um outline against the clock-stage view of the partition with RTL
 ``ee1446e``), and by ``make picture-routed-LEVEL``
-(``flow/lib/picture_gds.py``) from the GDS of run 25 (partition, and top
-with the partitions merged). Cells are
+(``flow/lib/picture_gds.py``) from the GDS of run 25 (partition) and run 26
+(top, with the partitions merged). Cells are
 coloured by unit (in the partition: receive red, credit orange, transmit
 green, receive sequence purple, registers teal, cells outside the units blue)
 and macros are hatched.

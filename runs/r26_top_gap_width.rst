@@ -99,12 +99,64 @@ The later passes took the count to zero:
 
 The router took 1 h 8 min (11.0 GB at the peak), its antenna check found no
 violation, and the stage wrote its database in 4,237 s in all. This is the
-first top on the 728 um outline that the router leaves clean. Final, GDS
-and sign-off of this top had been started, and had not finished, when this
-record was written.
+first top on the 728 um outline that the router leaves clean.
+
+Final, GDS and sign-off
+-----------------------
+
+The final stage took the routed database as it is (``FINAL_FROM=5_route``,
+114 s), and the GDS (32 s) merges run 25's partition GDS. ``signoff run
+signoff/lanai_slr.toml -j 6`` ran every check but drc, lvs and the source
+checks (lock, bench, coverage, mutants), which CI runs on the same sources,
+against run 25's final partition views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - design, size, structure, equiv, rtl, placement, macros, grid,
+       parasitics, corners, power, ir, clocks, sdc, constrained, exceptions
+     - pass; power 187.6 mW on the ``workload`` test at TT (the SRAMs and
+       partitions only through their views), static drop 0.66% on VDD and
+       0.77% on VSS with ideal supplies at the M7 pin shapes
+   * - routing
+     - pass: no open, no short, no rule broken; the pending row is removed
+   * - gatesim
+     - pass on the synthesized and the final netlist from every start,
+       with the partition's final netlist; the pending row, written for run
+       25's failure of the ``registers`` test, is removed
+   * - crossings
+     - 6 of 8: the stitch by location ends two chains on other ring
+       registers than in run 25 (``u_ring_hub.in_valid_q_reg`` and
+       ``u_ring_hub.ring_state[1]_reg``); with the scan entry naming them,
+       ``--only crossings`` passes 8 of 8
+   * - slack
+     - functional setup -168.0 ps at SS on 5 scan hops, worst from
+       ``g_port[3].u_port/scan_out[1]`` into ``rst_quarter_q_reg/SI``:
+       sign-off's variant of the constraints keeps setup on the scan hops
+       between registers, and the flow's variant cuts it, so the flow never
+       repairs them; functional hold -5.4 ps at FF (6 endpoints, the
+       ``fab_in_data`` ports into the partitions) and -2.3 ps at TT; shift
+       mode met at every corner (hold +33.2 ps at SS, +5.3 ps at FF)
+   * - electrical
+     - slew over 320 ps on 30 pins at SS, worst 584 ps at
+       ``side_buffer_274/A`` and 582 ps at ``side_buffer_276/A``, buffers at
+       the gap wires (run 25, with the wide gap wires: one pin)
+
+Drc and lvs of this top were started in a second sign-off run (``--only
+drc,lvs``, eight cores). The drc check cut the GDS into 497 windows and had
+finished 33 of them in about ten minutes; at that rate the rest would have
+taken over two hours more, past the time left, so the run was stopped and
+its partial reports were not judged. Lvs then ran alone (``--only lvs``)
+and had not finished when this record was written.
 
 What was not done
 -----------------
 
-* The top's slew on the gap wires at the default width is known only from
-  the flow's estimate at global route.
+* The slew at the gap-wire buffers is over the limit with the default
+  width; the flow's estimate at global route found one violation, sign-off
+  30. The buffers' sizes and places were not changed.
+* The scan hops that sign-off times at functional speed are cut from setup
+  in the flow's variant and are not repaired.
+* No ECO and no flat timing or clock script on this top.

@@ -52,7 +52,10 @@ The top stands on a 728 x 331.8 um outline (2.19 to 1) with the SRAM pairs centr
 sign-off without drc and lvs: equiv, rtl, clocks and crossings now pass, setup misses by 76.3 ps at the
 fabric inputs and output hold by up to 64.8 ps, and the router left 24,773 violations, nearly all on the gap
 wires, which were twice as wide on M5 to M7. With those wires at the default width (run 26) the router's
-first pass leaves 6,720 violations against 58,757, and the seventh none: the top routes clean. Flat across both levels at SS, the partitions' core
+first pass leaves 6,720 violations against 58,757, and the seventh none: the top routes clean. Its sign-off
+(run 26, without drc) passes routing, gate-level simulation, equiv, rtl, clocks and crossings; setup misses by
+168.0 ps on five scan hops that the flow does not repair, hold by 5.4 ps at FF, and 30 pins are over the slew
+limit at the gap-wire buffers. Flat across both levels at SS, the partitions' core
 registers sit 822.4 ps after `clk_core` (limit 600) with 148.0 ps of skew (limit 100). The design is **not
 signed off**. The open items stand in `signoff/pending` and in the table below; the rtl check's row for the
 partition is a fault of the sign-off command (`tool:`), with a testbench assertion standing in for the
@@ -71,21 +74,21 @@ the specification's uncertainties, on placement parasitics.
 | throughput at `BUFFER_FLITS` 8 and 15 | 2 flits per core cycle | 2.000 at both depths, latency 5 | `make bench-depths`, fe064cc |
 | partition cells | about 26,000 placed | 71,121 routed with 3,463 hold buffers from the clock stage, 65,939 placed, on the CRC RTL at 86.5 um (run 25, with run 22's placement); 65,379 placed with scan flops at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL) | runs 02, 09, 22 and 25, ee1446e |
 | core clock, partition | 941 ps at SS | sign-off on the routed partition without the ECO (run 25): setup -45.3 ps at SS (309 endpoints, TNS -3.05 ns), met at TT (+89.3 ps) and FF; functional hold -10.9 ps at FF (7 endpoints); shift-mode hold -78.4 / -49.6 / -38.1 ps at SS / TT / FF (519 to 545 endpoints, SRAM read data into `u_tx/pack`); run 14 at 74.5 um: setup -131.6 ps | run 25, ee1446e |
-| core clock, top | 941 ps at SS | sign-off on the routed top against the routed partition, without the ECO (run 25): functional setup -76.3 ps at SS (987 endpoints, the `fab_in_data` ports into the partitions), met at TT and FF; output hold from the partitions' `phy_tx_tail` pins to the top's ports -39.8 ps at FF (functional) and -64.8 ps at SS (shift); shift-mode hold -30.2 ps at FF in the ring hub; functional hold at the registers met. Flat across both levels: not yet run on run 25 (run 18: functional setup -208.3 ps at SS) | run 25, top RTL e3bb652 with partition ee1446e |
+| core clock, top | 941 ps at SS | sign-off on the routed top with default-width gap wires, against run 25's routed partition, without the ECO (run 26): functional setup -168.0 ps at SS on 5 scan hops that sign-off times at functional speed (`g_port[3].u_port/scan_out[1]` into `rst_quarter_q_reg/SI`), which the flow does not repair; functional hold -5.4 ps at FF (6 endpoints, `fab_in_data` ports into the partitions); shift mode met. Run 25 (wide gap wires): setup -76.3 ps at the `fab_in_data` inputs, output hold -64.8 ps. Flat across both levels on run 25 at SS: functional setup -93.1 ps (`fab_in_data` into partition 6), hold -35.8 ps inside partition 7, shift hold -67.9 ps; at FF setup +83.0 ps and functional hold -32.4 ps | runs 25 and 26, top RTL e3bb652 with partition ee1446e, `make flat-timing` on run 25 |
 | partition utilization | 56% | 58.4% routed, 11,146.7 of 19,095.1 um2 (miss by 0.4 points); 55% placed (run 25, 86.5 x 228.7 um) | run 25, `make targets-lanai_port`, ee1446e |
 | outline | about 2.5:1, long side east-west | 728 x 331.8 um, 2.19:1 (miss: the partition is 2.5 times its planned area and sets the top's height; the columns follow the SRAM pairs at the 12 um channel limit); 632 x 364.2 um, 1.74:1 before the partition was widened (run 11) | `make targets-lanai_slr` on the top placement of run 20, top RTL e3bb652 with partition ee1446e |
 | SLVT cells | at most 25% | partition 0.58% routed (409 of 71,121), top 1.38% routed (215 of 15,597) | run 25, `make targets-LEVEL` |
 | clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | flat across both levels on run 25: 822.4 / 831.7 / 802.4 ps at SS to the registers of core / half / quarter (miss), 656.8 / 647.0 / 629.9 ps at TT and 564.5 / 543.8 / 532.4 ps at FF; the top was routed against run 22's post-tree partition view, before the partition's balancing step; run 18: 877.3 / 872.4 / 968.6 ps | run 25, `make clock-skew` |
 | skew within a domain and at core crossings | at most 100 ps | flat across both levels at SS on run 25: core 148.0 ps, half 165.9 ps (miss), quarter 69.9 ps; between core and half 149.4 / 180.2 ps and between core and quarter 119.0 / 102.1 ps, each way (miss); at FF 127.8 / 99.4 / 58.7 ps and 107.1 ps from core to half; run 18 at SS: 276.1 / 114.8 / 289.4 ps | run 25, `make clock-skew` |
 | top channels | at most 12 um wide | 12.000 um, 94 gaps | `make targets-lanai_slr` on the top placement of run 20 |
-| static IR drop, partition / top | 1% / 2% of the supply | partition 0.60% on VDD and 0.63% on VSS (4.2 and 4.4 mV) at 31.15 mW on the `workload` test at TT, on its routed database with the router's faults; top 0.66% and 0.68% (4.61 and 4.74 mV) at 187.8 mW with ideal supplies at its M7 pin shapes, the partitions and SRAMs counted only through their views | run 25, `signoff run` |
+| static IR drop, partition / top | 1% / 2% of the supply | partition 0.60% on VDD and 0.63% on VSS (4.2 and 4.4 mV) at 31.15 mW on the `workload` test at TT, on its routed database with the router's faults (run 25); top 0.66% on VDD and 0.77% on VSS (4.63 and 5.4 mV) at 187.6 mW with ideal supplies at its M7 pin shapes, the partitions and SRAMs counted only through their views (run 26) | runs 25 and 26, `signoff run` |
 | mutants caught, all / control draws | at least 85% / 70% | top 26 of 30 / 17 of 20 (the four survivors argued in run 21), partition 26 of 30 / 17 of 20 | run 21, RTL ee1446e, bench 05dc0e1 |
 | line and branch coverage of the RTL by the testbench | at least 90% of lines and of branches | top 98.97% of lines (1,250 of 1,263) and 98.85% of branches (686 of 694), partition 98.82% and 98.72%; no input reaches the 13 lines and 8 branches left (doc/verification.rst) | `make coverage`, RTL 92d95ca, bench 84671b2 |
 | four-state simulation | no control output unknown after reset | 382,134 bits checked after six reset sequences, none unknown | `make four-state`, this RTL |
 | scan shift | every chain flushes | partition 4 of 4 chains on its routed netlist, top 32 of 32 on its routed netlist with the partition's | `make scan-flush`, run 25 |
 | partition routing | M1 to M6, routed clean | 86.5 um wide: global route without overflow, 9,296 violations after two detailed passes, most on M2 and M3 in the northeast corner and the east half (miss, run 25); 74.5 um wide: 8,936 after three passes (run 14) | runs 14 and 25, ee1446e |
-| top routing | up to M7, routed clean | 728 um outline: 24,773 violations after two passes, 19,482 of the 20,798 in the router's report on the gap wires at twice the width (miss, run 25); with the gap wires at the default width, 6,720 after the first pass against 58,757 and 0 after the seventh, no antenna violation (run 26); 632 um outline: 4 violations after 64 passes (run 18) | runs 18, 25 and 26 |
-| sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO (run 25): lvs, drc, routing, slack, electrical, clocks and gate-level simulation open, rtl open by a fault of the command (`tool:` row), `runs/signoff.csv` renewed with run 25's figures, the other checks pass; top (run 25), every check but drc, lvs and the source checks: equiv, rtl, clocks and crossings pass now, slack, electrical, routing open and gate-level simulation open; top drc and lvs not run on run 25. Gate-level simulation fails at both levels in the test-mode step where `scan_en` shifts: the ready registers are scan flops and take scan data, where the bench requires the ready outputs held low | run 25, `signoff run` |
+| top routing | up to M7, routed clean | 728 um outline with the gap wires at the default width: 6,720 violations after the first pass, 0 after the seventh, no antenna violation, and sign-off's routing check passes (run 26); with the gap wires twice as wide, 24,773 after two passes, 19,482 of the 20,798 in the router's report on those wires (run 25); 632 um outline: 4 after 64 passes (run 18) | runs 18, 25 and 26 |
+| sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO (run 25): lvs, drc, routing, slack, electrical, clocks and gate-level simulation open, rtl open by a fault of the command (`tool:` row), `runs/signoff.csv` renewed with run 25's figures, the other checks pass; top (run 26), every check but drc, lvs and the source checks, which CI runs: routing, gate-level simulation, equiv, rtl, clocks, crossings (with the scan entry for this stitch) and the rest pass, slack and electrical open; lvs not finished when this table was written; drc not finished (33 of 497 windows when stopped for time). Gate-level simulation of the partition fails in the test-mode step where `scan_en` shifts: the ready registers are scan flops and take scan data, where the bench requires the ready outputs held low | runs 25 and 26, `signoff run` |
 
 The partition is far over its planned size. The cut-through buffer is only a small part of it (about 800
 placed cells a slot): most of it is the egress buffer of 16 flits, the replay registers at the SRAM port, the
