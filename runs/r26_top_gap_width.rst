@@ -160,3 +160,9 @@ What was not done
 * The scan hops that sign-off times at functional speed are cut from setup
   in the flow's variant and are not repaired.
 * No ECO and no flat timing or clock script on this top.
+* ``make early-lanai_slr`` in a build folder that holds run 25's final
+  partition views fails its exceptions check: the four ring and
+  ``core_gated`` bounds of the scan hops (the constraints' crossings
+  section) match no path in the synthesized top, where the chains are not
+  yet stitched. In CI's clean checkout, with no partition views, the same
+  check passes. The exceptions check on the stitched final netlist passes.
