@@ -3,8 +3,13 @@
 # At 0.70 the placer packed the core's logic into its west and north and left the
 # southeast nearly empty, and detailed routing did not converge in those bands
 # (run 13). The kit's usual density spreads the cells over the whole core.
-set place_density 0.60
-global_placement -timing_driven -routability_driven -density $place_density
+# With one padded site beside every cell (setup) the cells take about 66% of the core
+# in global placement, so the density rises by the same share, and the routability
+# mode keeps about six points to grow cells where it finds crowding (at 0.60 without
+# padding it had four).
+set place_density 0.72
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $placement_pad_sites -pad_right $placement_pad_sites
 write_db $build_dir/3_1_spread.odb
 
 # Scan chains

@@ -34,6 +34,14 @@ set placed_area_growth 1.10
 set core_margin 1.08
 set top_routing_layer M6
 
+# Placement padding, in sites, on each side of every cell
+# The partition did not route clean with abutted cells: after pass 1 of run 27, 2,331 of
+# M2's 3,553 violations were end-of-line keep-outs at pins and 1,430 of M3's were metal
+# spacing, where the pin accesses of neighbouring cells meet. One free site beside every
+# cell (11 sites on average) leaves room for those accesses; with it the cells take about
+# 66% of the core instead of 56% in placement.
+set placement_pad_sites 1
+
 # Power grid
 # M5 straps run north-south and M6 straps east-west; the M6 straps are the supply pins.
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}

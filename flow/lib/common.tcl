@@ -78,6 +78,11 @@ proc load_stage {name} {
     fail "missing $path"
   }
   read_db $path
+  # A level may keep free sites beside every cell in legal placement. The padding lives
+  # in the placer's session, not in the database, so every stage that loads one sets it.
+  if {[info exists ::placement_pad_sites]} {
+    set_placement_padding -global -left $::placement_pad_sites -right $::placement_pad_sites
+  }
 }
 
 proc write_stage {name} {
