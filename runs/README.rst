@@ -362,13 +362,24 @@ says otherwise. DRC is the detailed router's count of violations.
      - 5,764 after the first pass, 0 after the eighth
      - 205,052 with macros
      - 112,978 instances with fillers, taps and the 24 macros
+   * - `28 <r28_port_padding.rst>`_
+     - ``lanai_port``
+     - 8
+     - frozen RTL, one padded site beside every cell, 25% of M3 held back, from synthesis to two detailed passes
+     - -35.8 after the clock stage; -74.1 at global route (the fabric input clock gate enable)
+     - -0.900 at global route
+     - -15.7 at global route
+     - 135 (northeast corner)
+     - 28,975 and 6,560 after the first two passes (run 27: 31,604 and 7,785), 61 minutes for both
+     - 11,134 at global route
+     - 71,208 cells at global route
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair, except in runs 10, 12 to 15, 18, 20 and 22 to 26. Runs 12, 15,
 20 and 24 give each corner in a session of its own, on propagated clocks after repair, and
 run 14's sign-off figures are sign-off's own. The pictures below are drawn by
 ``make picture-LEVEL`` (``flow/lib/picture.py``) from the placed databases of
-run 14 (partition, RTL ``7075690``) and run 20 (top, RTL ``e3bb652``, placed
+run 28 (partition, frozen RTL ``6aef72f``) and run 20 (top, RTL ``e3bb652``, placed
 on the 728 um outline against the clock-stage view of the partition with RTL
 ``ee1446e``), and by ``make picture-routed-LEVEL``
 (``flow/lib/picture_gds.py``) from the GDS of run 25 (partition) and run 26

@@ -51,11 +51,14 @@ shift-mode hold -78.4 ps; the other checks pass, or stand open with their figure
 frozen RTL with its side pins in the top fifth of the west and east edges, next to the top's channel, and with
 45% of M2 held back in global routing. Global route again has no overflow, with a fifth less demand on M2, and
 the router's first two passes leave 31,604 and 7,785 violations against 37,252 and 9,296, but the third only
-6,565 after another 71 minutes; its later passes were still running when this was written, so no GDS or
-sign-off of this partition exists yet. On the post-tree
+6,565 after another 71 minutes. Run 28 added one free site beside every cell in placement and held back 25%
+of M3: the first two passes take 61 minutes together and leave 28,975 and 6,560 violations, still most of them
+end-of-line keep-outs on M2 and spacing on M3 in the east half, and global route now has 135 overflows under
+the fabric pins, so no GDS or sign-off of the partition on the frozen RTL exists yet (runs/r28_port_padding.rst). On the post-tree
 scan netlist of run 27 the gate-level runs pass from every start, so the ready outputs now stay low in test
 mode; one setup path misses by 42.1 ps in the flow's estimate after the clock stage, the fabric input clock
-gate's enable from `fab_in_valid[0]`.
+gate's enable from `fab_in_valid[0]` (run 28: -74.1 ps at global route). On run 28's post-tree netlist the
+rtl check again reports the same nine registers as its `tool:` row.
 
 The top stands on a 728 x 331.8 um outline (2.19 to 1) with the SRAM pairs centred in 90.5 um columns. With
 its gap wires at the default width (run 26) the top routes clean, and its sign-off against run 25's partition
@@ -98,7 +101,7 @@ the specification's uncertainties, on placement parasitics.
 | line and branch coverage of the RTL by the testbench | at least 90% of lines and of branches | top 98.99% of lines (1,271 of 1,284) and 98.86% of branches (696 of 704), partition 98.85% (1,113 of 1,126) and 98.74% (627 of 635); no input reaches the 13 lines and 8 branches left (doc/verification.rst) | `make coverage` in CI on 4fd6227, frozen RTL 6aef72f |
 | four-state simulation | no control output unknown after reset | 382,134 bits checked after six reset sequences, none unknown | `make four-state`, this RTL |
 | scan shift | every chain flushes | partition 4 of 4 chains on its routed netlist (run 25); top 32 of 32 on its routed netlist with the partition's (run 25), and 32 of 32 on run 27's routed top, whose own flops are in port 0's chains, with run 27's post-tree partition netlist | `make scan-flush`, runs 25 and 27 |
-| partition routing | M1 to M6, routed clean | 86.5 um wide, run 27 (side pins near the channel, 45% of M2 held back): global route without overflow, 31,604, 7,785 and 6,565 violations after the first three passes (miss, still routing at hand-in); run 25: 9,296 after two passes, most on M2 and M3 in the northeast corner and the east half; 74.5 um wide: 8,936 after three passes (run 14) | runs 14, 25 and 27 |
+| partition routing | M1 to M6, routed clean | 86.5 um wide, run 28 (one padded site beside every cell, 25% of M3 held back): 135 global-route overflows in the northeast corner, 28,975 and 6,560 violations after the first two passes in 61 minutes (miss; stopped there); run 27 (side pins near the channel, 45% of M2 held back): global route without overflow, 31,604, 7,785 and 6,565 violations after the first three passes (miss, still routing at hand-in); run 25: 9,296 after two passes, most on M2 and M3 in the northeast corner and the east half; 74.5 um wide: 8,936 after three passes (run 14) | runs 14, 25 and 27 |
 | top routing | up to M7, routed clean | run 27, against the partition's post-tree views: 5,764 violations after the first pass, 0 after the eighth; 728 um outline with the gap wires at the default width (run 26): 6,720 violations after the first pass, 0 after the seventh, no antenna violation, and sign-off's routing check passes (run 26); with the gap wires twice as wide, 24,773 after two passes, 19,482 of the 20,798 in the router's report on those wires (run 25); 632 um outline: 4 after 64 passes (run 18) | runs 18, 25, 26 and 27 |
 | sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO (run 25): lvs, drc, routing, slack, electrical, clocks and gate-level simulation open, rtl open by a fault of the command (`tool:` row), `runs/signoff.csv` holds run 25's figures, the other checks pass; the gate-level runs pass from every start on run 27's post-tree scan netlist (`--only gatesim`). Top (run 26, against run 25's partition), every check but drc, lvs and the source checks, which CI runs: routing, gate-level simulation, equiv, rtl, clocks, crossings and the rest pass, slack and electrical open; drc stopped at 465 of 497 windows with the sign-off process at 39.7 GB, lvs not run. Top of run 27 against the post-tree partition views (`--only crossings,slack,electrical,clocks`): crossings 8 of 8 with the scan entry for this stitch, clocks 16 of 16, slack and electrical open with the figures above | runs 25, 26 and 27, `signoff run` |
 
