@@ -317,8 +317,11 @@ Signals route on M2 to M6 in the partition and M2 to M7 at the top.
 Placement runs in two stages. The global stage spreads the cells with
 timing-driven global placement, which buffers and sizes for slew,
 capacitance and fanout as it goes, and then legalizes them with detailed
-placement. It checks the legal placement and the supplies and writes
-``3_1_global.odb``. The placement stage starts from that database. It repairs
+placement. In the partition every cell keeps one free site on each side in
+both placers (``placement_pad_sites``, set again by every stage that loads a
+database, since the padding is not stored in it), to leave room for pin
+access; the global density is 0.72 to match (run 28). It checks the legal
+placement and the supplies and writes ``3_1_global.odb``. The placement stage starts from that database. It repairs
 slew, capacitance and fanout on placement parasitics, repairs setup over every
 violating endpoint, and legalizes again with mirroring. The top first adds a
 buffer at every top-level port, as the sign-off port check needs.
