@@ -101,9 +101,14 @@ module port_tx (
   reg [5:0] in_vc;
   wire in_clk;
 
+  // The gate opens on in_ready alone. With fab_in_valid[0] in its enable the input pin reached
+  // the gate, whose clock pin lies above the registers' tree, 74.1 ps too late at global route
+  // (run 28). in_data, in_head, in_tail, in_poison and in_vc are read only where in_valid,
+  // registered from fab_in_valid, marks the flit, so the flits they load while no flit is
+  // offered are never used.
   lanai_clock_gate in_gate (
     .clk(clk_core),
-    .enable(fab_in_valid[0] & in_ready),
+    .enable(in_ready),
     .test_enable(scan_en),
     .gclk(in_clk)
   );

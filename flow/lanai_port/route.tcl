@@ -12,12 +12,12 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # M2 is held back more, because its own pin access crowds it: after two passes of run 25,
 # 4,132 of the 9,296 violations lay on M2, 2,592 of them end-of-line keep-outs at pins,
 # while global routing had filled M2 to 46.8% and left M4 at 18.4% and M6 at 1.2%.
-# M3 is held back more than M4 and M5: after pass 1 of run 27 it carried 1,430 metal
-# spacing violations, with global routing at 63.6% of its reduced tracks against 43.8%
-# on M5, the other vertical layer.
+# M3 is held back as much as M4 and M5. Holding back a quarter of it (run 28, against
+# run 27's 1,430 metal spacing markers on M3 after pass 1) moved the demand onto M5 and
+# overflowed by 135 under the north pin row, where the pins take half of both vertical
+# layers' tracks, and M3's spacing markers fell only to 1,052 after pass 1.
 set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M3-M5 0.15
 set_global_routing_layer_adjustment M6 0.25
 set congestion_iterations 8
 set global_route_args {-allow_congestion}
