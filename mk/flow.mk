@@ -28,8 +28,10 @@ flow_rtl_lanai_port = rtl/lanai_port.v $(sort $(wildcard rtl/port_*.v)) rtl/lana
 flow_rtl_lanai_slr = rtl/lanai_slr.v $(sort $(wildcard rtl/slr_*.v)) rtl/lanai_sync.v rtl/lanai_clock_mux.v rtl/lanai_port.v
 
 # The final stage reads the ECO's database. FINAL_FROM=5_route takes the routed database
-# as it is, to learn sign-off's findings before the ECO.
+# as it is, to learn sign-off's findings before the ECO. FINAL_FROM_<level> sets it for
+# one level alone, for example the partition's routed database under the top's ECO.
 FINAL_FROM ?= 5_3_eco
+final_from = $(or $(FINAL_FROM_$(1)),$(FINAL_FROM))
 
 # Passes of the detailed router. Fewer give a routed database that is not clean, to
 # learn sign-off's findings early.
@@ -86,9 +88,9 @@ eco-$(1): route-$(1)
 	  "$$(call flow_build,$(1))/5_route.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/shift_hold.tcl flow/$(1)/setup.tcl flow/$(1)/repair.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl $(3)" \
 	  env ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) $(OPENROAD_RUN) flow/lib/eco.tcl
 
-final-$(1): $(if $(filter 5_route,$(FINAL_FROM)),route-$(1),eco-$(1))
-	@FINAL_FROM=$(FINAL_FROM) BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) final 6_final.odb \
-	  "$$(call flow_build,$(1))/$(FINAL_FROM).odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/final.tcl flow/$(1)/setup.tcl" \
+final-$(1): $(if $(filter 5_route,$(call final_from,$(1))),route-$(1),eco-$(1))
+	@FINAL_FROM=$(call final_from,$(1)) BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) final 6_final.odb \
+	  "$$(call flow_build,$(1))/$(call final_from,$(1)).odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/final.tcl flow/$(1)/setup.tcl" \
 	  $(OPENROAD_RUN) flow/lib/final.tcl
 
 gds-$(1): final-$(1) $(4)
