@@ -500,13 +500,16 @@ corner and hold at the fast corner, with the margins and utilization limit of
 Routing and GDS
 ---------------
 
-Global routing holds back 0.15 of the capacity of M2 to M5 and 0.25 of M6 in
-the partition (``flow/LEVEL/route.tcl``), repairs slew and setup on its
+Global routing holds back 0.45 of the capacity of M2, 0.15 of M3 to M5 and
+0.25 of M6 in the partition (``flow/LEVEL/route.tcl``; run 28 held back 0.25
+of M3 and overflowed under the north pin row), repairs slew and setup on its
 parasitics, routes the changed nets again, and repairs antennas with diodes.
 Hold is repaired after the tree only: hold repair on global-route parasitics
 ran for over 20 minutes on the partition without finishing (run 11), so what
 routing moves is left to an ECO stage on the routed database. Detailed routing uses M2 up to M6 in the
-partition and M7 at the top, with up to three rounds of antenna repair.
+partition and M7 at the top, with up to three rounds of antenna repair. The
+partition needs the router's schedule well past its third pass: run 29 left
+6,850 violations after the third pass and none after the twelfth.
 Fillers and decaps go in last.
 
 The ECO stage extracts the routed database with the kit's RC rules, reads
@@ -516,6 +519,11 @@ threshold swaps and load splitting only, because rebuffering builds trees
 from global routes and stopped on the partition (run 17). A level's
 ``repair_other_modes`` then repairs shift-mode hold in a session of its own
 with the shift constraints (``flow/lib/shift_hold.tcl``), at both levels.
+At the top it first repairs slew and load on the extracted parasitics with
+30% of each in hand, and setup again by sizing: the reset ports' buffers
+drive wires of up to 306 um to the reset registers at the root, which the
+estimates before routing kept under the slew limit and extraction did not
+(534.1 ps at ``rst_core_q_reg/D`` in run 29).
 Cells that were already placed are locked during legalization, so only new
 and resized cells move. Every net of a new, resized or moved cell loses its
 wires and is routed again by incremental global routing, which goes on with
@@ -524,7 +532,8 @@ then routes the whole block again from the existing wires, followed by
 antenna repair and fillers. ``ROUTE_END_ITER`` limits the detailed router's
 passes in the routing stage and ``ECO_ROUTE_END_ITER`` after the ECO (64 by
 default), and ``FINAL_FROM=5_route`` lets the final stage take the routed
-database without the ECO. Together they give a database that is routed but
+database without the ECO (``FINAL_FROM_lanai_port=5_route`` for the
+partition alone, so that the top keeps its own ECO). Together they give a database that is routed but
 not clean, on which sign-off lists every class of finding early. The final stage writes the database, DEF and
 netlist, and ``flow/lib/gds.sh`` streams the DEF with KLayout and merges the
 kit's cell GDS (and the partition's GDS at the top). The kit has no GDS for

@@ -628,11 +628,24 @@ the chains of port 0. No chain ends on the first stage of a synchronizer.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``6aef72f``. Its last change gates the four
-ready outputs by ``test_mode`` after their registers, because the ready
-registers are scan flops and took shift data in test mode (run 25's final
-partition netlist failed the ``registers`` test). On the scan netlist of run
-27, after the clock stage, the gate-level runs pass from every start.
+The RTL was frozen at commit ``6aef72f``. Its last change before the freeze
+gates the four ready outputs by ``test_mode`` after their registers, because
+the ready registers are scan flops and took shift data in test mode (run 25's
+final partition netlist failed the ``registers`` test). On the scan netlist of
+run 27, after the clock stage, the gate-level runs pass from every start.
+
+One change has been made since, at commit ``5fe2522``, for a timing report: the
+clock gate of the fabric input register opens on ``in_ready`` alone instead of
+``fab_in_valid[0]`` and ``in_ready``. The gate's clock pin lies above the
+registers' tree, about 130 ps ahead of them, so the enable from the input pin
+missed setup by 74.1 ps at global route in run 28 (and by 56.1 ps at the top
+through the partition's view in run 27). The registers behind the gate are read
+only where ``in_valid``, registered from ``fab_in_valid``, marks a flit, so the
+flits they load while none is offered are never used; the gate still closes
+while ``in_ready`` is low. In run 29 the partition meets setup after the clock
+stage and at global route. The testbench passes all twelve runs, coverage is
+unchanged at 98.85% of the partition's lines and 98.74% of its branches, and
+sign-off's mutant checks catch 26 of 30 and 18 of 20 as before.
 
 At the freeze the top measures 728.0 x 331.83 um, 241,572 um2, which is 2.19
 to 1, with the partition at 86.5 x 228.69 um (floorplans of run 27). From

@@ -373,16 +373,38 @@ says otherwise. DRC is the detailed router's count of violations.
      - 28,975 and 6,560 after the first two passes (run 27: 31,604 and 7,785), 61 minutes for both
      - 11,134 at global route
      - 71,208 cells at global route
+   * - `29 <r29_port_full_route.rst>`_
+     - ``lanai_port``
+     - 8
+     - RTL 5fe2522, M3 held back 15% again, detailed router's whole schedule, final and GDS without the ECO, full sign-off run
+     - +5.1 after the clock stage, +4.3 at global route; -42.2 in sign-off (79 endpoints)
+     - 0 at global route
+     - +12.0 after the clock stage, -9.0 at global route; -17.9 functional (SS) and -80.6 shift (SS) in sign-off
+     - 0
+     - 31,585 after the first pass, 634 after the fourth, 0 after the twelfth
+     - 11,091 routed
+     - 70,372
+   * - `29 <r29_port_full_route.rst>`_
+     - ``lanai_slr``
+     - 8
+     - against run 29's post-tree partition views, routed clean, ECO with slew repair, final, GDS with the routed partition merged, sign-off without drc and lvs
+     - -29.7 at global route; after the ECO, registers met and output setup -20.0 (7 outputs); -72.3 against the routed partition's views
+     - -0.047 (outputs, post-tree views)
+     - met after the ECO (post-tree views); output hold -72.4 (FF) against the routed partition's views
+     - 0
+     - 7,082 after the first pass, 0 after the seventh; ECO 0
+     - 205,461 with macros
+     - not counted
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair, except in runs 10, 12 to 15, 18, 20 and 22 to 26. Runs 12, 15,
 20 and 24 give each corner in a session of its own, on propagated clocks after repair, and
 run 14's sign-off figures are sign-off's own. The pictures below are drawn by
 ``make picture-LEVEL`` (``flow/lib/picture.py``) from the placed databases of
-run 28 (partition, frozen RTL ``6aef72f``) and run 20 (top, RTL ``e3bb652``, placed
+run 29 (partition, RTL ``5fe2522``) and run 20 (top, RTL ``e3bb652``, placed
 on the 728 um outline against the clock-stage view of the partition with RTL
 ``ee1446e``), and by ``make picture-routed-LEVEL``
-(``flow/lib/picture_gds.py``) from the GDS of run 25 (partition) and run 26
+(``flow/lib/picture_gds.py``) from the GDS of run 29 (partition) and run 29
 (top, with the partitions merged). Cells are
 coloured by unit (in the partition: receive red, credit orange, transmit
 green, receive sequence purple, registers teal, cells outside the units blue)
