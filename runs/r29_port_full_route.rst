@@ -136,7 +136,11 @@ them (about 30 minutes beside the top's runs):
      - the same nine registers (``tool:`` row)
      - the same
    * - record
-     - wire length 647,111 um against 624,580 um in ``runs/signoff.csv``
+     - wire length 647,111 um against 624,580 um in ``runs/signoff.csv``;
+       a run of the routing, parasitics, placement, slack and exceptions
+       checks with ``--record`` then wrote nine of run 29's figures to the
+       file (the other figures, within their bands in this run, stay run
+       25's)
      - 14 of 18
    * - the rest
      - lock, design, bench, coverage, mutants (26 of 30, 18 of 20),

@@ -54,7 +54,7 @@ pass, with equiv, crossings, power (30.99 mW), IR drop (0.70%) and the source ch
 pins at SS, worst 411.3 ps) and clock slew (one pin at 91.2 ps at TT), all of which the ECO is meant to
 repair and which it was not run to do, because its routing pass would take the time of another route.
 The constrained check newly finds `scan_in[0]` timed in no mode, and the record check the wire length
-moved. Utilization is 57.9% (within 2 points of 56%) and SLVT 0.70%.
+moved (`runs/signoff.csv` has since taken run 29's figures with `--record`). Utilization is 57.9% (within 2 points of 56%) and SLVT 0.70%.
 
 The top was built against run 29's post-tree partition views: it routes clean (0 after seven passes),
 and its ECO now repairs slew on the extracted parasitics, so that its electrical check passes. After
