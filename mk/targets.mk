@@ -1,5 +1,5 @@
 # Targets of the specification that sign-off does not measure (doc/targets.rst)
-#   make targets-lanai_port targets-lanai_slr clock-skew flat-timing targets-selftest
+#   make targets-lanai_port targets-lanai_slr clock-skew flat-timing shift-gates targets-selftest
 # Each ends in a line "N passed, M failed" and fails if anything failed. The databases
 # and sign-off outputs can be given on the command line, for example
 #   make targets-lanai_port TARGETS_PORT_DB=build/lanai_port/3_place.odb
@@ -13,7 +13,7 @@ TARGETS_CHECK = scripts/targets/check.sh
 TARGETS_OPENROAD = openroad -no_init -exit -threads 1
 TARGETS_STA = sta -no_init -exit
 
-.PHONY: targets-lanai_port targets-lanai_slr clock-skew flat-timing targets-selftest
+.PHONY: targets-lanai_port targets-lanai_slr clock-skew flat-timing shift-gates targets-selftest
 
 # Sum the tally, print it and fail on any miss
 define targets_total
@@ -58,6 +58,18 @@ flat-timing:
 	done
 	$(call targets_total,$(TARGETS_OUT)/timing/tally)
 
+# Shift-mode timing of the partition's registers behind the clock gates that the timer
+# takes as stopped, one sta session per corner, from the partition's sign-off outputs;
+# it stands in for the pending constrained item of the partition (scripts/targets/shift_gates.tcl)
+shift-gates:
+	@mkdir -p $(TARGETS_OUT)/shift_gates && rm -f $(TARGETS_OUT)/shift_gates/tally
+	@for corner in $(TARGETS_CORNERS); do \
+	  TARGET_CORNER=$$corner TARGET_WORK=$(TARGETS_OUT)/work \
+	  $(TARGETS_CHECK) $(TARGETS_OUT)/shift_gates/tally $(TARGETS_OUT)/shift_gates/$$corner.log \
+	    $(TARGETS_STA) scripts/targets/shift_gates.tcl; \
+	done
+	$(call targets_total,$(TARGETS_OUT)/shift_gates/tally)
+
 # Every script on inputs of tests/cases/targets, once passing and once failing
 TARGETS_CASE = $(TARGETS_OUT)/selftest
 TARGETS_TALLY = $(TARGETS_CASE)/tally
@@ -66,6 +78,9 @@ targets_bad = $(TARGETS_CHECK) --expect-fail $(TARGETS_TALLY) $(TARGETS_CASE)/$(
 targets_flat = TARGET_SDC=tests/cases/targets/flat.sdc TARGET_WORK=$(TARGETS_CASE)/work \
   TOP_NETLIST=$(TARGETS_CASE)/$(1)/lanai_slr.v PORT_NETLIST=$(TARGETS_CASE)/$(1)/lanai_port.v \
   TOP_SPEF_DIR=$(TARGETS_CASE)/$(1)/top PORT_SPEF_DIR=$(TARGETS_CASE)/$(1)/port
+
+shift_gates_case = PORT_NETLIST=tests/cases/targets/shift_gates/$(1) TARGET_SDC=tests/cases/targets/shift_gates/$(2) \
+  TARGET_TOP=gate_case TARGET_SPEF=0 TARGET_WORK=$(TARGETS_CASE)/work
 
 targets-selftest:
 	@rm -rf $(TARGETS_CASE) && mkdir -p $(TARGETS_CASE)
@@ -96,4 +111,9 @@ targets-selftest:
 	@$(call targets_flat,late) $(call targets_bad,timing-late) $(TARGETS_STA) scripts/targets/timing.tcl
 	@$(call targets_flat,good) PORT_SPEF_DIR=$(TARGETS_CASE)/none $(call targets_bad,timing-no-parasitics) \
 	  $(TARGETS_STA) scripts/targets/timing.tcl
+	@$(call shift_gates_case,held.v,shift.sdc) $(call targets_good,shift_gates-good) $(TARGETS_STA) scripts/targets/shift_gates.tcl
+	@$(call shift_gates_case,held.v,tight.sdc) $(call targets_bad,shift_gates-hold) $(TARGETS_STA) scripts/targets/shift_gates.tcl
+	@$(call shift_gates_case,open.v,shift.sdc) $(call targets_bad,shift_gates-none-held) $(TARGETS_STA) scripts/targets/shift_gates.tcl
+	@$(call shift_gates_case,held.v,shift.sdc) TARGET_SPEF=1 PORT_SPEF_DIR=$(TARGETS_CASE)/none \
+	  $(call targets_bad,shift_gates-no-parasitics) $(TARGETS_STA) scripts/targets/shift_gates.tcl
 	$(call targets_total,$(TARGETS_TALLY))

@@ -40,6 +40,13 @@ remove_fillers
 # trees from the global routes, and on the partition of run 14 it stopped on a net whose
 # route reached 1 of its 60 pins (RSZ-0074), also after a fresh global route.
 global_route -start_incremental
+# Edits that the level's ECO settings make before timing repair: port buffers, slew and
+# load, clock sinks. Nets whose connections such a step changes without moving a cell go
+# into eco_extra_nets, so that they are routed again below.
+set eco_extra_nets {}
+if {[llength [info procs repair_before_timing]] > 0} {
+  repair_before_timing
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization \
   -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization \
@@ -79,6 +86,13 @@ foreach inst [$block_db getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach name $eco_extra_nets {
+  set net [$block_db findNet $name]
+  if {$net eq "NULL"} {
+    fail "eco: no net $name to route again"
+  }
+  dict set touched $name $net
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
