@@ -18,7 +18,8 @@ help:
 	@echo "make rtl-signoff-LEVEL     signoff lock, design, bench and mutant checks of lanai_port or lanai_slr"
 	@echo "make early-LEVEL           signoff constraint checks on the placed partition or the synthesized top"
 	@echo "make signoff               both levels rebuilt to GDS, the sign-off command on each, and the"
-	@echo "                           project's own scripts (four-state, scan flush, targets, flat timing)"
+	@echo "                           project's own scripts (four-state, scan flush, targets, flat timing,"
+	@echo "                           shift-mode timing behind the clock gates that the timer takes as stopped)"
 	@echo "make four-state            four-state reset simulation of the top RTL (mk/sim.mk)"
 	@echo "make targets-selftest      each target script seen failing on a bad input (mk/targets.mk)"
 	@echo "make bench                 the testbench on the RTL (mk/bench.mk)"
@@ -50,7 +51,7 @@ floorplan-check-lanai_port: global-place-lanai_port
 # step runs even when an earlier one fails, and the run ends with the count of both.
 SIGNOFF_DIR := build/signoff-run
 SIGNOFF_STEPS := signoff-lanai_port signoff-lanai_slr four-state scan-flush-lanai_port scan-flush-lanai_slr \
-  targets-lanai_port targets-lanai_slr clock-skew flat-timing
+  targets-lanai_port targets-lanai_slr clock-skew flat-timing shift-gates
 
 signoff:
 	@rm -rf $(SIGNOFF_DIR)
