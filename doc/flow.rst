@@ -524,12 +524,24 @@ At the top it first repairs slew and load on the extracted parasitics with
 drive wires of up to 306 um to the reset registers at the root, which the
 estimates before routing kept under the slew limit and extraction did not
 (534.1 ps at ``rst_core_q_reg/D`` in run 29).
+In the partition, a level hook ``repair_before_timing`` runs ahead of hold
+repair (``flow/lanai_port/eco.tcl``): each port whose net reaches a cell other
+than a buffer gets a BUFx4 of its own beside its pin (622 on run 29's routed
+partition, whose sign-off found 570 such ports), slew and load are repaired
+with 30% in hand (149 buffers on 123 nets of run 29), and a register clock pin
+more than 50 um from its leaf buffer moves to the nearest leaf of the same
+clock root if that one is at most half as far (one register, 100 um from its
+leaf in run 29, whose clock slew was 91.2 ps against 60 ps). Nets that a hook
+reconnects without moving a cell are routed again with the others.
 Cells that were already placed are locked during legalization, so only new
 and resized cells move. Every net of a new, resized or moved cell loses its
 wires and is routed again by incremental global routing, which goes on with
 remaining overflow as the level's global routing does. The detailed router
 then routes the whole block again from the existing wires, followed by
-antenna repair and fillers. ``ROUTE_END_ITER`` limits the detailed router's
+antenna repair and fillers. Its first pass costs what a full route's does: on
+run 29's partition, with 4,540 nets to route again, it took 48 minutes and left
+42,706 violations, against 25 minutes and 31,585 for the first pass of the
+route itself (run 30). ``ROUTE_END_ITER`` limits the detailed router's
 passes in the routing stage and ``ECO_ROUTE_END_ITER`` after the ECO (64 by
 default), and ``FINAL_FROM=5_route`` lets the final stage take the routed
 database without the ECO (``FINAL_FROM_lanai_port=5_route`` for the

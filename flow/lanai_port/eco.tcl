@@ -3,6 +3,14 @@
 set eco_hold_margin 8
 set eco_setup_margin 2
 
+# The detailed router routes the partition afresh after the ECO. Routed on from the
+# existing wires (run 30), with 4,540 nets to route again, its first pass took 48 minutes,
+# as long as a full route's, and left 42,706 violations (31,585 in the route itself); its
+# third pass then stopped with DRT-1231 on a pin that the ECO had not touched
+# (u_tx/seq/entry[57].even_entry[11]_reg/SE has no access point), after the new cells
+# beside it had been routed around.
+set eco_reroute_all 1
+
 # Port buffers, slew and load, and clock sinks far from their leaf, before timing repair
 # Sign-off's electrical check found 570 ports that meet logic with no buffer between, and
 # 142 pins over the 320 ps slew limit at SS, worst 411.3 ps, on run 29's routed partition

@@ -103,6 +103,19 @@ puts "eco: [dict size $touched] nets routed again"
 # The level's global routing goes on with what overflow remains, and so does this step.
 global_route -end_incremental {*}$global_route_args -congestion_report_file $build_dir/5_3_congestion_eco.rpt
 
+# A level whose ECO settings set eco_reroute_all has every signal net's wires removed
+# here, so that the detailed router routes the whole block afresh from the global routes.
+if {[info exists eco_reroute_all] && $eco_reroute_all} {
+  set removed 0
+  foreach net [$block_db getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "eco: the wires of all $removed routed signal nets removed, the block is routed afresh"
+}
+
 set route_args [list -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter [env_or ROUTE_END_ITER 64] -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
