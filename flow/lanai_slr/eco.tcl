@@ -4,7 +4,23 @@
 set eco_hold_margin 10
 set eco_setup_margin 5
 
-# Slew and load on the extracted parasitics, then shift mode hold on the routed parasitics
+# Hold is repaired with the fast views alone, in both modes. With the slow and fast views
+# in one session, the clocks that the generator's gates divide take the slow corner's
+# latency up to the gates at the fast corner too (in such a session the fast corner's
+# capture clock crossed each trunk buffer in 35 ps, its launch clock in 20 ps, at
+# u_ring_hub.reply_data[2]_reg/SI on the extracted route): against run 29's routed partition views
+# the ECO then read functional hold of -127.6 ps (2,785 endpoints) and shift-mode hold of
+# -59.3 ps at 3,859 partition pins, and added 8,898 and 9,979 buffers, while sign-off, one
+# corner a run, found 12 functional and 29 shift-mode endpoints late by at most 14.7 ps on
+# the same routed top (run 30).
+set eco_hold_corners {fast}
+
+# The top is routed afresh after the ECO, in about the half hour of its routing stage, as
+# the partition is (flow/lanai_port/eco.tcl).
+set eco_reroute_all 1
+
+# Slew and load on the extracted parasitics, then shift mode hold on the routed parasitics,
+# with the fast views alone
 # The reset ports' buffers at the west end drive wires of up to 306 um to the reset
 # registers at the root, which placement and global routing estimated under the slew
 # limit; extracted, rst_core_n reached rst_core_q_reg/D with 534.1 ps at SS and four
@@ -18,5 +34,5 @@ proc repair_other_modes {} {
   repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup -setup_margin $::eco_setup_margin -max_utilization $::repair_utilization \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  repair_shift_hold $::eco_hold_margin $::build_dir/5_route.spef
+  repair_shift_hold $::eco_hold_margin $::build_dir/5_route.spef $::eco_hold_corners shift
 }

@@ -47,8 +47,14 @@ set eco_extra_nets {}
 if {[llength [info procs repair_before_timing]] > 0} {
   repair_before_timing
 }
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization \
-  -max_buffer_percent $hold_buffer_percent
+# A level that names eco_hold_corners repairs functional hold in a session of its own with
+# those views alone (flow/lib/shift_hold.tcl); the others repair it here with both loaded.
+if {[info exists eco_hold_corners]} {
+  repair_shift_hold $eco_hold_margin $build_dir/5_route.spef $eco_hold_corners func
+} else {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization \
+    -max_buffer_percent $hold_buffer_percent
+}
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 

@@ -6,7 +6,11 @@
 # on other clocks, or leave out, are repaired here for hold, with the shift constraints
 # read in a session of their own and setup left to the functional mode. The edits come
 # back as new nets, cells and pin connections.
-proc repair_shift_hold {margin {spef ""}} {
+# corners names the views the session loads and mode the constraints' mode. With several
+# corners in one session, a clock divided by the top's generator gets the slow corner's
+# latency up to its gates at the fast corner too, so that a level's ECO may repair hold
+# one corner at a time, in the functional mode as well (eco_hold_corners in flow/lib/eco.tcl).
+proc repair_shift_hold {margin {spef ""} {corners {slow fast}} {mode shift}} {
   global build_dir flow_root threads block
   set db $build_dir/shift_hold.odb
   set edits $build_dir/shift_hold.edits
@@ -21,8 +25,9 @@ proc repair_shift_hold {margin {spef ""}} {
   puts $handle "shift_hold_session"
   close $handle
   if {[catch {exec env SHIFT_HOLD_DB=$db SHIFT_HOLD_EDITS=$edits SHIFT_HOLD_SPEF=$spef SHIFT_HOLD_MARGIN=$margin \
+        SHIFT_HOLD_CORNERS=$corners SHIFT_HOLD_MODE=$mode \
         openroad -no_init -exit -threads $threads $script >& $log} result]} {
-    fail "shift mode hold repair failed ($result), see $log"
+    fail "$mode mode hold repair failed ($result), see $log"
   }
   if {![file exists $edits]} {
     fail "shift mode hold repair wrote no edits, see $log"
@@ -70,7 +75,7 @@ proc repair_shift_hold {margin {spef ""}} {
   set handle [open $log]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^(shift hold:|worst slack)} $line]} {
-      puts "shift mode hold: $line"
+      puts "$mode mode hold: $line"
     }
   }
   close $handle
@@ -81,7 +86,8 @@ proc repair_shift_hold {margin {spef ""}} {
 proc shift_hold_session {} {
   global flow_root block platform_dir clock_wire_layer signal_layers clock_layers
   global hold_margin repair_utilization hold_buffer_percent
-  read_views {slow fast}
+  set corners [env_or SHIFT_HOLD_CORNERS {slow fast}]
+  read_views $corners
   read_db $::env(SHIFT_HOLD_DB)
 
   # Parasitics first, so that the port budgets take their reference pins from wired clocks
@@ -92,13 +98,17 @@ proc shift_hold_session {} {
   if {$spef eq ""} {
     estimate_parasitics -placement
   } else {
-    foreach corner {slow fast} {
-      read_spef -corner $corner $spef
+    if {[llength $corners] > 1} {
+      foreach corner $corners {
+        read_spef -corner $corner $spef
+      }
+    } else {
+      read_spef $spef
     }
   }
 
   set ::clock_tree_built 1
-  set ::SIGNOFF_MODE shift
+  set ::SIGNOFF_MODE [env_or SHIFT_HOLD_MODE shift]
   read_constraints
   if {$spef eq ""} {
     estimate_parasitics -placement
