@@ -15,3 +15,16 @@ lanai_port,setup_slack_ns,-0.042168
 lanai_port,synth_cells,65518
 lanai_port,timed_endpoints,47361
 lanai_port,wire_length_um,647112
+lanai_slr,cell_area_um2,2000.38
+lanai_slr,core_area_um2,241205
+lanai_slr,die_area_um2,241965
+lanai_slr,excepted_endpoints,413
+lanai_slr,exceptions,16
+lanai_slr,hold_slack_ns,0.003972
+lanai_slr,max_delays_ns,1.88
+lanai_slr,period_ns,0.941
+lanai_slr,power_mw,436.852
+lanai_slr,setup_slack_ns,0.041141
+lanai_slr,synth_cells,681
+lanai_slr,timed_endpoints,35925
+lanai_slr,wire_length_um,1.13552e+06
