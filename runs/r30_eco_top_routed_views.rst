@@ -233,8 +233,8 @@ ECO (``eco_reroute_all``):
    * - extracted timing before repair (slow and fast loaded)
      - setup -7.8 ps, hold -45.8 ps
    * - functional hold at FF alone, margin 10 ps
-     - worst -6.2 ps (``fab_in_vc`` into port 0); 590 buffers, of them for
-       512 ``phy_rx_data`` partition pins within the margin
+     - worst -6.2 ps (``fab_in_vc`` into port 0); 579 partition pins under
+       the margin, 512 of them ``phy_rx_data`` at +7.6 ps or more; 590 buffers
    * - setup by sizing
      - 1 endpoint, -7.8 ps at ``rst_half_q_reg/D``; +14.6 ps after one swap
    * - slew and load with 30% in hand
