@@ -536,12 +536,23 @@ reconnects without moving a cell are routed again with the others.
 Cells that were already placed are locked during legalization, so only new
 and resized cells move. Every net of a new, resized or moved cell loses its
 wires and is routed again by incremental global routing, which goes on with
-remaining overflow as the level's global routing does. The detailed router
-then routes the whole block again from the existing wires, followed by
-antenna repair and fillers. Its first pass costs what a full route's does: on
-run 29's partition, with 4,540 nets to route again, it took 48 minutes and left
-42,706 violations, against 25 minutes and 31,585 for the first pass of the
-route itself (run 30). ``ROUTE_END_ITER`` limits the detailed router's
+remaining overflow as the level's global routing does. Routed on from the existing wires, the detailed router's first pass costs what
+a full route's does: on run 29's partition, with 4,540 nets to route again, it
+took 48 minutes and left 42,706 violations, against 25 minutes and 31,585 for
+the first pass of the route itself, and its third pass stopped with DRT-1231 at
+a pin that the ECO had not touched (run 30). A level that sets
+``eco_reroute_all``, as both do now, removes every signal wire after
+incremental global routing, and the detailed router routes the block afresh
+from the global routes, followed by antenna repair and fillers; on the top
+that took about half an hour (run 30).
+
+A level that sets ``eco_hold_corners`` repairs hold with those views alone, in
+a session of its own for each mode. The top sets the fast views: with the slow
+and fast views in one session, the clocks that the generator's gates divide
+take the slow corner's latency up to the gates at the fast corner too, and an
+ECO read -127.6 ps of functional hold where sign-off, one corner a run, found
+-6.2 ps, and added 18,877 hold buffers (run 30). The partition, which divides
+no clock, keeps both views in the ECO's own session. ``ROUTE_END_ITER`` limits the detailed router's
 passes in the routing stage and ``ECO_ROUTE_END_ITER`` after the ECO (64 by
 default), and ``FINAL_FROM=5_route`` lets the final stage take the routed
 database without the ECO (``FINAL_FROM_lanai_port=5_route`` for the

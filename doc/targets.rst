@@ -57,6 +57,13 @@ exits non-zero too.
      - setup and hold across the levels
      - no negative slack
      - sign-off netlists and parasitics
+   * - ``shift-gates``
+     - ``shift_gates.tcl``
+     - shift-mode setup and hold of the partition's registers behind clock
+       gates that the timer takes as stopped (stands in for the partition's
+       constrained item, a ``tool:`` row)
+     - no negative slack, every data and scan pin timed
+     - the partition's sign-off netlist and parasitics
 
 Every make target ends in a line ``N passed, M failed`` and fails when M is
 not zero. Logs go to ``build/targets/`` (``TARGETS_OUT``). The databases can
@@ -180,7 +187,8 @@ the script exits non-zero and prints a ``FAIL`` line. The inputs are built
 under ``TARGETS_OUT/selftest`` from ``tests/cases/targets/``:
 ``layout_case.tcl`` writes small placed databases and ``flat_case.tcl`` a
 two-level design of two partition copies, a replay SRAM and the three
-generator gates, with parasitics for every net.
+generator gates, with parasitics for every net; ``shift_gates/`` holds two
+small gate netlists and their shift-mode constraints.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +219,9 @@ generator gates, with parasitics for every net.
      - worst setup +648 ps, hold +15 ps
      - the same late branch: setup -18 ps, hold -764 ps; a missing
        partition SPEF
+   * - ``shift_gates.tcl``
+     - a clock gate whose enable ``test_mode`` holds at 0 and whose test
+       enable ``scan_en`` holds at 1, with two scan registers behind it:
+       setup +9788.6 ps, hold +43.8 ps
+     - the same with 500 ps of hold uncertainty: hold -448.2 ps; a gate whose
+       enable is free, so no gate is held; missing parasitics

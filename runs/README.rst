@@ -395,17 +395,39 @@ says otherwise. DRC is the detailed router's count of violations.
      - 7,082 after the first pass, 0 after the seventh; ECO 0
      - 205,461 with macros
      - not counted
+   * - `30 <r30_eco_top_routed_views.rst>`_
+     - ``lanai_port``
+     - 8
+     - ECO on run 29's routed partition: port buffers, slew repair, a far clock sink, hold, setup and shift-mode hold; routed on from the existing wires, stopped by DRT-1231 in the third pass; the ECO that routes afresh was still routing at hand-in
+     - +3.0 after the ECO's setup repair (estimated for new nets)
+     - 0 after repair
+     - +8.0 functional and +8.0 shift after repair (estimated for new nets)
+     - not counted
+     - ECO on existing wires: 42,706 after the first pass, 20,605 after the second
+     - not counted
+     - 70,372 and 3,192 new
+   * - `30 <r30_eco_top_routed_views.rst>`_
+     - ``lanai_slr``
+     - 8
+     - against run 29's routed partition views, from the floorplan; routed clean; ECO with hold at the fast corner alone, routed afresh; final, GDS, sign-off without the source checks and drc
+     - +11.0 after the clock stage, +6.6 at global route; sign-off after the ECO +41.1 (all corners and modes met)
+     - 0
+     - -5.0 at global route; sign-off after the ECO +4.0 (FF, shift)
+     - 0
+     - 6,660 after the first pass, 0 after the eighth; ECO 0 after the 28th
+     - 205,660 with macros after the ECO
+     - not counted
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair, except in runs 10, 12 to 15, 18, 20 and 22 to 26. Runs 12, 15,
 20 and 24 give each corner in a session of its own, on propagated clocks after repair, and
 run 14's sign-off figures are sign-off's own. The pictures below are drawn by
 ``make picture-LEVEL`` (``flow/lib/picture.py``) from the placed databases of
-run 29 (partition, RTL ``5fe2522``) and run 20 (top, RTL ``e3bb652``, placed
-on the 728 um outline against the clock-stage view of the partition with RTL
-``ee1446e``), and by ``make picture-routed-LEVEL``
-(``flow/lib/picture_gds.py``) from the GDS of run 29 (partition) and run 29
-(top, with the partitions merged). Cells are
+run 29 (partition, RTL ``5fe2522``) and run 30 (top, RTL ``e3bb652``, placed
+on the 728 um outline against run 29's routed partition views), and by
+``make picture-routed-LEVEL`` (``flow/lib/picture_gds.py``) from the GDS of
+run 29 (partition) and run 30 (top after its ECO, with run 29's partition
+merged). Cells are
 coloured by unit (in the partition: receive red, credit orange, transmit
 green, receive sequence purple, registers teal, cells outside the units blue)
 and macros are hatched.
