@@ -61,9 +61,15 @@ global routing and routes the block afresh from the global routes
 
 Second try: stopped at the start of routing with STA-0341 (incomplete
 command at end of file), because ``flow/lib/eco.tcl`` was edited for the top
-while the partition's session was still reading it. The third try, with the
-same repairs (the edits leave the partition's steps as they were), was
-routing at hand-in; it has no result in this record.
+while the partition's session was still reading it. The third try made the same
+repairs (the edits leave the partition's steps as they were; the same 4,540
+nets came out), removed the wires of all 69,999 routed signal nets after
+incremental global routing (which ended with congestion, GRT-0115) and routed
+the block afresh. Its first pass took 41 minutes, with a CI run beside it, and
+left 58,001 violations, against 31,585 in run 29's own route on the same
+placement less the ECO's 3,192 new cells; it was in its second pass at hand-in
+and has no result in this record. Where the new cells (the port buffers along
+the pin rows above all) add to the crowding was not read.
 
 The partition's constrained finding
 -----------------------------------
@@ -268,3 +274,42 @@ These figures are against run 29's routed partition views, before the
 partition's own ECO. That ECO adds a buffer at 622 partition ports, which moves
 every view's port timing, so the top needs another ECO against the partition
 once its ECO has landed.
+
+Flat timing across both levels (``make flat-timing`` on this top after its
+ECO and run 29's partition, sign-off's netlists and parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - functional setup
+     - functional hold
+     - shift setup
+     - shift hold
+   * - SS
+     - -128.9 ps, ``fab_in_valid[15]`` to port 7's ``u_tx/in_valid[1]_reg``
+     - -74.1 ps, port 0's ``u_tx/pack.stage_data`` to ``u_tx/rp_wdata`` (core to half)
+     - +3947.0 ps
+     - -75.2 ps, port 3's ``u_tx/crc.state`` to ``u_regs/reg_out_data`` (SI)
+   * - TT
+     - -39.7 ps, the same path
+     - -52.5 ps, the same path
+     - +4130.2 ps
+     - -60.3 ps, port 3's ``u_credit/buffer.select`` to ``u_credit/grant_count`` (SI)
+   * - FF
+     - +14.4 ps
+     - -50.4 ps, port 3's ``u_credit/stop_reg`` to ``arb_ready_q_reg`` (core to quarter)
+     - +4234.4 ps
+     - -56.4 ps, the same path as at TT
+
+The partitions' views carry each clock pin's inner latency as one figure. Flat,
+the top's core, half and quarter trunks reach each partition with the skews
+above between them, and hold inside a partition, between its core and its
+half or quarter registers, misses by as much as that skew exceeds the
+partition's own margin. The setup misses start at the top's inputs
+(``fab_in_valid``, and ``rst_core_n`` into ``rst_core_q_reg/D`` at -107.3 ps at
+SS), which sign-off's view of the top met with +47.9 ps or more. The
+constraints count the port budgets from the mean clock arrival at the
+registers, and flat that mean takes in the partitions' registers, which arrive
+190 to 250 ps later than the top's own; whether that accounts for the whole
+difference was not read.

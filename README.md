@@ -74,7 +74,8 @@ first time on the top), gate-level simulation, equiv, rtl, clocks, crossings, po
 partitions' own run), IR drop, sdc, constrained and exceptions. The levels check fails while the
 partition's own run does, and the top's drc (about 40 GB, alone on the machine) was not run. Flat across both
 levels at SS (`make clock-skew`, run 30), the partitions' core registers sit 793.0 ps after `clk_core`
-(limit 600), with 251.8 ps of skew against the top's own registers and SRAMs (limit 100). The design is
+(limit 600), with 251.8 ps of skew against the top's own registers and SRAMs (limit 100), and flat timing misses by up
+to 128.9 ps of setup and 75.2 ps of hold (`make flat-timing`, run 30). The design is
 **not signed off**. The open items stand in `signoff/pending` and in the table below; the rows for the
 partition's rtl and constrained checks are faults of the sign-off command (`tool:`), with a testbench
 assertion and `make shift-gates` standing in.
@@ -92,7 +93,7 @@ the specification's uncertainties, on placement parasitics.
 | throughput at `BUFFER_FLITS` 8 and 15 | 2 flits per core cycle | 2.000 at both depths, latency 5 | `make bench-depths`, fe064cc |
 | partition cells | about 26,000 placed | 70,372 routed with 2,957 hold buffers from the clock stage (run 29, RTL 5fe2522); 66,163 placed in run 28; 65,379 placed with scan flops at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL) | runs 02, 09, 28 and 29 |
 | core clock, partition | 941 ps at SS | sign-off on the routed partition without the ECO (run 29): setup -42.2 ps at SS (79 endpoints, `u_tx/buffer.select` into `u_tx/crc.e1_data`), met at TT (+109.2 ps) and FF (+152.3 ps); functional hold -17.9 / -8.6 / -8.4 ps at SS / TT / FF (13 to 98 endpoints); shift-mode hold -80.6 / -55.3 / -38.6 ps (519 to 612 endpoints, SRAM read data into `u_tx/pack`); the ECO that repairs these was not run on this route. Run 25: setup -45.3 ps, shift hold -78.4 ps | run 29, 5fe2522 |
-| core clock, top | 941 ps at SS | run 30, top rebuilt against run 29's routed partition views, after its ECO (sign-off): setup +47.9 ps at SS, output setup +41.1 ps (`fab_in_ready[3]`), hold +12.9 / +12.4 / +5.0 ps at SS / TT / FF, output hold +50.1 ps or more; shift mode hold +4.0 ps and output hold +8.1 ps at FF; the same top before its ECO: hold -6.2 ps at FF (12 endpoints), shift hold -14.7 ps (29), shift output hold -13.9 ps (107). These are against the partition before its own ECO, which adds port buffers and so moves the views. Flat across both levels on run 25 at SS: functional setup -93.1 ps, hold -35.8 ps inside partition 7, shift hold -67.9 ps | run 30, top RTL e3bb652 with partition 5fe2522; `make flat-timing` on run 25 |
+| core clock, top | 941 ps at SS | run 30, top rebuilt against run 29's routed partition views, after its ECO (sign-off): setup +47.9 ps at SS, output setup +41.1 ps (`fab_in_ready[3]`), hold +12.9 / +12.4 / +5.0 ps at SS / TT / FF, output hold +50.1 ps or more; shift mode hold +4.0 ps and output hold +8.1 ps at FF; the same top before its ECO: hold -6.2 ps at FF (12 endpoints), shift hold -14.7 ps (29), shift output hold -13.9 ps (107). These are against the partition before its own ECO, which adds port buffers and so moves the views. Flat across both levels (`make flat-timing`, run 30's top after its ECO with run 29's partition): functional setup -128.9 / -39.7 / +14.4 ps at SS / TT / FF (`fab_in_valid[15]` into port 7), functional hold -74.1 / -52.5 / -50.4 ps inside the partitions where core meets half and quarter, shift hold -75.2 / -60.3 / -56.4 ps; shift setup over 3.9 ns. Run 25 at SS: setup -93.1 ps, hold -35.8 ps, shift hold -67.9 ps | run 30, top RTL e3bb652 with partition 5fe2522 |
 | partition utilization | 56% | 57.9% routed, 11,091.4 of 19,140.6 um2 (within 2 points); 55% placed (run 29, 86.5 x 229.2 um) | run 29, `make targets-lanai_port`, 5fe2522 |
 | outline | about 2.5:1, long side east-west | 728 x 331.8 um, 2.19:1 (miss: the partition is 2.5 times its planned area and sets the top's height; the columns follow the SRAM pairs at the 12 um channel limit); 632 x 364.2 um, 1.74:1 before the partition was widened (run 11) | `make targets-lanai_slr` on the top placement of run 20, top RTL e3bb652 with partition ee1446e; the same 728.0 x 331.83 um in run 27's floorplan report at the RTL freeze, 6aef72f |
 | SLVT cells | at most 25% | partition 0.70% routed (491 of 70,372, run 29); top 1.38% routed (215 of 15,597, run 25) | runs 25 and 29, `make targets-LEVEL` |
