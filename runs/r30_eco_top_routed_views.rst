@@ -67,8 +67,8 @@ nets came out), removed the wires of all 69,999 routed signal nets after
 incremental global routing (which ended with congestion, GRT-0115) and routed
 the block afresh. Its first pass took 41 minutes, with a CI run beside it, and
 left 58,001 violations, against 31,585 in run 29's own route on the same
-placement less the ECO's 3,192 new cells; it was in its second pass at hand-in
-and has no result in this record. Where the new cells (the port buffers along
+placement less the ECO's 3,192 new cells; it was stopped 67 minutes into its
+second pass, as not converging, and has no result in this record. Where the new cells (the port buffers along
 the pin rows above all) add to the crowding was not read.
 
 The partition's constrained finding

@@ -57,7 +57,7 @@ buffer at each of the 622 ports that meet logic directly, slew and load repair w
 of the one register 100 um from its clock leaf, ahead of hold, setup and shift-mode hold repair. Routed on
 from the existing wires, the ECO's first detailed pass took as long as a full route's and its third stopped
 with DRT-1231 at an untouched pin, so the ECO now routes the partition afresh from the global routes; that
-run was still routing at hand-in, so the partition's slack, electrical and clocks rows stand as run 29 left
+run left 58,001 violations after its first pass and was stopped in its second, so the partition's slack, electrical and clocks rows stand as run 29 left
 them. The constrained finding (`scan_in[0]` and chain 0's first register timed in no mode) is the timer's
 reading of the receive lanes' clock gates in shift mode, where `test_mode` holds their enable at 0 and
 `scan_en` opens them; it stands as a `tool:` row, and `make shift-gates` stands in: it times the 256
