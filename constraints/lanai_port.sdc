@@ -159,4 +159,12 @@ if {$mode eq "func"} {
 
   # Every port, half a shift cycle
   port_budget $scan_reference 5450 {phy_* fab_* arb_* reg_* rp_* rst_* test_mode scan_en scan_in* scan_out*}
+
+  # Read data leaves the SRAM no sooner than its clock to output in shift mode too, since the
+  # scan clock reaches the SRAMs through the same half-rate tree at the top: 196 ps less the
+  # 100 ps of skew allowed against the partition, as in functional mode. The scan reference
+  # is the mean over all the partition's registers, which the registers behind clk_half
+  # follow by about 70 ps (run 29), so the bound taken from functional mode is the lower one.
+  # Run 29's sign-off read -80.6 ps of shift-mode hold here with a bound of 0.
+  port_budget $scan_reference 5450 rp_rdata* 90
 }

@@ -117,12 +117,14 @@ $(foreach level,lanai_port lanai_slr,$(eval $(call picture_routed,$(level))))
 # The top reads the partition's abstract and chain file at every stage that times or
 # stitches, and merges its GDS at the end. A new abstract can leave the floorplan
 # unchanged, so the later stages list the views among their own inputs.
-$(eval $(call flow_block,lanai_port))
-$(eval $(call flow_block,lanai_slr,abstract-lanai_port,$(call flow_build,lanai_port)/lanai_port.lef $(foreach corner,slow typical fast,$(call flow_build,lanai_port)/lanai_port_$(corner).lib) $(call flow_build,lanai_port)/scan_chains.txt,gds-lanai_port,$(call flow_build,lanai_port)/6_final.gds))
-
-# Partition abstract for the top: LEF and timing models of one partition stage
+# Partition abstract for the top: LEF and timing models of one partition stage, and once
+# the partition has its clock tree, its registers' mean clock latency at each corner.
 # ABSTRACT_STAGE=3_place lets the top's own stages be tried before the partition is routed.
 ABSTRACT_STAGE ?= 6_final
+abstract_latency = $(if $(filter 3_place,$(ABSTRACT_STAGE)),,$(foreach corner,slow typical fast,$(call flow_build,lanai_port)/lanai_port_$(corner).latency))
+$(eval $(call flow_block,lanai_port))
+$(eval $(call flow_block,lanai_slr,abstract-lanai_port,$(call flow_build,lanai_port)/lanai_port.lef $(foreach corner,slow typical fast,$(call flow_build,lanai_port)/lanai_port_$(corner).lib) $(abstract_latency) $(call flow_build,lanai_port)/scan_chains.txt,gds-lanai_port,$(call flow_build,lanai_port)/6_final.gds))
+
 abstract_after_3_place = place
 abstract_after_4_cts = cts
 abstract_after_6_final = final
@@ -132,7 +134,7 @@ abstract-lanai_port: $(abstract_after_$(ABSTRACT_STAGE))-lanai_port
 	@for corner in slow typical fast; do \
 	  ABSTRACT_CORNER=$$corner BLOCK=lanai_port BUILD_DIR=$(call flow_build,lanai_port) FLOW_SDC=$(call flow_sdc,lanai_port) \
 	  $(FLOW_STAGE) $(call flow_build,lanai_port) abstract-$$corner lanai_port_$$corner.lib \
-	    "$(call flow_build,lanai_port)/$(ABSTRACT_STAGE).odb $(call flow_sdc,lanai_port) $(FLOW_LIB) flow/lib/abstract.tcl flow/lanai_port/setup.tcl" \
+	    "$(call flow_build,lanai_port)/$(ABSTRACT_STAGE).odb $(call flow_sdc,lanai_port) $(FLOW_LIB) flow/lib/abstract.tcl flow/lib/clock_latency.tcl flow/lanai_port/setup.tcl" \
 	    $(OPENROAD_RUN) flow/lib/abstract.tcl || exit 1; \
 	done
 

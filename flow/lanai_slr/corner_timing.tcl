@@ -26,10 +26,8 @@ if {$stage eq "5_1_grt"} {
   estimate_parasitics -global_routing
 } elseif {[string match 5_route* $stage] || $stage in {5_3_eco 6_final}} {
   # Routed stages: extracted parasitics
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef_path $build_dir/$stage.$mode.$corner.spef
-  write_spef $spef_path
+  extract_spef $spef_path
   read_spef $spef_path
 } else {
   estimate_parasitics -placement

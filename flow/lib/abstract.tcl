@@ -16,8 +16,10 @@ if {$stage ne "3_place"} {
 }
 read_constraints
 if {$stage eq "6_final"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_path $build_dir/$stage.abstract-$corner.spef
+  extract_spef $spef_path
+  read_spef $spef_path
+  file delete $spef_path
 } else {
   estimate_parasitics -placement
 }
@@ -43,6 +45,11 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   puts -nonewline $handle $model
   close $handle
   puts "abstract: $count clock tree paths set to zero"
+}
+# The registers' mean clock latency behind each clock port, with the tree built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  source [file join $flow_root flow lib clock_latency.tcl]
+  write_clock_latency $build_dir/${design}_$corner.latency
 }
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef

@@ -114,6 +114,42 @@ proc read_constraints {} {
   unset_dont_use [get_lib_cells */SDFH*]
 }
 
+# Extraction of the routed wires into a SPEF file
+# The technology LEF gives the cuts no resistance, so the platform's via resistances
+# (set_layer_rc -via in setRC.tcl, in kilohm) are set on the cut layers first, as
+# sign-off's extraction does. extract_parasitics alone leaves the timer without the
+# result: a session that times the wires reads the file back (read_spef). Without
+# that, the partition's timing models of run 29 were written with no wire parasitics,
+# and stated its core registers' mean clock latency as 93.9 ps at the fast corner,
+# against 182.2 ps on sign-off's parasitics.
+proc set_cut_resistances {} {
+  global platform_dir
+  set handle [open $platform_dir/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach {line via kilohm} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    set layer [$tech findLayer $via]
+    if {$layer eq "NULL"} {
+      fail "setRC.tcl names cut layer $via, which the technology does not have"
+    }
+    $layer setResistance [expr {$kilohm * 1000.0}]
+    incr count
+  }
+  if {$count == 0} {
+    fail "no via resistance in $platform_dir/setRC.tcl"
+  }
+}
+
+proc extract_spef {path} {
+  global platform_dir
+  set_cut_resistances
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $path
+}
+
 # Multiple clocks are reported, not judged: the check sees both inputs of the top's
 # ring clock mux even with test_mode held by case analysis, while timing sees one.
 # An unconstrained endpoint fails unless the level's setup names it in

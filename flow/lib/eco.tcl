@@ -144,9 +144,7 @@ check_placement -verbose
 write_stage 5_3_eco
 
 # Timing on the final wires, after the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.spef
+extract_spef $build_dir/5_3_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_3_eco.spef
 }

@@ -7,6 +7,4 @@ source [file join [file dirname [info script]] common.tcl]
 read_views
 set stage [env_or EXTRACT_STAGE 5_route]
 load_stage $stage
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$stage.spef
+extract_spef $build_dir/$stage.spef

@@ -33,9 +33,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set spef_path $handoff_dir/$design.spef
 if {$wired} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef_path
+  extract_spef $spef_path
   puts "handoff: parasitics extracted from detailed wiring"
 } else {
   source $platform_dir/setRC.tcl
