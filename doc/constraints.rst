@@ -274,7 +274,15 @@ the SRAM no sooner than its clock to output less the 10% derate of a
 typical-only view (196 ps) and the 100 ps of skew allowed between the SRAM's
 clock pin and the partition's registers. Its minimum is 90 ps. With 0 the
 flow put hold buffers on all 512 read data inputs in the north band, where
-global routing already overflows (run 10).
+global routing already overflows (run 10). The bound holds in shift mode too,
+where the scan clock reaches the SRAMs through the same half-rate tree, so
+``rp_rdata`` keeps its 90 ps minimum against the scan clock's mean arrival.
+That mean is taken over all the partition's registers, which the registers
+behind ``clk_half`` follow by about 70 ps at SS (run 29), so the functional
+bound is the lower one. With a minimum of 0 in shift mode, run 29's sign-off
+read -80.6 ps of hold at the read data, and the partition's ECO added 1,840
+buffers on those inputs; with 90 ps it added 302 shift-mode hold buffers in
+all (run 31).
 
 Loads follow the wire to the top's first buffer: 5 fF on PHY outputs, 20 fF
 on fabric and SRAM outputs, 25 fF on arbiter outputs (a 140 um segment) and

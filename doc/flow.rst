@@ -453,8 +453,17 @@ it along the north strip and down the SRAM pin channel of column 3 to the
 generator, whose three gates and the three reset registers stand in the
 middle of the channel. Each gate drives a ``BUFx16f`` root buffer beside it,
 which feeds the same tree for core, half and quarter in the channel: two
-``BUFx16f`` at the middles of the west and east halves, and a ``BUFx12f`` tap
-at the middle of each column, which drives the partition's clock pin. Half's
+``BUFx16f`` at the middles of the west and east halves, four ``BUFx16f`` at the
+middles of the column pairs, and a ``BUFx12f`` tap at the middle of each
+column, which drives the partition's clock pin. Until run 30 the tree had no
+pair level: each half's buffer drove four taps, the outer ones 1.5 column
+pitches away and the inner ones 0.5, and the partitions in columns 0, 3, 4
+and 7 were clocked about 40 ps after the others at FF. With the pair level
+the 24 partition clock pins lay within 10.2 ps of each other at FF after the
+tree (run 31). A tap whose pin is more than 12 ps ahead of the latest then
+gets SLVT delay buffers ahead of it; with a window of 4 ps, less than one
+delay buffer's step, each round's overshoot made a new latest pin, and six
+rounds added 30 ps to every pin without narrowing the spread. Half's
 tap also drives a buffer in the column's SRAM pin channel for the two SRAM
 clock pins. The three trees use the same cells at the same places, one row
 apart, so core, half and quarter reach each partition together. That holds
@@ -473,7 +482,13 @@ moved there, to shorten the leaf wires. In run 18 the ring hub's registers
 reached 73.8 ps of clock slew at TT, against sign-off's 60 ps.
 
 Each local buffer and SRAM buffer then gets a chain of SLVT delay buffers,
-until its registers meet the partitions' registers at the fast corner. The
+until its registers meet the partitions' registers at the fast corner: the
+partition pins' median arrival plus the partition's mean register latency
+behind that pin, from the abstract's latency file. Until run 30 the stage took
+the midpoint of the timing model's clock tree paths instead, from models
+written without wire parasitics, which stood 87 ps short at FF, and flat
+across both levels the top's registers and SRAMs were clocked 190 to 250 ps
+before the partitions' registers at SS (run 30). The
 SRAMs are matched 60 ps ahead of them. Level with the partitions, their
 inputs had almost no hold to spare: run 18's shift-mode repair added 11,581
 buffers, and sign-off found ``rp_addr`` into ``addr_in`` 13.5 ps short at FF.
@@ -575,6 +590,28 @@ also with ideal clocks, takes that path off every clock-to-output arc, so
 that ``phy_tx_valid[0]``, which leaves the partition 245 ps after the clock,
 read -108 ps. Until the partition has a clock tree, the abstract stage sets
 the stated clock tree paths to zero and stops if it finds none.
+
+From the routed database (``6_final``) the abstract stage extracts the wires
+with the kit's rules and via resistances (``extract_spef`` in
+``flow/lib/common.tcl``) and reads the SPEF back before it writes the model.
+Until run 31 it extracted without reading the result, so the models were
+timed without wire parasitics: run 29's views put the core registers' mean
+clock latency at 93.9 ps at the fast corner, where sign-off's parasitics give
+182.2 ps, and the top, timed against those views, met setup and hold that
+flat timing across both levels missed (run 30). The technology LEF gives the
+cut layers no resistance, so every extraction in the flow first sets the
+platform's via resistances (``setRC.tcl``) on them, as sign-off does; with
+both, the ECO's extracted setup and hold on run 29's partition (-42.2 and
+-8.4 ps) equal sign-off's.
+
+Once the partition has its clock tree, the abstract stage also writes each
+clock port's mean register latency at its corner
+(``lanai_port_CORNER.latency``, ``flow/lib/clock_latency.tcl``), which the
+top's clock stage balances against. On run 29's partition: 182.2 / 187.1 /
+179.8 ps behind ``clk_core`` / ``clk_half`` / ``clk_quarter`` at FF and 274.2 /
+318.0 / 298.0 ps at SS. The timing model's own clock tree paths give only the
+extremes (148.0 to 221.2 ps on ``clk_core`` at FF with the parasitics read,
+75.5 to 115.9 ps without), and the top took their midpoint until run 31.
 
 Floorplan check
 ---------------

@@ -3,9 +3,10 @@
 # the pin channel of column 3 to the generator's gates in the middle of the channel.
 # From there core, half and quarter each leave through the same H-tree in the channel:
 # a root buffer beside the gate, two buffers at the middles of the west and east
-# halves and a tap at each column's middle, which drives the partition's clock pin. The top's own registers hang from
-# a local buffer at their nearest tap, and only those local nets and the ring clock
-# get trees from the tree builder.
+# halves, four at the middles of the column pairs and a tap at each column's middle,
+# which drives the partition's clock pin. The top's own registers hang from a local
+# buffer at their nearest tap, and only those local nets and the ring clock get trees
+# from the tree builder.
 
 set block_db [ord::get_db_block]
 set units [$block_db getDbUnitsPerMicron]
@@ -131,10 +132,18 @@ foreach gate {core half quarter} {
 
   set root [clock_buffer clock_${gate}_root $root_cell [expr {$root_x + 2.0}] $y $gate_net]
   set taps {}
+  # With one buffer for four taps, the outer columns' taps sat 1.5 column pitches from it
+  # and the inner ones 0.5, and the partitions' pins in columns 0, 3, 4 and 7 were
+  # clocked 40 ps after the others at the fast corner (run 30). Each tap now has a pair
+  # buffer half a pitch away.
   for {set half_index 0} {$half_index < 2} {incr half_index} {
     set one [clock_buffer clock_${gate}_l1_$half_index $root_cell [lindex $level_one $half_index] $y $root]
-    for {set column [expr {4 * $half_index}]} {$column < 4 * $half_index + 4} {incr column} {
-      lappend taps [clock_buffer clock_${gate}_tap_$column $trunk_cell [lindex $column_x $column] $y $one]
+    for {set pair [expr {2 * $half_index}]} {$pair < 2 * $half_index + 2} {incr pair} {
+      set pair_x [expr {([lindex $column_x [expr {2 * $pair}]] + [lindex $column_x [expr {2 * $pair + 1}]]) / 2}]
+      set two [clock_buffer clock_${gate}_l2_$pair $root_cell $pair_x $y $one]
+      for {set column [expr {2 * $pair}]} {$column < 2 * $pair + 2} {incr column} {
+        lappend taps [clock_buffer clock_${gate}_tap_$column $trunk_cell [lindex $column_x $column] $y $two]
+      }
     }
   }
 
@@ -274,19 +283,29 @@ puts "clock tree: $leaves_moved leaf buffers moved to their registers"
 # from the top's registers, lost that much on every partition input.
 set match_corner fast
 
+# The partition's registers' mean clock latency behind a pin, as its abstract stage
+# measured it (flow/lib/clock_latency.tcl). Until run 30 this was taken midway between
+# the timing model's min and max clock tree paths. Those models had been written without
+# wire parasitics, and their midpoint on clk_core was 87 ps (fast) and 112 ps (slow) short
+# of the core registers' mean, so the top's registers and SRAMs were clocked about that
+# much ahead of the partitions' (flat, make clock-skew, run 30).
 proc partition_tree_latency {pin corner} {
-  set handle [open $::partition_dir/lanai_port_$corner.lib]
-  set model [read $handle]
-  close $handle
-  set values {}
-  foreach type {min max} {
-    set pattern [format {pin\("%s"\).*?timing_type : %s_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\("([-0-9.]+)"\)} $pin $type]
-    if {![regexp $pattern $model -> value]} {
-      fail "no $type clock tree path for $pin in the partition's $corner timing model"
-    }
-    lappend values $value
+  set path $::partition_dir/lanai_port_$corner.latency
+  if {![file exists $path]} {
+    fail "no $path: the partition's abstract has no clock latency for the $corner corner"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  set handle [open $path]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach line $lines {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      fail "$path: unreadable line '$line'"
+    }
+    if {[lindex $line 0] eq $pin} {
+      return [lindex $line 1]
+    }
+  }
+  fail "$path has no latency for $pin"
 }
 
 # Clock pins of registers and macros below a net, through buffers
@@ -339,6 +358,91 @@ proc median_arrival {pins {match_corner ""}} {
 
 estimate_parasitics -placement
 set delay_cell BUFx4_ASAP7_75t_SL
+
+# A chain of count delay buffers in front of a buffer
+proc add_delays {buffer count} {
+  global block_db delay_cell clock_buffers
+  set name [$buffer getName]
+  set input [$buffer findITerm A]
+  set location [$buffer getLocation]
+  for {set step 0} {$step < $count} {incr step} {
+    set index [llength [lsearch -all -glob [lmap inst $clock_buffers {$inst getName}] ${name}_delay_*]]
+    set feed [$input getNet]
+    set delay [odb::dbInst_create $block_db [[ord::get_db] findMaster $delay_cell] ${name}_delay_$index]
+    $delay setLocation [expr {[lindex $location 0] - 700 * ($index % 6)}] \
+      [expr {[lindex $location 1] - 540 * ($index / 6 + 1)}]
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block_db ${name}_delay_${index}_out]
+    $delayed setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delayed
+    $input connect $delayed
+    lappend clock_buffers $delay
+  }
+}
+
+# Partition pins level with each other
+# The three trees leave three gates and load their taps differently (half's taps also
+# drive the SRAMs' buffers), and the partitions' constraints take their clk_core,
+# clk_half and clk_quarter pins as clocked together. In run 30, port 0's clk_half and
+# clk_quarter pins were clocked 36 and 44 ps after its clk_core pin at the slow corner,
+# and flat timing missed hold by 74.1 ps inside the partitions where core meets half
+# and quarter. Every tap whose partition pin is more than pin_window ps ahead of the
+# latest of the 24 at the match corner gets delay buffers ahead of it: half the gap at a
+# first guess of 12 ps a buffer, then rounds at the step measured on each chain. The
+# window is about one delay buffer's step at the fast corner: with 4 ps, each round's
+# overshoot made a new latest pin, and six rounds added 30 ps to every pin while the
+# spread stayed at 10 to 12 ps, where the pair buffers alone had left it (run 31).
+set pin_window 12.0
+set tap_pins {}
+foreach {gate pin} {core clk_core half clk_half quarter clk_quarter} {
+  for {set column 0} {$column < 8} {incr column} {
+    dict set tap_pins clock_${gate}_tap_$column "[[lindex $partitions $column] getName]/$pin"
+  }
+}
+set tap_step {}
+set tap_last {}
+for {set round 0} {$round < 6} {incr round} {
+  set arrival {}
+  dict for {tap pin} $tap_pins {
+    dict set arrival $tap [median_arrival [list $pin]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrival]]
+  puts "clock tree: partition pins round $round: [format %.1f $earliest] to [format %.1f $latest] ps at the $match_corner corner"
+  set changed 0
+  dict for {tap time} $arrival {
+    set buffer [$block_db findInst $tap]
+    set count [llength [lsearch -all -glob [lmap inst $clock_buffers {$inst getName}] ${tap}_delay_*]]
+    if {[dict exists $tap_last $tap]} {
+      lassign [dict get $tap_last $tap] last_time last_count
+      if {$count > $last_count && ($time - $last_time) / ($count - $last_count) > 3.0} {
+        dict set tap_step $tap [expr {($time - $last_time) / ($count - $last_count)}]
+      }
+    }
+    dict set tap_last $tap [list $time $count]
+    set gap [expr {$latest - $time}]
+    if {$gap <= $pin_window} {
+      continue
+    }
+    if {[dict exists $tap_step $tap]} {
+      set add [expr {int(round($gap / [dict get $tap_step $tap]))}]
+    } else {
+      set add [expr {max(1, int(floor($gap / 24.0)))}]
+    }
+    if {$add < 1} {
+      continue
+    }
+    add_delays $buffer $add
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 foreach {gate pin} {core clk_core half clk_half quarter clk_quarter} {
   set partition_pins [lmap inst $partitions {format "%s/%s" [$inst getName] $pin}]
   set target($gate) [expr {[median_arrival $partition_pins] + [partition_tree_latency $pin $match_corner]}]
@@ -380,29 +484,6 @@ set ring_mux_ring_input [lindex [lmap iterm [[[$ring_root_net getFirstOutput] ge
 set ring_depth [expr {[median_arrival $ring_sinks] - [median_arrival [list $ring_mux_ring_input]]}]
 set target(ring_shift) [expr {$target(core) - $ring_depth}]
 puts "clock tree: ring tree [format %.1f $ring_depth] ps below the mux at the $match_corner corner"
-
-# A chain of count delay buffers in front of a buffer
-proc add_delays {buffer count} {
-  global block_db delay_cell clock_buffers
-  set name [$buffer getName]
-  set input [$buffer findITerm A]
-  set location [$buffer getLocation]
-  for {set step 0} {$step < $count} {incr step} {
-    set index [llength [lsearch -all -glob [lmap inst $clock_buffers {$inst getName}] ${name}_delay_*]]
-    set feed [$input getNet]
-    set delay [odb::dbInst_create $block_db [[ord::get_db] findMaster $delay_cell] ${name}_delay_$index]
-    $delay setLocation [expr {[lindex $location 0] - 700 * ($index % 6)}] \
-      [expr {[lindex $location 1] - 540 * ($index / 6 + 1)}]
-    $delay setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block_db ${name}_delay_${index}_out]
-    $delayed setSigType CLOCK
-    $input disconnect
-    [$delay findITerm A] connect $feed
-    [$delay findITerm Y] connect $delayed
-    $input connect $delayed
-    lappend clock_buffers $delay
-  }
-}
 
 # Half the gap at a first guess of 12 ps a buffer, then rounds at the step measured on
 # each chain, so that no chain overshoots by more than a buffer.

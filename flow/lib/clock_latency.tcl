@@ -3,10 +3,10 @@
 # its parasitics loaded. For each clock that enters on a port it writes the mean
 # arrival at the block's register clock pins, in ps from the port, one line a port:
 #   clk_core 182.2
-# The timing model's min and max clock tree paths are no measure of that: on run 29's
-# partition they gave 75.5 to 115.9 ps on clk_core at the fast corner, while its 10,067
-# core registers sat 151.6 to 216.3 ps behind the pin (mean 182.2). The top balances its
-# own registers and SRAMs against the partitions' registers by this figure.
+# The timing model states only the extremes, as its min and max clock tree paths. The
+# top balances its own registers and SRAMs against the partitions' registers by this
+# figure (run 29's partition at the fast corner: 10,067 core registers 151.6 to 216.3 ps
+# behind clk_core, mean 182.2).
 
 proc write_clock_latency {path} {
   set lines {}
