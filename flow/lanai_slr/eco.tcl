@@ -1,8 +1,9 @@
 # Top level ECO settings
-# The top is timed on the partition's post-tree model until the routed partition is
-# built, so its ECO keeps the clock stage's setup margin and a hold margin close to it.
+# Setup keeps 25 ps in hand, because the top is routed afresh after the ECO: in run 31
+# the ECO's sizing left fab_out_data[717] at +5.9 ps, and sign-off read -12.3 ps there on
+# the new wires (a BUFx2 from partition 2's pin driving 20.5 fF at 139.7 ps of slew).
 set eco_hold_margin 10
-set eco_setup_margin 5
+set eco_setup_margin 25
 
 # Hold is repaired with the fast views alone, in both modes. With the slow and fast views
 # in one session, the clocks that the generator's gates divide take the slow corner's
