@@ -417,17 +417,39 @@ says otherwise. DRC is the detailed router's count of violations.
      - 6,660 after the first pass, 0 after the eighth; ECO 0 after the 28th
      - 205,660 with macros after the ECO
      - not counted
+   * - `31 <r31_views_parasitics_top_tree.rst>`_
+     - ``lanai_port``
+     - 8
+     - ECO on run 29's routed partition with the shift-mode bound on the SRAM read data and the flow's extraction equal to sign-off's: port buffers, slew repair, a far clock sink, hold, setup and shift-mode hold, routed afresh
+     - +3.0 after the ECO's setup repair (estimated for new nets)
+     - 0 after repair
+     - +8.0 functional and +8.0 shift after repair (estimated for new nets)
+     - congested (GRT-0115) after the ECO's incremental global route
+     - 34,468 after the first pass
+     - not counted
+     - 70,372 and 1,654 new
+   * - `31 <r31_views_parasitics_top_tree.rst>`_
+     - ``lanai_slr``
+     - 8
+     - against run 29's partition views written again on extracted wires, from global placement, with a pair level in the H-tree and the top's registers balanced against the partitions' measured latency; routed clean; ECO routed afresh; final, GDS, sign-off's timing group
+     - +6.8 after the clock stage, -4.6 at global route; sign-off after the ECO -12.3 (one output at SS)
+     - -0.018 after the ECO
+     - -26.7 at global route; sign-off after the ECO +6.6
+     - 0
+     - 6,994 after the first pass, 0 after the eighth; ECO 0 after the eighth
+     - 205,492 with macros after the ECO
+     - not counted
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair, except in runs 10, 12 to 15, 18, 20 and 22 to 26. Runs 12, 15,
 20 and 24 give each corner in a session of its own, on propagated clocks after repair, and
 run 14's sign-off figures are sign-off's own. The pictures below are drawn by
 ``make picture-LEVEL`` (``flow/lib/picture.py``) from the placed databases of
-run 29 (partition, RTL ``5fe2522``) and run 30 (top, RTL ``e3bb652``, placed
-on the 728 um outline against run 29's routed partition views), and by
-``make picture-routed-LEVEL`` (``flow/lib/picture_gds.py``) from the GDS of
-run 29 (partition) and run 30 (top after its ECO, with run 29's partition
-merged). Cells are
+run 29 (partition, RTL ``5fe2522``) and run 31 (top, RTL ``e3bb652``, placed
+on the 728 um outline against run 29's routed partition views as written in
+run 31), and by ``make picture-routed-LEVEL`` (``flow/lib/picture_gds.py``)
+from the GDS of run 29 (partition) and run 31 (top after its ECO, with run
+29's partition merged). Cells are
 coloured by unit (in the partition: receive red, credit orange, transmit
 green, receive sequence purple, registers teal, cells outside the units blue)
 and macros are hatched.

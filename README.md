@@ -54,31 +54,39 @@ to repair them.
 
 Run 30 (runs/r30_eco_top_routed_views.rst) gave the partition's ECO steps for each of those findings: a
 buffer at each of the 622 ports that meet logic directly, slew and load repair with 30% in hand, and a move
-of the one register 100 um from its clock leaf, ahead of hold, setup and shift-mode hold repair. Routed on
-from the existing wires, the ECO's first detailed pass took as long as a full route's and its third stopped
-with DRT-1231 at an untouched pin, so the ECO now routes the partition afresh from the global routes; that
-run left 58,001 violations after its first pass and was stopped in its second, so the partition's slack, electrical and clocks rows stand as run 29 left
-them. The constrained finding (`scan_in[0]` and chain 0's first register timed in no mode) is the timer's
-reading of the receive lanes' clock gates in shift mode, where `test_mode` holds their enable at 0 and
-`scan_en` opens them; it stands as a `tool:` row, and `make shift-gates` stands in: it times the 256
-registers behind those gates with `test_mode` left free (run 29: hold +38.1 / +20.9 / +12.4 ps at SS / TT /
-FF, all 512 pins timed).
+of the one register 100 um from its clock leaf, ahead of hold, setup and shift-mode hold repair. The
+constrained finding (`scan_in[0]` and chain 0's first register timed in no mode) is the timer's reading of
+the receive lanes' clock gates in shift mode, where `test_mode` holds their enable at 0 and `scan_en` opens
+them; it stands as a `tool:` row, and `make shift-gates` stands in: it times the 256 registers behind those
+gates with `test_mode` left free (run 29: hold +38.1 / +20.9 / +12.4 ps at SS / TT / FF, all 512 pins
+timed).
 
-The top was rebuilt in run 30 from its floorplan against run 29's routed partition views and **routed
-clean** (0 after eight passes, 29 minutes). Its ECO now repairs hold with the fast views alone, because with
-both corners loaded the generator's divided clocks took the slow latency at the fast corner and an earlier
-ECO added 18,877 hold buffers against misses that sign-off put at 14.7 ps; it then routes the top
-afresh (0 violations). On that top, with run 29's partition views and GDS, **sign-off's slack and electrical
-checks pass** (setup +41.1 ps, hold +4.0 ps, both modes, every corner), and so do routing, **lvs** (for the
-first time on the top), gate-level simulation, equiv, rtl, clocks, crossings, power (436.9 mW with the
-partitions' own run), IR drop, sdc, constrained and exceptions. The levels check fails while the
-partition's own run does, and the top's drc (about 40 GB, alone on the machine) was not run. Flat across both
-levels at SS (`make clock-skew`, run 30), the partitions' core registers sit 793.0 ps after `clk_core`
-(limit 600), with 251.8 ps of skew against the top's own registers and SRAMs (limit 100), and flat timing misses by up
-to 128.9 ps of setup and 75.2 ps of hold (`make flat-timing`, run 30). The design is
-**not signed off**. The open items stand in `signoff/pending` and in the table below; the rows for the
-partition's rtl and constrained checks are faults of the sign-off command (`tool:`), with a testbench
-assertion and `make shift-gates` standing in.
+Run 31 (runs/r31_views_parasitics_top_tree.rst) found why run 30's top met timing against the partition's
+views while flat timing missed: **the abstract stage extracted the partition but wrote its timing models
+without reading the parasitics back**, so the views put the core registers' mean clock latency at 93.9 ps
+at FF where sign-off's parasitics give 182.2 ps. Every extraction in the flow now sets the kit's via
+resistances and writes a SPEF, the abstract reads it back, and it also writes each clock port's mean
+register latency for the top. The SRAM read data keeps its 90 ps clock-to-output bound in shift mode too,
+which takes the partition's shift-mode hold buffers from 1,840 to 302; with that, the partition's ECO adds
+1,654 cells instead of 3,192 and routes the partition afresh (34,468 violations after the first pass, 9,207
+after the second; run 29's own route: 31,585 and 8,482).
+
+The top was rebuilt in run 31 from global placement against run 29's partition views written again, with
+a pair level in its H-tree (the 24 partition clock pins within 10.2 ps at FF after the tree, where the outer
+columns had been 40 ps late) and its own registers and SRAMs balanced against the partitions' measured
+register latency. It **routed clean** (0 after eight passes) and its ECO routed clean again. Sign-off's
+timing group on it passes parasitics, electrical, clocks, corners, sdc, constrained and exceptions; slack
+misses on one output, -12.3 ps at SS (`fab_out_data[717]`), with hold +6.6 ps. Flat across both levels
+(`make clock-skew`, run 31 with run 29's partition) the core skew fell from 251.8 to 109.5 ps at SS and is
+100.0 ps at FF, and the skew at crossings from 302.8 to 203.9 ps at SS (104.4 ps at FF); insertion stays
+over its limit (804.1 ps at SS). Flat timing still misses inside the partitions where core meets half:
+setup -99.7 ps and hold -72.8 ps at SS (`make flat-timing`, run 31 with run 29's partition, which has no
+ECO), where the routed top clocks each partition's `clk_half` pin about 21 ps after its `clk_core` pin at
+FF and 23 ps at SS. Run 30's full top sign-off (routing, lvs, gate-level simulation, equiv, power, IR drop
+and the rest passing) was on the earlier tree and views; on run 31's top only the timing group has run. The
+top's drc (about 40 GB, alone on the machine) was not run. The design is **not signed off**. The open items
+stand in `signoff/pending` and in the table below; the rows for the partition's rtl and constrained checks
+are faults of the sign-off command (`tool:`), with a testbench assertion and `make shift-gates` standing in.
 
 ## Targets and results
 
