@@ -101,12 +101,12 @@ the specification's uncertainties, on placement parasitics.
 | throughput at `BUFFER_FLITS` 8 and 15 | 2 flits per core cycle | 2.000 at both depths, latency 5 | `make bench-depths`, fe064cc |
 | partition cells | about 26,000 placed | 70,372 routed with 2,957 hold buffers from the clock stage (run 29, RTL 5fe2522); 66,163 placed in run 28; 65,379 placed with scan flops at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL) | runs 02, 09, 28 and 29 |
 | core clock, partition | 941 ps at SS | sign-off on the routed partition without the ECO (run 29): setup -42.2 ps at SS (79 endpoints, `u_tx/buffer.select` into `u_tx/crc.e1_data`), met at TT (+109.2 ps) and FF (+152.3 ps); functional hold -17.9 / -8.6 / -8.4 ps at SS / TT / FF (13 to 98 endpoints); shift-mode hold -80.6 / -55.3 / -38.6 ps (519 to 612 endpoints, SRAM read data into `u_tx/pack`); the ECO that repairs these was not run on this route. Run 25: setup -45.3 ps, shift hold -78.4 ps | run 29, 5fe2522 |
-| core clock, top | 941 ps at SS | run 30, top rebuilt against run 29's routed partition views, after its ECO (sign-off): setup +47.9 ps at SS, output setup +41.1 ps (`fab_in_ready[3]`), hold +12.9 / +12.4 / +5.0 ps at SS / TT / FF, output hold +50.1 ps or more; shift mode hold +4.0 ps and output hold +8.1 ps at FF; the same top before its ECO: hold -6.2 ps at FF (12 endpoints), shift hold -14.7 ps (29), shift output hold -13.9 ps (107). These are against the partition before its own ECO, which adds port buffers and so moves the views. Flat across both levels (`make flat-timing`, run 30's top after its ECO with run 29's partition): functional setup -128.9 / -39.7 / +14.4 ps at SS / TT / FF (`fab_in_valid[15]` into port 7), functional hold -74.1 / -52.5 / -50.4 ps inside the partitions where core meets half and quarter, shift hold -75.2 / -60.3 / -56.4 ps; shift setup over 3.9 ns. Run 25 at SS: setup -93.1 ps, hold -35.8 ps, shift hold -67.9 ps | run 30, top RTL e3bb652 with partition 5fe2522 |
+| core clock, top | 941 ps at SS | run 31, top rebuilt from global placement against run 29's partition views written again on extracted wires, after its ECO (sign-off's timing group): setup met at every corner and mode but one output, -12.3 ps at SS (`fab_out_data[717]`, behind a BUFx2 at 139.7 ps of slew); hold +6.6 ps. Flat across both levels (`make flat-timing`, run 31's top with run 29's partition, which has no ECO): functional setup -99.7 ps and hold -72.8 ps at SS, both inside port 6 where core meets half (`half_rst_n_reg` to `u_tx/unpack.heads_left[2]_reg`; `u_tx/pack.stage_data[146]_reg` to `u_tx/rp_wdata[402]_reg`); shift setup +3929.3 ps, shift hold -72.8 ps at SS; at FF setup +87.6 ps, hold -39.2 ps, shift hold -42.3 ps. Run 30 (older tree, views without wire parasitics): sign-off setup +41.1 ps, hold +4.0 ps; flat setup -128.9 ps, hold -74.1 ps at SS | runs 30 and 31, top RTL e3bb652 with partition 5fe2522 |
 | partition utilization | 56% | 57.9% routed, 11,091.4 of 19,140.6 um2 (within 2 points); 55% placed (run 29, 86.5 x 229.2 um) | run 29, `make targets-lanai_port`, 5fe2522 |
 | outline | about 2.5:1, long side east-west | 728 x 331.8 um, 2.19:1 (miss: the partition is 2.5 times its planned area and sets the top's height; the columns follow the SRAM pairs at the 12 um channel limit); 632 x 364.2 um, 1.74:1 before the partition was widened (run 11) | `make targets-lanai_slr` on the top placement of run 20, top RTL e3bb652 with partition ee1446e; the same 728.0 x 331.83 um in run 27's floorplan report at the RTL freeze, 6aef72f |
 | SLVT cells | at most 25% | partition 0.70% routed (491 of 70,372, run 29); top 1.38% routed (215 of 15,597, run 25) | runs 25 and 29, `make targets-LEVEL` |
-| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | flat across both levels on run 30 (top) with run 29 (partition): 793.0 / 852.5 / 818.4 ps at SS to the registers of core / half / quarter (miss), 633.2 / 667.9 / 643.5 ps at TT and 549.0 / 561.5 / 543.4 ps at FF; run 25: 822.4 / 831.7 / 802.4 ps at SS | run 30, `make clock-skew` |
-| skew within a domain and at core crossings | at most 100 ps | flat across both levels on run 30 (top) with run 29 (partition), at SS: core 251.8 ps, half 252.6 ps, quarter 126.4 ps; between core and half 302.8 / 244.1 ps and between core and quarter 260.4 / 133.5 ps, each way (miss); at FF 198.0 / 164.6 / 105.9 ps and 201.4 / 178.2 / 181.8 / 90.5 ps. The top's own registers and SRAMs are clocked 190 to 250 ps before the partitions' registers (`rst_quarter_q_reg` at 541.2 ps, SRAM clocks from 599.8 ps). Run 25 at SS: 148.0 / 165.9 / 69.9 ps | run 30, `make clock-skew` |
+| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | flat across both levels on run 31 (top) with run 29 (partition): 804.1 / 848.6 / 805.0 ps at SS to the registers of core / half / quarter (miss), 549.4 / 551.7 / 524.6 ps at FF; run 30: 793.0 / 852.5 / 818.4 ps at SS | run 31, `make clock-skew` |
+| skew within a domain and at core crossings | at most 100 ps | flat across both levels on run 31 (top) with run 29 (partition), at SS: core 109.5 ps, half 158.4 ps, quarter 71.1 ps; between core and half 145.0 / 203.9 ps and between core and quarter 96.4 / 115.5 ps, each way (miss); at FF 100.0 / 88.1 / 59.1 ps and 92.6 / 104.4 / 74.6 / 74.2 ps. The earliest pins at SS are the generator's registers (matched 25 ps ahead by design) and the SRAMs' clocks (60 ps ahead at FF by design); the worst half-to-core pair is inside partition 6, into the clock pin of a clock gate high in its core tree. Run 30 at SS: core 251.8 ps, crossings up to 302.8 ps | run 31, `make clock-skew` |
 | top channels | at most 12 um wide | 12.000 um, 94 gaps | `make targets-lanai_slr` on the top placement of run 20 |
 | static IR drop, partition / top | 1% / 2% of the supply | partition 0.70% (4.88 mV) at 30.99 mW on the `workload` test at TT, on its routed database (run 29); top 0.66% on VDD and 0.77% on VSS (4.63 and 5.4 mV) at 187.6 mW with ideal supplies at its M7 pin shapes, the partitions and SRAMs counted only through their views (run 26); the top of run 30 after its ECO: 0.69% on VDD and 0.74% on VSS (4.85 and 5.2 mV) at 436.9 mW, of which each partition counts with the 30.99 mW of its own run | runs 26, 29 and 30, `signoff run` |
 | mutants caught, all / control draws | at least 85% / 70% | top 26 of 30 / 17 of 20 (run 27, survivors as in run 21, argued there), partition 26 of 30 / 18 of 20 on RTL 5fe2522 (run 29; control survivors 92 and 110 argued in the verification document) | runs 27 and 29 |
@@ -114,7 +114,7 @@ the specification's uncertainties, on placement parasitics.
 | four-state simulation | no control output unknown after reset | 382,134 bits checked after six reset sequences, none unknown | `make four-state`, this RTL |
 | scan shift | every chain flushes | partition 4 of 4 chains on its routed netlist (run 25); top 32 of 32 on its routed netlist with the partition's (run 25), and 32 of 32 on run 27's routed top, whose own flops are in port 0's chains, with run 27's post-tree partition netlist | `make scan-flush`, runs 25 and 27 |
 | partition routing | M1 to M6, routed clean | **0 violations after twelve passes** (31,585, 8,482 and 6,850 after the first three, 634 after the fourth), 2 h 59 min on eight threads, no antenna violation, 647,111 um of wire; global route without overflow; sign-off's routing, drc (42 of 207 windows, 0 judged markers) and lvs checks pass (run 29). Runs 27 and 28 were stopped after two or three passes at 6,560 to 7,785 | runs 27 to 29 |
-| top routing | up to M7, routed clean | run 30, against run 29's routed partition views: global route without overflow, 6,660 violations after the first pass, 0 after the eighth (29 minutes); after the ECO, routed afresh: 7,244 after the first pass, 0 after the 28th, no antenna violation; sign-off's routing check passes. Run 27 (post-tree views): 0 after the eighth; run 18 (632 um outline): 4 after 64 passes | runs 18, 27 and 30 |
+| top routing | up to M7, routed clean | run 31, against run 29's partition views written again: global route without overflow, 6,994 violations after the first pass, 0 after the eighth (1,916 s); after the ECO, routed afresh: 6,874 after the first pass, 0 after the eighth, no antenna violation. Run 30: 0 after the eighth, and 0 after the ECO's 28th; run 18 (632 um outline): 4 after 64 passes | runs 18, 30 and 31 |
 | sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO (run 29): SIGNOFF FAIL; routing, drc, lvs, gate-level simulation, equiv, crossings, power, ir, grid, bench, coverage, mutants and the rest pass; slack, electrical and clocks open with the figures above; constrained open by a fault of the command (`tool:` row, `make shift-gates` standing in), rtl likewise (`tool:` row). Top of run 30 after its ECO, against run 29's routed partition (`--only` every check but the source checks and drc): slack, electrical, routing, lvs, gatesim, equiv, rtl, clocks, crossings, power, ir, sdc, constrained, exceptions and the rest pass; levels fails while the partition's run does; goals need the bench, which that run left out; drc not run (run 26: stopped at 465 of 497 windows at 39.7 GB) | runs 29 and 30, `signoff run` |
 
 The partition is far over its planned size. The cut-through buffer is only a small part of it (about 800
