@@ -80,6 +80,13 @@ modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
+# Read data leaves the SRAM no sooner than its clock to output in shift mode too, where the
+# scan clock reaches the SRAMs through the same tree (constraints document, port budgets)
+[[timing.port]]
+name = ["rp_rdata*"]
+modes = ["shift"]
+input_ns = [0.090, 5.450]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
