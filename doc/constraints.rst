@@ -282,7 +282,9 @@ behind ``clk_half`` follow by about 70 ps at SS (run 29), so the functional
 bound is the lower one. With a minimum of 0 in shift mode, run 29's sign-off
 read -80.6 ps of hold at the read data, and the partition's ECO added 1,840
 buffers on those inputs; with 90 ps it added 302 shift-mode hold buffers in
-all (run 31).
+all (run 31). The partition's sign-off configuration declares the same budget
+for ``rp_rdata`` in shift mode (0.090 to 5.450 ns); without it sign-off's sdc
+check failed the 512 inputs against the shift-mode budget of every other port.
 
 Loads follow the wire to the top's first buffer: 5 fF on PHY outputs, 20 fF
 on fabric and SRAM outputs, 25 fF on arbiter outputs (a 140 um segment) and

@@ -83,7 +83,9 @@ registers are clocked about 70 ps after that mean. Run 30's ECO had put 1,840
 hold buffers on those 512 inputs. The SRAM's clock-to-output bound of
 functional mode (90 ps) holds in shift mode too, since the scan clock reaches
 the SRAMs through the same tree, so the partition's constraints now give
-``rp_rdata`` that minimum in both modes.
+``rp_rdata`` that minimum in both modes. Sign-off's configuration for the
+partition declares it too: the early sdc check in CI failed the 512 inputs
+against the shift-mode budget of the other ports (0 to 5.45 ns) until it did.
 
 Partition ECO
 -------------
@@ -119,7 +121,9 @@ A first start of this ECO, before the via resistances were set, made the
 same repairs and was stopped in its first routing pass so that the flow's
 extraction would match sign-off's. The detailed router, routing the block
 afresh: 34,468 violations after the first pass (42 minutes, with the top's
-stages beside it; run 29's own route left 31,585 after 25 minutes).
+stages beside it; run 29's own route left 31,585 after 25 minutes), 9,207
+after the second (72 minutes; 8,482 after 39) and 7,828 after the third (53
+minutes; 6,850 after 32).
 
 The top against the new views
 -----------------------------

@@ -68,8 +68,8 @@ at FF where sign-off's parasitics give 182.2 ps. Every extraction in the flow no
 resistances and writes a SPEF, the abstract reads it back, and it also writes each clock port's mean
 register latency for the top. The SRAM read data keeps its 90 ps clock-to-output bound in shift mode too,
 which takes the partition's shift-mode hold buffers from 1,840 to 302; with that, the partition's ECO adds
-1,654 cells instead of 3,192 and routes the partition afresh (34,468 violations after the first pass, 9,207
-after the second; run 29's own route: 31,585 and 8,482).
+1,654 cells instead of 3,192 and routes the partition afresh (34,468, 9,207 and 7,828 violations after the
+first three passes; run 29's own route: 31,585, 8,482 and 6,850).
 
 The top was rebuilt in run 31 from global placement against run 29's partition views written again, with
 a pair level in its H-tree (the 24 partition clock pins within 10.2 ps at FF after the tree, where the outer
