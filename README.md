@@ -69,7 +69,9 @@ resistances and writes a SPEF, the abstract reads it back, and it also writes ea
 register latency for the top. The SRAM read data keeps its 90 ps clock-to-output bound in shift mode too,
 which takes the partition's shift-mode hold buffers from 1,840 to 302; with that, the partition's ECO adds
 1,654 cells instead of 3,192 and routes the partition afresh (34,468, 9,207 and 7,828 violations after the
-first three passes; run 29's own route: 31,585, 8,482 and 6,850).
+first three passes, 4 after the thirteenth; run 29's own route: 31,585, 8,482 and 6,850). That route had not
+ended when the session's time for runs ran out, so the partition's slack, electrical and clocks rows stand as
+run 29 left them.
 
 The top was rebuilt in run 31 from global placement against run 29's partition views written again, with
 a pair level in its H-tree (the 24 partition clock pins within 10.2 ps at FF after the tree, where the outer
@@ -115,7 +117,7 @@ the specification's uncertainties, on placement parasitics.
 | scan shift | every chain flushes | partition 4 of 4 chains on its routed netlist (run 25); top 32 of 32 on its routed netlist with the partition's (run 25), and 32 of 32 on run 27's routed top, whose own flops are in port 0's chains, with run 27's post-tree partition netlist | `make scan-flush`, runs 25 and 27 |
 | partition routing | M1 to M6, routed clean | **0 violations after twelve passes** (31,585, 8,482 and 6,850 after the first three, 634 after the fourth), 2 h 59 min on eight threads, no antenna violation, 647,111 um of wire; global route without overflow; sign-off's routing, drc (42 of 207 windows, 0 judged markers) and lvs checks pass (run 29). Runs 27 and 28 were stopped after two or three passes at 6,560 to 7,785 | runs 27 to 29 |
 | top routing | up to M7, routed clean | run 31, against run 29's partition views written again: global route without overflow, 6,994 violations after the first pass, 0 after the eighth (1,916 s); after the ECO, routed afresh: 6,874 after the first pass, 0 after the eighth, no antenna violation. Run 30: 0 after the eighth, and 0 after the ECO's 28th; run 18 (632 um outline): 4 after 64 passes | runs 18, 30 and 31 |
-| sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO (run 29): SIGNOFF FAIL; routing, drc, lvs, gate-level simulation, equiv, crossings, power, ir, grid, bench, coverage, mutants and the rest pass; slack, electrical and clocks open with the figures above; constrained open by a fault of the command (`tool:` row, `make shift-gates` standing in), rtl likewise (`tool:` row). Top of run 30 after its ECO, against run 29's routed partition (`--only` every check but the source checks and drc): slack, electrical, routing, lvs, gatesim, equiv, rtl, clocks, crossings, power, ir, sdc, constrained, exceptions and the rest pass; levels fails while the partition's run does; goals need the bench, which that run left out; drc not run (run 26: stopped at 465 of 497 windows at 39.7 GB) | runs 29 and 30, `signoff run` |
+| sign-off | SIGNOFF PASS at every level | partition, every check on its routed database and GDS without the ECO (run 29): SIGNOFF FAIL; routing, drc, lvs, gate-level simulation, equiv, crossings, power, ir, grid, bench, coverage, mutants and the rest pass; slack, electrical and clocks open with the figures above; constrained open by a fault of the command (`tool:` row, `make shift-gates` standing in), rtl likewise (`tool:` row). Top of run 30 after its ECO, against run 29's routed partition (`--only` every check but the source checks and drc): slack, electrical, routing, lvs, gatesim, equiv, rtl, clocks, crossings, power, ir, sdc, constrained, exceptions and the rest pass; levels fails while the partition's run does; goals need the bench, which that run left out; drc not run (run 26: stopped at 465 of 497 windows at 39.7 GB). Top of run 31 (new clock tree, against run 29's partition views written on extracted wires), sign-off's timing group only: parasitics, electrical, clocks, corners, sdc, constrained and exceptions pass; slack fails on one output (-12.3 ps at SS) | runs 29 to 31, `signoff run` |
 
 The partition is far over its planned size. The cut-through buffer is only a small part of it (about 800
 placed cells a slot): most of it is the egress buffer of 16 flits, the replay registers at the SRAM port, the
