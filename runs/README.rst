@@ -425,7 +425,7 @@ says otherwise. DRC is the detailed router's count of violations.
      - 0 after repair
      - +8.0 functional and +8.0 shift after repair (estimated for new nets)
      - congested (GRT-0115) after the ECO's incremental global route
-     - 34,468 after the first pass, 4 after the thirteenth; not finished
+     - 34,468 after the first pass, 2 after the sixteenth; stopped
      - not counted
      - 70,372 and 1,654 new
    * - `31 <r31_views_parasitics_top_tree.rst>`_

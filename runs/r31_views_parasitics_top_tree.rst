@@ -125,9 +125,9 @@ stages beside it; run 29's own route left 31,585 after 25 minutes), 9,207
 after the second (72 minutes; 8,482 after 39) and 7,828 after the third (53
 minutes; 6,850 after 32), then 1,120, 463, 325 and 191 after the fourth to
 seventh (run 29: 634, 211, 105, 77), and 151, 105, 85, 32, 4 and 4 after the
-eighth to thirteenth. The fourteenth pass was still working on the last 4
-violations 10 minutes in when the session's time for runs ended, 4 h 40 min
-after routing began; the ECO wrote no database, so the partition's sign-off
+eighth to thirteenth, and 2, 2 and 2 after the fourteenth to sixteenth. The
+run was stopped in its seventeenth pass, 4 h 50 min after routing began, when
+the session's time for runs ended; the ECO wrote no database, so the partition's sign-off
 on the ECO has not run and its slack, electrical and clocks rows stand as run
 29 left them. Run 29's own route needed 12 passes and 2 h 59 min on an
 otherwise idle machine; this one shared the cores with the top's stages for

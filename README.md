@@ -69,8 +69,8 @@ resistances and writes a SPEF, the abstract reads it back, and it also writes ea
 register latency for the top. The SRAM read data keeps its 90 ps clock-to-output bound in shift mode too,
 which takes the partition's shift-mode hold buffers from 1,840 to 302; with that, the partition's ECO adds
 1,654 cells instead of 3,192 and routes the partition afresh (34,468, 9,207 and 7,828 violations after the
-first three passes, 4 after the thirteenth; run 29's own route: 31,585, 8,482 and 6,850). That route had not
-ended when the session's time for runs ran out, so the partition's slack, electrical and clocks rows stand as
+first three passes, 2 after the sixteenth, when it was stopped; run 29's own route: 31,585, 8,482 and 6,850). It was stopped when
+the session's time for runs ran out, before it wrote a database, so the partition's slack, electrical and clocks rows stand as
 run 29 left them.
 
 The top was rebuilt in run 31 from global placement against run 29's partition views written again, with
