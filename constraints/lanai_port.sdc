@@ -42,6 +42,17 @@ if {$mode eq "func"} {
   set_clock_uncertainty -setup 150 [get_clocks scan]
 }
 set_clock_uncertainty -hold 8 [all_clocks]
+if {$mode eq "func"} {
+  # Core, half and quarter reach the three clock pins through separate trees from the
+  # top's three clock gates, so one pin can be clocked ahead of another by what the top
+  # leaves unmatched, and the 5% derates apply to each tree apart from the others. At the
+  # slow corner, flat across both levels, a core register's clock met a half register's
+  # 70 ps closer than this partition alone showed (run 31 top on run 29's partition, hold
+  # -72.8 ps from u_tx pack.stage_data to rp_wdata). Paths between core and the divided
+  # clocks keep 30 ps more hold in hand, which the top's tree spends on its mismatch.
+  set_clock_uncertainty -hold 38 -from [get_clocks core] -to [get_clocks {half quarter}]
+  set_clock_uncertainty -hold 38 -from [get_clocks {half quarter}] -to [get_clocks core]
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

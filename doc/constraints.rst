@@ -72,6 +72,18 @@ timed at its real edge relation.
      - 10,000 ps
      - 150 / 8 ps
 
+In the partition's functional constraints, paths between ``core`` and
+``half`` or ``quarter``, each way, carry 38 ps of hold uncertainty in place of
+8 ps. The three pins are reached through separate trees from the top's three
+clock gates, so the top leaves some of its own mismatch between them, and the
+5% derates apply to each tree on its own past the gates. Flat across both
+levels, a core register's clock met a half register's 70 ps closer than the
+partition alone showed (run 31's top on run 29's partition, hold -72.8 ps at
+SS from ``u_tx`` ``pack.stage_data`` to ``rp_wdata``, +16.7 ps in the
+partition's own sign-off). The extra 30 ps are the partition's share of that
+gap; the top's share is in matching its trees (see the flow notes). The
+specification's hold uncertainty of 8 ps is a least value, which this meets.
+
 Every path among core, half and quarter is timed at its real edge
 relation. A path from core to half, for example, is launched at any core
 edge and captured at the next half edge, so the timer checks it over one

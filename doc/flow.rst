@@ -465,8 +465,13 @@ gets SLVT delay buffers ahead of it; with a window of 4 ps, less than one
 delay buffer's step, each round's overshoot made a new latest pin, and six
 rounds added 30 ps to every pin without narrowing the spread. Half's
 tap also drives a buffer in the column's SRAM pin channel for the two SRAM
-clock pins. The three trees use the same cells at the same places, one row
-apart, so core, half and quarter reach each partition together. That holds
+clock pins. The three trees use the same cells at the same places, eight rows
+(2.16 um) apart, so core, half and quarter reach each partition together.
+Until run 31 they stood one row apart, and the router laid their M6 wires on
+neighbouring tracks: half's, in the middle, had twice the coupling
+capacitance of the others (62.3 fF on its root net against 30.1 and 31.4 fF,
+SS extraction of run 31), and its pins were clocked 48 ps after core's at SS
+and 21 ps at FF. That holds
 only on the same layers, so the top's clock layers are M6 and M7. The router
 gives them to the clock nets that reach no register clock pin, which are the
 trunk, the roots, the level-one nets and the delay chains. Left to choose

@@ -121,13 +121,20 @@ foreach iterm [[[$ring_root_net getFirstOutput] getInst] getITerms] {
   }
 }
 
+# The three trees run trunk_rows rows apart. One row apart (until run 31) their M6
+# trunks lay on neighbouring tracks, and half's, in the middle, had twice the coupling
+# capacitance of the other two (root net 62.3 fF against 30.1 and 31.4 fF in the SS
+# extraction): its pins were clocked 48 ps after core's at the slow corner and 21 ps at
+# the fast one, and flat timing missed hold by 72.8 ps from core into half inside the
+# partitions (run 31).
+set trunk_rows 8
 set local_nets {}
 set matched {}
-set row_offset 0
+set row_offset -1
 foreach gate {core half quarter} {
   set gate_net [gate_output_net $gate]
   set loads [take_loads $gate_net]
-  set y [expr {$channel_y + $row_offset * $row_height}]
+  set y [expr {$channel_y + $row_offset * $trunk_rows * $row_height}]
   incr row_offset
 
   set root [clock_buffer clock_${gate}_root $root_cell [expr {$root_x + 2.0}] $y $gate_net]
