@@ -439,6 +439,28 @@ says otherwise. DRC is the detailed router's count of violations.
      - 6,994 after the first pass, 0 after the eighth; ECO 0 after the eighth
      - 205,492 with macros after the ECO
      - not counted
+   * - `32 <r32_interclock_hold_trunks.rst>`_
+     - ``lanai_port``
+     - 8
+     - ECO on run 29's routed partition with 38 ps of hold between core and the divided clocks; routed afresh; killed by the out-of-memory killer in the third pass
+     - +2.5 after the ECO's setup repair (estimated for new nets)
+     - 0 after repair
+     - +8.0 functional and +8.0 shift after repair (estimated for new nets)
+     - not recorded
+     - 35,629 after the first pass, 9,975 after the second; killed
+     - not counted
+     - 70,372 and 2,298 new
+   * - `32 <r32_interclock_hold_trunks.rst>`_
+     - ``lanai_slr``
+     - 8
+     - from run 31's placement with the three clock trees eight rows apart, against run 29's views; routed clean; ECO with the partitions' clock pins matched on the routed tree, routed afresh; sign-off's timing group
+     - +7.0 after the clock stage, -4.5 at global route; sign-off after the ECO -27.5 (rst_half_n at SS)
+     - not recorded
+     - -27.7 at global route; sign-off after the ECO -0.6 (FF, one endpoint)
+     - 0
+     - 7,154 after the first pass, 0 after the eighth; ECO 0
+     - not recorded
+     - not counted
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair, except in runs 10, 12 to 15, 18, 20 and 22 to 26. Runs 12, 15,

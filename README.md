@@ -90,6 +90,18 @@ top's drc (about 40 GB, alone on the machine) was not run. The design is **not s
 stand in `signoff/pending` and in the table below; the rows for the partition's rtl and constrained checks
 are faults of the sign-off command (`tool:`), with a testbench assertion and `make shift-gates` standing in.
 
+Run 32 (runs/r32_interclock_hold_trunks.rst) took up the flat hold miss from core into half. Its causes: the
+top's half trunk lay between core's and quarter's on neighbouring M6 tracks with twice their coupling, and
+the 5% derates act on the three trees apart past the generator's gates. The top's trees now run eight rows
+apart, the top's ECO matches each partition's three clock pins again on the routed, extracted tree (18
+delay buffers, every column within 14.6 ps at SS), and the partition keeps 38 ps of hold between core and
+half or quarter. Flat with run 29's partition at SS, setup moved from -99.7 to -73.3 ps and hold from -72.8 to
+-46.2 ps; the core skew grew to 144.1 ps. The top's timing group misses setup by 27.5 ps at SS on the input
+`rst_half_n` and hold by 0.6 ps on one partition input; its outputs now pass. The partition's ECO with the new
+constraints was stopped by the out-of-memory killer in its third routing pass, when two flat timing sessions
+ran beside it, so the partition's rows stand as run 29 left them. The `tool:` rows for the partition's rtl
+and constrained checks were run again with signoff 1.6d and give the same findings.
+
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`) and the commit of the RTL it ran on. Timing
@@ -103,12 +115,12 @@ the specification's uncertainties, on placement parasitics.
 | throughput at `BUFFER_FLITS` 8 and 15 | 2 flits per core cycle | 2.000 at both depths, latency 5 | `make bench-depths`, fe064cc |
 | partition cells | about 26,000 placed | 70,372 routed with 2,957 hold buffers from the clock stage (run 29, RTL 5fe2522); 66,163 placed in run 28; 65,379 placed with scan flops at depth 8, the nearest of 8 to 15 (57,323 to 62,942 on earlier RTL) | runs 02, 09, 28 and 29 |
 | core clock, partition | 941 ps at SS | sign-off on the routed partition without the ECO (run 29): setup -42.2 ps at SS (79 endpoints, `u_tx/buffer.select` into `u_tx/crc.e1_data`), met at TT (+109.2 ps) and FF (+152.3 ps); functional hold -17.9 / -8.6 / -8.4 ps at SS / TT / FF (13 to 98 endpoints); shift-mode hold -80.6 / -55.3 / -38.6 ps (519 to 612 endpoints, SRAM read data into `u_tx/pack`); the ECO that repairs these was not run on this route. Run 25: setup -45.3 ps, shift hold -78.4 ps | run 29, 5fe2522 |
-| core clock, top | 941 ps at SS | run 31, top rebuilt from global placement against run 29's partition views written again on extracted wires, after its ECO (sign-off's timing group): setup met at every corner and mode but one output, -12.3 ps at SS (`fab_out_data[717]`, behind a BUFx2 at 139.7 ps of slew); hold +6.6 ps. Flat across both levels (`make flat-timing`, run 31's top with run 29's partition, which has no ECO): functional setup -99.7 ps and hold -72.8 ps at SS, both inside port 6 where core meets half (`half_rst_n_reg` to `u_tx/unpack.heads_left[2]_reg`; `u_tx/pack.stage_data[146]_reg` to `u_tx/rp_wdata[402]_reg`); shift setup +3929.3 ps, shift hold -72.8 ps at SS; at FF setup +87.6 ps, hold -39.2 ps, shift hold -42.3 ps. Run 30 (older tree, views without wire parasitics): sign-off setup +41.1 ps, hold +4.0 ps; flat setup -128.9 ps, hold -74.1 ps at SS | runs 30 and 31, top RTL e3bb652 with partition 5fe2522 |
+| core clock, top | 941 ps at SS | run 32, top from run 31's placement with its trees apart, against run 29's partition views, after its ECO (sign-off's timing group): setup -27.5 ps at SS on the input `rst_half_n`, hold -0.6 ps at FF on one partition input, outputs met (run 31: output setup -12.3 ps at SS); flat with run 29's partition at SS: setup -73.3 ps, hold -46.2 ps (run 31: -99.7 / -72.8 ps) | run 32, e3bb652 |
 | partition utilization | 56% | 57.9% routed, 11,091.4 of 19,140.6 um2 (within 2 points); 55% placed (run 29, 86.5 x 229.2 um) | run 29, `make targets-lanai_port`, 5fe2522 |
 | outline | about 2.5:1, long side east-west | 728 x 331.8 um, 2.19:1 (miss: the partition is 2.5 times its planned area and sets the top's height; the columns follow the SRAM pairs at the 12 um channel limit); 632 x 364.2 um, 1.74:1 before the partition was widened (run 11) | `make targets-lanai_slr` on the top placement of run 20, top RTL e3bb652 with partition ee1446e; the same 728.0 x 331.83 um in run 27's floorplan report at the RTL freeze, 6aef72f |
 | SLVT cells | at most 25% | partition 0.70% routed (491 of 70,372, run 29); top 1.38% routed (215 of 15,597, run 25) | runs 25 and 29, `make targets-LEVEL` |
-| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | flat across both levels on run 31 (top) with run 29 (partition): 804.1 / 848.6 / 805.0 ps at SS to the registers of core / half / quarter (miss), 549.4 / 551.7 / 524.6 ps at FF; run 30: 793.0 / 852.5 / 818.4 ps at SS | run 31, `make clock-skew` |
-| skew within a domain and at core crossings | at most 100 ps | flat across both levels on run 31 (top) with run 29 (partition), at SS: core 109.5 ps, half 158.4 ps, quarter 71.1 ps; between core and half 145.0 / 203.9 ps and between core and quarter 96.4 / 115.5 ps, each way (miss); at FF 100.0 / 88.1 / 59.1 ps and 92.6 / 104.4 / 74.6 / 74.2 ps. The earliest pins at SS are the generator's registers (matched 25 ps ahead by design) and the SRAMs' clocks (60 ps ahead at FF by design); the worst half-to-core pair is inside partition 6, into the clock pin of a clock gate high in its core tree. Run 30 at SS: core 251.8 ps, crossings up to 302.8 ps | run 31, `make clock-skew` |
+| clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | flat across both levels on run 32 (top, after its ECO) with run 29 (partition): 837.7 / 844.1 / 806.8 ps at SS to the registers of core / half / quarter (miss); run 31: 804.1 / 848.6 / 805.0 ps at SS, 549.4 / 551.7 / 524.6 ps at FF | `make clock-skew`, runs 31 and 32 |
+| skew within a domain and at core crossings | at most 100 ps | flat across both levels on run 32 (top, after its ECO) with run 29 (partition), at SS: core 144.1 ps, half 182.6 ps, quarter 35.7 ps; between core and half 141.5 / 176.5 ps and between core and quarter 95.9 / 116.4 ps (miss, the worst pairs inside the partition); run 31: 109.5 / 158.4 / 71.1 and 145.0 / 203.9 / 96.4 / 115.5 ps | `make clock-skew`, runs 31 and 32 |
 | top channels | at most 12 um wide | 12.000 um, 94 gaps | `make targets-lanai_slr` on the top placement of run 20 |
 | static IR drop, partition / top | 1% / 2% of the supply | partition 0.70% (4.88 mV) at 30.99 mW on the `workload` test at TT, on its routed database (run 29); top 0.66% on VDD and 0.77% on VSS (4.63 and 5.4 mV) at 187.6 mW with ideal supplies at its M7 pin shapes, the partitions and SRAMs counted only through their views (run 26); the top of run 30 after its ECO: 0.69% on VDD and 0.74% on VSS (4.85 and 5.2 mV) at 436.9 mW, of which each partition counts with the 30.99 mW of its own run | runs 26, 29 and 30, `signoff run` |
 | mutants caught, all / control draws | at least 85% / 70% | top 26 of 30 / 17 of 20 (run 27, survivors as in run 21, argued there), partition 26 of 30 / 18 of 20 on RTL 5fe2522 (run 29; control survivors 92 and 110 argued in the verification document) | runs 27 and 29 |
