@@ -197,16 +197,17 @@ if {$mode eq "func"} {
   # Quarter to ring: no hold check between asynchronous clocks
   set_false_path -hold -from [get_clocks quarter] -to [get_clocks ring]
 
-  # Ring to core and half: no functional path. The only paths are scan hops from the ring
-  # hub's registers to their neighbours in the chain, which carry data only in shift mode,
-  # where the ring mux gives the ring side core. They are bounded like the crossings above,
-  # with no hold check between asynchronous clocks. No path runs the other way.
+  # Ring with core and half: no functional path either way. The only paths are scan hops,
+  # from the ring hub's registers to their neighbours in the chain, and from partition 0's
+  # scan_out into the ring hub's registers, which port 0's chains reach before the top's other
+  # flops. They carry data only in shift mode, where the ring mux gives the ring side core, so
+  # both ways are bounded like the crossings above, with no hold check between asynchronous
+  # clocks.
+  # Ring to core and half
   set_max_delay -ignore_clock_latency -from [get_clocks ring] -to [get_clocks {core core_gated half}] 1880
   set_false_path -hold -from [get_clocks ring] -to [get_clocks {core core_gated half}]
 
-  # Core to ring: no functional path either. The chains behind partition 0 pass from the
-  # partition's scan_out into the ring hub's registers, which carry data only in shift
-  # mode. They are bounded in the same way.
+  # Core to ring, from partition 0's scan_out
   set_max_delay -ignore_clock_latency -from [get_clocks core_gated] -to [get_clocks ring] 1880
   set_false_path -hold -from [get_clocks core_gated] -to [get_clocks ring]
 }

@@ -372,7 +372,15 @@ gives the same reasons in full.
      - no functional path joins them; the only paths are scan hops from the
        ring hub's registers, which carry data only in shift mode, so they are
        bounded like the ring crossings, with no hold check between
-       asynchronous clocks (no path runs the other way)
+       asynchronous clocks
+   * - ``set_max_delay -ignore_clock_latency`` of 1,880 ps and
+       ``set_false_path -hold`` from ``core_gated`` to ``ring``
+     - top, func
+     - the only paths are the scan hops from partition 0's ``scan_out``
+       into the ring hub's registers, which port 0's chains reach before the
+       top's other flops, and they carry data only in shift mode, so they are
+       bounded like the ring crossings, with no hold check between
+       asynchronous clocks
    * - ``create_generated_clock core_gated`` on the core gate's output
      - top, func
      - the clock is core divided by one and names the gate's output, so that

@@ -183,6 +183,8 @@ Resets
      -
      - Release it on the same core edge in every relay. Reset both ends of
        each link together, because link sequence numbers restart at zero.
+       After ``test_mode`` falls, hold it low for at least four core cycles
+       before any traffic.
    * - ``rst_half_n``
      - core
      - 4 core cycles
@@ -197,7 +199,8 @@ Resets
      - ring
      -
      - The ring master must not wait for the answer to an access that was
-       pending when it asserted the reset.
+       pending when it asserted the reset. Assert it after ``test_mode``
+       falls, before any ring access.
 
 While the logic behind a port is in reset its ready output is low
 (``phy_rx_ready``, ``phy_tx_ready``, ``fab_in_ready`` or ``arb_ready``). A
@@ -247,8 +250,9 @@ carry different VCs, and packets of different VCs can interleave, so the
 fabric must reassemble packets per VC from ``fab_out_vc``. A tail with
 ``fab_out_poison`` set must reach the destination port's ``fab_in_poison``
 with the packet. After a core reset a packet that had started on
-``fab_out_`` ends without a tail, and the fabric must discard it when
-``arb_ready`` falls.
+``fab_out_`` ends without a tail. The fabric must learn of the relay's core
+reset from the chip's reset control and discard the packet then. After a
+quarter reset the packet continues.
 
 **To the relay (``fab_in_``).** The egress rules are:
 
@@ -276,11 +280,18 @@ with the packet. After a core reset a packet that had started on
        because the port writes them.
 
 The per-VC limit keeps one blocked VC from taking more than 9 of the 16
-slots, which leaves a slot for each other VC. It also bounds the rate of a
-single VC. At two flits per cycle a VC's slot loop must stay within four
-cycles (2 x 4 = 8 credits, within 9), of which the port uses two or three.
-The fabric should therefore answer a credit with a flit at the next edge
-after it samples the credit.
+slots, which leaves a slot for each other VC. It does not make the VCs
+independent. When a VC is not drained at the PHY, the fabric stops inside
+a packet of that VC once 9 of its flits are outstanding, and it can then
+send no flit of any VC, because the packet must be delivered contiguously.
+The PHY link also stops for every VC while a packet in progress, or a
+replay, waits for transmit credits of its VC, and a replay resends packets
+acknowledged after its trigger and waits for their credits too.
+
+The per-VC limit also bounds the rate of a single VC. At two flits per
+cycle a VC's slot loop must stay within four cycles (2 x 4 = 8 credits,
+within 9), of which the port uses two or three. The fabric should therefore
+answer a credit with a flit at the next edge after it samples the credit.
 
 Arbiter
 -------
@@ -319,7 +330,9 @@ quarter clocks equal core, the ring side runs on core, the SRAMs are
 disabled and every ready output is low, so the partners must send nothing.
 ``scan_en`` shifts the 32 chains at 100 MHz on ``clk_core``. Chain 4k+i
 passes partition k's chain i, and the top's own flops are in the chains of
-port 0.
+port 0. After ``test_mode`` falls, every port is undefined until
+``rst_core_n`` and ``rst_ring_n`` have reset the block as the table in
+Resets gives.
 
 Hand-off views
 --------------

@@ -142,7 +142,8 @@ while it is low.
    * - ``quarter_phase``
      - out
      - core
-     - high in the core cycle that ends at a quarter rising edge
+     - high in the core cycle that ends at a quarter rising edge, low in
+       reset
    * - ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_out_valid``, ``ring_out_data[15:0]``
      - in, out
      - ring
@@ -160,13 +161,16 @@ Clocks and phase
 
 Half and quarter are core passed through clock gates. After ``rst_core_n``
 is released the generator's two-bit counter starts at zero in the first
-cycle after the release and counts every core cycle. Half rises at every
-core edge that ends a cycle in which the counter is odd, and quarter at
-every core edge that ends a cycle in which the counter is three. So every
-half edge is a core edge and every quarter edge is a half edge. While
-``rst_core_n`` is asserted both gates stay enabled, and half and quarter
-rise at every core edge. ``quarter_phase`` is high exactly in the cycles in
-which the counter is three.
+cycle after the release and counts every core cycle. That cycle ends at the
+first edge at which the registered ``rst_core_n`` is seen high, one edge
+after the pin is first sampled high. Half rises at every core edge that
+ends a cycle in which the counter is odd, and quarter at every core edge
+that ends a cycle in which the counter is three. So every half edge is a
+core edge and every quarter edge is a half edge. While ``rst_core_n`` is
+asserted both gates stay enabled, and half and quarter rise at every core
+edge. ``quarter_phase`` is high in the cycles in which the counter is three.
+It is low while ``rst_core_n`` is asserted, from the cycle after the reset
+is sampled (see Resets), although quarter then rises at every core edge.
 
 The partition keeps its own copy of the counter, reset by the same
 registered ``rst_core_n``, so its core logic knows which core edges are half
@@ -217,9 +221,9 @@ upstream.
 
 On ``fab_out_`` and ``fab_in_`` the VC is given for every flit in ``vc``
 (lane i in ``vc[3i+2:3i]``) and ``poison`` marks a poisoned tail. The head
-fields are passed to ``fab_out_`` as received. On ``fab_in_`` bits
-``[15:0]`` of a head and bits ``[127:96]`` of a tail are ignored, because
-the port writes them.
+fields and the tail's CRC are passed to ``fab_out_`` as received. On
+``fab_in_`` bits ``[15:0]`` of a head and bits ``[127:96]`` of a tail are
+ignored, because the port writes them.
 
 Ingress: PHY to fabric
 ----------------------
@@ -232,7 +236,9 @@ packet's VC.
 **Pipeline.** A flit taken in cycle t appears on ``fab_out_`` in cycle t+5
 when it cuts through: input register, framing and sequence check, CRC merge,
 buffer write or bypass, output register. This is the ingress latency, and it
-must never exceed 8 cycles without contention.
+must not exceed 8 cycles without contention. A flit that waits in the buffer
+for fabric credits is contended, as are the flits beyond the standing
+balance at the start of a full-rate burst on an idle VC.
 
 **Sequence check.** The port expects link sequence numbers in order from
 zero after a core reset. A head whose number equals the expected one is
@@ -241,9 +247,10 @@ packet is discarded:
 
 * a number behind the expected one (a duplicate, fewer than 2048 behind) is
   acknowledged again with ``ack_seq`` equal to the last packet that passed its
-  CRC check (no ack if none has passed since the reset). The expected number
-  minus one would not do, because that packet's own CRC may still be unchecked
-  and a later nack of it would then be ignored;
+  CRC check (a packet with an inverted CRC counts as passed), or not at all
+  if none has passed since the reset. The expected number minus one would not
+  do, because that packet's own CRC may still be unchecked and a later nack of
+  it would then be ignored;
 * a number ahead of it (a lost packet) makes the port send a nack for the
   expected number, once, and then discard every packet until the expected
   number arrives.
@@ -259,7 +266,9 @@ tail, two cycles after the tail was taken.
   with the packet's number, and returns the expected number to that packet.
   Every flit taken after that tail is discarded until the partner's replay
   of that packet arrives. Because the check is made at the tail, no later
-  packet has reached ``fab_out_`` when it is discarded.
+  packet has reached ``fab_out_`` when it is discarded. A copy of the bad
+  packet taken within two cycles after its tail may be discarded too, and
+  the partner's timer then resends it.
 
 A nack with number s also acknowledges every packet before s. When two tails
 are checked in one cycle the port sends one ack or nack for the later
@@ -314,10 +323,18 @@ responsible for reassembling them.
 ``EGRESS_FLITS`` = 16 slots with one queue for each VC. When
 ``fab_in_ready`` rises the fabric's balance is 16 flits. Every fabric credit
 returns one slot, and ``fab_in_credit_vc`` names the VC of the flit that
-left it. So that one VC can never block the others, the fabric keeps at
-most 9 flits of one VC sent and not returned. The buffer therefore holds
-every flit that the fabric can send, even while egress is stopped by a
-replay or a reset.
+left it. The fabric keeps at most 9 flits of one VC sent and not returned,
+which leaves a slot for each other VC. The buffer holds every flit that the
+fabric can send, even while egress is stopped by a replay or a reset.
+
+The VCs are not independent. Egress stops for every VC when
+
+* the fabric stops inside a packet because 9 flits of its VC are
+  outstanding and that VC is not drained at the PHY (the rest of the packet
+  must come next on ``fab_in_``),
+* a packet in progress waits for transmit credits of its VC, or
+* a replay waits for transmit credits of a replayed flit's VC, also when the
+  flit belongs to a packet acknowledged after the replay's trigger.
 
 **Transmit.** The port picks a packet at the head of a VC queue and sends its
 flits in order, up to two per cycle, before it starts another packet. A flit
@@ -356,16 +373,18 @@ keeps the egress number of each outstanding packet's head.
 the link layer below the adapter protects them. An ack with number s, for an outstanding packet s, releases s and
 every earlier packet. A nack with number s releases every packet before s
 and starts a replay from s. An ack or nack whose number is not outstanding
-is ignored; a nack that arrives during a replay is ignored.
+is ignored. A nack is ignored from the cycle after a replay's trigger until
+the last replayed pair enters the transmit pipeline, about four cycles
+before its last flit leaves.
 
 **Replay timer.** While packets are outstanding a timer counts core cycles.
 It restarts when an ack releases a packet, and it stands at zero while a
 replay waits or runs. When it
 reaches the value of ``REPLAY_TIMEOUT`` times 16 it starts the same replay as
 a nack of the oldest outstanding packet. ``REPLAY_TIMEOUT`` of zero stops the
-timer. Note that a nack that arrives during a replay is ignored, so a replayed
-copy that is corrupted again is recovered only by the timer, and never with
-the timer stopped.
+timer. Because a nack during a replay is ignored, a replayed copy that is
+corrupted again is recovered only by the timer, and not at all with the
+timer stopped.
 
 **Replay.** A replay waits until the packet in progress has been sent. It
 then stops new flits, lets the flits already in the transmit pipeline
@@ -374,11 +393,12 @@ and then sends every outstanding flit again from the head of packet s, in
 order, with the same flit contents, sequence numbers and CRCs. Head and tail
 flags and the VC are rebuilt from the sequence table. An ack that arrives
 while the replay waits or runs releases packets as usual, and the replay
-still starts from packet s; the partner discards the copies that it already
-holds and acknowledges them again. Their data is intact, because the packet
-in progress lies inside the window of the oldest packet before that ack and
-no new packet starts until the replay ends. If packet s starts in
-the second half of a pair, only that half is sent. Replayed flits spend
+still resends every outstanding flit from s, also of packets released
+meanwhile. The partner discards the copies that it already holds and
+acknowledges them again. Their data is intact, because the packet in
+progress lies inside the window of the oldest packet before that ack and no
+new packet starts until the replay ends. If packet s starts in the second
+half of a pair, only that half is sent. Replayed flits spend
 transmit credits and are read one pair per bank per half cycle. New flits
 follow the last replayed one.
 
@@ -420,6 +440,9 @@ has ended; words that arrive earlier are ignored.
      - ``[14:12]``
      - port
    * - command
+     - ``[11:8]``
+     - ignored
+   * - command
      - ``[7:0]``
      - register address
    * - data
@@ -441,8 +464,10 @@ from the hub through port 0 to port 7 and back. A chain frame is two words
 on consecutive quarter cycles. Each port passes a frame on one quarter cycle
 later and decrements the hop count in bits ``[14:12]``; the port that sees a
 hop count of zero performs the access, sets bit 11 of the command and puts
-the read data in the second word. The hub answers the ring with status 0 once
-the frame with bit 11 set returns.
+the read data in the second word (for a write the second word is zero). The
+hub answers the ring with status 0 once the frame with bit 11 set returns. A
+chain word sampled at the quarter edge at which a quarter reset takes effect
+may be taken or lost.
 
 .. list-table:: Port registers
    :header-rows: 1
@@ -466,12 +491,12 @@ the frame with bit 11 set returns.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 replay running, bit 1 window full, bit 2 sequence table full, bit 3 ingress discarding
+     - bit 0 a replay waits or runs, bit 1 window full, bit 2 sequence table full, bit 3 ingress discarding
    * - 0x03
      - ``RX_PACKETS``
      - RO
      - 0
-     - packets acknowledged by the receive check, modulo 2^16
+     - packets acknowledged by the receive check
    * - 0x04
      - ``RX_CRC_ERRORS``
      - RO
@@ -486,7 +511,8 @@ the frame with bit 11 set returns.
      - ``TX_PACKETS``
      - RO
      - 0
-     - packets sent for the first time
+     - packets sent for the first time, counted once the packet's head has
+       entered the transmit pipeline, before it leaves
    * - 0x07
      - ``REPLAYS``
      - RO
@@ -508,8 +534,9 @@ the frame with bit 11 set returns.
      - parameter
      - depth of the cut-through buffer
 
-A read of any other address returns zero, and a write to it or to a
-read-only register has no effect. Counters are core registers; the register
+Every register is 16 bits wide, and every counter wraps modulo 2^16. A read
+of any other address returns zero, and a write to it or to a read-only
+register has no effect. Counters are core registers, and the register
 endpoint reads them at a quarter edge. Two accesses to one register are
 ordered by the ring, which allows one access at a time.
 
@@ -539,24 +566,29 @@ no credit is returned, and ``rp_ce`` is low in half-domain reset.
      - registers
    * - ``rst_core_n``
      - Every flit in the port is lost and every ready is low. A packet that had
-       started on ``fab_out_`` ends without a tail; the fabric discards it when
-       ``arb_ready`` falls. Both ends of the link must be reset together,
-       because sequence numbers restart at zero.
+       started on ``fab_out_`` ends without a tail. The fabric must learn of
+       the relay's core reset from the chip's reset control and discard the
+       packet then. After a quarter reset the packet continues. Both ends of
+       the link must be reset together, because sequence numbers restart at
+       zero.
      - discarded: the window and the sequence table are emptied
      - every register returns to its reset value
    * - ``rst_half_n``
-     - Egress pauses. No flit, new or replayed, leaves for the PHY while the
-       half domain is in reset. The egress buffer keeps taking fabric flits
-       until it is full. Ingress is not affected.
+     - From the cycle after the reset is sampled, no flit, new or replayed,
+       leaves for the PHY until the half domain is out of reset.
+       ``phy_tx_ready`` stays high and the transmit credits are kept. The
+       egress buffer keeps taking fabric flits until it is full. Ingress is
+       not affected.
      - kept; a pair write that the reset cut off is made again after it
      - not affected
    * - ``rst_quarter_n``
      - From the cycle after the reset is sampled, ``phy_rx_ready`` is low.
        Flits already taken leave for ``fab_out_`` or wait in the buffer;
-       none is lost. ``arb_ready`` falls at the first quarter edge after
-       the reset is sampled, and the fabric balance is cleared with the
-       arbiter's. After the reset ends ``arb_ready`` and ``phy_rx_ready`` rise,
-       and credits are handed out afresh. Egress is not affected.
+       none is lost. ``arb_ready`` changes at the first quarter edge after
+       the reset is sampled, so the arbiter first samples it low at the next
+       quarter edge. The fabric balance is cleared with the arbiter's. After
+       the reset ends ``arb_ready`` and ``phy_rx_ready`` rise, and credits
+       are handed out afresh. Egress is not affected.
      - kept
      - ``REPLAY_TIMEOUT`` and ``SCRATCH`` return to reset values; counters
        keep counting
@@ -581,5 +613,9 @@ Test mode
 
 With ``test_mode`` high, half and quarter equal core, a clock mux puts core
 on the ring side, the SRAMs are disabled, and every ready output is low.
-``scan_en`` shifts the chains; chain 4k+i of the top passes partition k's
-chain i. ``scan_en`` must be low whenever ``test_mode`` is low.
+``scan_en`` shifts the chains, and chain 4k+i of the top passes partition
+k's chain i. ``scan_en`` must be low whenever ``test_mode`` is low.
+
+After ``test_mode`` falls, ``rst_core_n`` must be held low for at least four
+core cycles, and ``rst_ring_n`` asserted, before any traffic. Until then
+every port is undefined.

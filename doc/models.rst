@@ -90,7 +90,10 @@ are outstanding and no replay runs, which covers every nonzero
 The writer had to decide the following:
 
 * An ack that arrives during a replay releases packets, and the replay
-  skips those it has not resent yet.
+  skips those it has not resent yet. Here the link model differs from the
+  design, which resends every outstanding flit from s, also of packets
+  released meanwhile. The receiver takes those copies for duplicates and
+  acks them again. The pipeline model resends them as the design does.
 * The nack for a packet ahead is sent once per discard, and a nack for a
   bad CRC counts as that one.
 * A duplicate is acked again while the receiver discards.

@@ -205,7 +205,9 @@ generated clocks of ``core`` on the gate outputs with ``-edges {1 2 5}`` and
 ``-edges {1 2 9}``.
 
 **Divider phase.** The counter starts at zero in the first cycle after
-``rst_core_n`` is released. Half rises at the end of every cycle in which
+``rst_core_n`` is released, which is the cycle that ends at the first edge
+at which the registered ``rst_core_n`` is seen high, one edge after the pin
+is first sampled high. Half rises at the end of every cycle in which
 the counter is odd and quarter at the end of every cycle in which it is
 three, so every half edge is a core edge and every quarter edge is a half
 edge. The first eight cycles after a release look like this:
@@ -374,9 +376,12 @@ tied up at full rate.
 **Egress buffer.** The egress buffer holds 16 flits, and every fabric
 credit is a slot. The fabric keeps at most 9 flits of one VC sent and not
 returned. A VC blocked at the PHY can thus fill 9 slots and leave 16 - 9 = 7,
-one for each other VC, so no VC blocks another. Because every credit is a
-slot, the buffer holds every flit the fabric can send, even while a replay
-or a reset stops egress.
+one for each other VC. That keeps one VC from filling the buffer, but egress
+still stops for every VC in the cases that the interface specification lists
+(section Egress: fabric to PHY), for example while a packet in progress waits
+for transmit credits of its VC. Because every credit is a slot, the buffer
+holds every flit the fabric can send, even while a replay or a reset stops
+egress.
 
 The cap of 9 also bounds one VC's rate. Let P be the cycles from the edge
 that takes a flit to the edge at which the fabric samples the returned
