@@ -68,16 +68,16 @@
     "seconds": 36,
     "plusargs": [
       "+test=workload",
-      "+test=workload_one_vc",
+      "+test=workload_one_vc,workload_random_vc",
       "+test=crc_late",
-      "+test=replay_window",
+      "+test=replay_window,replay_release_all",
       "+test=poison",
-      "+test=credits",
+      "+test=credits,replay_one_credit",
       "+test=reset_core",
       "+test=reset_half",
       "+test=reset_quarter",
       "+test=ring_reset",
-      "+test=replay_timer",
+      "+test=replay_timer,replay_ack_expiry",
       "+test=registers"
     ]
   },

@@ -355,8 +355,7 @@ the top from ``signoff/lanai_slr.toml`` and the partition from
 ``signoff/lanai_port.toml``, with three jobs each and the output under
 ``build/coverage/LEVEL/``. The check builds the testbench with Verilator's
 ``--coverage-line``, runs the twelve runs of the level's design file
-(``design.json`` and ``designs/lanai_port.json``, the same runs as
-``BENCH_TESTS``), merges their data and fails below 90% of lines or of
+(``design.json`` and ``designs/lanai_port.json``), merges their data and fails below 90% of lines or of
 branches, when a run fails, and when it cannot read a run's data. The target
 prints the check's items and figures for each level and then the number of
 missed points in each file from the check's ``coverage/uncovered.txt``. It
@@ -412,8 +411,15 @@ branches (679), and the partition at 98.64% and 97.92%. The missed points
 were read from ``uncovered.txt``, and the five that some input can reach got
 stimulus in existing runs, at their end but for the ``scan_en`` pulse, which
 lies inside the test-mode window of ``registers``. Every earlier step and
-check of those runs is unchanged. No run was added, because the sign-off
-command takes at most twelve runs and the design files list twelve.
+check of those runs is unchanged. No run was added for them, because the
+sign-off command takes at most twelve runs.
+
+The design files hold the sixteen tests of ``BENCH_TESTS`` in those twelve
+runs. The testbench takes a comma-separated list in ``+test=`` and resets
+the core between tests, so four runs each pair a newer test with a related
+one: ``workload_one_vc,workload_random_vc``,
+``replay_window,replay_release_all``, ``credits,replay_one_credit`` and
+``replay_timer,replay_ack_expiry``.
 
 .. list-table::
    :header-rows: 1

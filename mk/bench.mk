@@ -1,9 +1,11 @@
 # Top-level testbench on the RTL, with Verilator
 
 BENCH_DIR ?= build/bench
-BENCH_TESTS := workload workload_one_vc crc_late replay_window poison credits reset_core reset_half reset_quarter ring_reset replay_timer registers
-BENCH_DEPTH_TESTS := workload workload_one_vc registers
+BENCH_TESTS := workload workload_one_vc workload_random_vc crc_late replay_window replay_release_all poison credits \
+  replay_one_credit reset_core reset_half reset_quarter ring_reset replay_timer replay_ack_expiry registers
+BENCH_DEPTH_TESTS := workload workload_one_vc workload_random_vc registers
 BENCH_DEPTHS := 8 15
+BENCH_PLUSARGS :=
 BENCH_SOURCES := tb/fakeram7_256x256.v tb/lanai_slr_tb.sv
 BENCH_PERIOD_NS := 0.941
 BENCH_JOBS := 4
@@ -40,7 +42,7 @@ endef
 
 bench:
 	$(call bench_build,$(BENCH_DIR),rtl)
-	$(call bench_run,$(BENCH_DIR),$(BENCH_TESTS),)
+	$(call bench_run,$(BENCH_DIR),$(BENCH_TESTS),$(BENCH_PLUSARGS))
 	! grep -q "^FAIL" $(BENCH_DIR)/summary.txt
 
 # The depth is set in a copy of the RTL, because Verilator overrides parameters of the top
@@ -60,7 +62,7 @@ bench-depths:
 	    || { echo "BUFFER_FLITS of lanai_slr not set to $$depth"; exit 1; }; \
 	done
 	$(call bench_build,$(BENCH_DIR)/depth8,$(BENCH_DIR)/depth8/rtl)
-	$(call bench_run,$(BENCH_DIR)/depth8,$(BENCH_DEPTH_TESTS),+buffer_flits=8)
+	$(call bench_run,$(BENCH_DIR)/depth8,$(BENCH_DEPTH_TESTS),+buffer_flits=8 $(BENCH_PLUSARGS))
 	$(call bench_build,$(BENCH_DIR)/depth15,$(BENCH_DIR)/depth15/rtl)
-	$(call bench_run,$(BENCH_DIR)/depth15,$(BENCH_DEPTH_TESTS),+buffer_flits=15)
+	$(call bench_run,$(BENCH_DIR)/depth15,$(BENCH_DEPTH_TESTS),+buffer_flits=15 $(BENCH_PLUSARGS))
 	! grep -q "^FAIL" $(BENCH_DIR)/depth8/summary.txt $(BENCH_DIR)/depth15/summary.txt

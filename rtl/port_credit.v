@@ -4,9 +4,9 @@
 // a slot). A flit whose VC has a fabric credit and no older flit in the buffer cuts through (C3 to
 // the bypass register, C4 to fab_out_); otherwise it waits in the buffer until credits arrive.
 // Forwarded credits are handed out only while the VC's queue is empty, so a forwarded flit never
-// needs a slot. Requests to the arbiter bring what a VC holds and has asked for up to a target,
-// four credits on an idle VC so that its first packet cuts through, and the credit loop at two
-// flits per cycle on an active one.
+// needs a slot. Requests to the arbiter bring what a VC holds and has asked for up to a target
+// that covers the credit loop at two flits per cycle. Every VC keeps that target, idle or not,
+// because the link may start a full-rate burst on any VC without notice.
 module port_credit #(
   parameter BUFFER_FLITS = 8
 ) (
@@ -59,10 +59,9 @@ module port_credit #(
 
   localparam SHARED = BUFFER_FLITS - 8;
   localparam WIDTH = 131;
-  // An active VC's target covers about 20 credits asked for and not yet granted, 12 between a
-  // pick and C3, a quarter's grant and the adapter's spare credits.
-  localparam [7:0] ACTIVE_TARGET = 8'd56;
-  localparam [7:0] STANDING_TARGET = 8'd4;
+  // The target covers about 20 credits asked for and not yet granted, 12 between a pick and C3,
+  // a quarter's grant and the adapter's spare credits.
+  localparam [7:0] TARGET = 8'd56;
 
   genvar vc;
   genvar lane;
@@ -393,11 +392,9 @@ module port_credit #(
       assign room_for_pop[4*vc +: 4] = {waiting > 5'd3, waiting > 5'd2, waiting > 5'd1, stored}
                                      & {spare > 6'd3, spare > 6'd2, spare > 6'd1, spare != 6'd0};
 
-      // Demand: the VC's target less the credits it holds and has asked for, plus its waiting flits.
-      // An active VC covers the credit loop at two flits per cycle, an idle one a standing balance.
+      // demand: the target less what the VC holds and has asked for, plus its waiting flits
       wire [6:0] holding = {1'b0, held} + {1'b0, out_forwarded};
-      wire [7:0] target = active ? ACTIVE_TARGET : STANDING_TARGET;
-      wire [8:0] need = {1'b0, target} + {4'd0, waiting} + {7'd0, writing}
+      wire [8:0] need = {1'b0, TARGET} + {4'd0, waiting} + {7'd0, writing}
                       - {2'd0, holding} - {3'd0, asked[6*vc +: 6]};
       wire [1:0] arrived = {1'b0, keep0} + {1'b0, keep1};
 

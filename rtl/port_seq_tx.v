@@ -200,9 +200,11 @@ module port_seq_tx (
   wire timer_on = timeout != 16'd0;
   wire timer_expired = timer_on && any_outstanding && !busy && timer >= timer_limit;
 
+  // An ack that releases a packet restarts the timer, also in the cycle in which it expires.
+  // Otherwise the replay would start from the released packet while the window base has moved on.
   wire release_ack = ack_outstanding && !ack_in_nack;
   wire release_nack = ack_outstanding && ack_in_nack && !busy;
-  wire release_timer = timer_expired && !release_nack;
+  wire release_timer = timer_expired && !release_nack && !release_ack;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -251,7 +253,8 @@ module port_seq_tx (
   assign replay_seq = replay_from;
 
   // Read the oldest head one cycle after the pointer moves. The lag only makes the window
-  // smaller, except for an empty table, where the next head becomes the oldest directly.
+  // smaller. With nothing outstanding the base follows the next flit, so that an ack that
+  // empties the table, or a replay whose packets were all released, opens the window at once.
   reg [10:0] oldest;
 
   always @(posedge clk) begin
@@ -260,10 +263,10 @@ module port_seq_tx (
     else if (any_outstanding) begin
       if (!walk_active)
         oldest <= read_entry0[10:0];
-    end else if (head_launch[0])
-      oldest <= head_flit;
-    else if (head_launch[1])
+    end else if (head_launch == 2'b10)
       oldest <= head_flit + 11'd1;
+    else
+      oldest <= head_flit;
   end
 
   assign oldest_flit = oldest;

@@ -555,22 +555,36 @@ module port_tx (
   assign fab_in_credit_vc = credit_out_vc;
 
   // Replayed pairs. The walker offers the next pair with its flags and VCs, and a grant spends
-  // its transmit credits before the read, unless a half-domain reset made it read again.
+  // its transmit credits before the read, unless a half-domain reset made it read again. A pair
+  // whose second flit has no credit sends its first flit alone, because a VC may hold only one.
+  // The second flit then reads the same bank again, so it waits for the next half cycle.
   wire walk_ready;
-  wire walk_paid;
+  wire [1:0] walk_paid;
   wire [8:0] walk_pair;
   wire [11:0] walk_tag;
   wire walk_two = walk_tag[0];
   wire [2:0] walk_vc0 = walk_tag[6:4];
   wire [2:0] walk_vc1 = walk_tag[11:9];
-  wire walk_credit = credit_ge1[walk_vc0] && (!walk_two || (walk_vc1 == walk_vc0 ? credit_ge2[walk_vc0] : credit_ge1[walk_vc1]));
-  wire walk_grant = state == SEND && advance && walk_ready && (walk_paid || walk_credit);
-  wire walk_spend = walk_grant && !walk_paid;
+  wire walk_credit0 = walk_paid[0] || credit_ge1[walk_vc0];
+  wire walk_credit1 = walk_paid[1] || (walk_vc1 == walk_vc0 && !walk_paid[0] ? credit_ge2[walk_vc0] : credit_ge1[walk_vc1]);
+  reg walk_split_last;
+  wire walk_grant = state == SEND && advance && walk_ready && walk_credit0 && !(walk_split_last && phase[0]);
+  wire walk_split = walk_grant && walk_two && !walk_credit1;
+  wire walk_spend0 = walk_grant && !walk_paid[0];
+  wire walk_spend1 = walk_grant && walk_two && walk_credit1 && !walk_paid[1];
+  wire [11:0] grant_tag = walk_split ? {walk_vc0, 2'b00, walk_tag[6:2], 2'b00} : walk_tag;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      walk_split_last <= 1'b0;
+    else
+      walk_split_last <= walk_split;
+  end
 
   generate
     for (v = 0; v < 8; v = v + 1) begin : spending
       wire [1:0] new_spend = {1'b0, go0 && pop_vc == v} + {1'b0, go1 && lane1_vc == v};
-      wire [1:0] replay_spend = {1'b0, walk_spend && walk_vc0 == v} + {1'b0, walk_spend && walk_two && walk_vc1 == v};
+      wire [1:0] replay_spend = {1'b0, walk_spend0 && walk_vc0 == v} + {1'b0, walk_spend1 && walk_vc1 == v};
 
       assign spend[v] = new_spend | replay_spend;
     end
@@ -673,7 +687,7 @@ module port_tx (
     .rewrite_pending(replay_rewrite),
     .read_grant(walk_grant),
     .read_pair(walk_pair),
-    .read_tag(walk_tag),
+    .read_tag(grant_tag),
     .pair_valid(pair_valid),
     .pair_data(pair_data),
     .pair_tag(pair_tag),
@@ -701,6 +715,7 @@ module port_tx (
     .walk_pair(walk_pair),
     .walk_tag(walk_tag),
     .walk_grant(walk_grant),
+    .walk_split(walk_split),
     .delivered(pair_valid),
     .delivered_two(pair_tag[0]),
     .delivered_heads({pair_tag[7], pair_tag[2]}),

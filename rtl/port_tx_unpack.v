@@ -2,7 +2,8 @@
 // We walk the egress numbers one pair per core cycle and compare them with the next three heads
 // of the sequence table, which a small lookahead queue keeps filled. A pair is granted once the
 // transmit credits of its flits are spent, so its data can go to the PHY lanes as it returns.
-// A half-domain reset rewinds the walk to the last delivered pair, and the pairs already paid for
+// When only the first flit has a credit, it is granted alone and the second is offered next.
+// A half-domain reset rewinds the walk to the last delivered flit, and the flits already paid for
 // are granted again without paying twice.
 module port_tx_unpack (
   input          clk,
@@ -23,10 +24,11 @@ module port_tx_unpack (
   // pair under the walk
   // Tag bits: 0 two flits, 1 upper flit only, 2 head0, 3 tail0, 6:4 vc0, 7 head1, 8 tail1, 11:9 vc1.
   output         walk_ready,
-  output         walk_paid,
+  output [1:0]   walk_paid,
   output [8:0]   walk_pair,
   output [11:0]  walk_tag,
   input          walk_grant,
+  input          walk_split,
 
   // pairs handed to the PHY lanes
   input          delivered,
@@ -92,21 +94,27 @@ module port_tx_unpack (
   reg offer_valid;
   reg [8:0] offer_pair;
   reg [11:0] offer_tag;
-  wire step = (walk_grant || !offer_valid) && look_ready && walk_left != 11'd0 && !rewind;
+  wire taken = walk_grant && !walk_split;
+  wire step = (taken || !offer_valid) && look_ready && walk_left != 11'd0 && !rewind;
 
   always @(posedge clk) begin
     if (!rst_n || replay_begin || rewind)
       offer_valid <= 1'b0;
     else if (step)
       offer_valid <= 1'b1;
-    else if (walk_grant)
+    else if (taken)
       offer_valid <= 1'b0;
   end
+
+  // after a split grant, the second flit alone
+  wire [11:0] upper_tag = {offer_tag[11:9], 2'b00, offer_tag[11:7], 2'b10};
 
   always @(posedge clk) begin
     if (step) begin
       offer_pair <= walk_flit[9:1];
       offer_tag <= {vc1, tail1, head1, vc0, tail0, head0, upper_only, two};
+    end else if (walk_split) begin
+      offer_tag <= upper_tag;
     end
   end
 
@@ -121,13 +129,15 @@ module port_tx_unpack (
   reg [10:0] mark_left;
   reg [11:0] mark_seq;
   reg [2:0] mark_vc;
-  reg [3:0] in_flight;
-  reg [3:0] paid;
+  reg [4:0] in_flight;
+  reg [4:0] paid;
 
   wire [10:0] delivered_flits = delivered_two ? 11'd2 : 11'd1;
   wire [11:0] delivered_head_count = {11'd0, delivered_heads[0]} + {11'd0, delivered_heads[1]};
+  wire [4:0] granted_flits = !walk_grant ? 5'd0 : (offer_tag[0] && !walk_split) ? 5'd2 : 5'd1;
+  wire [4:0] prepaid_flits = (paid < granted_flits) ? paid : granted_flits;
 
-  assign walk_paid = paid != 4'd0;
+  assign walk_paid = {paid > 5'd1, paid != 5'd0};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -168,18 +178,17 @@ module port_tx_unpack (
     end
   end
 
-  // pairs granted and not delivered; after a rewind they are paid for
+  // flits granted and not delivered; after a rewind they are paid for
   always @(posedge clk) begin
     if (!rst_n || replay_begin) begin
-      in_flight <= 4'd0;
-      paid <= 4'd0;
+      in_flight <= 5'd0;
+      paid <= 5'd0;
     end else if (rewind) begin
-      in_flight <= 4'd0;
+      in_flight <= 5'd0;
       paid <= paid + in_flight;
     end else begin
-      in_flight <= in_flight + {3'd0, walk_grant} - {3'd0, delivered};
-      if (walk_grant && walk_paid)
-        paid <= paid - 4'd1;
+      in_flight <= in_flight + granted_flits - (delivered ? delivered_flits[4:0] : 5'd0);
+      paid <= paid - prepaid_flits;
     end
   end
 
@@ -240,7 +249,8 @@ module port_tx_unpack (
   always @(posedge clk) begin
     if (rst_n && checks_on) begin
       assert (!walk_grant || walk_ready);
-      assert (!delivered || in_flight != 4'd0 || walk_grant);
+      assert (!walk_split || (walk_grant && offer_tag[0]));
+      assert (!delivered || in_flight != 5'd0 || walk_grant);
     end
   end
 

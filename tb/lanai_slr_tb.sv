@@ -46,6 +46,7 @@ package lanai_tb_pkg;
     logic [7:0]   rx_dup_req;
     logic [7:0]   rx_single_pct;
     logic         rx_vc_walk;
+    logic         rx_vc_random;
     logic         rx_ignore_acks;
     logic         rx_timeout_ok;
     logic [15:0]  rx_timeout;
@@ -70,6 +71,14 @@ package lanai_tb_pkg;
     logic [7:0]   alias_req;
     logic [7:0]   dump_req;
     logic         drop_nack;
+    logic [7:0]   burst_req;
+    logic [7:0]   ack_oldest_req;
+    logic [7:0]   ack_oldest_after;
+    // Transmit adapter: buffer slots per VC (0 for the default), cycles from a flit's departure
+    // to its credit's return (0 for at once), and VCs whose spent credits stay away
+    logic [7:0][4:0] tx_slots;
+    logic [3:0]   tx_return_delay;
+    logic [7:0]   tx_keep_vcs;
     // Arbiter
     logic         arb_on;
     logic [7:0]   arb_rate_pct;
@@ -112,6 +121,10 @@ package lanai_tb_pkg;
     logic [31:0]  drop_cycle;
     logic [31:0]  replay_cycle;
     logic [4:0]   fab_held;
+    logic [31:0]  burst_cycle;
+    logic [31:0]  ack_oldest_cycle;
+    logic [11:0]  ack_oldest_seq;
+    logic [11:0]  replay_first_seq;
   } link_status_t;
 
   // CRC-32C, reflected, one bit at a time
@@ -240,6 +253,7 @@ module lanai_link_model
   bit    keep_going;
   int    errors;
   int    trace_port;
+  int    seed;
   logic [31:0] rng;
 
   initial begin
@@ -248,6 +262,8 @@ module lanai_link_model
     keep_going = $test$plusargs("keep_going");
     if (!$value$plusargs("trace=%d", trace_port))
       trace_port = -1;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 0;
   end
 
   task automatic fail(input string msg);
@@ -378,6 +394,17 @@ module lanai_link_model
 
   logic [11:0]        stray_q[$];
   int                 txc_rr;
+  int                 txc_back [8][$];
+  int                 txc_kept [8];
+  logic [7:0]         burst_seen;
+  bit                 burst_armed;
+  logic [7:0]         ack_oldest_seen;
+  bit                 ack_oldest_armed;
+  int                 ack_oldest_armed_at;
+  int                 ack_oldest_cycle;
+  logic [11:0]        ack_oldest_seq;
+  int                 burst_cycle;
+  logic [11:0]        replay_first_seq;
 
   // Counters
   int cnt_rx_pkts, cnt_rx_acked, cnt_rx_crc, cnt_rx_poisoned, cnt_rx_timeouts;
@@ -406,6 +433,8 @@ module lanai_link_model
       balance[v] = 0;
       fab_cnt[v] = 0;
       txc_out[v] = 0;
+      txc_back[v].delete();
+      txc_kept[v] = 0;
       fab_exp[v].delete();
       eg_exp[v].delete();
     end
@@ -437,6 +466,9 @@ module lanai_link_model
     ack_pend = 0;
     nack_q.delete();
     stray_q.delete();
+    ack_oldest_armed = 0;
+    burst_armed = 0;
+    burst_cycle = -1;
     bus_seq_valid = 0;
     cnt_rx_acked = 0;
     cnt_rx_crc = 0;
@@ -484,6 +516,12 @@ module lanai_link_model
     rx_drop_seen = 8'd0;
     rx_dup_seen = 8'd0;
     alias_seen = 8'd0;
+    burst_seen = 8'd0;
+    ack_oldest_seen = 8'd0;
+    ack_oldest_armed_at = 0;
+    ack_oldest_cycle = 0;
+    ack_oldest_seq = 12'd0;
+    replay_first_seq = 12'd0;
     rx_dup_done = 0;
     rx_lane1_lost = 0;
     rx_walk_vc = 3'd0;
@@ -531,11 +569,14 @@ module lanai_link_model
 
   initial begin
     @(posedge clk);
-    rng = 32'h9E3779B9 ^ (32'(port) * 32'h01000193) ^ 32'h5bd1e995;
+    rng = 32'h9E3779B9 ^ (32'(port) * 32'h01000193) ^ 32'h5bd1e995 ^ (32'(seed) * 32'h2545F491);
+    if (rng == 32'd0)
+      rng = 32'h9E3779B9;
   end
 
   // The next packet's VC is one that can be sent now where possible, as a link partner with
-  // a queue per VC would pick it.
+  // a queue per VC would pick it. With rx_vc_random it is drawn from all VCs alike, as from a
+  // partner with a single queue, and the packet then waits for a credit of its own VC.
   function automatic packet_t make_rx_packet(logic [7:0] ready_vcs);
     packet_t     p;
     logic [31:0] crc;
@@ -547,6 +588,8 @@ module lanai_link_model
         rx_walk_vc = rx_walk_vc + 3'd1;
       p.vc = rx_walk_vc;
       rx_walk_vc = rx_walk_vc + 3'd1;
+    end else if (ctrl.rx_vc_random) begin
+      p.vc = pick_vc(ctrl.rx_vcs);
     end else begin
       p.vc = pick_vc((ctrl.rx_vcs & ready_vcs) != 8'd0 ? (ctrl.rx_vcs & ready_vcs) : ctrl.rx_vcs);
     end
@@ -690,6 +733,7 @@ module lanai_link_model
     if (bus_seq_valid && tx_seq != last_bus_seq + 12'd1) begin
       cnt_tx_starts++;
       replay_cycle = tx_cycles[0];
+      replay_first_seq = tx_seq;
     end
     last_bus_seq = tx_seq;
     bus_seq_valid = 1;
@@ -1177,6 +1221,10 @@ module lanai_link_model
             tx_seq = d[11:0];
             tx_vc = d[14:12];
             tx_first = (tx_seq == seen_next);
+            if (tx_first && oldest == seen_next && burst_armed) begin
+              burst_cycle = cycle;
+              burst_armed = 0;
+            end
             if (tx_first) begin
               if (((tx_seq - oldest) & 12'hFFF) >= 12'd128)
                 fail($sformatf("phy_tx_ packet seq %0d sent with %0d packets outstanding", tx_seq, (tx_seq - oldest) & 12'hFFF));
@@ -1198,6 +1246,10 @@ module lanai_link_model
             fail($sformatf("phy_tx_ lane %0d seq %0d VC %0d: flit without a transmit credit", lane, tx_seq, tx_vc));
             txc_out[tx_vc] = pres_now[tx_vc];
           end
+          if (ctrl.tx_keep_vcs[tx_vc])
+            txc_kept[tx_vc]++;
+          else if (ctrl.tx_return_delay != 4'd0)
+            txc_back[tx_vc].push_back(int'(cycle) + int'(ctrl.tx_return_delay));
           if (tx_n == 16) begin
             fail($sformatf("phy_tx_ packet seq %0d longer than 16 flits", tx_seq));
             tx_in = 0;
@@ -1220,8 +1272,11 @@ module lanai_link_model
         end
       end
       if (!phy_tx_ready) begin
-        for (int k = 0; k < 8; k++)
+        for (int k = 0; k < 8; k++) begin
           txc_out[k] = 0;
+          txc_back[k].delete();
+          txc_kept[k] = 0;
+        end
       end
 
       // Link partner commands. A stray nack and ack name packets that were never sent, and
@@ -1238,6 +1293,16 @@ module lanai_link_model
         stray_seen = ctrl.stray_req;
         stray_q.push_back(seen_next + 12'd200);
         stray_q.push_back(seen_next + 12'd300);
+      end
+      // The first head that leaves with nothing outstanding after a request starts a burst
+      if (burst_seen != ctrl.burst_req) begin
+        burst_seen = ctrl.burst_req;
+        burst_armed = 1;
+      end
+      if (ack_oldest_seen != ctrl.ack_oldest_req) begin
+        ack_oldest_seen = ctrl.ack_oldest_req;
+        ack_oldest_armed = 1;
+        ack_oldest_armed_at = cycle;
       end
       if (nack_seen != ctrl.nack_req) begin
         nack_seen = ctrl.nack_req;
@@ -1408,16 +1473,23 @@ module lanai_link_model
       fab_in_vc <= o_vc;
       fab_in_data <= o_data;
 
-      // Next cycle: transmit credits, most needed VC first
+      // Next cycle: transmit credits, most needed VC first. A slot whose flit left in cycle t
+      // is credited again in cycle t plus the return delay.
       o_valid = '0;
       o_vc = '0;
+      for (int k = 0; k < 8; k++) begin
+        while (txc_back[k].size() > 0 && txc_back[k][0] <= int'(cycle) + 1)
+          void'(txc_back[k].pop_front());
+        if (!ctrl.tx_keep_vcs[k])
+          txc_kept[k] = 0;
+      end
       if (phy_tx_ready && !core_rst_now) begin
         for (int lane = 0; lane < 2; lane++) begin
           best = 0;
           best_v = -1;
           for (int i = 0; i < 8; i++) begin
             v = 3'(txc_rr + i);
-            deficit = TX_CREDITS - txc_out[v];
+            deficit = ((ctrl.tx_slots[v] == 5'd0) ? TX_CREDITS : int'(ctrl.tx_slots[v])) - txc_out[v] - txc_back[v].size() - txc_kept[v];
             if (!ctrl.tx_stop_vcs[v] && deficit > best) begin
               best = deficit;
               best_v = int'(v);
@@ -1434,12 +1506,22 @@ module lanai_link_model
       phy_tx_credit_valid <= o_valid;
       phy_tx_credit_vc <= o_vc;
 
-      // Next cycle: ack or nack to the port
+      // Next cycle: ack or nack to the port. An armed ack of the oldest packet holds every
+      // other ack back until it goes, a set number of cycles after the burst's first head.
       if (!core_rst_now && stray_q.size() > 0) begin
         phy_tx_ack_valid <= 1'b1;
         phy_tx_ack_nack <= (stray_q.size() == 2);
         phy_tx_ack_seq <= stray_q[0];
         void'(stray_q.pop_front());
+      end else if (!core_rst_now && ack_oldest_armed && burst_cycle > ack_oldest_armed_at &&
+                   int'(cycle) + 1 >= burst_cycle + int'(ctrl.ack_oldest_after) && oldest != seen_next) begin
+        phy_tx_ack_valid <= 1'b1;
+        phy_tx_ack_nack <= 1'b0;
+        phy_tx_ack_seq <= oldest;
+        ack_oldest_seq = oldest;
+        ack_oldest_cycle = cycle + 1;
+        ack_oldest_armed = 0;
+        oldest = oldest + 12'd1;
       end else if (!core_rst_now && nack_q.size() > 0) begin
         phy_tx_ack_valid <= 1'b1;
         phy_tx_ack_nack <= 1'b1;
@@ -1448,7 +1530,7 @@ module lanai_link_model
           oldest = nack_q[0];
         void'(nack_q.pop_front());
         cnt_tx_nacks++;
-      end else if (!core_rst_now && ack_pend && !ctrl.tx_hold_acks) begin
+      end else if (!core_rst_now && ack_pend && !ctrl.tx_hold_acks && !ack_oldest_armed) begin
         phy_tx_ack_valid <= 1'b1;
         phy_tx_ack_nack <= 1'b0;
         phy_tx_ack_seq <= ack_latest;
@@ -1528,6 +1610,10 @@ module lanai_link_model
     stat.drop_cycle <= drop_cycle;
     stat.replay_cycle <= replay_cycle;
     stat.fab_held <= 5'(FAB_SLOTS - fab_bal);
+    stat.burst_cycle <= burst_cycle;
+    stat.ack_oldest_cycle <= ack_oldest_cycle;
+    stat.ack_oldest_seq <= ack_oldest_seq;
+    stat.replay_first_seq <= replay_first_seq;
   end
 
   function automatic logic [7:0] credit_vcs(int credits [8]);
@@ -1999,6 +2085,24 @@ module lanai_slr_tb;
     return c;
   endfunction
 
+  // Defaults again, but for the request counters, which the models compare with their own
+  function automatic link_ctrl_t ctrl_fresh(link_ctrl_t old);
+    link_ctrl_t c;
+    c = ctrl_default();
+    c.rx_drop_req = old.rx_drop_req;
+    c.rx_dup_req = old.rx_dup_req;
+    c.fab_single_req = old.fab_single_req;
+    c.nack_req = old.nack_req;
+    c.drop_req = old.drop_req;
+    c.bad_req = old.bad_req;
+    c.stray_req = old.stray_req;
+    c.alias_req = old.alias_req;
+    c.dump_req = old.dump_req;
+    c.burst_req = old.burst_req;
+    c.ack_oldest_req = old.ack_oldest_req;
+    return c;
+  endfunction
+
   task automatic traffic(input bit rx, input bit fab);
     for (int k = 0; k < 8; k++) begin
       ctrl[k].rx_on = rx;
@@ -2186,6 +2290,45 @@ module lanai_slr_tb;
     for (int k = 0; k < 8; k++)
       if (idle_low[k] != 8'd0)
         fail($sformatf("port %0d held fewer than four fabric credits on idle VCs %b, 100 cycles after reset", k, idle_low[k]));
+    drain(1500);
+  endtask
+
+  // Ingress at full rate with the VC of every packet drawn at random, so the next packet on the
+  // link is often on a VC that has carried nothing for several quarter cycles
+  task automatic test_workload_random_vc();
+    int  rx0 [8];
+    int  start;
+    real rate;
+    real worst;
+    int  worst_port;
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_vc_random = 1'b1;
+      ctrl[k].rx_len_min = 5'd1;
+      ctrl[k].rx_len_max = 5'd16;
+    end
+    step(500);
+    traffic(1, 0);
+    step(400);
+
+    for (int k = 0; k < 8; k++)
+      rx0[k] = stat[k].fab_out_flits;
+    start = cycle;
+    step(1500);
+    worst = 100.0;
+    worst_port = -1;
+    for (int k = 0; k < 8; k++) begin
+      rate = flits_per_cycle(int'(stat[k].fab_out_flits) - rx0[k], int'(cycle) - start);
+      $display("port %0d: ingress %0.4f flits per cycle with random VCs", k, rate);
+      if (rate < worst) begin
+        worst = rate;
+        worst_port = k;
+      end
+    end
+    $display("FIGURE ingress_random_vc_flits_per_cycle %0.6f", worst);
+    if (worst_port < 0)
+      fail("no ingress rate was measured");
+    else if (worst < 2.0)
+      fail($sformatf("ingress with random VCs sustains %0.4f flits per cycle on port %0d, below 2", worst, worst_port));
     drain(1500);
   endtask
 
@@ -2518,6 +2661,321 @@ module lanai_slr_tb;
     step(2);
     for (int k = 0; k < 8; k++)
       ctrl[k].tx_hold_acks = 0;
+    drain(1500);
+  endtask
+
+  // Acks held while packets of 8 to 16 flits on every VC fill the window, until no flit has left
+  // for 40 cycles
+  task automatic fill_window(input string what, output int full_pkts [8]);
+    logic [15:0] value;
+    int waited;
+    int stable;
+    int moved;
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].fab_vcs = 8'hFF;
+      ctrl[k].fab_len_min = 5'd8;
+      ctrl[k].fab_len_max = 5'd16;
+      ctrl[k].tx_hold_acks = 1;
+    end
+    traffic(0, 1);
+    waited = 0;
+    stable = 0;
+    while (waited < 1500 && stable < 40) begin
+      moved = 0;
+      for (int k = 0; k < 8; k++)
+        moved -= stat[k].tx_flits;
+      step(1);
+      waited++;
+      for (int k = 0; k < 8; k++)
+        moved += stat[k].tx_flits;
+      stable = (moved == 0) ? stable + 1 : 0;
+    end
+    for (int k = 0; k < 8; k++) begin
+      full_pkts[k] = stat[k].tx_outstanding_pkts;
+      if (stat[k].tx_outstanding < 1000 || stat[k].fab_held == 0)
+        fail($sformatf("testbench: %s: port %0d stopped with %0d flits unacknowledged and %0d fabric flits waiting, expected the window full",
+                       what, k, stat[k].tx_outstanding, stat[k].fab_held));
+    end
+    reg_read(0, REG_STATUS, value);
+    if (!value[1])
+      fail($sformatf("%s: port 0 STATUS %04h does not show the window full", what, value));
+  endtask
+
+  // Until every port has sent a new flit, or the limit has passed; the cycles taken, -1 for none
+  task automatic wait_new_flit(input int limit, output int taken [8]);
+    logic [10:0] fnum0 [8];
+    int waited;
+    int pending;
+    for (int k = 0; k < 8; k++) begin
+      fnum0[k] = stat[k].fnum_next;
+      taken[k] = -1;
+    end
+    waited = 0;
+    pending = 8;
+    while (pending > 0 && waited < limit) begin
+      step(1);
+      waited++;
+      pending = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (taken[k] < 0 && stat[k].fnum_next != fnum0[k])
+          taken[k] = waited;
+        if (taken[k] < 0)
+          pending++;
+      end
+    end
+  endtask
+
+  // The window full, then one ack, a replay during which every packet is acked as it is checked,
+  // or a replay whose first ack releases every packet. New packets must follow at once.
+  task automatic test_replay_release_all();
+    int full [8];
+    int taken [8];
+    int replayed0 [8];
+    int starts0 [8];
+    int done_at [8];
+    int waited;
+    int pending;
+    for (int k = 0; k < 8; k++)
+      reg_write(k, REG_REPLAY_TIMEOUT, 16'd0);
+
+    // One ack of the last packet sent
+    fill_window("one ack", full);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].tx_hold_acks = 0;
+    wait_new_flit(40, taken);
+    $display("first new flit %0d %0d %0d %0d %0d %0d %0d %0d cycles after the ack was released", taken[0], taken[1], taken[2], taken[3],
+             taken[4], taken[5], taken[6], taken[7]);
+    for (int k = 0; k < 8; k++)
+      if (taken[k] < 0)
+        fail($sformatf("port %0d sent no new flit in 40 cycles after one ack released all %0d outstanding packets", k, full[k]));
+    step(200);
+    traffic(0, 0);
+    wait_tx_idle(600, "after one ack released the window");
+
+    // A nack of the oldest packet replays the whole window, and the link partner acks every
+    // packet as it checks it
+    fill_window("replay", full);
+    for (int k = 0; k < 8; k++) begin
+      replayed0[k] = stat[k].tx_replay_pkts;
+      done_at[k] = -1;
+      ctrl[k].nack_req = ctrl[k].nack_req + 8'd1;
+    end
+    step(2);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].tx_hold_acks = 0;
+    waited = 0;
+    pending = 8;
+    while (pending > 0 && waited < 1200) begin
+      step(1);
+      waited++;
+      pending = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (done_at[k] < 0 && int'(stat[k].tx_replay_pkts) - replayed0[k] >= full[k])
+          done_at[k] = waited;
+        if (done_at[k] < 0)
+          pending++;
+      end
+    end
+    for (int k = 0; k < 8; k++)
+      if (done_at[k] < 0)
+        fail($sformatf("port %0d replayed %0d of its %0d outstanding packets in 1200 cycles", k, int'(stat[k].tx_replay_pkts) - replayed0[k], full[k]));
+    wait_new_flit(40, taken);
+    $display("replay done %0d %0d %0d %0d %0d %0d %0d %0d cycles after the nack, first new flit %0d %0d %0d %0d %0d %0d %0d %0d cycles later",
+             done_at[0], done_at[1], done_at[2], done_at[3], done_at[4], done_at[5], done_at[6], done_at[7],
+             taken[0], taken[1], taken[2], taken[3], taken[4], taken[5], taken[6], taken[7]);
+    for (int k = 0; k < 8; k++)
+      if (taken[k] < 0)
+        fail($sformatf("port %0d sent no new flit in 40 cycles after its replay of %0d packets, all acknowledged", k, full[k]));
+    step(200);
+    traffic(0, 0);
+    wait_tx_idle(600, "after a replay of the whole window");
+
+    // The timer replays the whole window while the acks are held. The link partner holds every
+    // packet, so it acks each copy again with the last packet that it has, and its first ack
+    // releases every packet while the replay still runs.
+    fill_window("timer replay", full);
+    for (int k = 0; k < 8; k++) begin
+      starts0[k] = stat[k].tx_replay_starts;
+      done_at[k] = -1;
+    end
+    fork
+      for (int k = 0; k < 8; k++)
+        reg_write(k, REG_REPLAY_TIMEOUT, 16'd1);
+      begin
+        waited = 0;
+        pending = 8;
+        while (pending > 0 && waited < 2000) begin
+          step(1);
+          waited++;
+          pending = 0;
+          for (int k = 0; k < 8; k++) begin
+            if (done_at[k] < 0 && stat[k].tx_replay_starts != starts0[k]) begin
+              done_at[k] = waited;
+              ctrl[k].tx_hold_acks = 0;
+            end
+            if (done_at[k] < 0)
+              pending++;
+          end
+        end
+      end
+    join
+    for (int k = 0; k < 8; k++)
+      if (done_at[k] < 0)
+        fail($sformatf("port %0d did not replay with the timer at 16 cycles and every ack held", k));
+    wait_new_flit(1200, taken);
+    for (int k = 0; k < 8; k++)
+      if (taken[k] < 0)
+        fail($sformatf("port %0d sent no new flit in 1200 cycles after a timer replay of %0d packets, all acknowledged as it began", k, full[k]));
+    step(100);
+    traffic(0, 0);
+    wait_tx_idle(600, "after a timer replay of the whole window");
+  endtask
+
+  // The adapter owns one transmit buffer slot of a VC. The replay of a pair whose flits are both
+  // of that VC must send one flit on the credit and the other once the credit returns, and a
+  // pair of two VCs must not wait for the credit of its second flit to send its first.
+  task automatic test_replay_one_credit();
+    int new0 [8];
+    int flits0 [8];
+    int replayed0 [8];
+    int first [8];
+    int second [8];
+    int waited;
+    int pending;
+    logic [15:0] value;
+
+    // One credit of VC 2, returned 3 cycles after each flit of VC 2 leaves. The adapter gives
+    // its credits afresh when phy_tx_ready rises after the core reset.
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].tx_slots[2] = 5'd1;
+      ctrl[k].tx_return_delay = 4'd3;
+      ctrl[k].fab_vcs = 8'h04;
+    end
+    pulse_core(4);
+    step(30);
+    for (int k = 0; k < 8; k++) begin
+      reg_write(k, REG_REPLAY_TIMEOUT, 16'd0);
+      new0[k] = stat[k].tx_new_pkts;
+      ctrl[k].tx_hold_acks = 1;
+      fab_packets(k, 2, 1);
+    end
+    wait_fab_made(100);
+    waited = 0;
+    pending = 8;
+    while (pending > 0 && waited < 200) begin
+      step(1);
+      waited++;
+      pending = 0;
+      for (int k = 0; k < 8; k++)
+        if (stat[k].tx_new_pkts == new0[k])
+          pending++;
+    end
+    for (int k = 0; k < 8; k++)
+      if (stat[k].tx_new_pkts == new0[k] || stat[k].fnum_next != 11'd2)
+        fail($sformatf("testbench: port %0d sent %0d packets and %0d flits, expected one packet of two flits in pair 0", k,
+                       int'(stat[k].tx_new_pkts) - new0[k], stat[k].fnum_next));
+
+    for (int k = 0; k < 8; k++) begin
+      flits0[k] = stat[k].tx_flits;
+      replayed0[k] = stat[k].tx_replay_pkts;
+      first[k] = -1;
+      second[k] = -1;
+      ctrl[k].nack_req = ctrl[k].nack_req + 8'd1;
+    end
+    step(2);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].tx_hold_acks = 0;
+    waited = 0;
+    pending = 8;
+    while (pending > 0 && waited < 400) begin
+      step(1);
+      waited++;
+      pending = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (first[k] < 0 && int'(stat[k].tx_flits) > flits0[k])
+          first[k] = waited;
+        if (second[k] < 0 && int'(stat[k].tx_flits) > flits0[k] + 1)
+          second[k] = waited;
+        if (second[k] < 0)
+          pending++;
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (first[k] < 0 || first[k] > 100)
+        fail($sformatf("port %0d resent no flit of its nacked packet in %0d cycles, with one transmit credit of VC 2", k, (first[k] < 0) ? 400 : first[k]));
+      else if (second[k] < 0 || second[k] > first[k] + 100)
+        fail($sformatf("port %0d resent flit 0 of its nacked packet %0d cycles after the nack and flit 1 not within 100 cycles after it", k, first[k]));
+    end
+    reg_read(0, REG_STATUS, value);
+    if (value[0])
+      fail($sformatf("port 0 STATUS %04h still shows a replay running after the nacked packet was resent", value));
+    wait_tx_idle(300, "one transmit credit of VC 2");
+    for (int k = 0; k < 8; k++)
+      if (int'(stat[k].tx_replay_pkts) - replayed0[k] != 1)
+        fail($sformatf("port %0d resent %0d packets, expected the one nacked", k, int'(stat[k].tx_replay_pkts) - replayed0[k]));
+
+    // A on VC 0 and B on VC 1 form one pair. B spends VC 1's only credit, which the adapter keeps,
+    // while VC 0 holds 15. A nack of A must resend A on a credit of VC 0, and B must wait.
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k] = ctrl_fresh(ctrl[k]);
+      ctrl[k].tx_slots[0] = 5'd15;
+      ctrl[k].tx_slots[1] = 5'd1;
+      ctrl[k].tx_keep_vcs = 8'h02;
+    end
+    pulse_core(4);
+    step(30);
+    for (int k = 0; k < 8; k++) begin
+      reg_write(k, REG_REPLAY_TIMEOUT, 16'd0);
+      new0[k] = stat[k].tx_new_pkts;
+      ctrl[k].tx_hold_acks = 1;
+      ctrl[k].fab_vcs = 8'h01;
+      fab_packets(k, 1, 1);
+    end
+    wait_fab_made(100);
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].fab_vcs = 8'h02;
+      fab_packets(k, 1, 1);
+    end
+    wait_fab_made(100);
+    step(40);
+    for (int k = 0; k < 8; k++)
+      if (int'(stat[k].tx_new_pkts) - new0[k] != 2 || stat[k].fnum_next != 11'd2)
+        fail($sformatf("testbench: port %0d sent %0d packets and %0d flits, expected A and B as pair 0", k,
+                       int'(stat[k].tx_new_pkts) - new0[k], stat[k].fnum_next));
+
+    for (int k = 0; k < 8; k++) begin
+      replayed0[k] = stat[k].tx_replay_pkts;
+      first[k] = -1;
+      ctrl[k].nack_req = ctrl[k].nack_req + 8'd1;
+    end
+    step(2);
+    for (int k = 0; k < 8; k++)
+      ctrl[k].tx_hold_acks = 0;
+    waited = 0;
+    pending = 8;
+    while (pending > 0 && waited < 100) begin
+      step(1);
+      waited++;
+      pending = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (first[k] < 0 && stat[k].tx_replay_pkts != replayed0[k])
+          first[k] = waited;
+        if (first[k] < 0)
+          pending++;
+      end
+    end
+    step(20);
+    for (int k = 0; k < 8; k++) begin
+      if (first[k] < 0)
+        fail($sformatf("port %0d did not resend A on VC 0 within 100 cycles of its nack, while B of the same pair has no credit of VC 1", k));
+      else if (int'(stat[k].tx_replay_pkts) - replayed0[k] != 1)
+        fail($sformatf("port %0d resent %0d packets with no credit of VC 1, expected A alone", k, int'(stat[k].tx_replay_pkts) - replayed0[k]));
+      ctrl[k].tx_keep_vcs = 8'h00;
+    end
+    wait_tx_idle(300, "B once VC 1 has its credit again");
+    for (int k = 0; k < 8; k++)
+      if (int'(stat[k].tx_replay_pkts) - replayed0[k] != 2)
+        fail($sformatf("port %0d resent %0d packets, expected A and then B", k, int'(stat[k].tx_replay_pkts) - replayed0[k]));
     drain(1500);
   endtask
 
@@ -2956,6 +3414,7 @@ module lanai_slr_tb;
     int starts0 [8];
     int timeouts0 [8];
     int replayed0 [8];
+    int flits0 [8];
     int new0 [8];
     bit partner [8];
     int waited;
@@ -3260,7 +3719,8 @@ module lanai_slr_tb;
     end
 
     // Transmit credits run out inside a replay of one VC. After 21 new flits from an even flit
-    // number three credits are left, so the second replayed pair finds one and must wait.
+    // number three credits are left, so the second replayed pair finds one. Its first flit, the
+    // tail of the first packet, goes on it, and the replay then waits.
     for (int k = 0; k < 8; k++)
       if (stat[k].fnum_next[0])
         fab_packets(k, 1, 1);
@@ -3275,13 +3735,15 @@ module lanai_slr_tb;
     end
     wait_fab_made(200);
     step(60);
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < 8; k++) begin
+      flits0[k] = stat[k].tx_flits;
       ctrl[k].nack_req = ctrl[k].nack_req + 8'd1;
+    end
     step(100);
     for (int k = 0; k < 8; k++) begin
-      if (stat[k].tx_replay_pkts != replayed0[k])
-        fail($sformatf("port %0d replayed %0d packets with one transmit credit left, expected the replay to wait inside its first packet", k,
-                       int'(stat[k].tx_replay_pkts) - replayed0[k]));
+      if (int'(stat[k].tx_flits) - flits0[k] != 3 || int'(stat[k].tx_replay_pkts) - replayed0[k] != 1)
+        fail($sformatf("port %0d replayed %0d flits in %0d packets with three transmit credits left, expected the first packet of three flits", k,
+                       int'(stat[k].tx_flits) - flits0[k], int'(stat[k].tx_replay_pkts) - replayed0[k]));
       ctrl[k].tx_stop_vcs = 8'h00;
       ctrl[k].tx_hold_acks = 0;
     end
@@ -3289,6 +3751,166 @@ module lanai_slr_tb;
     for (int k = 0; k < 8; k++)
       if (int'(stat[k].tx_replay_pkts) - replayed0[k] != 7)
         fail($sformatf("port %0d replayed %0d packets after the credit stall, expected 7", k, int'(stat[k].tx_replay_pkts) - replayed0[k]));
+  endtask
+
+  // One burst on every port from an empty sequence table. The link partner acks the oldest packet
+  // after[k] cycles after the burst's first head left, or holds every ack for after[k] of 0 until
+  // the timer replays. at[k] is the cycle of the first replayed head after the burst's first
+  // head, or -1 without a replay, from[k] its sequence number and acked[k] the packet acked.
+  task automatic expiry_round(input int len_min, input int len_max, input int rate, input int after [8],
+                              output int at [8], output int from [8], output int acked [8]);
+    int starts0 [8];
+    int begin_cycle;
+    int waited;
+    bit done;
+    bit acked_now;
+    wait_tx_idle(400, "before an ack at the timer's expiry");
+    begin_cycle = cycle;
+    for (int k = 0; k < 8; k++) begin
+      starts0[k] = stat[k].tx_replay_starts;
+      at[k] = -1;
+      from[k] = -1;
+      acked[k] = -1;
+      ctrl[k].burst_req = ctrl[k].burst_req + 8'd1;
+      ctrl[k].fab_len_min = 5'(len_min);
+      ctrl[k].fab_len_max = 5'(len_max);
+      ctrl[k].fab_rate_pct = 8'(rate);
+      if (after[k] == 0) begin
+        ctrl[k].tx_hold_acks = 1;
+      end else begin
+        ctrl[k].ack_oldest_after = 8'(after[k]);
+        ctrl[k].ack_oldest_req = ctrl[k].ack_oldest_req + 8'd1;
+      end
+    end
+    step(2);
+    traffic(0, 1);
+
+    // Acks held until the replay, or 40 cycles past the ack of the oldest packet
+    waited = 0;
+    done = 0;
+    while (!done && waited < 300) begin
+      step(1);
+      waited++;
+      done = 1;
+      for (int k = 0; k < 8; k++) begin
+        if (at[k] < 0 && stat[k].tx_replay_starts != starts0[k]) begin
+          at[k] = int'(stat[k].replay_cycle) - int'(stat[k].burst_cycle);
+          from[k] = stat[k].replay_first_seq;
+          ctrl[k].tx_hold_acks = 0;
+        end
+        acked_now = int'(stat[k].burst_cycle) > begin_cycle && int'(stat[k].ack_oldest_cycle) > int'(stat[k].burst_cycle);
+        if (after[k] == 0 ? at[k] < 0 : !acked_now || int'(cycle) < int'(stat[k].ack_oldest_cycle) + 40)
+          done = 0;
+      end
+    end
+    traffic(0, 0);
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].tx_hold_acks = 0;
+      if (after[k] != 0) begin
+        if (int'(stat[k].burst_cycle) <= begin_cycle || int'(stat[k].ack_oldest_cycle) <= int'(stat[k].burst_cycle))
+          fail($sformatf("testbench: port %0d sent no ack of the oldest packet %0d cycles into its burst", k, after[k]));
+        else
+          acked[k] = stat[k].ack_oldest_seq;
+      end
+      if (int'(stat[k].tx_replay_starts) - starts0[k] > 1)
+        fail($sformatf("port %0d made %0d replays in one burst, expected at most the timer's one", k, int'(stat[k].tx_replay_starts) - starts0[k]));
+    end
+    wait_tx_idle(600, "after an ack at the timer's expiry");
+  endtask
+
+  // Bursts with acks at several distances from the first head, after[k] = first + k. An ack
+  // that releases a packet no later than the cycle in which the timer runs out restarts the
+  // timer, so no replay may follow. One that comes later finds the replay waiting, which still
+  // starts from the acked packet. The outcome therefore changes once, from no replay to a
+  // replay, as the distance grows.
+  task automatic expiry_sweep(input string what, input int len_min, input int len_max, input int rate, input int first,
+                              input int rounds, inout int none_last, inout int replay_first);
+    int after [8];
+    int at [8];
+    int from [8];
+    int acked [8];
+    for (int round = 0; round < rounds; round++) begin
+      for (int k = 0; k < 8; k++)
+        after[k] = first + 8 * round + k;
+      expiry_round(len_min, len_max, rate, after, at, from, acked);
+      $display("%s: ack after %0d: %0d %0d %0d %0d %0d %0d %0d %0d", what, first + 8 * round, at[0], at[1], at[2], at[3], at[4], at[5], at[6], at[7]);
+      for (int k = 0; k < 8; k++) begin
+        if (at[k] < 0) begin
+          if (after[k] > none_last)
+            none_last = after[k];
+        end else begin
+          if (after[k] < replay_first)
+            replay_first = after[k];
+          if (from[k] != acked[k])
+            fail($sformatf("%s: port %0d replayed from seq %0d after the ack of seq %0d, %0d cycles after the first head; an ack restarts the timer, and a replay that it finds waiting still starts from the acked packet",
+                           what, k, from[k], acked[k], after[k]));
+        end
+      end
+    end
+    if (none_last < 0 || replay_first == 1000)
+      fail($sformatf("testbench: %s: acks %0d to %0d cycles after the first head gave %s, so the timer's expiry was not found", what,
+                     first, first + 8 * rounds - 1, (none_last < 0) ? "a replay every time" : "no replay at all"));
+    else if (none_last > replay_first)
+      fail($sformatf("%s: an ack %0d cycles after the first head was followed by a timer replay, one %0d cycles after it was not", what,
+                     replay_first, none_last));
+  endtask
+
+  task automatic test_replay_ack_expiry();
+    int none [8];
+    int at [8];
+    int from [8];
+    int acked [8];
+    int span;
+    int none_last;
+    int replay_first;
+    int threshold;
+    logic [15:0] replays;
+    logic [15:0] timeouts;
+    for (int k = 0; k < 8; k++)
+      reg_write(k, REG_REPLAY_TIMEOUT, 16'd1);
+
+    // With every ack held, the timer of 16 cycles replays the burst from its first packet
+    for (int k = 0; k < 8; k++)
+      none[k] = 0;
+    expiry_round(1, 1, 100, none, at, from, acked);
+    span = 1000;
+    for (int k = 0; k < 8; k++) begin
+      if (at[k] < 0)
+        fail($sformatf("port %0d did not replay with every ack held and the timer at 16 cycles", k));
+      else if (at[k] < span)
+        span = at[k];
+    end
+    $display("replay %0d %0d %0d %0d %0d %0d %0d %0d cycles after the first head", at[0], at[1], at[2], at[3], at[4], at[5], at[6], at[7]);
+    if (span < 24)
+      fail($sformatf("testbench: the replay came %0d cycles after the first head, too soon to sweep 24 ack distances before it", span));
+
+    // One-flit packets at full rate, acks at 24 distances up to the replay's first head
+    none_last = -1;
+    replay_first = 1000;
+    expiry_sweep("one-flit packets", 1, 1, 100, span - 23, 3, none_last, replay_first);
+    threshold = replay_first;
+
+    // Longer packets, packets of random length, and gaps between packets, with acks around the
+    // distance at which the timer runs out
+    none_last = -1;
+    replay_first = 1000;
+    expiry_sweep("three-flit packets", 3, 3, 100, threshold - 4, 1, none_last, replay_first);
+    none_last = -1;
+    replay_first = 1000;
+    expiry_sweep("packets of 1 to 16 flits", 1, 16, 100, threshold - 4, 1, none_last, replay_first);
+    none_last = -1;
+    replay_first = 1000;
+    expiry_sweep("one-flit packets with gaps", 1, 1, 50, threshold - 4, 1, none_last, replay_first);
+
+    // Every replay seen on the link was the timer's
+    for (int k = 0; k < 8; k++) begin
+      reg_read(k, REG_REPLAYS, replays);
+      reg_read(k, REG_TIMEOUTS, timeouts);
+      if (replays != 16'(stat[k].tx_replay_starts) || timeouts != replays)
+        fail($sformatf("port %0d REPLAYS %0d TIMEOUTS %0d, with %0d replays seen on phy_tx_ and no nack", k, replays, timeouts,
+                       stat[k].tx_replay_starts));
+    end
+    drain(1500);
   endtask
 
   task automatic test_registers();
@@ -3414,9 +4036,44 @@ module lanai_slr_tb;
     drain(1500);
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload(0);
+      "workload_one_vc": test_workload(1);
+      "workload_random_vc": test_workload_random_vc();
+      "crc_late": test_crc_late();
+      "replay_window": test_replay_window();
+      "replay_release_all": test_replay_release_all();
+      "poison": test_poison();
+      "credits": test_credits();
+      "replay_one_credit": test_replay_one_credit();
+      "reset_core": test_reset_core();
+      "reset_half": test_reset_half();
+      "reset_quarter": test_reset_quarter();
+      "ring_reset": test_ring_reset();
+      "replay_timer": test_replay_timer();
+      "replay_ack_expiry": test_replay_ack_expiry();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  function automatic void split_names(input string text, ref string names[$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > from)
+          names.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   // Main sequence
   initial begin
     logic [127:0] check;
+    string        tests[$];
     errors = 0;
     keep_going = $test$plusargs("keep_going");
     if (!$value$plusargs("test=%s", run_name))
@@ -3449,21 +4106,20 @@ module lanai_slr_tb;
     rst_core_n = 1'b1;
     step(20);
 
-    case (run_name)
-      "workload": test_workload(0);
-      "workload_one_vc": test_workload(1);
-      "crc_late": test_crc_late();
-      "replay_window": test_replay_window();
-      "poison": test_poison();
-      "credits": test_credits();
-      "reset_core": test_reset_core();
-      "reset_half": test_reset_half();
-      "reset_quarter": test_reset_quarter();
-      "ring_reset": test_ring_reset();
-      "replay_timer": test_replay_timer();
-      "registers": test_registers();
-      default: fail($sformatf("unknown test %s", run_name));
-    endcase
+    // A run may name several tests, separated by commas, with a core reset between them
+    split_names(run_name, tests);
+    if (tests.size() == 0)
+      fail("no test named");
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        for (int k = 0; k < 8; k++)
+          ctrl[k] = ctrl_fresh(ctrl[k]);
+        pulse_core(4);
+        step(20);
+        $display("%s: cycle %0d", tests[i], cycle);
+      end
+      run_test(tests[i]);
+    end
 
     step(10);
     for (int k = 0; k < 8; k++)
