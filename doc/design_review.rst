@@ -5,7 +5,9 @@ The plan was reviewed before design work against the requirements alone.
 The review worked concrete cases through it by reading, and nothing was
 run. Each row below is a fault shown with a failing case. R1 to R11 come
 from the review of the first plan, and R12 to R16 from a second review of
-the revised plan. Every fix is in the specification or the plan, and no
+the revised plan. R17 is a fault that a testbench run found in the credit
+scheme, and R18 to R20 come from a review of its fix, which worked cases
+by reading and also ran short simulations. Every fix is in the specification or the plan, and no
 requirement was eased.
 
 The last column says whether the covering test or run has been carried out.
@@ -185,3 +187,49 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        acks them again.
      - ``replay_timer``, the link model
      - passes: bench and the link model
+   * - R17
+     - The link partner sends packets of 1 to 16 flits back to back, each on
+       a VC chosen at random. An idle VC aims at 4 fabric credits and an
+       active one at 56, and the one request per quarter goes to the largest
+       demand, so the VC at the head of the link waits for its first grant
+       while the other VCs' credits lie unused at the adapter. Ingress falls
+       to 1.92 to 1.97 flits per cycle.
+     - serious
+     - Every VC aims at 56 credits, idle or not (plan, Request target).
+     - ``workload_random_vc`` at depths 8 and 15
+     - passes: 2.000 at both depths, seeds 0 to 7, on RTL d3b09c9
+   * - R18
+     - At depth 15 a VC with 8 flits waiting and no balance wants 56 + 8 +
+       2 credits, past its 6-bit balance. The balance wraps, and the port
+       asks again for credits it holds.
+     - serious
+     - The want stops at 63, and the specification bounds a port's holding
+       of one VC at 63.
+     - a depth-15 run of the stock-then-wait sequence and the arbiter
+       model's bound on every run
+     - the sequence passes in a trial simulation; the testbench run is
+       being added
+   * - R19
+     - An arbiter that answers a request one quarter late, or grants without
+       a request, is not counted in the port's window of requests not yet
+       answered, so the forwarded count wraps and an idle port asks for
+       credits without limit.
+     - serious
+     - The specification and the integration notes require the arbiter to
+       answer a request at the edge at which it samples it, on its VC and
+       for at most its count, and to grant nothing without a request. The
+       RTL asserts that the forwarded count stays within 0 to 63.
+     - the assertion in every run, and the arbiter model's check of the
+       rule
+     - assertion in place; the model's check is being added
+   * - R20
+     - Right after ``arb_ready`` rises, one VC at full rate shares the
+       grants with seven VCs building their stock, and runs below two flits
+       per cycle for some 500 cycles (1.60 over the first 1,000 cycles in a
+       trial simulation, against 1.89 with the idle target of 4).
+     - minor
+     - None in the RTL: giving active VCs the request first lowered the
+       random-VC and round-robin figures in the same trial. The
+       specification states the time to build the stock.
+     - none in the testbench
+     - not covered

@@ -310,7 +310,13 @@ The arbiter must:
 
 One VC at two flits per cycle needs a grant of 8 in every quarter cycle,
 which is the arbiter's whole rate for that port. The relay never sends more
-flits of a VC on ``fab_out_`` than the credits it was granted.
+flits of a VC on ``fab_out_`` than the credits it was granted. Each port asks
+for about 56 credits of every VC, idle or not, and can hold up to 63 of one
+VC until ``arb_ready`` falls, so the arbiter and the fabric must provision
+8 x 63 credits per port. The relay counts on the arbiter answering each
+request at the quarter edge at which it samples it, on the request's VC and
+for at most its count, and granting nothing without a request. A late or
+unrequested grant makes the port ask again for credits it already holds.
 
 Register ring
 -------------

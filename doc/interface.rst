@@ -237,8 +237,9 @@ packet's VC.
 when it cuts through: input register, framing and sequence check, CRC merge,
 buffer write or bypass, output register. This is the ingress latency, and it
 must not exceed 8 cycles without contention. A flit that waits in the buffer
-for fabric credits is contended, as are the flits beyond the standing
-balance at the start of a full-rate burst on an idle VC.
+for fabric credits is contended, as are the flits of a full-rate burst
+beyond the balance that its VC holds when the burst starts, for example
+soon after ``arb_ready`` rises.
 
 **Sequence check.** The port expects link sequence numbers in order from
 zero after a core reset. A head whose number equals the expected one is
@@ -298,17 +299,30 @@ request per quarter cycle (``arb_req_valid``, VC and a count of 1 to 8). A
 request asks for credits beyond the balance the port already holds, and a
 new request replaces the previous one. The arbiter grants 1 to 8 credits
 on one VC per quarter cycle, or nothing, and grants only while it samples
-``arb_ready`` high. A grant sampled at the same quarter edge at which the
+``arb_ready`` high. It answers a request at the quarter edge at which it
+samples it, and the grant it launches there is on the request's VC and for
+at most its count. It grants nothing without a request. A grant sampled at the same quarter edge at which the
 arbiter samples ``arb_ready`` low is still counted by the arbiter and is
 dropped by the port. At that edge the arbiter takes back the port's whole
 balance, and the port clears it. Each flit on ``fab_out_`` spends one credit
 of its VC. The fabric counts a flit on ``fab_out_`` at the core edge that
 samples it, and every such flit is backed by a credit that the port held.
 
-The port asks for credits before flits need them. It keeps a standing
-balance of at least four fabric credits on every VC, so that a packet that
-arrives on an idle VC cuts through like any other, and while a VC carries
-traffic it asks for enough to cover the credit loop at two flits per cycle.
+The port asks for credits before flits need them. On every VC, idle or
+not, it asks until what it holds and has asked for reaches 56 credits plus
+one for each flit of the VC waiting in the buffer, at most 63. That covers
+the credit loop at two flits per cycle, so that a full-rate burst can start
+on any VC. A port holds at most 63 fabric credits of one VC, and keeps them
+until ``arb_ready`` falls. The arbiter and the fabric must provision for
+this. The stock of 8 x 56 credits is built only from grants that traffic
+does not spend, which takes about 224 idle cycles after ``arb_ready``
+rises. Until then a burst on a VC that holds less than its target waits for
+grants, and the first few hundred cycles of full-rate traffic after a reset
+can run below two flits per cycle.
+
+After idle the adapter holds about 57 receive credits of every VC, the
+forwarded ones and the credit of the VC's own slot. The adapter must be
+able to count up to 63 plus ``BUFFER_FLITS`` credits of one VC.
 
 Egress: fabric to PHY
 ---------------------

@@ -373,6 +373,34 @@ from the moment it is issued until its flit leaves on ``fab_out_`` (C4), one
 cycle longer than the loop above, so 12 to 14 fabric credits of that VC are
 tied up at full rate.
 
+**Request target.** The port asks for credits on a VC until what it holds
+and has asked for reaches a target of 56, the credit loop seen from the
+arbiter. The demand that a request carries is registered three core cycles
+before the quarter edge that launches it, and a VC's use can start up to a
+quarter cycle before that, so 6 to 12 credits go before the request leaves.
+The arbiter answers at the next quarter edge, and the grant reaches the
+balance two core cycles after the edge at which the port samples it, 10
+cycles or 20 credits after the request left. A further 12 are forwarded and
+on their way between the pick and C3, and one quarter's grant of 8 is in the
+balance. That sums to 46 to 52, and the rest is kept in hand for requests
+that lose to another VC's. Trials in ``workload_random_vc`` at depth 8 gave
+1.975 to 1.993 flits per cycle with a target of 40, 1.997 to 2.000 with 48
+and 2.000 with 56.
+
+The link partner may start a full-rate burst on any VC, so every VC keeps
+the whole target, idle or not. Were an idle VC to keep only a few credits, a
+burst on it would wait for its first grant, about 18 cycles or 36 flits,
+while the credits of the other VCs lie unused, and with the VC chosen at
+random for each packet the port falls short of two flits per cycle (1.92 to
+1.97 at depth 8). A VC's want also counts its flits waiting in the buffer,
+which need credits to leave. At depth 15 a VC can have 8 flits waiting,
+which would take the want past the 6-bit balance, so the want stops at 63.
+The stock of 8 x 56 credits is built from grants that traffic does not
+spend: 56 quarter cycles of grants, about 224 idle cycles after
+``arb_ready`` rises. A VC that carries traffic right after a reset shares
+the grants with the seven idle VCs until they are stocked, so one VC at full
+rate then runs below two flits per cycle for some 500 cycles.
+
 **Egress buffer.** The egress buffer holds 16 flits, and every fabric
 credit is a slot. The fabric keeps at most 9 flits of one VC sent and not
 returned. A VC blocked at the PHY can thus fill 9 slots and leave 16 - 9 = 7,

@@ -328,13 +328,16 @@ module port_credit #(
         end
       end
 
-      // the balance never goes below zero
+      // the balance and the forwarded count never leave 0 to 63
       wire [7:0] balance_after = {2'd0, held} + {4'd0, granted} + {6'd0, returned}
                                - {6'd0, issued_last} - {6'd0, taken} - {6'd0, popped};
+      wire [7:0] forwarded_after = {2'd0, out_forwarded} + {6'd0, issued_last} - {6'd0, used_forward};
 
       always @(posedge clk) begin
-        if (rst_n && checks_on && !clear)
+        if (rst_n && checks_on && !clear) begin
           assert (balance_after < 8'd64);
+          assert (forwarded_after < 8'd64);
+        end
         if (rst_n && checks_on)
           assert (!(push0 & forward0) && !(push1 & forward1));
       end
@@ -394,8 +397,10 @@ module port_credit #(
 
       // demand: the target less what the VC holds and has asked for, plus its waiting flits
       wire [6:0] holding = {1'b0, held} + {1'b0, out_forwarded};
-      wire [8:0] need = {1'b0, TARGET} + {4'd0, waiting} + {7'd0, writing}
-                      - {2'd0, holding} - {3'd0, asked[6*vc +: 6]};
+      // Waiting flits may raise the want past what the 6-bit counts hold, so it stops at 63.
+      wire [7:0] want = TARGET + {3'd0, waiting} + {6'd0, writing};
+      wire [7:0] ceiling = (want > 8'd63) ? 8'd63 : want;
+      wire [8:0] need = {1'b0, ceiling} - {2'd0, holding} - {3'd0, asked[6*vc +: 6]};
       wire [1:0] arrived = {1'b0, keep0} + {1'b0, keep1};
 
       always @(posedge clk) begin
