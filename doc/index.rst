@@ -22,6 +22,9 @@ explain how the design meets it and how it is built.
    * - `Constraints <constraints.rst>`_
      - clocks, modes, partition port budgets and the reason for every timing
        exception
+   * - `Clock plan <clock_plan.rst>`_
+     - clock latency and skew per domain at each corner, generated from the
+       layout
    * - `Flow <flow.rst>`_
      - synthesis, floorplan, power grid, placement and the checks on them
    * - `Protocol models <models.rst>`_

@@ -388,6 +388,18 @@ flow's abstract. ``make handoff-LEVEL`` makes one level.
      - func, shift
      - The level's SDC read as sign-off reads it in that mode, then written
        out by ``write_sdc``.
+   * - clock plan
+     - ``clock_plan.rst``
+     - every corner, func and shift
+     - The clock latency per domain from the level's clock pins to its
+       registers, and at the top also to the partitions' and SRAMs' clock
+       pins, as minimum, median, maximum and skew, with that SPEF. One
+       OpenROAD session per corner and mode.
+   * - latency views (partition)
+     - ``lanai_port_slow.latency``, ``_typical``, ``_fast``
+     - SS, TT and FF libraries
+     - The mean register latency behind each clock pin, as the abstract
+       stage writes it, from the functional session of the clock plan.
    * - manifest
      - ``manifest.txt``
      -
@@ -404,6 +416,17 @@ input pins without arcs, which is how ``write_timing_model`` writes the
 supply ports. The top's models time each partition by the partition's model
 of the same corner, and the replay SRAM by its typical view at every corner,
 so the top's SRAM arcs are estimates.
+
+The clock plan takes each sink's latency midway between its early and late
+arrival, from an ideal edge at the clock pin, because that is how the port
+budgets and the partition's latency views count it. The top's figure for a
+partition register is the top's tree to the partition pin plus the
+partition's latency view of that pin, taken from the partition's hand-off.
+The kit's clock gates drop their rising edge when the enable is tied high,
+as the generator's core gate is, so the sessions read copies of the
+sequential libraries without that condition, as the flat clock check does.
+``make clock-plan`` writes the same tables from the flow's databases into
+the clock plan document, with the top reading the partition's abstract.
 
 The two SDCs differ as the modes do (see the constraints document). In
 ``func`` the test controls are held at 0, and the clocks are core, half and
@@ -454,6 +477,11 @@ if any check fails.
    * - layout
      - KLayout
      - anything but one top cell, named after the level
+   * - clock plan
+     - OpenROAD, Python
+     - a missing database, SPEF, corner, mode or latency view, a domain
+       without sinks, a sink without a clock arrival, or a figure that is
+       not above zero
    * - manifest
      - Tcl
      - a view that is missing or empty, or a file that is not a view

@@ -11,7 +11,14 @@ set views [list \
   ${design}_typical.lib typical \
   ${design}_fast.lib fast \
   ${design}_func.sdc func \
-  ${design}_shift.sdc shift]
+  ${design}_shift.sdc shift \
+  clock_plan.rst "every corner"]
+# The partition's registers' mean clock latency, which the top's clock plan reads
+if {$design eq "lanai_port"} {
+  foreach corner {slow typical fast} {
+    lappend views ${design}_$corner.latency $corner
+  }
+}
 if {$with_gds} {
   lappend views $design.gds -
 }
@@ -61,10 +68,10 @@ puts $handle "# $parasitics"
 if {[llength $notes] > 0} {
   puts $handle "# Development run, [join $notes {, }]: not for integration"
 }
-puts $handle [format "%-24s %-14s %12s  %s" file "corner or mode" bytes sha256]
+puts $handle [format "%-28s %-14s %12s  %s" file "corner or mode" bytes sha256]
 foreach {name label} $views {
   set path $folder/$name
   set digest [lindex [exec sha256sum $path] 0]
-  puts $handle [format "%-24s %-14s %12d  %s" $name $label [file size $path] $digest]
+  puts $handle [format "%-28s %-14s %12d  %s" $name $label [file size $path] $digest]
 }
 close $handle
