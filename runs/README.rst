@@ -461,6 +461,17 @@ says otherwise. DRC is the detailed router's count of violations.
      - 7,154 after the first pass, 0 after the eighth; ECO 0
      - not recorded
      - not counted
+   * - `33 <r33_replay_credit_rtl.rst>`_
+     - ``lanai_port``
+     - 8
+     - from synthesis on RTL ``d3b09c9`` (replay and credit repairs) with run 32's constraints; routed clean; final and GDS from the routed database without the ECO; full sign-off
+     - -10.9 after the clock stage, +5.1 at global route; sign-off -47.6
+     - sign-off -0.725
+     - +11.8 after the clock stage, -47.5 at global route; sign-off -38.0 (FF)
+     - 0
+     - 29,962 after the first pass, 0 after the eighth
+     - 11,095
+     - 71,080
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair, except in runs 10, 12 to 15, 18, 20 and 22 to 26. Runs 12, 15,
@@ -470,8 +481,8 @@ run 14's sign-off figures are sign-off's own. The pictures below are drawn by
 run 29 (partition, RTL ``5fe2522``) and run 31 (top, RTL ``e3bb652``, placed
 on the 728 um outline against run 29's routed partition views as written in
 run 31), and by ``make picture-routed-LEVEL`` (``flow/lib/picture_gds.py``)
-from the GDS of run 29 (partition) and run 31 (top after its ECO, with run
-29's partition merged). Cells are
+from the GDS of run 33 (partition, RTL ``d3b09c9``, without the ECO) and
+run 31 (top after its ECO, with run 29's partition merged). Cells are
 coloured by unit (in the partition: receive red, credit orange, transmit
 green, receive sequence purple, registers teal, cells outside the units blue)
 and macros are hatched.
