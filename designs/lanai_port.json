@@ -72,7 +72,7 @@
       "+test=crc_late",
       "+test=replay_window,replay_release_all",
       "+test=poison",
-      "+test=credits,replay_one_credit",
+      "+test=credits,credits_ceiling,replay_one_credit",
       "+test=reset_core",
       "+test=reset_half",
       "+test=reset_quarter",

@@ -207,8 +207,8 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        of one VC at 63.
      - a depth-15 run of the stock-then-wait sequence and the arbiter
        model's bound on every run
-     - the sequence passes in a trial simulation on RTL ef30d34 and fails
-       on d3b09c9; no testbench run yet
+     - passes: ``credits_ceiling`` at depths 8 and 15 on RTL ef30d34 (at
+       most 63 held); it fails on d3b09c9 at depth 15 (64 and more)
    * - R19
      - An arbiter that answers a request one quarter late, or grants without
        a request, is not counted in the port's window of requests not yet
@@ -221,8 +221,8 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
        RTL asserts that the forwarded count stays within 0 to 63.
      - the assertion in every run, and the arbiter model's check of the
        rule
-     - assertion in place and passing in every run; the model's check not
-       written yet
+     - passes: the assertion and the model's check of the rule in every
+       run on RTL ef30d34
    * - R20
      - Right after ``arb_ready`` rises, one VC at full rate shares the
        grants with seven VCs building their stock, and runs below two flits

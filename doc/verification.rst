@@ -414,11 +414,12 @@ lies inside the test-mode window of ``registers``. Every earlier step and
 check of those runs is unchanged. No run was added for them, because the
 sign-off command takes at most twelve runs.
 
-The design files hold the sixteen tests of ``BENCH_TESTS`` in those twelve
+The design files hold the seventeen tests of ``BENCH_TESTS`` in those twelve
 runs. The testbench takes a comma-separated list in ``+test=`` and resets
-the core between tests, so four runs each pair a newer test with a related
-one: ``workload_one_vc,workload_random_vc``,
-``replay_window,replay_release_all``, ``credits,replay_one_credit`` and
+the core between tests, so four runs join newer tests to a related one:
+``workload_one_vc,workload_random_vc``,
+``replay_window,replay_release_all``,
+``credits,credits_ceiling,replay_one_credit`` and
 ``replay_timer,replay_ack_expiry``.
 
 .. list-table::
@@ -505,6 +506,52 @@ when the check cannot run:
 The thresholds themselves and the handling of a failed run belong to the
 sign-off command and are not tested here.
 
+Fabric credit bound
+-------------------
+
+The interface specification (section Ingress: PHY to fabric, Fabric credits)
+lets a port hold at most 63 fabric credits of one VC, and lets the arbiter
+answer a request only at the quarter edge at which it samples it, on the
+request's VC and for at most its count. The arbiter model of the testbench
+checks both in every run. At every core edge it adds, for each VC, the
+credits that it has granted and not yet seen spent on ``fab_out_`` to the
+grant on its pins, and it fails when the sum exceeds 63. A balance taken
+back when ``arb_ready`` is sampled low no longer counts. At every quarter
+edge it compares the grant on its pins with the request that it sampled at
+the edge that launched the grant. That second check guards the model
+itself, because the port's count of requests not yet answered relies on
+this timing.
+
+``credits_ceiling`` drives the case that needs the bound. After 600 idle
+cycles every VC holds its stock of 56 credits. The arbiter then grants
+nothing while each port takes four packets of 16 flits on VC 0, which spend
+the stock and leave flits of VC 0 waiting in the buffer, 8 of them at a
+depth of 15 and one at a depth of 8. The run checks that flits wait and that
+the arbiter model holds no credit of VC 0. It then sends packets of 1 to 16
+flits at full rate on VCs 1 to 7, drawn at random, while the arbiter grants
+again. Those VCs cut through on both ``fab_out_`` lanes, so the waiting flits
+cannot leave, and VC 0 asks for 56 credits plus its waiting flits. The run
+takes 1,436 cycles. It is part of ``BENCH_TESTS`` and ``BENCH_DEPTH_TESTS``,
+and of the run ``credits,credits_ceiling,replay_one_credit`` of the design
+files. At a depth of 15 the RTL of ``d3b09c9``, whose want had no ceiling,
+fails on seven of the eight ports. The first is:
+
+.. code-block:: text
+
+   BENCH FAIL credits_ceiling port 1 cycle 1067: VC 0: 64 fabric credits granted and not spent, above 63
+
+With the failures passed over, the model's count of VC 0 reaches 120 on six
+ports, because the wrapped balance asks for 64 credits again. The present RTL
+passes, with at most 63 credits on ports 6 and 7 and 56 on the others. The
+check of the grant's timing was seen to fail on two copies of the testbench
+with a one-line fault each, a grant on the next VC and a grant of one credit
+more than the count:
+
+.. code-block:: text
+
+   BENCH FAIL workload port 0 cycle 38: arbiter model granted 8 on VC 1 in answer to a request of 8 on VC 0
+   BENCH FAIL workload port 0 cycle 38: arbiter model granted 9 on VC 0 in answer to a request of 8 on VC 0
+
 Mutant survivors
 ----------------
 
@@ -590,3 +637,115 @@ draw are still 11, 13, 19 and 22, which run 21 reads. The same run of
 ``signoff/lanai_slr.toml`` passes as well (2,947 s for the mutants). The top
 still catches 26 of 30 and 17 of 20, and its survivors are those of run 21
 (0, 5, 16 and 28, and 90, 92 and 95 in the control draw).
+
+**Draw on the repaired RTL.** The CI run of the mutant checks on the RTL of
+``d3b09c9`` drew new mutants in the credit unit and left twelve survivors.
+Each was run again, with the mutated RTL of that CI run and the twelve runs of
+this testbench, and by hand in a copy of the present RTL where the table says
+so. The line numbers are those of the present RTL, whose want has the ceiling
+of 63. The partition's mutants sit in all eight ports, and the top's in the
+one port named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - mutant
+     - verdict
+   * - partition 12
+     - ``lanai_clock_gate.v:14``, the test enable of the CRC term gate stuck
+       at 0
+     - As run 08 (partition 9). It differs only while ``scan_en`` is high,
+       which is allowed only in test mode. The gated registers hold the E2
+       head, tail and CRC terms, and they are loaded at every edge that sets
+       the E2 valid bits, which a core reset clears. After test mode every
+       port is undefined until a core reset (section Test mode), so no later
+       output depends on what they held.
+   * - partition 13
+     - ``lanai_port.v:95``, the partition's retimed half reset never asserted
+     - As run 08 (partition 11). The transmit pipeline stops on its own
+       register of the pin, and only the partition's ``rp_`` pins differ,
+       inside the top, where the wrapper drops their operations.
+   * - partition 19
+     - ``port_credit.v:471``, the buffered-credit pick passes over VC 2 when
+       it lies above the last pick
+     - As run 08 (partition 17). The order of buffered credits among VCs is
+       free.
+   * - partition 23
+     - ``port_credit.v:671``, ``pop[0]`` inverted in the second pop
+     - New test at depths above 8, and no input at depth 8. A second pop
+       needs two flits of the pop VC waiting. At depth 8 every slot is some
+       VC's own and a forwarded flit is never written to the buffer (the RTL
+       asserts this), so no VC holds two waiting flits, which is also why
+       ``slots > 1`` is never reached (coverage above). At depth 15 the
+       mutant pops lane 1 alone in the cycles before a quarter reset clears
+       the balance, and ``reset_quarter``, now in ``BENCH_DEPTH_TESTS``, fails
+       on it (``port_flit_buffer.v:278`` asserts first, and with the
+       assertion passed over the testbench reports ``fab_out_ lane 1 valid
+       without lane 0``). The sign-off command draws at the RTL's depth of 8,
+       so it keeps this survivor.
+   * - partition 92
+     - ``port_regs.v:111``, ``reg_in_valid`` stuck at 1 in the chain output
+       register
+     - Mutant 92 above, the same change.
+   * - top 5
+     - ``port_tx_unpack.v:245``, port 0, bit 9 of ``heads_left`` stuck at 0
+     - As run 21. The count starts at 128 or less and only falls.
+   * - top 16
+     - ``lanai_sync.v:15``, the second flop of the hub's flag synchronizer
+       resets to 0
+     - As run 21. The answer moves by a ring cycle within the window in
+       which the specification allows status 1 or 2.
+   * - top 20
+     - ``port_credit.v:347``, port 5 VC 0, bit 0 of ``lanes_now`` stuck at 0
+     - New test, in ``credits``. With one flit of the VC at C3, the room for
+       forwarded credits then leaves out that this flit spends one. When it
+       spends the last and the next flit comes on the VC's slot credit, a
+       grant landing in that cycle is forwarded and also taken by that flit,
+       and the balance falls below zero. ``credits`` now ends with eight
+       rounds, one VC per port in each, of single flits against a grant of 8
+       credits and one of a single credit three quarters later, repeated
+       every 4 to 8 quarters. The 8 are spent in a run of flits, and the
+       single credit lands with its last forwarded flit. The mutant fails at
+       cycle 12273 with seeds 1 to 5 (``fab_out_ lane 0 VC 0: flit beyond the
+       fabric credits granted``), and with the sign-off command's seed the
+       scarce phases before it fail first, at cycle 6293. The same change on
+       VC 3 or 6 of every port fails in the new rounds as well. ``credits``
+       takes 14,743 cycles instead of 10,319.
+   * - top 28
+     - ``port_credit.v:355``, port 5 VC 2, a room of exactly 16 not counted
+       as room for one forwarded credit
+     - As run 21. The credit is handed out later, which the specification
+       leaves open.
+   * - top 90
+     - ``port_seq_rx.v:166``, port 1, ``rollback`` without its reset
+     - No legal input. The register then loads its data input during a core
+       reset. That input is set only by a bad tail at C2, from C1 registers
+       that are themselves reset, so it is 0 from the second cycle of the
+       reset. Every reader of ``rollback`` is a register whose reset comes
+       first or feeds one, so the value in the first cycle changes nothing,
+       and a core reset lasts at least four cycles (section Resets).
+   * - top 92
+     - ``slr_clock_gen.v:31``, the half gate's enable without
+       ``!rst_core_n``
+     - New check. The half clock then stops during a core reset instead of
+       running at the core rate (section Clocks and phase). The SRAM model
+       now fails when its clock has no edge for more than 2.5 core periods,
+       in any run that gives ``+period_ns``, and the mutant fails every run
+       in the power-up reset (``no clock edge from 0.471 to 19.291 ns, more
+       than two core cycles``).
+   * - top 95
+     - ``port_tx.v:453``, port 4, ``!found_buffer`` stuck at 1 in the pick
+       after a one-flit packet left from the head register
+     - No port shows it. The pick takes the last VC with buffered flits in
+       the rotation instead of the first, so it still starts a waiting
+       packet in the same cycle. Egress picks the next VC only in that case,
+       and the order among VCs is free.
+
+Partition 21 and 96 and top 7, 99 and 110 were proved equivalent by the
+sign-off command. All twelve runs pass on the unmutated RTL of that CI run,
+and on the present RTL ``make bench`` and ``make bench-depths`` pass with
+these tests. The twelve runs now take 81,196 cycles, 21.9 s one at a time. The
+sign-off command's mutant checks have not been run again on this testbench. By
+the runs above the top's draw should then leave 3 survivors of 30 and 2 of 20,
+and the partition's 4 of 30 and 1 of 20.

@@ -2,8 +2,8 @@
 
 BENCH_DIR ?= build/bench
 BENCH_TESTS := workload workload_one_vc workload_random_vc crc_late replay_window replay_release_all poison credits \
-  replay_one_credit reset_core reset_half reset_quarter ring_reset replay_timer replay_ack_expiry registers
-BENCH_DEPTH_TESTS := workload workload_one_vc workload_random_vc registers
+  credits_ceiling replay_one_credit reset_core reset_half reset_quarter ring_reset replay_timer replay_ack_expiry registers
+BENCH_DEPTH_TESTS := workload workload_one_vc workload_random_vc credits_ceiling reset_quarter registers
 BENCH_DEPTHS := 8 15
 BENCH_PLUSARGS :=
 BENCH_SOURCES := tb/fakeram7_256x256.v tb/lanai_slr_tb.sv

@@ -26,12 +26,16 @@ module fakeram7_256x256 (
   // Wrapper check. The macro clock runs at the core rate only in test mode and in a core reset,
   // and the top's wrapper must hold ce_in low in both. The first such edge is exempt, because the
   // half domain takes a core reset at that edge and an access issued before it still arrives.
+  // The clock never pauses either: half rises at every second core edge, and at every core
+  // edge in test mode and in a core reset. Only runs that give the core period check this.
   real core_ns;
   real last_edge_ns;
   bit  core_rate_before;
+  bit  gap_check;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", core_ns))
+    gap_check = $value$plusargs("period_ns=%f", core_ns);
+    if (!gap_check)
       core_ns = 0.941;
     last_edge_ns = -1.0;
     core_rate_before = 1'b0;
@@ -42,6 +46,8 @@ module fakeram7_256x256 (
     core_rate = last_edge_ns >= 0.0 && $realtime - last_edge_ns < 1.5 * core_ns;
     if (core_rate && core_rate_before && ce_in === 1'b1)
       $error("%m: ce_in high at %0.3f ns, with the clock at the core rate (test mode or core reset)", $realtime);
+    if (gap_check && last_edge_ns >= 0.0 && $realtime - last_edge_ns > 2.5 * core_ns)
+      $error("%m: no clock edge from %0.3f to %0.3f ns, more than two core cycles", last_edge_ns, $realtime);
     core_rate_before = core_rate;
     last_edge_ns = $realtime;
   end

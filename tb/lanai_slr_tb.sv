@@ -83,6 +83,8 @@ package lanai_tb_pkg;
     logic         arb_on;
     logic [7:0]   arb_rate_pct;
     logic         arb_partial;
+    logic [7:0][3:0] arb_pattern;
+    logic [3:0]   arb_pattern_quarters;
     // Ingress latency window, in cycles
     logic [31:0]  lat_from;
     logic [31:0]  lat_to;
@@ -125,6 +127,9 @@ package lanai_tb_pkg;
     logic [31:0]  ack_oldest_cycle;
     logic [11:0]  ack_oldest_seq;
     logic [11:0]  replay_first_seq;
+    logic [7:0][7:0] fab_due;
+    logic [7:0][7:0] granted;
+    logic [7:0]   granted_peak;
   } link_status_t;
 
   // CRC-32C, reflected, one bit at a time
@@ -248,6 +253,7 @@ module lanai_link_model
   localparam int RX_WINDOW_PKTS = 128;
   localparam int FAB_SLOTS = 16;
   localparam int FAB_VC_LIMIT = 9;
+  localparam int GRANT_LIMIT = 63;
 
   string run_name;
   bit    keep_going;
@@ -353,8 +359,14 @@ module lanai_link_model
   int                 bad_tail_lane;
   int                 bad_tail_cycle;
 
-  // Arbiter
+  // Arbiter, and the request it sampled at the last quarter edge
   int          balance [8];
+  int          granted_peak;
+  int          arb_quarters;
+  bit          granted_over [8];
+  bit          sampled_valid;
+  logic [2:0]  sampled_vc;
+  logic [3:0]  sampled_count;
 
   // Fabric sender
   flit_t       fab_q[$];
@@ -438,6 +450,7 @@ module lanai_link_model
       fab_exp[v].delete();
       eg_exp[v].delete();
     end
+    sampled_valid = 0;
     rxp_gap = 0;
     rxp_idle = 0;
     ref_exp = 12'd0;
@@ -564,6 +577,10 @@ module lanai_link_model
     arb_grant_valid = 1'b0;
     arb_grant_vc = '0;
     arb_grant_count = '0;
+    granted_peak = 0;
+    arb_quarters = 0;
+    for (int k = 0; k < 8; k++)
+      granted_over[k] = 0;
     stat = '0;
   end
 
@@ -858,6 +875,9 @@ module lanai_link_model
     int          lanes;
     int          best, best_v, deficit;
     int          pres_now [8];
+    int          owed;
+    logic [3:0]  count;
+    logic [3:0]  pattern_size;
     logic [9:0]  oldest_pair;
     logic [9:0]  last_pair;
     logic [9:0]  arb_out;
@@ -1139,7 +1159,18 @@ module lanai_link_model
         end
       end
 
-      // Arbiter at quarter edges
+      // Credits granted to the port and not yet spent on fab_out_, the one on the grant pins included
+      for (int k = 0; k < 8; k++) begin
+        owed = balance[k] + ((arb_grant_valid && arb_grant_vc == 3'(k)) ? int'(arb_grant_count) : 0);
+        if (owed > granted_peak)
+          granted_peak = owed;
+        if (owed > GRANT_LIMIT && !granted_over[k])
+          fail($sformatf("VC %0d: %0d fabric credits granted and not spent, above %0d", k, owed, GRANT_LIMIT));
+        granted_over[k] = owed > GRANT_LIMIT;
+      end
+
+      // Arbiter at quarter edges. The grant on the pins must answer the request sampled at the
+      // edge that launched it, on its VC and for at most its count.
       if (core_rst_now) begin
         for (int k = 0; k < 8; k++)
           balance[k] = 0;
@@ -1147,18 +1178,32 @@ module lanai_link_model
         arb_grant_vc <= 3'd0;
         arb_grant_count <= 4'd0;
       end else if (qedge) begin
+        if (arb_grant_valid && !(sampled_valid && arb_grant_vc == sampled_vc && arb_grant_count != 4'd0 && arb_grant_count <= sampled_count))
+          fail($sformatf("arbiter model granted %0d on VC %0d in answer to %s", arb_grant_count, arb_grant_vc,
+                         sampled_valid ? $sformatf("a request of %0d on VC %0d", sampled_count, sampled_vc) : "no request"));
         if (!arb_ready) begin
           for (int k = 0; k < 8; k++)
             balance[k] = 0;
         end else if (arb_grant_valid) begin
           balance[arb_grant_vc] += int'(arb_grant_count);
         end
+        sampled_valid = arb_ready && arb_req_valid;
+        sampled_vc = arb_req_vc;
+        sampled_count = arb_req_count;
         if (arb_req_valid && (arb_req_count == 4'd0 || arb_req_count > 4'd8))
           fail($sformatf("arb_req_count %0d outside 1 to 8", arb_req_count));
-        if (arb_ready && ctrl.arb_on && arb_req_valid && arb_req_count != 4'd0 && rand_below(100) < int'(ctrl.arb_rate_pct)) begin
+        arb_quarters++;
+        // With a pattern the grant of each quarter is at most the pattern's size, and none for 0
+        count = ctrl.arb_partial ? 4'(1 + rand_below(int'(arb_req_count))) : ((arb_req_count > 4'd8) ? 4'd8 : arb_req_count);
+        if (ctrl.arb_pattern_quarters != 4'd0) begin
+          pattern_size = ctrl.arb_pattern[arb_quarters % int'(ctrl.arb_pattern_quarters)];
+          if (pattern_size < count)
+            count = pattern_size;
+        end
+        if (arb_ready && ctrl.arb_on && arb_req_valid && arb_req_count != 4'd0 && count != 4'd0 && rand_below(100) < int'(ctrl.arb_rate_pct)) begin
           arb_grant_valid <= 1'b1;
           arb_grant_vc <= arb_req_vc;
-          arb_grant_count <= ctrl.arb_partial ? 4'(1 + rand_below(int'(arb_req_count))) : ((arb_req_count > 4'd8) ? 4'd8 : arb_req_count);
+          arb_grant_count <= count;
         end else begin
           arb_grant_valid <= 1'b0;
           arb_grant_vc <= 3'd0;
@@ -1614,6 +1659,11 @@ module lanai_link_model
     stat.ack_oldest_cycle <= ack_oldest_cycle;
     stat.ack_oldest_seq <= ack_oldest_seq;
     stat.replay_first_seq <= replay_first_seq;
+    for (int k = 0; k < 8; k++) begin
+      stat.fab_due[k] <= 8'(fab_exp[k].size());
+      stat.granted[k] <= 8'(balance[k] + ((arb_grant_valid && arb_grant_vc == 3'(k)) ? int'(arb_grant_count) : 0));
+    end
+    stat.granted_peak <= 8'(granted_peak);
   end
 
   function automatic logic [7:0] credit_vcs(int credits [8]);
@@ -3058,7 +3108,45 @@ module lanai_slr_tb;
       end
       step(250);
     end
+
+    // A stream of single flits on one VC against a grant of 8 credits and, three quarters
+    // later, one of a single credit. The 8 are forwarded and spent in a run of flits, and the
+    // run's last forwarded flit is followed by one on the VC's slot credit, which needs the
+    // balance. The single credit lands with that last forwarded flit, and the port must not
+    // forward it as well. The pattern repeats after 4 to 8 quarters, which moves the start of
+    // the next run, and every other VC holds its stock, so that all grants go to the stream.
     for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_on = 0;
+      ctrl[k].arb_partial = 0;
+      ctrl[k].arb_rate_pct = 8'd100;
+      ctrl[k].rx_len_max = 5'd4;
+      ctrl[k].rx_single_pct = 8'd100;
+      ctrl[k].arb_pattern = {16'd0, 16'h1008};
+    end
+    step(200);
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        ctrl[k].rx_on = 0;
+        ctrl[k].arb_on = 1;
+        ctrl[k].arb_pattern_quarters = 4'd0;
+      end
+      step(60);
+      for (int k = 0; k < 8; k++) begin
+        ctrl[k].rx_vcs = 8'(1 << ((k + round) % 8));
+        ctrl[k].rx_on = 1;
+        ctrl[k].arb_on = 0;
+      end
+      step(70);
+      for (int quarters = 4; quarters <= 8; quarters++) begin
+        for (int k = 0; k < 8; k++) begin
+          ctrl[k].arb_on = 1;
+          ctrl[k].arb_pattern_quarters = 4'(quarters);
+        end
+        step(80);
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].arb_pattern_quarters = 4'd0;
       ctrl[k].arb_partial = 0;
       ctrl[k].arb_rate_pct = 8'd100;
       ctrl[k].rx_len_max = 5'd16;
@@ -3066,6 +3154,60 @@ module lanai_slr_tb;
       ctrl[k].rx_vcs = 8'hFF;
     end
     drain(2000);
+  endtask
+
+  // A port holds at most 63 fabric credits of one VC. After idle every VC holds its stock. With
+  // no grants, four packets of 16 flits on VC 0 spend its stock and leave flits waiting in the
+  // buffer, so VC 0 asks for 56 plus the waiting flits. Full-rate traffic on the other VCs then
+  // keeps both fab_out_ lanes busy while grants resume, and the waiting flits cannot leave.
+  task automatic test_credits_ceiling();
+    logic [15:0] depth;
+    int made0 [8];
+    int waited;
+    int pending;
+    reg_read(0, REG_BUFFER_FLITS, depth);
+    step(600);
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].arb_on = 0;
+      ctrl[k].rx_vcs = 8'h01;
+      ctrl[k].rx_len_min = 5'd16;
+      ctrl[k].rx_len_max = 5'd16;
+      made0[k] = stat[k].rx_pkts;
+    end
+    traffic(1, 0);
+    waited = 0;
+    pending = 8;
+    while (pending > 0 && waited < 200) begin
+      step(1);
+      waited++;
+      pending = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (ctrl[k].rx_on && int'(stat[k].rx_pkts) - made0[k] >= 4)
+          ctrl[k].rx_on = 0;
+        if (ctrl[k].rx_on)
+          pending++;
+      end
+    end
+    step(200);
+    for (int k = 0; k < 8; k++) begin
+      if (stat[k].fab_due[0] == 8'd0 || stat[k].granted[0] != 8'd0)
+        fail($sformatf("testbench: port %0d has %0d flits of VC 0 waiting and %0d fabric credits of it, expected flits waiting and none",
+                       k, stat[k].fab_due[0], stat[k].granted[0]));
+    end
+    $display("BUFFER_FLITS %0d: %0d flits of VC 0 waiting on port 0", depth, stat[0].fab_due[0]);
+
+    for (int k = 0; k < 8; k++) begin
+      ctrl[k].rx_vcs = 8'hFE;
+      ctrl[k].rx_vc_random = 1'b1;
+      ctrl[k].rx_len_min = 5'd1;
+      ctrl[k].rx_len_max = 5'd16;
+      ctrl[k].rx_on = 1;
+      ctrl[k].arb_on = 1;
+    end
+    step(400);
+    for (int k = 0; k < 8; k++)
+      $display("port %0d: at most %0d fabric credits of one VC granted and not spent", k, stat[k].granted_peak);
+    drain(1500);
   endtask
 
   task automatic test_reset_core();
@@ -4046,6 +4188,7 @@ module lanai_slr_tb;
       "replay_release_all": test_replay_release_all();
       "poison": test_poison();
       "credits": test_credits();
+      "credits_ceiling": test_credits_ceiling();
       "replay_one_credit": test_replay_one_credit();
       "reset_core": test_reset_core();
       "reset_half": test_reset_half();
