@@ -83,7 +83,7 @@ the specification's uncertainties, on placement parasitics.
 | skew within a domain and at core crossings | at most 100 ps | flat across both levels on run 32 (top, after its ECO) with run 29 (partition), at SS: core 144.1 ps, half 182.6 ps, quarter 35.7 ps; between core and half 141.5 / 176.5 ps and between core and quarter 95.9 / 116.4 ps (miss, the worst pairs inside the partition); run 31: 109.5 / 158.4 / 71.1 and 145.0 / 203.9 / 96.4 / 115.5 ps | `make clock-skew`, runs 31 and 32 |
 | top channels | at most 12 um wide | 12.000 um, 94 gaps | `make targets-lanai_slr` on the top placement of run 20 |
 | static IR drop, partition / top | 1% / 2% of the supply | partition 0.51% on VSS and 0.49% on VDD (3.55 and 3.44 mV) at 31.14 mW on the `workload` test at TT, on its routed database (run 33); top 0.69% on VDD and 0.74% on VSS (4.85 and 5.2 mV) at 436.9 mW after its ECO in run 30, each partition counted with run 29's 30.99 mW | runs 30 and 33, `signoff run` |
-| mutants caught, all / control draws | at least 85% / 70% | partition 26 of 30 / 19 of 20 on RTL d3b09c9 (run 33's sign-off) and 25 of 30 / 19 of 20 on ef30d34 (miss: survivor 14, bit 2 of a VC's waiting count, cannot be reached at depth 8; CI's sign-off run); top 26 of 30 / 17 of 20 on d3b09c9 and on ef30d34 (CI) | run 33, CI on ef30d34 |
+| mutants caught, all / control draws | at least 85% / 70% | partition 26 of 30 / 19 of 20 on RTL d3b09c9 (run 33's sign-off) and 25 of 30 / 19 of 20 on ef30d34 (miss: survivor 14, bit 2 of a VC's waiting count, cannot be reached at depth 8; CI's sign-off run); top 26 of 30 / 17 of 20 on d3b09c9, 27 of 30 / 18 of 20 on ef30d34 with the testbench of 4d8e821 (CI) | run 33, CI on 4d8e821 |
 | line and branch coverage of the RTL by the testbench | at least 90% of lines and of branches | partition 98.85% of lines (1,120 of 1,133) and 98.75% of branches (633 of 641) on d3b09c9 (run 33's sign-off); top 98.99% and 98.86% on 5fe2522 (run 29), not measured again | run 33, `signoff run`; run 29, `make coverage` |
 | four-state simulation | no control output unknown after reset | 382,134 bits checked after six reset sequences, none unknown | `make four-state`, this RTL |
 | scan shift | every chain flushes | partition 4 of 4 chains on its routed netlist (run 25); top 32 of 32 on its routed netlist with the partition's (run 25), and 32 of 32 on run 27's routed top, whose own flops are in port 0's chains, with run 27's post-tree partition netlist | `make scan-flush`, runs 25 and 27 |
