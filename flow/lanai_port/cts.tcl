@@ -240,6 +240,16 @@ foreach {clock port} {half clk_half quarter clk_quarter} {
 }
 detailed_placement
 
+# Register clock pins far from their leaf
+# On run 33's routed partition the tree left half_rst_n_reg far from its leaf buffer,
+# and its clock pin reached 95.7 ps of slew at TT against 60 ps (sign-off's clocks check).
+# The ECO moved such pins after routing (run 31, run 32); here they move before the
+# repair and routing, on the same rule: a register clock pin more than 50 um from its
+# leaf buffer goes to the nearest leaf of the same tree, when that one is at most half as
+# far.
+source [file join $flow_root flow lib partition_repair.tcl]
+reattach_far_clock_sinks 50
+
 # Scan chains in clock order
 source $flow_root/flow/lib/scan_stitch.tcl
 # On run 13's trees a 3 ps window cut the chains' length from 69 to 41 mm, and the

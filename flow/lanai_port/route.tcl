@@ -21,3 +21,17 @@ set_global_routing_layer_adjustment M3-M5 0.15
 set_global_routing_layer_adjustment M6 0.25
 set congestion_iterations 8
 set global_route_args {-allow_congestion}
+
+# Repair at global route
+# Run 33 routed the partition without an ECO, and the routed database read worse at
+# sign-off than the global route had: setup +5.1 ps at global route and -47.6 ps at SS
+# at sign-off (57 endpoints, 12.7 ps each on average), hold -47.5 ps with no repair at
+# global route, and 30 pins over the slew limit. Each fix of that kind had needed the
+# ECO, which routes the whole partition again (about four hours). The global route stage
+# therefore keeps 20% of slew and load in hand, repairs setup with 20 ps in hand, and
+# repairs hold on its own parasitics with the clock stage's margin of 12 ps. On run 33's global
+# route, read again in a session of its own, hold repair took 430 s and 498 buffers and
+# took hold from -25.3 ps to +12.0 ps.
+set grt_design_margin 20
+set grt_setup_margin 20
+set grt_hold_margin 12

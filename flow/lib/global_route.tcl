@@ -15,16 +15,31 @@ global_route -congestion_iterations $congestion_iterations {*}$global_route_args
   -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
 # Repair on global-route parasitics
+# A level may keep slew and load in hand here (grt_design_margin, in percent), since
+# detailed routing lengthens the wires that global routing estimates.
 estimate_parasitics -global_routing
-repair_design
+if {[info exists grt_design_margin]} {
+  repair_design -slew_margin $grt_design_margin -cap_margin $grt_design_margin
+} else {
+  repair_design
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$global_route_args -congestion_report_file $build_dir/5_1_congestion_design.rpt
 
-# Hold was repaired after the tree. Hold repair here ran for over 20 minutes without
-# finishing on the partition, so what routing moves is left to the ECO stage.
+# Hold was repaired after the tree, on placement parasitics. A level that sets
+# grt_hold_margin repairs it again below, on global-route parasitics; otherwise what
+# routing moves is left to the ECO stage.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_utilization
+# A level may keep more setup in hand here (grt_setup_margin) than at the clock stage.
+if {![info exists grt_setup_margin]} {
+  set grt_setup_margin $setup_margin
+}
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_utilization $repair_utilization
+if {[info exists grt_hold_margin]} {
+  repair_timing -hold -hold_margin $grt_hold_margin -max_utilization $repair_utilization \
+    -max_buffer_percent $hold_buffer_percent
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$global_route_args -congestion_report_file $build_dir/5_1_congestion_timing.rpt
