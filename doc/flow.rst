@@ -324,7 +324,11 @@ access; the global density is 0.72 to match (run 28). It checks the legal
 placement and the supplies and writes ``3_1_global.odb``. The placement stage starts from that database. It repairs
 slew, capacitance and fanout on placement parasitics, repairs setup over every
 violating endpoint, and legalizes again with mirroring. The top first adds a
-buffer at every top-level port, as the sign-off port check needs.
+buffer at every top-level port, as the sign-off port check needs. The
+partition leaves its port buffers to the ECO: run 34 added a BUFx4 beside the
+pin of each of 1,151 ports whose net reached a cell other than a buffer, at
+this stage, and global routing overflowed by 2,135 under the north and south
+pin rows, where run 33 without them had none.
 ``test_mode`` is buffered by hand because ``buffer_ports`` skips an input held
 by case analysis. Clocks are ideal in both stages, and clock wires are
 estimated on M5 (M6 at the top, where they route on M6 and M7) rather than at
@@ -385,6 +389,11 @@ first. A hop inside a branch shares the whole clock path, and a hop between
 branches meets a capture clock at most 3 ps later than its launch. Buffers
 that placement had put on the old chain nets and that now drive nothing are
 removed. The new order is written to ``4_cts.scan.order``.
+
+Before the chains are ordered, a register clock pin of the partition more
+than 50 um from its leaf buffer moves to the nearest leaf of the same clock
+root if that one is at most half as far (``reattach_far_clock_sinks``, the
+step that the ECO also runs); run 34 moved two.
 
 The trees and the new chains are written to ``4_1_tree.odb``, and the
 clock stage's setup and hold repair runs on that database in a second
@@ -524,9 +533,17 @@ Global routing holds back 0.45 of the capacity of M2, 0.15 of M3 to M5 and
 0.25 of M6 in the partition (``flow/LEVEL/route.tcl``; run 28 held back 0.25
 of M3 and overflowed under the north pin row), repairs slew and setup on its
 parasitics, routes the changed nets again, and repairs antennas with diodes.
-Hold is repaired after the tree only: hold repair on global-route parasitics
-ran for over 20 minutes on the partition without finishing (run 11), so what
-routing moves is left to an ECO stage on the routed database. Detailed routing uses M2 up to M6 in the
+The partition keeps 20% of slew and load and 20 ps of setup in hand at this
+stage, and repairs hold again on global-route parasitics with the clock
+stage's 12 ps margin (``grt_design_margin``, ``grt_setup_margin`` and
+``grt_hold_margin`` in ``flow/lanai_port/route.tcl``). Run 33's routed
+partition, with no repair of that kind, read setup -47.6 ps and hold -38.0 ps
+at sign-off against +5.1 ps and -47.5 ps at global route, and every fix had
+needed the ECO, which routes the whole partition again. Hold repair on
+global-route parasitics had run for over 20 minutes without finishing in run
+11; on run 33's global route it took 430 s (498 buffers, -25.3 to +12.0 ps).
+The top repairs hold after the tree only, and leaves what routing moves to
+the ECO stage on the routed database. Detailed routing uses M2 up to M6 in the
 partition and M7 at the top, with up to three rounds of antenna repair. The
 partition needs the router's schedule well past its third pass: run 29 left
 6,850 violations after the third pass and none after the twelfth.

@@ -1,14 +1,9 @@
 # Port partition repair and legal placement
 
-# Port buffers
-# On run 33's routed partition, which had no ECO, sign-off's electrical check found 537
-# ports that meet logic with no buffer between; the ECO of run 32 added 622 such buffers
-# after routing, and the whole partition had to be routed again for them. Each port whose
-# net reaches a cell other than a buffer now gets a BUFx4 beside its pin before repair,
-# so that placement, the trees and routing see them. The ECO adds one to any port that
-# timing repair has left bare.
-source [file join $flow_root flow lib partition_repair.tcl]
-buffer_bare_ports BUFx4_ASAP7_75t_L port
+# Port buffers are left to the ECO. Run 34 put a BUFx4 beside the pin of each of the
+# 1,151 ports whose net reached a cell other than a buffer, before this repair; global
+# routing then overflowed by 2,135 (M3 1,321, M5 625) in the top and bottom 20 um, under
+# the north and south pin rows, where run 33 without them had no overflow.
 
 # Repair on placement parasitics
 estimate_parasitics -placement

@@ -1,9 +1,8 @@
-# Partition repair steps shared by the placement, clock and ECO stages
+# Partition repair steps shared by the clock and ECO stages
 # buffer_bare_ports puts a buffer between each port and the logic it meets, and
 # reattach_far_clock_sinks moves a register clock pin that lies far from its leaf buffer
-# to a nearer leaf of the same tree. The placement stage and the clock stage run them
-# before routing, and the ECO runs them again on the routed database for what routing
-# and repair left.
+# to a nearer leaf of the same tree. The clock stage runs the second before routing, and
+# the ECO runs both on the routed database.
 
 # A port whose net reaches a cell other than a buffer gets a buffer between: for an input
 # the buffer drives the port's old net, for an output the old net drives the buffer. The
@@ -12,10 +11,8 @@ proc is_buffer {inst} {
   return [string match {BUF*} [[$inst getMaster] getName]]
 }
 
-# Buffers and nets are named PREFIX_buffer_N and PREFIX_net_N. With keep set, the
-# buffers are marked do-not-touch, so that later timing repair, which may take a buffer
-# out, leaves them in place.
-proc buffer_bare_ports {cell prefix {keep 0}} {
+# Buffers and nets are named PREFIX_buffer_N and PREFIX_net_N.
+proc buffer_bare_ports {cell prefix} {
   set db [ord::get_db]
   set block_db [ord::get_db_block]
   set master [$db findMaster $cell]
@@ -56,9 +53,6 @@ proc buffer_bare_ports {cell prefix {keep 0}} {
     } else {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $new_net
-    }
-    if {$keep} {
-      $buffer setDoNotTouch 1
     }
     incr added
   }
