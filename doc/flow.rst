@@ -393,7 +393,7 @@ removed. The new order is written to ``4_cts.scan.order``.
 Before the chains are ordered, a register clock pin of the partition more
 than 50 um from its leaf buffer moves to the nearest leaf of the same clock
 root if that one is at most half as far (``reattach_far_clock_sinks``, the
-step that the ECO also runs); run 34 moved two.
+step that the ECO also runs); run 34 moved one.
 
 The trees and the new chains are written to ``4_1_tree.odb``, and the
 clock stage's setup and hold repair runs on that database in a second
