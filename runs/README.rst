@@ -472,6 +472,17 @@ says otherwise. DRC is the detailed router's count of violations.
      - 29,962 after the first pass, 0 after the eighth
      - 11,095
      - 71,080
+   * - `34 <r34_port_grt_repair.rst>`_
+     - ``lanai_port``, ``lanai_slr``
+     - 8
+     - partition from synthesis on RTL ``ef30d34`` with slew, setup and hold repair at global route and far clock sinks moved at the clock stage; routed clean; final and GDS without the ECO; full sign-off. Top from its floorplan on the partition's outline, routed clean, no ECO, sign-off's timing group
+     - -8.1 after the clock stage, -53.6 at global route; sign-off -116.8
+     - sign-off -20.79
+     - +11.8 after the clock stage, +5.1 at global route; sign-off met (+9.3 at FF)
+     - 0
+     - 33,536 after the first pass, 0 after the 15th
+     - 11,257
+     - 73,532
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair, except in runs 10, 12 to 15, 18, 20 and 22 to 26. Runs 12, 15,

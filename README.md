@@ -59,6 +59,16 @@ that pair. The layout does not yet carry ef30d34. The design is **not signed off
 `signoff/pending` and in the table below. The row for the partition's rtl check is a fault of the
 sign-off command (`tool:`), with a testbench assertion standing in.
 
+Run 34 (runs/r34_port_grt_repair.rst) rebuilt the partition (86.5 x 226.3 um) from synthesis on
+ef30d34, with slew, setup and hold repaired again at global route and far clock sinks moved at the
+clock stage. It routes clean after 15 passes; its sign-off without the ECO (build/signoff-port-r34)
+passes 21 checks, clocks and hold at every corner among them, and leaves setup -116.8 ps at SS,
+27 slew pins, 537 unbuffered ports, mutants, rtl (`tool:`) and record open. The top was rebuilt
+from its floorplan on that partition's outline and routed clean (0 after six passes), without its
+ECO; sign-off's timing group with the final partition views gives setup -100.8 ps at SS and 3 slew
+pins, with clocks passing. The figures in the table below that name runs before 34 are not of
+this layout.
+
 The clock plan (doc/clock_plan.rst, `make clock-plan`) gives the latency of each domain at each corner;
 it holds the partition of run 33 and not yet the top.
 
