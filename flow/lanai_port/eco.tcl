@@ -1,7 +1,11 @@
 # Port partition ECO settings
 # Hold keeps room for flat timing at the top, where it read 4 to 6 ps worse.
 set eco_hold_margin 8
-set eco_setup_margin 2
+
+# On run 34's routed partition the ECO's extracted slow corner read setup -94.0 ps where
+# sign-off read -116.8 ps, and the whole block is routed again after the repair, so setup
+# keeps the top's 25 ps in hand.
+set eco_setup_margin 25
 
 # The detailed router routes the partition afresh after the ECO. Routed on from the
 # existing wires (run 30), with 4,540 nets to route again, its first pass took 48 minutes,
