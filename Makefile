@@ -10,7 +10,7 @@ CI_STEP_SECONDS := 3600
 .DEFAULT_GOAL := help
 .PHONY: help ci signoff signoff-lanai_port signoff-lanai_slr scan-flush-lanai_port scan-flush-lanai_slr \
   rtl-signoff-lanai_port rtl-signoff-lanai_slr early-lanai_port early-lanai_slr \
-  floorplan-check-lanai_port
+  floorplan-check-lanai_port floorplan-check-lanai_slr
 
 help:
 	@echo "make ci                    the CI run: RTL sign-off checks, partition placement, early sign-off"
@@ -24,6 +24,8 @@ help:
 	@echo "make targets-selftest      each target script seen failing on a bad input (mk/targets.mk)"
 	@echo "make bench                 the testbench on the RTL (mk/bench.mk)"
 	@echo "make place-lanai_port      the flow through placement (mk/flow.mk)"
+	@echo "make floorplan-check-LEVEL floorplan targets on the placed partition, or the top's supply straps"
+	@echo "                           clear of the partitions' pin rows on its floorplan"
 
 -include mk/*.mk
 
@@ -47,11 +49,15 @@ early-lanai_slr: synth-lanai_slr
 floorplan-check-lanai_port: global-place-lanai_port
 	BLOCK=lanai_port CHECK_DB=build/lanai_port/3_1_global.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Top supply straps clear of the partitions' pin rows
+floorplan-check-lanai_slr: floorplan-lanai_slr
+	CHECK_DB=$(call flow_build,lanai_slr)/2_floorplan.odb openroad -no_init -exit scripts/check_strap_clearance.tcl
+
 # Full sign-off, partition first because the top takes its views and its verdict. Every
 # step runs even when an earlier one fails, and the run ends with the count of both.
 SIGNOFF_DIR := build/signoff-run
 SIGNOFF_STEPS := signoff-lanai_port signoff-lanai_slr four-state scan-flush-lanai_port scan-flush-lanai_slr \
-  targets-lanai_port targets-lanai_slr clock-skew flat-timing shift-gates
+  targets-lanai_port targets-lanai_slr floorplan-check-lanai_slr clock-skew flat-timing shift-gates
 
 signoff:
 	@rm -rf $(SIGNOFF_DIR)

@@ -681,3 +681,18 @@ check on it:
 It exits with status 1 in that case. Run on the floorplan database of a
 partition, before its cells are placed, it fails on the unplaced cells, the
 utilization and the cells outside the core.
+
+At the top, ``make floorplan-check-lanai_slr`` (``scripts/check_strap_clearance.tcl``)
+measures on the floorplan database the gap between each partition's north and
+south pin rows and the nearest supply shape of the top on M3 to M6, because the
+M6 straps keep their 2.7 um pitch whatever the partition's height. It fails below
+0.24 um, which leaves a pin's wire one M6 track with wide-metal spacing to the
+partition's obstruction and to the strap, and it fails when it finds nothing to
+measure. Against run 34's partition every north row reads 0.415 um and every
+south row 0.349 um. Against run 33's partition all eight north rows fail:
+
+.. code-block:: text
+
+   MISS  g_port[0].u_port north row at y 230.142: VDD M6 at 230.310, 0.168 um, at least 0.24
+   check_strap_clearance: 8 passed, 8 missed
+   check_strap_clearance: FAIL
