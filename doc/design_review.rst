@@ -232,5 +232,6 @@ Testbench runs are named by their ``+test`` argument. The two Murphi models
      - None in the RTL: giving active VCs the request first lowered the
        random-VC and round-robin figures in the same trial. The
        specification states the time to build the stock.
-     - none in the testbench
-     - not covered
+     - ``rate_after_reset``, a measurement without a limit
+     - measured on RTL ef30d34 at depths 8 and 15, not a pass or fail
+       check

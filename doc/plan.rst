@@ -398,8 +398,14 @@ which would take the want past the 6-bit balance, so the want stops at 63.
 The stock of 8 x 56 credits is built from grants that traffic does not
 spend: 56 quarter cycles of grants, about 224 idle cycles after
 ``arb_ready`` rises. A VC that carries traffic right after a reset shares
-the grants with the seven idle VCs until they are stocked, so one VC at full
-rate then runs below two flits per cycle for some 500 cycles.
+the grants with the seven idle VCs until they are stocked, and one VC at
+full rate runs below two flits per cycle until then. When packets come on
+VCs in random order without an idle cycle, the stock grows only from grants
+left unspent while the port falls short. The arbiter's rate for a port
+equals the port's full rate, so that shortfall is small and shrinks as the
+stock grows, and the port stays a little below two flits per cycle far
+longer. The interface specification (section Fabric credits) gives both
+times as measured.
 
 **Egress buffer.** The egress buffer holds 16 flits, and every fabric
 credit is a slot. The fabric keeps at most 9 flits of one VC sent and not

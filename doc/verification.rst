@@ -552,6 +552,28 @@ more than the count:
    BENCH FAIL workload port 0 cycle 38: arbiter model granted 8 on VC 1 in answer to a request of 8 on VC 0
    BENCH FAIL workload port 0 cycle 38: arbiter model granted 9 on VC 0 in answer to a request of 8 on VC 0
 
+Ingress rate after a reset
+--------------------------
+
+The run ``rate_after_reset`` measures how ingress recovers from a quarter
+reset in full-rate traffic. It has no limit, so it is in neither
+``BENCH_TESTS`` nor the design files. Every port takes packets of 1 to 16
+flits back to back, on a VC drawn at random for each packet, or on the
+port's own VC alone with ``+rate_one_vc``. After 200 cycles ``rst_quarter_n``
+is pulsed low for 4 core cycles at a quarter edge while the traffic goes on.
+The run then prints the worst port's rate and every port's flit count for
+each window of ``+rate_window`` cycles (500 unless given), up to
+``+rate_cycles`` (3,000) after the release. The rates in the interface
+specification (section Fabric credits) come from the binaries of ``make
+bench`` and ``make bench-depths``, for example:
+
+.. code-block:: text
+
+   build/bench/obj/Vlanai_slr_tb +test=rate_after_reset +rate_window=250 +rate_cycles=51000 +max_cycles=60000 +seed=1
+
+A run past 30,000 cycles needs ``+max_cycles``. The run record of the
+post-reset ingress rate lists every run and its figures.
+
 Mutant survivors
 ----------------
 

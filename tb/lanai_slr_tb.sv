@@ -2382,6 +2382,59 @@ module lanai_slr_tb;
     drain(1500);
   endtask
 
+  // Ingress rate in windows after a quarter reset in full-rate traffic. This is a measurement
+  // without a limit, so it is kept out of BENCH_TESTS and the design files.
+  task automatic test_rate_after_reset();
+    int  window;
+    int  length;
+    int  rx0 [8];
+    int  flits [8];
+    int  from;
+    real rate;
+    real worst;
+    int  worst_port;
+    string counts;
+    if (!$value$plusargs("rate_window=%d", window))
+      window = 500;
+    if (!$value$plusargs("rate_cycles=%d", length))
+      length = 3000;
+    for (int k = 0; k < 8; k++) begin
+      if ($test$plusargs("rate_one_vc"))
+        ctrl[k].rx_vcs = 8'(1 << k);
+      else
+        ctrl[k].rx_vc_random = 1'b1;
+      ctrl[k].rx_len_min = 5'd1;
+      ctrl[k].rx_len_max = 5'd16;
+    end
+    traffic(1, 0);
+    step(200);
+    align_quarter(0);
+    pulse_quarter(4);
+    $display("rst_quarter_n released at cycle %0d", cycle);
+
+    for (int k = 0; k < 8; k++)
+      rx0[k] = stat[k].fab_out_flits;
+    for (from = 0; from < length; from += window) begin
+      step(window);
+      worst = 100.0;
+      worst_port = -1;
+      counts = "";
+      for (int k = 0; k < 8; k++) begin
+        flits[k] = int'(stat[k].fab_out_flits) - rx0[k];
+        rx0[k] = stat[k].fab_out_flits;
+        rate = flits_per_cycle(flits[k], window);
+        if (rate < worst) begin
+          worst = rate;
+          worst_port = k;
+        end
+        counts = {counts, $sformatf(" %0d", flits[k])};
+      end
+      $display("window %0d to %0d after release: worst ingress %0.4f flits per cycle on port %0d, flits of ports 0 to 7%s",
+               from, from + window, worst, worst_port, counts);
+    end
+    drain(1500);
+  endtask
+
   task automatic test_crc_late();
     int crc0 [8];
     int waited;
@@ -4183,6 +4236,7 @@ module lanai_slr_tb;
       "workload": test_workload(0);
       "workload_one_vc": test_workload(1);
       "workload_random_vc": test_workload_random_vc();
+      "rate_after_reset": test_rate_after_reset();
       "crc_late": test_crc_late();
       "replay_window": test_replay_window();
       "replay_release_all": test_replay_release_all();
