@@ -553,7 +553,12 @@ The ECO stage extracts the routed database with the kit's RC rules, reads
 the result into the slow and the fast corner separately, and repairs hold
 (margin ``eco_hold_margin``) and then setup. Setup is repaired by sizing,
 threshold swaps and load splitting only, because rebuffering builds trees
-from global routes and stopped on the partition (run 17). A level's
+from global routes and stopped on the partition (run 17). Setup keeps
+25 ps in hand (``eco_setup_margin``) at both levels. Every stage reads the
+constraints before its parasitics, so the register that the port budgets
+count from, the one nearest the mean clock arrival, is picked on the
+estimates, and on run 34's routed partition that put the fabric inputs
+22.7 ps better in the ECO than at sign-off (run 35). A level's
 ``repair_other_modes`` then repairs shift-mode hold in a session of its own
 with the shift constraints (``flow/lib/shift_hold.tcl``), at both levels.
 At the top it first repairs slew and load on the extracted parasitics with

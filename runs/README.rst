@@ -483,6 +483,17 @@ says otherwise. DRC is the detailed router's count of violations.
      - 33,536 after the first pass, 0 after the 15th
      - 11,257
      - 73,532
+   * - `35 <r35_port_eco_reference.rst>`_
+     - ``lanai_port``, ``lanai_slr``
+     - 8
+     - partition ECO on run 34's route (setup margin 25 ps); its fresh route stopped after seven passes, no database. Run 34's top taken to GDS with run 34's final partition; sign-off's logic, layout, decks, timing and gatesim groups
+     - ECO's extraction -94.0 before repair, +25.1 after (sign-off on run 34: -116.8)
+     - not read
+     - ECO's extraction +3.8 before repair, +8.0 after
+     - not read
+     - 44,263 after the first pass, 5,925 after the seventh (stopped)
+     - no database
+     - no database
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair, except in runs 10, 12 to 15, 18, 20 and 22 to 26. Runs 12, 15,
@@ -492,8 +503,8 @@ run 14's sign-off figures are sign-off's own. The pictures below are drawn by
 run 29 (partition, RTL ``5fe2522``) and run 31 (top, RTL ``e3bb652``, placed
 on the 728 um outline against run 29's routed partition views as written in
 run 31), and by ``make picture-routed-LEVEL`` (``flow/lib/picture_gds.py``)
-from the GDS of run 33 (partition, RTL ``d3b09c9``, without the ECO) and
-run 31 (top after its ECO, with run 29's partition merged). Cells are
+from the GDS of run 34 (partition, RTL ``ef30d34``, without the ECO) and
+run 34 (top without its ECO, with run 34's partition merged, written in run 35). Cells are
 coloured by unit (in the partition: receive red, credit orange, transmit
 green, receive sequence purple, registers teal, cells outside the units blue)
 and macros are hatched.

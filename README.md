@@ -41,7 +41,7 @@ d3b09c9 (the replay timer against an ack in the same cycle, the window base with
 replayed pair on one transmit credit, and one request target of 56 fabric credits on every VC, idle or
 not), each with a testbench run that fails on the RTL before it; and ef30d34, where the credit unit's want
 stops at 63 so that the 6-bit balance cannot wrap at depth 15, found by a review of that target (design
-review R17 to R20). The testbench passes its 16 tests, which sign-off runs as 12 runs. Sign-off's mutant checks
+review R17 to R20). The testbench passes its 17 tests, which sign-off runs as 12 runs. Sign-off's mutant checks
 pass at the top; in the partition the draw on ef30d34 catches 25 of 30 (against 85%), with one survivor
 that no input reaches at depth 8, and the item stands open. Scan flops are swapped in and stitched into 4 chains in the partition and 32 at
 the top.
@@ -69,6 +69,18 @@ ECO; sign-off's timing group with the final partition views gives setup -100.8 p
 pins, with clocks passing. The figures in the table below that name runs before 34 are not of
 this layout.
 
+Run 35 (runs/r35_port_eco_reference.rst) took run 34's routed partition into its ECO, which repaired
+setup to +25.1 ps on its own extraction and added 591 port buffers and 132 slew buffers. Its fresh route
+converged far more slowly than run 34's (5,925 violations after seven passes, 3 h 21 min) and was stopped,
+so the partition's figures below stay run 34's. The run found that every stage of the flow picks the port
+budgets' reference register before it loads parasitics. That put the fabric inputs 22.7 ps better than
+sign-off in the ECO, and made the clock stage add the input hold buffers that cost run 34 its setup; the
+fix waits for the next full run of the partition.
+Run 34's top, taken to GDS with run 34's partition, passes 19 checks of sign-off's logic, layout, decks,
+timing and gatesim groups (build/signoff-slr-r34full), among them **drc (no judged marker)**, lvs, routing,
+IR drop (0.76%), power (445.9 mW) and clocks; its slack (setup -100.8 ps at SS into the partitions' fabric
+inputs) and slew on 3 reset pins stay open until both ECOs have run.
+
 The clock plan (doc/clock_plan.rst, `make clock-plan`) gives the latency of each domain at each corner;
 it holds the partition of run 33 and not yet the top.
 
@@ -92,14 +104,14 @@ the specification's uncertainties, on placement parasitics.
 | clock insertion from the block pin, core / half and quarter | at most 600 / 700 ps | flat across both levels on run 32 (top, after its ECO) with run 29 (partition): 837.7 / 844.1 / 806.8 ps at SS to the registers of core / half / quarter (miss); run 31: 804.1 / 848.6 / 805.0 ps at SS, 549.4 / 551.7 / 524.6 ps at FF | `make clock-skew`, runs 31 and 32 |
 | skew within a domain and at core crossings | at most 100 ps | flat across both levels on run 32 (top, after its ECO) with run 29 (partition), at SS: core 144.1 ps, half 182.6 ps, quarter 35.7 ps; between core and half 141.5 / 176.5 ps and between core and quarter 95.9 / 116.4 ps (miss, the worst pairs inside the partition); run 31: 109.5 / 158.4 / 71.1 and 145.0 / 203.9 / 96.4 / 115.5 ps | `make clock-skew`, runs 31 and 32 |
 | top channels | at most 12 um wide | 12.000 um, 94 gaps | `make targets-lanai_slr` on the top placement of run 20 |
-| static IR drop, partition / top | 1% / 2% of the supply | partition 0.51% on VSS and 0.49% on VDD (3.55 and 3.44 mV) at 31.14 mW on the `workload` test at TT, on its routed database (run 33); top 0.69% on VDD and 0.74% on VSS (4.85 and 5.2 mV) at 436.9 mW after its ECO in run 30, each partition counted with run 29's 30.99 mW | runs 30 and 33, `signoff run` |
+| static IR drop, partition / top | 1% / 2% of the supply | partition 0.51% on VSS and 0.49% on VDD (3.55 and 3.44 mV) at 31.14 mW on the `workload` test at TT, on its routed database (run 33); top 0.76% on VSS and on VDD (5.32 and 5.31 mV) at 445.9 mW, run 34's top without its ECO with run 34's partition merged (run 35) | runs 33 and 35, `signoff run` |
 | mutants caught, all / control draws | at least 85% / 70% | partition 26 of 30 / 19 of 20 on RTL d3b09c9 (run 33's sign-off) and 25 of 30 / 19 of 20 on ef30d34 (miss: survivor 14, bit 2 of a VC's waiting count, cannot be reached at depth 8; CI's sign-off run); top 26 of 30 / 17 of 20 on d3b09c9, 27 of 30 / 18 of 20 on ef30d34 with the testbench of 4d8e821 (CI) | run 33, CI on 4d8e821 |
 | line and branch coverage of the RTL by the testbench | at least 90% of lines and of branches | partition 98.85% of lines (1,120 of 1,133) and 98.75% of branches (633 of 641) on d3b09c9 (run 33's sign-off); top 98.99% and 98.86% on 5fe2522 (run 29), not measured again | run 33, `signoff run`; run 29, `make coverage` |
 | four-state simulation | no control output unknown after reset | 382,134 bits checked after six reset sequences, none unknown | `make four-state`, this RTL |
 | scan shift | every chain flushes | partition 4 of 4 chains on its routed netlist (run 25); top 32 of 32 on its routed netlist with the partition's (run 25), and 32 of 32 on run 27's routed top, whose own flops are in port 0's chains, with run 27's post-tree partition netlist | `make scan-flush`, runs 25 and 27 |
 | partition routing | M1 to M6, routed clean | **0 violations after eight passes** (29,962, 7,431 and 6,174 after the first three, 417 after the fourth), 2 h 24 min on eight threads, at most 28.6 GB, no antenna violation, 641,645 um of wire; global route without overflow; sign-off's routing, drc (42 of 207 windows, no judged marker) and lvs checks pass (run 33). Run 29: 0 after twelve passes | runs 29 and 33 |
-| top routing | up to M7, routed clean | run 31, against run 29's partition views written again: global route without overflow, 6,994 violations after the first pass, 0 after the eighth (1,916 s); after the ECO, routed afresh: 6,874 after the first pass, 0 after the eighth, no antenna violation. Run 30: 0 after the eighth, and 0 after the ECO's 28th; run 18 (632 um outline): 4 after 64 passes | runs 18, 30 and 31 |
-| sign-off | SIGNOFF PASS at every level | partition, every check on run 33's routed database and GDS without the ECO: SIGNOFF FAIL; routing, drc, lvs, gate-level simulation (24 of 24), equiv, crossings, power, ir, grid, bench, coverage, mutants, constrained, sdc, exceptions and the rest pass; slack, electrical (slew on 30 pins at SS, worst 443.9 ps against 320 ps; 537 ports meet logic with no buffer between) and clocks (port skew 54.0 ps at SS against 47.05 ps, 105 of 2,723 port registers; clock slew 95.7 ps at TT on `half_rst_n_reg`) open; rtl open by a fault of the command (`tool:` row); record fails until the new figures are recorded. Top: run 30's full sign-off (against run 29's partition) and run 32's timing group (setup -27.5 ps at SS on `rst_half_n`, hold -0.6 ps at FF) stand; drc not run since run 26 | runs 30, 32 and 33, `signoff run` |
+| top routing | up to M7, routed clean | run 34, on run 34's partition outline: global route without overflow, 10,022 violations after the first pass, **0 after the sixth**, no antenna violation, no ECO. Run 31, against run 29's partition views written again: global route without overflow, 6,994 violations after the first pass, 0 after the eighth (1,916 s); after the ECO, routed afresh: 6,874 after the first pass, 0 after the eighth, no antenna violation. Run 30: 0 after the eighth, and 0 after the ECO's 28th; run 18 (632 um outline): 4 after 64 passes | runs 18, 30, 31 and 34 |
+| sign-off | SIGNOFF PASS at every level | partition, every check on run 33's routed database and GDS without the ECO: SIGNOFF FAIL; routing, drc, lvs, gate-level simulation (24 of 24), equiv, crossings, power, ir, grid, bench, coverage, mutants, constrained, sdc, exceptions and the rest pass; slack, electrical (slew on 30 pins at SS, worst 443.9 ps against 320 ps; 537 ports meet logic with no buffer between) and clocks (port skew 54.0 ps at SS against 47.05 ps, 105 of 2,723 port registers; clock slew 95.7 ps at TT on `half_rst_n_reg`) open; rtl open by a fault of the command (`tool:` row); record fails until the new figures are recorded. Top, run 34's top without its ECO with run 34's partition (run 35, every group but function and project): SIGNOFF FAIL, 19 checks pass, **drc among them (no judged marker on the command's 482 windows)**, lvs, routing, gatesim, power, ir and clocks; slack (setup -100.8 ps at SS, shift hold -0.15 ps at FF), electrical (3 slew pins) and levels open | runs 33 and 35, `signoff run` |
 
 The partition is far over its planned size. The cut-through buffer is only a small part of it (about 800
 placed cells a slot): most of it is the egress buffer of 16 flits, the replay registers at the SRAM port, the
