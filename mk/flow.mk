@@ -85,7 +85,7 @@ route-$(1): global-route-$(1)
 
 eco-$(1): route-$(1)
 	@BLOCK=$(1) BUILD_DIR=$$(call flow_build,$(1)) FLOW_SDC=$$(call flow_sdc,$(1)) $(FLOW_STAGE) $$(call flow_build,$(1)) eco 5_3_eco.odb \
-	  "$$(call flow_build,$(1))/5_route.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/shift_hold.tcl flow/lib/partition_repair.tcl flow/$(1)/setup.tcl flow/$(1)/repair.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl $(3)" \
+	  "$$(call flow_build,$(1))/5_route.odb $$(call flow_sdc,$(1)) $(FLOW_LIB) flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/shift_hold.tcl flow/lib/partition_repair.tcl flow/lib/eco_partition.tcl flow/$(1)/setup.tcl flow/$(1)/repair.tcl flow/$(1)/eco.tcl flow/$(1)/route.tcl $(3)" \
 	  env ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) $(OPENROAD_RUN) flow/lib/eco.tcl
 
 final-$(1): $(if $(filter 5_route,$(call final_from,$(1))),route-$(1),eco-$(1))

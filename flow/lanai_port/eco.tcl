@@ -22,13 +22,21 @@ set eco_reroute_all 1
 # ports do. buffer_ports would add one to every port, also to the 1,100 that a buffer
 # already meets, so the step picks the ports itself. New nets are estimated, not
 # extracted, so slew and load keep 30% in hand, as in the top's ECO.
+# Hold buffers go first where setup misses and hold has room (flow/lib/eco_partition.tcl):
+# on run 34 sign-off read -116.8 ps of setup at SS and +99.8 ps of hold at FF through
+# the seven hold buffers ahead of u_tx/in_data[107]_reg. A port left without a buffer by
+# that step gets one of its own with the others. In run 35 the port buffers beside their
+# pins crowded the pin rows, so they move to the logic that they serve.
 proc repair_before_timing {} {
+  remove_excess_hold_buffers $::eco_setup_margin $::eco_hold_margin
   buffer_bare_ports BUFx4_ASAP7_75t_L eco_port
+  place_port_buffers_at_logic eco_port
   repair_design -slew_margin 30 -cap_margin 30
   reattach_far_clock_sinks 50
 }
 
 source [file join $::flow_root flow lib partition_repair.tcl]
+source [file join $::flow_root flow lib eco_partition.tcl]
 
 # Shift mode hold on the routed parasitics. In shift mode the register chain's inputs are
 # timed against the mean arrival of the one scan clock, which reaches the registers behind

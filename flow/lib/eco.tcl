@@ -6,13 +6,20 @@ source [file join [file dirname [info script]] common.tcl]
 read_views {slow fast}
 load_stage 5_route
 set ::clock_tree_built 1
-read_constraints
 
 source $flow_root/flow/$block/repair.tcl
 source $flow_root/flow/$block/eco.tcl
 source $flow_root/flow/$block/route.tcl
 
-# Extracted parasitics, read into each corner
+# Parasitics before the constraints
+# The port budgets refer to the register nearest the mean clock arrival when the
+# constraints are read, and an input delay with a reference pin can't be set again in
+# one session. Read before the extracted wires (run 35), the partition's budgets took
+# u_tx/seq/entry[37].even_entry[0]_reg (318.7 ps at SS) in place of sign-off's
+# entry[63].odd_entry[11]_reg (341.4 ps), and the ECO read setup -94.0 ps where sign-off
+# read -116.8 ps; with the wires read first, -117.2 ps. The nets that repair changes
+# keep no wire (EST-0027, wire load models): with placement estimates loaded ahead of the
+# extracted wires, remove_buffers stopped on EST-0104 (inconsistent parasitics state).
 set extract_log $build_dir/5_route.extract.log
 if {[catch {exec env EXTRACT_STAGE=5_route openroad -no_init -exit -threads $threads \
       $flow_root/flow/lib/extract.tcl >& $extract_log} result]} {
@@ -24,6 +31,7 @@ if {![file exists $build_dir/5_route.spef]} {
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_route.spef
 }
+read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -39,7 +47,15 @@ remove_fillers
 # Setup is repaired by sizing, threshold swaps and load splitting only. Rebuffering builds
 # trees from the global routes, and on the partition of run 14 it stopped on a net whose
 # route reached 1 of its 60 pins (RSZ-0074), also after a fresh global route.
-global_route -start_incremental
+# A level whose ECO settings set eco_reroute_all is routed afresh below, globally too,
+# and its edits need no incremental global routing. Incremental global routing stopped
+# on the partition's first removed hold buffer (GRT-0703: no segment of the routing
+# connects to the pin position), where the routes read back from the database did not
+# reach the pins of the net that the removal joined.
+set reroute_all [expr {[info exists eco_reroute_all] && $eco_reroute_all}]
+if {!$reroute_all} {
+  global_route -start_incremental
+}
 # Edits that the level's ECO settings make before timing repair: port buffers, slew and
 # load, clock sinks. Nets whose connections such a step changes without moving a cell go
 # into eco_extra_nets, so that they are routed again below.
@@ -105,13 +121,13 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: [dict size $touched] nets changed"
 # The level's global routing goes on with what overflow remains, and so does this step.
-global_route -end_incremental {*}$global_route_args -congestion_report_file $build_dir/5_3_congestion_eco.rpt
-
-# A level whose ECO settings set eco_reroute_all has every signal net's wires removed
-# here, so that the detailed router routes the whole block afresh from the global routes.
-if {[info exists eco_reroute_all] && $eco_reroute_all} {
+if {!$reroute_all} {
+  global_route -end_incremental {*}$global_route_args -congestion_report_file $build_dir/5_3_congestion_eco.rpt
+} else {
+  # Every signal net loses its wires, and the block is routed afresh, globally with the
+  # level's own settings and then in detail.
   set removed 0
   foreach net [$block_db getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -120,6 +136,8 @@ if {[info exists eco_reroute_all] && $eco_reroute_all} {
     }
   }
   puts "eco: the wires of all $removed routed signal nets removed, the block is routed afresh"
+  global_route -congestion_iterations $congestion_iterations {*}$global_route_args \
+    -congestion_report_file $build_dir/5_3_congestion_eco.rpt
 }
 
 set route_args [list -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter [env_or ROUTE_END_ITER 64] -verbose 1]
