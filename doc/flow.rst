@@ -554,11 +554,20 @@ the result into the slow and the fast corner separately, and repairs hold
 (margin ``eco_hold_margin``) and then setup. Setup is repaired by sizing,
 threshold swaps and load splitting only, because rebuffering builds trees
 from global routes and stopped on the partition (run 17). Setup keeps
-25 ps in hand (``eco_setup_margin``) at both levels. Every stage reads the
-constraints before its parasitics, so the register that the port budgets
-count from, the one nearest the mean clock arrival, is picked on the
-estimates, and on run 34's routed partition that put the fabric inputs
-22.7 ps better in the ECO than at sign-off (run 35). A level's
+25 ps in hand (``eco_setup_margin``) at both levels. The ECO reads the
+extracted parasitics before the constraints, because the port budgets count
+from the register nearest the mean clock arrival when the constraints are
+read, and an input delay with a reference pin can't be set again in one
+session: read the other way round, on run 34's routed partition, the
+reference sat 22.7 ps early on the real wires and the ECO read setup
+-94.0 ps where sign-off read -116.8 ps (run 35); with the wires first it
+reads -117.2 ps (run 36). The nets that repair changes have no wires in that
+session (wire load models): with placement estimates loaded ahead of the
+extracted wires, buffer removal stopped on EST-0104. The clock stage and
+global route still read the constraints before their estimates, which put
+run 34's input hold buffers on the fabric inputs (run 35); the ECO takes
+out those that it finds in excess, and the two stages keep that order until
+the partition is built again from its clock stage. A level's
 ``repair_other_modes`` then repairs shift-mode hold in a session of its own
 with the shift constraints (``flow/lib/shift_hold.tcl``), at both levels.
 At the top it first repairs slew and load on the extracted parasitics with
@@ -567,9 +576,19 @@ drive wires of up to 306 um to the reset registers at the root, which the
 estimates before routing kept under the slew limit and extraction did not
 (534.1 ps at ``rst_core_q_reg/D`` in run 29).
 In the partition, a level hook ``repair_before_timing`` runs ahead of hold
-repair (``flow/lanai_port/eco.tcl``): each port whose net reaches a cell other
-than a buffer gets a BUFx4 of its own beside its pin (622 on run 29's routed
-partition, whose sign-off found 570 such ports), slew and load are repaired
+repair (``flow/lanai_port/eco.tcl``, ``flow/lib/eco_partition.tcl``). It
+first removes hold buffers where setup misses: each buffer named ``hold*``
+through which setup slack is under the ECO's setup margin goes, worst first,
+while the hold slack through it, read again after each removal, is at least
+15 ps above the ECO's hold margin (run 36: 383 of the 1,745 such buffers on
+run 34's partition, setup from -117.2 to -70.0 ps, hold from +3.8 to -9.8 ps,
+which hold repair then brought to +8.1 ps with 27 buffers). Each port whose net reaches a cell other
+than a buffer then gets a BUFx4 of its own (622 on run 29's routed
+partition, whose sign-off found 570 such ports), placed at the mean location
+of the logic that it meets, the loads of an input or the driver of an
+output: run 35 placed 591 beside their pins, where the pins already take
+about half of the vertical tracks, and its detailed route stood at 5,925
+violations after seven passes. Slew and load are repaired
 with 30% in hand (149 buffers on 123 nets of run 29), and a register clock pin
 more than 50 um from its leaf buffer moves to the nearest leaf of the same
 clock root if that one is at most half as far (one register, 100 um from its
@@ -578,15 +597,19 @@ reconnects without moving a cell are routed again with the others.
 Cells that were already placed are locked during legalization, so only new
 and resized cells move. Every net of a new, resized or moved cell loses its
 wires and is routed again by incremental global routing, which goes on with
-remaining overflow as the level's global routing does. Routed on from the existing wires, the detailed router's first pass costs what
+remaining overflow as the level's global routing does, unless the level sets
+``eco_reroute_all`` (below). Routed on from the existing wires, the detailed router's first pass costs what
 a full route's does: on run 29's partition, with 4,540 nets to route again, it
 took 48 minutes and left 42,706 violations, against 25 minutes and 31,585 for
 the first pass of the route itself, and its third pass stopped with DRT-1231 at
 a pin that the ECO had not touched (run 30). A level that sets
-``eco_reroute_all``, as both do now, removes every signal wire after
-incremental global routing, and the detailed router routes the block afresh
-from the global routes, followed by antenna repair and fillers; on the top
-that took about half an hour (run 30).
+``eco_reroute_all``, as both do now, removes every signal wire and routes
+the block afresh, globally with the level's own settings and then in detail,
+followed by antenna repair and fillers; on the top that took about half an
+hour (run 30). Such a level starts no incremental global routing: it
+stopped on the partition's first removed hold buffer (GRT-0703, no segment
+of the routes read back from the database reaches the pin of the joined
+net, run 36).
 
 A level that sets ``eco_hold_corners`` repairs hold with those views alone, in
 a session of its own for each mode. The top sets the fast views: with the slow
