@@ -480,7 +480,7 @@ says otherwise. DRC is the detailed router's count of violations.
      - sign-off -20.79
      - +11.8 after the clock stage, +5.1 at global route; sign-off met (+9.3 at FF)
      - 0
-     - 33,536 after the first pass, 0 after the 15th
+     - 33,536 after the first pass, 0 after the 22nd
      - 11,257
      - 73,532
    * - `35 <r35_port_eco_reference.rst>`_
@@ -492,6 +492,17 @@ says otherwise. DRC is the detailed router's count of violations.
      - ECO's extraction +3.8 before repair, +8.0 after
      - not read
      - 44,263 after the first pass, 5,925 after the seventh (stopped)
+     - no database
+     - no database
+   * - `36 <r36_port_eco_logic_buffers.rst>`_
+     - ``lanai_port``
+     - 8
+     - partition ECO on run 34's route with the wires read before the constraints, 383 excess hold buffers removed and the port buffers placed at their logic; fresh global and detailed route, still routing when recorded
+     - ECO's extraction -117.2 before repair, +25.0 after
+     - not read
+     - ECO's extraction +3.8 before repair, +8.1 after
+     - 257 (global route afresh)
+     - 38,107 after the first pass, 21 after the 27th pass, unchanged since the 22nd, still routing
      - no database
      - no database
 

@@ -82,7 +82,7 @@ Partition stages
      - 11,293 s (with the top's stages beside it)
      - 33,536 violations after the first pass, 9,428, 8,508, 1,906 and
        1,289 after the next four (run 33: 29,962, 7,431, 6,174 and 417),
-       **0 after the 15th** (run 33: the 8th), no antenna violation, 680,297
+       **0 after the 22nd** (run 33: the 8th; this record first said the 15th, counting the passes that its log opens with a line of their own), no antenna violation, 680,297
        um, at most 27.8 GB
    * - final and GDS, without the ECO (``FINAL_FROM=5_route``)
      - about 8 minutes

@@ -68,7 +68,7 @@ Detailed route
      - 5,925 (11 min)
      - 883 (8 min)
 
-Run 34's route reached 0 after 15 passes. At about 8% a pass from 5,925,
+Run 34's route reached 0 after 22 passes. At about 8% a pass from 5,925,
 the ECO's route would have needed many more hours, and it was stopped
 after 3 h 21 min at 31.0 GB peak. The ECO adds 747 cells to a block that
 routed clean, 591 of them port buffers beside the north and south pin rows,

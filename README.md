@@ -61,7 +61,7 @@ sign-off command (`tool:`), with a testbench assertion standing in.
 
 Run 34 (runs/r34_port_grt_repair.rst) rebuilt the partition (86.5 x 226.3 um) from synthesis on
 ef30d34, with slew, setup and hold repaired again at global route and far clock sinks moved at the
-clock stage. It routes clean after 15 passes; its sign-off without the ECO (build/signoff-port-r34)
+clock stage. It routes clean after 22 passes; its sign-off without the ECO (build/signoff-port-r34)
 passes 21 checks, clocks and hold at every corner among them, and leaves setup -116.8 ps at SS,
 27 slew pins, 537 unbuffered ports, mutants, rtl (`tool:`) and record open. The top was rebuilt
 from its floorplan on that partition's outline and routed clean (0 after six passes), without its
@@ -74,12 +74,22 @@ setup to +25.1 ps on its own extraction and added 591 port buffers and 132 slew 
 converged far more slowly than run 34's (5,925 violations after seven passes, 3 h 21 min) and was stopped,
 so the partition's figures below stay run 34's. The run found that every stage of the flow picks the port
 budgets' reference register before it loads parasitics. That put the fabric inputs 22.7 ps better than
-sign-off in the ECO, and made the clock stage add the input hold buffers that cost run 34 its setup; the
-fix waits for the next full run of the partition.
+sign-off in the ECO, and made the clock stage add the input hold buffers that cost run 34 its setup. The
+ECO reads the wires first since run 36; the clock stage and global route keep the old order until the
+partition is built again from its clock stage.
 Run 34's top, taken to GDS with run 34's partition, passes 19 checks of sign-off's logic, layout, decks,
 timing and gatesim groups (build/signoff-slr-r34full), among them **drc (no judged marker)**, lvs, routing,
 IR drop (0.76%), power (445.9 mW) and clocks; its slack (setup -100.8 ps at SS into the partitions' fabric
 inputs) and slew on 3 reset pins stay open until both ECOs have run.
+
+Run 36 (runs/r36_port_eco_logic_buffers.rst) took run 34's routed partition into its ECO again, with the
+extracted wires read before the constraints (setup -117.2 ps before repair, against sign-off's -116.8 ps on
+the same database), 383 hold buffers removed where setup missed and hold had room, and the 591 port buffers
+placed at the logic that they serve rather than beside the pin rows. Repair reached setup +25.0 ps and hold
++8.1 ps on the ECO's own extraction with 288 cells resized. Its fresh route converges as run 34's did
+(38,107 violations after the first pass, 21 after the 27th pass, unchanged since the 22nd, still routing); the partition's final database, its sign-off and the
+top's ECO follow that route and had not run when this was written, so the partition's figures below stay
+run 34's.
 
 The clock plan (doc/clock_plan.rst, `make clock-plan`) gives the latency of each domain at each corner;
 it holds the partition of run 33 and not yet the top.
