@@ -322,10 +322,11 @@ With an adapter that sends a flit one cycle after each credit and an
 arbiter that grants every request in full, one VC alone reaches two flits
 per cycle about 530 cycles after ``rst_quarter_n`` is released. With the VC
 of each packet drawn at random and no idle cycle, the worst of the eight
-ports carries 1.42 to 1.48 flits per cycle over the first 500 cycles, and
-1.97 to 1.99 in each window of 2,000 cycles from 3,000 to 7,000 cycles. It
-stays between 1.98 and 2.00 in such windows after that, for at least
-200,000 cycles. These figures hold at depths 8 and 15.
+ports carries at least 1.3 flits per cycle over the first 500 cycles, and at
+least 1.9 in each window of 2,000 cycles from 3,000 cycles on. Some of those
+windows are still a little below two flits per cycle 200,000 cycles after
+the release. These figures hold at depths 8 and 15 (testbench run
+``rate_after_reset``).
 
 After idle the adapter holds about 57 receive credits of every VC, the
 forwarded ones and the credit of the VC's own slot. The adapter must be

@@ -143,3 +143,101 @@ Not run: the sign-off command's mutant and coverage checks on the changed
 testbench, netlists, a core reset in place of the quarter reset,
 an arbiter that grants less than the request, and any depth other than 8
 and 15.
+
+Bounds over 32 seeds
+--------------------
+
+The specification quoted the random-VC figures of seeds 0 to 3 as ranges,
+and other seeds go lower. We ran the random-VC measurement again over seeds
+0 to 31 at each depth, and the specification now gives bounds a little below
+the lowest figure in place of the ranges. The runs were made on commit
+``617cb15``, whose RTL (``ef30d34``) and testbench are those of the runs
+above. ``make bench`` and ``make bench-depths`` built the binaries in a
+scratch ``BENCH_DIR`` and passed with their 17 and 2 x 6 tests. The runs
+were:
+
+.. code-block:: text
+
+   $BENCH_DIR/obj/Vlanai_slr_tb +test=rate_after_reset +rate_window=250 +rate_cycles=51000 +max_cycles=60000 +seed=S
+   $BENCH_DIR/depth15/obj/Vlanai_slr_tb +test=rate_after_reset +rate_window=250 +rate_cycles=51000 +max_cycles=60000 +seed=S +buffer_flits=15
+   $BENCH_DIR/obj/Vlanai_slr_tb +test=rate_after_reset +rate_window=2000 +rate_cycles=200000 +max_cycles=210000 +seed=S
+   $BENCH_DIR/depth15/obj/Vlanai_slr_tb +test=rate_after_reset +rate_window=2000 +rate_cycles=200000 +max_cycles=210000 +seed=S +buffer_flits=15
+
+with seeds 0 to 31 for the 51,000-cycle runs and 0 to 7 for the
+200,000-cycle runs, 80 runs in all. Run four at a time, they took 7 min
+15 s. Every run ended in ``BENCH PASS``. As before, each port's 250-cycle
+counts were summed into windows of 500 and 2,000 cycles, and each window
+gives the worst of the eight ports. The tables give the lowest window of
+each span over the seeds, with the seed that gave it. Seeds 0 to 3 and the
+200,000-cycle runs of seeds 0 and 1 gave every random-VC figure of the first
+table again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles after the release
+     - depth 8, seeds 0 to 3
+     - depth 8, seeds 0 to 31
+     - depth 15, seeds 0 to 3
+     - depth 15, seeds 0 to 31
+     - specification
+   * - 0 to 500
+     - 1.416
+     - 1.344 (seed 5)
+     - 1.420
+     - 1.354 (seed 28)
+     - at least 1.3
+   * - 2,000-cycle windows, 3,000 to 7,000
+     - 1.9665
+     - 1.9430 (seed 28)
+     - 1.9730
+     - 1.9555 (seed 20)
+     - at least 1.9
+   * - 2,000-cycle windows, 7,000 to 51,000
+     - 1.9810
+     - 1.9520 (seed 13)
+     - 1.9850
+     - 1.9750 (seed 4)
+     - at least 1.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - 200,000-cycle runs, seeds 0 to 7
+     - depth 8
+     - depth 15
+   * - lowest 2,000-cycle window, 8,000 to 200,000
+     - 1.9795 (seed 2)
+     - 1.9750 (seed 4)
+   * - lowest 2,000-cycle window, 50,000 to 200,000
+     - 1.9915 (seed 1)
+     - 1.9860 (seed 6)
+   * - windows below 2 of the 75 from 50,000 to 200,000
+     - 34 to 45
+     - 35 to 43
+   * - end of the last window below 2
+     - 194,000 to 200,000
+     - 198,000 to 200,000
+
+The lowest figures come from single ports that fall behind for a few hundred
+cycles. Depth 8, seed 5 and seed 28:
+
+.. code-block:: text
+
+   window 0 to 250 after release: worst ingress 0.9840 flits per cycle on port 3, flits of ports 0 to 7 307 278 266 246 318 288 320 324
+   window 250 to 500 after release: worst ingress 1.7040 flits per cycle on port 3, flits of ports 0 to 7 453 460 483 426 435 480 455 444
+   window 5500 to 5750 after release: worst ingress 1.8680 flits per cycle on port 6, flits of ports 0 to 7 500 500 500 500 500 500 467 500
+   window 6000 to 6250 after release: worst ingress 1.8640 flits per cycle on port 6, flits of ports 0 to 7 500 500 500 500 498 500 466 500
+
+Over the first 500 cycles the lowest figure is 1.344, so the specification
+gives at least 1.3. In 2,000-cycle windows from 3,000 cycles on the lowest
+is 1.943 (depth 8, seed 28, 5,000 to 7,000), and windows after 7,000 cycles
+go nearly as low (1.952 from 9,000 to 11,000 in seed 13), so one bound of
+1.9 covers every such window. Both bounds leave about 0.04 below the lowest
+run. Every 200,000-cycle run still has a window below 2 that ends at
+194,000 cycles or later, which the specification states without a figure.
+The depth still makes no clear difference.
+
+Not run: the one-VC runs (the specification's one-VC time is unchanged),
+seeds above 31 for 51,000 cycles and above 7 for 200,000 cycles, and runs
+longer than 200,000 cycles.
