@@ -53,7 +53,7 @@ Stages
      - ``5_3_eco.odb``, ``5_3_eco.spef``, timing reports
    * - ``final-LEVEL``
      - ``flow/lib/final.tcl``
-     - ``5_3_eco.odb``
+     - ``5_route.odb`` in the partition, ``5_3_eco.odb`` at the top
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``
    * - ``gds-LEVEL``
      - ``flow/lib/gds.sh`` (KLayout)
@@ -63,7 +63,11 @@ Stages
      - ``flow/lib/abstract.tcl``
      - ``6_final.odb`` (``ABSTRACT_STAGE`` picks another stage)
      - ``lanai_port.lef``, ``lanai_port_slow.lib``, ``_typical.lib``,
-       ``_fast.lib``
+       ``_fast.lib``, ``.latency``
+   * - ``layout-abstract-lanai_port``
+     - ``flow/lib/abstract.tcl``
+     - ``5_1_grt.odb`` (``LAYOUT_ABSTRACT_STAGE`` picks another stage)
+     - the same files and ``scan_chains.txt`` in ``abstract-5_1_grt/``
    * - ``picture-LEVEL``
      - ``flow/lib/picture.tcl``, ``flow/lib/picture.py`` (KLayout)
      - ``3_place.odb``
@@ -325,10 +329,10 @@ placement and the supplies and writes ``3_1_global.odb``. The placement stage st
 slew, capacitance and fanout on placement parasitics, repairs setup over every
 violating endpoint, and legalizes again with mirroring. The top first adds a
 buffer at every top-level port, as the sign-off port check needs. The
-partition leaves its port buffers to the ECO: run 34 added a BUFx4 beside the
-pin of each of 1,151 ports whose net reached a cell other than a buffer, at
-this stage, and global routing overflowed by 2,135 under the north and south
-pin rows, where run 33 without them had none.
+partition leaves its port buffers to global route: run 34 added a BUFx4 beside
+the pin of each of 1,151 ports whose net reached a cell other than a buffer,
+at this stage, and global routing overflowed by 2,135 under the north and
+south pin rows, where run 33 without them had none.
 ``test_mode`` is buffered by hand because ``buffer_ports`` skips an input held
 by case analysis. Clocks are ideal in both stages, and clock wires are
 estimated on M5 (M6 at the top, where they route on M6 and M7) rather than at
@@ -542,6 +546,19 @@ at sign-off against +5.1 ps and -47.5 ps at global route, and every fix had
 needed the ECO, which routes the whole partition again. Hold repair on
 global-route parasitics had run for over 20 minutes without finishing in run
 11; on run 33's global route it took 430 s (498 buffers, -25.3 to +12.0 ps).
+
+Before that repair the partition runs two of the ECO's steps on its first
+global route (``edit_after_global_route`` in ``flow/lanai_port/route.tcl``,
+with the procedures of ``flow/lib/eco_partition.tcl``). It removes the hold
+buffers in excess where setup misses, and gives every port that meets logic
+with no buffer a BUFx4 of its own, placed at that logic. The block is then
+legalized and routed globally again, since incremental global routing can't
+take up a removed buffer (GRT-0703). In run 37 this removed 10 of the 29 hold
+buffers under 20 ps of setup and added 594 port buffers. After the stage's
+repair and its last routing, 59 gcells overflowed, most of them at the
+north-east corner, where run 34 had 263 in 183 gcells, 143 of them under
+the north pin row. Setup read -8.7 ps and hold +2.5 ps on that routing,
+against run 34's -53.6 and +5.1 ps.
 The top repairs hold after the tree only, and leaves what routing moves to
 the ECO stage on the routed database. Detailed routing uses M2 up to M6 in the
 partition and M7 at the top, with up to three rounds of antenna repair. The
@@ -619,10 +636,12 @@ ECO read -127.6 ps of functional hold where sign-off, one corner a run, found
 -6.2 ps, and added 18,877 hold buffers (run 30). The partition, which divides
 no clock, keeps both views in the ECO's own session. ``ROUTE_END_ITER`` limits the detailed router's
 passes in the routing stage and ``ECO_ROUTE_END_ITER`` after the ECO (64 by
-default), and ``FINAL_FROM=5_route`` lets the final stage take the routed
-database without the ECO (``FINAL_FROM_lanai_port=5_route`` for the
-partition alone, so that the top keeps its own ECO). Together they give a database that is routed but
-not clean, on which sign-off lists every class of finding early. The final stage writes the database, DEF and
+default). The partition's final stage takes its routed database, because
+its ECO routes the whole partition again and took longer than a session in
+run 36 (``FINAL_FROM_lanai_port=5_3_eco`` takes the ECO's database), and
+the top's takes its ECO's database unless ``FINAL_FROM=5_route`` is given.
+With fewer passes they give a database that is routed but not clean, on
+which sign-off lists every class of finding early. The final stage writes the database, DEF and
 netlist, and ``flow/lib/gds.sh`` streams the DEF with KLayout and merges the
 kit's cell GDS (and the partition's GDS at the top). The kit has no GDS for
 the replay SRAM, so its cell stays empty in the stream, as in the kit's own
@@ -632,9 +651,19 @@ Partition abstract
 ------------------
 
 ``make abstract-lanai_port`` writes the partition's LEF and one timing model
-per corner from the placed database, with the partition's constraints and
-without input drivers. The partition is placed with ideal clocks, but the
-model writer still measures its unbuffered clock nets and states them as the
+per corner from a partition stage (``ABSTRACT_STAGE``, the final database by
+default) into the partition's build folder, with the partition's constraints
+and without input drivers. The top's ECO, its final stage and sign-off read
+that abstract. The top's layout stages, from the floorplan to the detailed
+route, read the abstract that ``make layout-abstract-lanai_port`` writes from
+the partition's global route (``LAYOUT_ABSTRACT_STAGE``) into
+``abstract-5_1_grt`` in the same folder, so that the top can be laid out while
+the partition is in detailed routing, which takes about three hours. The LEF
+is the same at every stage after the floorplan, because every layer up to M6
+is taken whole. In run 37 the top, laid out that way, routed clean in eight
+passes (1,750 s) while the partition routed.
+
+A placed partition has ideal clocks, but the model writer still measures its unbuffered clock nets and states them as the
 cell's clock tree path (353 ps on ``clk_core`` at the slow corner). The top,
 also with ideal clocks, takes that path off every clock-to-output arc, so
 that ``phy_tx_valid[0]``, which leaves the partition 245 ps after the clock,

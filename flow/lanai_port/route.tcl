@@ -35,3 +35,21 @@ set global_route_args {-allow_congestion}
 set grt_design_margin 20
 set grt_setup_margin 20
 set grt_hold_margin 12
+
+# Hold buffers in excess and port buffers, on the first global route
+# Run 34's hold buffers, placed at the clock stage on placement estimates, stood seven in a
+# row ahead of u_tx/in_data[107]_reg, where sign-off read +99.8 ps of hold at FF and
+# -116.8 ps of setup at SS on the routed partition. Run 36 removed 383 such buffers in
+# the ECO and then routed the partition afresh, which took longer than a session. Here the
+# same steps run before the one detailed route: hold buffers go where setup misses and
+# hold has room, every port that meets logic with no buffer gets a BUFx4 of its own
+# (sign-off's electrical check found 537 such ports on run 34), and the port buffers stand
+# at the logic that they serve, since beside the pin rows (run 35) they crowded the
+# tracks that the pins already take.
+source [file join $::flow_root flow lib partition_repair.tcl]
+source [file join $::flow_root flow lib eco_partition.tcl]
+proc edit_after_global_route {} {
+  remove_excess_hold_buffers $::grt_setup_margin $::hold_margin
+  buffer_bare_ports BUFx4_ASAP7_75t_L port
+  place_port_buffers_at_logic port
+}

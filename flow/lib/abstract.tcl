@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set corner [env_or ABSTRACT_CORNER slow]
 set stage [env_or ABSTRACT_STAGE 6_final]
+set abstract_dir [file normalize [env_or ABSTRACT_DIR $build_dir]]
 read_views $corner
 load_stage $stage
 
@@ -24,7 +25,7 @@ if {$stage eq "6_final"} {
   estimate_parasitics -placement
 }
 
-set model_path $build_dir/${design}_$corner.lib
+set model_path $abstract_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $model_path
 
 # The model states the delay of the unbuffered clock nets as the partition's clock
@@ -49,8 +50,8 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 # The registers' mean clock latency behind each clock port, with the tree built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   source [file join $flow_root flow lib clock_latency.tcl]
-  write_clock_latency $build_dir/${design}_$corner.latency
+  write_clock_latency $abstract_dir/${design}_$corner.latency
 }
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/$design.lef
 }

@@ -14,10 +14,23 @@ pin_access
 global_route -congestion_iterations $congestion_iterations {*}$global_route_args \
   -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
+# Edits that a level makes on the first global route, before its repair: cells removed
+# or added there leave routes that incremental routing can't take up (GRT-0703), so the
+# block is routed again globally with its edits placed.
+estimate_parasitics -global_routing
+if {[llength [info procs edit_after_global_route]] > 0} {
+  edit_after_global_route
+  detailed_placement
+  global_route -congestion_iterations $congestion_iterations {*}$global_route_args \
+    -congestion_report_file $build_dir/5_1_congestion_edit.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 # Repair on global-route parasitics
 # A level may keep slew and load in hand here (grt_design_margin, in percent), since
 # detailed routing lengthens the wires that global routing estimates.
-estimate_parasitics -global_routing
 if {[info exists grt_design_margin]} {
   repair_design -slew_margin $grt_design_margin -cap_margin $grt_design_margin
 } else {
