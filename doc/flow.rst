@@ -582,9 +582,8 @@ reads -117.2 ps (run 36). The nets that repair changes have no wires in that
 session (wire load models): with placement estimates loaded ahead of the
 extracted wires, buffer removal stopped on EST-0104. The clock stage and
 global route still read the constraints before their estimates, which put
-run 34's input hold buffers on the fabric inputs (run 35); the ECO takes
-out those that it finds in excess, and the two stages keep that order until
-the partition is built again from its clock stage. A level's
+run 34's input hold buffers on the fabric inputs (run 35). Global route and
+the ECO take out those that they find in excess. A level's
 ``repair_other_modes`` then repairs shift-mode hold in a session of its own
 with the shift constraints (``flow/lib/shift_hold.tcl``), at both levels.
 At the top it first repairs slew and load on the extracted parasitics with
@@ -637,12 +636,18 @@ ECO read -127.6 ps of functional hold where sign-off, one corner a run, found
 no clock, keeps both views in the ECO's own session. ``ROUTE_END_ITER`` limits the detailed router's
 passes in the routing stage and ``ECO_ROUTE_END_ITER`` after the ECO (64 by
 default). The partition's final stage takes its routed database, because
-its ECO routes the whole partition again and took longer than a session in
-run 36 (``FINAL_FROM_lanai_port=5_3_eco`` takes the ECO's database), and
+its ECO routes the whole partition again, which had not finished after five
+hours in run 36 (``FINAL_FROM_lanai_port=5_3_eco`` takes the ECO's database), and
 the top's takes its ECO's database unless ``FINAL_FROM=5_route`` is given.
 With fewer passes they give a database that is routed but not clean, on
-which sign-off lists every class of finding early. The final stage writes the database, DEF and
-netlist, and ``flow/lib/gds.sh`` streams the DEF with KLayout and merges the
+which sign-off lists every class of finding early. The final stage gives each port's net the port's name and then writes the
+database, DEF and netlist. The Verilog writer takes the net named like a port
+as the port's wire, and the partition's port buffers leave that name on the
+logic's side of the buffer: run 37's first netlist drove 591 nets from both a
+port and its buffer, and sign-off's structure and equiv checks failed on it.
+The stage swaps the two nets' names (594 ports in run 37), and it stops if
+a port's net still carries another name or a signal net has no wiring.
+``flow/lib/gds.sh`` then streams the DEF with KLayout and merges the
 kit's cell GDS (and the partition's GDS at the top). The kit has no GDS for
 the replay SRAM, so its cell stays empty in the stream, as in the kit's own
 designs.
