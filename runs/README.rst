@@ -497,14 +497,36 @@ says otherwise. DRC is the detailed router's count of violations.
    * - `36 <r36_port_eco_logic_buffers.rst>`_
      - ``lanai_port``
      - 8
-     - partition ECO on run 34's route with the wires read before the constraints, 383 excess hold buffers removed and the port buffers placed at their logic; fresh global and detailed route, still routing when recorded
+     - partition ECO on run 34's route with the wires read before the constraints, 383 excess hold buffers removed and the port buffers placed at their logic; fresh global and detailed route, stopped after the 43rd pass
      - ECO's extraction -117.2 before repair, +25.0 after
      - not read
      - ECO's extraction +3.8 before repair, +8.1 after
      - 257 (global route afresh)
-     - 38,107 after the first pass, 21 after the 27th pass, unchanged since the 22nd, still routing
+     - 38,107 after the first pass, 3 after the 43rd, stopped
      - no database
      - no database
+   * - `37 <r37_port_grt_edits_top_side_by_side.rst>`_
+     - ``lanai_port``
+     - 8
+     - rebuilt from synthesis; hold buffers in excess removed and 594 port buffers added at their logic on the first global route, then routed again; routed, final from the route, sign-off
+     - sign-off -59.2
+     - sign-off -1.856
+     - sign-off +4.9
+     - 59 gcells (global route after repair)
+     - 0 after 22 passes
+     - 11,136
+     - 65,134 synthesized
+   * - `37 <r37_port_grt_edits_top_side_by_side.rst>`_
+     - ``lanai_slr``
+     - 8
+     - floorplan to detailed route against the partition's global-route abstract, final without the ECO, sign-off
+     - sign-off -49.1 (inputs), -23.0 (outputs)
+     - sign-off -0.785
+     - sign-off -13.8 (shift, FF)
+     - none
+     - 0 after 8 passes
+     - 203,370
+     - not read
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair, except in runs 10, 12 to 15, 18, 20 and 22 to 26. Runs 12, 15,
@@ -514,8 +536,8 @@ run 14's sign-off figures are sign-off's own. The pictures below are drawn by
 run 29 (partition, RTL ``5fe2522``) and run 31 (top, RTL ``e3bb652``, placed
 on the 728 um outline against run 29's routed partition views as written in
 run 31), and by ``make picture-routed-LEVEL`` (``flow/lib/picture_gds.py``)
-from the GDS of run 34 (partition, RTL ``ef30d34``, without the ECO) and
-run 34 (top without its ECO, with run 34's partition merged, written in run 35). Cells are
+from the GDS of run 37 (partition, RTL ``ef30d34``, from its routed
+database, and the top without its ECO with that partition merged). Cells are
 coloured by unit (in the partition: receive red, credit orange, transmit
 green, receive sequence purple, registers teal, cells outside the units blue)
 and macros are hatched.
@@ -534,7 +556,6 @@ and macros are hatched.
 
 ``signoff.csv`` holds the main figures of the last sign-off run of each
 level, written by ``signoff run signoff/NAME.toml --record``, against which
-the record check holds later runs. The partition's come from run 25, written by
-a run of its slack, exceptions, parasitics, routing and placement checks with
-``--record``; its power, synthesized cells, timed endpoints and bench figures stay
-run 14's, which run 25 met within 2%.
+the record check holds later runs. The partition's come from run 37's full
+sign-off. The top's come from an earlier run; run 37's top, without its
+ECO, moved them, and they are to be recorded from the top after its ECO.

@@ -203,20 +203,15 @@ and run 35's ECO beside them (runs 34 and 35 from their logs):
      -
      -
 
-When this record was written the router stood at 21 violations after its
-27th pass (4 h 39 min of routing, at most 31.2 GB), where it had stood since
-the 22nd; run 34's route had stood at 24 for three passes before it reached
-0. The run goes on to at most 64 passes, then antenna repair, fillers and
-the timing on the extracted wires. Where the 21 lie was not read, because
-the router writes its report only at the end.
+The router went on to 3 violations after its 43rd pass (passes 28 to 43:
+14, 12 four times, 6, 6, 5, 5, 4 four times and 3 three times), at about 18
+minutes a pass, and the run was stopped there, so it wrote no database.
+Where the last violations lay was not read, because the router writes its
+report only at the end. Run 37 then moved the hold buffer removal and the
+port buffers to global route, where they need no second detailed route.
 
 Open
 ----
 
-* The partition's final database, GDS, abstracts and full sign-off on this
-  route, and the record of its figures.
-* The top's ECO against those views, its sign-off, flat timing, clock skew
-  and the clock plan with both levels.
-* The clock stage and global route still read the constraints before their
-  estimates; the partition takes that fix when it is next built from its
-  clock stage.
+* The ECO's database, GDS and sign-off: the route was stopped before it
+  finished.

@@ -46,7 +46,7 @@ reason = "scan flops are swapped in and stitched by the flow; the RTL ties scan_
 # otherwise take these hops.
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_ring_hub.*_reg", "ring_out_data[*]_reg", "ring_out_valid_reg"]
+from = ["scan_in", "u_ring_hub.*_reg", "ring_out_data[*]_reg"]
 to = ["g_port[*].u_port.scan_in", "scan_out[*]"]
 modes = ["func"]
 reason = "scan data moves only in shift mode, where one scan clock reaches both sides; in functional mode scan_en holds every scan register on its functional input, and the top's scan pins are cut from functional timing"
