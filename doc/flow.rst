@@ -559,7 +559,14 @@ repair and its last routing, 59 gcells overflowed, most of them at the
 north-east corner, where run 34 had 263 in 183 gcells, 143 of them under
 the north pin row. Setup read -8.7 ps and hold +2.5 ps on that routing,
 against run 34's -53.6 and +5.1 ps.
-The top repairs hold after the tree only, and leaves what routing moves to
+The top keeps 30% of slew and load and 30 ps of setup in hand at global
+route (``flow/lanai_slr/route.tcl``). Global routing estimates its long wires
+well short of extraction: in run 37 a fabric input reached partition 7
+through 22.7 fF and 48.4 ps of wire at global route and through 30.0 fF and
+83.4 ps at sign-off, and the reset wire to ``rst_core_q_reg`` reached 441 ps
+of slew. With the margins, run 38's global route buffered 26 nets and sized
+696 cells, and the routed top read setup -41.2 ps where run 37's had read
+-49.1 ps. The top repairs hold after the tree only, and leaves what routing moves to
 the ECO stage on the routed database. Detailed routing uses M2 up to M6 in the
 partition and M7 at the top, with up to three rounds of antenna repair. The
 partition needs the router's schedule well past its third pass: run 29 left
@@ -571,7 +578,7 @@ the result into the slow and the fast corner separately, and repairs hold
 (margin ``eco_hold_margin``) and then setup. Setup is repaired by sizing,
 threshold swaps and load splitting only, because rebuffering builds trees
 from global routes and stopped on the partition (run 17). Setup keeps
-25 ps in hand (``eco_setup_margin``) at both levels. The ECO reads the
+15 ps in hand in the partition and 25 ps at the top (``eco_setup_margin``). The ECO reads the
 extracted parasitics before the constraints, because the port budgets count
 from the register nearest the mean clock arrival when the constraints are
 read, and an input delay with a reference pin can't be set again in one
@@ -592,40 +599,44 @@ drive wires of up to 306 um to the reset registers at the root, which the
 estimates before routing kept under the slew limit and extraction did not
 (534.1 ps at ``rst_core_q_reg/D`` in run 29).
 In the partition, a level hook ``repair_before_timing`` runs ahead of hold
-repair (``flow/lanai_port/eco.tcl``, ``flow/lib/eco_partition.tcl``). It
-first removes hold buffers where setup misses: each buffer named ``hold*``
-through which setup slack is under the ECO's setup margin goes, worst first,
-while the hold slack through it, read again after each removal, is at least
-15 ps above the ECO's hold margin (run 36: 383 of the 1,745 such buffers on
-run 34's partition, setup from -117.2 to -70.0 ps, hold from +3.8 to -9.8 ps,
-which hold repair then brought to +8.1 ps with 27 buffers). Each port whose net reaches a cell other
-than a buffer then gets a BUFx4 of its own (622 on run 29's routed
-partition, whose sign-off found 570 such ports), placed at the mean location
-of the logic that it meets, the loads of an input or the driver of an
-output: run 35 placed 591 beside their pins, where the pins already take
-about half of the vertical tracks, and its detailed route stood at 5,925
-violations after seven passes. Slew and load are repaired
-with 30% in hand (149 buffers on 123 nets of run 29), and a register clock pin
-more than 50 um from its leaf buffer moves to the nearest leaf of the same
-clock root if that one is at most half as far (one register, 100 um from its
-leaf in run 29, whose clock slew was 91.2 ps against 60 ps). Nets that a hook
-reconnects without moving a cell are routed again with the others.
+repair (``flow/lanai_port/eco.tcl``). A register clock pin more than 55 um
+from the driver of its leaf net gets a clock buffer of its own halfway along
+the wire: in run 37 the clock tree left ``half_rst_n_reg`` 64 um from its
+leaf buffer, whose 12 other sinks lie about 60 um to the north, and sign-off
+read 68.95 ps of clock slew there at TT against 60 ps. Slew and load are
+then repaired with 30% in hand (run 38: 122 buffers on 115 nets and 10 cells
+resized, where sign-off had found 13 pins over the limit). The removal of
+hold buffers in excess and the port buffers at their logic, which the
+partition's ECO made in run 36, run at global route since run 37
+(``flow/lib/eco_partition.tcl``), so the ECO removes no cell. On run 37's
+routed partition the ECO then added 10 hold buffers and took setup from
+-59.2 ps to +15.1 ps by sizing 330 cells, 265 of them threshold swaps
+(run 38). Nets that a hook reconnects without moving a cell are routed
+again with the others.
+
 Cells that were already placed are locked during legalization, so only new
 and resized cells move. Every net of a new, resized or moved cell loses its
 wires and is routed again by incremental global routing, which goes on with
-remaining overflow as the level's global routing does, unless the level sets
-``eco_reroute_all`` (below). Routed on from the existing wires, the detailed router's first pass costs what
-a full route's does: on run 29's partition, with 4,540 nets to route again, it
-took 48 minutes and left 42,706 violations, against 25 minutes and 31,585 for
-the first pass of the route itself, and its third pass stopped with DRT-1231 at
-a pin that the ECO had not touched (run 30). A level that sets
-``eco_reroute_all``, as both do now, removes every signal wire and routes
-the block afresh, globally with the level's own settings and then in detail,
-followed by antenna repair and fillers; on the top that took about half an
-hour (run 30). Such a level starts no incremental global routing: it
-stopped on the partition's first removed hold buffer (GRT-0703, no segment
-of the routes read back from the database reaches the pin of the joined
-net, run 36).
+remaining overflow as the level's global routing does, and then in detail
+from the existing wires. The router takes the access points of every cell
+again first (``pin_access``): routed on from those that the global route
+stage had stored, the first pass of run 38's partition ECO stopped with
+DRT-1231 at ``u_rx/crc[9]_reg/SE``, as run 30's had at another scan enable
+pin. The first passes cost what a full route's do: on run 37's partition,
+with 958 changed nets, the first pass took about 25 minutes and left 35,299
+violations and the second about 37 minutes and 9,807, against 33,025 and
+8,457 in the partition's own route (run 38, stopped in the third pass). On
+the top, 2,004 changed nets were routed clean in eight passes and 31
+minutes (run 38). A level that sets ``eco_reroute_all`` removes
+every signal wire and routes the block afresh, globally with the level's own
+settings and then in detail. Neither level does so now. Routed afresh in
+run 37, the top read setup -99.2 ps after its ECO where it had read -49.1 ps
+before it, because the slew buffers on the reset wire had been sized on
+nets that the ECO could only estimate, and two BUFx2 then drove 20.5 fF each
+on the new route (85.3 and 123.4 ps). Routed afresh in run 36, the partition
+had not finished after five hours. Incremental global routing can't take up
+a removed buffer (GRT-0703, no segment of the routes read back from the
+database reaches the pin of the joined net, run 36).
 
 A level that sets ``eco_hold_corners`` repairs hold with those views alone, in
 a session of its own for each mode. The top sets the fast views: with the slow
@@ -635,10 +646,10 @@ ECO read -127.6 ps of functional hold where sign-off, one corner a run, found
 -6.2 ps, and added 18,877 hold buffers (run 30). The partition, which divides
 no clock, keeps both views in the ECO's own session. ``ROUTE_END_ITER`` limits the detailed router's
 passes in the routing stage and ``ECO_ROUTE_END_ITER`` after the ECO (64 by
-default). The partition's final stage takes its routed database, because
-its ECO routes the whole partition again, which had not finished after five
-hours in run 36 (``FINAL_FROM_lanai_port=5_3_eco`` takes the ECO's database), and
-the top's takes its ECO's database unless ``FINAL_FROM=5_route`` is given.
+default). The top's final stage takes its ECO's database and the partition's takes its
+routed database, because the partition's ECO route still takes about as
+long as its own route. ``FINAL_FROM=5_route`` skips the top's ECO, and
+``FINAL_FROM_lanai_port=5_3_eco`` takes the partition's.
 With fewer passes they give a database that is routed but not clean, on
 which sign-off lists every class of finding early. The final stage gives each port's net the port's name and then writes the
 database, DEF and netlist. The Verilog writer takes the net named like a port

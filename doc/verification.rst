@@ -169,6 +169,23 @@ on core in front of the gates, where every edge reaches them, and all
 16 seeds pass. Only the first reset after power-up was affected, because
 ``core_enable`` is high from edge 0 on.
 
+The ring master's monitor in the testbench takes no answer words from test
+mode until the next ring reset. The interface specification (section Test
+mode) leaves every port undefined from the fall of ``test_mode`` until the
+resets that follow it, and in the scan netlist the ring hub's registers shift
+chain data while ``scan_en`` is high. In the sign-off command's gate-level
+simulation of run 37's top, the shift in ``registers`` left
+``ring_out_valid`` high, and the monitor failed at the first ring edge after
+test mode, before the testbench's ring reset arrived:
+
+.. code-block:: text
+
+   BENCH FAIL registers cycle 7868: ring answer word 0000 without a pending access
+
+In the RTL no register shifts, since the flow inserts the chains, and the test passed there. Every
+place where the testbench leaves test mode is followed by a ring reset, so
+no access goes unchecked.
+
 CRC term equivalence
 --------------------
 

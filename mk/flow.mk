@@ -32,9 +32,9 @@ flow_rtl_lanai_slr = rtl/lanai_slr.v $(sort $(wildcard rtl/slr_*.v)) rtl/lanai_s
 # one level alone, for example the partition's routed database under the top's ECO.
 FINAL_FROM ?= 5_3_eco
 final_from = $(or $(FINAL_FROM_$(1)),$(FINAL_FROM))
-# The partition's ECO routes the whole partition again, which takes longer than its route,
-# so the partition's final stage takes its routed database unless FINAL_FROM_lanai_port is
-# set to 5_3_eco.
+# The partition's ECO is routed on from its wires since run 38, but its detailed route
+# still takes about as long as the partition's own, so the partition's final stage takes
+# its routed database unless FINAL_FROM_lanai_port is set to 5_3_eco.
 FINAL_FROM_lanai_port ?= 5_route
 
 # Passes of the detailed router. Fewer give a routed database that is not clean, to
@@ -42,10 +42,8 @@ FINAL_FROM_lanai_port ?= 5_route
 ROUTE_END_ITER ?= 64
 # Antenna repair rounds after detailed routing, each a routing run of its own
 ROUTE_ANTENNA_ROUNDS ?= 3
-# Passes of the detailed router after the ECO, which routes the whole block again
+# Passes of the detailed router after the ECO
 ECO_ROUTE_END_ITER ?= 64
-# Antenna repair rounds after detailed routing, each a routing run of its own
-ROUTE_ANTENNA_ROUNDS ?= 3
 
 # Stage rules for one block
 define flow_block

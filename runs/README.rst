@@ -527,6 +527,28 @@ says otherwise. DRC is the detailed router's count of violations.
      - 0 after 8 passes
      - 203,370
      - not read
+   * - `38 <r38_top_incremental_eco.rst>`_
+     - ``lanai_port``
+     - 8
+     - ECO on run 37's route by sizing, slew buffers and a clock buffer, routed on from the existing wires after pin access again; stopped in the third pass of its detailed route
+     - ECO's extraction -59.2 before repair, +15.1 after
+     - not read
+     - ECO's extraction +4.9 before repair, +8.1 after
+     - none reported (incremental)
+     - 35,299 after the first pass, 9,807 after the second, stopped
+     - no database
+     - no database
+   * - `38 <r38_top_incremental_eco.rst>`_
+     - ``lanai_slr``
+     - 8
+     - floorplan to detailed route against the partition's global-route abstract with 30% slew and 30 ps setup margins at global route; ECO that routes only its changed nets; final, sign-off
+     - sign-off -32.7 (inputs), -7.6 (outputs)
+     - sign-off -0.440 (inputs), -0.012 (outputs)
+     - sign-off +0.9
+     - none
+     - 0 after 7 passes, 0 after 8 ECO passes
+     - 203,452
+     - not read
 
 The cell area of the top counts its macros. Hold is with ideal clocks and
 before any hold repair, except in runs 10, 12 to 15, 18, 20 and 22 to 26. Runs 12, 15,
@@ -537,7 +559,8 @@ run 29 (partition, RTL ``5fe2522``) and run 31 (top, RTL ``e3bb652``, placed
 on the 728 um outline against run 29's routed partition views as written in
 run 31), and by ``make picture-routed-LEVEL`` (``flow/lib/picture_gds.py``)
 from the GDS of run 37 (partition, RTL ``ef30d34``, from its routed
-database, and the top without its ECO with that partition merged). Cells are
+database) and run 38 (the top after its ECO, with run 37's partition
+merged). Cells are
 coloured by unit (in the partition: receive red, credit orange, transmit
 green, receive sequence purple, registers teal, cells outside the units blue)
 and macros are hatched.
@@ -557,5 +580,5 @@ and macros are hatched.
 ``signoff.csv`` holds the main figures of the last sign-off run of each
 level, written by ``signoff run signoff/NAME.toml --record``, against which
 the record check holds later runs. The partition's come from run 37's full
-sign-off. The top's come from an earlier run; run 37's top, without its
-ECO, moved them, and they are to be recorded from the top after its ECO.
+sign-off, which run 38's sign-off of the same database matched. The top's
+come from run 38's full sign-off, after its ECO.

@@ -1963,6 +1963,7 @@ module lanai_slr_tb;
   bit          ring_sent;
   bit          ring_abort;
   int          ring_words;
+  bit          ring_after_test;
   logic [15:0] ring_word0;
   logic [15:0] ring_word1;
 
@@ -1973,6 +1974,7 @@ module lanai_slr_tb;
     ring_sent = 0;
     ring_abort = 0;
     ring_words = 0;
+    ring_after_test = 0;
     ring_word0 = '0;
     ring_word1 = '0;
   end
@@ -1980,7 +1982,13 @@ module lanai_slr_tb;
   always @(posedge clk_ring) begin : ring_monitor
     if (ring_trace && (ring_in_valid || ring_out_valid || !rst_ring_n))
       $display("%0d ring in %0d %04h out %0d %04h reset %0d", cycle, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, rst_ring_n);
-    if (!rst_ring_n) begin
+    // The ring outputs are undefined from test mode until the next ring reset. In the scan
+    // netlist a shift in test mode leaves the ring hub's registers with chain data.
+    if (test_mode)
+      ring_after_test = 1;
+    else if (!rst_ring_n)
+      ring_after_test = 0;
+    if (!rst_ring_n || ring_after_test) begin
       ring_words = 0;
     end else if (ring_out_valid) begin
       if (!ring_pending)

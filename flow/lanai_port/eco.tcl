@@ -2,41 +2,78 @@
 # Hold keeps room for flat timing at the top, where it read 4 to 6 ps worse.
 set eco_hold_margin 8
 
-# On run 34's routed partition the ECO's extracted slow corner read setup -94.0 ps where
-# sign-off read -116.8 ps, and the whole block is routed again after the repair, so setup
-# keeps the top's 25 ps in hand.
-set eco_setup_margin 25
+# The ECO sizes cells and adds buffers on the routed partition, and only the nets of new,
+# resized or moved cells are routed again. Those nets are estimated, not extracted, when
+# the repair reads them, so setup keeps 15 ps in hand.
+set eco_setup_margin 15
 
-# The detailed router routes the partition afresh after the ECO. Routed on from the
-# existing wires (run 30), with 4,540 nets to route again, its first pass took 48 minutes,
-# as long as a full route's, and left 42,706 violations (31,585 in the route itself); its
-# third pass then stopped with DRT-1231 on a pin that the ECO had not touched
-# (u_tx/seq/entry[57].even_entry[11]_reg/SE has no access point), after the new cells
-# beside it had been routed around.
-set eco_reroute_all 1
+# The partition is not routed afresh: run 36 did that after removing 383 hold buffers and
+# had not finished after five hours. The port buffers and the hold buffers in excess are
+# handled at global route since run 37, so the ECO removes no cell, and incremental
+# global routing, which stopped on a removed buffer's joined net (GRT-0703), can take
+# its edits up.
+set eco_reroute_all 0
 
-# Port buffers, slew and load, and clock sinks far from their leaf, before timing repair
-# Sign-off's electrical check found 570 ports that meet logic with no buffer between, and
-# 142 pins over the 320 ps slew limit at SS, worst 411.3 ps, on run 29's routed partition
-# without the ECO. Each such port gets a BUFx4 of its own beside its pin, as the top's
-# ports do. buffer_ports would add one to every port, also to the 1,100 that a buffer
-# already meets, so the step picks the ports itself. New nets are estimated, not
-# extracted, so slew and load keep 30% in hand, as in the top's ECO.
-# Hold buffers go first where setup misses and hold has room (flow/lib/eco_partition.tcl):
-# on run 34 sign-off read -116.8 ps of setup at SS and +99.8 ps of hold at FF through
-# the seven hold buffers ahead of u_tx/in_data[107]_reg. A port left without a buffer by
-# that step gets one of its own with the others. In run 35 the port buffers beside their
-# pins crowded the pin rows, so they move to the logic that they serve.
-proc repair_before_timing {} {
-  remove_excess_hold_buffers $::eco_setup_margin $::eco_hold_margin
-  buffer_bare_ports BUFx4_ASAP7_75t_L eco_port
-  place_port_buffers_at_logic eco_port
-  repair_design -slew_margin 30 -cap_margin 30
-  reattach_far_clock_sinks 50
+# Clock sinks far from their leaf
+# On run 37 the clock tree left half_rst_n_reg 64 um from its leaf buffer on
+# clknet_1_1__leaf_clk_half_regs, with its 12 other sinks about 60 um to the north, and
+# sign-off read 68.95 ps of clock slew there at TT against 60 ps. No other leaf of the
+# tree lies nearer, so a clock buffer goes halfway along the wire and drives the far
+# register alone.
+proc buffer_far_clock_sinks {limit_um cell} {
+  set block_db [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    fail "clock sinks: no cell $cell"
+  }
+  set limit [expr {$limit_um * [$block_db getDbUnitsPerMicron]}]
+  set far {}
+  foreach net [$block_db getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_*leaf* [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far [list $iterm $net $driver_x $driver_y $x $y]
+      }
+    }
+  }
+  set index 0
+  foreach entry $far {
+    lassign $entry iterm net driver_x driver_y x y
+    set inst [$iterm getInst]
+    set buffer [odb::dbInst_create $block_db $master clock_sink_buffer_$index]
+    set sink_net [odb::dbNet_create $block_db clock_sink_net_$index]
+    $sink_net setSigType CLOCK
+    $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $sink_net
+    $iterm disconnect
+    $iterm connect $sink_net
+    lappend ::eco_extra_nets [$net getName]
+    puts "clock sinks: [$inst getName] is [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / [$block_db getDbUnitsPerMicron]}] um from the driver of [$net getName], buffered"
+    incr index
+  }
+  puts "clock sinks: $index far register clock pins buffered"
 }
 
-source [file join $::flow_root flow lib partition_repair.tcl]
-source [file join $::flow_root flow lib eco_partition.tcl]
+# Clock sinks, then slew and load on the extracted wires, before timing repair
+# Sign-off read 13 pins over the 320 ps slew limit at SS on run 37, worst 328.7 ps. New
+# nets are estimated, not extracted, so slew and load keep 30% in hand, as in the top's ECO.
+proc repair_before_timing {} {
+  buffer_far_clock_sinks 55 BUFx4f_ASAP7_75t_L
+  repair_design -slew_margin 30 -cap_margin 30
+}
 
 # Shift mode hold on the routed parasitics. In shift mode the register chain's inputs are
 # timed against the mean arrival of the one scan clock, which reaches the registers behind

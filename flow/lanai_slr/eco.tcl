@@ -1,7 +1,8 @@
 # Top level ECO settings
-# Setup keeps 25 ps in hand, because the top is routed afresh after the ECO: in run 31
-# the ECO's sizing left fab_out_data[717] at +5.9 ps, and sign-off read -12.3 ps there on
-# the new wires (a BUFx2 from partition 2's pin driving 20.5 fF at 139.7 ps of slew).
+# Setup keeps 25 ps in hand, because the nets that the ECO changes are routed again: in
+# run 31 the ECO's sizing left fab_out_data[717] at +5.9 ps, and sign-off read -12.3 ps
+# there on the new wires (a BUFx2 from partition 2's pin driving 20.5 fF at 139.7 ps of
+# slew).
 set eco_hold_margin 10
 set eco_setup_margin 25
 
@@ -16,9 +17,12 @@ set eco_setup_margin 25
 # the same routed top (run 30).
 set eco_hold_corners {fast}
 
-# The top is routed afresh after the ECO, in about the half hour of its routing stage, as
-# the partition is (flow/lanai_port/eco.tcl).
-set eco_reroute_all 1
+# Only the nets of new, resized or moved cells are routed again. Routed afresh after the
+# ECO (run 37), the top read setup -99.2 ps on its own extraction where it had read
+# -49.1 ps before the ECO: the slew buffers that the ECO put on the reset port's wire
+# were sized on nets that it could only estimate, and two BUFx2 then drove 20.5 fF
+# each on the new route, 85.3 and 123.4 ps.
+set eco_reroute_all 0
 
 # Slew and load on the extracted parasitics, then shift mode hold on the routed parasitics,
 # with the fast views alone

@@ -122,6 +122,13 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets changed"
+
+# Pin access again for every cell
+# The access points in the database are those of the global route stage. Routed on from
+# them after an ECO that sized 330 cells and added 133 (run 38), the detailed router's
+# first pass stopped with DRT-1231 at u_rx/crc[9]_reg/SE, as run 30's had at another
+# scan enable pin.
+pin_access
 # The level's global routing goes on with what overflow remains, and so does this step.
 if {!$reroute_all} {
   global_route -end_incremental {*}$global_route_args -congestion_report_file $build_dir/5_3_congestion_eco.rpt
