@@ -143,12 +143,14 @@ and after the change, and ``make bench`` passes its 17 tests.
 
 The fabric inputs are the last setup misses. Each fabric pin stands in the
 north pin row straight above its partition pin, about 100 um away across the
-replay strip, mostly over the SRAMs. At SS that wire took 83.4 ps from a BUFx4
+replay strip, mostly over the SRAMs. In run 38's final top the worst one,
+from ``input1024`` (BUFx12f) to partition 7's ``fab_in_data[72]``, runs 97.4 um
+on M5 and about 1.4 um on M3 and M4. At SS that wire took 83.4 ps from a BUFx4
 and 64.7 ps from a BUFx12f in run 37, and the fabric budgets leave the top
 80 ps between its own 515 ps and the partition's 595 ps, for the buffer and
 the wire together.
-Sizing alone can't close it; a wider or higher route, or budgets that give
-the top more of the cycle, could.
+Sizing alone can't close it. A route on M7, whose tracks are wider, a
+wider wire, or budgets that give the top more of the cycle could.
 
 The partition's ECO
 -------------------
